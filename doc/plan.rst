@@ -1,0 +1,401 @@
+Gossamer-SAR plan
+=================
+
+Gossamer-SAR is the stream address router of one processing element of a wafer-scale dataflow processor. It
+connects the compute core, the wavelet fabric and the element's 64 KiB local memory, and you program it over a
+register ring. It is built in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns) at the SS corner
+(0.63 V, 100 C). The behaviour at the ports is specified in :doc:`interface`. This document gives the design
+behind it, its clocking and its floorplan.
+
+The design has two levels. The top level ``gossamer`` holds the router's own logic, the three small SRAMs and four
+instances of the partition ``bank_group`` (``u_bank_group_0`` to ``u_bank_group_3``). The partition is hardened
+once and placed four times. Each partition holds four 256x128 banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - level
+     - function
+   * - ``ring_node``
+     - top, ``ring_clk``
+     - decodes ring transactions, holds the descriptor, route and control staging, and hands each commit to
+       ``clk`` by a toggle handshake
+   * - ``desc_store``
+     - top
+     - 64x256 SRAM (``sram_64x256``), one access a cycle, ring commits ahead of context loads
+   * - ``stream_context``
+     - top, ``CONTEXTS`` copies
+     - one loaded descriptor, its four index counters, the current and next address, and a two-entry write
+       operand buffer
+   * - ``stream_scheduler``
+     - top
+     - the 16-bank scoreboard and bank holds, two read pickers and one write picker, done-pending bits
+   * - ``request_path``
+     - top
+     - registers the three grants and drives the request buses to the eight port groups
+   * - ``return_path``
+     - top
+     - ORs the eight return groups into the top return register, merges element lanes into operands and holds
+       the 8-entry return buffer of each core read port
+   * - ``fabric_port``
+     - top
+     - both links with their credits, the 24-entry route table and the two 64x64 queues (``regfile_64x64``)
+   * - ``bank_group``
+     - partition
+     - four banks (``sram_256x128``), request decode, element alignment for reads, read-modify-write for element
+       writes
+
+SRAMs, clock gates and synchronisers appear in the RTL only through the wrappers ``sram_256x128``,
+``sram_64x256``, ``regfile_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit has no usable model
+of ``fakeram7_64x256`` and a model with the wrong ports for ``fakeregfile_64x64``, so ``rtl/models/`` holds a
+behavioural model of each of the three macros with the LEF's pin names.
+
+Descriptors and scheduling follow the "Programmable Pattern-based Memory Controller" reference, whose descriptor
+(command, address, stride, stream size) is extended here to four dimensions with a link, and whose round-robin
+token passing is used by each picker.
+
+Pipeline
+--------
+
+A read and an element write granted in cycle 0 move through these stages. Grant to operand data at the core port
+takes 6 cycles without contention, one inside the requirements' limit of 7 (the requirements, section Targets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 30 24
+
+   * - cycle
+     - read
+     - element write
+     - where
+   * - 0
+     - pick, grant, advance
+     - pick, grant, advance
+     - ``stream_scheduler``, ``stream_context``
+   * - 1
+     - request register to partition input register
+     - same
+     - top to partition, no added flops
+   * - 2
+     - bank read
+     - bank read
+     - partition
+   * - 3
+     - rotate to lane, mask, output register
+     - merge the element into the row
+     - partition
+   * - 4
+     - return bus to the top return register
+     - bank write
+     - partition to top, no added flops
+   * - 5
+     - merge into the return entry
+     -
+     - top
+   * - 6
+     - ``core_rdN_valid`` with the data
+     -
+     - top
+
+A full 128-bit write writes its bank in cycle 2. The request and return buses cross the die within cycles 1 and 4,
+so those wires get no further flops (the requirements, section Known risks).
+
+The return buffer of each core read port has 8 entries. A port that delivers one operand a cycle needs 6, one for
+each grant still in flight, because the entry freed by the core's transfer is reused in the same pick. An entry of
+a packed operand stays reserved while its later elements are granted, so the two further entries keep a port at
+full rate when packed walks of several contexts share it. A depth of 8 also keeps the pointers plain 3-bit
+counters.
+
+Scheduler loop
+~~~~~~~~~~~~~~
+
+Grant, scoreboard update and context advance form a loop of one cycle, because a bank granted in one pick must show
+busy at the next. ``core_rd0_ready`` and ``core_rd1_ready`` arrive 390 ps into the 1.111 ns period and gate it.
+The first RTL implements the loop plainly and is verified first. Timing is then closed by a restructured loop
+that computes both read picks for the four combinations of the two readies and selects among them by the readies,
+with the write picker and the scoreboard update following the selected read grants. Eligibility and bank-match
+vectors are precomputed from the next address one cycle early. The restructured loop must give the same port
+trace, cycle for cycle, on every testbench run, and the first verified loop stays in the repository as the
+reference for that comparison.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - use
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - every core, fabric, scheduler and partition register
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ``ring_node`` and the ring side of the commit handshake
+
+The two clocks are asynchronous. In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at
+10 ns. The crossings are the commit handshake (request and acknowledge toggles through ``sync_2ff``, with the
+staging held until acknowledged), the status bits read over the ring (each through its own ``sync_2ff``), the
+reset of each domain as seen by the other, and the combined reset.
+
+Resets
+~~~~~~
+
+Every functional register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no
+asynchronous one. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset
+input into internal resets in three steps:
+
+#. ``reset_sync`` asserts asynchronously and releases after two edges of the domain's clock.
+#. A first plain flop gives ``port_enable``. In the ``clk`` domain it gates ``core_start_ready``,
+   ``core_wr_ready`` and ``fabric_in_credit``.
+#. A second plain flop gives ``srst``, the synchronous reset of the domain's logic.
+
+The readies therefore drop one cycle before the logic behind them enters reset, and reset assertion reaches
+every functional register synchronously. An asynchronous assertion would arrive at an arbitrary point of the
+cycle and could corrupt state that must survive a reset of one domain, such as the credits-owed counter.
+
+The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. It feeds a ``reset_sync`` in each
+domain, which gives ``both_srst``. Because each domain derives it from the same input, the two domains cannot
+disagree on whether both resets were asserted. ``both_srst`` clears only the commit toggles, their synchronisers,
+the ring staging registers, the egress credit counter and the ingress credits-owed counter. The top holds four
+``reset_sync`` instances and drives ``rst_n`` of the partitions from the ``clk`` domain's ``srst``. The minimum
+pulse widths that you must respect are given in :doc:`integration`.
+
+Scan
+----
+
+Every register except the flops of ``reset_sync`` is a scan flop. ``SDFHx1_ASAP7_75t_R`` has QN only, so the
+chains invert. A chain holds at most 500 flops and never mixes clocks. Each level's chain count is set from its
+flop count at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - flops
+     - minimum chains
+     - chains
+     - longest chain
+   * - top, ``clk``
+     - open
+     - open
+     - 14
+     - open
+   * - top, ``ring_clk``
+     - open
+     - open
+     - 1
+     - open
+   * - ``bank_group``, each
+     - open
+     - open
+     - 3
+     - open
+
+The plan's count gives the top at least 4,650 ``clk`` flops at ``CONTEXTS`` = 8, which needs 10 chains. 14 chains
+keep every chain near 330 flops, and one of them keeps room for the two flops of the late change. A partition has
+about 770 flops, which needs 2 chains. 3 chains keep its abstract at 6 scan pins, which are frozen with it.
+
+Clock gating
+------------
+
+Clock gates are instantiated in the RTL through ``clock_gate`` at every register group that has an enable: the
+contexts, the write operand buffers, the return buffers, the pipeline stages and the staging registers. Each gate's
+enable includes the synchronous reset, so that gated registers reset, and its test enable is ``scan_en``, so that
+every register shifts. Synthesis inserts no clock gates of its own.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is 1.5:1 (width to height) at 52% starting utilization, counting cells and macros, and is
+routed on M1 to M5. It is sized from the partition's own first synthesis. With a cell area A in um², the four
+banks of 16.72 x 84 um add 5,618 um², so the outline area is (A + 5,618) / 0.52, its height is the square root
+of that area divided by 1.5, and its width is 1.5 times the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - size
+     - plan's count
+     - first synthesis
+   * - cell area A
+     - 1,100 um²
+     - open
+   * - outline
+     - 139.2 x 92.8 um
+     - open
+   * - logic channel, each
+     - 36.2 um
+     - open
+   * - band above the banks
+     - 8.8 um
+     - open
+
+The banks stand flush with the south edge. Their pins are on the west edge on M4, so the west bank of each pair is
+mirrored (MY) to face its partner across a logic channel. From west to east the order is bank 0 (MY), channel,
+bank 1, bank 2 (MY), channel, bank 3, which makes each channel (W - 4 x 16.72) / 2 wide. Each channel holds its
+pair's request registers, read-modify-write, alignment and return registers. At the plan's count a channel holds
+550 um² of cells in 36.2 x 84 um, which leaves room for the register rows along the bank pins.
+
+The banks block M1 to M4 and leave only the band above them, so no bus runs east to west inside the partition.
+Each pair's port group lies on the north edge directly above its channel, and its wires enter and leave vertically
+on M3 and M5. A group has 449 signal pins: 21 for each read request, 149 for the write request and 129 for each
+read return. Over a 36 um channel, pins on every second track of M3 (0.036 um pitch) and M5 (0.048 um pitch) give
+875 places, about twice what is needed.
+
+Top level
+~~~~~~~~~
+
+The partitions form a 2 x 2 array with channels of at most 12 um. The west copies are placed R0 and the east
+copies MY, so that the east pair's groups mirror the west's. The router's own logic lies in a band across the
+north edge, above the array: contexts and scheduler in the middle, the descriptor store beside them, the fabric
+queues at the west end next to the fabric ports and the ring node at the east end. The ring ports lie on the south
+edge below the central channel, and their wires reach the ring node through that channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - size
+     - derivation
+   * - array width, 290.4 um
+     - 2 x 139.2 um + 12 um channel
+   * - array height, 197.6 um
+     - 2 x 92.8 um + 12 um channel
+   * - north band, 49 um
+     - descriptor store height 46.8 um + 2.2 um halo
+   * - die, about 300 x 257 um
+     - array and band with a margin of 5 um on every side for the pins and the grid edge
+
+At the plan's average of 0.147 um² a cell, the top's 16,000 cells take about 2,350 um², and the descriptor store
+and the two queues take 2,024 um², so the band is filled to about 30% and leaves room for the request registers
+and the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row
+and drop to the port groups at the partitions' north edges. Each south partition needs 188 shared request wires,
+6 valid bits and 516 return wires. The 1,420 wires to the south row fill about 33% of the M7 tracks over the two
+north partitions (0.064 um pitch over 278 um). These sizes are recomputed from the first synthesis and the outline
+joins the limits at RTL freeze.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top side of a request or return path carries the long wire, up to about 250 um from the north band to a
+south-row port group, and on the return side the OR of the eight groups. The top therefore takes 55% of the period
+and the partition 45%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - outside the partition
+     - inside the partition
+   * - request inputs (``*_req_*``)
+     - input delay 0.611 ns
+     - 0.500 ns to the input register
+   * - return outputs (``*_ret_*``)
+     - output delay 0.611 ns
+     - 0.500 ns from the output register
+   * - ``rst_n``
+     - input delay 0.611 ns
+     - 0.500 ns
+
+Every partition output is driven straight from a register and every request input goes straight to one, so the
+partition's 0.500 ns holds one flop and wire.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail and is shared as 1% inside a partition and 2% at the top, because the drops
+of the two levels add. IR analysis assumes 5 mW for each bank, 3 mW for the descriptor store and 2 mW for each
+queue. The partition grid runs M1 and M2 rails and M3 and M5 straps, with its supply pins on M5. The top runs an
+M8 and M9 mesh, and uses M6 and M7 only for the via stacks that join the partitions' M5 pins to its own grid. The
+partition's own IR run is fed only at the points where the top's via stacks land on its M5 pins, at the top grid's
+pitch (``power.sources``). A run fed over whole straps would never see the drop along them.
+
+SLVT cells are at most 35% of each level's cells. Synthesis maps to the R cells, and SLVT cells are used only where
+repair needs them, which is mainly in the scheduler loop.
+
+Contexts
+--------
+
+``CONTEXTS`` moves the size of the top more than any other parameter: every context brings its descriptor, counters,
+addresses and write buffer, and widens every picker. The requirements accept 6 to 12 and plan 8 (the requirements,
+section Function). The first synthesis sets it to the value whose top-level cell count, excluding the partitions,
+comes nearest 16,000.
+
+.. admonition:: Open item
+
+   ``CONTEXTS`` stays at 8 until the first synthesis of the top reports its own cell count.
+
+Verification
+------------
+
+The link with credits, both queues and the commit handshake, and the grant, scoreboard and read-modify-write
+pipeline, are model-checked in Murphi before their RTL (:doc:`models`). The top-level testbench is written from
+:doc:`interface` by someone other than the RTL's author. It includes a sustained workload, in which every context
+runs an interleaved strided stream, for the throughput of at least 2.6 accesses a cycle and the activity for power.
+:doc:`design_review` lists the findings and the test or run that covers each.
+
+Late change
+-----------
+
+The ECO revision makes the write picker grant the ingress stream ahead of core writes while the ingress queue holds
+48 or more entries. It adds about 60 gates and two flops inside the scheduler loop. The partitions, their abstracts
+and the top's clock tree stay as routed, at most 300 top cells are added or moved, and the new flops join existing
+clock leaves and scan chains. Closure keeps setup slack on the write picker for the extra stage, and spare cells are
+placed in the scheduler's region from the first full layout. The ECO is a script on the routed database, with its
+RTL change as a patch in ``eco/``.
+
+Changes from the architecture plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - change
+     - reason
+   * - per-context ready vectors
+     - ``core_wr_ready`` and ``core_start_ready`` have one registered bit for each context. A single registered
+       ready cannot answer for separate write buffers, and one that decoded ``core_wr_ctx`` would be combinational
+       from a late core input.
+   * - bank hold
+     - A read stream that stays in one bank could starve a write to that bank without limit. A bank that a read
+       took from an otherwise eligible write is held against reads until the write is granted.
+   * - combined reset
+     - The plan cleared the handshake and the credit counters only while both resets were asserted, but the two
+       domains could disagree on that and create a false commit. One combined reset input, synchronised in each
+       domain, settles it (the design review, DR-1).
+   * - synchronous reset assertion
+     - The plan gated the readies with the synchroniser's asynchronous output (the design review, DR-8).
+       Asynchronous assertion reaching synchronous logic could corrupt state that survives a reset of one domain.
+       Two plain stages follow the synchroniser, the readies drop at the first and the logic resets at the second.
+   * - credits counted when driven
+     - Gating ``fabric_in_credit`` at reset destroyed a credit that was no longer counted, and the egress counter
+       spent a credit on a wavelet that the reset removed. A credit now counts as returned only when it is driven,
+       and an egress credit is spent only when a wavelet is driven.
+   * - unrouted colors discarded
+     - A wavelet with an unrouted color would block the ingress link for good. It is discarded at the head, its
+       credit is returned and the sticky bit UNROUTED is set.
+   * - egress color in the descriptor
+     - The plan gave no source for the color of an egress wavelet. Word 5 of the descriptor carries it.
+   * - return groups ORed
+     - Each partition drives zero data while a return slot is not valid, so the top ORs the eight groups before
+       its return register instead of selecting among them, which shortens the return path in cycle 4.
+   * - return buffer depth 8
+     - The plan asked for 6 entries or more. The reasons for 8 are given under Pipeline.
