@@ -1,0 +1,176 @@
+Gossamer-SAR integration notes
+==============================
+
+You integrate Gossamer-SAR as one hardened block, ``gossamer``, with the four ``bank_group`` partitions already
+placed inside it. It has two clocks, two resets and four interfaces: the compute core on the north edge, the
+wavelet fabric on the west edge, and the register ring and the scan ports on the south edge. The ports and their
+behaviour are specified in :doc:`interface`, and the design behind them in :doc:`plan`.
+
+Instantiating the top
+---------------------
+
+The top has no parameters. ``CONTEXTS`` and the other sizes are fixed in ``rtl/gossamer_pkg.sv``, and the widths of
+``core_start_ready``, ``core_wr_ready`` and the context ports follow from it.
+
+.. code-block:: systemverilog
+
+   gossamer u_router (
+     .clk             (core_clk),
+     .rst_n           (core_rst_n),
+     .ring_clk        (ring_clk),
+     .ring_rst_n      (ring_rst_n),
+     .core_start_valid(start_valid),
+     .core_start_ready(start_ready),
+     // ... every other port by name, as listed in the interface specification
+     .scan_en         (scan_en),
+     .test_mode       (test_mode),
+     .scan_in         (scan_in),
+     .scan_out        (scan_out)
+   );
+
+Tie ``scan_en`` and ``test_mode`` low in functional operation. The core selects its own bit of each ready vector
+with the context number it drives, for example ``start_ready[start_ctx]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - source
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - the processing element's main clock, shared with the core and the fabric links
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the register ring's clock, asynchronous to ``clk``
+
+Both resets are active low and may be asserted at any time, without regard to either clock. Inside, each is
+synchronised to its own domain and released synchronously, so you need no reset sequencing of your own beyond the
+rules below.
+
+#. At power-up, assert ``rst_n`` and ``ring_rst_n`` together, with both clocks running. Only a reset of both
+   domains clears the commit handshake and the fabric credit counters, and the fabric neighbours must then start
+   with 64 credits each.
+#. After that you can reset either domain alone, in mid-traffic. The other domain keeps working, a pending ring
+   commit completes once, and the credits of both fabric links stay correct.
+#. A reset of ``rst_n`` alone aborts every walk without a ``core_done``, so the core must drop its own record of
+   running walks when it resets the router.
+
+.. admonition:: Open item
+
+   The minimum pulse widths of ``rst_n`` and ``ring_rst_n`` alone, and the minimum time for which both must be low
+   together to count as a reset of both domains, are stated here once the RTL of the reset block is final.
+
+Programming over the ring
+-------------------------
+
+Address each transaction to this node with hop count 0 in ``ring_in_addr[15:10]`` if the router is the first node
+after the ring master, or with the number of nodes in between otherwise. The response comes back with hop count
+63. To write a descriptor:
+
+#. Write its eight words to DESC_WORD0 to DESC_WORD7 (0x000 to 0x007).
+#. Write its index to DESC_COMMIT (0x008).
+#. Read STATUS (0x020) until BUSY (bit 0) is clear. Writes to the staging and commit registers are ignored while
+   BUSY is set, so never skip this step.
+
+A route is written the same way through ROUTE_STAGE (0x010), ROUTE_COMMIT (0x011) and a poll of BUSY, and the sticky
+bits are cleared through CONTROL_COMMIT (0x018). When BUSY clears, the commit has been performed in the ``clk``
+domain, so a walk that you start afterwards loads the new descriptor. Avoid committing a descriptor that a running
+walk can still load or link to, because that walk then gets either version.
+
+Before a fabric write walk runs, route its colors to its context. Any wavelet that reaches the ingress queue's head
+with an unrouted color is discarded and sets UNROUTED, which you can read in STATUS.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of both levels, and ``make signoff`` rebuilds every level from a clean
+checkout to GDS, the ECO revision included, and runs the sign-off. Both revisions are delivered: the base revision
+and the ECO revision, which adds the ingress priority of the late change (the write grant goes to the ingress walk
+while the ingress queue holds 48 or more wavelets). The ECO revision changes only the top. The partitions and their
+abstracts are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - layout of ``gossamer`` with the partitions merged, and of ``bank_group``
+   * - LEF
+     - abstract of ``gossamer``, and of ``bank_group`` as used inside the top
+   * - Liberty
+     - timing model of each level at the slow and fast corners
+   * - netlist
+     - Verilog netlist of each level after routing
+   * - SPEF
+     - extracted parasitics of each level at each corner
+   * - SDC
+     - the constraints of each mode, as below
+   * - pin order
+     - the pins of each edge in order, as placed by the floorplan scripts
+   * - trace comparison
+     - the port traces of the restructured scheduler loop against the first verified loop, for every bench run
+
+.. admonition:: Open item
+
+   The output path of each view and of the pin order file is listed here once the Makefile targets exist.
+
+Constraints by mode
+-------------------
+
+The constraints are in ``constraints/``, one file for each level and mode: ``gossamer_func.sdc``,
+``gossamer_shift.sdc``, ``bank_group_func.sdc`` and ``bank_group_shift.sdc``. Delays are measured from the mean
+arrival of the port's clock. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, and 5% on-chip
+variation is applied to cells and nets. The SRAM models have a typical view only, so their cells are derated by a
+further 10%, and figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - ports
+     - clock
+     - input
+     - output
+     - mode
+   * - ``core_*``
+     - ``clk``
+     - 390 ps
+     - 330 ps
+     - ``func``
+   * - ``fabric_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - ``func``
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+     - ``func`` and ``shift``
+   * - scan ports
+     - own chain's clock
+     - 444 ps
+     - 444 ps
+     - ``func``
+   * - every other port
+     - ``clk``
+     - 4 ns
+     - 4 ns
+     - ``shift``
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in ``shift`` at 1. Scan chain 14 is
+the ``ring_clk`` chain and is timed against ``ring_clk``. Every path between ``clk`` and ``ring_clk``, and from
+``rst_n`` and ``ring_rst_n``, is bounded to 1.111 ns with its hold check dropped, because every crossing goes
+through a synchroniser and the staging registers are held until the acknowledge returns.
+
+The partition's own constraints carry the port budgets derived in :doc:`plan`.
