@@ -1,0 +1,22 @@
+// Two-flop synchroniser
+
+module sync_2ff (
+  input  logic clk,
+  input  logic clear,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      meta <= 1'b0;
+      q    <= 1'b0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
