@@ -1,0 +1,349 @@
+// Fabric ingress and egress links
+
+module fabric_port
+  import gossamer_pkg::*;
+(
+  input  logic             clk,
+  input  logic             srst,
+  input  logic             both_srst,
+  input  logic             port_enable,
+  input  logic             scan_en,
+
+  input  logic             fabric_in_valid,
+  input  logic [31:0]      fabric_in_data,
+  input  logic [4:0]       fabric_in_color,
+  output logic             fabric_in_credit,
+
+  output logic             fabric_out_valid,
+  output logic [31:0]      fabric_out_data,
+  output logic [4:0]       fabric_out_color,
+  input  logic             fabric_out_credit,
+
+  input  logic             route_write,
+  input  logic [4:0]       route_write_color,
+  input  logic             route_write_valid,
+  input  logic [CTX_W-1:0] route_write_context,
+
+  output logic             ingress_head_valid,
+  output logic             ingress_head_routed,
+  output logic [CTX_W-1:0] ingress_head_context,
+  output logic [31:0]      ingress_head_data,
+  input  logic             ingress_pop,
+  output logic [6:0]       ingress_count,
+
+  input  logic             egress_push,
+  input  logic [31:0]      egress_data,
+  input  logic [4:0]       egress_color,
+  output logic             egress_sent,
+
+  input  logic             clear_unrouted,
+  output logic             unrouted
+);
+
+  localparam int SLOTS = 3;
+  localparam logic [6:0] FULL_CREDITS = 7'(QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic             routed;
+    logic [CTX_W-1:0] context_index;
+    logic [4:0]       color;
+    logic [31:0]      data;
+  } head_entry_t;
+
+  // ingress input register
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic [4:0]  in_color;
+
+  // route table
+  logic                 route_clock;
+  logic                 route_in_range;
+  logic [ROUTES-1:0]    route_valid;
+  logic [CTX_W-1:0]     route_context [ROUTES];
+
+  // ingress queue
+  logic        ingress_write;
+  logic [6:0]  ingress_write_pointer;
+  logic [6:0]  ingress_read_pointer;
+  logic        ingress_ram_empty;
+  logic        ingress_read;
+  logic        ingress_read_pending;
+  logic [63:0] ingress_read_data;
+
+  // prefetched head
+  head_entry_t incoming;
+  head_entry_t slot [SLOTS];
+  head_entry_t refreshed [SLOTS];
+  head_entry_t shifted [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] shifted_valid;
+  logic        discard;
+  logic        pop_any;
+  logic [6:0]  count_after_write;
+
+  // ingress credits
+  logic        released;
+  logic [6:0]  flushed;
+  logic [6:0]  credits_owed;
+  logic [6:0]  credits_owed_next;
+  logic        credit_pending;
+
+  // egress queue
+  logic        egress_write;
+  logic [6:0]  egress_write_pointer;
+  logic [6:0]  egress_read_pointer;
+  logic        egress_ram_empty;
+  logic        egress_read;
+  logic        egress_read_pending;
+  logic [63:0] egress_read_data;
+  logic [6:0]  egress_credits;
+  logic [1:0]  egress_outstanding;
+  logic        credit_returned;
+  logic        out_clock;
+
+  logic [26:0] unused_ingress_bits;
+  logic [26:0] unused_egress_bits;
+
+  // register the ingress link
+  always_ff @(posedge clk) begin
+    in_valid <= fabric_in_valid;
+    in_data <= fabric_in_data;
+    in_color <= fabric_in_color;
+  end
+
+  // write the route table
+  assign route_in_range = route_write_color < 5'(ROUTES);
+
+  clock_gate u_route_gate (
+    .clk        (clk),
+    .enable     (srst | route_write),
+    .test_enable(scan_en),
+    .gated_clk  (route_clock)
+  );
+
+  always_ff @(posedge route_clock) begin
+    for (int color = 0; color < ROUTES; color++) begin
+      if (srst) begin
+        route_valid[color] <= 1'b0;
+        route_context[color] <= '0;
+      end else if (route_in_range & (route_write_color == 5'(color))) begin
+        route_valid[color] <= route_write_valid;
+        route_context[color] <= route_write_context;
+      end
+    end
+  end
+
+  // queue arriving wavelets
+  assign ingress_write = in_valid & ~srst;
+
+  regfile_64x64 u_ingress_queue (
+    .clk  (clk),
+    .wen  (ingress_write),
+    .waddr(ingress_write_pointer[5:0]),
+    .wdata({27'd0, in_color, in_data}),
+    .ren  (ingress_read),
+    .raddr(ingress_read_pointer[5:0]),
+    .rdata(ingress_read_data)
+  );
+
+  assign unused_ingress_bits = ingress_read_data[63:37];
+
+  // read ahead into the head slots
+  assign ingress_ram_empty = ingress_write_pointer == ingress_read_pointer;
+  assign ingress_read = ~ingress_ram_empty & ~slot_valid[SLOTS-1] & ~(slot_valid[SLOTS-2] & ingress_read_pending) & ~srst;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      ingress_write_pointer <= '0;
+      ingress_read_pointer <= '0;
+      ingress_read_pending <= 1'b0;
+    end else begin
+      ingress_write_pointer <= ingress_write_pointer + 7'(ingress_write);
+      ingress_read_pointer <= ingress_read_pointer + 7'(ingress_read);
+      ingress_read_pending <= ingress_read;
+    end
+  end
+
+  // look up the arriving head
+  always_comb begin
+    incoming.color = ingress_read_data[36:32];
+    incoming.data = ingress_read_data[31:0];
+    incoming.routed = 1'b0;
+    incoming.context_index = '0;
+    for (int color = 0; color < ROUTES; color++) begin
+      if (incoming.color == 5'(color)) begin
+        incoming.routed = route_valid[color];
+        incoming.context_index = route_context[color];
+      end
+    end
+    if (route_write & route_in_range & (route_write_color == incoming.color)) begin
+      incoming.routed = route_write_valid;
+      incoming.context_index = route_write_context;
+    end
+  end
+
+  // apply route writes to held heads
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      refreshed[index] = slot[index];
+      if (route_write & route_in_range & (route_write_color == slot[index].color)) begin
+        refreshed[index].routed = route_write_valid;
+        refreshed[index].context_index = route_write_context;
+      end
+    end
+  end
+
+  // drop an unrouted head
+  assign discard = slot_valid[0] & ~slot[0].routed & ~srst;
+  assign pop_any = ingress_pop | discard;
+
+  // shift on a pop and fill behind the last valid slot
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (pop_any & (index < SLOTS - 1)) begin
+        shifted[index] = refreshed[(index + 1) % SLOTS];
+        shifted_valid[index] = slot_valid[(index + 1) % SLOTS];
+      end else begin
+        shifted[index] = refreshed[index];
+        shifted_valid[index] = slot_valid[index] & ~pop_any;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (srst) begin
+        slot_valid[index] <= 1'b0;
+      end else if (index == 0) begin
+        slot_valid[index] <= shifted_valid[index] | ingress_read_pending;
+      end else begin
+        slot_valid[index] <= shifted_valid[index] | (ingress_read_pending & shifted_valid[index - 1]);
+      end
+
+      if (index == 0) begin
+        slot[index] <= (ingress_read_pending & ~shifted_valid[index]) ? incoming : shifted[index];
+      end else begin
+        slot[index] <= (ingress_read_pending & ~shifted_valid[index] & shifted_valid[index - 1]) ? incoming : shifted[index];
+      end
+    end
+  end
+
+  assign ingress_head_valid = slot_valid[0];
+  assign ingress_head_routed = slot[0].routed;
+  assign ingress_head_context = slot[0].context_index;
+  assign ingress_head_data = slot[0].data;
+
+  // count queued wavelets
+  assign count_after_write = ingress_count + 7'(ingress_write);
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      ingress_count <= '0;
+    end else if (pop_any) begin
+      ingress_count <= count_after_write - 7'd1;
+    end else begin
+      ingress_count <= count_after_write;
+    end
+  end
+
+  // flag discarded wavelets
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      unrouted <= 1'b0;
+    end else if (discard) begin
+      unrouted <= 1'b1;
+    end else if (clear_unrouted) begin
+      unrouted <= 1'b0;
+    end
+  end
+
+  // owe a credit for every wavelet that leaves or is flushed
+  assign flushed = srst ? ingress_count + 7'(in_valid) : 7'd0;
+  assign fabric_in_credit = credit_pending & port_enable;
+
+  always_comb begin
+    if (both_srst) begin
+      credits_owed_next = '0;
+    end else begin
+      credits_owed_next = credits_owed + flushed + 7'(released) - 7'(fabric_in_credit);
+    end
+  end
+
+  // Keep the popped flag and the owed count through rst_n alone, because a
+  // wavelet that left the queue just before the reset still owes its credit.
+  always_ff @(posedge clk) begin
+    if (both_srst) begin
+      released <= 1'b0;
+    end else begin
+      released <= pop_any & ~srst;
+    end
+    credits_owed <= credits_owed_next;
+    credit_pending <= port_enable & (credits_owed_next != '0);
+  end
+
+  // queue wavelets for egress
+  assign egress_write = egress_push & ~srst;
+  assign egress_ram_empty = egress_write_pointer == egress_read_pointer;
+
+  regfile_64x64 u_egress_queue (
+    .clk  (clk),
+    .wen  (egress_write),
+    .waddr(egress_write_pointer[5:0]),
+    .wdata({27'd0, egress_color, egress_data}),
+    .ren  (egress_read),
+    .raddr(egress_read_pointer[5:0]),
+    .rdata(egress_read_data)
+  );
+
+  assign unused_egress_bits = egress_read_data[63:37];
+
+  // read out only against a credit not yet spoken for
+  assign egress_outstanding = 2'(fabric_out_valid) + 2'(egress_read_pending);
+  assign egress_read = ~egress_ram_empty & (egress_credits > 7'(egress_outstanding)) & ~srst;
+  assign egress_sent = egress_read;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      egress_write_pointer <= '0;
+      egress_read_pointer <= '0;
+      egress_read_pending <= 1'b0;
+      fabric_out_valid <= 1'b0;
+    end else begin
+      egress_write_pointer <= egress_write_pointer + 7'(egress_write);
+      egress_read_pointer <= egress_read_pointer + 7'(egress_read);
+      egress_read_pending <= egress_read;
+      fabric_out_valid <= egress_read_pending;
+    end
+  end
+
+  // drive the egress link
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (srst | egress_read_pending),
+    .test_enable(scan_en),
+    .gated_clk  (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (srst) begin
+      fabric_out_data <= '0;
+      fabric_out_color <= '0;
+    end else begin
+      fabric_out_data <= egress_read_data[31:0];
+      fabric_out_color <= egress_read_data[36:32];
+    end
+  end
+
+  // Count egress credits across rst_n alone, because the neighbour still
+  // holds the wavelets sent before it and returns their credits later.
+  always_ff @(posedge clk) begin
+    if (both_srst) begin
+      credit_returned <= 1'b0;
+      egress_credits <= FULL_CREDITS;
+    end else begin
+      credit_returned <= fabric_out_credit;
+      egress_credits <= egress_credits + 7'(credit_returned) - 7'(fabric_out_valid);
+    end
+  end
+
+endmodule
