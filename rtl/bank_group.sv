@@ -73,7 +73,11 @@ module bank_group
   logic [1:0][127:0] east_bank_wdata;
   logic [1:0][127:0] east_bank_rdata;
 
-  assign srst = ~rst_n;
+  // Register the reset to give its tree a whole cycle inside the partition. The partition then follows the top's
+  // reset one cycle late, which is harmless because the first request after a release comes several cycles later.
+  always_ff @(posedge clk) begin
+    srst <= ~rst_n;
+  end
 
   // Leave scan outputs low until the chains are stitched
   assign scan_out = '0;
