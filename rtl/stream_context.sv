@@ -116,7 +116,7 @@ module stream_context
       if ((load_length[d] == '0) || (load_length[d] > LEN_W'(MAX_LEN))) begin
         load_illegal = 1'b1;
       end
-      if ((load_stride[d][3:0] & load_size_mask) != '0) begin
+      if ((load_stride[d] & {12'd0, load_size_mask}) != '0) begin
         load_illegal = 1'b1;
       end
     end
@@ -207,13 +207,17 @@ module stream_context
           end
         end
         STATE_FETCH: begin
-          if (load_valid) begin
-            state <= load_illegal ? STATE_IDLE : STATE_ACTIVE;
+          if (load_valid && load_illegal) begin
+            state <= STATE_IDLE;
+          end else if (load_valid) begin
+            state <= STATE_ACTIVE;
           end
         end
         default: begin
-          if (advance_last) begin
-            state <= link_valid ? STATE_LOAD : STATE_IDLE;
+          if (advance_last && link_valid) begin
+            state <= STATE_LOAD;
+          end else if (advance_last) begin
+            state <= STATE_IDLE;
           end
         end
       endcase
