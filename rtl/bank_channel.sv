@@ -60,7 +60,6 @@ module bank_channel (
   logic [1:0]   read1_hit;
   logic [1:0]   write_hit;
   logic [1:0]   writeback_hit;
-  logic [2:0]   bank_accesses [2];
 
   // Read slots
   bank_read_port u_read0 (
@@ -144,16 +143,11 @@ module bank_channel (
   end
 
   // Check that the scheduler never sends two accesses to one bank in one cycle
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_accesses[b] = 3'(read0_hit[b]) + 3'(read1_hit[b]) + 3'(write_hit[b]) + 3'(writeback_hit[b]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!srst) begin
-      assert (bank_accesses[0] <= 3'd1);
-      assert (bank_accesses[1] <= 3'd1);
+      for (int b = 0; b < 2; b++) begin
+        assert (3'(read0_hit[b]) + 3'(read1_hit[b]) + 3'(write_hit[b]) + 3'(writeback_hit[b]) <= 3'd1);
+      end
     end
   end
 
