@@ -86,7 +86,8 @@ First review
    * - DR-12
      - 7 top chains cannot hold 4,650 flops, and 12 chains per partition put 24 scan pins into a frozen abstract.
      - moderate
-     - 14 chains on ``clk`` and 1 on ``ring_clk`` at the top, 3 per partition, set from flop counts.
+     - Chain counts set from flop counts: 14 on ``clk`` and 1 on ``ring_clk`` at the top, and 4 per partition
+       for its 1,517 flops.
      - open
    * - DR-13
      - A late read ready that enters ahead of three serial pickers leaves about 590 ps for 23 gate levels.

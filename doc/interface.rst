@@ -144,8 +144,8 @@ Top-level ports
      - scan shift controls, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 27
-     - scan chains (``SCAN_CHAINS``): 15 of the top and 3 of each partition
+     - 31
+     - scan chains (``SCAN_CHAINS``): 15 of the top and 4 of each partition
 
 Every core and fabric port is on ``clk``. A transfer on a valid/ready pair happens in a cycle in which both are high.
 
@@ -218,8 +218,9 @@ base + i0 * stride 0 + i1 * stride 1 + i2 * stride 2 + i3 * stride 3, modulo 2^1
 length 0 * length 1 * length 2 * length 3 elements. Because a legal base and every legal stride are multiples of
 S, an element never crosses a row. Elements are moved in walk order, one per grant.
 
-When the last element of a descriptor with its link valid is granted, the context loads the linked descriptor and
-goes on with it. The linked descriptor's own direction and endpoint apply from then on. A descriptor may link to
+When the last element of a descriptor with its link valid is granted in cycle g, the context loads the linked
+descriptor as at a start. It makes no request in cycles g+1 and g+2, and the first element of the linked
+descriptor can be granted in cycle g+3. The linked descriptor's own direction and endpoint apply from then on. A descriptor may link to
 itself, which gives a walk that only a reset of ``rst_n`` ends. The walk ends with the last element of a
 descriptor whose link is not valid.
 
@@ -258,17 +259,20 @@ Starting and ending a walk
 A start transfers in a cycle in which ``core_start_valid`` and ``core_start_ready[core_start_ctx]`` are both high,
 so at most one walk starts a cycle. Bit c of ``core_start_ready`` is high while context c has no walk, no
 completion waiting to be reported and no descriptor load waiting. After a start in cycle n the bit is low from
-cycle n+1 until the walk's end has been reported on ``core_done``.
+cycle n+1 on. It is high again, and the context can be started again, in the cycle after ``core_done_valid``
+reports the context.
 
 The descriptor store reads the descriptor in cycle n+1 and the context checks it in cycle n+2. The context can be
 granted from cycle n+3 on. On an idle router the first grant therefore comes exactly 3 cycles after the start
 (``START_TO_GRANT``), and the first operand of a read walk is valid at the core port 9 cycles after it. A ring
-commit and older loads can delay a load, as described under Scheduling.
+descriptor commit from the ring takes the store ahead of every load in its cycle, and loads are served one a cycle,
+round-robin among the contexts, so either can delay a load. Route and control commits do not use the store.
 
-A walk ends when its last element is granted, or when it loads an illegal descriptor. Each context then sets its own
-done-pending bit, and ``core_done_valid`` reports one pending context a cycle, round-robin, with its number on
-``core_done_ctx``. Up to three walks can end in one pick, so a report can come up to ``CONTEXTS`` - 1 cycles after
-the end. Note that the end of a read walk is reported before its last operands have reached the core port, and the
+A walk ends in the cycle in which its last element is granted, or in which it checks an illegal descriptor. Each
+context then sets its own done-pending bit, and from the next cycle ``core_done_valid`` reports one pending
+context a cycle, round-robin, with its number on ``core_done_ctx``. A walk started in cycle n on an illegal
+descriptor is reported in cycle n+3 at the earliest. Up to three walks can end in one pick, so a report can come
+up to ``CONTEXTS`` - 1 cycles after the earliest. Note that the end of a read walk is reported before its last operands have reached the core port, and the
 end of a write walk before its last bank write. Accesses to one bank take effect in grant order, so a walk that you
 start after a ``core_done`` sees every write of the ended walk.
 
@@ -295,10 +299,12 @@ The core write port carries the walks whose endpoint is 2, packed as for the rea
 cycle in which ``core_wr_valid`` and ``core_wr_ready[core_wr_ctx]`` are both high. You send each context's operands
 in walk order, one operand for every operand of the walk. The lanes that a partial operand does not use are ignored.
 
-Every context has a write buffer of two operands. Bit c of ``core_wr_ready`` is high when context c runs a walk on
-the core write port and its buffer will have room in the cycle of the transfer. It is low while the context is
-idle, loading, or on any other endpoint. The two entries let one write walk take an operand every cycle with a
-registered ready.
+Every context has a write buffer of two operands. Bit c of ``core_wr_ready`` is high while context c runs a
+descriptor on the core write port and its buffer holds fewer than two operands. It is low while the context is
+idle, while it loads a descriptor (a linked one too) and while it runs on any other endpoint. The two entries let
+one write walk take an operand every cycle with a registered ready. Inside a linked walk, buffered operands carry
+over to the next core write descriptor in order. Operands still in the buffer when the walk ends, including one
+accepted in the cycle in which it ends, are discarded, so a new walk on the context never sees them.
 
 Both readies are vectors with one registered bit for each context. The core names the context in the same cycle
 as it offers a start or an operand, and a single registered ready cannot tell whether that particular context can
@@ -316,7 +322,7 @@ A read context is eligible when its walk is on a read descriptor, its current el
 not held for a write (below), and its endpoint has room. A core read port has room when a return buffer entry is
 free or when the element merges into an operand that already holds an entry. The entry that a core transfer frees
 in the same cycle counts as free. The fabric has room while fewer than 64 egress wavelets are reserved and not yet
-sent.
+sent, and a wavelet that leaves the egress queue in cycle n frees its place for the pick of cycle n+1.
 
 Slot 0 goes to the first eligible read context at or after the read pointer, in context order with wrap-around.
 Slot 1 goes to the first eligible read context after slot 0's context whose bank and endpoint both differ from
@@ -338,8 +344,9 @@ granted in one pick.
 
 A read walk that stays in one bank would otherwise keep a write to that bank waiting without limit. When a write
 context is eligible in every respect except that a read grant of this pick took its bank, the bank is held. While
-a bank is held, reads of it are not eligible. The hold ends when a write to the bank is granted, or when no
-active write context has that bank as its current bank.
+a bank is held, which takes effect from the next pick, reads of it are not eligible. The hold ends when a write to
+the bank is granted, or when no active write context has that bank as its current bank. That condition is taken
+on the contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
 
 In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
 (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
@@ -366,7 +373,8 @@ credit. ``fabric_in_credit`` returns one credit in each cycle in which it is hig
 counts as returned only in a cycle in which the port is actually driven high.
 
 The route table has 24 entries, one for each color from 0 to 23, each holding a valid bit and a context. You write
-an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect.
+an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect,
+and one that names a context of ``CONTEXTS`` or more writes the entry as not valid.
 
 Egress
 ~~~~~~
@@ -435,7 +443,8 @@ Registers are 32-bit words at word address [9:0].
      - R
      - 0x5341_0001
 
-Other addresses, and the write-only registers, read as 0 and ignore writes.
+Other addresses, and the write-only registers, read as 0 and ignore writes. When a sticky bit is set and cleared in
+one cycle, it stays set.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +457,7 @@ Other addresses, and the write-only registers, read as 0 and ignore writes.
    * - MAIN_RESET
      - the ``clk`` domain is in reset
    * - ILLEGAL
-     - sticky: a context has loaded an illegal descriptor
+     - sticky: a context has loaded an illegal descriptor, set when the descriptor is checked
    * - UNROUTED
      - sticky: an ingress wavelet with an unrouted color was discarded
    * - active
@@ -463,7 +472,8 @@ Commit handshake
 
 A write to DESC_COMMIT, ROUTE_COMMIT or CONTROL_COMMIT sets BUSY and flips a request toggle. The ``clk`` domain
 sees the toggle through a synchroniser, performs the commit (a descriptor store write, a route table write or the
-clearing of sticky bits) and flips its acknowledge toggle. BUSY clears when the ring domain sees that toggle through
+clearing of sticky bits) in one cycle and flips its acknowledge toggle. A commit that is pending when ``rst_n``
+is asserted, or that arrives during that reset, is performed in the first cycle after the reset ends. BUSY clears when the ring domain sees that toggle through
 its own synchroniser. The staging registers are held until then. While BUSY is set, writes to the staging and commit
 registers are ignored, so you must poll STATUS until BUSY is clear before the next staging write. Integration notes
 give the programming sequence.
@@ -622,7 +632,7 @@ groups of the four partitions, with a valid bit for each group, and each group r
      - scan shift controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 3
+     - 4
      - scan chains (``BG_CHAINS``)
 
 Each request is registered at the partition's inputs at the end of cycle 1, counted from the grant in cycle 0. A

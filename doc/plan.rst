@@ -198,14 +198,15 @@ flop count at the first synthesis.
      - 1
      - open
    * - ``bank_group``, each
-     - open
-     - open
-     - 3
+     - 1,517
+     - 4
+     - 4
      - open
 
 The plan's count gives the top at least 4,650 ``clk`` flops at ``CONTEXTS`` = 8, which needs 10 chains. 14 chains
-keep every chain near 330 flops, and one of them keeps room for the two flops of the late change. A partition has
-about 770 flops, which needs 2 chains. 3 chains keep its abstract at 6 scan pins, which are frozen with it.
+keep every chain near 330 flops, and one of them keeps room for the two flops of the late change. The plan counted
+about 770 flops in a partition, but its first synthesis has 1,517, which needs 4 chains of about 380. The abstract
+then has 8 scan pins, which are frozen with it, and the top has 31 scan ports.
 
 Clock gating
 ------------
@@ -327,8 +328,8 @@ M8 and M9 mesh, and uses M6 and M7 only for the via stacks that join the partiti
 partition's own IR run is fed only at the points where the top's via stacks land on its M5 pins, at the top grid's
 pitch (``power.sources``). A run fed over whole straps would never see the drop along them.
 
-SLVT cells are at most 35% of each level's cells. Synthesis maps to the R cells, and SLVT cells are used only where
-repair needs them, which is mainly in the scheduler loop.
+SLVT cells are at most 35% of each level's cells. Synthesis maps to the L and R cells only, so SLVT cells are placed
+by repair alone, where a path needs them, which is mainly in the scheduler loop.
 
 Contexts
 --------
@@ -399,3 +400,6 @@ Changes from the architecture plan
        its return register instead of selecting among them, which shortens the return path in cycle 4.
    * - return buffer depth 8
      - The plan asked for 6 entries or more. The reasons for 8 are given under Pipeline.
+   * - 4 scan chains per partition
+     - The plan set 3 from an estimate of 770 flops. The partition's first synthesis has 1,517, and 3 chains
+       would exceed 500 flops each.
