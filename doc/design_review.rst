@@ -44,7 +44,7 @@ First review
      - A bank held busy one pick too long caps eight interleaved column walks at 2.5 accesses a cycle.
      - serious
      - A read or full write holds its bank for exactly the next pick, an element write for the next two.
-     - open
+     - ``model/grant_pipeline.m``; workload run open
    * - DR-5
      - With one return entry reserved per element, a packed read walk fills the buffer before its first operand
        completes and deadlocks.
@@ -123,7 +123,7 @@ Second review
      - A read walk that stays in one bank keeps a write to that bank waiting without limit.
      - serious
      - A bank taken by a read from an otherwise eligible write is held against reads until the write is granted.
-     - open
+     - ``model/grant_pipeline.m``; bench run open
    * - R2-3
      - The two domains can disagree on whether both resets were asserted, which gives a false commit.
      - serious
