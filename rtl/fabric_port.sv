@@ -43,13 +43,6 @@ module fabric_port
   localparam int SLOTS = 3;
   localparam logic [6:0] FULL_CREDITS = 7'(QUEUE_DEPTH);
 
-  typedef struct packed {
-    logic             routed;
-    logic [CTX_W-1:0] context_index;
-    logic [4:0]       color;
-    logic [31:0]      data;
-  } head_entry_t;
-
   // ingress input register
   logic        in_valid;
   logic [31:0] in_data;
@@ -71,12 +64,23 @@ module fabric_port
   logic [63:0] ingress_read_data;
 
   // prefetched head
-  head_entry_t incoming;
-  head_entry_t slot [SLOTS];
-  head_entry_t refreshed [SLOTS];
-  head_entry_t shifted [SLOTS];
+  logic             incoming_routed;
+  logic [CTX_W-1:0] incoming_context;
+  logic [4:0]       incoming_color;
+  logic [31:0]      incoming_data;
   logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_routed;
+  logic [CTX_W-1:0] slot_context [SLOTS];
+  logic [4:0]       slot_color [SLOTS];
+  logic [31:0]      slot_data [SLOTS];
+  logic [SLOTS-1:0] refreshed_routed;
+  logic [CTX_W-1:0] refreshed_context [SLOTS];
   logic [SLOTS-1:0] shifted_valid;
+  logic [SLOTS-1:0] shifted_routed;
+  logic [CTX_W-1:0] shifted_context [SLOTS];
+  logic [4:0]       shifted_color [SLOTS];
+  logic [31:0]      shifted_data [SLOTS];
+  logic [SLOTS-1:0] fill;
   logic        discard;
   logic        pop_any;
   logic [6:0]  count_after_write;
@@ -165,47 +169,67 @@ module fabric_port
   end
 
   // look up the arriving head
+  assign incoming_color = ingress_read_data[36:32];
+  assign incoming_data = ingress_read_data[31:0];
+
   always_comb begin
-    incoming.color = ingress_read_data[36:32];
-    incoming.data = ingress_read_data[31:0];
-    incoming.routed = 1'b0;
-    incoming.context_index = '0;
+    incoming_routed = 1'b0;
+    incoming_context = '0;
     for (int color = 0; color < ROUTES; color++) begin
-      if (incoming.color == 5'(color)) begin
-        incoming.routed = route_valid[color];
-        incoming.context_index = route_context[color];
+      if (incoming_color == 5'(color)) begin
+        incoming_routed = route_valid[color];
+        incoming_context = route_context[color];
       end
     end
-    if (route_write & route_in_range & (route_write_color == incoming.color)) begin
-      incoming.routed = route_write_valid;
-      incoming.context_index = route_write_context;
+    if (route_write & route_in_range & (route_write_color == incoming_color)) begin
+      incoming_routed = route_write_valid;
+      incoming_context = route_write_context;
     end
   end
 
   // apply route writes to held heads
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
-      refreshed[index] = slot[index];
-      if (route_write & route_in_range & (route_write_color == slot[index].color)) begin
-        refreshed[index].routed = route_write_valid;
-        refreshed[index].context_index = route_write_context;
+      if (route_write & route_in_range & (route_write_color == slot_color[index])) begin
+        refreshed_routed[index] = route_write_valid;
+        refreshed_context[index] = route_write_context;
+      end else begin
+        refreshed_routed[index] = slot_routed[index];
+        refreshed_context[index] = slot_context[index];
       end
     end
   end
 
   // drop an unrouted head
-  assign discard = slot_valid[0] & ~slot[0].routed & ~srst;
+  assign discard = slot_valid[0] & ~slot_routed[0] & ~srst;
   assign pop_any = ingress_pop | discard;
 
-  // shift on a pop and fill behind the last valid slot
+  // shift on a pop
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
       if (pop_any & (index < SLOTS - 1)) begin
-        shifted[index] = refreshed[(index + 1) % SLOTS];
         shifted_valid[index] = slot_valid[(index + 1) % SLOTS];
+        shifted_routed[index] = refreshed_routed[(index + 1) % SLOTS];
+        shifted_context[index] = refreshed_context[(index + 1) % SLOTS];
+        shifted_color[index] = slot_color[(index + 1) % SLOTS];
+        shifted_data[index] = slot_data[(index + 1) % SLOTS];
       end else begin
-        shifted[index] = refreshed[index];
         shifted_valid[index] = slot_valid[index] & ~pop_any;
+        shifted_routed[index] = refreshed_routed[index];
+        shifted_context[index] = refreshed_context[index];
+        shifted_color[index] = slot_color[index];
+        shifted_data[index] = slot_data[index];
+      end
+    end
+  end
+
+  // fill behind the last valid slot
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (index == 0) begin
+        fill[index] = ingress_read_pending & ~shifted_valid[index];
+      end else begin
+        fill[index] = ingress_read_pending & ~shifted_valid[index] & shifted_valid[index - 1];
       end
     end
   end
@@ -214,24 +238,27 @@ module fabric_port
     for (int index = 0; index < SLOTS; index++) begin
       if (srst) begin
         slot_valid[index] <= 1'b0;
-      end else if (index == 0) begin
-        slot_valid[index] <= shifted_valid[index] | ingress_read_pending;
       end else begin
-        slot_valid[index] <= shifted_valid[index] | (ingress_read_pending & shifted_valid[index - 1]);
+        slot_valid[index] <= shifted_valid[index] | fill[index];
       end
-
-      if (index == 0) begin
-        slot[index] <= (ingress_read_pending & ~shifted_valid[index]) ? incoming : shifted[index];
+      if (fill[index]) begin
+        slot_routed[index] <= incoming_routed;
+        slot_context[index] <= incoming_context;
+        slot_color[index] <= incoming_color;
+        slot_data[index] <= incoming_data;
       end else begin
-        slot[index] <= (ingress_read_pending & ~shifted_valid[index] & shifted_valid[index - 1]) ? incoming : shifted[index];
+        slot_routed[index] <= shifted_routed[index];
+        slot_context[index] <= shifted_context[index];
+        slot_color[index] <= shifted_color[index];
+        slot_data[index] <= shifted_data[index];
       end
     end
   end
 
   assign ingress_head_valid = slot_valid[0];
-  assign ingress_head_routed = slot[0].routed;
-  assign ingress_head_context = slot[0].context_index;
-  assign ingress_head_data = slot[0].data;
+  assign ingress_head_routed = slot_routed[0];
+  assign ingress_head_context = slot_context[0];
+  assign ingress_head_data = slot_data[0];
 
   // count queued wavelets
   assign count_after_write = ingress_count + 7'(ingress_write);
