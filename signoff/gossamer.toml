@@ -1,0 +1,89 @@
+# Gossamer top-level sign-off
+include = "signoff/gossamer.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/gossamer/results/asap7/gossamer/base"
+partition = "build/flow/bank_group/results/asap7/bank_group/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gossamer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gossamer_shift.sdc"]
+
+# SRAM and regfile macros, with the project's own behavioural models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# hardened partition, placed four times
+[[macro]]
+name = "bank_group"
+lef = "$partition/bank_group.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/bank_group_slow.lib", typical = "$partition/bank_group_typical.lib", fast = "$partition/bank_group_fast.lib" }
+
+# Scan flops are swapped in and stitched by location after placement, so the chains' ports are compared in
+# functional mode only.
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
+
+# test_mode reaches the partitions so that both levels share one scan interface, and nothing reads it yet.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset bypass or test mux reads test_mode, and the port stays for the common scan interface"
+
+# commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request_toggle"]
+reason = "request toggle of a ring commit, sampled by sync_2ff in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_store.commit_acknowledge_toggle"]
+reason = "acknowledge toggle of a ring commit, sampled by sync_2ff in the ring_clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commit_kind", "commit_index", "commit_descriptor", "commit_route_color", "commit_route_valid", "commit_route_context", "commit_control"]
+reason = "commit staging, held stable from the request toggle until the acknowledge returns; the clk side reads it only while its synchronised request differs from its acknowledge"
+
+# status read back over the ring, one bit at a time
+[[crossing]]
+scheme = "synchroniser"
+from = ["main_reset_hold", "status_illegal", "status_unrouted", "status_active"]
+reason = "static status bits, each crossed on its own through sync_2ff; no bit depends on another"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset and their combination assert asynchronously at reset_sync and release through its two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive by the tester while the chains shift"
