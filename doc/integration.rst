@@ -63,10 +63,23 @@ rules below.
 #. A reset of ``rst_n`` alone aborts every walk without a ``core_done``, so the core must drop its own record of
    running walks when it resets the router.
 
-.. admonition:: Open item
+Each reset input clears its synchroniser asynchronously, and the internal reset then lasts at least two cycles
+of its domain's clock however short the input pulse was. The minimum widths below keep every pulse well above the
+synchroniser's own limit, so that both domains see the same combined reset. Both clocks must run while a reset is
+asserted and for four cycles of their own clock after it is released.
 
-   The minimum pulse widths of ``rst_n`` and ``ring_rst_n`` alone, and the minimum time for which both must be low
-   together to count as a reset of both domains, are stated here once the RTL of the reset block is final.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - reset
+     - minimum width
+   * - ``rst_n`` alone
+     - 2 ``clk`` cycles
+   * - ``ring_rst_n`` alone
+     - 2 ``ring_clk`` cycles
+   * - both domains
+     - both inputs low together for 2 ``ring_clk`` cycles
 
 Programming over the ring
 -------------------------

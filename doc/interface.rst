@@ -289,8 +289,10 @@ Each port has a return buffer of 8 operand entries (``RET_DEPTH``). The grant th
 entry, and the operand's later elements are merged into that entry. Entries are delivered in the order in which they
 were reserved, and ``core_rdN_valid`` is high while the head entry is complete. Operands of different contexts can
 therefore interleave on one port, and ``core_rdN_ctx`` tells them apart. The operands of one context arrive in walk
-order. Grant to operand data takes 6 cycles without contention, and a port sustains one operand a cycle while the
-core keeps ``core_rdN_ready`` high.
+order. An operand is valid in the sixth cycle after the grant of the element that completes it, so grant to operand data
+takes 6 cycles without contention. ``core_rdN_valid`` then stays high with the same operand until
+``core_rdN_ready`` is high, and the data, context and last outputs hold their values while valid is low. A port
+sustains one operand a cycle while the core keeps ``core_rdN_ready`` high.
 
 Core write port
 ---------------
@@ -363,18 +365,22 @@ Ingress
 
 An ingress wavelet transfers in every cycle in which ``fabric_in_valid`` is high. The sender sends only while it
 holds a credit, and it holds 64 after a reset of both domains, one for each entry of the ingress queue. Wavelets
-are written into the queue and leave it from the head in arrival order. A head wavelet whose color is routed to a
+are written into the queue and leave it from the head in arrival order, at most one a cycle. A wavelet on the port
+in cycle n reaches the head, and can be written or discarded, in cycle n+4 at the earliest. A head wavelet whose color is routed to a
 context leaves when that context's write of it is granted. One that is routed to a context that has no fabric
 write walk running waits at the head, and so does every wavelet behind it.
 
 A head wavelet whose color has no valid route entry is discarded, and the sticky status bit UNROUTED is set.
 Colors 24 to 31 are never routed. Every wavelet that leaves the queue, written or discarded, owes the sender one
-credit. ``fabric_in_credit`` returns one credit in each cycle in which it is high, at most one a cycle, and a credit
-counts as returned only in a cycle in which the port is actually driven high.
+credit. ``fabric_in_credit`` returns one credit in each cycle in which it is high, and a credit counts as returned
+only in a cycle in which the port is actually driven high. The credit of a wavelet that leaves the queue in cycle n
+is returned in cycle n+2 at the earliest, and owed credits are returned back to back.
 
 The route table has 24 entries, one for each color from 0 to 23, each holding a valid bit and a context. You write
 an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect,
-and one that names a context of ``CONTEXTS`` or more writes the entry as not valid.
+and one that names a context of ``CONTEXTS`` or more writes the entry as not valid. A wavelet is routed when it
+reaches the head, by the table as it stands at the start of that cycle, so a route commit also applies to wavelets
+already queued.
 
 Egress
 ~~~~~~
@@ -382,13 +388,18 @@ Egress
 Each fabric read grant reserves one place in the 64-entry egress queue, and wavelets leave in the order of their
 grants, with the color from word 5 of the walk's descriptor. The router holds 64 egress credits after a reset of
 both domains. It drives ``fabric_out_valid`` only while it holds a credit and spends one for each wavelet driven.
-Each cycle in which ``fabric_out_credit`` is high returns one.
+Each cycle in which ``fabric_out_credit`` is high returns one. A fabric read granted in cycle g is driven in cycle
+g+8 at the earliest, and a credit returned in cycle n can let a wavelet be driven in cycle n+4 at the earliest.
+Because a wavelet is read from the queue only against a credit that no wavelet in flight to the port has taken,
+the link sends one wavelet a cycle only while the router holds at least 3 credits. ``fabric_out_data`` and
+``fabric_out_color`` hold their last values while ``fabric_out_valid`` is low.
 
 Register ring
 -------------
 
-Ring transactions travel on ``ring_clk``. Every transaction that arrives on ``ring_in`` leaves on ``ring_out`` one
-``ring_clk`` cycle later. The hop count in address bits [15:10] decides what this node does with it.
+Ring transactions travel on ``ring_clk``. Every transaction that arrives on ``ring_in``, a local one too, leaves on
+``ring_out`` exactly one ``ring_clk`` cycle later. The hop count in address bits [15:10] decides what this node
+does with it. A local read returns the register's value in the cycle in which the transaction arrives.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +454,9 @@ Registers are 32-bit words at word address [9:0].
      - R
      - 0x5341_0001
 
-Other addresses, and the write-only registers, read as 0 and ignore writes. When a sticky bit is set and cleared in
-one cycle, it stays set.
+Other addresses and the write-only registers read as 0, and writes to STATUS, ID and other addresses are ignored.
+DESC_WORD0 to DESC_WORD7 read back all 32 bits as written, reserved bits included, and ROUTE_STAGE reads back its
+three fields with the other bits zero. When a sticky bit is set and cleared in one cycle, it stays set.
 
 .. list-table::
    :header-rows: 1
@@ -465,18 +477,22 @@ one cycle, it stays set.
 
 Each status bit from the ``clk`` domain is crossed alone through a two-flop synchroniser, so a read of STATUS can
 show bits of different ``clk`` cycles and lags the ``clk`` domain by the synchroniser's two ``ring_clk``
-cycles.
+cycles. In the first two ``ring_clk`` cycles after a reset of the ring domain, STATUS reads MAIN_RESET as 1 and
+ILLEGAL, UNROUTED and the active bits as 0.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
-A write to DESC_COMMIT, ROUTE_COMMIT or CONTROL_COMMIT sets BUSY and flips a request toggle. The ``clk`` domain
+A write to DESC_COMMIT, ROUTE_COMMIT or CONTROL_COMMIT flips a request toggle, and BUSY reads as set from the next
+``ring_clk`` cycle. The ``clk`` domain
 sees the toggle through a synchroniser, performs the commit (a descriptor store write, a route table write or the
 clearing of sticky bits) in one cycle and flips its acknowledge toggle. A commit that is pending when ``rst_n``
-is asserted, or that arrives during that reset, is performed in the first cycle after the reset ends. BUSY clears when the ring domain sees that toggle through
-its own synchroniser. The staging registers are held until then. While BUSY is set, writes to the staging and commit
-registers are ignored, so you must poll STATUS until BUSY is clear before the next staging write. Integration notes
-give the programming sequence.
+is asserted, or that arrives during that reset, is performed in the first cycle after the reset ends, so BUSY stays
+set while the ``clk`` domain is in reset. BUSY clears when the ring domain sees the acknowledge toggle through its
+own synchroniser, about 2 ``clk`` and 3 ``ring_clk`` cycles after the commit write. While BUSY is set, writes to
+the staging and commit registers are ignored, so you must poll STATUS until BUSY is clear before the next staging
+write. A commit does not clear the staging, so you can commit the same descriptor or route again, for example to a
+second index. :doc:`integration` gives the programming sequence.
 
 Resets
 ------
@@ -506,18 +522,24 @@ own domain. A third reset, the combined reset, is asserted only while both ``rst
 The descriptor store is an SRAM and keeps its contents through every reset, so you must write each descriptor that
 you use after power-up.
 
-While the ``clk`` domain is in reset, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low.
-They drop in the first cycle after the reset is seen, one cycle before the logic behind them enters reset, so no
-transfer completes on the reset edge. The counters of credits owed and of egress credits keep counting through a
-reset of ``rst_n`` alone.
+When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low from
+cycle a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on
+the reset edge. Outputs that were already valid can still transfer in cycles a+1 and a+2:
+``core_rd0_valid``, ``core_rd1_valid`` and ``fabric_out_valid`` are low from cycle a+3, and a wavelet driven in
+a+1 or a+2 costs its credit. A wavelet that arrives in cycle a+1 is queued and flushed, and owes its credit like
+every other flushed wavelet. The counters of credits owed and of egress credits keep counting through a reset of
+``rst_n`` alone. After a reset of ``rst_n`` the data, context and last outputs of the core read ports and the data
+and color of the egress link are zero.
+
+A reset of ``ring_rst_n`` alone stops all forwarding, and ``ring_out_valid``, ``ring_out_write``,
+``ring_out_addr`` and ``ring_out_data`` are zero while it lasts.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. admonition:: Open item
-
-   The cycle counts below are filled in from the RTL. Until then the table shows only the structure, which is a
-   reset synchroniser of two flops followed by two plain stages in each domain.
+Each domain releases its reset through a synchroniser of two flops and two plain stages. The ports are enabled
+from the first plain stage and the logic leaves reset at the second, so every port accepts its first transfer in
+the cycle in which the logic behind it has left reset.
 
 .. list-table::
    :header-rows: 1
@@ -529,16 +551,16 @@ First transfer after a reset
        input high as cycle 0
    * - ``core_start``
      - ``rst_n``
-     - open
+     - 4
    * - ``core_wr``
      - ``rst_n``
-     - open
-   * - ``fabric_in`` (first credit returned)
+     - 4, once a core write walk is running
+   * - ``fabric_in_credit`` (first owed credit returned)
      - ``rst_n``
-     - open
+     - 4
    * - ``ring_in``
      - ``ring_rst_n``
-     - open
+     - 4 (``ring_clk``), transactions in ``ring_clk`` cycles 0 to 3 are dropped
 
 Requests that meet on one resource
 ----------------------------------
@@ -561,8 +583,9 @@ Requests that meet on one resource
      - The store does one access a cycle and the commit goes first. A load served before the commit's write reads
        the whole old descriptor and one served after it the whole new one, never a mix. Which one a load gets
        depends on the crossing and is free.
-   * - a route commit for the color of the ingress head wavelet
-     - The head is routed by the table as it stands in the cycle of the pick. Which entry it meets is free.
+   * - a route commit for the color of a queued wavelet
+     - The wavelet is routed by the table as it stands at the start of the cycle in which it reaches the head, and
+       a route write applies from the next cycle. Seen from the ring, which entry it meets is free.
    * - two or three walks ending in one pick
      - Each is reported once on ``core_done``, one a cycle, in round-robin order, which is free.
    * - the ingress walk and core write walks on the write grant
