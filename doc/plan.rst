@@ -164,11 +164,11 @@ The readies therefore drop one cycle before the logic behind them enters reset, 
 every functional register synchronously. An asynchronous assertion would arrive at an arbitrary point of the
 cycle and could corrupt state that must survive a reset of one domain, such as the credits-owed counter.
 
-The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. It feeds a ``reset_sync`` in each
-domain, which gives ``both_srst``. Because each domain derives it from the same input, the two domains cannot
+The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. In each domain it passes the same
+``reset_sync`` and two plain stages as the domain's own reset, which gives ``both_srst``. Because each domain derives it from the same input, the two domains cannot
 disagree on whether both resets were asserted. ``both_srst`` clears only the commit toggles, their synchronisers,
 the ring staging registers, the egress credit counter and the ingress credits-owed counter. The top holds four
-``reset_sync`` instances and drives ``rst_n`` of the partitions from the ``clk`` domain's ``srst``. The minimum
+``reset_sync`` instances and drives ``rst_n`` of the partitions from the second plain stage of the ``clk`` domain. The minimum
 pulse widths that you must respect are given in :doc:`integration`.
 
 Scan
