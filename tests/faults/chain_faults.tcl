@@ -1,0 +1,47 @@
+# deliberate test bug: damages the scan chains of a copy of a database, for scripts/chain_check.sh --selftest.
+# FAULT=cut disconnects the scan input of one flop in the middle of chain 0. FAULT=join hangs chain 1 onto the
+# end of chain 0 in place of scan_out[0], so that chain 0 holds both, longer than 500 flops, and ends at the
+# wrong port.
+
+read_db $::env(FAULT_ODB)
+set block [ord::get_db_block]
+
+# Find the first scan input behind a net, through buffers
+proc first_scan_input {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    error "no scan input found behind [$net getName]"
+}
+
+switch $::env(FAULT) {
+    cut {
+        set iterm [first_scan_input [[$block findBTerm "scan_in\[0\]"] getNet]]
+        for {set step 0} {$step < 100} {incr step} {
+            set iterm [first_scan_input [[[$iterm getInst] findITerm QN] getNet]]
+        }
+        puts "chain_faults: cut the scan input of [[$iterm getInst] getName]"
+        $iterm disconnect
+    }
+    join {
+        set tail_port [$block findBTerm "scan_out\[0\]"]
+        set tail_net [$tail_port getNet]
+        $tail_port disconnect
+        set head [first_scan_input [[$block findBTerm "scan_in\[1\]"] getNet]]
+        puts "chain_faults: hang [[$head getInst] getName] onto [$tail_net getName]"
+        $head disconnect
+        $head connect $tail_net
+    }
+    default {
+        error "unknown fault $::env(FAULT)"
+    }
+}
+write_db $::env(FAULT_OUT)
