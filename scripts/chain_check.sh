@@ -58,6 +58,7 @@ run() {
   CHAIN_LEVEL=$level CHAIN_ODB=$database CHAIN_OUT=$out CHAIN_PARTITION=$partition \
     timeout 1800 openroad -no_init -no_splash -exit scripts/chain_check.tcl > "$log" 2>&1
   local status=$?
+  echo "$database" > "$out/source.txt"
   grep -E "^(chain_check|FIGURE)|ERROR|Error" "$log" || true
   return $status
 }
