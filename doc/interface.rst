@@ -270,9 +270,9 @@ round-robin among the contexts, so either can delay a load. Route and control co
 
 A walk ends in the cycle in which its last element is granted, or in which it checks an illegal descriptor. Each
 context then sets its own done-pending bit, and from the next cycle ``core_done_valid`` reports one pending
-context a cycle, round-robin, with its number on ``core_done_ctx``. A walk started in cycle n on an illegal
-descriptor is reported in cycle n+3 at the earliest. Up to three walks can end in one pick, so a report can come
-up to ``CONTEXTS`` - 1 cycles after the earliest. Note that the end of a read walk is reported before its last operands have reached the core port, and the
+context a cycle, round-robin, with its number on ``core_done_ctx``. Up to three walks can end in one pick, and
+several completions can be pending, so a walk that ends in cycle g is reported in one of the cycles g+1 to
+g+``CONTEXTS``. A walk started in cycle n on an illegal descriptor is reported in cycle n+3 at the earliest. Note that the end of a read walk is reported before its last operands have reached the core port, and the
 end of a write walk before its last bank write. Accesses to one bank take effect in grant order, so a walk that you
 start after a ``core_done`` sees every write of the ended walk.
 
@@ -477,8 +477,8 @@ three fields with the other bits zero. When a sticky bit is set and cleared in o
 
 Each status bit from the ``clk`` domain is crossed alone through a two-flop synchroniser, so a read of STATUS can
 show bits of different ``clk`` cycles and lags the ``clk`` domain by the synchroniser's two ``ring_clk``
-cycles. In the first two ``ring_clk`` cycles after a reset of the ring domain, STATUS reads MAIN_RESET as 1 and
-ILLEGAL, UNROUTED and the active bits as 0.
+cycles. In the first two ``ring_clk`` cycles that accept transactions after a reset of the ring domain (cycles 4
+and 5 of the release), STATUS reads MAIN_RESET as 1 and ILLEGAL, UNROUTED and the active bits as 0.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -531,8 +531,13 @@ every other flushed wavelet. The counters of credits owed and of egress credits 
 ``rst_n`` alone. After a reset of ``rst_n`` the data, context and last outputs of the core read ports and the data
 and color of the egress link are zero.
 
-A reset of ``ring_rst_n`` alone stops all forwarding, and ``ring_out_valid``, ``ring_out_write``,
-``ring_out_addr`` and ``ring_out_data`` are zero while it lasts.
+When ``ring_rst_n`` falls in ``ring_clk`` cycle a, transactions that arrive from cycle a+2 on are dropped, and
+``ring_out_valid``, ``ring_out_write``, ``ring_out_addr`` and ``ring_out_data`` are zero from cycle a+3 until the
+release.
+
+The memory and the descriptor store keep their contents through every reset. An element write granted before
+the ``clk`` domain entered reset either lands whole or not at all, and the rest of its row keeps its value. Which of
+an aborted walk's last writes land is free.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

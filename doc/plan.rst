@@ -227,6 +227,10 @@ routed on M1 to M5. It is sized from the partition's own first synthesis. With a
 banks of 16.72 x 84 um add 5,618 um², so the outline area is (A + 5,618) / 0.52, its height is the square root
 of that area divided by 1.5, and its width is 1.5 times the height.
 
+The first synthesis has 14,980 cells in 1,698 um², with 1,517 flops and 18 clock gates. Replacing the flops by
+scan flops adds 0.073 um² each, so A is 1,809 um², 1.6 times the plan's count, mostly because the plan counted
+about 770 flops. The outline is rounded up to whole rows (0.27 um) and sites (0.054 um).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -236,28 +240,32 @@ of that area divided by 1.5, and its width is 1.5 times the height.
      - first synthesis
    * - cell area A
      - 1,100 um²
-     - open
+     - 1,809 um²
    * - outline
      - 139.2 x 92.8 um
-     - open
+     - 146.232 x 97.470 um (361 rows)
+   * - utilization with scan flops
+     - 52%
+     - 52.1%
    * - logic channel, each
      - 36.2 um
-     - open
+     - 39.676 um
    * - band above the banks
      - 8.8 um
-     - open
+     - 13.47 um
 
 The banks stand flush with the south edge. Their pins are on the west edge on M4, so the west bank of each pair is
 mirrored (MY) to face its partner across a logic channel. From west to east the order is bank 0 (MY), channel,
 bank 1, bank 2 (MY), channel, bank 3, which makes each channel (W - 4 x 16.72) / 2 wide. Each channel holds its
-pair's request registers, read-modify-write, alignment and return registers. At the plan's count a channel holds
-550 um² of cells in 36.2 x 84 um, which leaves room for the register rows along the bank pins.
+pair's request registers, read-modify-write, alignment and return registers, about 905 um² of cells in
+39.676 x 84 um and the band above it.
 
 The banks block M1 to M4 and leave only the band above them, so no bus runs east to west inside the partition.
-Each pair's port group lies on the north edge directly above its channel, and its wires enter and leave vertically
-on M3 and M5. A group has 449 signal pins: 21 for each read request, 149 for the write request and 129 for each
-read return. Over a 36 um channel, pins on every second track of M3 (0.036 um pitch) and M5 (0.048 um pitch) give
-875 places, about twice what is needed.
+Each pair's port group lies on the north edge directly above its channel, 1 um clear of the banks' edges, and its
+wires enter and leave vertically on M3 and M5. A group has 449 signal pins: 21 for each read request, 149 for the
+write request and 129 for each read return. Over the 37.7 um of a group, pins on every second track of M3
+(0.036 um pitch) and M5 (0.048 um pitch) give 915 places, about twice what is needed. Clock, reset and scan pins
+lie on the north edge between the two groups, over banks 1 and 2.
 
 Top level
 ~~~~~~~~~
@@ -274,22 +282,22 @@ edge below the central channel, and their wires reach the ring node through that
 
    * - size
      - derivation
-   * - array width, 290.4 um
-     - 2 x 139.2 um + 12 um channel
-   * - array height, 197.6 um
-     - 2 x 92.8 um + 12 um channel
+   * - array width, 304.5 um
+     - 2 x 146.232 um + 12 um channel
+   * - array height, 206.9 um
+     - 2 x 97.470 um + 12 um channel
    * - north band, 49 um
      - descriptor store height 46.8 um + 2.2 um halo
-   * - die, about 300 x 257 um
+   * - die, about 315 x 266 um
      - array and band with a margin of 5 um on every side for the pins and the grid edge
 
-At the plan's average of 0.147 um² a cell, the top's 16,000 cells take about 2,350 um², and the descriptor store
-and the two queues take 2,024 um², so the band is filled to about 30% and leaves room for the request registers
-and the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row
-and drop to the port groups at the partitions' north edges. Each south partition needs 188 shared request wires,
-6 valid bits and 516 return wires. The 1,420 wires to the south row fill about 33% of the M7 tracks over the two
-north partitions (0.064 um pitch over 278 um). These sizes are recomputed from the first synthesis and the outline
-joins the limits at RTL freeze.
+At the plan's average of 0.147 um² a cell, the top's estimated 16,000 cells take about 2,350 um², and the
+descriptor store and the two queues take 2,024 um², so the band is filled to about 29% and leaves room for the
+request registers and the repeaters of the buses. The request and return buses to the south row run on M6 and M7
+over the north row and drop to the port groups at the partitions' north edges. Each south partition needs 188
+shared request wires, 6 valid bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7
+tracks over the two north partitions (0.064 um pitch over 292.5 um). The top's sizes are recomputed from its own
+first synthesis, and the outline joins the limits at RTL freeze.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +324,8 @@ and the partition 45%.
      - 0.500 ns
 
 Every partition output is driven straight from a register and every request input goes straight to one, so the
-partition's 0.500 ns holds one flop and wire.
+partition's 0.500 ns (0.470 ns after the setup uncertainty) holds a port buffer and the wire to one flop. The
+minimum delays are 0, so that the partition is hold-safe on its own.
 
 Power
 -----
