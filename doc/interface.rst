@@ -519,9 +519,6 @@ own domain. A third reset, the combined reset, is asserted only while both ``rst
      - Everything is cleared, including the commit toggles and their synchronisers, the staging registers and both
        credit counters. The sender then holds 64 ingress credits and the router holds 64 egress credits.
 
-The descriptor store is an SRAM and keeps its contents through every reset, so you must write each descriptor that
-you use after power-up.
-
 When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low from
 cycle a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on
 the reset edge. Outputs that were already valid can still transfer in cycles a+1 and a+2:
@@ -535,16 +532,17 @@ When ``ring_rst_n`` falls in ``ring_clk`` cycle a, transactions that arrive from
 ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr`` and ``ring_out_data`` are zero from cycle a+3 until the
 release.
 
-The memory and the descriptor store keep their contents through every reset. An element write granted before
+The memory and the descriptor store keep their contents through every reset, so after power-up you must write
+every descriptor that you use. An element write granted before
 the ``clk`` domain entered reset either lands whole or not at all, and the rest of its row keeps its value. Which of
 an aborted walk's last writes land is free.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each domain releases its reset through a synchroniser of two flops and two plain stages. The ports are enabled
-from the first plain stage and the logic leaves reset at the second, so every port accepts its first transfer in
-the cycle in which the logic behind it has left reset.
+Each domain releases its reset through a synchroniser of two flops and two plain stages, and its logic leaves
+reset in cycle 4. The readies and the ingress credit stay low until then, so no port accepts a transfer while the
+logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +557,7 @@ the cycle in which the logic behind it has left reset.
      - 4
    * - ``core_wr``
      - ``rst_n``
-     - 4, once a core write walk is running
+     - 7 at the earliest, when a core write walk started in cycle 4 becomes active
    * - ``fabric_in_credit`` (first owed credit returned)
      - ``rst_n``
      - 4
