@@ -3,9 +3,10 @@ Gossamer-SAR design review
 
 The architecture plan was reviewed before design work by reviewers who had no part in it, and a second review
 worked further cases through the plan. Every finding below was fixed in the specification (:doc:`interface` and
-:doc:`plan`) unless the table says otherwise. The last column names the bench run (``tb/``), the Murphi model
-(``model/``, described in :doc:`models`) or the flow run (``runs/``) that covers the finding. A row marked open
-has no such test or run in the repository yet.
+:doc:`plan`) unless the table says otherwise. The last column names the bench run (``+test=NAME`` of the top-level
+testbench in ``tb/``), the Murphi model (``model/``, described in :doc:`models`), the project's own check
+(``scripts/``) or the flow run (``runs/``) that covers the finding. What is marked open has no such test or run in
+the repository yet.
 
 First review
 ------------
@@ -25,88 +26,81 @@ First review
      - serious
      - Toggles, their synchronisers and the staging clear only on the combined reset. A pending commit completes
        exactly once.
-     - ``model/fabric_link.m``; bench runs open
+     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring``
    * - DR-2
      - After ``rst_n`` alone, reissuing 64 ingress credits overruns the queue and reissuing none loses the credits
        of the flushed wavelets.
      - serious
      - Egress credit and ingress credits-owed counters clear only on the combined reset. Every flushed or dropped
        wavelet owes a credit.
-     - ``model/fabric_link.m``; bench run open
+     - ``model/fabric_link.m``; bench run ``reset_main``
    * - DR-3
      - Clock gates inserted by synthesis gate out the synchronous reset, so a context stays active through reset,
        and a gate whose enable is 0 stops scan shift.
      - serious
      - Gates instantiated through ``clock_gate`` with the reset in the enable and ``scan_en`` on the test enable.
        Synthesis inserts none.
-     - open
+     - bench runs ``reset_main``, ``reset_ring`` (netlist runs open); ``scripts/scan_shift_sim.sh``
    * - DR-4
      - A bank held busy one pick too long caps eight interleaved column walks at 2.5 accesses a cycle.
      - serious
      - A read or full write holds its bank for exactly the next pick, an element write for the next two.
-     - ``model/grant_pipeline.m``; workload run open
+     - ``model/grant_pipeline.m``; bench run ``workload``
    * - DR-5
      - With one return entry reserved per element, a packed read walk fills the buffer before its first operand
        completes and deadlocks.
      - serious
      - Only the grant that starts an operand reserves an entry.
-     - open
+     - bench runs ``elements``, ``stall``
    * - DR-6
      - The partition outline was sized from an estimate, and at 52% the plan's own count leaves 8.5 um above the
        banks, too little for two 40 um channels.
      - serious
      - Outline sized from the partition's first synthesis, with the channels re-planned.
-     - open
+     - ``scripts/check_floorplan.tcl``; run record open
    * - DR-7
      - A single port group at the east end needs about 450 east-west wires above the banks, 114% of the M4
        tracks there.
      - serious
      - One port group above each pair's channel, with buses entering vertically.
-     - open
+     - open (global route of ``bank_group``)
    * - DR-8
      - ``rst_n`` falls mid-cycle, a registered ready stays high to the next edge, and a start is lost in the reset.
      - moderate
      - Readies and the ingress credit drop at the first stage after the reset synchroniser (R2-4).
-     - open
+     - bench run ``reset_main``
    * - DR-9
      - A fabric walk of 128-bit elements reserves one egress place per grant but needs four wavelets.
      - moderate
      - A fabric endpoint with elements wider than 32 bits is an illegal descriptor.
-     - open
+     - bench run ``illegal``
    * - DR-10
      - A one-entry write buffer with a registered ready takes an operand every second cycle.
      - moderate
      - Two entries per context, ready registered.
-     - open
+     - bench run ``peak``
    * - DR-11
      - Two walks ending in one pick share one ``core_done`` report, so one completion is lost.
      - moderate
      - A done-pending bit per context, reported round-robin.
-     - open
+     - bench run ``links``
    * - DR-12
      - 7 top chains cannot hold 4,650 flops, and 12 chains per partition put 24 scan pins into a frozen abstract.
      - moderate
      - Chain counts set from flop counts: 14 on ``clk`` and 1 on ``ring_clk`` at the top, and 4 per partition
        for its 1,517 flops.
-     - open
+     - ``scripts/chain_check.sh``, ``scripts/scan_shift_sim.sh``
    * - DR-13
      - A late read ready that enters ahead of three serial pickers leaves about 590 ps for 23 gate levels.
      - moderate
      - Read picks computed for the four ready combinations and selected by the readies.
-     - open
+     - open (trace comparison, placed timing)
    * - DR-14
      - A partition IR run fed over whole straps misses the drop along them, so both levels pass while the total
        exceeds 3%.
      - moderate
      - The partition's IR run is fed only at the top's via-stack points.
-     - open
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 35 9 29 20
+     - open (``signoff`` ir with ``power.sources``)
 
    * - id
      - failing case
@@ -118,7 +112,7 @@ Second review
        own write buffer.
      - serious
      - ``core_wr_ready`` and ``core_start_ready`` carry one registered bit per context.
-     - open
+     - bench runs ``workload``, ``peak``
    * - R2-2
      - A read walk that stays in one bank keeps a write to that bank waiting without limit.
      - serious
@@ -129,22 +123,22 @@ Second review
      - serious
      - One combined reset, low only while both inputs are low, into a reset synchroniser in each domain, with
        minimum pulse widths stated.
-     - ``model/fabric_link.m``; bench run open
+     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring``
    * - R2-4
      - Asynchronous reset assertion reaching synchronous logic can corrupt state that must survive, such as the
        credits-owed counter.
      - serious
      - Two plain flops after the synchroniser, readies dropped from the first, logic reset from the second.
-     - ``model/fabric_link.m``; bench run open
+     - ``model/fabric_link.m``; bench run ``reset_main``
    * - R2-5
      - Gating ``fabric_in_credit`` at reset destroys a credit that is no longer counted, and egress spends a credit
        on a wavelet that the reset removes.
      - serious
      - A credit counts as returned only when driven, and the egress counter is decremented only when a wavelet is
        driven.
-     - ``model/fabric_link.m``; bench run open
+     - ``model/fabric_link.m``; bench runs ``reset_main``, ``fabric``
    * - R2-6
      - A wavelet with an unrouted color blocks the ingress link.
      - serious
      - Discarded at the queue head, its credit returned, sticky status bit UNROUTED set.
-     - ``model/fabric_link.m``; bench run open
+     - ``model/fabric_link.m``; bench run ``fabric``
