@@ -1,0 +1,907 @@
+// Gossamer-SAR testbench runs
+
+  // Every context on an interleaved strided stream
+  task automatic test_workload();
+    int readers = CONTEXTS - 2;
+    int rows = 256 / CONTEXTS;
+    int written_rows = rows * 3 / 4;
+    int group = CONTEXTS * 256;
+    int rate;
+
+    report($sformatf("workload: filling the rows of %0d read streams", readers));
+    program_descriptor(63, make(0, 4, 1, ENDPOINT_WRITE, 16, 16, readers, 256, rows, group));
+    start_walk(CONTEXTS - 1, 63);
+    wait_done(CONTEXTS - 1);
+
+    report("workload: programming one stream a context");
+    for (int c = 0; c < readers; c++) begin
+      program_descriptor(c, make(c * 256, 4, 0, c % 2, 16, 16, rows, group));
+    end
+    for (int c = readers; c < CONTEXTS; c++) begin
+      program_descriptor(c, make(c * 256, 4, 1, ENDPOINT_WRITE, 16, 16, written_rows, group, 2, 0));
+    end
+
+    report("workload: starting every context");
+    for (int c = 0; c < CONTEXTS; c++) start_walk(c, c);
+    cycles(100);
+    window_accesses = 0;
+    window_cycles = 0;
+    window_open = 1;
+    cycles(1000);
+    window_open = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (current_walk[c] < 0) error($sformatf("workload: context %0d ended inside the window", c));
+    end
+    rate = window_accesses * 1000 / window_cycles;
+    report($sformatf("workload: %0d accesses in %0d cycles", window_accesses, window_cycles));
+    $display("FIGURE accesses_per_kcycle %0d", rate);
+    wait_quiet("workload");
+
+    report("workload: reading back the written rows");
+    for (int c = readers; c < CONTEXTS; c++) begin
+      program_descriptor(60 + c - readers, make(c * 256, 4, 0, c % 2, 16, 16, written_rows, group));
+    end
+    for (int c = readers; c < CONTEXTS; c++) start_walk(c, 60 + c - readers);
+    wait_quiet("workload read-back");
+  endtask
+
+  // Two reads and one write on distinct banks every cycle
+  task automatic test_peak();
+    int rate;
+
+    report("peak: filling both read regions");
+    fill('h0000, 256, 7);
+    fill('h1060, 256, 7);
+
+    report("peak: starting two read streams and one write stream");
+    program_descriptor(0, make('h0000, 4, 0, ENDPOINT_READ0, 256, 16, 6, 0));
+    program_descriptor(1, make('h1060, 4, 0, ENDPOINT_READ1, 256, 16, 6, 0));
+    program_descriptor(2, make('h30D0, 4, 1, ENDPOINT_WRITE, 256, 16, 6, 0));
+    start_walk(0, 0);
+    start_walk(1, 1);
+    start_walk(2, 2);
+    cycles(100);
+    window_accesses = 0;
+    window_cycles = 0;
+    window_open = 1;
+    cycles(1200);
+    window_open = 0;
+    for (int c = 0; c < 3; c++) begin
+      if (current_walk[c] < 0) error($sformatf("peak: context %0d ended inside the window", c));
+    end
+    rate = window_accesses * 1000 / window_cycles;
+    report($sformatf("peak: %0d accesses in %0d cycles", window_accesses, window_cycles));
+    $display("FIGURE peak_accesses_per_kcycle %0d", rate);
+    wait_quiet("peak");
+
+    report("peak: reading back the written region");
+    verify('h30D0, 256, 3, 4);
+  endtask
+
+  // Start to first operand on an idle router
+  task automatic test_latency();
+    int start;
+
+    report("latency: filling two rows");
+    fill('h2000, 32, 7);
+    program_descriptor(0, make('h2000, 4, 0, ENDPOINT_READ0, 1, 16));
+    program_descriptor(1, make('h2010, 4, 0, ENDPOINT_READ1, 4, 16));
+    program_descriptor(2, make('h2023, 0, 0, ENDPOINT_READ1, 1, 1));
+    program_descriptor(3, make('h20F8, 3, 0, ENDPOINT_READ0, 1, 8));
+    program_descriptor(4, make('h2040, 1, 0, ENDPOINT_READ0, 8, 2));
+    program_descriptor(5, colored(make('h2104, 2, 0, ENDPOINT_FABRIC, 3, -4), 9));
+
+    for (int i = 0; i < 4; i++) begin
+      report($sformatf("latency: single operand walk %0d on an idle router", i));
+      start_walk(i, i, 1);
+      wait_quiet("latency");
+    end
+
+    report("latency: packed walk of eight 16-bit elements in one bank");
+    start_walk(5, 4);
+    wait_quiet("latency packed");
+
+    report("latency: both ports started back to back");
+    start_walk(6, 0, 1);
+    start_walk(7, 1);
+    wait_quiet("latency both ports");
+
+    report("latency: linked walk from core_rd0 to core_rd1");
+    program_descriptor(6, linked(make('h2000, 4, 0, ENDPOINT_READ0, 1, 16), 7));
+    program_descriptor(7, make('h2050, 4, 0, ENDPOINT_READ1, 1, 16));
+    start = cycle + 1;
+    fork
+      start_walk(2, 6, 1);
+      begin
+        int seen;
+        next_valid(1, seen);
+        start = walks[walks.size() - 1].start_cycle;
+        if (seen - start != START_TO_GRANT + 3 + GRANT_TO_DATA) begin
+          error($sformatf("latency: the linked descriptor's operand came %0d cycles after the start, expected %0d", seen - start, START_TO_GRANT + 3 + GRANT_TO_DATA));
+        end
+      end
+    join
+    wait_quiet("latency linked");
+
+    report("latency: fabric read of three elements");
+    fork
+      start_walk(4, 5);
+      begin
+        int seen;
+        next_valid(2, seen);
+        start = walks[walks.size() - 1].start_cycle;
+        report($sformatf("latency: first egress wavelet %0d cycles after the start", seen - start));
+        if (seen - start < START_TO_GRANT + 8) error("latency: egress wavelet earlier than 8 cycles after its grant");
+      end
+    join
+    wait_quiet("latency fabric");
+
+    $display("FIGURE read_latency_cycles %0d", read_latency_worst);
+  endtask
+
+  // Long stalls on each core read port with packed operands
+  task automatic test_stall();
+    report("stall: filling 16 KiB");
+    fill('h0000, 1024, 7);
+    program_descriptor(0, make('h0000, 0, 0, ENDPOINT_READ0, 64, 1, 8, 256));
+    program_descriptor(1, make('h0804, 1, 0, ENDPOINT_READ1, 40, 6, 6, 512));
+    program_descriptor(2, make('h1000, 2, 0, ENDPOINT_READ0, 256, 16));
+    program_descriptor(3, make('h3FFC, 2, 0, ENDPOINT_READ1, 512, -4));
+    program_descriptor(4, make('h2000, 3, 0, ENDPOINT_READ0, 128, 8));
+    program_descriptor(5, make('h8000, 2, 1, ENDPOINT_WRITE, 300, 4));
+
+    report("stall: core_rd0 stalled for 400 cycles");
+    read_stall[0] = 1;
+    for (int c = 0; c < 6; c++) start_walk(c, c);
+    cycles(400);
+
+    report("stall: core_rd1 stalled for 400 cycles");
+    read_stall[0] = 0;
+    read_stall[1] = 1;
+    cycles(400);
+    read_stall[1] = 0;
+
+    report("stall: both ports ready in 30% of cycles");
+    read_ready_percent = '{30, 30};
+    write_percent = 50;
+    wait_quiet("stall");
+    read_ready_percent = '{100, 100};
+    write_percent = 100;
+
+    report("stall: both ports stalled with full return buffers");
+    read_stall = '{1, 1};
+    program_descriptor(6, make('h0100, 4, 0, ENDPOINT_READ0, 12, 16));
+    program_descriptor(7, make('h0300, 0, 0, ENDPOINT_READ1, 160, 1));
+    start_walk(0, 6);
+    start_walk(1, 7);
+    cycles(300);
+    read_stall = '{0, 0};
+    wait_quiet("stall full buffers");
+
+    report("stall: reading back the written region");
+    verify('h8000, 75, 2, 3);
+  endtask
+
+  // Routed, unrouted and waiting wavelets, and egress credits
+  task automatic test_fabric();
+    report("fabric: filling the egress source rows");
+    fill('h4000, 256, 7);
+
+    report("fabric: routing colors 3, 7 and 20, and 25 which has no entry");
+    program_route(3, 1, 1);
+    program_route(7, 1, 2);
+    program_route(20, 1, 3);
+    program_route(25, 1, 4);
+
+    report("fabric: three ingress walks");
+    sender_percent = 60;
+    program_descriptor(1, make('h5000, 2, 1, ENDPOINT_FABRIC, 64, 4));
+    program_descriptor(2, make('h57FF, 0, 1, ENDPOINT_FABRIC, 100, -1));
+    program_descriptor(3, make('h5A00, 1, 1, ENDPOINT_FABRIC, 8, 2, 6, -32, 2, 256));
+    start_walk(1, 1);
+    start_walk(2, 2);
+    start_walk(3, 3);
+    wait_quiet("fabric ingress");
+    sender_percent = 100;
+    verify('h5000, 16, 5, 6);
+    verify('h5700, 16, 5, 6);
+    verify('h5800, 48, 5, 6);
+
+    report("fabric: unrouted colors are discarded");
+    program_route(8, 1, 15);
+    send_unrouted(8, 2);
+    send_unrouted(26, 5);
+    send_unrouted(5, 3);
+    send_unrouted(25, 2);
+    wait_quiet("fabric unrouted");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+    expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+
+    report("fabric: wavelets wait for a context that has no walk");
+    program_route(9, 1, 4);
+    presend(4, 20);
+    program_descriptor(4, make('h5C00, 2, 1, ENDPOINT_FABRIC, 20, 4));
+    program_descriptor(5, make('h5D00, 2, 1, ENDPOINT_FABRIC, 30, -4));
+    start_walk(1, 5);
+    cycles(300);
+    if (sender_credits != QUEUE_ENTRIES - 50) error($sformatf("fabric: sender holds %0d credits while 50 wavelets wait", sender_credits));
+    if (current_walk[1] < 0) error("fabric: a walk behind a waiting head wavelet ended");
+    start_walk(4, 4);
+    wait_quiet("fabric waiting head");
+    expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+    verify('h5C00, 16, 5, 6);
+    verify('h5C80, 16, 5, 6);
+
+    report("fabric: a full ingress queue");
+    presend(4, 74);
+    cycles(250);
+    if (sender_credits != 0) error($sformatf("fabric: sender holds %0d credits with 74 wavelets waiting", sender_credits));
+    program_descriptor(4, make('h5E00, 2, 1, ENDPOINT_FABRIC, 74, 4));
+    start_walk(4, 4);
+    wait_quiet("fabric full queue");
+    verify('h5E00, 20, 5, 6);
+
+    report("fabric: egress walks held back by the neighbour");
+    program_descriptor(10, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 200, 4), 11));
+    program_descriptor(11, colored(make('h4400, 0, 0, ENDPOINT_FABRIC, 100, -3), 12));
+    neighbour_hold = 1;
+    start_walk(5, 10);
+    start_walk(6, 11);
+    cycles(400);
+    if (neighbour_owed != QUEUE_ENTRIES) error($sformatf("fabric: %0d wavelets sent on 64 credits", neighbour_owed));
+    if (egress_credits != 0) error($sformatf("fabric: router still holds %0d egress credits", egress_credits));
+    neighbour_hold = 0;
+    neighbour_percent = 40;
+    wait_quiet("fabric egress");
+    neighbour_percent = 100;
+
+    report("fabric: ingress, egress and core writes together");
+    program_route(3, 1, 6);
+    program_route(7, 0, 2);
+    program_descriptor(12, make('h6000, 2, 1, ENDPOINT_FABRIC, 128, 4));
+    program_descriptor(13, make('h6400, 4, 1, ENDPOINT_WRITE, 64, 16));
+    program_descriptor(14, colored(make('h4800, 1, 0, ENDPOINT_FABRIC, 150, 2), 13));
+    sender_percent = 80;
+    neighbour_percent = 70;
+    start_walk(6, 12);
+    start_walk(0, 13);
+    start_walk(2, 14);
+    send_unrouted(7, 2);
+    wait_quiet("fabric mixed");
+    sender_percent = 100;
+    neighbour_percent = 100;
+    verify('h6000, 32, 1, 3);
+    verify('h6400, 64, 1, 3);
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));
+  endtask
+
+  // Register map, responses and forwarding
+  task automatic test_ring();
+    bit [31:0] value;
+    int id;
+    int first;
+
+    report("ring: identity and unused addresses");
+    ring_read(REG_ID, value);
+    for (int address = 'h009; address < 'h400; address += 'h0B3) ring_read(address, value);
+    ring_read(REG_DESC_COMMIT, value);
+    ring_read(REG_ROUTE_COMMIT, value);
+    ring_read(REG_CONTROL_COMMIT, value);
+    ring_write('h100, 32'hDEAD_BEEF);
+    ring_read('h100, value);
+    ring_write(REG_ID, 0);
+    ring_read(REG_ID, value);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    read_status(value);
+    if (value != 0) error($sformatf("ring: STATUS is %08h on an idle router", value));
+
+    report("ring: staging registers read back");
+    for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, random.next32());
+    for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(0, REG_DESC_WORD0 + k, 0);
+    ring_wait(id, value);
+    ring_write(REG_ROUTE_STAGE, 32'h0005_0117);
+    ring_read(REG_ROUTE_STAGE, value);
+
+    report("ring: transactions for other nodes and responses pass through");
+    ring_write(REG_DESC_WORD0 + 3, 32'h1234_5678, 5);
+    ring_write(REG_DESC_WORD0 + 3, 32'h8765_4321, 63);
+    ring_read(REG_DESC_WORD0 + 4, value, 1);
+    ring_read(REG_ID, value, 62);
+    ring_read(REG_DESC_WORD0 + 3, value);
+    for (int i = 0; i < 24; i++) id = ring_post(i % 3 == 0, REG_DESC_WORD0 + i % 8, random.next32(), (i * 7) % 64);
+    ring_wait(id, value);
+    for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(0, REG_DESC_WORD0 + k, 0);
+    ring_wait(id, value);
+
+    report("ring: writes are ignored while BUSY");
+    fill('h0000, 64, 7);
+    program_descriptor(10, make('h0000, 4, 0, ENDPOINT_READ0, 4, 16));
+    begin
+      descriptor d = make('h0200, 2, 0, ENDPOINT_READ1, 6, 4);
+      bit [255:0] word = d.pack();
+      for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+      id = ring_post(1, REG_DESC_COMMIT, 10);
+      first = ring_post(0, REG_STATUS, 0);
+      id = ring_post(1, REG_DESC_WORD0, 32'hFFFF_FFFF);
+      id = ring_post(1, REG_DESC_COMMIT, 11);
+      id = ring_post(0, REG_STATUS, 0);
+      ring_wait(id, value);
+      if (!value[STATUS_BUSY] || !ring_result[first][STATUS_BUSY]) error("ring: STATUS.BUSY is clear in the cycles after a commit");
+      wait_not_busy();
+      ring_read(REG_DESC_WORD0, value);
+      ring_write(REG_DESC_COMMIT, 11);
+      wait_not_busy();
+    end
+    start_walk(3, 11);
+    start_walk(2, 10);
+    wait_quiet("ring descriptor");
+
+    report("ring: STATUS shows the active contexts");
+    program_descriptor(12, make('h0000, 0, 0, ENDPOINT_READ0, 1024, 1));
+    read_stall[0] = 1;
+    start_walk(CONTEXTS - 1, 12);
+    expect_status_bit(STATUS_ACTIVE + CONTEXTS - 1, 1, "active");
+    read_status(value);
+    if (value[STATUS_ACTIVE +: CONTEXTS] != (1 << (CONTEXTS - 1))) error($sformatf("ring: STATUS active contexts %b", value[STATUS_ACTIVE +: CONTEXTS]));
+    read_stall[0] = 0;
+    wait_quiet("ring active");
+    expect_status_bit(STATUS_ACTIVE + CONTEXTS - 1, 0, "active");
+
+    report("ring: route staging and commit");
+    program_route(2, 1, 3);
+    program_descriptor(13, make('h0400, 2, 1, ENDPOINT_FABRIC, 16, 4));
+    start_walk(3, 13);
+    wait_quiet("ring route");
+    verify('h0400, 4, 0, 1);
+    ring_read(REG_ROUTE_STAGE, value);
+  endtask
+
+  // Tiled walks through links, and three walks that end in one pick
+  task automatic test_links();
+    int done_after[3];
+
+    report("links: filling a 32 x 32 matrix of 32-bit elements");
+    fill('h6000, 256, 7);
+
+    report("links: four 16 x 16 tiles through links");
+    program_descriptor(10, linked(make('h6000, 2, 0, ENDPOINT_READ0, 16, 4, 16, 128), 11));
+    program_descriptor(11, linked(make('h6040, 2, 0, ENDPOINT_READ0, 16, 4, 16, 128), 12));
+    program_descriptor(12, linked(make('h6800, 2, 0, ENDPOINT_READ1, 16, 4, 16, 128), 13));
+    program_descriptor(13, make('h6840, 2, 0, ENDPOINT_READ1, 16, 4, 16, 128));
+    start_walk(2, 10);
+    wait_quiet("links tiles");
+
+    report("links: write, read back in the same walk, then send on the fabric");
+    program_descriptor(20, linked(make('h7000, 1, 1, ENDPOINT_WRITE, 24, 2), 21));
+    program_descriptor(21, linked(make('h7000, 1, 0, ENDPOINT_READ1, 24, 2), 22));
+    program_descriptor(22, colored(make('h7000, 0, 0, ENDPOINT_FABRIC, 16, 1), 14));
+    start_walk(3, 20);
+    wait_quiet("links write then read");
+
+    report("links: partial operands at every link");
+    program_descriptor(30, linked(make('h6100, 2, 0, ENDPOINT_READ0, 5, 4), 31));
+    program_descriptor(31, linked(make('h6200, 2, 0, ENDPOINT_READ0, 3, -8), 32));
+    program_descriptor(32, make('h6301, 0, 0, ENDPOINT_READ1, 7, 3, 2, -64));
+    start_walk(4, 30);
+    start_walk(5, 32);
+    wait_quiet("links partial operands");
+
+    report("links: a start to a busy context waits for its done");
+    program_descriptor(33, make('h6000, 4, 0, ENDPOINT_READ0, 200, 16));
+    start_walk(1, 33);
+    begin
+      int first = current_walk[1];
+      start_walk(1, 30);
+      if (walks[current_walk[1]].start_cycle <= walks[first].done_cycle) error("links: a start was accepted before the done of the running walk");
+    end
+    wait_quiet("links busy start");
+
+    report("links: three walks ending in one pick");
+    fill('h9000, 64, 7);
+    program_descriptor(40, make('h9000, 4, 0, ENDPOINT_READ0, 9, 16));
+    program_descriptor(41, make('h9180, 4, 0, ENDPOINT_READ1, 9, 16));
+    program_descriptor(42, make('h9A50, 4, 1, ENDPOINT_WRITE, 1, 16));
+    for (int offset = 0; offset < 6; offset++) begin
+      int release_cycle;
+      read_stall = '{1, 1};
+      write_hold = 1;
+      start_walk(0, 40);
+      start_walk(1, 41);
+      start_walk(2, 42);
+      cycles(40);
+      write_hold = 0;
+      cycles(offset);
+      read_stall = '{0, 0};
+      release_cycle = cycle;
+      wait_quiet("links three ends");
+      for (int c = 0; c < 3; c++) done_after[c] = done_seen_cycle[c] - release_cycle;
+      report($sformatf("links: write offered %0d cycles early, dones %0d, %0d and %0d cycles after the read release",
+                       offset, done_after[0], done_after[1], done_after[2]));
+      for (int c = 0; c < 2; c++) begin
+        if (done_after[c] < 1 || done_after[c] > CONTEXTS) error($sformatf("links: done of context %0d came %0d cycles after its last grant", c, done_after[c]));
+      end
+    end
+    verify('h9A00, 16, 3, 4);
+  endtask
+
+  // Every kind of illegal descriptor
+  task automatic test_illegal();
+    descriptor bad[$];
+
+    report("illegal: filling the rows behind the descriptors");
+    fill('hA000, 192, 7);
+    program_descriptor(1, make('hA000, 4, 0, ENDPOINT_READ0, 4, 16));
+
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_READ0, 0, 4));
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_READ1, 4, 4, 1, 0, 1, 0, 1025, 0));
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_READ0, 4, 4, 2047, 0));
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_READ0, 4, 4, 1, 0, 0, 0));
+    bad.push_back(make('hA000, 5, 0, ENDPOINT_READ0, 4, 16));
+    bad.push_back(make('hA000, 6, 0, ENDPOINT_READ1, 4, 16));
+    bad.push_back(make('hA000, 7, 1, ENDPOINT_WRITE, 4, 16));
+    bad.push_back(make('hA002, 2, 0, ENDPOINT_READ0, 4, 4));
+    bad.push_back(make('hA008, 4, 1, ENDPOINT_WRITE, 4, 16));
+    bad.push_back(make('hA000, 1, 0, ENDPOINT_READ1, 4, 3));
+    bad.push_back(make('hA000, 3, 1, ENDPOINT_WRITE, 4, 8, 2, 64, 2, 4));
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_FABRIC, 4, 4, 2, 16, 2, 16, 2, 2));
+    bad.push_back(make('hA000, 2, 0, ENDPOINT_WRITE, 4, 4));
+    bad.push_back(make('hA800, 2, 1, ENDPOINT_READ0, 4, 4));
+    bad.push_back(make('hA800, 4, 1, ENDPOINT_READ1, 4, 16));
+    bad.push_back(make('hA000, 3, 0, ENDPOINT_FABRIC, 4, 8));
+    bad.push_back(make('hA800, 4, 1, ENDPOINT_FABRIC, 4, 16));
+
+    foreach (bad[i]) begin
+      report($sformatf("illegal: descriptor %0d, %s", i, bad[i].illegal_reason()));
+      if (bad[i].illegal_reason() == "") error("illegal: the model takes a bad descriptor as legal");
+      program_descriptor(10 + i, linked(bad[i], 1));
+      start_walk(i % CONTEXTS, 10 + i);
+      wait_quiet("illegal descriptor");
+      expect_status_bit(STATUS_ILLEGAL, 1, "ILLEGAL");
+      clear_sticky(1, 0);
+      expect_status_bit(STATUS_ILLEGAL, 0, "ILLEGAL");
+    end
+
+    report("illegal: an illegal descriptor behind a link");
+    program_descriptor(40, linked(make('hA100, 4, 0, ENDPOINT_READ1, 3, 16), 10));
+    program_descriptor(41, linked(make('hA400, 2, 1, ENDPOINT_WRITE, 8, 4), 13));
+    start_walk(3, 40);
+    start_walk(4, 41);
+    wait_quiet("illegal link");
+    expect_status_bit(STATUS_ILLEGAL, 1, "ILLEGAL");
+
+    report("illegal: clearing ILLEGAL leaves UNROUTED set");
+    send_unrouted(31, 1);
+    wait_quiet("illegal unrouted");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(1, 0);
+    expect_status_bit(STATUS_ILLEGAL, 0, "ILLEGAL");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+    expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+
+    report("illegal: memory behind the illegal writes is unchanged");
+    verify('hA000, 192, 0, 1);
+  endtask
+
+  // Element sizes, negative strides, wrap and accesses to one row
+  task automatic test_elements();
+    report("elements: filling the low 8 KiB and the top 4 KiB");
+    fill('h0000, 512, 7);
+    fill('hF000, 256, 7);
+    program_route(6, 1, 5);
+
+    for (int type_code = 0; type_code <= 4; type_code++) begin
+      int size = 1 << type_code;
+      report($sformatf("elements: %0d-bit reads", 8 * size));
+      program_descriptor(1, make('h0800, type_code, 0, type_code % 2, 5, -size, 3, size * 7, 2, -256, 2, 512));
+      program_descriptor(2, make('hFFF0 - 8 * size, type_code, 0, 1 - type_code % 2, 12, size * 3, 2, 16));
+      start_walk(0, 1);
+      start_walk(1, 2);
+      if (type_code <= 2) begin
+        program_descriptor(4, colored(make('h1F00, type_code, 0, ENDPOINT_FABRIC, 6, -size, 3, -48), 17 + type_code));
+        start_walk(3, 4);
+      end
+      wait_quiet("elements reads");
+
+      report($sformatf("elements: %0d-bit writes", 8 * size));
+      program_descriptor(3, make('h0010 + 16 * type_code, type_code, 1, ENDPOINT_WRITE, 9, -size * 5, 2, 4096));
+      start_walk(2, 3);
+      if (type_code <= 2) begin
+        program_descriptor(5, make('h1800 + 64 * type_code, type_code, 1, ENDPOINT_FABRIC, 7, -size * 2, 2, 32));
+        start_walk(5, 5);
+      end
+      wait_quiet("elements writes");
+    end
+    verify('h0000, 512, 0, 1);
+    verify('hF000, 256, 0, 1);
+
+    report("elements: back-to-back element writes to one row");
+    program_descriptor(10, make('h1200, 0, 1, ENDPOINT_WRITE, 16, 1));
+    program_descriptor(11, make('h1210, 1, 1, ENDPOINT_WRITE, 8, 0));
+    start_walk(2, 10);
+    start_walk(3, 11);
+    wait_quiet("elements one row");
+    verify('h1200, 2, 0, 1);
+
+    report("elements: two read walks on one row");
+    program_descriptor(12, make('h1300, 2, 0, ENDPOINT_READ0, 8, 4));
+    program_descriptor(13, make('h1300, 2, 0, ENDPOINT_READ1, 8, 4));
+    start_walk(0, 12);
+    start_walk(1, 13);
+    wait_quiet("elements shared row");
+
+    report("elements: reads after element writes in one walk");
+    program_descriptor(14, linked(make('h1400, 0, 1, ENDPOINT_WRITE, 16, 1), 15));
+    program_descriptor(15, linked(make('h1400, 0, 0, ENDPOINT_READ0, 16, 1), 16));
+    program_descriptor(16, linked(make('h1400, 2, 1, ENDPOINT_WRITE, 4, 4), 17));
+    program_descriptor(17, make('h1400, 4, 0, ENDPOINT_READ1, 1, 16));
+    start_walk(4, 14);
+    wait_quiet("elements write then read");
+  endtask
+
+  // Endless reads on both ports and the fabric, a core write and a fabric write
+  task automatic start_traffic();
+    program_descriptor(0, linked(make('h0000, 4, 0, ENDPOINT_READ0, 256, 16), 0));
+    program_descriptor(1, linked(make('h1000, 2, 0, ENDPOINT_READ1, 512, 4), 1));
+    program_descriptor(2, colored(linked(make('h0800, 2, 0, ENDPOINT_FABRIC, 256, 4), 2), 10));
+    program_descriptor(3, make('h8000, 4, 1, ENDPOINT_WRITE, 1024, 16));
+    program_descriptor(4, make('h9000, 2, 1, ENDPOINT_FABRIC, 100, 4));
+    program_route(4, 1, 4);
+    neighbour_hold = 0;
+    neighbour_keep = 40;
+    for (int c = 0; c < 5; c++) start_walk(c, c);
+    cycles(150);
+  endtask
+
+  // Assert rst_n between clock edges, with a start, a write and a wavelet offered from inside the reset
+  task automatic pulse_main_reset(int length, int context_id, int index);
+    @(posedge ports.clk);
+    #(clock_period * 0.3);
+    report("rst_n asserted");
+    ports.rst_n = 0;
+    write_probe = 1;
+    fork
+      begin
+        cycles(5);
+        start_walk(context_id, index);
+      end
+    join_none
+    cycles(length);
+    #(clock_period * 0.6);
+    ports.rst_n = 1;
+    report("rst_n released");
+    send_unrouted(31, 1, 0);
+    cycles(40);
+    write_probe = 0;
+  endtask
+
+  // Egress credits, ingress credits and status after a reset of rst_n alone
+  task automatic check_after_main_reset(string what);
+    report($sformatf("%s: the neighbour still holds %0d wavelets", what, neighbour_owed));
+    neighbour_hold = 1;
+    neighbour_keep = 0;
+    program_descriptor(20, colored(make('h0800, 2, 0, ENDPOINT_FABRIC, 100, 4), 11));
+    start_walk(2, 20);
+    cycles(300);
+    if (neighbour_owed != QUEUE_ENTRIES) error($sformatf("%s: %0d egress wavelets outstanding after the reset, 64 allowed", what, neighbour_owed));
+    neighbour_hold = 0;
+    wait_quiet(what);
+    if (sender_credits != QUEUE_ENTRIES) error($sformatf("%s: sender holds %0d credits", what, sender_credits));
+    if (egress_credits != QUEUE_ENTRIES) error($sformatf("%s: router holds %0d egress credits", what, egress_credits));
+    expect_status_bit(STATUS_MAIN_RESET, 0, "MAIN_RESET");
+    expect_status_bit(STATUS_ILLEGAL, 0, "ILLEGAL");
+    clear_sticky(0, 1);
+    expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+  endtask
+
+  // Make the next commit leave the count at the given parity
+  task automatic parity_before(int parity);
+    if ((model.commits + 1) % 2 != parity) program_descriptor(50, make('h0000, 4, 0, ENDPOINT_READ0, 1, 16));
+  endtask
+
+  // Reset of rst_n alone in mid-traffic
+  task automatic test_reset_main();
+    bit [31:0] value;
+    descriptor next;
+    int id;
+
+    report("reset_main: filling the read regions");
+    fill('h0000, 512, 7);
+
+    report("reset_main: odd commit count, staging half rewritten, ingress queue holding 40");
+    start_traffic();
+    program_route(5, 1, 5);
+    presend(5, 40);
+    parity_before(1);
+    program_descriptor(9, make('h0140, 2, 0, ENDPOINT_READ1, 10, 4));
+    next = make('h1F00, 0, 0, ENDPOINT_READ0, 30, 1);
+    begin
+      bit [255:0] word = next.pack();
+      for (int k = 0; k < 4; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+      ring_wait(id, value);
+    end
+    if (sender_credits != QUEUE_ENTRIES - 40) error($sformatf("reset_main: sender holds %0d credits before the reset", sender_credits));
+    fork
+      pulse_main_reset(100, 6, 9);
+      begin
+        cycles(10);
+        send_unrouted(30, 6, 0);
+        expect_status_bit(STATUS_MAIN_RESET, 1, "MAIN_RESET", 6);
+      end
+    join
+    if (wavelets_sent_in_reset == 0) error("reset_main: no wavelet was sent during the reset");
+    check_after_main_reset("reset_main odd");
+
+    report("reset_main: even commit count ending with a route, route staging rewritten");
+    start_traffic();
+    parity_before(0);
+    program_route(5, 1, 5);
+    ring_write(REG_ROUTE_STAGE, {12'h0, 4'(1), 7'h0, 1'b1, 3'h0, 5'(6)});
+    presend(5, 30);
+    cycles(50);
+    pulse_main_reset(25, 6, 9);
+    send_unrouted(5, 3);
+    send_unrouted(6, 3);
+    cycles(200);
+    if (sender_credits != QUEUE_ENTRIES) error($sformatf("reset_main: colors 5 and 6 still routed after the reset (%0d credits)", sender_credits));
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    check_after_main_reset("reset_main even");
+    ring_read(REG_ROUTE_STAGE, value);
+
+    report("reset_main: a commit sent while the main domain is in reset");
+    program_descriptor(12, make('h01A0, 4, 0, ENDPOINT_READ0, 2, 16));
+    next = make('h0180, 4, 0, ENDPOINT_READ1, 3, 16);
+    fork
+      pulse_main_reset(150, 5, 9);
+      begin
+        bit [255:0] word = next.pack();
+        cycles(20);
+        for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+        id = ring_post(1, REG_DESC_COMMIT, 12);
+        id = ring_post(0, REG_STATUS, 0);
+        ring_wait(id, value);
+        if (!value[STATUS_BUSY] || !value[STATUS_MAIN_RESET]) error($sformatf("reset_main: STATUS %08h in the reset with a commit pending", value));
+      end
+    join
+    wait_not_busy();
+    wait_quiet("reset_main walk after the reset");
+    start_walk(3, 12);
+    wait_quiet("reset_main pending commit");
+
+    report("reset_main: a commit that the main domain has not yet seen at the reset");
+    program_descriptor(13, make('h01C0, 4, 0, ENDPOINT_READ1, 2, 16));
+    next = make('h01E0, 2, 0, ENDPOINT_READ0, 8, 4);
+    begin
+      bit [255:0] word = next.pack();
+      for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+      ring_wait(id, value);
+      id = ring_post(1, REG_DESC_COMMIT, 13);
+      while (!(ports.ring_in_valid && ports.ring_in_addr[9:0] == REG_DESC_COMMIT)) @(negedge ports.ring_clk);
+      @(posedge ports.ring_clk);
+      #(0.4);
+      ports.rst_n = 0;
+      report("rst_n asserted just after the commit left the ring node");
+      cycles(30);
+      #(clock_period * 0.6);
+      ports.rst_n = 1;
+      report("rst_n released");
+      ring_wait(id, value);
+    end
+    wait_not_busy();
+    start_walk(3, 13);
+    wait_quiet("reset_main commit at the reset");
+    start_walk(4, 12);
+    wait_quiet("reset_main commit once");
+    neighbour_keep = 0;
+    verify('h0000, 512, 0, 1);
+  endtask
+
+  // Assert ring_rst_n between ring clock edges
+  task automatic pulse_ring_reset(int length);
+    @(posedge ports.ring_clk);
+    #(ring_period * 0.4);
+    report("ring_rst_n asserted");
+    ports.ring_rst_n = 0;
+    repeat (length) @(posedge ports.ring_clk);
+    #(ring_period * 0.7);
+    ports.ring_rst_n = 1;
+    report("ring_rst_n released");
+  endtask
+
+  // Reset of ring_rst_n alone in mid-traffic
+  task automatic test_reset_ring();
+    bit [31:0] value;
+    int id;
+    descriptor survivor = make('h0200, 4, 0, ENDPOINT_READ0, 8, 16);
+
+    report("reset_ring: filling the read regions");
+    fill('h0000, 512, 7);
+    program_route(0, 1, 3);
+
+    for (int parity = 1; parity >= 0; parity--) begin
+      report($sformatf("reset_ring: %s commit count, staging partly rewritten", parity ? "odd" : "even"));
+      program_descriptor(5, make('h0000, 4, 0, ENDPOINT_READ0, 512, 16));
+      program_descriptor(6, make('h0800, 1, 0, ENDPOINT_READ1, 600, 2));
+      program_descriptor(7, colored(make('h1000, 2, 0, ENDPOINT_FABRIC, 300, 4), 15));
+      program_descriptor(8, make('h8000, 4, 1, ENDPOINT_WRITE, 500, 16));
+      program_descriptor(9, make('h9000, 2, 1, ENDPOINT_FABRIC, 200, 4));
+      if ((model.commits + 1) % 2 != parity) program_descriptor(0, survivor);
+      program_descriptor(0, survivor);
+      for (int k = 0; k < 3; k++) id = ring_post(1, REG_DESC_WORD0 + k, random.next32());
+      ring_wait(id, value);
+      read_ready_percent = '{70, 70};
+      start_walk(0, 5);
+      start_walk(1, 6);
+      start_walk(2, 7);
+      start_walk(4, 8);
+      start_walk(3, 9);
+      cycles(50);
+      fork
+        pulse_ring_reset(12);
+        begin
+          repeat (5) @(posedge ports.ring_clk);
+          id = ring_post(1, REG_DESC_WORD0 + 5, 32'hA5A5_A5A5);
+          id = ring_post(0, REG_ID, 0);
+          ring_wait(id, value);
+          if (ring_outcome[id] != 2) error("reset_ring: a transaction during the reset was not dropped");
+        end
+      join
+      begin
+        int status_id[6];
+        id = ring_post(1, REG_DESC_WORD0 + 5, 32'h5A5A_5A5A);
+        for (int k = 0; k < 6; k++) status_id[k] = ring_post(0, REG_STATUS, 0);
+        for (int k = 0; k < 6; k++) id = ring_post(1, REG_DESC_WORD0 + k, 32'h0100_0000 * k + 32'(ring_cycle));
+        ring_wait(id, value);
+        for (int k = 0; k < 2; k++) begin
+          bit [31:0] status = ring_result.exists(status_id[k + 2]) ? ring_result[status_id[k + 2]] : 32'hFFFF_FFFF;
+          if (!status[STATUS_MAIN_RESET] || status[STATUS_ILLEGAL] || status[STATUS_UNROUTED] || status[31:STATUS_ACTIVE] != 0) begin
+            error($sformatf("reset_ring: STATUS %08h in the ring cycle %0d after the ring logic left reset", status, k));
+          end
+        end
+      end
+      for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(0, REG_DESC_WORD0 + k, 0);
+      ring_wait(id, value);
+      wait_quiet("reset_ring traffic");
+      read_ready_percent = '{100, 100};
+      read_status(value);
+      if (value[STATUS_BUSY]) error("reset_ring: BUSY set with no commit");
+
+      report("reset_ring: descriptor 0 and the route of color 0 survive");
+      start_walk(5, 0);
+      program_descriptor(10, make('hA000, 2, 1, ENDPOINT_FABRIC, 32, 4));
+      start_walk(3, 10);
+      wait_quiet("reset_ring survivors");
+      verify('hA000, 8, 0, 1);
+    end
+
+    report("reset_ring: a commit pending at the reset");
+    program_descriptor(14, make('h0340, 2, 0, ENDPOINT_READ0, 5, 4));
+    begin
+      bit [255:0] word = make('h0300, 4, 0, ENDPOINT_READ1, 5, 16).pack();
+      for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+      id = ring_post(1, REG_DESC_COMMIT, 14);
+      ring_wait(id, value);
+      #(ring_period * 0.3);
+      ports.ring_rst_n = 0;
+      report("ring_rst_n asserted with a commit pending");
+      repeat (10) @(posedge ports.ring_clk);
+      #(ring_period * 0.5);
+      ports.ring_rst_n = 1;
+      report("ring_rst_n released");
+      repeat (8) @(posedge ports.ring_clk);
+    end
+    wait_not_busy();
+    start_walk(6, 14);
+    wait_quiet("reset_ring pending commit");
+
+    report("reset_ring: the finished commit is not repeated");
+    for (int k = 0; k < 4; k++) id = ring_post(1, REG_DESC_WORD0 + k, random.next32());
+    ring_wait(id, value);
+    pulse_ring_reset(6);
+    repeat (8) @(posedge ports.ring_clk);
+    read_status(value);
+    if (value[STATUS_BUSY]) error("reset_ring: BUSY set after the reset with no commit");
+    start_walk(6, 14);
+    wait_quiet("reset_ring commit once");
+    verify('h8000, 500, 0, 1);
+  endtask
+
+  // A legal descriptor whose walk stays inside one 4 KiB region
+  function automatic descriptor random_descriptor(int region);
+    descriptor d = new();
+    int size;
+    int low;
+    int high;
+    d.write = random.chance(40);
+    if (d.write) d.endpoint = random.chance(60) ? 2'(ENDPOINT_WRITE) : 2'(ENDPOINT_FABRIC);
+    else d.endpoint = random.chance(70) ? 2'(random.below(2)) : 2'(ENDPOINT_FABRIC);
+    d.element_type = 3'(d.endpoint == ENDPOINT_FABRIC ? random.below(3) : random.below(5));
+    size = d.element_bytes();
+    for (int k = 0; k < 4; k++) begin
+      d.length[k] = 11'(k == 0 ? random.between(1, 24) : (random.chance(40) ? random.between(1, 4) : 1));
+      d.stride[k] = 16'(random.between(-12, 12) * size * (random.chance(30) ? 16 : 1));
+    end
+    forever begin
+      low = 0;
+      high = 0;
+      for (int k = 0; k < 4; k++) begin
+        int reach = (int'(d.length[k]) - 1) * int'($signed(d.stride[k]));
+        if (reach < 0) low += reach;
+        else high += reach;
+      end
+      if (high - low + size <= 4096) break;
+      for (int k = 0; k < 4; k++) begin
+        if (d.length[k] > 1) begin
+          d.length[k] = d.length[k] / 2;
+          break;
+        end
+      end
+    end
+    d.base = 16'(region - low + size * random.below((4096 - (high - low + size)) / size + 1));
+    return d;
+  endfunction
+
+  // Random walks on disjoint regions
+  task automatic test_random();
+    int rounds = 10;
+    void'($value$plusargs("rounds=%d", rounds));
+    report("random: filling the whole memory");
+    fill('h0000, 4096, CONTEXTS - 1);
+    for (int round = 0; round < rounds; round++) begin
+      int regions[16];
+      report($sformatf("random: round %0d", round));
+      for (int r = 0; r < 16; r++) regions[r] = r;
+      for (int r = 15; r > 0; r--) begin
+        int other = random.below(r + 1);
+        int keep = regions[r];
+        regions[r] = regions[other];
+        regions[other] = keep;
+      end
+      read_ready_percent = '{random.between(20, 100), random.between(20, 100)};
+      write_percent = random.between(30, 100);
+      sender_percent = random.between(30, 100);
+      neighbour_percent = random.between(30, 100);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        descriptor d = random_descriptor(regions[c % 16] * 4096);
+        if (d.write && d.endpoint == ENDPOINT_FABRIC) program_route(c, 1, c);
+        if (!d.write && d.endpoint == ENDPOINT_FABRIC) d.color = 5'(c + 8);
+        report($sformatf("random: context %0d, %s", c, d.show()));
+        program_descriptor(c, d);
+      end
+      for (int c = 0; c < CONTEXTS; c++) start_walk(c, c);
+      if (random.chance(30)) send_unrouted(random.between(24, 31), random.between(1, 4));
+      wait_quiet("random");
+      if (model.unrouted) begin
+        expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+        clear_sticky(0, 1);
+      end
+    end
+    read_ready_percent = '{100, 100};
+    write_percent = 100;
+    sender_percent = 100;
+    neighbour_percent = 100;
+    verify('h0000, 4096, 0, 1);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "latency": test_latency();
+      "stall": test_stall();
+      "fabric": test_fabric();
+      "ring": test_ring();
+      "links": test_links();
+      "illegal": test_illegal();
+      "elements": test_elements();
+      "reset_main": test_reset_main();
+      "reset_ring": test_reset_ring();
+      "random": test_random();
+      default: error($sformatf("no test named %s", test_name));
+    endcase
+    report("checking that nothing is left over");
+    wait_quiet("end of test");
+    if (model.busy) error("a ring commit is still pending at the end");
+  endtask
