@@ -8,16 +8,18 @@ set block [ord::get_db_block]
 
 # Find the first scan input behind a net, through buffers
 proc first_scan_input {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend next_nets [[$inst findITerm Y] getNet] }
+            }
         }
-        if {$next eq "" || $next eq "NULL"} break
-        set net $next
+        set nets $next_nets
     }
     error "no scan input found behind [$net getName]"
 }

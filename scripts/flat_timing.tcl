@@ -1,0 +1,95 @@
+# Flat timing across the hierarchy
+
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "slow"}]
+set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_RESULTS) \
+    : "build/flow/gossamer/results/asap7/gossamer/base"}]
+set partition_results [expr {[info exists ::env(FLAT_PARTITION_RESULTS)] ? $::env(FLAT_PARTITION_RESULTS) \
+    : "build/flow/bank_group/results/asap7/bank_group/base"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+if {$mode ni {func shift} || $corner ni {slow fast}} {
+    puts "flat_timing: cannot run: mode $mode or corner $corner unknown"
+    exit 1
+}
+puts "flat_timing: mode $mode, corner $corner"
+
+# Check every input before reading any
+set sdc constraints/gossamer_$mode.sdc
+set inputs [list $partition_results/6_final.v $partition_results/6_final.spef \
+    $top_results/6_final.v $top_results/6_final.spef $sdc]
+set missing 0
+foreach file $inputs {
+    if {![file exists $file]} {
+        puts "flat_timing: cannot run: $file missing"
+        incr missing
+    }
+}
+if {$missing > 0} { exit 1 }
+
+# Read the cells of the corner, every flavor, and the macros' single view
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+foreach flavor {RVT LVT SLVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_*.lib*]] {
+        if {![string match *FAKE* $lib]} { read_liberty $lib }
+    }
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Link both netlists, the partition by its gates
+read_verilog $partition_results/6_final.v
+read_verilog $top_results/6_final.v
+link_design gossamer
+set partitions [get_cells u_bank_group_*]
+if {[llength $partitions] != 4} {
+    puts "flat_timing: cannot run: [llength $partitions] partitions linked, 4 expected"
+    exit 1
+}
+
+# Read the parasitics, the partition's once for each copy
+read_spef $top_results/6_final.spef
+foreach partition $partitions {
+    read_spef -path [get_name $partition] $partition_results/6_final.spef
+}
+file mkdir build/checks/flat_timing
+set annotation build/checks/flat_timing/annotation_${mode}_$corner.rpt
+report_parasitic_annotation > $annotation
+set stream [open $annotation]
+set text [read $stream]
+close $stream
+if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated] && $unannotated > 0} {
+    puts "flat_timing: note: $unannotated drivers without parasitics, see $annotation"
+}
+
+# Constrain the mode on the built tree
+set ::clock_tree_built 1
+source $sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    puts "flat_timing: adding $::env(FLAT_EXTRA_SDC)"
+    source $::env(FLAT_EXTRA_SDC)
+}
+
+# Report setup and hold
+set failed 0
+foreach {check side} {setup max hold min} {
+    set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
+    set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
+    puts [format "flat_timing: %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $corner $check $worst $total]
+    puts [format "FIGURE flat_%s_wns_ns_%s_%s %.3f" $check $mode $corner $worst]
+    puts [format "FIGURE flat_%s_tns_ns_%s_%s %.3f" $check $mode $corner $total]
+    if {$worst < 0} {
+        incr failed
+        report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+            > build/checks/flat_timing/${check}_${mode}_$corner.rpt
+        puts "flat_timing: worst paths in build/checks/flat_timing/${check}_${mode}_$corner.rpt"
+    }
+}
+
+if {$failed > 0} {
+    puts "flat_timing: FAIL $mode $corner"
+    exit 1
+}
+puts "flat_timing: PASS $mode $corner"
