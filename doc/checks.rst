@@ -31,7 +31,8 @@ Checks
      - ``rtl/``, or netlists given with ``--netlist`` (``final``, ``synth`` or files)
    * - ``check-chains``, ``scripts/chain_check.sh LEVEL``
      - Every chain runs from ``scan_in[i]`` to ``scan_out[i]``, holds at most 500 flops, all on one clock, and
-       does not end on a synchroniser's first stage. Every scan flop lies on a chain.
+       does not end on a synchroniser's first stage. Every scan flop lies on a chain, and every register but the
+       reset synchronisers' is a scan flop.
      - the newest database after stitching (``3_1_place_gp_skip_io.odb`` or later)
    * - ``check-scan``, ``scripts/scan_shift_sim.sh LEVEL``
      - A pattern shifted into each chain arrives at its output after exactly the traced number of flops,
@@ -82,6 +83,8 @@ output is sampled in every cycle of its clock:
 * ``ring_out_valid``, ``ring_out_write``, and ``ring_out_addr`` while valid
 
 The run must also deliver all 8 operands, the last one marked ``last``, so that an idle design cannot pass.
+Note that an ``if`` in the RTL takes an unknown condition as false, which can hide an unknown state, so the run on
+netlists is the stricter one.
 
 On netlists the kit's Verilog cell models are read where the platform keeps them. LVT and SLVT cells are
 mapped to the RVT models in a copy of the netlist under ``build/``. Every register and latch gets a

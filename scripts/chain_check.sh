@@ -28,8 +28,8 @@ command -v openroad >/dev/null || cannot_run "openroad missing"
 # Pick the newest database written after stitching
 results=build/flow/$level/results/asap7/$level/base
 if [[ -z $odb ]]; then
-  stages=(6_final 5_3_fillcell 5_2_route 5_1_grt 4_1_cts 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop
-          3_1_place_gp_skip_io)
+  stages=(6_final 6_1_fill 5_route 5_3_fillcell 5_2_route 5_1_grt 4_cts 4_1_cts 3_place 3_5_place_dp 3_4_place_resized
+          3_3_place_gp 3_2_place_iop 3_1_place_gp_skip_io)
   candidates=()
   for stage in "${stages[@]}"; do
     [[ -f $results/$stage.odb ]] && candidates+=("$results/$stage.odb")

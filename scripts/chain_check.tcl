@@ -156,10 +156,19 @@ foreach bterm [$block getBTerms] {
 set scan_inputs [lsort -integer -index 0 $scan_inputs]
 if {[llength $scan_inputs] == 0} { error "no scan_in ports" }
 
+# Count scan flops, and the other registers, which only the reset synchronisers may be
 set scan_flops 0
+set plain_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] ne "NULL"} {
+        incr scan_flops
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+        incr plain_flops
+        if {![string match *reset_sync* [$inst getName]]} { miss "[$inst getName] is a register without scan" }
+    }
 }
+puts "chain_check: $scan_flops scan flops, $plain_flops other registers"
 
 # Walk each chain from its scan input
 set description [open $out_dir/chains.txt w]
