@@ -39,8 +39,8 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
 }
 
 # Link both netlists, the partition by its gates
-read_verilog $partition_results/6_final.v
 read_verilog $top_results/6_final.v
+read_verilog $partition_results/6_final.v
 link_design gossamer
 set partitions [get_cells u_bank_group_*]
 if {[llength $partitions] != 4} {
