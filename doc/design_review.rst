@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 worked further cases through the plan. Every finding below was fixed in the specification (:doc:`interface` and
 :doc:`plan`) unless the table says otherwise. The last column names the bench run (``+test=NAME`` of the top-level
 testbench in ``tb/``), the Murphi model (``model/``, described in :doc:`models`), the project's own check
-(``scripts/``) or the flow run (``runs/``) that covers the finding. What is marked open has no such test or run in
+(``scripts/``, described in :doc:`checks`) or the flow run (``runs/``) that covers the finding. What is marked open has no such test or run in
 the repository yet.
 
 First review
@@ -94,7 +94,7 @@ First review
      - A late read ready that enters ahead of three serial pickers leaves about 590 ps for 23 gate levels.
      - moderate
      - Read picks computed for the four ready combinations and selected by the readies.
-     - open (trace comparison, placed timing)
+     - ``scripts/trace_compare.sh`` (``make trace``); placed timing open
    * - DR-14
      - A partition IR run fed over whole straps misses the drop along them, so both levels pass while the total
        exceeds 3%.

@@ -359,7 +359,8 @@ The link with credits, both queues and the commit handshake, and the grant, scor
 pipeline, are model-checked in Murphi before their RTL (:doc:`models`). The top-level testbench is written from
 :doc:`interface` by someone other than the RTL's author. It includes a sustained workload, in which every context
 runs an interleaved strided stream, for the throughput of at least 2.6 accesses a cycle and the activity for power.
-:doc:`design_review` lists the findings and the test or run that covers each.
+:doc:`checks` describes the project's own checks beside the sign-off, and :doc:`design_review` lists the
+review's findings and the test or run that covers each.
 
 Late change
 -----------
