@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 worked further cases through the plan. Every finding below was fixed in the specification (:doc:`interface` and
 :doc:`plan`) unless the table says otherwise. The last column names the bench run (``+test=NAME`` of the top-level
 testbench in ``tb/``), the Murphi model (``model/``, described in :doc:`models`), the project's own check
-(``scripts/``, described in :doc:`checks`) or the flow run (``runs/``) that covers the finding. What is marked open has no such test or run in
-the repository yet.
+(``scripts/``, described in :doc:`checks`) or the flow run (``runs/``) that covers the finding. What is marked
+open has no such test or run in the repository yet.
 
 First review
 ------------
