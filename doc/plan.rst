@@ -286,18 +286,21 @@ edge below the central channel, and their wires reach the ring node through that
      - 2 x 146.232 um + 12 um channel
    * - array height, 206.9 um
      - 2 x 97.470 um + 12 um channel
-   * - north band, 49 um
-     - descriptor store height 46.8 um + 2.2 um halo
-   * - die, about 315 x 266 um
-     - array and band with a margin of 5 um on every side for the pins and the grid edge
+   * - die width, 314.496 um
+     - array + 5 um margin on the west and east edges for the pins and the grid edge, rounded to sites
+   * - die height, 267.3 um
+     - 5 um south margin + array + north band, rounded to rows
+   * - north band, 55.4 um
+     - the descriptor store (46.8 um high, 1 um from the north edge) and the top's own cells
 
-At the plan's average of 0.147 um² a cell, the top's estimated 16,000 cells take about 2,350 um², and the
-descriptor store and the two queues take 2,024 um², so the band is filled to about 29% and leaves room for the
-request registers and the repeaters of the buses. The request and return buses to the south row run on M6 and M7
-over the north row and drop to the port groups at the partitions' north edges. Each south partition needs 188
-shared request wires, 6 valid bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7
-tracks over the two north partitions (0.064 um pitch over 292.5 um). The top's sizes are recomputed from its own
-first synthesis, and the outline joins the limits at RTL freeze.
+The descriptor store lies east of the middle of the band with its pins facing the contexts, and the two queues lie
+at the west end, mirrored so that their pins face east. The band holds 17,400 um², of which the three macros take
+2,024 um². At the plan's average of 0.147 um² a cell, the top's estimated 16,000 cells would take 2,350 um², so the
+band leaves room for the request registers and the repeaters of the buses. The request and return buses to the
+south row run on M6 and M7 over the north row and drop to the port groups at the partitions' north edges. Each
+south partition needs 188 shared request wires, 6 valid bits and 516 return wires. The 1,420 wires to the south
+row fill about 31% of the M7 tracks over the two north partitions (0.064 um pitch over 292.5 um). The outline
+joins the limits at RTL freeze.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
