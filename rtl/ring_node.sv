@@ -183,7 +183,7 @@ module ring_node
   assign busy = commit_request_toggle ^ acknowledge_sync;
 
   // synchronise main-domain status
-  sync_2ff u_main_reset_sync (
+  sync_2ff u_main_reset_status_sync (
     .clk  (ring_clk),
     .clear(srst),
     .d    (main_reset_n),
