@@ -12,7 +12,7 @@ package gossamer_model_pkg;
   localparam int QUEUE_ENTRIES = 64;
   localparam int ROUTED_COLORS = 24;
   localparam int STAGING_WORDS = 8;
-  localparam int ENDLESS_ELEMENTS = 4096;
+  localparam int ENDLESS_ELEMENTS = 16384;
 
   localparam int ENDPOINT_READ0 = 0;
   localparam int ENDPOINT_READ1 = 1;
@@ -390,7 +390,7 @@ package gossamer_model_pkg;
             final_port = -1;
           end
           plan.elements++;
-          if (plan.elements >= ENDLESS_ELEMENTS) begin
+          if (plan.elements >= ENDLESS_ELEMENTS && (k < count - 1 || d.link_valid)) begin
             plan.endless = 1;
             break;
           end

@@ -53,6 +53,7 @@ endinterface
 
 import gossamer_pkg::CONTEXTS;
 import gossamer_pkg::CTX_W;
+import gossamer_pkg::SCAN_CHAINS;
 import gossamer_model_pkg::*;
 
 class gossamer_bench;
@@ -75,6 +76,7 @@ class gossamer_bench;
   router_model model;
   int errors = 0;
   int error_limit = 20;
+  int reset_cycles = 40;
 
   // clocks
   int cycle = 0;
@@ -212,6 +214,7 @@ class gossamer_bench;
     trace = $test$plusargs("trace");
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     random = new(64'(seed));
     model = new(random);
   endfunction
@@ -220,7 +223,7 @@ class gossamer_bench;
   function automatic void error(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors >= error_limit) begin
+    if (errors == error_limit) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
@@ -230,7 +233,7 @@ class gossamer_bench;
     $display("cycle %0d: %s", cycle, text);
   endfunction
 
-  // ---------------------------------------------------------------- clocks
+  // Clocks
 
   task automatic main_clock();
     real high = $rtoi(clock_period * 500.0) / 1000.0;
@@ -300,7 +303,7 @@ class gossamer_bench;
     return hash;
   endfunction
 
-  // ---------------------------------------------------------------- drivers
+  // Drivers
 
   function automatic void drive();
     ports.core_start_valid = 0;
@@ -346,7 +349,7 @@ class gossamer_bench;
     ports.fabric_out_credit = neighbour_owed > neighbour_keep && !neighbour_hold && random.chance(neighbour_percent);
   endfunction
 
-  // ---------------------------------------------------------------- monitors
+  // Monitors
 
   function automatic void observe();
     bit [CONTEXTS-1:0] start_ready = ports.core_start_ready;
@@ -380,6 +383,15 @@ class gossamer_bench;
     if (after_release && cycle - release_cycle0 > 50) after_release = 0;
     if (!outputs_defined) return;
 
+    if (verbose && (ports.core_rd0_valid || ports.core_rd1_valid)) begin
+      $display("cycle %0d: rd0 %0d/%0d ctx %0d last %0d, rd1 %0d/%0d ctx %0d last %0d", cycle, ports.core_rd0_valid, ports.core_rd0_ready, ports.core_rd0_ctx,
+               ports.core_rd0_last, ports.core_rd1_valid, ports.core_rd1_ready, ports.core_rd1_ctx, ports.core_rd1_last);
+    end
+    if (verbose && (ports.fabric_in_valid || ports.fabric_in_credit || ports.core_done_valid || (ports.core_start_valid && start_ready[ports.core_start_ctx]))) begin
+      $display("cycle %0d: in %0d color %0d credit %0d, done %0d ctx %0d, start %0d ctx %0d desc %0d", cycle, ports.fabric_in_valid, ports.fabric_in_color,
+               ports.fabric_in_credit, ports.core_done_valid, ports.core_done_ctx, ports.core_start_valid && start_ready[ports.core_start_ctx],
+               ports.core_start_ctx, ports.core_start_desc);
+    end
     check_ready_vectors(start_ready, write_ready);
     observe_start(start_ready);
     for (int port = 0; port < 2; port++) observe_read(port);
@@ -431,8 +443,10 @@ class gossamer_bench;
     walk_record_t record;
     walk_plan plan;
     int w = walks.size();
+    int already_sent = ingress_ready[c].size();
     if (current_walk[c] >= 0) error($sformatf("context %0d started while its walk %0d runs", c, current_walk[c]));
     plan = model.expand(c, index, ingress_ready[c]);
+    already_sent -= ingress_ready[c].size();
     record.context_id = c;
     record.first_index = index;
     record.start_cycle = cycle;
@@ -443,7 +457,7 @@ class gossamer_bench;
     record.final_valid_cycle = NO_CYCLE;
     record.last_write_cycle = NO_CYCLE;
     record.writes_left = plan.write_operands.size();
-    record.ingress_left = plan.ingress.size();
+    record.ingress_left = plan.ingress.size() - already_sent;
     record.endless = plan.endless;
     walks.push_back(record);
     plans.push_back(plan);
@@ -472,6 +486,7 @@ class gossamer_bench;
     if (plan.ingress.size() > 0 && ingress_color[c] < 0) error($sformatf("context %0d has a fabric write walk and no routed color", c));
     foreach (plan.ingress[i]) begin
       wavelet_t wavelet;
+      if (i < already_sent) continue;
       wavelet.color = 5'(ingress_color[c]);
       wavelet.data = plan.ingress[i];
       wavelet.known = 4'hF;
@@ -588,7 +603,10 @@ class gossamer_bench;
       int w = sender_walk.pop_front();
       void'(sender_queue.pop_front());
       sender_credits--;
-      sent_cycles.push_back(cycle);
+
+      // a wavelet that arrives while the logic is in reset never enters the queue
+      if (main_reset_at_edge || (release_cycle0 != NO_CYCLE && cycle - release_cycle0 < RELEASE_CYCLES)) sent_cycles.push_back(NO_CYCLE);
+      else sent_cycles.push_back(cycle);
       if (w >= 0) begin
         walks[w].ingress_left--;
         walks[w].last_write_cycle = cycle;
@@ -704,7 +722,7 @@ class gossamer_bench;
     read_previous_stalled[1] = 0;
   endfunction
 
-  // ---------------------------------------------------------------- ring
+  // Ring
 
   function automatic void ring_drive();
     ring_request_t request;
@@ -745,13 +763,13 @@ class gossamer_bench;
       return;
     end
 
-    // nothing to forward
+    // nothing to forward, or dropped from the third cycle of a reset
     if (!ring_previous_valid) begin
-      if (ports.ring_out_valid && (ring_reset_cycles == 0 || ring_reset_cycles > 2)) error("ring_out_valid with no transaction to forward");
+      if (ports.ring_out_valid) error("ring_out_valid with no transaction to forward");
       return;
     end
-    if (ring_reset_at_edge) begin
-      if (ports.ring_out_valid) error("a ring transaction was forwarded while ring_rst_n was low");
+    if (ring_reset_cycles >= 3) begin
+      if (ports.ring_out_valid) error("a ring transaction was forwarded while the ring domain was in reset");
       ring_outcome[request.id] = 2;
       return;
     end
@@ -858,7 +876,7 @@ class gossamer_bench;
     wait_not_busy();
   endtask
 
-  // ---------------------------------------------------------------- test helpers
+  // Test helpers
 
   function automatic descriptor make(int base, int element_type, bit write, int endpoint,
                                      int length0, int stride0, int length1 = 1, int stride1 = 0,
@@ -1021,7 +1039,7 @@ class gossamer_bench;
     report("reset of both domains");
     ports.rst_n = 0;
     ports.ring_rst_n = 0;
-    cycles(20);
+    cycles(reset_cycles);
     model.reset_both();
     sent_cycles.delete();
     sender_credits = QUEUE_ENTRIES;
@@ -1033,7 +1051,7 @@ class gossamer_bench;
     cycles(100);
   endtask
 
-  // ---------------------------------------------------------------- runs
+  // Runs
 
   `include "gossamer_tests.svh"
 
@@ -1060,50 +1078,110 @@ module gossamer_tb;
   gossamer_ports ports();
   gossamer_bench bench;
 
+  // Copy the bench's inputs onto the pins from module scope, because Verilator does not re-evaluate logic fed
+  // through a virtual interface written from a class, such as the combined reset and clock gate enables.
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic core_start_valid;
+  logic [CTX_W-1:0] core_start_ctx;
+  logic [5:0] core_start_desc;
+  logic core_rd0_ready;
+  logic core_rd1_ready;
+  logic core_wr_valid;
+  logic [CTX_W-1:0] core_wr_ctx;
+  logic [127:0] core_wr_data;
+  logic fabric_in_valid;
+  logic [31:0] fabric_in_data;
+  logic [4:0] fabric_in_color;
+  logic fabric_out_credit;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+
+  initial begin
+    forever begin
+      clk = ports.clk;
+      rst_n = ports.rst_n;
+      ring_clk = ports.ring_clk;
+      ring_rst_n = ports.ring_rst_n;
+      core_start_valid = ports.core_start_valid;
+      core_start_ctx = ports.core_start_ctx;
+      core_start_desc = ports.core_start_desc;
+      core_rd0_ready = ports.core_rd0_ready;
+      core_rd1_ready = ports.core_rd1_ready;
+      core_wr_valid = ports.core_wr_valid;
+      core_wr_ctx = ports.core_wr_ctx;
+      core_wr_data = ports.core_wr_data;
+      fabric_in_valid = ports.fabric_in_valid;
+      fabric_in_data = ports.fabric_in_data;
+      fabric_in_color = ports.fabric_in_color;
+      fabric_out_credit = ports.fabric_out_credit;
+      ring_in_valid = ports.ring_in_valid;
+      ring_in_write = ports.ring_in_write;
+      ring_in_addr = ports.ring_in_addr;
+      ring_in_data = ports.ring_in_data;
+      scan_en = ports.scan_en;
+      test_mode = ports.test_mode;
+      scan_in = ports.scan_in;
+      @(ports.clk or ports.rst_n or ports.ring_clk or ports.ring_rst_n or ports.core_start_valid or
+        ports.core_start_ctx or ports.core_start_desc or ports.core_rd0_ready or ports.core_rd1_ready or
+        ports.core_wr_valid or ports.core_wr_ctx or ports.core_wr_data or ports.fabric_in_valid or
+        ports.fabric_in_data or ports.fabric_in_color or ports.fabric_out_credit or ports.ring_in_valid or
+        ports.ring_in_write or ports.ring_in_addr or ports.ring_in_data or ports.scan_en or
+        ports.test_mode or ports.scan_in);
+    end
+  end
+
   gossamer dut (
-    .clk(ports.clk),
-    .rst_n(ports.rst_n),
-    .ring_clk(ports.ring_clk),
-    .ring_rst_n(ports.ring_rst_n),
-    .core_start_valid(ports.core_start_valid),
-    .core_start_ctx(ports.core_start_ctx),
-    .core_start_desc(ports.core_start_desc),
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .core_start_valid(core_start_valid),
+    .core_start_ctx(core_start_ctx),
+    .core_start_desc(core_start_desc),
     .core_start_ready(ports.core_start_ready),
     .core_done_valid(ports.core_done_valid),
     .core_done_ctx(ports.core_done_ctx),
     .core_rd0_valid(ports.core_rd0_valid),
-    .core_rd0_ready(ports.core_rd0_ready),
+    .core_rd0_ready(core_rd0_ready),
     .core_rd0_data(ports.core_rd0_data),
     .core_rd0_ctx(ports.core_rd0_ctx),
     .core_rd0_last(ports.core_rd0_last),
     .core_rd1_valid(ports.core_rd1_valid),
-    .core_rd1_ready(ports.core_rd1_ready),
+    .core_rd1_ready(core_rd1_ready),
     .core_rd1_data(ports.core_rd1_data),
     .core_rd1_ctx(ports.core_rd1_ctx),
     .core_rd1_last(ports.core_rd1_last),
-    .core_wr_valid(ports.core_wr_valid),
-    .core_wr_ctx(ports.core_wr_ctx),
-    .core_wr_data(ports.core_wr_data),
+    .core_wr_valid(core_wr_valid),
+    .core_wr_ctx(core_wr_ctx),
+    .core_wr_data(core_wr_data),
     .core_wr_ready(ports.core_wr_ready),
-    .fabric_in_valid(ports.fabric_in_valid),
-    .fabric_in_data(ports.fabric_in_data),
-    .fabric_in_color(ports.fabric_in_color),
+    .fabric_in_valid(fabric_in_valid),
+    .fabric_in_data(fabric_in_data),
+    .fabric_in_color(fabric_in_color),
     .fabric_in_credit(ports.fabric_in_credit),
     .fabric_out_valid(ports.fabric_out_valid),
     .fabric_out_data(ports.fabric_out_data),
     .fabric_out_color(ports.fabric_out_color),
-    .fabric_out_credit(ports.fabric_out_credit),
-    .ring_in_valid(ports.ring_in_valid),
-    .ring_in_write(ports.ring_in_write),
-    .ring_in_addr(ports.ring_in_addr),
-    .ring_in_data(ports.ring_in_data),
+    .fabric_out_credit(fabric_out_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
     .ring_out_valid(ports.ring_out_valid),
     .ring_out_write(ports.ring_out_write),
     .ring_out_addr(ports.ring_out_addr),
     .ring_out_data(ports.ring_out_data),
-    .scan_en(ports.scan_en),
-    .test_mode(ports.test_mode),
-    .scan_in(ports.scan_in),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(ports.scan_out)
   );
 

@@ -612,6 +612,7 @@
 
     report("reset_main: odd commit count, staging half rewritten, ingress queue holding 40");
     start_traffic();
+    wait_done(4);
     program_route(5, 1, 5);
     presend(5, 40);
     parity_before(1);
@@ -726,7 +727,7 @@
       program_descriptor(6, make('h0800, 1, 0, ENDPOINT_READ1, 600, 2));
       program_descriptor(7, colored(make('h1000, 2, 0, ENDPOINT_FABRIC, 300, 4), 15));
       program_descriptor(8, make('h8000, 4, 1, ENDPOINT_WRITE, 500, 16));
-      program_descriptor(9, make('h9000, 2, 1, ENDPOINT_FABRIC, 200, 4));
+      program_descriptor(9, make('hB000, 2, 1, ENDPOINT_FABRIC, 200, 4));
       if ((model.commits + 1) % 2 != parity) program_descriptor(0, survivor);
       program_descriptor(0, survivor);
       for (int k = 0; k < 3; k++) id = ring_post(1, REG_DESC_WORD0 + k, random.next32());
@@ -859,7 +860,8 @@
         regions[r] = regions[other];
         regions[other] = keep;
       end
-      read_ready_percent = '{random.between(20, 100), random.between(20, 100)};
+      read_ready_percent[0] = random.between(20, 100);
+      read_ready_percent[1] = random.between(20, 100);
       write_percent = random.between(30, 100);
       sender_percent = random.between(30, 100);
       neighbour_percent = random.between(30, 100);
