@@ -3,7 +3,7 @@
 package gossamer_pkg;
 
   // sizing
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 6;
   localparam int CTX_W = $clog2(CONTEXTS);
   localparam int RET_DEPTH = 8;
   localparam int RET_W = $clog2(RET_DEPTH);
