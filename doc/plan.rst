@@ -203,8 +203,9 @@ flop count at the first synthesis.
      - 4
      - open
 
-The plan's count gives the top at least 4,650 ``clk`` flops at ``CONTEXTS`` = 8, which needs 10 chains. 14 chains
-keep every chain near 330 flops, and one of them keeps room for the two flops of the late change. The plan counted
+The plan counted at least 4,650 ``clk`` flops in the top at ``CONTEXTS`` = 8, which needs 10 chains. With 6
+contexts the count is lower, so 14 chains keep every chain well under 500 flops, and one of them keeps room for
+the two flops of the late change. The plan counted
 about 770 flops in a partition, but its first synthesis has 1,517, which needs 4 chains of about 380. The abstract
 then has 8 scan pins, which are frozen with it, and the top has 31 scan ports.
 
@@ -295,8 +296,9 @@ edge below the central channel, and their wires reach the ring node through that
 
 The descriptor store lies east of the middle of the band with its pins facing the contexts, and the two queues lie
 at the west end, mirrored so that their pins face east. The band holds 17,400 um², of which the three macros take
-2,024 um². At the plan's average of 0.147 um² a cell, the top's estimated 16,000 cells would take 2,350 um², so the
-band leaves room for the request registers and the repeaters of the buses. The request and return buses to the
+2,024 um². The top's own 22,700 cells take about 3,300 um² at the plan's average of 0.147 um² a cell, less than a
+quarter of what the macros leave, so the band has room for the request registers and the repeaters of the
+buses. The request and return buses to the
 south row run on M6 and M7 over the north row and drop to the port groups at the partitions' north edges. Each
 south partition needs 188 shared request wires, 6 valid bits and 516 return wires. The 1,420 wires to the south
 row fill about 31% of the M7 tracks over the two north partitions (0.064 um pitch over 292.5 um). The outline
@@ -351,9 +353,9 @@ addresses and write buffer, and widens every picker. The requirements accept 6 t
 section Function). The first synthesis sets it to the value whose top-level cell count, excluding the partitions,
 comes nearest 16,000.
 
-.. admonition:: Open item
-
-   ``CONTEXTS`` stays at 8 until the first synthesis of the top reports its own cell count.
+At 8 contexts the top's own logic synthesized to about 26,700 cells, about 2,000 for each context. Fewer contexts
+bring the count nearer 16,000, and 6 is the smallest value allowed, so ``CONTEXTS`` is 6, which gives about 22,700
+cells. ``CTX_W`` stays 3. The sustained workload of 2.6 accesses a cycle must then be reached with 6 streams.
 
 Verification
 ------------
@@ -413,6 +415,9 @@ Changes from the architecture plan
        its return register instead of selecting among them, which shortens the return path in cycle 4.
    * - return buffer depth 8
      - The plan asked for 6 entries or more. The reasons for 8 are given under Pipeline.
+   * - ``CONTEXTS`` = 6
+     - The plan expected 8. The top's own logic came to about 26,700 cells at 8, and 6 is the allowed value
+       nearest the estimate of 16,000 cells.
    * - 4 scan chains per partition
      - The plan set 3 from an estimate of 770 flops. The partition's first synthesis has 1,517, and 3 chains
        would exceed 500 flops each.
