@@ -77,8 +77,9 @@ module stream_scheduler
   logic [EGRESS_W-1:0]                  egress_reserved;
 
   // accept starts and write operands
-  assign core_start_ready = ~context_busy & {CONTEXTS{port_enable}};
-  assign core_wr_ready = context_write_ready & {CONTEXTS{port_enable}};
+  // Gate the readies with srst as well, because port_enable rises one cycle before srst falls.
+  assign core_start_ready = ~context_busy & {CONTEXTS{port_enable && !srst}};
+  assign core_wr_ready = context_write_ready & {CONTEXTS{port_enable && !srst}};
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
