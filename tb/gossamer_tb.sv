@@ -947,7 +947,19 @@ class gossamer_bench;
     end
   endtask
 
-  task automatic wait_done(int context_id, int limit = 20000);
+  // Cycles of the next transfers on a core read port
+  task automatic transfer_cycles(int port, int count, ref int seen[$], input int limit = 500);
+    int waited = 0;
+    seen.delete();
+    while (seen.size() < count && waited < limit) begin
+      @(negedge ports.clk);
+      #(clock_period / 4.0);
+      if (port == 0 ? ports.core_rd0_valid && ports.core_rd0_ready : ports.core_rd1_valid && ports.core_rd1_ready) seen.push_back(cycle);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_done(int context_id, int limit = 10000);
     int waited = 0;
     while (current_walk[context_id] >= 0 && waited < limit) begin
       @(posedge ports.clk);
@@ -971,7 +983,7 @@ class gossamer_bench;
   endfunction
 
   // Wait until every walk has ended and every operand, wavelet and credit has moved
-  task automatic wait_quiet(string what, int limit = 30000);
+  task automatic wait_quiet(string what, int limit = 10000);
     int waited = 0;
     while (!quiet() && waited < limit) begin
       @(posedge ports.clk);
@@ -992,7 +1004,7 @@ class gossamer_bench;
   endtask
 
   // Write a region of whole words through the core write port
-  task automatic fill(int base, int words, int context_id, int index = 63);
+  task automatic fill(int base, int words, int context_id = CONTEXTS - 1, int index = 63);
     int length0 = words > 1024 ? 1024 : words;
     program_descriptor(index, make(base, 4, 1, ENDPOINT_WRITE, length0, 16, words / length0, length0 * 16));
     start_walk(context_id, index);

@@ -50,8 +50,8 @@
     int rate;
 
     report("peak: filling both read regions");
-    fill('h0000, 256, 7);
-    fill('h1060, 256, 7);
+    fill('h0000, 256);
+    fill('h1060, 256);
 
     report("peak: starting two read streams and one write stream");
     program_descriptor(0, make('h0000, 4, 0, ENDPOINT_READ0, 256, 16, 6, 0));
@@ -83,7 +83,7 @@
     int start;
 
     report("latency: filling two rows");
-    fill('h2000, 32, 7);
+    fill('h2000, 32);
     program_descriptor(0, make('h2000, 4, 0, ENDPOINT_READ0, 1, 16));
     program_descriptor(1, make('h2010, 4, 0, ENDPOINT_READ1, 4, 16));
     program_descriptor(2, make('h2023, 0, 0, ENDPOINT_READ1, 1, 1));
@@ -102,8 +102,8 @@
     wait_quiet("latency packed");
 
     report("latency: both ports started back to back");
-    start_walk(6, 0, 1);
-    start_walk(7, 1);
+    start_walk(4, 0, 1);
+    start_walk(5, 1);
     wait_quiet("latency both ports");
 
     report("latency: linked walk from core_rd0 to core_rd1");
@@ -137,12 +137,116 @@
     wait_quiet("latency fabric");
 
     $display("FIGURE read_latency_cycles %0d", read_latency_worst);
+    test_bank_timing();
+    test_hold_timing();
+  endtask
+
+  // Check operand cycles against offsets from a start
+  function automatic void expect_cycles(string what, int start, int seen[$], int offsets[$]);
+    if (seen.size() != offsets.size()) begin
+      error($sformatf("%s: %0d operands seen, %0d expected", what, seen.size(), offsets.size()));
+      return;
+    end
+    foreach (offsets[i]) begin
+      if (seen[i] - start != offsets[i]) begin
+        error($sformatf("%s: operand %0d valid %0d cycles after the start, expected %0d", what, i, seen[i] - start, offsets[i]));
+        return;
+      end
+    end
+  endfunction
+
+  // Check a done against the grant of the walk's last element
+  function automatic void expect_done(string what, int w, int last_grant);
+    int after = walks[w].done_cycle - walks[w].start_cycle;
+    if (after < last_grant + 1 || after > last_grant + CONTEXTS) begin
+      error($sformatf("%s: done %0d cycles after the start, last grant expected %0d cycles after it", what, after, last_grant));
+    end
+  endfunction
+
+  // One stream alone in each bank: reads and full writes every second pick, element writes every third
+  task automatic test_bank_timing();
+    int seen[$];
+    int offsets[$];
+    report("latency: streams that stay in one bank, every bank");
+    fill('h4000, 1024);
+    for (int bank = 0; bank < 16; bank++) begin
+      program_descriptor(4 * bank, make('h4000 + 16 * bank, 4, 0, ENDPOINT_READ0, 4, 256));
+      program_descriptor(4 * bank + 1, make('h4403 + 16 * bank, 0, 0, ENDPOINT_READ1, 8, 256));
+      program_descriptor(4 * bank + 2, make('h8000 + 16 * bank, 4, 1, ENDPOINT_WRITE, 12, 256));
+      program_descriptor(4 * bank + 3, make('h8C04 + 16 * bank, 2, 1, ENDPOINT_WRITE, 12, 256));
+    end
+    for (int bank = 0; bank < 16; bank++) begin
+      fork
+        start_walk(0, 4 * bank);
+        transfer_cycles(0, 4, seen);
+      join
+      offsets = '{9, 11, 13, 15};
+      expect_cycles($sformatf("bank %0d reads", bank), walks[walks.size() - 1].start_cycle, seen, offsets);
+      wait_quiet("bank reads");
+
+      fork
+        start_walk(1, 4 * bank + 1);
+        transfer_cycles(1, 1, seen);
+      join
+      offsets = '{START_TO_GRANT + 14 + GRANT_TO_DATA};
+      expect_cycles($sformatf("bank %0d packed reads", bank), walks[walks.size() - 1].start_cycle, seen, offsets);
+      wait_quiet("bank packed reads");
+
+      start_walk(2, 4 * bank + 2);
+      wait_quiet("bank full writes");
+      expect_done($sformatf("bank %0d full writes", bank), walks.size() - 1, 4 + 2 * 11);
+
+      start_walk(3, 4 * bank + 3);
+      wait_quiet("bank element writes");
+      expect_done($sformatf("bank %0d element writes", bank), walks.size() - 1, 4 + 3 * 11);
+    end
+    verify('h8000, 16 * 12, 0, 1);
+    verify('h8C00, 16 * 12, 0, 1);
+  endtask
+
+  // A bank held for a waiting write, and no hold for a write without data
+  task automatic test_hold_timing();
+    int seen[$];
+    int offsets[$];
+    int read_walk;
+    report("latency: a write walk without data does not hold its bank");
+    program_descriptor(0, make('h4060, 4, 0, ENDPOINT_READ0, 12, 256));
+    program_descriptor(1, make('h9060, 4, 1, ENDPOINT_WRITE, 4, 256));
+    write_hold = 1;
+    start_walk(1, 1);
+    fork
+      start_walk(0, 0);
+      transfer_cycles(0, 12, seen);
+    join
+    read_walk = walks.size() - 1;
+    offsets.delete();
+    for (int k = 0; k < 12; k++) offsets.push_back(START_TO_GRANT + GRANT_TO_DATA + 2 * k);
+    expect_cycles("read beside a write with no data", walks[read_walk].start_cycle, seen, offsets);
+    write_hold = 0;
+    wait_quiet("no hold");
+
+    report("latency: a read stream yields its bank to a waiting write");
+    fork
+      start_walk(0, 0);
+      transfer_cycles(0, 12, seen);
+      begin
+        cycles(1);
+        start_walk(1, 1);
+      end
+    join
+    read_walk = walks.size() - 2;
+    if (walks[read_walk + 1].start_cycle != walks[read_walk].start_cycle + 1) error("hold: the write walk did not start one cycle after the read walk");
+    offsets = '{9, 11, 15, 19, 23, 27, 29, 31, 33, 35, 37, 39};
+    expect_cycles("read held for a write", walks[read_walk].start_cycle, seen, offsets);
+    wait_quiet("hold");
+    expect_done("held write", read_walk + 1, 18);
+    verify('h9000, 64, 0, 1);
   endtask
 
   // Long stalls on each core read port with packed operands
   task automatic test_stall();
     report("stall: filling 16 KiB");
-    fill('h0000, 1024, 7);
+    fill('h0000, 1024);
     program_descriptor(0, make('h0000, 0, 0, ENDPOINT_READ0, 64, 1, 8, 256));
     program_descriptor(1, make('h0804, 1, 0, ENDPOINT_READ1, 40, 6, 6, 512));
     program_descriptor(2, make('h1000, 2, 0, ENDPOINT_READ0, 256, 16));
@@ -185,7 +289,7 @@
   // Routed, unrouted and waiting wavelets, and egress credits
   task automatic test_fabric();
     report("fabric: filling the egress source rows");
-    fill('h4000, 256, 7);
+    fill('h4000, 256);
 
     report("fabric: routing colors 3, 7 and 20, and 25 which has no entry");
     program_route(3, 1, 1);
@@ -247,7 +351,7 @@
     program_descriptor(11, colored(make('h4400, 0, 0, ENDPOINT_FABRIC, 100, -3), 12));
     neighbour_hold = 1;
     start_walk(5, 10);
-    start_walk(6, 11);
+    start_walk(0, 11);
     cycles(400);
     if (neighbour_owed != QUEUE_ENTRIES) error($sformatf("fabric: %0d wavelets sent on 64 credits", neighbour_owed));
     if (egress_credits != 0) error($sformatf("fabric: router still holds %0d egress credits", egress_credits));
@@ -257,14 +361,14 @@
     neighbour_percent = 100;
 
     report("fabric: ingress, egress and core writes together");
-    program_route(3, 1, 6);
+    program_route(3, 1, 4);
     program_route(7, 0, 2);
     program_descriptor(12, make('h6000, 2, 1, ENDPOINT_FABRIC, 128, 4));
     program_descriptor(13, make('h6400, 4, 1, ENDPOINT_WRITE, 64, 16));
     program_descriptor(14, colored(make('h4800, 1, 0, ENDPOINT_FABRIC, 150, 2), 13));
     sender_percent = 80;
     neighbour_percent = 70;
-    start_walk(6, 12);
+    start_walk(4, 12);
     start_walk(0, 13);
     start_walk(2, 14);
     send_unrouted(7, 2);
@@ -316,7 +420,7 @@
     ring_wait(id, value);
 
     report("ring: writes are ignored while BUSY");
-    fill('h0000, 64, 7);
+    fill('h0000, 64);
     program_descriptor(10, make('h0000, 4, 0, ENDPOINT_READ0, 4, 16));
     begin
       descriptor d = make('h0200, 2, 0, ENDPOINT_READ1, 6, 4);
@@ -361,9 +465,10 @@
   // Tiled walks through links, and three walks that end in one pick
   task automatic test_links();
     int done_after[3];
+    bit three_in_one_pick = 0;
 
     report("links: filling a 32 x 32 matrix of 32-bit elements");
-    fill('h6000, 256, 7);
+    fill('h6000, 256);
 
     report("links: four 16 x 16 tiles through links");
     program_descriptor(10, linked(make('h6000, 2, 0, ENDPOINT_READ0, 16, 4, 16, 128), 11));
@@ -399,12 +504,13 @@
     wait_quiet("links busy start");
 
     report("links: three walks ending in one pick");
-    fill('h9000, 64, 7);
+    fill('h9000, 64);
     program_descriptor(40, make('h9000, 4, 0, ENDPOINT_READ0, 9, 16));
     program_descriptor(41, make('h9180, 4, 0, ENDPOINT_READ1, 9, 16));
     program_descriptor(42, make('h9A50, 4, 1, ENDPOINT_WRITE, 1, 16));
     for (int offset = 0; offset < 6; offset++) begin
       int release_cycle;
+      bit [3:0] reported = 0;
       read_stall = '{1, 1};
       write_hold = 1;
       start_walk(0, 40);
@@ -422,7 +528,12 @@
       for (int c = 0; c < 2; c++) begin
         if (done_after[c] < 1 || done_after[c] > CONTEXTS) error($sformatf("links: done of context %0d came %0d cycles after its last grant", c, done_after[c]));
       end
+      for (int c = 0; c < 3; c++) begin
+        if (done_after[c] >= 1 && done_after[c] <= 3) reported[done_after[c]] = 1;
+      end
+      if (reported == 4'b1110) three_in_one_pick = 1;
     end
+    if (!three_in_one_pick) error("links: no offset made the three walks end in one pick");
     verify('h9A00, 16, 3, 4);
   endtask
 
@@ -431,7 +542,7 @@
     descriptor bad[$];
 
     report("illegal: filling the rows behind the descriptors");
-    fill('hA000, 192, 7);
+    fill('hA000, 192);
     program_descriptor(1, make('hA000, 4, 0, ENDPOINT_READ0, 4, 16));
 
     bad.push_back(make('hA000, 2, 0, ENDPOINT_READ0, 0, 4));
@@ -488,8 +599,8 @@
   // Element sizes, negative strides, wrap and accesses to one row
   task automatic test_elements();
     report("elements: filling the low 8 KiB and the top 4 KiB");
-    fill('h0000, 512, 7);
-    fill('hF000, 256, 7);
+    fill('h0000, 512);
+    fill('hF000, 256);
     program_route(6, 1, 5);
 
     for (int type_code = 0; type_code <= 4; type_code++) begin
@@ -608,7 +719,7 @@
     int id;
 
     report("reset_main: filling the read regions");
-    fill('h0000, 512, 7);
+    fill('h0000, 512);
 
     report("reset_main: odd commit count, staging half rewritten, ingress queue holding 40");
     start_traffic();
@@ -625,7 +736,7 @@
     end
     if (sender_credits != QUEUE_ENTRIES - 40) error($sformatf("reset_main: sender holds %0d credits before the reset", sender_credits));
     fork
-      pulse_main_reset(100, 6, 9);
+      pulse_main_reset(100, 5, 9);
       begin
         cycles(10);
         send_unrouted(30, 6, 0);
@@ -642,7 +753,7 @@
     ring_write(REG_ROUTE_STAGE, {12'h0, 4'(1), 7'h0, 1'b1, 3'h0, 5'(6)});
     presend(5, 30);
     cycles(50);
-    pulse_main_reset(25, 6, 9);
+    pulse_main_reset(25, 5, 9);
     send_unrouted(5, 3);
     send_unrouted(6, 3);
     cycles(200);
@@ -718,7 +829,7 @@
     descriptor survivor = make('h0200, 4, 0, ENDPOINT_READ0, 8, 16);
 
     report("reset_ring: filling the read regions");
-    fill('h0000, 512, 7);
+    fill('h0000, 512);
     program_route(0, 1, 3);
 
     for (int parity = 1; parity >= 0; parity--) begin
@@ -794,7 +905,7 @@
       repeat (8) @(posedge ports.ring_clk);
     end
     wait_not_busy();
-    start_walk(6, 14);
+    start_walk(5, 14);
     wait_quiet("reset_ring pending commit");
 
     report("reset_ring: the finished commit is not repeated");
@@ -804,7 +915,7 @@
     repeat (8) @(posedge ports.ring_clk);
     read_status(value);
     if (value[STATUS_BUSY]) error("reset_ring: BUSY set after the reset with no commit");
-    start_walk(6, 14);
+    start_walk(5, 14);
     wait_quiet("reset_ring commit once");
     verify('h8000, 500, 0, 1);
   endtask
@@ -846,7 +957,7 @@
 
   // Random walks on disjoint regions
   task automatic test_random();
-    int rounds = 10;
+    int rounds = 40;
     void'($value$plusargs("rounds=%d", rounds));
     report("random: filling the whole memory");
     fill('h0000, 4096, CONTEXTS - 1);
