@@ -117,7 +117,7 @@ First review
      - A read walk that stays in one bank keeps a write to that bank waiting without limit.
      - serious
      - A bank taken by a read from an otherwise eligible write is held against reads until the write is granted.
-     - ``model/grant_pipeline.m``; bench run open
+     - ``model/grant_pipeline.m``; bench run ``latency``
    * - R2-3
      - The two domains can disagree on whether both resets were asserted, which gives a false commit.
      - serious
