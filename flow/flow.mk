@@ -1,0 +1,83 @@
+# Gossamer place and route stages
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Keep SLVT out of synthesis, so that only repair places it where a path needs it.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+FLOW_SCRIPTS = flow/scripts
+
+# ORFS for one level, from the project's root
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=base WORK_HOME=build/flow/$(1) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
+stage = flow/stage.sh
+
+# stage inputs
+include flow/bank_group/sources.mk
+bank_group_synth_inputs = $(addprefix rtl/, $(bank_group_sources)) flow/bank_group/sources.mk constraints/bank_group_func.sdc flow/bank_group/config.mk flow/flow.mk
+bank_group_floorplan_inputs = $(FLOW_SCRIPTS)/bank_group_macros.tcl $(FLOW_SCRIPTS)/bank_group_pins.tcl \
+  $(FLOW_SCRIPTS)/bank_group_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+bank_group_place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
+bank_group_cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl
+bank_group_abstract_inputs = $(FLOW_SCRIPTS)/write_abstract.tcl constraints/bank_group_func.sdc
+
+include flow/gossamer/sources.mk
+gossamer_synth_inputs = $(addprefix rtl/, $(gossamer_sources)) flow/gossamer/sources.mk constraints/gossamer_func.sdc flow/gossamer/config.mk flow/flow.mk \
+  build/flow/bank_group/keys/abstract.key
+gossamer_floorplan_inputs = $(FLOW_SCRIPTS)/gossamer_macros.tcl $(FLOW_SCRIPTS)/gossamer_pins.tcl \
+  $(FLOW_SCRIPTS)/gossamer_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+gossamer_place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
+gossamer_cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl
+
+.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final \
+  bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final
+
+# bank group partition
+bank_group-synth:
+	$(stage) bank_group synth - $(bank_group_synth_inputs) -- \
+	  $(call orfs,bank_group,$(FLOW_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
+
+bank_group-floorplan: bank_group-synth
+	$(stage) bank_group floorplan synth $(bank_group_floorplan_inputs) -- $(call orfs,bank_group) do-floorplan
+
+bank_group-place: bank_group-floorplan
+	$(stage) bank_group place floorplan $(bank_group_place_inputs) -- $(call orfs,bank_group) do-place
+
+bank_group-cts: bank_group-place
+	$(stage) bank_group cts place $(bank_group_cts_inputs) -- $(call orfs,bank_group) do-cts
+
+bank_group-route: bank_group-cts
+	$(stage) bank_group route cts -- $(call orfs,bank_group) do-route
+
+bank_group-final: bank_group-route
+	$(stage) bank_group final route -- $(call orfs,bank_group) do-finish do-gds
+
+# Write the abstract, one corner a session, so that each view keeps its own clock-to-output.
+bank_group-abstract: bank_group-final
+	$(stage) bank_group abstract final $(bank_group_abstract_inputs) -- bash -c ' \
+	  for corner in slow typical fast; do \
+	    $(call orfs,bank_group) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
+	      RUN_LOG_NAME_STEM=7_abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+	  done'
+
+# top level
+gossamer-synth: bank_group-abstract
+	$(stage) gossamer synth - $(gossamer_synth_inputs) -- \
+	  $(call orfs,gossamer,$(FLOW_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
+
+gossamer-floorplan: gossamer-synth
+	$(stage) gossamer floorplan synth $(gossamer_floorplan_inputs) -- $(call orfs,gossamer) do-floorplan
+
+gossamer-place: gossamer-floorplan
+	$(stage) gossamer place floorplan $(gossamer_place_inputs) -- $(call orfs,gossamer) do-place
+
+gossamer-cts: gossamer-place
+	$(stage) gossamer cts place $(gossamer_cts_inputs) -- $(call orfs,gossamer) do-cts
+
+gossamer-route: gossamer-cts
+	$(stage) gossamer route cts -- $(call orfs,gossamer) do-route
+
+gossamer-final: gossamer-route
+	$(stage) gossamer final route -- $(call orfs,gossamer) do-finish do-gds

@@ -1,0 +1,65 @@
+# Gossamer top level
+
+ifndef PROJECT_ROOT
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = gossamer
+export DESIGN_NICKNAME = gossamer
+include $(PROJECT_ROOT)/flow/gossamer/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, $(gossamer_sources))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gossamer_func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# SRAM, regfiles and the hardened partition
+PARTITION = $(PROJECT_ROOT)/build/flow/bank_group/results/asap7/bank_group/base
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(PARTITION)/bank_group.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION)/bank_group_slow.lib
+export ADDITIONAL_GDS = $(PARTITION)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION)/bank_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION)/bank_group_fast.lib
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# Skip the setup repair at the floorplan and only strip the synthesis buffers. The loop RTL misses by over 400 ps
+# before any wire, and that repair made no headway in 30 minutes.
+export REMOVE_ABC_BUFFERS = 1
+export DIE_AREA = 0 0 314.496 267.3
+export CORE_AREA = 0 0 314.496 267.3
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/gossamer_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl

@@ -1,0 +1,66 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($units)}]
+set die_height [expr {[[$block getDieArea] dy] / double($units)}]
+set margin 5.0
+set channel 12.0
+
+# Find the partitions, the descriptor store and the queues by master
+set partitions {}
+set store ""
+set queues {}
+foreach inst [$block getInsts] {
+    switch -- [[$inst getMaster] getName] {
+        bank_group { lappend partitions $inst }
+        fakeram7_64x256 { set store $inst }
+        fakeregfile_64x64 { lappend queues $inst }
+    }
+}
+if {[llength $partitions] != 4 || $store eq "" || [llength $queues] != 2} {
+    error "gossamer_macros: found [llength $partitions] partitions, [llength $queues] queues, store '$store'"
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$master getWidth] / double($units)}]
+set partition_height [expr {[$master getHeight] / double($units)}]
+
+# Place the partitions in a 2 x 2 array from the south-west corner, east copies mirrored
+set west_x $margin
+set east_x [expr {$margin + $partition_width + $channel}]
+set south_y $margin
+set north_y [expr {$margin + $partition_height + $channel}]
+set places [list \
+    [list $west_x $north_y R0] [list $east_x $north_y MY] \
+    [list $west_x $south_y R0] [list $east_x $south_y MY]]
+foreach inst $partitions place $places {
+    lassign $place x y orientation
+    puts "gossamer_macros: [$inst getName] at ($x, $y) $orientation"
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Band above the array
+set band_bottom [expr {$north_y + $partition_height}]
+puts "gossamer_macros: north band from [format %.2f $band_bottom] to $die_height um"
+
+# Put the descriptor store east of the middle, flush north, its pins facing the contexts
+set store_master [$store getMaster]
+set store_width [expr {[$store_master getWidth] / double($units)}]
+set store_height [expr {[$store_master getHeight] / double($units)}]
+set store_x [expr {$die_width / 2.0 + 30.0}]
+set store_y [expr {$die_height - $store_height - 1.0}]
+puts "gossamer_macros: [$store getName] at ($store_x, $store_y) R0"
+place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
+
+# Put the two queues at the west end next to the fabric pins, mirrored so that their pins face east
+set queue_master [[lindex $queues 0] getMaster]
+set queue_width [expr {[$queue_master getWidth] / double($units)}]
+set queue_height [expr {[$queue_master getHeight] / double($units)}]
+set queue_y [expr {$die_height - $queue_height - 1.0}]
+set queue_x 1.0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queues] {
+    puts "gossamer_macros: [$inst getName] at ($queue_x, $queue_y) MY"
+    place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation MY
+    set queue_x [expr {$queue_x + $queue_width + $channel}]
+}
