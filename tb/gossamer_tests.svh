@@ -207,37 +207,49 @@
   // A bank held for a waiting write, and no hold for a write without data
   task automatic test_hold_timing();
     int seen[$];
+    int beside[$];
     int offsets[$];
     int read_walk;
-    report("latency: a write walk without data does not hold its bank");
+    report("latency: a write walk without data does not hold its bank, every bank");
+    offsets.delete();
+    for (int k = 0; k < 6; k++) offsets.push_back(START_TO_GRANT + GRANT_TO_DATA + 2 * k);
+    for (int bank = 0; bank < 16; bank++) begin
+      program_descriptor(0, make('h4000 + 16 * bank, 4, 0, ENDPOINT_READ0, 6, 256));
+      program_descriptor(1, make('h9000 + 16 * bank, 4, 1, ENDPOINT_WRITE, 1, 256));
+      write_hold = 1;
+      start_walk(1, 1);
+      fork
+        start_walk(0, 0);
+        transfer_cycles(0, 6, seen);
+      join
+      read_walk = walks.size() - 1;
+      expect_cycles($sformatf("bank %0d read beside a write with no data", bank), walks[read_walk].start_cycle, seen, offsets);
+      write_hold = 0;
+      wait_quiet("no hold");
+    end
+
     program_descriptor(0, make('h4060, 4, 0, ENDPOINT_READ0, 12, 256));
     program_descriptor(1, make('h9060, 4, 1, ENDPOINT_WRITE, 4, 256));
-    write_hold = 1;
-    start_walk(1, 1);
-    fork
-      start_walk(0, 0);
-      transfer_cycles(0, 12, seen);
-    join
-    read_walk = walks.size() - 1;
-    offsets.delete();
-    for (int k = 0; k < 12; k++) offsets.push_back(START_TO_GRANT + GRANT_TO_DATA + 2 * k);
-    expect_cycles("read beside a write with no data", walks[read_walk].start_cycle, seen, offsets);
-    write_hold = 0;
-    wait_quiet("no hold");
 
-    report("latency: a read stream yields its bank to a waiting write");
+    report("latency: a read stream yields its bank to a waiting write, beside a stream in another bank");
+    program_descriptor(2, make('h4420, 4, 0, ENDPOINT_READ1, 12, 256));
     fork
       start_walk(0, 0);
       transfer_cycles(0, 12, seen);
+      transfer_cycles(1, 12, beside);
       begin
         cycles(1);
         start_walk(1, 1);
+        start_walk(2, 2);
       end
     join
-    read_walk = walks.size() - 2;
+    read_walk = walks.size() - 3;
     if (walks[read_walk + 1].start_cycle != walks[read_walk].start_cycle + 1) error("hold: the write walk did not start one cycle after the read walk");
     offsets = '{9, 11, 15, 19, 23, 27, 29, 31, 33, 35, 37, 39};
     expect_cycles("read held for a write", walks[read_walk].start_cycle, seen, offsets);
+    offsets.delete();
+    for (int k = 0; k < 12; k++) offsets.push_back(START_TO_GRANT + GRANT_TO_DATA + 2 * k);
+    expect_cycles("read beside the held bank", walks[read_walk + 2].start_cycle, beside, offsets);
     wait_quiet("hold");
     expect_done("held write", read_walk + 1, 18);
     verify('h9000, 64, 0, 1);
@@ -281,6 +293,35 @@
     cycles(300);
     read_stall = '{0, 0};
     wait_quiet("stall full buffers");
+
+    report("stall: every context on each port behind a stalled core");
+    program_descriptor(8, make('h0400, 4, 0, ENDPOINT_READ0, 12, 16));
+    program_descriptor(9, make('h0600, 1, 0, ENDPOINT_READ1, 100, 2));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_stall = '{1, 1};
+      start_walk(c, 8);
+      start_walk((c + 1) % CONTEXTS, 9);
+      cycles(60);
+      read_stall = '{0, 0};
+      wait_quiet("stall per context");
+    end
+
+    report("stall: core writes go on while both read ports and the egress link are full");
+    program_descriptor(10, colored(make('h0800, 2, 0, ENDPOINT_FABRIC, 80, 4), 21));
+    program_descriptor(11, make('h9000, 4, 1, ENDPOINT_WRITE, 4, 16));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_stall = '{1, 1};
+      neighbour_hold = 1;
+      start_walk((c + 1) % CONTEXTS, 8);
+      start_walk((c + 2) % CONTEXTS, 9);
+      start_walk((c + 3) % CONTEXTS, 10);
+      cycles(60);
+      start_walk(c, 11);
+      wait_done(c, 40);
+      read_stall = '{0, 0};
+      neighbour_hold = 0;
+      wait_quiet("stall writes beside full endpoints");
+    end
 
     report("stall: reading back the written region");
     verify('h8000, 75, 2, 3);
@@ -359,6 +400,17 @@
     neighbour_percent = 40;
     wait_quiet("fabric egress");
     neighbour_percent = 100;
+
+    report("fabric: every context stops at the egress credits");
+    program_descriptor(15, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 80, 4), 16));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      neighbour_hold = 1;
+      start_walk(c, 15);
+      cycles(150);
+      if (neighbour_owed != QUEUE_ENTRIES) error($sformatf("fabric: context %0d sent %0d wavelets on 64 credits", c, neighbour_owed));
+      neighbour_hold = 0;
+      wait_quiet("fabric egress per context");
+    end
 
     report("fabric: ingress, egress and core writes together");
     program_route(3, 1, 4);
