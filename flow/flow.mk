@@ -81,3 +81,29 @@ gossamer-route: gossamer-cts
 
 gossamer-final: gossamer-route
 	$(stage) gossamer final route -- $(call orfs,gossamer) do-finish do-gds
+
+# floorplan and scan check of each level, on its floorplan and placed databases
+level_results = build/flow/$(1)/results/asap7/$(1)/base
+check_floorplan = LEVEL=$(1) FLOOR_DB=$(call level_results,$(1))/2_floorplan.odb \
+  PLACED_DB=$(call level_results,$(1))/$(2).odb FLOW_CONFIG=flow/$(1)/config.mk \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: bank_group-check gossamer-check bank_group-image gossamer-image
+bank_group-check: bank_group-place
+	$(call check_floorplan,bank_group,3_place)
+
+gossamer-check: gossamer-place
+	$(call check_floorplan,gossamer,3_place)
+
+# Draw a level's latest database as a small picture, IMAGE_STAGE=3_place by default
+IMAGE_STAGE ?= 3_place
+layout_image = echo "read_db $(call level_results,$(1))/$(IMAGE_STAGE).odb; source $(FLOW_SCRIPTS)/layout_boxes.tcl" \
+  > build/flow/$(1)/boxes.tcl && LAYOUT_BOXES=build/flow/$(1)/boxes.txt openroad -no_splash -exit build/flow/$(1)/boxes.tcl && \
+  klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py -rd boxes=build/flow/$(1)/boxes.txt \
+  -rd image=build/flow/$(1)/$(IMAGE_STAGE).png -rd width=600
+
+bank_group-image:
+	$(call layout_image,bank_group)
+
+gossamer-image:
+	$(call layout_image,gossamer)

@@ -18,6 +18,48 @@ sdc = ["constraints/bank_group_func.sdc"]
 name = "shift"
 sdc = ["constraints/bank_group_shift.sdc"]
 
+# port drivers and loads in both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Request inputs and reset are launched by top registers and returns captured by them, with no flop on the wires.
+# The top's side holds the long wire, so it gets 55% of the period (0.611 ns) and the partition the rest.
+[[timing.port]]
+name = "*_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.611]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.611]
+
+[[timing.port]]
+name = "*_ret_*"
+modes = ["func"]
+output_ns = [0.0, 0.611]
+
+# scan ports at 40% of the period, as in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+# every port at 4 ns of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # banks, with the project's own behavioural model
 [[macro]]
 name = "fakeram_256x128"
