@@ -42,6 +42,8 @@
       "rtl/stream_context.sv",
       "rtl/stream_scheduler.sv",
       "rtl/sync_2ff.sv",
+      "rtl/models/fakeram7_64x256.sv",
+      "rtl/models/fakeregfile_64x64.sv",
       "tb/gossamer_model.sv",
       "tb/gossamer_tb.sv"
     ],
