@@ -122,7 +122,8 @@ First review
      - The two domains can disagree on whether both resets were asserted, which gives a false commit.
      - serious
      - One combined reset, low only while both inputs are low, into a reset synchroniser in each domain, with
-       minimum pulse widths stated.
+       minimum pulse widths stated. The ``clk`` side of the handshake also waits until the ring domain has left
+       the combined reset, and each domain's own reset covers the combined one.
      - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring``
    * - R2-4
      - Asynchronous reset assertion reaching synchronous logic can corrupt state that must survive, such as the

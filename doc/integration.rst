@@ -62,10 +62,15 @@ rules below.
    commit completes once, and the credits of both fabric links stay correct.
 #. A reset of ``rst_n`` alone aborts every walk without a ``core_done``, so the core must drop its own record of
    running walks when it resets the router.
+#. Reset both domains of the router in the same ``clk`` cycles as the combined resets of its two fabric
+   neighbours, or keep every wavelet and credit off a link while either end of it is in reset. The preset of 64
+   credits at each end is safe only then.
 
 Each reset input clears its synchroniser asynchronously, and the internal reset then lasts at least two cycles
-of its domain's clock however short the input pulse was. The minimum widths below keep every pulse well above the
-synchroniser's own limit, so that both domains see the same combined reset. Both clocks must run while a reset is
+of its domain's clock however short the input pulse was. The logic handles an overlap of the two inputs of any
+number of cycles, so the minimum widths below are set only to keep every pulse far above the synchronisers' own
+minimum clear pulse. A runt overlap could otherwise clear the combined synchroniser of one domain and not the
+other. Both clocks must run while a reset is
 asserted and for four cycles of their own clock after it is released.
 
 .. list-table::

@@ -350,6 +350,14 @@ a bank is held, which takes effect from the next pick, reads of it are not eligi
 the bank is granted, or when no active write context has that bank as its current bank. That condition is taken
 on the contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
 
+Reads alone therefore pass over a waiting write at most once for each of its elements. Other write walks on the
+same bank can pass it more often, because a context takes part in the round-robin order only at picks at which its
+bank is free. With two contexts a write is passed over at most 3 times at picks at which its bank is free (the
+grant pipeline model, :doc:`models`). With three or more write walks the wait has no fixed bound: a second write
+walk on the same bank can win every free pick while a third write walk, granted in the busy picks between, moves
+the write pointer past the waiting context each time. The waiting write is then granted only when the competing
+walk pauses or ends. You avoid this by not running two write walks on one bank at the same time.
+
 In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
 (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
 to the head wavelet's color, ahead of core writes. The base revision has no such priority.
@@ -517,7 +525,11 @@ own domain. A third reset, the combined reset, is asserted only while both ``rst
        commit are kept, and the commit completes once after the reset. The ``clk`` domain keeps running its walks.
    * - both
      - Everything is cleared, including the commit toggles and their synchronisers, the staging registers and both
-       credit counters. The sender then holds 64 ingress credits and the router holds 64 egress credits.
+       credit counters. A commit that was pending is dropped and never performed. The ``clk`` domain is in reset
+       for as long as the combined reset lasts, however short the overlap of the two inputs. The sender then holds
+       64 ingress credits and the router holds 64 egress credits, which requires both fabric neighbours to be in
+       their own combined reset in the same ``clk`` cycles, or at least that no wavelet or credit crosses a link
+       while either end of it is in reset.
 
 When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low from
 cycle a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on

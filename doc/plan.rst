@@ -165,11 +165,24 @@ every functional register synchronously. An asynchronous assertion would arrive 
 cycle and could corrupt state that must survive a reset of one domain, such as the credits-owed counter.
 
 The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. In each domain it passes the same
-``reset_sync`` and two plain stages as the domain's own reset, which gives ``both_srst``. Because each domain derives it from the same input, the two domains cannot
-disagree on whether both resets were asserted. ``both_srst`` clears only the commit toggles, their synchronisers,
-the ring staging registers, the egress credit counter and the ingress credits-owed counter. The top holds four
-``reset_sync`` instances and drives ``rst_n`` of the partitions from the second plain stage of the ``clk`` domain. The minimum
-pulse widths that you must respect are given in :doc:`integration`.
+``reset_sync`` and two plain stages as the domain's own reset, which gives ``both_srst``. Because each domain
+derives it from the same input, the two domains cannot disagree on whether both resets were asserted.
+``both_srst`` clears only the commit toggles, their synchronisers, the ring staging registers, the egress credit
+counter and the ingress credits-owed counter. The top holds four ``reset_sync`` instances and drives ``rst_n`` of
+the partitions from the second plain stage of the ``clk`` domain.
+
+Two further rules come from the fabric link model (:doc:`models`), which found a counterexample for each:
+
+* In the ``clk`` domain, ``port_enable`` rises only when both the domain's own and the combined synchroniser are
+  released, so ``srst`` covers ``both_srst`` in every cycle. Otherwise a combined reset shorter than the two
+  plain stages clears the credit counters before the ingress queue is flushed, and the flush then owes credits
+  that the sender already holds.
+* The ``clk`` side of the commit handshake is held cleared while ``both_srst`` is asserted and also while a
+  ``sync_2ff`` on ``clk`` still shows the ring domain's combined reset. The ``clk`` domain leaves the combined
+  reset within two ``clk`` cycles, long before the ring domain has had an edge to clear its request toggle, and
+  would otherwise perform a commit that the ring never issued.
+
+The minimum pulse widths that you must respect are given in :doc:`integration`.
 
 Scan
 ----
@@ -404,7 +417,14 @@ Changes from the architecture plan
    * - credits counted when driven
      - Gating ``fabric_in_credit`` at reset destroyed a credit that was no longer counted, and the egress counter
        spent a credit on a wavelet that the reset removed. A credit now counts as returned only when it is driven,
-       and an egress credit is spent only when a wavelet is driven.
+       and an egress credit is spent only when a wavelet is driven. The egress counter also counts the credits
+       returned during a reset of ``rst_n`` alone, which the link model showed would otherwise be lost.
+   * - handshake waits for the ring domain
+     - After the combined reset the ``clk`` side of the commit handshake waits until the ring domain has left it,
+       because the link model found a commit performed that the ring never issued.
+   * - own reset covers the combined reset
+     - The link model found a short combined reset that cleared the credit counters without flushing the ingress
+       queue, which left the sender with too many credits.
    * - unrouted colors discarded
      - A wavelet with an unrouted color would block the ingress link for good. It is discarded at the head, its
        credit is returned and the sticky bit UNROUTED is set.
