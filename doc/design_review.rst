@@ -57,13 +57,13 @@ First review
        banks, too little for two 40 um channels.
      - serious
      - Outline sized from the partition's first synthesis, with the channels re-planned.
-     - ``scripts/check_floorplan.tcl``; run record open
+     - ``runs/bank_group-synth-1.rst``, ``runs/bank_group-place-1.rst``; ``scripts/check_floorplan.tcl``
    * - DR-7
      - A single port group at the east end needs about 450 east-west wires above the banks, 114% of the M4
        tracks there.
      - serious
      - One port group above each pair's channel, with buses entering vertically.
-     - open (global route of ``bank_group``)
+     - ``runs/bank_group-place-1.rst`` (global route, overflow 0); detailed route open
    * - DR-8
      - ``rst_n`` falls mid-cycle, a registered ready stays high to the next edge, and a start is lost in the reset.
      - moderate

@@ -276,10 +276,11 @@ pair's request registers, read-modify-write, alignment and return registers, abo
 
 The banks block M1 to M4 and leave only the band above them, so no bus runs east to west inside the partition.
 Each pair's port group lies on the north edge directly above its channel, 1 um clear of the banks' edges, and its
-wires enter and leave vertically on M3 and M5. A group has 449 signal pins: 21 for each read request, 149 for the
-write request and 129 for each read return. Over the 37.7 um of a group, pins on every second track of M3
-(0.036 um pitch) and M5 (0.048 um pitch) give 915 places, about twice what is needed. Clock, reset and scan pins
-lie on the north edge between the two groups, over banks 1 and 2.
+wires enter and leave vertically. A group has 449 signal pins: 21 for each read request, 149 for the write request
+and 129 for each read return. The pins are on M5 alone, because a mirrored copy keeps its pins on the top's track
+grid only if the partition's width is an odd multiple of half the track pitch, which no width satisfies for M3 and
+M5 at once. The 37.7 um of a group hold 785 M5 tracks (0.048 um pitch), so the 449 pins take 57% of them. Clock,
+reset and scan pins lie on the north edge between the two groups, over banks 1 and 2.
 
 Top level
 ~~~~~~~~~
