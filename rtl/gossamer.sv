@@ -79,6 +79,9 @@ module gossamer
   logic port_enable;
   logic ring_srst;
   logic ring_both_srst;
+  logic ring_both_reset_seen;
+  logic ring_both_reset_wait;
+  logic commit_both_srst;
 
   // ring commit
   logic         commit_request_toggle;
@@ -227,9 +230,11 @@ module gossamer
   );
 
   // Drop the port enables one cycle ahead of the logic resets, so that no
-  // transfer completes in the cycle in which a reset takes hold.
+  // transfer completes in the cycle in which a reset takes hold. The main
+  // stages also wait for the combined synchroniser, so that srst always
+  // covers both_srst even when the two synchronisers resolve on different edges.
   always_ff @(posedge clk) begin
-    main_reset_stage <= main_reset_n_sync;
+    main_reset_stage <= main_reset_n_sync & main_both_reset_n_sync;
     main_reset_hold <= main_reset_stage;
     main_both_reset_stage <= main_both_reset_n_sync;
     main_both_reset_hold <= main_both_reset_stage;
@@ -247,6 +252,28 @@ module gossamer
   assign both_srst = ~main_both_reset_hold;
   assign ring_srst = ~ring_reset_hold;
   assign ring_both_srst = ~ring_both_reset_hold;
+
+  // see the ring copy of the combined reset
+  sync_2ff u_ring_both_reset_seen_sync (
+    .clk  (clk),
+    .clear(both_srst),
+    .d    (ring_both_srst),
+    .q    (ring_both_reset_seen)
+  );
+
+  // A short combined reset ends in the clk domain before the ring copy has
+  // asserted, which takes up to two ring_clk edges, and the request toggle
+  // keeps its old value until then. Hold the clk side of the commit handshake
+  // from both_srst until the ring copy has been seen and has ended again.
+  always_ff @(posedge clk) begin
+    if (both_srst) begin
+      ring_both_reset_wait <= 1'b1;
+    end else if (ring_both_reset_seen) begin
+      ring_both_reset_wait <= 1'b0;
+    end
+  end
+
+  assign commit_both_srst = both_srst | ring_both_reset_wait | ring_both_reset_seen;
 
   // ring node
   ring_node u_ring_node (
@@ -281,7 +308,7 @@ module gossamer
   desc_store u_desc_store (
     .clk                      (clk),
     .srst                     (srst),
-    .both_srst                (both_srst),
+    .both_srst                (commit_both_srst),
     .commit_request_toggle    (commit_request_toggle),
     .commit_kind              (commit_kind),
     .commit_index             (commit_index),
