@@ -81,6 +81,7 @@ module gossamer
   logic ring_both_srst;
   logic ring_both_reset_seen;
   logic ring_both_reset_wait;
+  logic both_reset_start;
   logic commit_both_srst;
 
   // ring commit
@@ -256,7 +257,7 @@ module gossamer
   // see the ring copy of the combined reset
   sync_2ff u_ring_both_reset_seen_sync (
     .clk  (clk),
-    .clear(both_srst),
+    .clear(1'b0),
     .d    (ring_both_srst),
     .q    (ring_both_reset_seen)
   );
@@ -264,9 +265,13 @@ module gossamer
   // A short combined reset ends in the clk domain before the ring copy has
   // asserted, which takes up to two ring_clk edges, and the request toggle
   // keeps its old value until then. Hold the clk side of the commit handshake
-  // from both_srst until the ring copy has been seen and has ended again.
+  // from the start of both_srst until the ring copy has been seen and has
+  // ended again. The synchroniser has no clear, so that a ring copy that ends
+  // inside a long both_srst is still seen.
+  assign both_reset_start = main_both_reset_hold & ~main_both_reset_stage;
+
   always_ff @(posedge clk) begin
-    if (both_srst) begin
+    if (both_reset_start) begin
       ring_both_reset_wait <= 1'b1;
     end else if (ring_both_reset_seen) begin
       ring_both_reset_wait <= 1'b0;
