@@ -127,11 +127,14 @@ class gossamer_bench;
   int done_seen_cycle[CONTEXTS];
   int walks_started[CONTEXTS];
   int ingress_color[CONTEXTS];
-  expected_operand_t expect_read[2][CONTEXTS][$];
-  bit [127:0] write_queue[CONTEXTS][$];
-  int write_walk[CONTEXTS][$];
-  int write_elements[CONTEXTS][$];
-  bit [31:0] ingress_ready[CONTEXTS][$];
+
+  // Size the arrays of queues to a power of two: Verilator 5.046 empties the whole queue when pop_front is applied
+  // through a variable index into an array of queues of another size.
+  expected_operand_t expect_read[2][1 << CTX_W][$];
+  bit [127:0] write_queue[1 << CTX_W][$];
+  int write_walk[1 << CTX_W][$];
+  int write_elements[1 << CTX_W][$];
+  bit [31:0] ingress_ready[1 << CTX_W][$];
   expected_wavelet_t expect_egress[32][$];
 
   // core-side drivers

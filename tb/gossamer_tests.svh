@@ -348,9 +348,9 @@
     start_walk(3, 3);
     wait_quiet("fabric ingress");
     sender_percent = 100;
-    verify('h5000, 16, 5, 6);
-    verify('h5700, 16, 5, 6);
-    verify('h5800, 48, 5, 6);
+    verify('h5000, 16, 2, 3);
+    verify('h5700, 16, 2, 3);
+    verify('h5800, 48, 2, 3);
 
     report("fabric: unrouted colors are discarded");
     program_route(8, 1, 15);
@@ -375,8 +375,8 @@
     start_walk(4, 4);
     wait_quiet("fabric waiting head");
     expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
-    verify('h5C00, 16, 5, 6);
-    verify('h5C80, 16, 5, 6);
+    verify('h5C00, 16, 2, 3);
+    verify('h5C80, 16, 2, 3);
 
     report("fabric: a full ingress queue");
     presend(4, 74);
@@ -385,7 +385,7 @@
     program_descriptor(4, make('h5E00, 2, 1, ENDPOINT_FABRIC, 74, 4));
     start_walk(4, 4);
     wait_quiet("fabric full queue");
-    verify('h5E00, 20, 5, 6);
+    verify('h5E00, 20, 2, 3);
 
     report("fabric: egress walks held back by the neighbour");
     program_descriptor(10, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 200, 4), 11));
