@@ -200,27 +200,37 @@ flop count at the first synthesis.
      - minimum chains
      - chains
      - longest chain
-   * - top, ``clk``
-     - open
-     - open
-     - 14
-     - open
-   * - top, ``ring_clk``
-     - open
-     - open
+   * - top, ``clk``, 8 contexts
+     - 7,548
+     - 16
+     - 14 planned
+     - 540, over the limit
+   * - top, ``ring_clk``, 8 contexts
+     - 356
      - 1
+     - 1
+     - 356
+   * - top, 6 contexts
+     - open
+     - open
+     - open
      - open
    * - ``bank_group``, each
      - 1,517
      - 4
      - 4
-     - open
+     - 380
 
-The plan counted at least 4,650 ``clk`` flops in the top at ``CONTEXTS`` = 8, which needs 10 chains. With 6
-contexts the count is lower, so 14 chains keep every chain well under 500 flops, and one of them keeps room for
-the two flops of the late change. The plan counted
-about 770 flops in a partition, but its first synthesis has 1,517, which needs 4 chains of about 380. The abstract
-then has 8 scan pins, which are frozen with it, and the top has 31 scan ports.
+The plan counted about 4,650 ``clk`` flops in the top at 8 contexts and planned 14 chains. The first synthesis at
+8 contexts has 7,548, so 14 chains would hold 540 flops each, and 16 chains would be needed, with room for the
+two flops of the late change. The top is resynthesized at 6 contexts, and its flop count then sets ``TOP_CHAINS``
+and the number of scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517,
+which needs 4 chains of about 380. The abstract then has 8 scan pins, which are frozen with it.
+
+.. admonition:: Open item
+
+   The top's chain count at 6 contexts is set from its next synthesis. Until then ``TOP_CHAINS`` stays 15
+   (14 on ``clk`` and 1 on ``ring_clk``) and the top has 31 scan ports.
 
 Clock gating
 ------------
