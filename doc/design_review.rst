@@ -87,8 +87,8 @@ First review
    * - DR-12
      - 7 top chains cannot hold 4,650 flops, and 12 chains per partition put 24 scan pins into a frozen abstract.
      - moderate
-     - Chain counts set from flop counts: 14 on ``clk`` and 1 on ``ring_clk`` at the top, and 4 per partition
-       for its 1,517 flops.
+     - Chain counts set from flop counts: 4 per partition for its 1,517 flops, and 1 on ``ring_clk`` at the top.
+       The top's ``clk`` count follows its synthesis at 6 contexts, because 14 chains held 540 flops at 8.
      - ``scripts/chain_check.sh``, ``scripts/scan_shift_sim.sh``
    * - DR-13
      - A late read ready that enters ahead of three serial pickers leaves about 590 ps for 23 gate levels.
