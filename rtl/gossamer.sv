@@ -182,7 +182,6 @@ module gossamer
   logic             tag_read0_valid;
   logic [1:0]       tag_read0_endpoint;
   logic [RET_W-1:0] tag_read0_entry;
-  logic             tag_read0_first;
   logic             tag_read0_complete;
   logic             tag_read0_last;
   logic [CTX_W-1:0] tag_read0_context;
@@ -190,11 +189,16 @@ module gossamer
   logic             tag_read1_valid;
   logic [1:0]       tag_read1_endpoint;
   logic [RET_W-1:0] tag_read1_entry;
-  logic             tag_read1_first;
   logic             tag_read1_complete;
   logic             tag_read1_last;
   logic [CTX_W-1:0] tag_read1_context;
   logic [4:0]       tag_read1_color;
+
+  // The return buffers no longer read the first-element flag of a tag.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             tag_read0_first;
+  logic             tag_read1_first;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // returns from the partitions, one group per bank pair
   logic [7:0]        ret_read0_valid;
@@ -705,7 +709,6 @@ module gossamer
     .tag_read0_valid   (tag_read0_valid),
     .tag_read0_endpoint(tag_read0_endpoint),
     .tag_read0_entry   (tag_read0_entry),
-    .tag_read0_first   (tag_read0_first),
     .tag_read0_complete(tag_read0_complete),
     .tag_read0_last    (tag_read0_last),
     .tag_read0_context (tag_read0_context),
@@ -713,7 +716,6 @@ module gossamer
     .tag_read1_valid   (tag_read1_valid),
     .tag_read1_endpoint(tag_read1_endpoint),
     .tag_read1_entry   (tag_read1_entry),
-    .tag_read1_first   (tag_read1_first),
     .tag_read1_complete(tag_read1_complete),
     .tag_read1_last    (tag_read1_last),
     .tag_read1_context (tag_read1_context),
