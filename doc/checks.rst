@@ -37,7 +37,8 @@ Checks
    * - ``check-scan``, ``scripts/scan_shift_sim.sh LEVEL``
      - A pattern shifted into each chain arrives at its output after exactly the traced number of flops,
        inverted when the chain holds an odd number of inverting cells
-     - the chain trace and a netlist written from the same database, or ``--netlist``
+     - the chain trace and a netlist written from the same database (``--odb`` picks another), or
+       ``--netlist``
    * - ``check-slvt``, ``scripts/slvt_share.sh LEVEL``
      - SLVT cells are at most 35% of the level's logic cells
      - ``6_final.odb``, or else the newest database with a note

@@ -46,6 +46,7 @@ proc net_driver {net} {
 
 # Trace a clock pin back through buffers and clock gates to its port
 proc clock_port {iterm} {
+    if {$iterm eq "NULL"} { return "" }
     for {set depth 0} {$depth < 40} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
@@ -120,7 +121,14 @@ proc samples_other_domain {flop clock} {
             set inst [$driver getInst]
             set master [$inst getMaster]
             if {[$master isBlock]} {
-                set source [clock_port [$inst findITerm clk]]
+                set source ""
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+                        set source [clock_port $iterm]
+                        break
+                    }
+                }
+                if {$source eq ""} continue
             } elseif {[$master findMTerm CLK] ne "NULL"} {
                 set source [clock_port [$inst findITerm CLK]]
             } else {

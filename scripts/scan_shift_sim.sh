@@ -4,11 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_shift_sim.sh bank_group|gossamer [--netlist LEVEL.v [bank_group.v]] [--selftest]"
+usage="usage: scripts/scan_shift_sim.sh bank_group|gossamer [--odb FILE | --netlist LEVEL.v [bank_group.v]] [--selftest]"
 level=${1:-}
 [[ $level == bank_group || $level == gossamer ]] || { echo "$usage" >&2; exit 2; }
 shift
 netlists=()
+odb_option=()
 selftest=0
 while [[ $# -gt 0 ]]; do
   case $1 in
@@ -19,6 +20,7 @@ while [[ $# -gt 0 ]]; do
         shift
       done
       ;;
+    --odb) odb_option=(--odb "${2:-}"); shift 2 ;;
     --selftest) selftest=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -40,7 +42,7 @@ run=$(cd "$run" && pwd)
 
 # Trace the chains for their lengths and inversions
 echo "scan_shift: tracing the chains of $level"
-scripts/chain_check.sh "$level" > "$run/chain_check.log" 2>&1 || true
+scripts/chain_check.sh "$level" "${odb_option[@]}" > "$run/chain_check.log" 2>&1 || true
 chains=build/checks/chains/$level/chains.txt
 [[ -s $chains ]] || { tail -5 "$run/chain_check.log"; cannot_run "$chains missing"; }
 grep -E "^chain_check: (chain|MISS)" "$run/chain_check.log" || true
@@ -145,6 +147,7 @@ module scan_shift_tb;
   bit inverted [CHAINS];
   bit pattern [CHAINS][MAX_CYCLES];
   int errors = 0;
+  int chain_errors [CHAINS];
   int checked = 0;
 
   always #5.0 clk = ~clk;
@@ -198,6 +201,7 @@ $(cat "$run/chains.vh")
           checked++;
           if (scan_out[chain] !== expected) begin
             errors++;
+            chain_errors[chain]++;
             if (errors <= 20) begin
               \$display("scan_shift: MISS chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
                        scan_out[chain], expected);
@@ -208,6 +212,11 @@ $(cat "$run/chains.vh")
       end
     end
 
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_errors[chain] > 0) begin
+        \$display("scan_shift: MISS chain %0d, %0d of %0d bits wrong", chain, chain_errors[chain], PATTERN);
+      end
+    end
     \$display("FIGURE scan_bits_checked %0d", checked);
     \$display("FIGURE scan_bit_errors %0d", errors);
     if (errors == 0 && checked == CHAINS * PATTERN) \$display("scan_shift: PASS");
