@@ -2,14 +2,14 @@ Gossamer-SAR interface
 ======================
 
 Gossamer-SAR moves data between the processing element's 64 KiB local memory and two clients: the compute core on
-the north edge and the wavelet fabric on the west edge. You program it over the register ring on the south edge.
-The memory is sixteen 256x128 banks in four ``bank_group`` partitions. A walk is started by naming a context and a
+the north edge and the wavelet fabric on the west edge. You program it over the register ring on the south edge. The
+memory is sixteen 256x128 banks in four ``bank_group`` partitions. A walk is started by naming a context and a
 descriptor. The router then walks the descriptor's four-dimensional address pattern and moves one element per grant.
 
 This document gives everything that can be seen at the ports and registers of the top level ``gossamer`` and of the
 partition ``bank_group``. ``CONTEXTS`` is the number of stream contexts and ``CTX_W`` is ``$clog2(CONTEXTS)``. Both
-are set in ``rtl/gossamer_pkg.sv``. A cycle is a ``clk`` cycle unless a ``ring_clk`` cycle is named, and a transfer in cycle n is
-sampled at the rising edge that ends cycle n.
+are set in ``rtl/gossamer_pkg.sv``. A cycle is a ``clk`` cycle unless a ``ring_clk`` cycle is named, and a transfer
+in cycle n is sampled at the rising edge that ends cycle n.
 
 Top-level ports
 ---------------
@@ -147,23 +147,24 @@ Top-level ports
      - 31
      - scan chains (``SCAN_CHAINS``): 15 of the top and 4 of each partition
 
-Every core and fabric port is on ``clk``. A transfer on a valid/ready pair happens in a cycle in which both are high.
+Every core and fabric port is on ``clk``. A transfer on a valid/ready pair happens in a cycle in which both are
+high.
 
 Memory addressing
 -----------------
 
 A byte address has 16 bits. Bits [3:0] select the byte in a 128-bit row, bits [7:4] the bank and bits [15:8] the
-row. Bank bits [3:2] select the partition (``u_bank_group_0`` to ``u_bank_group_3``), bit [1] the pair inside it
-(0 west, 1 east) and bit [0] the bank inside the pair. Consecutive 16-byte words therefore fall in consecutive
-banks. Byte b of a row, of an operand or of a wavelet is bits [8b+7:8b], and an element of S bytes at byte lane L
-occupies bits [8(L+S)-1:8L], with its least significant byte at the lowest address.
+row. Bank bits [3:2] select the partition (``u_bank_group_0`` to ``u_bank_group_3``), bit [1] the pair inside it (0
+west, 1 east) and bit [0] the bank inside the pair. Consecutive 16-byte words therefore fall in consecutive banks.
+Byte b of a row, of an operand or of a wavelet is bits [8b+7:8b], and an element of S bytes at byte lane L occupies
+bits [8(L+S)-1:8L], with its least significant byte at the lowest address.
 
 Descriptors
 -----------
 
 The descriptor store holds 64 descriptors of 256 bits. Its fields follow the descriptor of the "Programmable
-Pattern-based Memory Controller" reference (command, address, stride, stream size), extended to four dimensions
-and given a link for tiled walks. You write a descriptor over the ring as eight 32-bit words, where word k is bits
+Pattern-based Memory Controller" reference (command, address, stride, stream size), extended to four dimensions and
+given a link for tiled walks. You write a descriptor over the ring as eight 32-bit words, where word k is bits
 [32k+31:32k].
 
 .. list-table::
@@ -212,16 +213,16 @@ All other bits are reserved. Write them as zero. The router ignores them.
 Walks
 ~~~~~
 
-The element size S is ``1 << type`` bytes. Dimension 0 is innermost. Index i0 counts from 0 to length 0 minus 1
-and wraps into i1, and so on out to i3. The element address is
-base + i0 * stride 0 + i1 * stride 1 + i2 * stride 2 + i3 * stride 3, modulo 2^16, and a descriptor moves
-length 0 * length 1 * length 2 * length 3 elements. Because a legal base and every legal stride are multiples of
-S, an element never crosses a row. Elements are moved in walk order, one per grant.
+The element size S is ``1 << type`` bytes. Dimension 0 is innermost. Index i0 counts from 0 to length 0 minus 1 and
+wraps into i1, and so on out to i3. The element address is base + i0 * stride 0 + i1 * stride 1 + i2 * stride 2 + i3
+* stride 3, modulo 2^16, and a descriptor moves length 0 * length 1 * length 2 * length 3 elements. Because a legal
+base and every legal stride are multiples of S, an element never crosses a row. Elements are moved in walk order,
+one per grant.
 
 When the last element of a descriptor with its link valid is granted in cycle g, the context loads the linked
-descriptor as at a start. It makes no request in cycles g+1 and g+2, and the first element of the linked
-descriptor can be granted in cycle g+3. The linked descriptor's own direction and endpoint apply from then on. A descriptor may link to
-itself, which gives a walk that only a reset of ``rst_n`` ends. The walk ends with the last element of a
+descriptor as at a start. It makes no request in cycles g+1 and g+2, and the first element of the linked descriptor
+can be granted in cycle g+3. The linked descriptor's own direction and endpoint apply from then on. A descriptor may
+link to itself, which gives a walk that only a reset of ``rst_n`` ends. The walk ends with the last element of a
 descriptor whose link is not valid.
 
 Illegal descriptors
@@ -257,40 +258,40 @@ Starting and ending a walk
 --------------------------
 
 A start transfers in a cycle in which ``core_start_valid`` and ``core_start_ready[core_start_ctx]`` are both high,
-so at most one walk starts a cycle. Bit c of ``core_start_ready`` is high while context c has no walk, no
-completion waiting to be reported and no descriptor load waiting. After a start in cycle n the bit is low from
-cycle n+1 on. It is high again, and the context can be started again, in the cycle after ``core_done_valid``
-reports the context.
+so at most one walk starts a cycle. Bit c of ``core_start_ready`` is high while context c has no walk, no completion
+waiting to be reported and no descriptor load waiting. After a start in cycle n the bit is low from cycle n+1 on. It
+is high again, and the context can be started again, in the cycle after ``core_done_valid`` reports the context.
 
 The descriptor store reads the descriptor in cycle n+1 and the context checks it in cycle n+2. The context can be
 granted from cycle n+3 on. On an idle router the first grant therefore comes exactly 3 cycles after the start
-(``START_TO_GRANT``), and the first operand of a read walk is valid at the core port 9 cycles after it. A ring
-descriptor commit from the ring takes the store ahead of every load in its cycle, and loads are served one a cycle,
-round-robin among the contexts, so either can delay a load. Route and control commits do not use the store.
+(``START_TO_GRANT``), and the first operand of a read walk is valid at the core port 9 cycles after it. A descriptor
+commit from the ring takes the store ahead of every load in its cycle, and loads are served one a cycle, round-robin
+among the contexts, so either can delay a load. Route and control commits do not use the store.
 
 A walk ends in the cycle in which its last element is granted, or in which it checks an illegal descriptor. Each
-context then sets its own done-pending bit, and from the next cycle ``core_done_valid`` reports one pending
-context a cycle, round-robin, with its number on ``core_done_ctx``. Up to three walks can end in one pick, and
-several completions can be pending, so a walk that ends in cycle g is reported in one of the cycles g+1 to
-g+``CONTEXTS``. A walk started in cycle n on an illegal descriptor is reported in cycle n+3 at the earliest. Note that the end of a read walk is reported before its last operands have reached the core port, and the
-end of a write walk before its last bank write. Accesses to one bank take effect in grant order, so a walk that you
-start after a ``core_done`` sees every write of the ended walk.
+context then sets its own done-pending bit, and from the next cycle ``core_done_valid`` reports one pending context
+a cycle, round-robin, with its number on ``core_done_ctx``. Up to three walks can end in one pick, and several
+completions can be pending, so a walk that ends in cycle g is reported in one of the cycles g+1 to g+``CONTEXTS``. A
+walk started in cycle n on an illegal descriptor is reported in cycle n+3 at the earliest. Note that the end of a
+read walk is reported before its last operands have reached the core port, and the end of a write walk before its
+last bank write. Accesses to one bank take effect in grant order, so a walk that you start after a ``core_done``
+sees every write of the ended walk.
 
 Core read ports
 ---------------
 
-Core read port N carries the walks whose endpoint is N. Elements are packed into 128-bit operands. With
-n = 16 / S elements an operand, element k of a descriptor (k counted from 0 in each descriptor) is placed at byte
-lane (k mod n) * S of operand floor(k / n). Each descriptor of a linked walk starts a new operand, and its last
-operand can be partial. Unused lanes read as zero. ``core_rdN_last`` is high on the operand that holds the final
-element of the walk.
+Core read port N carries the walks whose endpoint is N. Elements are packed into 128-bit operands. With n = 16 / S
+elements an operand, element k of a descriptor (k counted from 0 in each descriptor) is placed at byte lane (k mod
+n) * S of operand floor(k / n). Each descriptor of a linked walk starts a new operand, and its last operand can be
+partial. Unused lanes read as zero. ``core_rdN_last`` is high on the operand that holds the final element of the
+walk.
 
 Each port has a return buffer of 8 operand entries (``RET_DEPTH``). The grant that starts an operand reserves an
 entry, and the operand's later elements are merged into that entry. Entries are delivered in the order in which they
 were reserved, and ``core_rdN_valid`` is high while the head entry is complete. Operands of different contexts can
 therefore interleave on one port, and ``core_rdN_ctx`` tells them apart. The operands of one context arrive in walk
-order. An operand is valid in the sixth cycle after the grant of the element that completes it, so grant to operand data
-takes 6 cycles without contention. ``core_rdN_valid`` then stays high with the same operand until
+order. An operand is valid in the sixth cycle after the grant of the element that completes it, so grant to operand
+data takes 6 cycles without contention. ``core_rdN_valid`` then stays high with the same operand until
 ``core_rdN_ready`` is high, and the data, context and last outputs hold their values while valid is low. A port
 sustains one operand a cycle while the core keeps ``core_rdN_ready`` high.
 
@@ -302,17 +303,17 @@ cycle in which ``core_wr_valid`` and ``core_wr_ready[core_wr_ctx]`` are both hig
 in walk order, one operand for every operand of the walk. The lanes that a partial operand does not use are ignored.
 
 Every context has a write buffer of two operands. Bit c of ``core_wr_ready`` is high while context c runs a
-descriptor on the core write port and its buffer holds fewer than two operands. It is low while the context is
-idle, while it loads a descriptor (a linked one too) and while it runs on any other endpoint. The two entries let
-one write walk take an operand every cycle with a registered ready. Inside a linked walk, buffered operands carry
-over to the next core write descriptor in order. Operands still in the buffer when the walk ends, including one
-accepted in the cycle in which it ends, are discarded, so a new walk on the context never sees them.
+descriptor on the core write port and its buffer holds fewer than two operands. It is low while the context is idle,
+while it loads a descriptor (a linked one too) and while it runs on any other endpoint. The two entries let one
+write walk take an operand every cycle with a registered ready. Inside a linked walk, buffered operands carry over
+to the next core write descriptor in order. Operands still in the buffer when the walk ends, including one accepted
+in the cycle in which it ends, are discarded, so a new walk on the context never sees them.
 
-Both readies are vectors with one registered bit for each context. The core names the context in the same cycle
-as it offers a start or an operand, and a single registered ready cannot tell whether that particular context can
-take it, because every context has its own state and its own write buffer. A single ready that looked at the
-context number would be combinational from a core input to a core output. With the vectors the core selects its
-own bit, and every ready stays registered.
+Both readies are vectors with one registered bit for each context. The core names the context in the same cycle as
+it offers a start or an operand, and a single registered ready cannot tell whether that particular context can take
+it, because every context has its own state and its own write buffer. A single ready that looked at the context
+number would be combinational from a core input to a core output. With the vectors the core selects its own bit, and
+every ready stays registered.
 
 Scheduling
 ----------
@@ -322,41 +323,40 @@ element, against a scoreboard of the 16 banks.
 
 A read context is eligible when its walk is on a read descriptor, its current element's bank is free, the bank is
 not held for a write (below), and its endpoint has room. A core read port has room when a return buffer entry is
-free or when the element merges into an operand that already holds an entry. The entry that a core transfer frees
-in the same cycle counts as free. The fabric has room while fewer than 64 egress wavelets are reserved and not yet
+free or when the element merges into an operand that already holds an entry. The entry that a core transfer frees in
+the same cycle counts as free. The fabric has room while fewer than 64 egress wavelets are reserved and not yet
 sent, and a wavelet that leaves the egress queue in cycle n frees its place for the pick of cycle n+1.
 
-Slot 0 goes to the first eligible read context at or after the read pointer, in context order with wrap-around.
-Slot 1 goes to the first eligible read context after slot 0's context whose bank and endpoint both differ from
-slot 0's. The read pointer then moves to one past the last context granted, and stays where it is when nothing is
-granted.
+Slot 0 goes to the first eligible read context at or after the read pointer, in context order with wrap-around. Slot
+1 goes to the first eligible read context after slot 0's context whose bank and endpoint both differ from slot 0's.
+The read pointer then moves to one past the last context granted, and stays where it is when nothing is granted.
 
 A write context is eligible when its walk is on a write descriptor, its write data is present and its current
-element's bank is free and differs from the banks of both read grants. Write data is present for a core write
-walk when the buffer holds the operand that contains the element, and for a fabric write walk when the ingress
-queue's head wavelet is valid and its color is routed to the context. The write picker is round-robin from its own
-pointer, which moves past the context granted. This token passing among ready requesters follows the arbiter of
-the "Programmable Pattern-based Memory Controller" reference.
+element's bank is free and differs from the banks of both read grants. Write data is present for a core write walk
+when the buffer holds the operand that contains the element, and for a fabric write walk when the ingress queue's
+head wavelet is valid and its color is routed to the context. The write picker is round-robin from its own pointer,
+which moves past the context granted. This token passing among ready requesters follows the arbiter of the
+"Programmable Pattern-based Memory Controller" reference.
 
-Each bank has a two-bit busy counter. A read or a write of a whole 128-bit element sets it to 1 and an element
-write of 8 to 64 bits sets it to 2. Otherwise it counts down to 0 each cycle, and the bank is free at a pick while
-its counter is 0. A bank is therefore free again at the second pick after a read or full write and at the third
-pick after an element write, which is a read-modify-write in the partition. Two accesses to one bank are never
-granted in one pick.
+Each bank has a two-bit busy counter. A read or a write of a whole 128-bit element sets it to 1 and an element write
+of 8 to 64 bits sets it to 2. Otherwise it counts down to 0 each cycle, and the bank is free at a pick while its
+counter is 0. A bank is therefore free again at the second pick after a read or full write and at the third pick
+after an element write, which is a read-modify-write in the partition. Two accesses to one bank are never granted in
+one pick.
 
 A read walk that stays in one bank would otherwise keep a write to that bank waiting without limit. When a write
-context is eligible in every respect except that a read grant of this pick took its bank, the bank is held. While
-a bank is held, which takes effect from the next pick, reads of it are not eligible. The hold ends when a write to
-the bank is granted, or when no active write context has that bank as its current bank. That condition is taken
-on the contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
+context is eligible in every respect except that a read grant of this pick took its bank, the bank is held. While a
+bank is held, which takes effect from the next pick, reads of it are not eligible. The hold ends when a write to the
+bank is granted, or when no active write context has that bank as its current bank. That condition is taken on the
+contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
 
-Reads alone therefore pass over a waiting write at most once for each of its elements. Other write walks on the
-same bank can pass it more often, because a context takes part in the round-robin order only at picks at which its
-bank is free. With two contexts a write is passed over at most 3 times at picks at which its bank is free (the
-grant pipeline model, :doc:`models`). With three or more write walks the wait has no fixed bound: a second write
-walk on the same bank can win every free pick while a third write walk, granted in the busy picks between, moves
-the write pointer past the waiting context each time. The waiting write is then granted only when the competing
-walk pauses or ends. You avoid this by not running two write walks on one bank at the same time.
+Reads alone therefore pass over a waiting write at most once for each of its elements. Other write walks on the same
+bank can pass it more often, because a context takes part in the round-robin order only at picks at which its bank
+is free. With two contexts a write is passed over at most 3 times at picks at which its bank is free (the grant
+pipeline model, :doc:`models`). With three or more write walks the wait has no fixed bound: a second write walk on
+the same bank can win every free pick while a third write walk, granted in the busy picks between, moves the write
+pointer past the waiting context each time. The waiting write is then granted only when the competing walk pauses or
+ends. You avoid this by not running two write walks on one bank at the same time.
 
 In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
 (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
@@ -372,23 +372,23 @@ Ingress
 ~~~~~~~
 
 An ingress wavelet transfers in every cycle in which ``fabric_in_valid`` is high. The sender sends only while it
-holds a credit, and it holds 64 after a reset of both domains, one for each entry of the ingress queue. Wavelets
-are written into the queue and leave it from the head in arrival order, at most one a cycle. A wavelet on the port
-in cycle n reaches the head, and can be written or discarded, in cycle n+4 at the earliest. A head wavelet whose color is routed to a
-context leaves when that context's write of it is granted. One that is routed to a context that has no fabric
-write walk running waits at the head, and so does every wavelet behind it.
+holds a credit, and it holds 64 after a reset of both domains, one for each entry of the ingress queue. Wavelets are
+written into the queue and leave it from the head in arrival order, at most one a cycle. A wavelet on the port in
+cycle n reaches the head, and can be written or discarded, in cycle n+4 at the earliest. A head wavelet whose color
+is routed to a context leaves when that context's write of it is granted. One that is routed to a context that has
+no fabric write walk running waits at the head, and so does every wavelet behind it.
 
-A head wavelet whose color has no valid route entry is discarded, and the sticky status bit UNROUTED is set.
-Colors 24 to 31 are never routed. Every wavelet that leaves the queue, written or discarded, owes the sender one
-credit. ``fabric_in_credit`` returns one credit in each cycle in which it is high, and a credit counts as returned
-only in a cycle in which the port is actually driven high. The credit of a wavelet that leaves the queue in cycle n
-is returned in cycle n+2 at the earliest, and owed credits are returned back to back.
+A head wavelet whose color has no valid route entry is discarded, and the sticky status bit UNROUTED is set. Colors
+24 to 31 are never routed. Every wavelet that leaves the queue, written or discarded, owes the sender one credit.
+``fabric_in_credit`` returns one credit in each cycle in which it is high, and a credit counts as returned only in a
+cycle in which the port is actually driven high. The credit of a wavelet that leaves the queue in cycle n is
+returned in cycle n+2 at the earliest, and owed credits are returned back to back.
 
 The route table has 24 entries, one for each color from 0 to 23, each holding a valid bit and a context. You write
-an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect,
-and one that names a context of ``CONTEXTS`` or more writes the entry as not valid. A wavelet is routed when it
-reaches the head, by the table as it stands at the start of that cycle, so a route commit also applies to wavelets
-already queued.
+an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect, and
+one that names a context of ``CONTEXTS`` or more writes the entry as not valid. A wavelet is routed when it reaches
+the head, by the table as it stands at the start of that cycle, so a route commit also applies to wavelets already
+queued.
 
 Egress
 ~~~~~~
@@ -398,16 +398,16 @@ grants, with the color from word 5 of the walk's descriptor. The router holds 64
 both domains. It drives ``fabric_out_valid`` only while it holds a credit and spends one for each wavelet driven.
 Each cycle in which ``fabric_out_credit`` is high returns one. A fabric read granted in cycle g is driven in cycle
 g+8 at the earliest, and a credit returned in cycle n can let a wavelet be driven in cycle n+4 at the earliest.
-Because a wavelet is read from the queue only against a credit that no wavelet in flight to the port has taken,
-the link sends one wavelet a cycle only while the router holds at least 3 credits. ``fabric_out_data`` and
+Because a wavelet is read from the queue only against a credit that no wavelet in flight to the port has taken, the
+link sends one wavelet a cycle only while the router holds at least 3 credits. ``fabric_out_data`` and
 ``fabric_out_color`` hold their last values while ``fabric_out_valid`` is low.
 
 Register ring
 -------------
 
 Ring transactions travel on ``ring_clk``. Every transaction that arrives on ``ring_in``, a local one too, leaves on
-``ring_out`` exactly one ``ring_clk`` cycle later. The hop count in address bits [15:10] decides what this node
-does with it. A local read returns the register's value in the cycle in which the transaction arrives.
+``ring_out`` exactly one ``ring_clk`` cycle later. The hop count in address bits [15:10] decides what this node does
+with it. A local read returns the register's value in the cycle in which the transaction arrives.
 
 .. list-table::
    :header-rows: 1
@@ -484,23 +484,22 @@ three fields with the other bits zero. When a sticky bit is set and cleared in o
      - context c has a walk running
 
 Each status bit from the ``clk`` domain is crossed alone through a two-flop synchroniser, so a read of STATUS can
-show bits of different ``clk`` cycles and lags the ``clk`` domain by the synchroniser's two ``ring_clk``
-cycles. In the first two ``ring_clk`` cycles that accept transactions after a reset of the ring domain (cycles 4
-and 5 of the release), STATUS reads MAIN_RESET as 1 and ILLEGAL, UNROUTED and the active bits as 0.
+show bits of different ``clk`` cycles and lags the ``clk`` domain by the synchroniser's two ``ring_clk`` cycles. In
+the first two ``ring_clk`` cycles that accept transactions after a reset of the ring domain (cycles 4 and 5 of the
+release), STATUS reads MAIN_RESET as 1 and ILLEGAL, UNROUTED and the active bits as 0.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
 A write to DESC_COMMIT, ROUTE_COMMIT or CONTROL_COMMIT flips a request toggle, and BUSY reads as set from the next
-``ring_clk`` cycle. The ``clk`` domain
-sees the toggle through a synchroniser, performs the commit (a descriptor store write, a route table write or the
-clearing of sticky bits) in one cycle and flips its acknowledge toggle. A commit that is pending when ``rst_n``
-is asserted, or that arrives during that reset, is performed in the first cycle after the reset ends, so BUSY stays
-set while the ``clk`` domain is in reset. BUSY clears when the ring domain sees the acknowledge toggle through its
-own synchroniser, about 2 ``clk`` and 3 ``ring_clk`` cycles after the commit write. While BUSY is set, writes to
-the staging and commit registers are ignored, so you must poll STATUS until BUSY is clear before the next staging
-write. A commit does not clear the staging, so you can commit the same descriptor or route again, for example to a
-second index. :doc:`integration` gives the programming sequence.
+``ring_clk`` cycle. The ``clk`` domain sees the toggle through a synchroniser, performs the commit (a descriptor
+store write, a route table write or the clearing of sticky bits) in one cycle and flips its acknowledge toggle. A
+commit that is pending when ``rst_n`` is asserted, or that arrives during that reset, is performed in the first
+cycle after the reset ends, so BUSY stays set while the ``clk`` domain is in reset. BUSY clears when the ring domain
+sees the acknowledge toggle through its own synchroniser, about 2 ``clk`` and 3 ``ring_clk`` cycles after the commit
+write. While BUSY is set, writes to the staging and commit registers are ignored, so you must poll STATUS until BUSY
+is clear before the next staging write. A commit does not clear the staging, so you can commit the same descriptor
+or route again, for example to a second index. :doc:`integration` gives the programming sequence.
 
 Resets
 ------
@@ -531,30 +530,29 @@ own domain. A third reset, the combined reset, is asserted only while both ``rst
        their own combined reset in the same ``clk`` cycles, or at least that no wavelet or credit crosses a link
        while either end of it is in reset.
 
-When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low from
-cycle a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on
-the reset edge. Outputs that were already valid can still transfer in cycles a+1 and a+2:
-``core_rd0_valid``, ``core_rd1_valid`` and ``fabric_out_valid`` are low from cycle a+3, and a wavelet driven in
-a+1 or a+2 costs its credit. A wavelet that arrives in cycle a+1 is queued and flushed, and owes its credit like
-every other flushed wavelet. The counters of credits owed and of egress credits keep counting through a reset of
-``rst_n`` alone. After a reset of ``rst_n`` the data, context and last outputs of the core read ports and the data
-and color of the egress link are zero.
+When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``fabric_in_credit`` are low from cycle
+a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on the
+reset edge. Outputs that were already valid can still transfer in cycles a+1 and a+2: ``core_rd0_valid``,
+``core_rd1_valid`` and ``fabric_out_valid`` are low from cycle a+3, and a wavelet driven in a+1 or a+2 costs its
+credit. A wavelet that arrives in cycle a+1 is queued and flushed, and owes its credit like every other flushed
+wavelet. The counters of credits owed and of egress credits keep counting through a reset of ``rst_n`` alone. After
+a reset of ``rst_n`` the data, context and last outputs of the core read ports and the data and color of the egress
+link are zero.
 
 When ``ring_rst_n`` falls in ``ring_clk`` cycle a, transactions that arrive from cycle a+2 on are dropped, and
 ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr`` and ``ring_out_data`` are zero from cycle a+3 until the
 release.
 
-The memory and the descriptor store keep their contents through every reset, so after power-up you must write
-every descriptor that you use. An element write granted before
-the ``clk`` domain entered reset either lands whole or not at all, and the rest of its row keeps its value. Which of
-an aborted walk's last writes land is free.
+The memory and the descriptor store keep their contents through every reset, so after power-up you must write every
+descriptor that you use. An element write granted before the ``clk`` domain entered reset either lands whole or not
+at all, and the rest of its row keeps its value. Which of an aborted walk's last writes land is free.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each domain releases its reset through a synchroniser of two flops and two plain stages, and its logic leaves
-reset in cycle 4. The readies and the ingress credit stay low until then, so no port accepts a transfer while the
-logic behind it is in reset.
+Each domain releases its reset through a synchroniser of two flops and two plain stages, and its logic leaves reset
+in cycle 4. The readies and the ingress credit stay low until then, so no port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +610,9 @@ Requests that meet on one resource
 Partition ports
 ---------------
 
-The partition ``bank_group`` holds four 256x128 banks in two pairs. Each pair has its own port group, ``west_``
-for banks 0 and 1 and ``east_`` for banks 2 and 3. The top drives the same request address and data to all eight
-groups of the four partitions, with a valid bit for each group, and each group returns its own two read slots.
+The partition ``bank_group`` holds four 256x128 banks in two pairs. Each pair has its own port group, ``west_`` for
+banks 0 and 1 and ``east_`` for banks 2 and 3. The top drives the same request address and data to all eight groups
+of the four partitions, with a valid bit for each group, and each group returns its own two read slots.
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +677,6 @@ and registers the slot at the outputs at the end of cycle 3. A full 128-bit writ
 cycle 2. An element write reads the row in cycle 2, merges the element from its lane into its offset in cycle 3 and
 writes the row in cycle 4.
 
-The partition relies on the top's scoreboard. A request to a bank comes at least 2 cycles after a read or full
-write of that bank and at least 3 cycles after an element write, and no two requests of one cycle name the same
-bank. A read slot's valid bit at the outputs is the request's valid bit at the inputs delayed by three cycles.
+The partition relies on the top's scoreboard. A request to a bank comes at least 2 cycles after a read or full write
+of that bank and at least 3 cycles after an element write, and no two requests of one cycle name the same bank. A
+read slot's valid bit at the outputs is the request's valid bit at the inputs delayed by three cycles.
