@@ -75,19 +75,30 @@ module fabric_port
   logic [31:0]      slot_data [SLOTS];
   logic [SLOTS-1:0] refreshed_routed;
   logic [CTX_W-1:0] refreshed_context [SLOTS];
-  logic [SLOTS-1:0] shifted_valid;
-  logic [SLOTS-1:0] shifted_routed;
-  logic [CTX_W-1:0] shifted_context [SLOTS];
-  logic [4:0]       shifted_color [SLOTS];
-  logic [31:0]      shifted_data [SLOTS];
-  logic [SLOTS-1:0] fill;
+  logic [SLOTS-1:0] kept_valid;
+  logic [SLOTS-1:0] kept_routed;
+  logic [CTX_W-1:0] kept_context [SLOTS];
+  logic [4:0]       kept_color [SLOTS];
+  logic [31:0]      kept_data [SLOTS];
+  logic [SLOTS-1:0] popped_valid;
+  logic [SLOTS-1:0] popped_routed;
+  logic [CTX_W-1:0] popped_context [SLOTS];
+  logic [4:0]       popped_color [SLOTS];
+  logic [31:0]      popped_data [SLOTS];
+  logic [SLOTS-1:0] settled_valid;
+  logic [SLOTS-1:0] settled_routed;
+  logic [CTX_W-1:0] settled_context [SLOTS];
+  logic [4:0]       settled_color [SLOTS];
+  logic [31:0]      settled_data [SLOTS];
   logic        discard;
   logic        pop_any;
   logic [6:0]  count_after_write;
+  logic [6:0]  count_settled;
 
   // ingress credits
   logic        released;
-  logic [6:0]  flushed;
+  logic [6:0]  owed_running;
+  logic [6:0]  owed_flushed;
   logic [6:0]  credits_owed;
   logic [6:0]  credits_owed_next;
   logic        credit_pending;
@@ -201,35 +212,70 @@ module fabric_port
   end
 
   // drop an unrouted head
-  assign discard = slot_valid[0] & ~slot_routed[0] & ~srst;
+  assign discard = slot_valid[0] & ~slot_routed[0];
   assign pop_any = ingress_pop | discard;
 
-  // shift on a pop
+  // Work out the head slots both with and without a pop, and take the
+  // scheduler's pop as the last select, because it arrives at the end of
+  // the write pick. A discard is known early and settles the choice first.
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
-      if (pop_any & (index < SLOTS - 1)) begin
-        shifted_valid[index] = slot_valid[(index + 1) % SLOTS];
-        shifted_routed[index] = refreshed_routed[(index + 1) % SLOTS];
-        shifted_context[index] = refreshed_context[(index + 1) % SLOTS];
-        shifted_color[index] = slot_color[(index + 1) % SLOTS];
-        shifted_data[index] = slot_data[(index + 1) % SLOTS];
+      if (index == 0) begin
+        kept_valid[index] = slot_valid[index] | ingress_read_pending;
       end else begin
-        shifted_valid[index] = slot_valid[index] & ~pop_any;
-        shifted_routed[index] = refreshed_routed[index];
-        shifted_context[index] = refreshed_context[index];
-        shifted_color[index] = slot_color[index];
-        shifted_data[index] = slot_data[index];
+        kept_valid[index] = slot_valid[index] | (ingress_read_pending & slot_valid[index - 1]);
+      end
+      if (slot_valid[index]) begin
+        kept_routed[index] = refreshed_routed[index];
+        kept_context[index] = refreshed_context[index];
+        kept_color[index] = slot_color[index];
+        kept_data[index] = slot_data[index];
+      end else begin
+        kept_routed[index] = incoming_routed;
+        kept_context[index] = incoming_context;
+        kept_color[index] = incoming_color;
+        kept_data[index] = incoming_data;
       end
     end
   end
 
-  // fill behind the last valid slot
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
       if (index == 0) begin
-        fill[index] = ingress_read_pending & ~shifted_valid[index];
+        popped_valid[index] = slot_valid[index + 1] | ingress_read_pending;
+      end else if (index == SLOTS - 1) begin
+        popped_valid[index] = ingress_read_pending & slot_valid[index];
       end else begin
-        fill[index] = ingress_read_pending & ~shifted_valid[index] & shifted_valid[index - 1];
+        popped_valid[index] = slot_valid[index + 1] | (ingress_read_pending & slot_valid[index]);
+      end
+      if ((index < SLOTS - 1) && slot_valid[(index + 1) % SLOTS]) begin
+        popped_routed[index] = refreshed_routed[(index + 1) % SLOTS];
+        popped_context[index] = refreshed_context[(index + 1) % SLOTS];
+        popped_color[index] = slot_color[(index + 1) % SLOTS];
+        popped_data[index] = slot_data[(index + 1) % SLOTS];
+      end else begin
+        popped_routed[index] = incoming_routed;
+        popped_context[index] = incoming_context;
+        popped_color[index] = incoming_color;
+        popped_data[index] = incoming_data;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (discard) begin
+        settled_valid[index] = popped_valid[index];
+        settled_routed[index] = popped_routed[index];
+        settled_context[index] = popped_context[index];
+        settled_color[index] = popped_color[index];
+        settled_data[index] = popped_data[index];
+      end else begin
+        settled_valid[index] = kept_valid[index];
+        settled_routed[index] = kept_routed[index];
+        settled_context[index] = kept_context[index];
+        settled_color[index] = kept_color[index];
+        settled_data[index] = kept_data[index];
       end
     end
   end
@@ -238,19 +284,21 @@ module fabric_port
     for (int index = 0; index < SLOTS; index++) begin
       if (srst) begin
         slot_valid[index] <= 1'b0;
+      end else if (ingress_pop) begin
+        slot_valid[index] <= popped_valid[index];
       end else begin
-        slot_valid[index] <= shifted_valid[index] | fill[index];
+        slot_valid[index] <= settled_valid[index];
       end
-      if (fill[index]) begin
-        slot_routed[index] <= incoming_routed;
-        slot_context[index] <= incoming_context;
-        slot_color[index] <= incoming_color;
-        slot_data[index] <= incoming_data;
+      if (ingress_pop) begin
+        slot_routed[index] <= popped_routed[index];
+        slot_context[index] <= popped_context[index];
+        slot_color[index] <= popped_color[index];
+        slot_data[index] <= popped_data[index];
       end else begin
-        slot_routed[index] <= shifted_routed[index];
-        slot_context[index] <= shifted_context[index];
-        slot_color[index] <= shifted_color[index];
-        slot_data[index] <= shifted_data[index];
+        slot_routed[index] <= settled_routed[index];
+        slot_context[index] <= settled_context[index];
+        slot_color[index] <= settled_color[index];
+        slot_data[index] <= settled_data[index];
       end
     end
   end
@@ -262,14 +310,15 @@ module fabric_port
 
   // count queued wavelets
   assign count_after_write = ingress_count + 7'(ingress_write);
+  assign count_settled = count_after_write - 7'(discard);
 
   always_ff @(posedge clk) begin
     if (srst) begin
       ingress_count <= '0;
-    end else if (pop_any) begin
+    end else if (ingress_pop) begin
       ingress_count <= count_after_write - 7'd1;
     end else begin
-      ingress_count <= count_after_write;
+      ingress_count <= count_settled;
     end
   end
 
@@ -285,14 +334,19 @@ module fabric_port
   end
 
   // owe a credit for every wavelet that leaves or is flushed
-  assign flushed = srst ? ingress_count + 7'(in_valid) : 7'd0;
   assign fabric_in_credit = credit_pending & port_enable;
+  assign owed_running = credits_owed + 7'(released) - 7'(fabric_in_credit);
+  assign owed_flushed = owed_running + ingress_count + 7'(in_valid);
 
+  // Add the flush on both sides of the srst select, so that srst, which
+  // arrives late through its buffer tree, only picks between two sums.
   always_comb begin
     if (both_srst) begin
       credits_owed_next = '0;
+    end else if (srst) begin
+      credits_owed_next = owed_flushed;
     end else begin
-      credits_owed_next = credits_owed + flushed + 7'(released) - 7'(fabric_in_credit);
+      credits_owed_next = owed_running;
     end
   end
 
