@@ -108,8 +108,7 @@ so those wires get no further flops (the requirements, section Known risks).
 The return buffer of each core read port has 8 entries. A port that delivers one operand a cycle needs 6, one for
 each grant still in flight, because the entry freed by the core's transfer is reused in the same pick. An entry of
 a packed operand stays reserved while its later elements are granted, so the two further entries keep a port at
-full rate when packed walks of several contexts share it. A depth of 8 also keeps the pointers plain 3-bit
-counters.
+full rate when packed walks of several contexts share it.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
@@ -161,7 +160,8 @@ input into internal resets in three steps:
 #. A second plain flop gives ``srst``, the synchronous reset of the domain's logic.
 
 The readies therefore drop one cycle before the logic behind them enters reset, and reset assertion reaches
-every functional register synchronously. An asynchronous assertion would arrive at an arbitrary point of the
+every functional register synchronously. At release ``port_enable`` rises one cycle before ``srst`` falls, so the
+two core readies are also gated by ``srst`` and rise only when the logic has left reset. An asynchronous assertion would arrive at an arbitrary point of the
 cycle and could corrupt state that must survive a reset of one domain, such as the credits-owed counter.
 
 The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. In each domain it passes the same
