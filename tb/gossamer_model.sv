@@ -224,12 +224,14 @@ package gossamer_model_pkg;
     int route_context[ROUTED_COLORS];
     bit illegal;
     bit unrouted;
+    int write_pattern;
     random_source random;
 
     function new(random_source source);
       random = source;
       for (int a = 0; a < MEMORY_BYTES; a++) known[a] = 0;
       for (int i = 0; i < DESCRIPTORS; i++) store_known[i] = 0;
+      write_pattern = 0;
       reset_both();
     endfunction
 
@@ -250,6 +252,13 @@ package gossamer_model_pkg;
       end
       illegal = 0;
       unrouted = 0;
+    endfunction
+
+    // Write data: random, all zeros or all ones
+    function bit [127:0] write_data();
+      if (write_pattern == 1) return '0;
+      if (write_pattern == 2) return '1;
+      return random.next128();
     endfunction
 
     function int routed_context(int color);
@@ -336,7 +345,7 @@ package gossamer_model_pkg;
             operand.last = 0;
             operand.elements = 0;
             if (d.write && d.endpoint == ENDPOINT_WRITE) begin
-              write_operand = random.next128();
+              write_operand = write_data();
               plan.write_operands.push_back(write_operand);
               plan.write_operand_elements.push_back(0);
             end
@@ -379,7 +388,7 @@ package gossamer_model_pkg;
           end else begin
             bit [31:0] data;
             if (ingress_ready.size() > 0) data = ingress_ready.pop_front();
-            else data = random.next32();
+            else data = write_data() >> 96;
             plan.ingress.push_back(data);
             for (int b = 0; b < size; b++) begin
               memory[address + b] = data[8*b +: 8];

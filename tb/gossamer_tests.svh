@@ -680,6 +680,32 @@
     verify('h0000, 512, 0, 1);
     verify('hF000, 256, 0, 1);
 
+    report("elements: all-zero and all-one rows through both read slots in every bank");
+    program_descriptor(20, make('h3003, 0, 0, ENDPOINT_READ0, 256, 17));
+    program_descriptor(21, make('h3083, 0, 0, ENDPOINT_READ1, 256, 17));
+    for (int pattern = 1; pattern <= 2; pattern++) begin
+      model.write_pattern = pattern;
+      fill('h3000, 288);
+      model.write_pattern = 0;
+      for (int order = 0; order < 2; order++) begin
+        start_walk(order, 20);
+        start_walk(1 - order, 21);
+        wait_quiet("elements patterns");
+      end
+    end
+
+    report("elements: all-zero and all-one element writes into every bank");
+    program_descriptor(22, make('h5007, 0, 1, ENDPOINT_WRITE, 256, 17));
+    for (int pattern = 1; pattern <= 2; pattern++) begin
+      model.write_pattern = 3 - pattern;
+      fill('h5000, 272);
+      model.write_pattern = pattern;
+      start_walk(2, 22);
+      wait_quiet("elements pattern writes");
+      model.write_pattern = 0;
+      verify('h5000, 272, 0, 1);
+    end
+
     report("elements: back-to-back element writes to one row");
     program_descriptor(10, make('h1200, 0, 1, ENDPOINT_WRITE, 16, 1));
     program_descriptor(11, make('h1210, 1, 1, ENDPOINT_WRITE, 8, 0));
