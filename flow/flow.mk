@@ -14,22 +14,27 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 stage = flow/stage.sh
 
-# stage inputs
+# stage inputs, with each stage's own paragraphs of the level's settings
+empty :=
+space := $(empty) $(empty)
+settings = $(foreach heading,$(subst ;, ,$(subst $(space),+,$(2))),'flow/$(1)/config.mk@$(subst +, ,$(heading))')
 include flow/bank_group/sources.mk
-bank_group_synth_inputs = $(addprefix rtl/, $(bank_group_sources)) flow/bank_group/sources.mk constraints/bank_group_func.sdc flow/bank_group/config.mk flow/flow.mk
-bank_group_floorplan_inputs = $(FLOW_SCRIPTS)/bank_group_macros.tcl $(FLOW_SCRIPTS)/bank_group_pins.tcl \
+bank_group_synth_inputs = $(addprefix rtl/, $(bank_group_sources)) flow/bank_group/sources.mk constraints/bank_group_func.sdc \
+  $(call settings,bank_group,design;banks;corners;synthesis)
+bank_group_floorplan_inputs = $(call settings,bank_group,floorplan) $(FLOW_SCRIPTS)/bank_group_macros.tcl $(FLOW_SCRIPTS)/bank_group_pins.tcl \
   $(FLOW_SCRIPTS)/bank_group_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-bank_group_place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
-bank_group_cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl
+bank_group_place_inputs = $(call settings,bank_group,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl
+bank_group_cts_inputs = $(call settings,bank_group,clock tree and repair) $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/bank_group_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 bank_group_abstract_inputs = $(FLOW_SCRIPTS)/write_abstract.tcl constraints/bank_group_func.sdc
 
 include flow/gossamer/sources.mk
-gossamer_synth_inputs = $(addprefix rtl/, $(gossamer_sources)) flow/gossamer/sources.mk constraints/gossamer_func.sdc flow/gossamer/config.mk flow/flow.mk \
+gossamer_synth_inputs = $(addprefix rtl/, $(gossamer_sources)) flow/gossamer/sources.mk constraints/gossamer_func.sdc \
+  $(call settings,gossamer,design;memories and partition;corners;synthesis) \
   build/flow/bank_group/keys/abstract.key
-gossamer_floorplan_inputs = $(FLOW_SCRIPTS)/gossamer_macros.tcl $(FLOW_SCRIPTS)/gossamer_pins.tcl \
+gossamer_floorplan_inputs = $(call settings,gossamer,floorplan) $(FLOW_SCRIPTS)/gossamer_macros.tcl $(FLOW_SCRIPTS)/gossamer_pins.tcl \
   $(FLOW_SCRIPTS)/gossamer_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-gossamer_place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
-gossamer_cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl
+gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl
+gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
 .PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final \
   bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final

@@ -54,7 +54,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.
 export SCAN_CHAIN_CLOCKS = clk:4
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 15
+# Keep 10 ps of hold in the partition, which flat timing at the top reads a few ps worse.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/bank_group_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 

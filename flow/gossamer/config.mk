@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/gossamer_func.sdc
 export PROJECT_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
 
-# SRAM, regfiles and the hardened partition
+# memories and partition
 PARTITION = $(PROJECT_ROOT)/build/flow/bank_group/results/asap7/bank_group/base
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
@@ -60,6 +60,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.
 export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl

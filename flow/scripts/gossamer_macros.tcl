@@ -26,7 +26,10 @@ set master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / double($units)}]
 set partition_height [expr {[$master getHeight] / double($units)}]
 
-# Place the partitions in a 2 x 2 array from the south-west corner, east copies mirrored
+# Place the partitions in a 2 x 2 array from the south-west corner, east copies mirrored. Origins on the
+# 0.048 um grid put the M5 pins of both orientations on the top's tracks. The copies are placed through odb,
+# because place_macro refuses every mirrored origin (MPL-0005) although their pins land on the tracks.
+set pitch 48
 set west_x $margin
 set east_x [expr {$margin + $partition_width + $channel}]
 set south_y $margin
@@ -36,9 +39,27 @@ set places [list \
     [list $west_x $south_y R0] [list $east_x $south_y MY]]
 foreach inst $partitions place $places {
     lassign $place x y orientation
-    puts "gossamer_macros: [$inst getName] at ($x, $y) $orientation"
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set x [expr {round($x * $units / $pitch) * $pitch}]
+    set y [expr {round($y * $units)}]
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "gossamer_macros: [$inst getName] at ([expr {$x / double($units)}], [expr {$y / double($units)}]) $orientation"
 }
+
+# Check that every M5 signal pin of the partitions lies on an M5 track
+set grid [[ord::get_db_block] findTrackGrid [[$block getTech] findLayer M5]]
+set origin [lindex [$grid getGridPatternX 0] 0]
+set step [lindex [$grid getGridPatternX 0] 2]
+set off_track 0
+foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {(([$box xMin] + [$box xMax]) / 2 - $origin) % $step != 0} { incr off_track }
+    }
+}
+if {$off_track > 0} { error "gossamer_macros: $off_track partition pins off the M5 tracks" }
 
 # Band above the array
 set band_bottom [expr {$north_y + $partition_height}]

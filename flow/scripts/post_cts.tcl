@@ -1,5 +1,8 @@
 # Repair after the clock tree
 
+# Connect the memory clocks again, as the level wants them
+source $::env(MEMORY_CLOCK_TCL)
+
 # Count port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
