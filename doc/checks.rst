@@ -130,7 +130,7 @@ file begins with the words "deliberate test bug".
      - failed, 40% SLVT
    * - floorplan
      - ``tests/faults/floorplan_faults.tcl`` removes a bank (partition) or moves ``u_bank_group_1`` 20 um east (top)
-     - failed at the partition, 42.3% utilization
+     - failed at the partition (42.3% utilization) and at the top (a 32 um channel)
    * - skew report
      - ``tests/faults/unclocked_flop.tcl`` disconnects one flop's clock
      - failed, one register without a clock arrival
@@ -139,5 +139,6 @@ file begins with the words "deliberate test bug".
        one partition copy
      - failed on the missing netlist. The slow partition needs routed databases of both levels.
 
-The faults run on the partition. At the top, the channel fault, the chain rules on clocks and synchroniser first
-stages, and the partition offset of the skew report wait for the top's databases and have not been seen to fail.
+``make check-faults`` plants the faults in the partition's databases, and the floorplan fault was also run on
+the top's floorplan. The chain rules on clocks and synchroniser first stages and the partition offset of the skew
+report wait for the top's later databases and have not been seen to fail.

@@ -9,6 +9,7 @@ set moved [$block findInst u_bank_group_1]
 if {$moved ne "NULL"} {
     lassign [$moved getLocation] x y
     set step [expr {20 * [$block getDbUnitsPerMicron]}]
+    $moved setPlacementStatus PLACED
     $moved setLocation [expr {$x + $step}] $y
     puts "floorplan_faults: moved u_bank_group_1 20 um east"
 } else {
