@@ -1,15 +1,15 @@
 Gossamer-SAR plan
 =================
 
-Gossamer-SAR is the stream address router of one processing element of a wafer-scale dataflow processor. It
-connects the compute core, the wavelet fabric and the element's 64 KiB local memory, and you program it over a
-register ring. It is built in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns) at the SS corner
-(0.63 V, 100 C). The behaviour at the ports is specified in :doc:`interface`. This document gives the design
-behind it, its clocking and its floorplan.
+Gossamer-SAR is the stream address router of one processing element of a wafer-scale dataflow processor. It connects
+the compute core, the wavelet fabric and the element's 64 KiB local memory, and you program it over a register ring.
+It is built in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C). The
+behaviour at the ports is specified in :doc:`interface`. This document gives the design behind it, its clocking and
+its floorplan.
 
 The design has two levels. The top level ``gossamer`` holds the router's own logic, the three small SRAMs and four
-instances of the partition ``bank_group`` (``u_bank_group_0`` to ``u_bank_group_3``). The partition is hardened
-once and placed four times. Each partition holds four 256x128 banks.
+instances of the partition ``bank_group`` (``u_bank_group_0`` to ``u_bank_group_3``). The partition is hardened once
+and placed four times. Each partition holds four 256x128 banks.
 
 Units
 -----
@@ -50,14 +50,14 @@ Units
      - four banks (``sram_256x128``), request decode, element alignment for reads, read-modify-write for element
        writes
 
-SRAMs, clock gates and synchronisers appear in the RTL only through the wrappers ``sram_256x128``,
-``sram_64x256``, ``regfile_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit has no usable model
-of ``fakeram7_64x256`` and a model with the wrong ports for ``fakeregfile_64x64``, so ``rtl/models/`` holds a
+SRAMs, clock gates and synchronisers appear in the RTL only through the wrappers ``sram_256x128``, ``sram_64x256``,
+``regfile_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit has no usable model of
+``fakeram7_64x256`` and a model with the wrong ports for ``fakeregfile_64x64``, so ``rtl/models/`` holds a
 behavioural model of each of the three macros with the LEF's pin names.
 
 Descriptors and scheduling follow the "Programmable Pattern-based Memory Controller" reference, whose descriptor
-(command, address, stride, stream size) is extended here to four dimensions with a link, and whose round-robin
-token passing is used by each picker.
+(command, address, stride, stream size) is extended here to four dimensions with a link, and whose round-robin token
+passing is used by each picker.
 
 Pipeline
 --------
@@ -106,21 +106,21 @@ A full 128-bit write writes its bank in cycle 2. The request and return buses cr
 so those wires get no further flops (the requirements, section Known risks).
 
 The return buffer of each core read port has 8 entries. A port that delivers one operand a cycle needs 6, one for
-each grant still in flight, because the entry freed by the core's transfer is reused in the same pick. An entry of
-a packed operand stays reserved while its later elements are granted, so the two further entries keep a port at
-full rate when packed walks of several contexts share it.
+each grant still in flight, because the entry freed by the core's transfer is reused in the same pick. An entry of a
+packed operand stays reserved while its later elements are granted, so the two further entries keep a port at full
+rate when packed walks of several contexts share it.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
 
 Grant, scoreboard update and context advance form a loop of one cycle, because a bank granted in one pick must show
-busy at the next. ``core_rd0_ready`` and ``core_rd1_ready`` arrive 390 ps into the 1.111 ns period and gate it.
-The first RTL implements the loop plainly and is verified first. Timing is then closed by a restructured loop
-that computes both read picks for the four combinations of the two readies and selects among them by the readies,
-with the write picker and the scoreboard update following the selected read grants. Eligibility and bank-match
-vectors are precomputed from the next address one cycle early. The restructured loop must give the same port
-trace, cycle for cycle, on every testbench run, and the first verified loop stays in the repository as the
-reference for that comparison.
+busy at the next. ``core_rd0_ready`` and ``core_rd1_ready`` arrive 390 ps into the 1.111 ns period and gate it. The
+first RTL implements the loop plainly and is verified first. Timing is then closed by a restructured loop that
+computes both read picks for the four combinations of the two readies and selects among them by the readies, with
+the write picker and the scoreboard update following the selected read grants. Eligibility and bank-match vectors
+are precomputed from the next address one cycle early. The restructured loop must give the same port trace, cycle
+for cycle, on every testbench run, and the first verified loop stays in the repository as the reference for that
+comparison.
 
 Clocks and modes
 ----------------
@@ -142,34 +142,40 @@ Clocks and modes
      - 10 ns
      - ``ring_node`` and the ring side of the commit handshake
 
-The two clocks are asynchronous. In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at
-10 ns. The crossings are the commit handshake (request and acknowledge toggles through ``sync_2ff``, with the
-staging held until acknowledged), the status bits read over the ring (each through its own ``sync_2ff``), the
-reset of each domain as seen by the other, and the combined reset.
+The two clocks are asynchronous. In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at 10
+ns. The crossings are the commit handshake (request and acknowledge toggles through ``sync_2ff``, with the staging
+held until acknowledged), the status bits read over the ring (each through its own ``sync_2ff``), the reset of each
+domain as seen by the other, and the combined reset.
+
+The banks of a partition are clocked early on purpose. They are taken off the clock tree before it is built and
+driven from one ``BUFx12f`` per pair at the clock root, about 200 ps ahead of the registers at the slow corner. Each
+bank input needs about 50 ps of hold, which the early clock gives without hold buffers, and the read path from the
+bank to the output register gains the same time for setup.
 
 Resets
 ~~~~~~
 
-Every functional register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no
-asynchronous one. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset
-input into internal resets in three steps:
+Every functional register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no asynchronous
+one. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset input into
+internal resets in three steps:
 
 #. ``reset_sync`` asserts asynchronously and releases after two edges of the domain's clock.
 #. A first plain flop gives ``port_enable``. In the ``clk`` domain it gates ``core_start_ready``,
    ``core_wr_ready`` and ``fabric_in_credit``.
 #. A second plain flop gives ``srst``, the synchronous reset of the domain's logic.
 
-The readies therefore drop one cycle before the logic behind them enters reset, and reset assertion reaches
-every functional register synchronously. At release ``port_enable`` rises one cycle before ``srst`` falls, so the
-two core readies are also gated by ``srst`` and rise only when the logic has left reset. An asynchronous assertion would arrive at an arbitrary point of the
-cycle and could corrupt state that must survive a reset of one domain, such as the credits-owed counter.
+The readies therefore drop one cycle before the logic behind them enters reset, and reset assertion reaches every
+functional register synchronously. At release ``port_enable`` rises one cycle before ``srst`` falls, so the two core
+readies are also gated by ``srst`` and rise only when the logic has left reset. An asynchronous assertion would
+arrive at an arbitrary point of the cycle and could corrupt state that must survive a reset of one domain, such as
+the credits-owed counter.
 
 The combined reset is low only while both ``rst_n`` and ``ring_rst_n`` are low. In each domain it passes the same
 ``reset_sync`` and two plain stages as the domain's own reset, which gives ``both_srst``. Because each domain
-derives it from the same input, the two domains cannot disagree on whether both resets were asserted.
-``both_srst`` clears only the commit toggles, their synchronisers, the ring staging registers, the egress credit
-counter and the ingress credits-owed counter. The top holds four ``reset_sync`` instances and drives ``rst_n`` of
-the partitions from the second plain stage of the ``clk`` domain.
+derives it from the same input, the two domains cannot disagree on whether both resets were asserted. ``both_srst``
+clears only the commit toggles, their synchronisers, the ring staging registers, the egress credit counter and the
+ingress credits-owed counter. The top holds four ``reset_sync`` instances and drives ``rst_n`` of the partitions
+from the second plain stage of the ``clk`` domain.
 
 Two further rules come from the fabric link model (:doc:`models`), which found a counterexample for each:
 
@@ -187,9 +193,9 @@ The minimum pulse widths that you must respect are given in :doc:`integration`.
 Scan
 ----
 
-Every register except the flops of ``reset_sync`` is a scan flop. ``SDFHx1_ASAP7_75t_R`` has QN only, so the
-chains invert. A chain holds at most 500 flops and never mixes clocks. Each level's chain count is set from its
-flop count at the first synthesis.
+Every register except the flops of ``reset_sync`` is a scan flop. ``SDFHx1_ASAP7_75t_R`` has QN only, so the chains
+invert. A chain holds at most 500 flops and never mixes clocks. Each level's chain count is set from its flop count
+at the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +227,11 @@ flop count at the first synthesis.
      - 4
      - 380
 
-The plan counted about 4,650 ``clk`` flops in the top at 8 contexts and planned 14 chains. The first synthesis at
-8 contexts has 7,548, so 14 chains would hold 540 flops each, and 16 chains would be needed, with room for the
-two flops of the late change. The top is resynthesized at 6 contexts, and its flop count then sets ``TOP_CHAINS``
-and the number of scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517,
-which needs 4 chains of about 380. The abstract then has 8 scan pins, which are frozen with it.
+The plan counted about 4,650 ``clk`` flops in the top at 8 contexts and planned 14 chains. The first synthesis at 8
+contexts has 7,548, so 14 chains would hold 540 flops each, and 16 chains would be needed, with room for the two
+flops of the late change. The top is resynthesized at 6 contexts, and its flop count then sets ``TOP_CHAINS`` and
+the number of scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517, which
+needs 4 chains of about 380. The abstract then has 8 scan pins, which are frozen with it.
 
 .. admonition:: Open item
 
@@ -247,13 +253,13 @@ Partition
 ~~~~~~~~~
 
 The partition outline is 1.5:1 (width to height) at 52% starting utilization, counting cells and macros, and is
-routed on M1 to M5. It is sized from the partition's own first synthesis. With a cell area A in um², the four
-banks of 16.72 x 84 um add 5,618 um², so the outline area is (A + 5,618) / 0.52, its height is the square root
-of that area divided by 1.5, and its width is 1.5 times the height.
+routed on M1 to M5. It is sized from the partition's own first synthesis. With a cell area A in um², the four banks
+of 16.72 x 84 um add 5,618 um², so the outline area is (A + 5,618) / 0.52, its height is the square root of that
+area divided by 1.5, and its width is 1.5 times the height.
 
-The first synthesis has 14,980 cells in 1,698 um², with 1,517 flops and 18 clock gates. Replacing the flops by
-scan flops adds 0.073 um² each, so A is 1,809 um², 1.6 times the plan's count, mostly because the plan counted
-about 770 flops. The outline is rounded up to whole rows (0.27 um) and sites (0.054 um).
+The first synthesis has 14,980 cells in 1,698 um², with 1,517 flops and 18 clock gates. Replacing the flops by scan
+flops adds 0.073 um² each, so A is 1,809 um², 1.6 times the plan's count, mostly because the plan counted about 770
+flops. The outline is rounded up to whole rows (0.27 um) and sites (0.054 um).
 
 .. list-table::
    :header-rows: 1
@@ -279,27 +285,27 @@ about 770 flops. The outline is rounded up to whole rows (0.27 um) and sites (0.
      - 13.47 um
 
 The banks stand flush with the south edge. Their pins are on the west edge on M4, so the west bank of each pair is
-mirrored (MY) to face its partner across a logic channel. From west to east the order is bank 0 (MY), channel,
-bank 1, bank 2 (MY), channel, bank 3, which makes each channel (W - 4 x 16.72) / 2 wide. Each channel holds its
-pair's request registers, read-modify-write, alignment and return registers, about 905 um² of cells in
-39.676 x 84 um and the band above it.
+mirrored (MY) to face its partner across a logic channel. From west to east the order is bank 0 (MY), channel, bank
+1, bank 2 (MY), channel, bank 3, which makes each channel (W - 4 x 16.72) / 2 wide. Each channel holds its pair's
+request registers, read-modify-write, alignment and return registers, about 905 um² of cells in 39.676 x 84 um and
+the band above it.
 
-The banks block M1 to M4 and leave only the band above them, so no bus runs east to west inside the partition.
-Each pair's port group lies on the north edge directly above its channel, 1 um clear of the banks' edges, and its
-wires enter and leave vertically. A group has 449 signal pins: 21 for each read request, 149 for the write request
-and 129 for each read return. The pins are on M5 alone, because a mirrored copy keeps its pins on the top's track
-grid only if the partition's width is an odd multiple of half the track pitch, which no width satisfies for M3 and
-M5 at once. The 37.7 um of a group hold 785 M5 tracks (0.048 um pitch), so the 449 pins take 57% of them. Clock,
-reset and scan pins lie on the north edge between the two groups, over banks 1 and 2.
+The banks block M1 to M4 and leave only the band above them, so no bus runs east to west inside the partition. Each
+pair's port group lies on the north edge directly above its channel, 1 um clear of the banks' edges, and its wires
+enter and leave vertically. A group has 449 signal pins: 21 for each read request, 149 for the write request and 129
+for each read return. The pins are on M5 alone, because a mirrored copy keeps its pins on the top's track grid only
+if the partition's width is an odd multiple of half the track pitch, which no width satisfies for M3 and M5 at once.
+The 37.7 um of a group hold 785 M5 tracks (0.048 um pitch), so the 449 pins take 57% of them. Clock, reset and scan
+pins lie on the north edge between the two groups, over banks 1 and 2.
 
 Top level
 ~~~~~~~~~
 
-The partitions form a 2 x 2 array with channels of at most 12 um. The west copies are placed R0 and the east
-copies MY, so that the east pair's groups mirror the west's. The router's own logic lies in a band across the
-north edge, above the array: contexts and scheduler in the middle, the descriptor store beside them, the fabric
-queues at the west end next to the fabric ports and the ring node at the east end. The ring ports lie on the south
-edge below the central channel, and their wires reach the ring node through that channel.
+The partitions form a 2 x 2 array with channels of at most 12 um. The west copies are placed R0 and the east copies
+MY, so that the east pair's groups mirror the west's. The router's own logic lies in a band across the north edge,
+above the array: contexts and scheduler in the middle, the descriptor store beside them, the fabric queues at the
+west end next to the fabric ports and the ring node at the east end. The ring ports lie on the south edge below the
+central channel, and their wires reach the ring node through that channel.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +325,15 @@ edge below the central channel, and their wires reach the ring node through that
      - the descriptor store (46.8 um high, 1 um from the north edge) and the top's own cells
 
 The descriptor store lies east of the middle of the band with its pins facing the contexts, and the two queues lie
-at the west end, mirrored so that their pins face east. The band holds 17,400 um², of which the three macros take
-2,024 um². The top's own 22,700 cells take about 3,300 um² at the plan's average of 0.147 um² a cell, less than a
-quarter of what the macros leave, so the band has room for the request registers and the repeaters of the
-buses. The request and return buses to the
-south row run on M6 and M7 over the north row and drop to the port groups at the partitions' north edges. Each
-south partition needs 188 shared request wires, 6 valid bits and 516 return wires. The 1,420 wires to the south
-row fill about 31% of the M7 tracks over the two north partitions (0.064 um pitch over 292.5 um). The outline
-joins the limits at RTL freeze.
+at the west end, 12 um apart and mirrored so that their pins face east. The core ports, ``clk`` and ``rst_n`` are on
+the north edge over its middle 220 um and the fabric ports on the west edge along the band. The ring ports,
+``ring_clk``, ``ring_rst_n`` and the scan ports lie on the south edge within the 12 um of the central channel. The
+band holds 17,400 um², of which the three macros take 2,024 um². At 8 contexts the top's own logic took 4,793 um²,
+under a third of what the macros leave, and 6 contexts take less, so the band has room for the request registers and
+the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row and
+drop to the port groups at the partitions' north edges. Each south partition needs 188 shared request wires, 6 valid
+bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7 tracks over the two north
+partitions (0.064 um pitch over 292.5 um). The outline joins the limits at RTL freeze.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -359,15 +366,17 @@ minimum delays are 0, so that the partition is hold-safe on its own.
 Power
 -----
 
-Static IR drop is at most 3% per rail and is shared as 1% inside a partition and 2% at the top, because the drops
-of the two levels add. IR analysis assumes 5 mW for each bank, 3 mW for the descriptor store and 2 mW for each
-queue. The partition grid runs M1 and M2 rails and M3 and M5 straps, with its supply pins on M5. The top runs an
-M8 and M9 mesh, and uses M6 and M7 only for the via stacks that join the partitions' M5 pins to its own grid. The
+Static IR drop is at most 3% per rail and is shared as 1% inside a partition and 2% at the top, because the drops of
+the two levels add. IR analysis assumes 5 mW for each bank, 3 mW for the descriptor store and 2 mW for each queue.
+The partition grid runs M1 and M2 rails, M3 straps (0.09 um, in pairs every 10.8 um) and M5 straps (0.12 um, in
+pairs every 5.4 um). The M5 straps are the supply pins and cross the banks, landing on their M4 rails. The top runs
+an M8 and M9 mesh, and uses M6 and M7 only for the via stacks that join the partitions' M5 pins to its own grid. The
 partition's own IR run is fed only at the points where the top's via stacks land on its M5 pins, at the top grid's
 pitch (``power.sources``). A run fed over whole straps would never see the drop along them.
 
-SLVT cells are at most 35% of each level's cells. Synthesis maps to the L and R cells only, so SLVT cells are placed
-by repair alone, where a path needs them, which is mainly in the scheduler loop.
+SLVT cells are at most 35% of each level's cells. Synthesis maps to the L and R cells only, L first, so that flops
+and clock buffers are L cells, and SLVT cells are placed by repair alone, where a path needs them. With SLVT open to
+synthesis the partition's first netlist was already 34.8% SLVT, too close to the limit to leave room for repair.
 
 Contexts
 --------
@@ -377,9 +386,33 @@ addresses and write buffer, and widens every picker. The requirements accept 6 t
 section Function). The first synthesis sets it to the value whose top-level cell count, excluding the partitions,
 comes nearest 16,000.
 
-At 8 contexts the top's own logic synthesized to about 26,700 cells, about 2,000 for each context. Fewer contexts
-bring the count nearer 16,000, and 6 is the smallest value allowed, so ``CONTEXTS`` is 6, which gives about 22,700
-cells. ``CTX_W`` stays 3. The sustained workload of 2.6 accesses a cycle must then be reached with 6 streams.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - first synthesis
+     - cells
+     - area
+     - flops
+     - clock gates
+   * - ``bank_group``, each
+     - 14,980
+     - 1,698 um²
+     - 1,517
+     - 18
+   * - ``gossamer`` own logic, 8 contexts
+     - 33,178
+     - 4,793 um²
+     - 7,912
+     - 75
+
+Each context accounts for about 2,000 cells of the top, so fewer contexts bring the count nearer 16,000, and 6 is
+the smallest value allowed. ``CONTEXTS`` is therefore 6, and ``CTX_W`` stays 3. The sustained workload of 2.6
+accesses a cycle must then be reached with 6 streams.
+
+.. admonition:: Open item
+
+   The top's cell count at 6 contexts comes from its next synthesis.
 
 Verification
 ------------
@@ -388,8 +421,8 @@ The link with credits, both queues and the commit handshake, and the grant, scor
 pipeline, are model-checked in Murphi before their RTL (:doc:`models`). The top-level testbench is written from
 :doc:`interface` by someone other than the RTL's author. It includes a sustained workload, in which every context
 runs an interleaved strided stream, for the throughput of at least 2.6 accesses a cycle and the activity for power.
-:doc:`checks` describes the project's own checks beside the sign-off, and :doc:`design_review` lists the
-review's findings and the test or run that covers each.
+:doc:`checks` describes the project's own checks beside the sign-off, and :doc:`design_review` lists the review's
+findings and the test or run that covers each.
 
 Late change
 -----------
@@ -447,8 +480,8 @@ Changes from the architecture plan
    * - return buffer depth 8
      - The plan asked for 6 entries or more. The reasons for 8 are given under Pipeline.
    * - ``CONTEXTS`` = 6
-     - The plan expected 8. The top's own logic came to about 26,700 cells at 8, and 6 is the allowed value
-       nearest the estimate of 16,000 cells.
+     - The plan expected 8. The top's own logic came to 33,178 cells at 8, and 6 is the allowed value nearest the
+       estimate of 16,000 cells.
    * - 4 scan chains per partition
      - The plan set 3 from an estimate of 770 flops. The partition's first synthesis has 1,517, and 3 chains
        would exceed 500 flops each.
