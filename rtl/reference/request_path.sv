@@ -1,0 +1,309 @@
+// Request path
+
+module request_path
+  import gossamer_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          srst,
+  input  logic                          scan_en,
+
+  // grants
+  input  logic [CONTEXTS-1:0]           read0_grant,
+  input  logic [CONTEXTS-1:0]           read1_grant,
+  input  logic [CONTEXTS-1:0]           write_grant,
+
+  // current element of each context
+  input  logic [CONTEXTS-1:0][15:0]     context_address,
+  input  logic [CONTEXTS-1:0][2:0]      context_element_type,
+  input  logic [CONTEXTS-1:0][3:0]      context_lane,
+  input  logic [CONTEXTS-1:0][1:0]      context_endpoint,
+  input  logic [CONTEXTS-1:0][RET_W-1:0] context_entry,
+  input  logic [CONTEXTS-1:0]           context_operand_start,
+  input  logic [CONTEXTS-1:0]           context_operand_complete,
+  input  logic [CONTEXTS-1:0]           context_walk_last,
+  input  logic [CONTEXTS-1:0][4:0]      context_color,
+  input  logic [CONTEXTS-1:0][127:0]    context_write_operand,
+  input  logic [31:0]                   ingress_head_data,
+
+  // read slot 0
+  output logic [7:0]                    req_read0_valid,
+  output logic                          req_read0_bank,
+  output logic [7:0]                    req_read0_row,
+  output logic [3:0]                    req_read0_offset,
+  output logic [2:0]                    req_read0_size,
+  output logic [3:0]                    req_read0_lane,
+
+  // read slot 1
+  output logic [7:0]                    req_read1_valid,
+  output logic                          req_read1_bank,
+  output logic [7:0]                    req_read1_row,
+  output logic [3:0]                    req_read1_offset,
+  output logic [2:0]                    req_read1_size,
+  output logic [3:0]                    req_read1_lane,
+
+  // write slot
+  output logic [7:0]                    req_write_valid,
+  output logic                          req_write_bank,
+  output logic [7:0]                    req_write_row,
+  output logic [3:0]                    req_write_offset,
+  output logic [2:0]                    req_write_size,
+  output logic [3:0]                    req_write_lane,
+  output logic [127:0]                  req_write_data,
+
+  // return tags, read slot 0
+  output logic                          tag_read0_valid,
+  output logic [1:0]                    tag_read0_endpoint,
+  output logic [RET_W-1:0]              tag_read0_entry,
+  output logic                          tag_read0_first,
+  output logic                          tag_read0_complete,
+  output logic                          tag_read0_last,
+  output logic [CTX_W-1:0]              tag_read0_context,
+  output logic [4:0]                    tag_read0_color,
+
+  // return tags, read slot 1
+  output logic                          tag_read1_valid,
+  output logic [1:0]                    tag_read1_endpoint,
+  output logic [RET_W-1:0]              tag_read1_entry,
+  output logic                          tag_read1_first,
+  output logic                          tag_read1_complete,
+  output logic                          tag_read1_last,
+  output logic [CTX_W-1:0]              tag_read1_context,
+  output logic [4:0]                    tag_read1_color
+);
+
+  typedef struct packed {
+    logic [15:0]      address;
+    logic [2:0]       size;
+    logic [3:0]       lane;
+    logic [1:0]       endpoint;
+    logic [RET_W-1:0] entry;
+    logic             first;
+    logic             complete;
+    logic             last;
+    logic [CTX_W-1:0] context_number;
+    logic [4:0]       color;
+  } element_t;
+
+  typedef struct packed {
+    logic             bank;
+    logic [7:0]       row;
+    logic [3:0]       offset;
+    logic [2:0]       size;
+    logic [3:0]       lane;
+  } request_t;
+
+  typedef struct packed {
+    logic [1:0]       endpoint;
+    logic [RET_W-1:0] entry;
+    logic             first;
+    logic             complete;
+    logic             last;
+    logic [CTX_W-1:0] context_number;
+    logic [4:0]       color;
+  } tag_t;
+
+  // select the granted context's element
+  function automatic element_t select_element(input logic [CONTEXTS-1:0] grant);
+    element_t element;
+    element = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (grant[c]) begin
+        element.address |= context_address[c];
+        element.size |= context_element_type[c];
+        element.lane |= context_lane[c];
+        element.endpoint |= context_endpoint[c];
+        element.entry |= context_entry[c];
+        element.first |= context_operand_start[c];
+        element.complete |= context_operand_complete[c];
+        element.last |= context_walk_last[c];
+        element.context_number |= CTX_W'(c);
+        element.color |= context_color[c];
+      end
+    end
+    return element;
+  endfunction
+
+  // decode the bank group and pair
+  function automatic logic [7:0] port_group(input logic found, input logic [2:0] group_pair);
+    logic [7:0] valid;
+    valid = '0;
+    valid[group_pair] = found;
+    return valid;
+  endfunction
+
+  element_t read0_element;
+  element_t read1_element;
+  logic read0_found;
+  logic read1_found;
+  logic write_found;
+
+  assign read0_element = select_element(read0_grant);
+  assign read1_element = select_element(read1_grant);
+
+  // split each read element into request and tag
+  request_t read0_request_next;
+  request_t read1_request_next;
+  tag_t read0_tag_next;
+  tag_t read1_tag_next;
+
+  assign read0_request_next = {read0_element.address[4], read0_element.address[15:8],
+                               read0_element.address[3:0], read0_element.size, read0_element.lane};
+  assign read1_request_next = {read1_element.address[4], read1_element.address[15:8],
+                               read1_element.address[3:0], read1_element.size, read1_element.lane};
+  assign read0_tag_next = {read0_element.endpoint, read0_element.entry, read0_element.first,
+                           read0_element.complete, read0_element.last, read0_element.context_number,
+                           read0_element.color};
+  assign read1_tag_next = {read1_element.endpoint, read1_element.entry, read1_element.first,
+                           read1_element.complete, read1_element.last, read1_element.context_number,
+                           read1_element.color};
+  assign read0_found = |read0_grant;
+  assign read1_found = |read1_grant;
+  assign write_found = |write_grant;
+
+  // select the write element and its data
+  logic [15:0] write_address;
+  request_t write_request;
+  logic [127:0] write_data;
+  logic write_fabric;
+
+  always_comb begin
+    write_address = '0;
+    write_request = '0;
+    write_data = '0;
+    write_fabric = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (write_grant[c]) begin
+        write_address |= context_address[c];
+        write_request.size |= context_element_type[c];
+        write_request.lane |= context_lane[c];
+        write_data |= context_write_operand[c];
+        write_fabric |= (context_endpoint[c] == EP_FABRIC);
+      end
+    end
+    write_request.bank = write_address[4];
+    write_request.row = write_address[15:8];
+    write_request.offset = write_address[3:0];
+    if (write_fabric) begin
+      write_data = {96'd0, ingress_head_data};
+    end
+  end
+
+  // register the valid vectors
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      req_read0_valid <= '0;
+      req_read1_valid <= '0;
+      req_write_valid <= '0;
+      tag_read0_valid <= 1'b0;
+      tag_read1_valid <= 1'b0;
+    end else begin
+      req_read0_valid <= port_group(read0_found, read0_element.address[7:5]);
+      req_read1_valid <= port_group(read1_found, read1_element.address[7:5]);
+      req_write_valid <= port_group(write_found, write_address[7:5]);
+      tag_read0_valid <= read0_found;
+      tag_read1_valid <= read1_found;
+    end
+  end
+
+  // register read slot 0
+  logic read0_clock;
+  request_t read0_request;
+  tag_t read0_tag;
+
+  clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (read0_found || srst),
+    .test_enable (scan_en),
+    .gated_clk   (read0_clock)
+  );
+
+  always_ff @(posedge read0_clock) begin
+    if (srst) begin
+      read0_request <= '0;
+      read0_tag <= '0;
+    end else begin
+      read0_request <= read0_request_next;
+      read0_tag <= read0_tag_next;
+    end
+  end
+
+  // register read slot 1
+  logic read1_clock;
+  request_t read1_request;
+  tag_t read1_tag;
+
+  clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read1_found || srst),
+    .test_enable (scan_en),
+    .gated_clk   (read1_clock)
+  );
+
+  always_ff @(posedge read1_clock) begin
+    if (srst) begin
+      read1_request <= '0;
+      read1_tag <= '0;
+    end else begin
+      read1_request <= read1_request_next;
+      read1_tag <= read1_tag_next;
+    end
+  end
+
+  // register the write slot
+  logic write_clock;
+  request_t write_slot;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_found || srst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (srst) begin
+      write_slot <= '0;
+      req_write_data <= '0;
+    end else begin
+      write_slot <= write_request;
+      req_write_data <= write_data;
+    end
+  end
+
+  // drive the request buses
+  assign req_read0_bank = read0_request.bank;
+  assign req_read0_row = read0_request.row;
+  assign req_read0_offset = read0_request.offset;
+  assign req_read0_size = read0_request.size;
+  assign req_read0_lane = read0_request.lane;
+
+  assign req_read1_bank = read1_request.bank;
+  assign req_read1_row = read1_request.row;
+  assign req_read1_offset = read1_request.offset;
+  assign req_read1_size = read1_request.size;
+  assign req_read1_lane = read1_request.lane;
+
+  assign req_write_bank = write_slot.bank;
+  assign req_write_row = write_slot.row;
+  assign req_write_offset = write_slot.offset;
+  assign req_write_size = write_slot.size;
+  assign req_write_lane = write_slot.lane;
+
+  // drive the return tags
+  assign tag_read0_endpoint = read0_tag.endpoint;
+  assign tag_read0_entry = read0_tag.entry;
+  assign tag_read0_first = read0_tag.first;
+  assign tag_read0_complete = read0_tag.complete;
+  assign tag_read0_last = read0_tag.last;
+  assign tag_read0_context = read0_tag.context_number;
+  assign tag_read0_color = read0_tag.color;
+
+  assign tag_read1_endpoint = read1_tag.endpoint;
+  assign tag_read1_entry = read1_tag.entry;
+  assign tag_read1_first = read1_tag.first;
+  assign tag_read1_complete = read1_tag.complete;
+  assign tag_read1_last = read1_tag.last;
+  assign tag_read1_context = read1_tag.context_number;
+  assign tag_read1_color = read1_tag.color;
+
+endmodule
