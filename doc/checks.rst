@@ -100,7 +100,8 @@ The scan simulation first runs the chain check, which writes each chain's length
 (every ``SDFH`` flop, whose only output is QN, and every inverter on the path) to
 ``build/checks/chains/LEVEL/chains.txt``. At the top, a chain through a partition takes the partition's own trace.
 The testbench holds ``scan_en`` and ``test_mode`` at 1, runs every clock at 10 ns, shifts a different
-pseudo-random sequence into each chain, and compares 96 bits at each output. When the flow writes its own record
+pseudo-random sequence into each chain, and compares 96 bits at each output. Every shifted bit also toggles the
+functional logic, so the top with its four partitions takes about 15 minutes in Icarus. When the flow writes its own record
 of the chains (``scan_chains.txt`` next to the database), the chain check compares it with the trace.
 
 Faults
