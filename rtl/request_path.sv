@@ -160,32 +160,39 @@ module request_path
   assign read1_found = |read1_grant;
   assign write_found = |write_grant;
 
+  // prepare each context's write data before the grant arrives
+  logic [CONTEXTS-1:0][127:0] context_write_data;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_endpoint[c] == EP_FABRIC) begin
+        context_write_data[c] = {96'd0, ingress_head_data};
+      end else begin
+        context_write_data[c] = context_write_operand[c];
+      end
+    end
+  end
+
   // select the write element and its data
   logic [15:0] write_address;
   request_t write_request;
   logic [127:0] write_data;
-  logic write_fabric;
 
   always_comb begin
     write_address = '0;
     write_request = '0;
     write_data = '0;
-    write_fabric = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (write_grant[c]) begin
         write_address |= context_address[c];
         write_request.size |= context_element_type[c];
         write_request.lane |= context_lane[c];
-        write_data |= context_write_operand[c];
-        write_fabric |= (context_endpoint[c] == EP_FABRIC);
+        write_data |= context_write_data[c];
       end
     end
     write_request.bank = write_address[4];
     write_request.row = write_address[15:8];
     write_request.offset = write_address[3:0];
-    if (write_fabric) begin
-      write_data = {96'd0, ingress_head_data};
-    end
   end
 
   // register the valid vectors

@@ -273,7 +273,17 @@ module stream_context
     end
   end
 
+  // decode a bank number one-hot
+  function automatic logic [15:0] bank_decode(input logic [3:0] bank);
+    logic [15:0] select;
+    select = '0;
+    select[bank] = 1'b1;
+    return select;
+  endfunction
+
   // advance the walk
+  // The bank one-hot is registered beside the address from the next address, so that the
+  // scheduler's bank lookups start from flops.
   logic walk_clock;
 
   clock_gate u_walk_gate (
@@ -287,16 +297,19 @@ module stream_context
     if (srst) begin
       index <= '0;
       address <= '0;
+      bank_select <= bank_decode(4'd0);
       row_start <= '0;
       lane <= '0;
       saved_entry <= '0;
     end else if (capture) begin
       index <= '0;
       address <= load_base;
+      bank_select <= bank_decode(load_base[7:4]);
       row_start <= {3{load_base}};
       lane <= '0;
     end else begin
       address <= next_address;
+      bank_select <= bank_decode(next_address[7:4]);
       lane <= next_lane;
       if (operand_start) begin
         saved_entry <= entry;
@@ -317,11 +330,6 @@ module stream_context
         row_start <= {3{next_address}};
       end
     end
-  end
-
-  always_comb begin
-    bank_select = '0;
-    bank_select[address[7:4]] = 1'b1;
   end
 
   // count the buffered operands
