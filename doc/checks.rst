@@ -62,6 +62,11 @@ carry no function and the fillers alone would dilute the SLVT share of a finishe
 is snapped to rows and sites, which moves its utilization by less than half a point, so a wider gap than 1 point
 means a wrong outline.
 
+The chain check takes a flop for a synchroniser's first stage when its name ends in ``.meta`` (the first flop of
+``sync_2ff``), or when it samples another clock domain and its only functional load is the data input of one
+register. The registers of a commit's data, which also sample the other domain, feed wider logic and are not
+counted.
+
 Both levels count their port budgets from their own mean clock arrival. A partition whose registers the top
 clocks later or earlier than its own mean therefore moves the boundary by the difference, and the 30 ps bound is
 the one that the sign-off command applies to registers at the ports inside a level. The skew report also prints,
@@ -121,8 +126,12 @@ file begins with the words "deliberate test bug".
      - ``tests/faults/four_state_unreset.patch`` drops the reset of the done picker's token
      - failed, ``core_done_valid`` unknown from the first done on (400 samples)
    * - chain check
-     - ``tests/faults/chain_faults.tcl``: one scan input cut (``cut``), chain 1 hung onto chain 0 (``join``)
-     - failed, chain 0 broken, and a chain of 758 flops ending at ``scan_out[1]``
+     - ``tests/faults/chain_faults.tcl``: one scan input cut (``cut``), chain 1 hung onto chain 0 (``join``),
+       the ring chain hung onto chain 0 (``mix``, top), a synchroniser's first stage moved to the end of the ring
+       chain (``meta_end``, top)
+     - failed with the fault's own miss each time, which the clean database lacks: chain 0 broken, a chain of
+       758 flops ending at ``scan_out[1]``, chain 0 on ``clk`` and ``ring_clk``, chain 14 ending on
+       ``u_acknowledge_sync.meta``
    * - scan shift simulation
      - ``tests/faults/scan_cut.awk`` leaves one flop's scan input open in the netlist
      - failed, chain 3 gives X at its output
@@ -140,6 +149,6 @@ file begins with the words "deliberate test bug".
        one partition copy
      - failed on the missing netlist. The slow partition needs routed databases of both levels.
 
-``make check-faults`` plants the faults in the partition's databases, and the floorplan fault was also run on
-the top's floorplan. The chain rules on clocks and synchroniser first stages and the partition offset of the skew
-report wait for the top's later databases and have not been seen to fail.
+``make check-faults`` plants the faults in the partition's databases, and the chain faults in the top's as well.
+The floorplan fault was also run on the top's floorplan. The partition offset of the skew report and the slow
+partition of the flat timing wait for the top's later databases and have not been seen to fail.

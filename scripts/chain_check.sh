@@ -71,10 +71,15 @@ if [[ $selftest == 0 ]]; then
   exit $status
 fi
 
-# Damage a copy and expect the check to fail
+# Damage a copy and expect the check to fail with the fault's own miss, which the clean database lacks
 fault_dir=build/checks/chains/selftest_$level
 mkdir -p "$fault_dir"
-for fault in cut join; do
+run "selftest_$level/clean" "$odb" > /dev/null || true
+clean_log=build/checks/chains/selftest_$level/clean/chain_check.log
+declare -A signatures=([cut]="is broken" [join]="but ends at" [mix]="mixes clocks" [meta_end]="synchroniser first stage")
+faults=(cut join)
+[[ $level == gossamer ]] && faults+=(mix meta_end)
+for fault in "${faults[@]}"; do
   echo "chain_check: selftest, fault $fault from tests/faults/chain_faults.tcl"
   if ! FAULT=$fault FAULT_ODB=$odb FAULT_OUT=$fault_dir/$fault.odb \
       openroad -no_init -no_splash -exit tests/faults/chain_faults.tcl > "$fault_dir/$fault.log" 2>&1; then
@@ -82,8 +87,11 @@ for fault in cut join; do
     cannot_run "the fault $fault could not be planted"
   fi
   grep "^chain_faults" "$fault_dir/$fault.log"
-  if run "selftest_$level/$fault" "$fault_dir/$fault.odb"; then
-    echo "chain_check: selftest FAIL, the check passed on the fault $fault"
+  signature=${signatures[$fault]}
+  grep -q "MISS.*$signature" "$clean_log" && cannot_run "the clean database already shows '$signature'"
+  run "selftest_$level/$fault" "$fault_dir/$fault.odb" | grep "MISS.*$signature" || true
+  if ! grep -q "MISS.*$signature" "build/checks/chains/selftest_$level/$fault/chain_check.log"; then
+    echo "chain_check: selftest FAIL, the fault $fault gave no '$signature' miss"
     exit 1
   fi
   echo "chain_check: selftest, fault $fault caught"

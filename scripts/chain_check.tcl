@@ -142,6 +142,32 @@ proc samples_other_domain {flop clock} {
     return 0
 }
 
+# Decide whether a flop's only functional load is one register's data input, as a synchroniser's first stage has
+proc feeds_one_register {flop} {
+    set loads {}
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+                set master [[$iterm getInst] getMaster]
+                if {[pass_kind $master] ne ""} {
+                    set output [[$iterm getInst] findITerm [lindex [signal_pins $master OUTPUT] 0]]
+                    lappend next_nets [$output getNet]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set load [lindex $loads 0]
+    return [expr {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] findMTerm CLK] ne "NULL"}]
+}
+
 # Read the partition's chains for chains that pass through a hardened block
 set partition_chains [dict create]
 if {$::env(CHAIN_PARTITION) ne ""} {
@@ -256,7 +282,7 @@ foreach entry $scan_inputs {
     set clock [lindex $clocks 0]
     if {$last_flop ne ""} {
         set by_name [regexp {\.meta($|\$|\[)} $last]
-        set by_structure [samples_other_domain $last_flop $clock]
+        set by_structure [expr {[samples_other_domain $last_flop $clock] && [feeds_one_register $last_flop]}]
         set last_first_stage [expr {$by_name || $by_structure}]
     }
     if {$last_first_stage} { miss "chain $index ends on the synchroniser first stage $last" }

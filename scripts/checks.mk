@@ -56,6 +56,7 @@ check-faults:
 	status=0; \
 	scripts/four_state_sim.sh --selftest || status=1; \
 	scripts/chain_check.sh bank_group --selftest || status=1; \
+	scripts/chain_check.sh gossamer --selftest || status=1; \
 	scripts/scan_shift_sim.sh bank_group --selftest || status=1; \
 	scripts/slvt_share.sh bank_group --selftest || status=1; \
 	scripts/channel_check.sh bank_group --selftest || status=1; \

@@ -1,7 +1,8 @@
 # deliberate test bug: damages the scan chains of a copy of a database, for scripts/chain_check.sh --selftest.
 # FAULT=cut disconnects the scan input of one flop in the middle of chain 0. FAULT=join hangs chain 1 onto the
 # end of chain 0 in place of scan_out[0], so that chain 0 holds both, longer than 500 flops, and ends at the
-# wrong port.
+# wrong port. FAULT=mix hangs the ring_clk chain onto chain 0 in the same way. FAULT=meta_end moves the first
+# stage of the acknowledge synchroniser to the end of its chain.
 
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
@@ -33,14 +34,51 @@ switch $::env(FAULT) {
         puts "chain_faults: cut the scan input of [[$iterm getInst] getName]"
         $iterm disconnect
     }
-    join {
+    join - mix {
         set tail_port [$block findBTerm "scan_out\[0\]"]
         set tail_net [$tail_port getNet]
-        $tail_port disconnect
         set head [first_scan_input [[$block findBTerm "scan_in\[1\]"] getNet]]
+        if {$::env(FAULT) eq "mix"} {
+            foreach bterm [$block getBTerms] {
+                if {![regexp {^scan_in\[\d+\]$} [$bterm getName]]} continue
+                if {[catch {first_scan_input [$bterm getNet]} first]} continue
+                if {[string match *ring* [[$first getInst] getName]]} { set head $first }
+            }
+        }
+        $tail_port disconnect
         puts "chain_faults: hang [[$head getInst] getName] onto [$tail_net getName]"
         $head disconnect
         $head connect $tail_net
+    }
+    meta_end {
+        set meta ""
+        foreach inst [$block getInsts] {
+            if {[string match *u_acknowledge_sync.meta* [$inst getName]]} { set meta $inst }
+        }
+        if {$meta eq ""} { error "no acknowledge synchroniser" }
+        set meta_input [$meta findITerm SI]
+        set before [$meta_input getNet]
+        set after [first_scan_input [[$meta findITerm QN] getNet]]
+        $after disconnect
+        $after connect $before
+
+        # Hang the first stage between the old last flop and the chain's output
+        set tail_port ""
+        foreach bterm [$block getBTerms] {
+            if {![regexp {^scan_out\[\d+\]$} [$bterm getName]]} continue
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match *ring_node* [[$iterm getInst] getName]]} {
+                    set tail_port $bterm
+                }
+            }
+        }
+        if {$tail_port eq ""} { error "no chain ending in the ring node" }
+        set tail_net [$tail_port getNet]
+        $tail_port disconnect
+        $meta_input disconnect
+        $meta_input connect $tail_net
+        $tail_port connect [[$meta findITerm QN] getNet]
+        puts "chain_faults: moved [$meta getName] to the end of the chain at [$tail_port getName]"
     }
     default {
         error "unknown fault $::env(FAULT)"
