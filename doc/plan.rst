@@ -115,12 +115,14 @@ Scheduler loop
 
 Grant, scoreboard update and context advance form a loop of one cycle, because a bank granted in one pick must show
 busy at the next. ``core_rd0_ready`` and ``core_rd1_ready`` arrive 390 ps into the 1.111 ns period and gate it. The
-first RTL implements the loop plainly and is verified first. Timing is then closed by a restructured loop that
+first RTL implemented the loop plainly and was verified first. Timing is closed by a restructured loop that
 computes both read picks for the four combinations of the two readies and selects among them by the readies, with
-the write picker and the scoreboard update following the selected read grants. Eligibility and bank-match vectors
-are precomputed from the next address one cycle early. The restructured loop must give the same port trace, cycle
-for cycle, on every testbench run, and the first verified loop stays in the repository as the reference for that
-comparison.
+the write picker and the scoreboard update following the selected read grants. The bank one-hot vectors are
+registered from the next address one cycle early, and the room and pointer state are registered as masks. The
+restructured loop must give the same port trace, cycle for cycle, on every testbench run. The first verified loop
+is kept unchanged in ``rtl/reference/`` (``stream_scheduler``, ``stream_context``, ``request_path``,
+``desc_store`` and ``round_robin_picker``, with the same module names and ports), and ``make trace`` builds the
+bench with each and compares the traces.
 
 Clocks and modes
 ----------------
