@@ -34,22 +34,9 @@ with the context number it drives, for example ``start_ready[start_ctx]``.
 Clocks and resets
 -----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 18 46
-
-   * - clock
-     - ``func``
-     - ``shift``
-     - source
-   * - ``clk``
-     - 1.111 ns
-     - 10 ns
-     - the processing element's main clock, shared with the core and the fabric links
-   * - ``ring_clk``
-     - 10 ns
-     - 10 ns
-     - the register ring's clock, asynchronous to ``clk``
+Connect ``clk`` to the processing element's main clock, which the core and the fabric links share, and
+``ring_clk`` to the register ring's clock. The two are asynchronous, and :doc:`plan` gives their periods in each
+mode.
 
 Both resets are active low and may be asserted at any time, without regard to either clock. Inside, each is
 synchronised to its own domain and released synchronously, so you need no reset sequencing of your own beyond the
@@ -57,14 +44,14 @@ rules below.
 
 #. At power-up, assert ``rst_n`` and ``ring_rst_n`` together, with both clocks running. Only a reset of both
    domains clears the commit handshake and the fabric credit counters, and the fabric neighbours must then start
-   with 64 credits each.
+   with their full credit count.
 #. After that you can reset either domain alone, in mid-traffic. The other domain keeps working, a pending ring
    commit completes once, and the credits of both fabric links stay correct.
 #. A reset of ``rst_n`` alone aborts every walk without a ``core_done``, so the core must drop its own record of
    running walks when it resets the router.
 #. Reset both domains of the router in the same ``clk`` cycles as the combined resets of its two fabric
-   neighbours, or keep every wavelet and credit off a link while either end of it is in reset. The preset of 64
-   credits at each end is safe only then.
+   neighbours, or keep every wavelet and credit off a link while either end of it is in reset. The credit preset
+   at each end is safe only then.
 
 Each reset input clears its synchroniser asynchronously, and the internal reset then lasts at least two cycles
 of its domain's clock however short the input pulse was. The logic handles an overlap of the two inputs of any
