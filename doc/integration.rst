@@ -99,7 +99,7 @@ Hand-off views
 ``make views`` builds the hand-off views of both levels, and ``make signoff`` rebuilds every level from a clean
 checkout to GDS, the ECO revision included, and runs the sign-off. Both revisions are delivered: the base revision
 and the ECO revision, which adds the ingress priority of the late change (the write grant goes to the ingress walk
-while the ingress queue holds 48 or more wavelets). The ECO revision changes only the top. The partitions and their
+while the ingress queue is nearly full, as specified in :doc:`interface`). The ECO revision changes only the top. The partitions and their
 abstracts are the same in both.
 
 .. list-table::

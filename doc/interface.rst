@@ -603,7 +603,7 @@ Requests that meet on one resource
      - Each is reported once on ``core_done``, one a cycle, in round-robin order, which is free.
    * - the ingress walk and core write walks on the write grant
      - Base revision: round-robin like any two write contexts, so the order is free. ECO revision: the ingress walk
-       first while the ingress queue holds 48 or more wavelets.
+       first at the level given under Scheduling.
    * - a start and a ring commit to its first descriptor
      - As for a link: the load gets the old or the new descriptor, never a mix.
 

@@ -429,8 +429,8 @@ findings and the test or run that covers each.
 Late change
 -----------
 
-The ECO revision makes the write picker grant the ingress stream ahead of core writes while the ingress queue holds
-48 or more entries. It adds about 60 gates and two flops inside the scheduler loop. The partitions, their abstracts
+The ECO revision makes the write picker grant the ingress stream ahead of core writes while the ingress queue is
+nearly full, as :doc:`interface` specifies under Scheduling. It adds about 60 gates and two flops inside the scheduler loop. The partitions, their abstracts
 and the top's clock tree stay as routed, at most 300 top cells are added or moved, and the new flops join existing
 clock leaves and scan chains. Closure keeps setup slack on the write picker for the extra stage, and spare cells are
 placed in the scheduler's region from the first full layout. The ECO is a script on the routed database, with its
