@@ -31,24 +31,24 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports core_* -filter "direction == out"]
-set_load 10 [get_ports {fabric_* ring_out_* scan_out*} -filter "direction == out"]
+set_load 5 [get_ports core_* -filter "direction == output"]
+set_load 10 [get_ports {fabric_* ring_out_* scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # compute-core interface
-set core_inputs [get_ports core_* -filter "direction == in"]
-set core_outputs [get_ports core_* -filter "direction == out"]
+set core_inputs [get_ports core_* -filter "direction == input"]
+set core_outputs [get_ports core_* -filter "direction == output"]
 set_input_delay {*}$outside -max 390 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 330 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # fabric links
-set fabric_inputs [get_ports fabric_* -filter "direction == in"]
-set fabric_outputs [get_ports fabric_* -filter "direction == out"]
+set fabric_inputs [get_ports fabric_* -filter "direction == input"]
+set fabric_outputs [get_ports fabric_* -filter "direction == output"]
 set_input_delay {*}$outside -max 500 $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max 500 $fabric_outputs

@@ -95,7 +95,21 @@ if {$level eq "bank_group"} {
     }
     verdict "partition array" [expr {[llength $channels] == 2 && ![llength $bad]}] \
         "[llength $partitions] partitions in 2 x 2, west R0, east MY [join $bad {; }]"
-    verdict "partition channels" [expr {[llength $channels] == 2 && max(0, [join $channels ,]) <= 12.0 && min(100, [join $channels ,]) >= 0}] \
+    set misplaced {}
+    set band_bottom [expr {[lindex $ys 1] + [lindex $partitions 0 5] - [lindex $partitions 0 2]}]
+    foreach inst $macros {
+        set name [[$inst getMaster] getName]
+        if {$name eq "bank_group"} continue
+        set box [$inst getBBox]
+        set want [expr {$name eq "fakeregfile_64x64" ? "MY" : "R0"}]
+        if {[$box yMin] / $units < $band_bottom || [$inst getOrient] ne $want ||
+            ($name eq "fakeregfile_64x64" && [$box xMax] / $units > $width / 5.0)} {
+            lappend misplaced "[$inst getName] [$inst getOrient] at ([expr {[$box xMin] / $units}], [expr {[$box yMin] / $units}])"
+        }
+    }
+    verdict "band memories" [expr {![llength $misplaced]}] \
+        "store R0 and queues MY at the west end, all in the band above [format %.2f $band_bottom] um [join $misplaced {; }]"
+    verdict "partition channels" [expr {[llength $channels] == 2 && [tcl::mathfunc::max {*}$channels] <= 12.0 + 1e-6 && [tcl::mathfunc::min {*}$channels] >= 0}] \
         "channels [join [lmap c $channels {format %.2f $c}] {, }] um, at most 12"
 }
 

@@ -19,6 +19,25 @@ sdc = ["constraints/gossamer_func.sdc"]
 name = "shift"
 sdc = ["constraints/gossamer_shift.sdc"]
 
+# clocks, resets and scan ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports at 40% of the period, as in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
 # SRAM and regfile macros, with the project's own behavioural models
 [[macro]]
 name = "fakeram7_64x256"

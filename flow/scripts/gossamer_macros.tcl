@@ -30,8 +30,8 @@ set partition_height [expr {[$master getHeight] / double($units)}]
 # 0.048 um grid put the M5 pins of both orientations on the top's tracks. The copies are placed through odb,
 # because place_macro refuses every mirrored origin (MPL-0005) although their pins land on the tracks.
 set pitch 48
-set west_x $margin
-set east_x [expr {$margin + $partition_width + $channel}]
+set west_x [expr {ceil($margin * $units / $pitch) * $pitch / $units}]
+set east_x [expr {$west_x + $partition_width + $channel}]
 set south_y $margin
 set north_y [expr {$margin + $partition_height + $channel}]
 set places [list \
@@ -39,7 +39,7 @@ set places [list \
     [list $west_x $south_y R0] [list $east_x $south_y MY]]
 foreach inst $partitions place $places {
     lassign $place x y orientation
-    set x [expr {round($x * $units / $pitch) * $pitch}]
+    set x [expr {int(floor($x * $units / $pitch + 1e-9)) * $pitch}]
     set y [expr {round($y * $units)}]
     $inst setOrient $orientation
     $inst setLocation $x $y
