@@ -315,8 +315,9 @@ central channel, and their wires reach the ring node through that channel.
 
    * - size
      - derivation
-   * - array width, 304.5 um
-     - 2 x 146.232 um + 12 um channel
+   * - array width, 304.4 um
+     - 2 x 146.232 um + 11.98 um channel, the east copies' origin rounded down onto the M5 track grid so that the
+       channel stays within 12 um
    * - array height, 206.9 um
      - 2 x 97.470 um + 12 um channel
    * - die width, 314.496 um
