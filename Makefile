@@ -38,3 +38,16 @@ signoff: gossamer-final
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/model
+
+# Synthesize the top with the partition as a black box, for the early check in CI
+early_sources = $(addprefix rtl/,$(gossamer_sources)) rtl/bank_group.sv $(wildcard rtl/bank_*.sv) rtl/sram_256x128.sv
+early_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+early_lefs = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+gossamer-synth-early:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=flow/gossamer/config.mk FLOW_VARIANT=early WORK_HOME=build/flow/gossamer-early \
+	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' \
+	  VERILOG_FILES='$(abspath $(early_sources))' SYNTH_BLACKBOXES=bank_group \
+	  ADDITIONAL_LIBS='$(early_libs)' ADDITIONAL_LEFS='$(early_lefs)' \
+	  do-yosys-canonicalize do-yosys

@@ -37,7 +37,7 @@ verdict() {
 }
 
 placed=build/flow/bank_group/results/asap7/bank_group/base/3_place.odb
-synth_top=build/flow/gossamer/results/asap7/gossamer/base/1_synth.v
+synth_top=build/flow/gossamer-early/results/asap7/gossamer/early/1_2_yosys.v
 
 # Function: bench, mutants and coverage at both levels
 step signoff-gossamer verdict build/ci/signoff-gossamer.out \
