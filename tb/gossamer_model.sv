@@ -205,6 +205,8 @@ package gossamer_model_pkg;
     bit [31:0] ingress[$];
     int written[$];
     bit uses_core_write;
+    int first_endpoint = -1;
+    bit first_write;
     bit uses_fabric_write;
     bit uses_read_port[2];
     bit uses_egress;
@@ -331,6 +333,10 @@ package gossamer_model_pkg;
           plan.illegal = 1;
           final_port = -1;
           break;
+        end
+        if (plan.descriptors == 0) begin
+          plan.first_endpoint = int'(d.endpoint);
+          plan.first_write = d.write;
         end
         plan.descriptors++;
         size = d.element_bytes();

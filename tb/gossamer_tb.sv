@@ -120,6 +120,7 @@ class gossamer_bench;
     int context_id;
     int index;
     bit exact;
+    int not_before;
   } start_request_t;
 
   // per-context state
@@ -136,6 +137,15 @@ class gossamer_bench;
   int write_elements[1 << CTX_W][$];
   bit [31:0] ingress_ready[1 << CTX_W][$];
   expected_wavelet_t expect_egress[32][$];
+
+  // directed records
+  bit capture_read[2] = '{0, 0};
+  bit [127:0] captured[2][$];
+  int captured_context[2][$];
+  int write_transfer_cycles[1 << CTX_W][$];
+  int ingress_sent_cycles[$];
+  bit record_write_ready = 0;
+  bit [CONTEXTS-1:0] write_ready_at[int];
 
   // core-side drivers
   start_request_t start_queue[$];
@@ -163,6 +173,7 @@ class gossamer_bench;
   bit [CTX_W-1:0] read_previous_ctx[2];
   bit read_previous_last[2];
   int main_reset_cycles = 0;
+  int reset_fall = NO_CYCLE;
   int release_cycle0 = NO_CYCLE;
   bit after_release = 0;
   int first_start_after_release = NO_CYCLE;
@@ -312,7 +323,7 @@ class gossamer_bench;
     ports.core_start_valid = 0;
     ports.core_start_ctx = CTX_W'(random.below(CONTEXTS));
     ports.core_start_desc = 6'(random.next32());
-    if (start_queue.size() > 0) begin
+    if (start_queue.size() > 0 && cycle >= start_queue[0].not_before) begin
       ports.core_start_valid = 1;
       ports.core_start_ctx = CTX_W'(start_queue[0].context_id);
       ports.core_start_desc = 6'(start_queue[0].index);
@@ -358,22 +369,14 @@ class gossamer_bench;
     bit [CONTEXTS-1:0] start_ready = ports.core_start_ready;
     bit [CONTEXTS-1:0] write_ready = ports.core_wr_ready;
 
-    // reset of the main domain
+    // reset of the main domain, which falls in cycle reset_fall
     if (main_reset_at_edge) begin
+      if (main_reset_cycles == 0) reset_fall = cycle - 1;
       main_reset_cycles++;
       after_release = 0;
       if (start_ready != 0) error($sformatf("core_start_ready is %b while rst_n is low", start_ready));
       if (write_ready != 0) error($sformatf("core_wr_ready is %b while rst_n is low", write_ready));
       if (ports.fabric_in_credit) error("fabric_in_credit is high while rst_n is low");
-      if (main_reset_cycles == 3) begin
-        abort_walks();
-        outputs_defined = 1;
-      end
-      if (main_reset_cycles >= 3) begin
-        if (ports.core_rd0_valid || ports.core_rd1_valid) error("core read valid while the main domain is in reset");
-        if (ports.core_done_valid) error("core_done_valid while the main domain is in reset");
-        if (ports.fabric_out_valid) error("fabric_out_valid while the main domain is in reset");
-      end
       if (ports.fabric_in_valid) wavelets_sent_in_reset++;
     end else if (main_reset_cycles > 0) begin
       main_reset_cycles = 0;
@@ -384,6 +387,17 @@ class gossamer_bench;
       first_credit_after_release = NO_CYCLE;
     end
     if (after_release && cycle - release_cycle0 > 50) after_release = 0;
+
+    // A pulse shorter than the reset pipeline still holds the logic in reset up to release cycle 3.
+    if (reset_fall != NO_CYCLE && cycle == reset_fall + 3) begin
+      abort_walks();
+      outputs_defined = 1;
+    end
+    if (resetting() && cycle >= reset_fall + 3) begin
+      if (ports.core_rd0_valid || ports.core_rd1_valid) error("core read valid while the main domain is in reset");
+      if (ports.core_done_valid) error("core_done_valid while the main domain is in reset");
+      if (ports.fabric_out_valid) error("fabric_out_valid while the main domain is in reset");
+    end
     if (!outputs_defined) return;
 
     if (verbose && (ports.core_rd0_valid || ports.core_rd1_valid)) begin
@@ -395,6 +409,7 @@ class gossamer_bench;
                ports.fabric_in_credit, ports.core_done_valid, ports.core_done_ctx, ports.core_start_valid && start_ready[ports.core_start_ctx],
                ports.core_start_ctx, ports.core_start_desc);
     end
+    if (record_write_ready) write_ready_at[cycle] = write_ready;
     check_ready_vectors(start_ready, write_ready);
     observe_start(start_ready);
     for (int port = 0; port < 2; port++) observe_read(port);
@@ -402,6 +417,12 @@ class gossamer_bench;
     observe_fabric();
     observe_done();
     if (window_open) window_cycles++;
+  endfunction
+
+  // From the cycle after rst_n falls to release cycle 3
+  function automatic bit resetting();
+    if (reset_fall == NO_CYCLE || cycle <= reset_fall) return 0;
+    return release_cycle0 < reset_fall || cycle < release_cycle0 + RELEASE_CYCLES;
   endfunction
 
   // Readies against the context states
@@ -413,9 +434,12 @@ class gossamer_bench;
         if (start_ready[c] && cycle > walks[w].start_cycle) error($sformatf("core_start_ready[%0d] is high while its walk runs", c));
         if (write_ready[c] && cycle <= walks[w].start_cycle + 2) error($sformatf("core_wr_ready[%0d] is high while it loads", c));
         if (write_ready[c] && !plans[w].uses_core_write) error($sformatf("core_wr_ready[%0d] is high on a walk with no core write", c));
+        if (walks[w].exact && plans[w].first_write && plans[w].first_endpoint == ENDPOINT_WRITE && cycle == walks[w].start_cycle + START_TO_GRANT && !write_ready[c]) begin
+          error($sformatf("core_wr_ready[%0d] is low %0d cycles after the start of a core write walk", c, START_TO_GRANT));
+        end
       end else begin
         if (write_ready[c]) error($sformatf("core_wr_ready[%0d] is high while the context is idle", c));
-        if (!main_reset_at_edge && !settled && start_ready[c]) begin
+        if (!main_reset_at_edge && !settled && cycle > reset_fall && start_ready[c]) begin
           error($sformatf("core_start_ready[%0d] is high in cycle %0d of the release, before the logic leaves reset", c, cycle - release_cycle0));
         end
         if (settled && !start_ready[c] && (done_seen_cycle[c] == NO_CYCLE || cycle > done_seen_cycle[c])) begin
@@ -509,7 +533,7 @@ class gossamer_bench;
     int w;
 
     // hold while stalled
-    if (read_previous_stalled[port] && main_reset_cycles == 0) begin
+    if (read_previous_stalled[port] && !resetting()) begin
       if (!valid) error($sformatf("core_rd%0d_valid dropped before the transfer", port));
       else if (data != read_previous_data[port] || context_id != read_previous_ctx[port] || last != read_previous_last[port]) begin
         error($sformatf("core_rd%0d operand changed while stalled", port));
@@ -521,7 +545,7 @@ class gossamer_bench;
     read_previous_last[port] = last;
 
     // hold, or zero after a reset, while not valid
-    if (main_reset_cycles == 3) begin
+    if (cycle == reset_fall + 3) begin
       read_hold_data[port] = 0;
       read_hold_ctx[port] = 0;
       read_hold_last[port] = 0;
@@ -545,7 +569,7 @@ class gossamer_bench;
     if (entry.first && walks[w].first_valid_cycle == NO_CYCLE) begin
       int latency = cycle - walks[w].start_cycle;
       walks[w].first_valid_cycle = cycle;
-      if (walks[w].exact) begin
+      if (walks[w].exact && plans[w].first_endpoint == port && !plans[w].first_write) begin
         if (latency != START_TO_GRANT + GRANT_TO_DATA) begin
           error($sformatf("walk %0d: first operand on core_rd%0d %0d cycles after the start, expected %0d", w, port, latency, START_TO_GRANT + GRANT_TO_DATA));
         end
@@ -560,6 +584,10 @@ class gossamer_bench;
 
     // data and last
     void'(expect_read[port][context_id].pop_front());
+    if (capture_read[port]) begin
+      captured[port].push_back(data);
+      captured_context[port].push_back(int'(context_id));
+    end
     if (window_open) window_accesses += entry.operand.elements;
     for (int b = 0; b < 16; b++) begin
       if (entry.operand.known[b] && data[8*b +: 8] != entry.operand.data[8*b +: 8]) begin
@@ -590,6 +618,7 @@ class gossamer_bench;
     end
     w = write_walk[c].pop_front();
     void'(write_queue[c].pop_front());
+    write_transfer_cycles[c].push_back(cycle);
     walks[w].writes_left--;
     walks[w].last_write_cycle = cycle;
     if (window_open) window_accesses += write_elements[c][0];
@@ -604,6 +633,7 @@ class gossamer_bench;
     // ingress sender
     if (ports.fabric_in_valid) begin
       int w = sender_walk.pop_front();
+      ingress_sent_cycles.push_back(cycle);
       void'(sender_queue.pop_front());
       sender_credits--;
 
@@ -644,7 +674,7 @@ class gossamer_bench;
       egress_credits++;
       neighbour_owed--;
     end
-    if (main_reset_cycles == 3) begin
+    if (cycle == reset_fall + 3) begin
       egress_hold_data = 0;
       egress_hold_color = 0;
     end
@@ -917,14 +947,20 @@ class gossamer_bench;
     repeat (count) @(posedge ports.clk);
   endtask
 
-  task automatic start_walk(int context_id, int index, bit exact = 0);
+  // Offer a start from a given cycle on, without waiting for it
+  function automatic void queue_start(int context_id, int index, bit exact = 0, int not_before = 0);
     start_request_t request;
-    int started_before = walks_started[context_id];
-    int waited = 0;
     request.context_id = context_id;
     request.index = index;
     request.exact = exact;
+    request.not_before = not_before;
     start_queue.push_back(request);
+  endfunction
+
+  task automatic start_walk(int context_id, int index, bit exact = 0);
+    int started_before = walks_started[context_id];
+    int waited = 0;
+    queue_start(context_id, index, exact);
     while (walks_started[context_id] == started_before && waited < 5000) begin
       @(posedge ports.clk);
       waited++;
@@ -1049,6 +1085,27 @@ class gossamer_bench;
     end
     if (discarded) model.unrouted = 1;
   endfunction
+
+  // The fabric neighbours and the ring side leave a combined reset with the router, so the sender holds 64 credits
+  // again and the neighbour owes none.
+  function automatic void combined_reset_taken();
+    report("combined reset: both fabric neighbours and the ring staging start afresh");
+    model.reset_both();
+    sent_cycles.delete();
+    sender_queue.delete();
+    sender_walk.delete();
+    sender_credits = QUEUE_ENTRIES;
+    egress_credits = QUEUE_ENTRIES;
+    neighbour_owed = 0;
+    egress_earliest = 0;
+  endfunction
+
+  // Read STATUS once the ring accepts transactions again, and fail on a dropped read
+  task automatic read_status_forwarded(output bit [31:0] status);
+    int id = ring_post(0, REG_STATUS, 0);
+    ring_wait(id, status);
+    if (!ring_outcome.exists(id) || ring_outcome[id] != 1) error("a STATUS read after a ring reset was dropped");
+  endtask
 
   task automatic reset_both();
     report("reset of both domains");
