@@ -1,24 +1,30 @@
 // Gossamer-SAR testbench runs
 
-  // Every context on an interleaved strided stream
+  // Every context on an interleaved strided stream. Each stream steps through the banks by its own odd count
+  // (strides of 16, 48, 80 and 112 bytes) from its own start bank, so the streams meet on banks as they run.
+  // Each context keeps to its own band of rows and walks it eight times, one bank further on each pass.
   task automatic test_workload();
     int readers = CONTEXTS - 2;
-    int rows = 256 / CONTEXTS;
-    int written_rows = rows * 3 / 4;
-    int group = CONTEXTS * 256;
+    int band = 256 / CONTEXTS * 256;
+    int steps[4] = '{1, 3, 5, 7};
+    int elements = 90;
+    int passes = 8;
     int rate;
 
-    report($sformatf("workload: filling the rows of %0d read streams", readers));
-    program_descriptor(63, make(0, 4, 1, ENDPOINT_WRITE, 16, 16, readers, 256, rows, group));
+    report($sformatf("workload: filling the bands of %0d read streams", readers));
+    program_descriptor(63, make(0, 4, 1, ENDPOINT_WRITE, band / 16, 16, readers, band));
     start_walk(CONTEXTS - 1, 63);
     wait_done(CONTEXTS - 1);
 
     report("workload: programming one stream a context");
-    for (int c = 0; c < readers; c++) begin
-      program_descriptor(c, make(c * 256, 4, 0, c % 2, 16, 16, rows, group));
-    end
-    for (int c = readers; c < CONTEXTS; c++) begin
-      program_descriptor(c, make(c * 256, 4, 1, ENDPOINT_WRITE, 16, 16, written_rows, group, 2, 0));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int step = steps[c % 4];
+      int start_bank = 16 * c / CONTEXTS;
+      int base = c * band + 16 * start_bank;
+      bit write = c >= readers;
+      string kind = write ? "writes" : "reads";
+      report($sformatf("workload: context %0d %s, start bank %0d, stride %0d bytes", c, kind, start_bank, 16 * step));
+      program_descriptor(c, make(base, 4, write, write ? ENDPOINT_WRITE : c % 2, elements, 16 * step, passes, 16));
     end
 
     report("workload: starting every context");
@@ -37,12 +43,8 @@
     $display("FIGURE accesses_per_kcycle %0d", rate);
     wait_quiet("workload");
 
-    report("workload: reading back the written rows");
-    for (int c = readers; c < CONTEXTS; c++) begin
-      program_descriptor(60 + c - readers, make(c * 256, 4, 0, c % 2, 16, 16, written_rows, group));
-    end
-    for (int c = readers; c < CONTEXTS; c++) start_walk(c, 60 + c - readers);
-    wait_quiet("workload read-back");
+    report("workload: reading back the written bands");
+    for (int c = readers; c < CONTEXTS; c++) verify(c * band, band / 16, 0, 1);
   endtask
 
   // Two reads and one write on distinct banks every cycle
