@@ -141,6 +141,10 @@
     $display("FIGURE read_latency_cycles %0d", read_latency_worst);
     test_bank_timing();
     test_hold_timing();
+    test_write_ready();
+    test_load_order();
+    test_read_turns();
+    test_hold_bound();
   endtask
 
   // Check operand cycles against offsets from a start
@@ -255,6 +259,200 @@
     wait_quiet("hold");
     expect_done("held write", read_walk + 1, 18);
     verify('h9000, 64, 0, 1);
+  endtask
+
+  // Check core_wr_ready of one context against a pattern of H and L from the cycle after a start
+  function automatic void expect_write_ready(string what, int context_id, int start, string pattern);
+    for (int i = 0; i < pattern.len(); i++) begin
+      int at = start + 1 + i;
+      bit high = write_ready_at.exists(at) && write_ready_at[at][context_id];
+      if (high != (pattern[i] == "H")) begin
+        error($sformatf("%s: core_wr_ready[%0d] is %0d %0d cycles after the start", what, context_id, high, i + 1));
+        return;
+      end
+    end
+  endfunction
+
+  // core_wr_ready rises when the walk becomes active and drops while a link loads
+  task automatic test_write_ready();
+    report("latency: core_wr_ready rises 3 cycles after the start and drops in the two load cycles of a link");
+    program_descriptor(8, linked(make('hB000, 4, 1, ENDPOINT_WRITE, 1, 16), 9));
+    program_descriptor(9, make('hB010, 4, 1, ENDPOINT_WRITE, 3, 16));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      write_ready_at.delete();
+      record_write_ready = 1;
+      start_walk(c, 8, 1);
+      wait_quiet("write ready");
+      record_write_ready = 0;
+      expect_write_ready($sformatf("context %0d write walk with a link", c), c, walks[walks.size() - 1].start_cycle, "LLHHLLH");
+    end
+    verify('hB000, 4, 0, 1);
+  endtask
+
+  // Loads that wait in one cycle are served one a cycle, round-robin from the context after the last one served.
+  // A two-element walk and a one-element walk link in the same cycle as a third context starts, and each
+  // context's next grant, two cycles after its load, shows in its operand cycles.
+  task automatic test_load_order();
+    int port0[$];
+    int port1[$];
+    int offsets[$];
+    report("latency: three descriptor loads in one cycle, served round-robin after the last load");
+    program_descriptor(10, linked(make('h2010, 4, 0, ENDPOINT_READ0, 2, 16), 11));
+    program_descriptor(11, make('h2050, 4, 0, ENDPOINT_READ0, 1, 16));
+    program_descriptor(12, linked(make('h2080, 4, 0, ENDPOINT_READ1, 1, 16), 13));
+    program_descriptor(13, make('h20A0, 4, 0, ENDPOINT_READ1, 1, 16));
+    program_descriptor(14, make('h20C0, 4, 0, ENDPOINT_READ1, 1, 16));
+    for (int last = 0; last < CONTEXTS; last++) begin
+      int linking = (last + 1) % CONTEXTS;
+      int starting = (last + 2) % CONTEXTS;
+      int waiting[3] = '{linking, last, starting};
+      int served[3];
+      int start;
+
+      // order the three loads from the context after the last one served
+      for (int i = 0; i < 3; i++) begin
+        served[i] = 0;
+        for (int j = 0; j < 3; j++) begin
+          if ((waiting[j] - last - 1 + CONTEXTS) % CONTEXTS < (waiting[i] - last - 1 + CONTEXTS) % CONTEXTS) served[i]++;
+        end
+      end
+
+      @(posedge ports.clk);
+      start = cycle + 1;
+      queue_start(linking, 10, 1, start);
+      queue_start(last, 12, 1, start + 1);
+      queue_start(starting, 14, 0, start + 4);
+      fork
+        transfer_cycles(0, 3, port0);
+        transfer_cycles(1, 3, port1);
+      join
+      report($sformatf("latency: loads of contexts %0d, %0d and %0d after context %0d's, served in cycles %0d, %0d and %0d",
+                       linking, last, starting, last, 5 + served[0], 5 + served[1], 5 + served[2]));
+      offsets = '{9, 10, 5 + served[0] + 2 + GRANT_TO_DATA};
+      expect_cycles($sformatf("load order after context %0d, core_rd0", last), start, port0, offsets);
+      offsets = '{10, 5 + 2 + GRANT_TO_DATA + (served[1] < served[2] ? served[1] : served[2]),
+                  5 + 2 + GRANT_TO_DATA + (served[1] < served[2] ? served[2] : served[1])};
+      expect_cycles($sformatf("load order after context %0d, core_rd1", last), start, port1, offsets);
+      wait_quiet("load order");
+    end
+  endtask
+
+  // Two read walks on one port take turns at every pick
+  task automatic test_read_turns();
+    report("latency: two read walks on core_rd0 take turns, one operand a cycle");
+    program_descriptor(15, make('h4000, 4, 0, ENDPOINT_READ0, 8, 16));
+    program_descriptor(16, make('h4480, 4, 0, ENDPOINT_READ0, 8, 16));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int other = (c + 1) % CONTEXTS;
+      int seen[$];
+      int start;
+      @(posedge ports.clk);
+      start = cycle + 1;
+      captured[0].delete();
+      captured_context[0].delete();
+      capture_read[0] = 1;
+      queue_start(c, 15, 1, start);
+      queue_start(other, 16, 1, start + 1);
+      transfer_cycles(0, 16, seen);
+      capture_read[0] = 0;
+      for (int i = 0; i < 16; i++) begin
+        int expected = i % 2 == 0 ? c : other;
+        if (i >= seen.size() || seen[i] != start + START_TO_GRANT + GRANT_TO_DATA + i || captured_context[0][i] != expected) begin
+          error($sformatf("latency: turns of contexts %0d and %0d, operand %0d is not context %0d's in cycle %0d after the start", c, other, i, expected,
+                          START_TO_GRANT + GRANT_TO_DATA + i));
+          break;
+        end
+      end
+      wait_quiet("read turns");
+    end
+  endtask
+
+  // The hold_pass_over case. A read stream and a run of one-element write walks in bank 6 pass over a waiting
+  // write walk. Every grant in the bank shows as a gap between two read operands, of 2 cycles for none, 4 for a
+  // full write and 5 for an element write. Each grant other than the waiting walk's own, from the pick at which
+  // its data is present, passes it over, and the specification allows at most 3 passes before each of its grants.
+  task automatic test_hold_bound();
+    report("latency: hold_pass_over, a write walk waits behind a read stream and one-element writes in bank 6");
+    program_descriptor(20, make('h4060, 4, 0, ENDPOINT_READ0, 40, 256));
+    program_descriptor(21, make('h9860, 4, 1, ENDPOINT_WRITE, 4, 256));
+    for (int i = 0; i < 8; i++) program_descriptor(22 + i, make('hA064 + 256 * i, 2, 1, ENDPOINT_WRITE, 1, 4));
+    for (int arrangement = 0; arrangement < 2; arrangement++) begin
+      int reader = 0;
+      int writer = 1 + arrangement;
+      int other = 2 - arrangement;
+      int seen[$];
+      int events[$];
+      int kinds[$];
+      int start;
+      int eligible;
+      int passes = 0;
+      int most = 0;
+      int writer_grants = 0;
+      int writer_last = NO_CYCLE;
+      int writer_walk;
+
+      @(posedge ports.clk);
+      start = cycle + 1;
+      write_transfer_cycles[writer].delete();
+      queue_start(reader, 20, 0, start);
+      queue_start(writer, 21, 0, start + 1);
+      fork
+        transfer_cycles(0, 40, seen);
+        for (int i = 0; i < 8; i++) begin
+          start_walk(other, 22 + i);
+          wait_done(other, 400);
+        end
+      join
+      writer_walk = current_walk[writer] >= 0 ? current_walk[writer] : walks.size() - 1;
+      for (int w = walks.size() - 1; w >= 0; w--) begin
+        if (walks[w].context_id == writer && walks[w].start_cycle == start + 1) writer_walk = w;
+      end
+      wait_quiet("hold pass over");
+      if (seen.size() != 40 || write_transfer_cycles[writer].size() == 0) begin
+        error("hold_pass_over: the read stream or the write walk did not run");
+        continue;
+      end
+
+      // list the grants in the bank: 0 read, 1 waiting write walk, 2 one-element write
+      for (int i = 0; i < 40; i++) begin
+        int grant = seen[i] - GRANT_TO_DATA;
+        events.push_back(grant);
+        kinds.push_back(0);
+        if (i == 39) break;
+        case (seen[i + 1] - seen[i])
+          2: ;
+          4: begin
+            events.push_back(grant + 2);
+            kinds.push_back(1);
+          end
+          5: begin
+            events.push_back(grant + 2);
+            kinds.push_back(2);
+          end
+          default: error($sformatf("hold_pass_over: read operands %0d cycles apart, which no grant sequence in one bank gives", seen[i + 1] - seen[i]));
+        endcase
+      end
+
+      // count the passes before each grant of the waiting walk
+      eligible = write_transfer_cycles[writer][0] + 1;
+      foreach (events[i]) begin
+        if (events[i] < eligible || writer_grants == 4) continue;
+        if (kinds[i] == 1) begin
+          writer_grants++;
+          writer_last = events[i];
+          if (passes > most) most = passes;
+          if (passes > 3) error($sformatf("hold_pass_over: the write walk was passed over %0d times before its grant in cycle %0d", passes, events[i]));
+          passes = 0;
+        end else begin
+          passes++;
+        end
+      end
+      if (writer_grants != 4) error($sformatf("hold_pass_over: %0d of the write walk's 4 grants seen inside the read stream", writer_grants));
+      else expect_done("hold_pass_over write walk", writer_walk, writer_last - walks[writer_walk].start_cycle);
+      report($sformatf("latency: hold_pass_over with the write walk on context %0d, at most %0d passes before a grant", writer, most));
+    end
+    verify('h9800, 64, 0, 1);
+    verify('hA000, 128, 0, 1);
   endtask
 
   // Long stalls on each core read port with packed operands
@@ -730,6 +928,22 @@
     program_descriptor(17, make('h1400, 4, 0, ENDPOINT_READ1, 1, 16));
     start_walk(4, 14);
     wait_quiet("elements write then read");
+
+    // Two element writes take their bank at picks 4 and 7 after the start, the link loads in 8 and 9, and the
+    // read of the row is granted in 10, the first pick at which the bank is free again.
+    report("elements: element_write_then_read, two lanes of one row written back to back and read at once, every bank");
+    for (int bank = 0; bank < 16; bank++) begin
+      int seen[$];
+      int offsets[$] = '{START_TO_GRANT + 7 + GRANT_TO_DATA};
+      program_descriptor(18, linked(make('h1605 + 16 * bank, 0, 1, ENDPOINT_WRITE, 2, 1), 19));
+      program_descriptor(19, make('h1600 + 16 * bank, 4, 0, ENDPOINT_READ0, 1, 16));
+      fork
+        start_walk(bank % CONTEXTS, 18, 1);
+        transfer_cycles(0, 1, seen);
+      join
+      expect_cycles($sformatf("bank %0d element writes then read", bank), walks[walks.size() - 1].start_cycle, seen, offsets);
+      wait_quiet("elements element_write_then_read");
+    end
   endtask
 
   // Endless reads on both ports and the fabric, a core write and a fabric write
