@@ -523,8 +523,60 @@
       wait_quiet("stall writes beside full endpoints");
     end
 
+    test_endpoint_room();
+
     report("stall: reading back the written region");
     verify('h8000, 75, 2, 3);
+  endtask
+
+  // A full return buffer holds back only its own port, and full egress reservations only fabric reads
+  task automatic test_endpoint_room();
+    program_descriptor(12, colored(make('h0C00, 2, 0, ENDPOINT_FABRIC, 20, 4), 22));
+    program_descriptor(13, make('h0A00, 4, 0, ENDPOINT_READ0, 3, 16));
+    program_descriptor(14, make('h0B00, 4, 0, ENDPOINT_READ1, 3, 16));
+    program_descriptor(15, colored(make('h1000, 2, 0, ENDPOINT_FABRIC, 200, 16), 23));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int filler = (c + 1) % CONTEXTS;
+
+      report($sformatf("stall: context %0d reads to the fabric and core_rd0 while core_rd1 is full", c));
+      read_stall[1] = 1;
+      start_walk(filler, 9);
+      cycles(40);
+      start_walk(c, 12);
+      wait_done(c, 100);
+      start_walk(c, 13);
+      wait_done(c, 100);
+      read_stall[1] = 0;
+      wait_quiet("stall room beside core_rd1");
+
+      report($sformatf("stall: context %0d reads to the fabric and core_rd1 while core_rd0 is full", c));
+      read_stall[0] = 1;
+      start_walk(filler, 8);
+      cycles(40);
+      start_walk(c, 12);
+      wait_done(c, 100);
+      start_walk(c, 14);
+      wait_done(c, 100);
+      read_stall[0] = 0;
+      wait_quiet("stall room beside core_rd0");
+
+      report($sformatf("stall: context %0d reads to both core ports, and waits to read to the fabric, while the egress queue is full", c));
+      neighbour_hold = 1;
+      start_walk(filler, 15);
+      cycles(250);
+      if (neighbour_owed != QUEUE_ENTRIES || current_walk[filler] < 0) begin
+        error($sformatf("stall: %0d wavelets sent and the fabric walk %s before the egress queue filled", neighbour_owed, current_walk[filler] < 0 ? "ended" : "runs"));
+      end
+      start_walk(c, 13);
+      wait_done(c, 100);
+      start_walk(c, 14);
+      wait_done(c, 100);
+      start_walk(c, 12);
+      cycles(60);
+      if (current_walk[c] < 0) error($sformatf("stall: context %0d read to the fabric past 64 reserved egress wavelets", c));
+      neighbour_hold = 0;
+      wait_quiet("stall room beside the egress queue");
+    end
   endtask
 
   // Routed, unrouted and waiting wavelets, and egress credits
@@ -562,6 +614,30 @@
     expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
     clear_sticky(0, 1);
     expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+
+    report("fabric: unrouted_discard, each unrouted color alone returns its credit and sets UNROUTED");
+    program_route(10, 0, 2);
+    for (int color = 24; color <= 33; color++) begin
+      int sent = color < 32 ? color : color == 32 ? 8 : 10;
+      send_unrouted(sent, 1);
+      wait_quiet("fabric unrouted_discard alone");
+      expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+      clear_sticky(0, 1);
+      expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+    end
+
+    report("fabric: unrouted_discard, unrouted colors between the wavelets of a fabric write walk");
+    for (int i = 0; i < 30; i++) begin
+      int colors[10] = '{24, 8, 25, 26, 10, 27, 28, 29, 30, 31};
+      presend(1, 1);
+      if (i % 3 != 2) send_unrouted(colors[i % 10], 1 + i % 2);
+    end
+    program_descriptor(6, make('h5400, 2, 1, ENDPOINT_FABRIC, 30, 4));
+    start_walk(1, 6);
+    wait_quiet("fabric unrouted_discard mixed");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+    verify('h5400, 8, 2, 3);
 
     report("fabric: wavelets wait for a context that has no walk");
     program_route(9, 1, 4);
@@ -961,7 +1037,7 @@
   endtask
 
   // Assert rst_n between clock edges, with a start, a write and a wavelet offered from inside the reset
-  task automatic pulse_main_reset(int length, int context_id, int index);
+  task automatic pulse_main_reset(int length, int context_id, int index, bit exact = 0);
     @(posedge ports.clk);
     #(clock_period * 0.3);
     report("rst_n asserted");
@@ -970,7 +1046,7 @@
     fork
       begin
         cycles(5);
-        start_walk(context_id, index);
+        start_walk(context_id, index, exact);
       end
     join_none
     cycles(length);
@@ -1029,25 +1105,39 @@
       ring_wait(id, value);
     end
     if (sender_credits != QUEUE_ENTRIES - 40) error($sformatf("reset_main: sender holds %0d credits before the reset", sender_credits));
+    report("reset_main: egress_credit_in_reset, the neighbour keeps its credits until rst_n is low and returns them all in the reset");
+    neighbour_hold = 1;
     fork
       pulse_main_reset(100, 5, 9);
       begin
+        int owed;
         cycles(10);
+        owed = neighbour_owed;
+        neighbour_keep = 0;
+        neighbour_hold = 0;
         send_unrouted(30, 6, 0);
         expect_status_bit(STATUS_MAIN_RESET, 1, "MAIN_RESET", 6);
+        while (neighbour_owed > 0 && resetting()) @(posedge ports.clk);
+        if (neighbour_owed > 0 || owed == 0) error($sformatf("reset_main: the neighbour returned %0d of %0d egress credits in the reset", owed - neighbour_owed, owed));
+        else report($sformatf("reset_main: the neighbour returned %0d egress credits while rst_n was low", owed));
       end
     join
     if (wavelets_sent_in_reset == 0) error("reset_main: no wavelet was sent during the reset");
     check_after_main_reset("reset_main odd");
 
-    report("reset_main: even commit count ending with a route, route staging rewritten");
+    report("reset_main: even commit count ending with a route, route staging rewritten, a core write walk started in release cycle 4");
     start_traffic();
+    program_descriptor(8, make('h8400, 4, 1, ENDPOINT_WRITE, 4, 16));
     parity_before(0);
     program_route(5, 1, 5);
     ring_write(REG_ROUTE_STAGE, {12'h0, 4'(1), 7'h0, 1'b1, 3'h0, 5'(6)});
     presend(5, 30);
     cycles(50);
-    pulse_main_reset(25, 5, 9);
+    pulse_main_reset(25, 5, 8, 1);
+    if (first_start_after_release != RELEASE_CYCLES || first_write_after_release != RELEASE_CYCLES + START_TO_GRANT) begin
+      error($sformatf("reset_main: core write walk started in release cycle %0d took its first operand in cycle %0d, expected %0d and %0d",
+                      first_start_after_release, first_write_after_release, RELEASE_CYCLES, RELEASE_CYCLES + START_TO_GRANT));
+    end
     send_unrouted(5, 3);
     send_unrouted(6, 3);
     cycles(200);
@@ -1102,6 +1192,73 @@
     wait_quiet("reset_main commit once");
     neighbour_keep = 0;
     verify('h0000, 512, 0, 1);
+    test_credit_edges();
+    test_writes_at_reset();
+  endtask
+
+  // The rst_n_credit_edges case. rst_n falls while owed credits are being returned, and the sender sends in
+  // every cycle from release cycle 0 to 5.
+  task automatic test_credit_edges();
+    int returned;
+    int first;
+    report("reset_main: rst_n_credit_edges, owed credits returning at the fall and wavelets in release cycles 0 to 5");
+    send_unrouted(27, 30, 0);
+    while (sender_queue.size() > 0 || sender_credits < QUEUE_ENTRIES - 30 + 8) @(posedge ports.clk);
+    returned = sender_credits - (QUEUE_ENTRIES - 30);
+    @(posedge ports.clk);
+    #(clock_period * 0.3);
+    ports.rst_n = 0;
+    report($sformatf("rst_n asserted with %0d of 30 credits returned", returned));
+    cycles(20);
+    ingress_sent_cycles.delete();
+    send_unrouted(28, 6, 0);
+    #(clock_period * 0.6);
+    ports.rst_n = 1;
+    report("rst_n released with six wavelets to send");
+    cycles(10);
+    first = ingress_sent_cycles.size() > 0 ? ingress_sent_cycles[0] - release_cycle0 : NO_CYCLE;
+    if (ingress_sent_cycles.size() != 6 || first != 0 || ingress_sent_cycles[5] - ingress_sent_cycles[0] != 5) begin
+      error($sformatf("reset_main: %0d wavelets sent from release cycle %0d, expected 6 from cycle 0", ingress_sent_cycles.size(), first));
+    end
+    wait_quiet("reset_main rst_n_credit_edges");
+    clear_sticky(0, 1);
+  endtask
+
+  // Element writes in flight in partition 0 when rst_n falls each land whole or not at all, and the rest of
+  // their rows keeps its value
+  task automatic test_writes_at_reset();
+    bit [31:0] previous[32];
+    bit [31:0] written[32];
+    int landed = 0;
+    report("reset_main: element writes in flight in partition 0 at the fall land whole or not at all");
+    fill('hC000, 128);
+    program_descriptor(21, make('hC004, 2, 1, ENDPOINT_WRITE, 4, 16, 8, 256));
+    program_descriptor(22, make('hC000, 4, 0, ENDPOINT_READ0, 4, 16, 8, 256));
+    for (int k = 0; k < 32; k++) for (int b = 0; b < 4; b++) previous[k][8*b +: 8] = model.memory['hC004 + 256 * (k / 4) + 16 * (k % 4) + b];
+    start_walk(0, 21, 1);
+    for (int k = 0; k < 32; k++) for (int b = 0; b < 4; b++) written[k][8*b +: 8] = model.memory['hC004 + 256 * (k / 4) + 16 * (k % 4) + b];
+    cycles(12);
+    #(clock_period * 0.3);
+    ports.rst_n = 0;
+    report("rst_n asserted with the write walk half done");
+    cycles(20);
+    #(clock_period * 0.6);
+    ports.rst_n = 1;
+    report("rst_n released");
+    cycles(10);
+
+    captured[0].delete();
+    capture_read[0] = 1;
+    start_walk(1, 22);
+    wait_quiet("reset_main writes at the reset");
+    capture_read[0] = 0;
+    if (captured[0].size() != 32) error($sformatf("reset_main: %0d of 32 rows read back", captured[0].size()));
+    foreach (captured[0][k]) begin
+      bit [31:0] element = captured[0][k][63:32];
+      if (element == written[k]) landed++;
+      else if (element != previous[k]) error($sformatf("reset_main: element %0d reads %08h, neither its old %08h nor its new %08h", k, element, previous[k], written[k]));
+    end
+    report($sformatf("reset_main: %0d of 32 element writes landed", landed));
   endtask
 
   // Assert ring_rst_n between ring clock edges
@@ -1212,6 +1369,134 @@
     start_walk(5, 14);
     wait_quiet("reset_ring commit once");
     verify('h8000, 500, 0, 1);
+    test_combined_reset();
+  endtask
+
+  // Pulse rst_n low across a number of clock edges. A pulse between two edges still asserts the reset
+  // synchroniser, so the bench takes its cycle as both the fall and release cycle 0.
+  task automatic short_main_pulse(int edges);
+    @(posedge ports.clk);
+    #(clock_period * 0.3);
+    ports.rst_n = 0;
+    if (edges == 0) begin
+      #(clock_period * 0.3);
+      ports.rst_n = 1;
+      reset_fall = cycle;
+      release_cycle0 = cycle;
+      after_release = 1;
+      first_start_after_release = NO_CYCLE;
+      first_write_after_release = NO_CYCLE;
+      first_credit_after_release = NO_CYCLE;
+      report("rst_n pulsed low between two edges");
+      return;
+    end
+    report($sformatf("rst_n asserted across %0d edges", edges));
+    cycles(edges);
+    #(clock_period * 0.6);
+    ports.rst_n = 1;
+    report("rst_n released");
+  endtask
+
+  // Release ring_rst_n after some ring cycles and wait until the ring accepts transactions
+  task automatic release_ring(int length);
+    repeat (length) @(posedge ports.ring_clk);
+    #(ring_period * 0.7);
+    ports.ring_rst_n = 1;
+    report("ring_rst_n released");
+    repeat (RELEASE_CYCLES + 2) @(posedge ports.ring_clk);
+  endtask
+
+  task automatic expect_not_busy(string what);
+    bit [31:0] value;
+    read_status_forwarded(value);
+    if (value[STATUS_BUSY]) error($sformatf("%s: STATUS.BUSY is set after the combined reset", what));
+  endtask
+
+  // Resets of both domains that overlap for less than a ring_clk cycle
+  task automatic test_combined_reset();
+    bit [31:0] value;
+    bit [255:0] kept;
+    int id;
+
+    report("reset_ring: combined_reset_short_overlap, a descriptor commit pending when ring_rst_n falls, 2 cycles before rst_n rises");
+    fill('h0000, 64);
+    program_descriptor(0, make('h0200, 4, 0, ENDPOINT_READ0, 8, 16));
+    program_descriptor(20, make('h0280, 4, 0, ENDPOINT_READ1, 8, 16));
+    kept = model.store[20];
+    @(posedge ports.clk);
+    #(clock_period * 0.3);
+    ports.rst_n = 0;
+    report("rst_n asserted");
+    cycles(10);
+    begin
+      bit [255:0] word = make('h0300, 2, 0, ENDPOINT_READ1, 6, 4).pack();
+      for (int k = 0; k < STAGING_WORDS; k++) id = ring_post(1, REG_DESC_WORD0 + k, word[32*k +: 32]);
+      id = ring_post(1, REG_DESC_COMMIT, 20);
+      id = ring_post(0, REG_STATUS, 0);
+      ring_wait(id, value);
+      if (!value[STATUS_BUSY]) error("reset_ring: STATUS.BUSY clear with a commit pending in the main reset");
+    end
+    @(posedge ports.ring_clk);
+    #(ring_period * 0.4);
+    ports.ring_rst_n = 0;
+    report("ring_rst_n asserted with the commit pending");
+    cycles(2);
+    #(clock_period * 0.6);
+    ports.rst_n = 1;
+    report("rst_n released 2 cycles later");
+    combined_reset_taken();
+    model.store[20] = kept;
+    queue_start(3, 0, 1);
+    release_ring(5);
+    expect_not_busy("combined_reset_short_overlap with a commit pending");
+    start_walk(4, 20);
+    wait_quiet("reset_ring dropped commit");
+
+    report("reset_ring: combined_reset_short_overlap, an odd number of commits done, rst_n low for 2 cycles inside ring_rst_n");
+    parity_before(1);
+    program_route(12, 1, 2);
+    @(posedge ports.ring_clk);
+    #(ring_period * 0.4);
+    ports.ring_rst_n = 0;
+    report("ring_rst_n asserted");
+    repeat (3) @(posedge ports.ring_clk);
+    short_main_pulse(2);
+    combined_reset_taken();
+    queue_start(3, 0, 1);
+    release_ring(3);
+    expect_not_busy("combined_reset_short_overlap after an odd number of commits");
+    wait_quiet("reset_ring walk after the combined reset");
+    send_unrouted(12, 3);
+    wait_quiet("reset_ring route cleared");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+
+    program_descriptor(21, make('hC000, 2, 1, ENDPOINT_FABRIC, 70, 4));
+    for (int edges = 2; edges >= 0; edges--) begin
+      report($sformatf("reset_ring: combined_reset_queue_full, 40 wavelets queued, rst_n low across %0d edges inside ring_rst_n", edges));
+      program_route(5, 1, 5);
+      presend(5, 40);
+      while (sender_queue.size() > 0) @(posedge ports.clk);
+      cycles(20);
+      if (sender_credits != QUEUE_ENTRIES - 40) error($sformatf("reset_ring: sender holds %0d credits with 40 wavelets queued", sender_credits));
+      @(posedge ports.ring_clk);
+      #(ring_period * 0.4);
+      ports.ring_rst_n = 0;
+      report("ring_rst_n asserted");
+      repeat (3) @(posedge ports.ring_clk);
+      short_main_pulse(edges);
+      combined_reset_taken();
+      release_ring(3);
+      program_route(5, 1, 5);
+      presend(5, 70);
+      cycles(200);
+      if (sender_credits != 0 || sender_queue.size() != 6) begin
+        error($sformatf("reset_ring: %0d credits and %0d wavelets left after filling the flushed queue", sender_credits, sender_queue.size()));
+      end
+      start_walk(5, 21);
+      wait_quiet("reset_ring combined_reset_queue_full");
+      verify('hC000, 18, 0, 1);
+    end
   endtask
 
   // A legal descriptor whose walk stays inside one 4 KiB region
