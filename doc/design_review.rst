@@ -26,7 +26,7 @@ First review
      - serious
      - Toggles, their synchronisers and the staging clear only on the combined reset. A pending commit completes
        exactly once.
-     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring``
+     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring`` (combined_reset_short_overlap)
    * - DR-2
      - After ``rst_n`` alone, reissuing 64 ingress credits overruns the queue and reissuing none loses the credits
        of the flushed wavelets.
@@ -45,7 +45,7 @@ First review
      - A bank held busy one pick too long caps eight interleaved column walks at 2.5 accesses a cycle.
      - serious
      - A read or full write holds its bank for exactly the next pick, an element write for the next two.
-     - ``model/grant_pipeline.m``; bench run ``workload``
+     - ``model/grant_pipeline.m``; bench runs ``workload``, ``elements`` (element_write_then_read)
    * - DR-5
      - With one return entry reserved per element, a packed read walk fills the buffer before its first operand
        completes and deadlocks.
@@ -117,14 +117,14 @@ First review
      - A read walk that stays in one bank keeps a write to that bank waiting without limit.
      - serious
      - A bank taken by a read from an otherwise eligible write is held against reads until the write is granted.
-     - ``model/grant_pipeline.m``; bench run ``latency``
+     - ``model/grant_pipeline.m``; bench run ``latency`` (hold_pass_over)
    * - R2-3
      - The two domains can disagree on whether both resets were asserted, which gives a false commit.
      - serious
      - One combined reset, low only while both inputs are low, into a reset synchroniser in each domain, with
        minimum pulse widths stated. The ``clk`` side of the handshake also waits until the ring domain has left
        the combined reset, and each domain's own reset covers the combined one.
-     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring``
+     - ``model/fabric_link.m``; bench runs ``reset_main``, ``reset_ring`` (combined_reset_short_overlap)
    * - R2-4
      - Asynchronous reset assertion reaching synchronous logic can corrupt state that must survive, such as the
        credits-owed counter.
@@ -137,9 +137,10 @@ First review
      - serious
      - A credit counts as returned only when driven, and the egress counter is decremented only when a wavelet is
        driven.
-     - ``model/fabric_link.m``; bench runs ``reset_main``, ``fabric``
+     - ``model/fabric_link.m``; bench runs ``reset_main`` (rst_n_credit_edges, egress_credit_in_reset),
+       ``fabric``
    * - R2-6
      - A wavelet with an unrouted color blocks the ingress link.
      - serious
      - Discarded at the queue head, its credit returned, sticky status bit UNROUTED set.
-     - ``model/fabric_link.m``; bench run ``fabric``
+     - ``model/fabric_link.m``; bench run ``fabric`` (unrouted_discard)

@@ -218,11 +218,16 @@ at the first synthesis.
      - 1
      - 1
      - 356
-   * - top, 6 contexts
-     - open
-     - open
-     - open
-     - open
+   * - top, ``clk``, 6 contexts
+     - about 6,690
+     - 14
+     - 14
+     - about 478
+   * - top, ``ring_clk``, 6 contexts
+     - about 350
+     - 1
+     - 1
+     - about 350
    * - ``bank_group``, each
      - 1,517
      - 4
@@ -231,14 +236,10 @@ at the first synthesis.
 
 The plan counted about 4,650 ``clk`` flops in the top at 8 contexts and planned 14 chains. The first synthesis at 8
 contexts has 7,548, so 14 chains would hold 540 flops each, and 16 chains would be needed, with room for the two
-flops of the late change. The top is resynthesized at 6 contexts, and its flop count then sets ``TOP_CHAINS`` and
-the number of scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517, which
+flops of the late change. At 6 contexts the top has 7,042 scan flops, about 6,690 of them on ``clk``, so the
+planned 14 chains hold about 478 flops each and keep room for the late change. ``TOP_CHAINS`` therefore stays 15,
+and the top has 31 scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517, which
 needs 4 chains of about 380. The abstract then has 8 scan pins, which are frozen with it.
-
-.. admonition:: Open item
-
-   The top's chain count at 6 contexts is set from its next synthesis. Until then ``TOP_CHAINS`` stays 15
-   (14 on ``clk`` and 1 on ``ring_clk``) and the top has 31 scan ports.
 
 Clock gating
 ------------
@@ -408,14 +409,18 @@ comes nearest 16,000.
      - 4,793 um²
      - 7,912
      - 75
+   * - ``gossamer`` own logic, 6 contexts
+     - 27,937
+     - not reported
+     - 7,050
+     - 65
 
-Each context accounts for about 2,000 cells of the top, so fewer contexts bring the count nearer 16,000, and 6 is
+Each context accounts for about 2,600 cells of the top, so fewer contexts bring the count nearer 16,000, and 6 is
 the smallest value allowed. ``CONTEXTS`` is therefore 6, and ``CTX_W`` stays 3. The sustained workload of 2.6
 accesses a cycle must then be reached with 6 streams.
 
-.. admonition:: Open item
-
-   The top's cell count at 6 contexts comes from its next synthesis.
+At the smallest allowed value the top's own logic still exceeds the requirements' estimate of 16,000 cells by
+about 75%, and stays under the specification's ceiling of 32,000 cells.
 
 Verification
 ------------
