@@ -304,7 +304,8 @@ in walk order, one operand for every operand of the walk. The lanes that a parti
 
 Every context has a write buffer of two operands. Bit c of ``core_wr_ready`` is high while context c runs a
 descriptor on the core write port and its buffer holds fewer than two operands. It is low while the context is idle,
-while it loads a descriptor (a linked one too) and while it runs on any other endpoint. The two entries let one
+while it loads a descriptor (a linked one too) and while it runs on any other endpoint. For a walk started in cycle
+n the bit rises in cycle n+3, when the context becomes active. The two entries let one
 write walk take an operand every cycle with a registered ready. Inside a linked walk, buffered operands carry over
 to the next core write descriptor in order. Operands still in the buffer when the walk ends, including one accepted
 in the cycle in which it ends, are discarded, so a new walk on the context never sees them.
@@ -567,7 +568,7 @@ behind it is in reset.
      - 4
    * - ``core_wr``
      - ``rst_n``
-     - 7 at the earliest, when a core write walk started in cycle 4 becomes active
+     - 7, for a core write walk started in cycle 4
    * - ``fabric_in_credit`` (first owed credit returned)
      - ``rst_n``
      - 4
