@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of a level through the stage that it reached. Setup and hold are the worst slack at the slow
+and the fast corner at that stage; before the clock tree the clocks are ideal. Area is the standard-cell area of
+the stage, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+   * - :doc:`bank_group-synth-1`
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,654
+   * - :doc:`bank_group-place-1`
+     - detailed route, first pass (stopped)
+     - +72 (clock tree)
+     - 0
+     - +15
+     - 0
+     - 8,966
+     - 1,809 (placed)
+   * - :doc:`bank_group-cts-2`
+     - clock tree
+     - +79
+     - 0
+     - +10
+     - not run
+     - not run
+     - 1,988 (with hold buffers)
+   * - :doc:`gossamer-synth-1`
+     - synthesis
+     - -423 (no wires)
+     - -70
+     - not timed
+     - not run
+     - not run
+     - 4,793
+   * - :doc:`gossamer-floorplan-1`
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5,370 (with scan flops)
+   * - :doc:`gossamer-place-1`
+     - detailed placement
+     - -730
+     - -359
+     - not timed
+     - not run
+     - not run
+     - 5,911
