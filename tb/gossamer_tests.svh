@@ -144,6 +144,7 @@
     test_write_ready();
     test_load_order();
     test_read_turns();
+    test_read_pairs();
     test_hold_bound();
   endtask
 
@@ -367,6 +368,38 @@
     end
   endtask
 
+  // Read walks on the two core ports share every pick, for every ordered pair of contexts
+  task automatic test_read_pairs();
+    report("latency: read walks on both core ports share every pick, every ordered pair of contexts");
+    program_descriptor(17, make('h4000, 4, 0, ENDPOINT_READ0, 16, 16));
+    program_descriptor(18, make('h4480, 4, 0, ENDPOINT_READ1, 16, 16));
+    for (int first = 0; first < CONTEXTS; first++) begin
+      for (int second = 0; second < CONTEXTS; second++) begin
+        int port0[$];
+        int port1[$];
+        int offsets0[$];
+        int offsets1[$];
+        int start;
+        if (second == first) continue;
+        for (int i = 0; i < 16; i++) begin
+          offsets0.push_back(START_TO_GRANT + GRANT_TO_DATA + i);
+          offsets1.push_back(START_TO_GRANT + GRANT_TO_DATA + 1 + i);
+        end
+        @(posedge ports.clk);
+        start = cycle + 1;
+        queue_start(first, 17, 1, start);
+        queue_start(second, 18, 1, start + 1);
+        fork
+          transfer_cycles(0, 16, port0);
+          transfer_cycles(1, 16, port1);
+        join
+        expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd0", first, second), start, port0, offsets0);
+        expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd1", first, second), start, port1, offsets1);
+        wait_quiet("read pairs");
+      end
+    end
+  endtask
+
   // The hold_pass_over case. A read stream and a run of one-element write walks in bank 6 pass over a waiting
   // write walk. Every grant in the bank shows as a gap between two read operands, of 2 cycles for none, 4 for a
   // full write and 5 for an element write. Each grant other than the waiting walk's own, from the pick at which
@@ -524,9 +557,33 @@
     end
 
     test_endpoint_room();
+    test_slot_search();
 
     report("stall: reading back the written region");
     verify('h8000, 75, 2, 3);
+  endtask
+
+  // Slot 1 is searched from the context after slot 0's while eligible contexts lie on both sides of it, under
+  // each combination of the core read readies. The middle context takes slot 0 at the third pick.
+  task automatic test_slot_search();
+    program_descriptor(16, make('h0000, 4, 0, ENDPOINT_READ0, 24, 16));
+    program_descriptor(17, make('h1050, 4, 0, ENDPOINT_READ1, 24, 16));
+    program_descriptor(18, make('h20A0, 4, 0, ENDPOINT_READ1, 24, 16));
+    for (int middle = 1; middle < CONTEXTS - 1; middle++) begin
+      for (int combo = 0; combo < 3; combo++) begin
+        int start;
+        report($sformatf("stall: slot 1 beside context %0d with core_rd0_ready %0d and core_rd1_ready %0d", middle, combo % 2, combo / 2));
+        read_stall = '{combo % 2 == 0, combo / 2 == 0};
+        @(posedge ports.clk);
+        start = cycle + 1;
+        queue_start(middle - 1, 17, 0, start);
+        queue_start(middle, 16, 0, start + 1);
+        queue_start(middle + 1, 18, 0, start + 2);
+        cycles(20);
+        read_stall = '{0, 0};
+        wait_quiet("stall slot search");
+      end
+    end
   endtask
 
   // A full return buffer holds back only its own port, and full egress reservations only fabric reads
@@ -677,13 +734,22 @@
     wait_quiet("fabric egress");
     neighbour_percent = 100;
 
-    report("fabric: every context stops at the egress credits");
-    program_descriptor(15, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 80, 4), 16));
+    // With the neighbour holding every credit, 64 wavelets are sent and 64 more reserved, so a walk of 128 fabric
+    // reads ends and one of 129 waits for its last grant.
+    report("fabric: every context reserves exactly 64 egress places beyond the 64 credits");
+    program_descriptor(15, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 2 * QUEUE_ENTRIES, 16), 16));
+    program_descriptor(16, colored(make('h4000, 2, 0, ENDPOINT_FABRIC, 2 * QUEUE_ENTRIES + 1, 16), 16));
     for (int c = 0; c < CONTEXTS; c++) begin
       neighbour_hold = 1;
       start_walk(c, 15);
-      cycles(150);
+      wait_done(c, 300);
       if (neighbour_owed != QUEUE_ENTRIES) error($sformatf("fabric: context %0d sent %0d wavelets on 64 credits", c, neighbour_owed));
+      neighbour_hold = 0;
+      wait_quiet("fabric egress per context");
+      neighbour_hold = 1;
+      start_walk(c, 16);
+      cycles(300);
+      if (current_walk[c] < 0) error($sformatf("fabric: context %0d granted a fabric read with 64 wavelets reserved", c));
       neighbour_hold = 0;
       wait_quiet("fabric egress per context");
     end
@@ -956,9 +1022,10 @@
     verify('h0000, 512, 0, 1);
     verify('hF000, 256, 0, 1);
 
-    report("elements: all-zero and all-one rows through both read slots in every bank");
-    program_descriptor(20, make('h3003, 0, 0, ENDPOINT_READ0, 256, 17));
-    program_descriptor(21, make('h3083, 0, 0, ENDPOINT_READ1, 256, 17));
+    // Each walk moves every byte offset of every bank to every lane, as lane i0 takes offset i0 + i1.
+    report("elements: all-zero and all-one rows, every byte offset to every lane through both read slots in every bank");
+    program_descriptor(20, make('h3000, 0, 0, ENDPOINT_READ0, 16, 17, 16, 1, 16, 16));
+    program_descriptor(21, make('h3080, 0, 0, ENDPOINT_READ1, 16, 17, 16, 1, 16, 16));
     for (int pattern = 1; pattern <= 2; pattern++) begin
       model.write_pattern = pattern;
       fill('h3000, 288);
