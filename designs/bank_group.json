@@ -30,6 +30,7 @@
       "rtl/desc_store.sv",
       "rtl/fabric_port.sv",
       "rtl/gossamer.sv",
+      "rtl/late_select.sv",
       "rtl/regfile_64x64.sv",
       "rtl/request_path.sv",
       "rtl/reset_sync.sv",

@@ -280,26 +280,40 @@ module fabric_port
     end
   end
 
+  // Select on the pop in a kept module, so that synthesis cannot fold the late pop into the slot and count
+  // logic. The count after a pop is prepared here as well.
+  localparam int SLOT_W = 2 + CTX_W + 5 + 32;
+  localparam int POP_W = SLOTS * SLOT_W + 7;
+
+  logic [1:0][POP_W-1:0] pop_option;
+  logic [POP_W-1:0]      pop_selected;
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      pop_option[0][index*SLOT_W +: SLOT_W] = {settled_valid[index], settled_routed[index], settled_context[index],
+                                               settled_color[index], settled_data[index]};
+      pop_option[1][index*SLOT_W +: SLOT_W] = {popped_valid[index], popped_routed[index], popped_context[index],
+                                               popped_color[index], popped_data[index]};
+    end
+    pop_option[0][POP_W-1 -: 7] = count_settled;
+    pop_option[1][POP_W-1 -: 7] = count_after_write - 7'd1;
+  end
+
+  late_select #(.WIDTH(POP_W), .CHOICES(2)) u_pop_select (
+    .select   (ingress_pop),
+    .option   (pop_option),
+    .selected (pop_selected)
+  );
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < SLOTS; index++) begin
       if (srst) begin
         slot_valid[index] <= 1'b0;
-      end else if (ingress_pop) begin
-        slot_valid[index] <= popped_valid[index];
       end else begin
-        slot_valid[index] <= settled_valid[index];
+        slot_valid[index] <= pop_selected[index*SLOT_W + SLOT_W - 1];
       end
-      if (ingress_pop) begin
-        slot_routed[index] <= popped_routed[index];
-        slot_context[index] <= popped_context[index];
-        slot_color[index] <= popped_color[index];
-        slot_data[index] <= popped_data[index];
-      end else begin
-        slot_routed[index] <= settled_routed[index];
-        slot_context[index] <= settled_context[index];
-        slot_color[index] <= settled_color[index];
-        slot_data[index] <= settled_data[index];
-      end
+      {slot_routed[index], slot_context[index], slot_color[index], slot_data[index]}
+        <= pop_selected[index*SLOT_W +: SLOT_W - 1];
     end
   end
 
@@ -315,10 +329,8 @@ module fabric_port
   always_ff @(posedge clk) begin
     if (srst) begin
       ingress_count <= '0;
-    end else if (ingress_pop) begin
-      ingress_count <= count_after_write - 7'd1;
     end else begin
-      ingress_count <= count_settled;
+      ingress_count <= pop_selected[POP_W-1 -: 7];
     end
   end
 

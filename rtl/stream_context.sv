@@ -176,7 +176,6 @@ module stream_context
   end
 
   // pack elements into operands
-  assign operand_start = (lane == 4'd0);
   assign operand_complete = fabric || descriptor_last || (lane == ~size_mask);
   assign next_lane = fabric ? 4'd0 : (lane + size_mask + 4'd1);
   assign entry = !operand_start ? saved_entry :
@@ -282,8 +281,8 @@ module stream_context
   endfunction
 
   // advance the walk
-  // The bank one-hot is registered beside the address from the next address, so that the
-  // scheduler's bank lookups start from flops.
+  // The bank one-hot and the operand start are registered beside the address and lane, so that the
+  // scheduler's lookups start from flops.
   logic walk_clock;
 
   clock_gate u_walk_gate (
@@ -300,6 +299,7 @@ module stream_context
       bank_select <= bank_decode(4'd0);
       row_start <= '0;
       lane <= '0;
+      operand_start <= 1'b1;
       saved_entry <= '0;
     end else if (capture) begin
       index <= '0;
@@ -307,10 +307,12 @@ module stream_context
       bank_select <= bank_decode(load_base[7:4]);
       row_start <= {3{load_base}};
       lane <= '0;
+      operand_start <= 1'b1;
     end else begin
       address <= next_address;
       bank_select <= bank_decode(next_address[7:4]);
       lane <= next_lane;
+      operand_start <= (next_lane == 4'd0);
       if (operand_start) begin
         saved_entry <= entry;
       end

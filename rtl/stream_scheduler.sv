@@ -64,20 +64,23 @@ module stream_scheduler
   localparam int COUNT_W = $clog2(RET_DEPTH + 1);
   localparam int EGRESS_W = $clog2(QUEUE_DEPTH + 1);
 
-  // grant the first request at or after the start mask, else the first request
-  function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
-                                                input logic [CONTEXTS-1:0] from);
-    logic [CONTEXTS-1:0] upper;
-    logic [CONTEXTS-1:0] grant;
-    logic upper_seen;
-    logic request_seen;
-    upper = request & from;
-    upper_seen = 1'b0;
-    request_seen = 1'b0;
+  // rank the contexts from a picker pointer: ahead[i][j] is set when context j comes ahead of context i
+  function automatic logic [CONTEXTS-1:0][CONTEXTS-1:0] order_from(input logic [CONTEXTS-1:0] from);
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] ahead;
     for (int i = 0; i < CONTEXTS; i++) begin
-      grant[i] = (upper[i] && !upper_seen) || (request[i] && !request_seen && !(|upper));
-      upper_seen = upper_seen || upper[i];
-      request_seen = request_seen || request[i];
+      for (int j = 0; j < CONTEXTS; j++) begin
+        ahead[i][j] = (from[j] && !from[i]) || ((from[j] == from[i]) && (j < i));
+      end
+    end
+    return ahead;
+  endfunction
+
+  // grant the request that no other request comes ahead of
+  function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
+                                                input logic [CONTEXTS-1:0][CONTEXTS-1:0] ahead);
+    logic [CONTEXTS-1:0] grant;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      grant[i] = request[i] && !(|(request & ahead[i]));
     end
     return grant;
   endfunction
@@ -167,151 +170,19 @@ module stream_scheduler
     end
   end
 
-  // The core read readies arrive late in the cycle, so both read slots are picked for each of
-  // the four ready combinations and the readies only select among the results.
-  logic [3:0][CONTEXTS-1:0]             combo_read0;
-  logic [3:0][CONTEXTS-1:0]             combo_read1;
-  logic [3:0][CONTEXTS-1:0]             combo_bank_taken;
-
-  for (genvar combo = 0; combo < 4; combo++) begin : g_combo
-    logic [CONTEXTS-1:0] eligible;
-    logic [CONTEXTS-1:0][CONTEXTS-1:0] read1_after;
-
-    // add the room freed by the core transfers of this combination
-    always_comb begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = read_base[c] && (room_fixed[c]
-                                       || (room_on_transfer0[c] && (combo % 2 == 1))
-                                       || (room_on_transfer1[c] && (combo / 2 == 1)));
-      end
-    end
-
-    // pick read slot 0
-    assign combo_read0[combo] = pick(eligible, read_from);
-
-    // pick read slot 1 for every possible slot 0 context
-    for (genvar first = 0; first < CONTEXTS; first++) begin : g_first
-      assign read1_after[first] = pick(eligible & ~read_conflict[first], ~CONTEXTS'(0) << ((first + 1) % CONTEXTS));
-    end
-
-    // keep the slot 1 pick that follows the real slot 0
-    always_comb begin
-      combo_read1[combo] = '0;
-      for (int first = 0; first < CONTEXTS; first++) begin
-        if (combo_read0[combo][first]) begin
-          combo_read1[combo] |= read1_after[first];
-        end
-      end
-    end
-
-    // mark write contexts whose bank a read took
-    always_comb begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        combo_bank_taken[combo][c] = |(same_bank[c] & (combo_read0[combo] | combo_read1[combo]));
-      end
-    end
-  end
-
-  // select by the core read readies
-  logic [1:0]                           ready_combo;
-  logic [CONTEXTS-1:0]                  write_bank_taken;
-
-  assign ready_combo = {core_rd1_ready, core_rd0_ready};
-  assign read0_grant = combo_read0[ready_combo];
-  assign read1_grant = combo_read1[ready_combo];
-  assign write_bank_taken = combo_bank_taken[ready_combo];
-
-  // pick the write slot
-  logic [CONTEXTS-1:0]                  write_eligible;
-
-  assign write_eligible = write_candidate & ~write_bank_taken;
-
-  assign write_grant = pick(write_eligible, write_from);
-
-  assign context_grant = read0_grant | read1_grant | write_grant;
-
-  // classify the grants
-  logic [BANKS-1:0]                     read_bank;
-  logic [BANKS-1:0]                     write_bank;
-  logic                                 write_element;
+  // mark banks that active write contexts wait on
   logic [BANKS-1:0]                     write_waiting_bank;
-  logic [BANKS-1:0]                     hold_set;
-  logic                                 fabric_write;
-  logic                                 fabric_read;
-  logic                                 allocate0;
-  logic                                 allocate1;
 
   always_comb begin
-    read_bank = '0;
-    write_bank = '0;
-    write_element = 1'b0;
     write_waiting_bank = '0;
-    hold_set = '0;
-    fabric_write = 1'b0;
-    fabric_read = 1'b0;
-    allocate0 = 1'b0;
-    allocate1 = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (read0_grant[c] || read1_grant[c]) begin
-        read_bank |= context_bank_select[c];
-        fabric_read |= (context_endpoint[c] == EP_FABRIC);
-        allocate0 |= context_operand_start[c] && (context_endpoint[c] == EP_RD0);
-        allocate1 |= context_operand_start[c] && (context_endpoint[c] == EP_RD1);
-      end
-      if (write_grant[c]) begin
-        write_bank |= context_bank_select[c];
-        write_element |= (context_element_type[c] != TYPE_128);
-        fabric_write |= (context_endpoint[c] == EP_FABRIC);
-      end
       if (context_write_active[c]) begin
         write_waiting_bank |= context_bank_select[c];
       end
-      if (write_candidate[c] && write_bank_taken[c]) begin
-        hold_set |= context_bank_select[c];
-      end
     end
   end
 
-  assign ingress_pop = fabric_write;
-
-  // update the scoreboard and bank holds
-  logic [BANKS-1:0][1:0]                bank_count_next;
-  logic [BANKS-1:0]                     bank_free_next;
-  logic [BANKS-1:0]                     hold_next;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (read_bank[b]) begin
-        bank_count_next[b] = 2'd1;
-      end else if (write_bank[b]) begin
-        bank_count_next[b] = write_element ? 2'd2 : 2'd1;
-      end else if (bank_count[b] != 2'd0) begin
-        bank_count_next[b] = bank_count[b] - 2'd1;
-      end else begin
-        bank_count_next[b] = 2'd0;
-      end
-      bank_free_next[b] = (bank_count_next[b] == 2'd0);
-    end
-    hold_next = hold_set | (hold & ~write_bank & write_waiting_bank);
-  end
-
-  // Register the bank state of the next pick as well as the counters, so that eligibility
-  // starts from flops.
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      bank_count <= '0;
-      hold <= '0;
-      bank_free <= '1;
-      bank_open <= '1;
-    end else begin
-      bank_count <= bank_count_next;
-      hold <= hold_next;
-      bank_free <= bank_free_next;
-      bank_open <= bank_free_next & ~hold_next;
-    end
-  end
-
-  // move the picker pointers
+  // move a picker pointer past a grant
   function automatic logic [CONTEXTS-1:0] positions_after(input logic [CONTEXTS-1:0] grant);
     logic [CONTEXTS-1:0] start;
     logic [CONTEXTS-1:0] from;
@@ -323,34 +194,214 @@ module stream_scheduler
     return from;
   endfunction
 
+  // rank the contexts for the read and write pickers
+  logic [CONTEXTS-1:0][CONTEXTS-1:0]    read_ahead;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0]    write_ahead;
+
+  assign read_ahead = order_from(read_from);
+  assign write_ahead = order_from(write_from);
+
+  // The core read readies arrive late in the cycle, so the grants and the next loop state are
+  // worked out for each of the four ready combinations, and the readies only select the result.
+  typedef struct packed {
+    logic [CONTEXTS-1:0]    read0_grant;
+    logic [CONTEXTS-1:0]    read1_grant;
+    logic [CONTEXTS-1:0]    write_grant;
+    logic [CONTEXTS-1:0]    context_grant;
+    logic                   ingress_pop;
+    logic [BANKS-1:0][1:0]  bank_count;
+    logic [BANKS-1:0]       hold;
+    logic [BANKS-1:0]       bank_free;
+    logic [BANKS-1:0]       bank_open;
+    logic [CONTEXTS-1:0]    read_from;
+    logic [CONTEXTS-1:0]    write_from;
+    logic [COUNT_W-1:0]     return_count0;
+    logic [COUNT_W-1:0]     return_count1;
+    logic                   return_open0;
+    logic                   return_open1;
+    logic [RET_W-1:0]       alloc_entry0;
+    logic [RET_W-1:0]       alloc_entry1;
+    logic [EGRESS_W-1:0]    egress_reserved;
+    logic                   egress_room;
+  } loop_next_t;
+
+  loop_next_t [3:0]                     combo_next;
+
+  for (genvar combo = 0; combo < 4; combo++) begin : g_combo
+    logic [CONTEXTS-1:0] eligible;
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] read1_after;
+    logic [CONTEXTS-1:0] read0;
+    logic [CONTEXTS-1:0] read1;
+    logic [CONTEXTS-1:0] bank_taken;
+    logic [CONTEXTS-1:0] write;
+    loop_next_t next;
+
+    // add the room freed by the core transfers of this combination
+    always_comb begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        eligible[c] = read_base[c] && (room_fixed[c]
+                                       || (room_on_transfer0[c] && (combo % 2 == 1))
+                                       || (room_on_transfer1[c] && (combo / 2 == 1)));
+      end
+    end
+
+    // pick read slot 0
+    assign read0 = pick(eligible, read_ahead);
+
+    // pick read slot 1 for every possible slot 0 context
+    for (genvar first = 0; first < CONTEXTS; first++) begin : g_first
+      assign read1_after[first] = pick(eligible & ~read_conflict[first], order_from(~CONTEXTS'(0) << ((first + 1) % CONTEXTS)));
+    end
+
+    // keep the slot 1 pick that follows the real slot 0
+    always_comb begin
+      read1 = '0;
+      for (int first = 0; first < CONTEXTS; first++) begin
+        if (read0[first]) begin
+          read1 |= read1_after[first];
+        end
+      end
+    end
+
+    // pick the write slot on banks that no read took
+    always_comb begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        bank_taken[c] = |(same_bank[c] & (read0 | read1));
+      end
+    end
+
+    assign write = pick(write_candidate & ~bank_taken, write_ahead);
+
+    // classify the grants and work out the next loop state
+    always_comb begin
+      logic [BANKS-1:0] read_bank;
+      logic [BANKS-1:0] write_bank;
+      logic write_element;
+      logic [BANKS-1:0] hold_set;
+      logic fabric_read;
+      logic allocate0;
+      logic allocate1;
+      logic free0;
+      logic free1;
+
+      read_bank = '0;
+      write_bank = '0;
+      write_element = 1'b0;
+      hold_set = '0;
+      fabric_read = 1'b0;
+      allocate0 = 1'b0;
+      allocate1 = 1'b0;
+      next.ingress_pop = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (read0[c] || read1[c]) begin
+          read_bank |= context_bank_select[c];
+          fabric_read |= (context_endpoint[c] == EP_FABRIC);
+          allocate0 |= context_operand_start[c] && (context_endpoint[c] == EP_RD0);
+          allocate1 |= context_operand_start[c] && (context_endpoint[c] == EP_RD1);
+        end
+        if (write[c]) begin
+          write_bank |= context_bank_select[c];
+          write_element |= (context_element_type[c] != TYPE_128);
+          next.ingress_pop |= (context_endpoint[c] == EP_FABRIC);
+        end
+        if (write_candidate[c] && bank_taken[c]) begin
+          hold_set |= context_bank_select[c];
+        end
+      end
+
+      next.read0_grant = read0;
+      next.read1_grant = read1;
+      next.write_grant = write;
+      next.context_grant = read0 | read1 | write;
+
+      // update the scoreboard and bank holds
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_bank[b]) begin
+          next.bank_count[b] = 2'd1;
+        end else if (write_bank[b]) begin
+          next.bank_count[b] = write_element ? 2'd2 : 2'd1;
+        end else if (bank_count[b] != 2'd0) begin
+          next.bank_count[b] = bank_count[b] - 2'd1;
+        end else begin
+          next.bank_count[b] = 2'd0;
+        end
+        next.bank_free[b] = (next.bank_count[b] == 2'd0);
+      end
+      next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
+      next.bank_open = next.bank_free & ~next.hold;
+
+      // move the picker pointers
+      if (|read1) begin
+        next.read_from = positions_after(read1);
+      end else if (|read0) begin
+        next.read_from = positions_after(read0);
+      end else begin
+        next.read_from = read_from;
+      end
+      if (|write) begin
+        next.write_from = positions_after(write);
+      end else begin
+        next.write_from = write_from;
+      end
+
+      // count return entries and egress places
+      free0 = core_rd0_valid && (combo % 2 == 1);
+      free1 = core_rd1_valid && (combo / 2 == 1);
+      next.return_count0 = return_count0 + COUNT_W'(allocate0) - COUNT_W'(free0);
+      next.return_count1 = return_count1 + COUNT_W'(allocate1) - COUNT_W'(free1);
+      next.return_open0 = (next.return_count0 != COUNT_W'(RET_DEPTH));
+      next.return_open1 = (next.return_count1 != COUNT_W'(RET_DEPTH));
+      if (allocate0) begin
+        next.alloc_entry0 = (alloc_entry0 == RET_W'(RET_DEPTH - 1)) ? '0 : alloc_entry0 + 1'b1;
+      end else begin
+        next.alloc_entry0 = alloc_entry0;
+      end
+      if (allocate1) begin
+        next.alloc_entry1 = (alloc_entry1 == RET_W'(RET_DEPTH - 1)) ? '0 : alloc_entry1 + 1'b1;
+      end else begin
+        next.alloc_entry1 = alloc_entry1;
+      end
+      next.egress_reserved = egress_reserved + EGRESS_W'(fabric_read) - EGRESS_W'(egress_sent);
+      next.egress_room = (next.egress_reserved != EGRESS_W'(QUEUE_DEPTH));
+    end
+
+    assign combo_next[combo] = next;
+  end
+
+  // select by the core read readies
+  loop_next_t loop_next;
+
+  late_select #(.WIDTH($bits(loop_next_t)), .CHOICES(4)) u_ready_select (
+    .select   ({core_rd1_ready, core_rd0_ready}),
+    .option   (combo_next),
+    .selected (loop_next)
+  );
+
+  assign read0_grant = loop_next.read0_grant;
+  assign read1_grant = loop_next.read1_grant;
+  assign write_grant = loop_next.write_grant;
+  assign context_grant = loop_next.context_grant;
+  assign ingress_pop = loop_next.ingress_pop;
+
+  // Register the bank state of the next pick as well as the counters, so that eligibility
+  // starts from flops.
   always_ff @(posedge clk) begin
     if (srst) begin
+      bank_count <= '0;
+      hold <= '0;
+      bank_free <= '1;
+      bank_open <= '1;
       read_from <= '1;
       write_from <= '1;
     end else begin
-      if (|read1_grant) begin
-        read_from <= positions_after(read1_grant);
-      end else if (|read0_grant) begin
-        read_from <= positions_after(read0_grant);
-      end
-      if (|write_grant) begin
-        write_from <= positions_after(write_grant);
-      end
+      bank_count <= loop_next.bank_count;
+      hold <= loop_next.hold;
+      bank_free <= loop_next.bank_free;
+      bank_open <= loop_next.bank_open;
+      read_from <= loop_next.read_from;
+      write_from <= loop_next.write_from;
     end
   end
-
-  // count return entries and egress places
-  logic                                 free0;
-  logic                                 free1;
-  logic [COUNT_W-1:0]                   return_count0_next;
-  logic [COUNT_W-1:0]                   return_count1_next;
-  logic [EGRESS_W-1:0]                  egress_reserved_next;
-
-  assign free0 = core_rd0_valid && core_rd0_ready;
-  assign free1 = core_rd1_valid && core_rd1_ready;
-  assign return_count0_next = return_count0 + COUNT_W'(allocate0) - COUNT_W'(free0);
-  assign return_count1_next = return_count1 + COUNT_W'(allocate1) - COUNT_W'(free1);
-  assign egress_reserved_next = egress_reserved + EGRESS_W'(fabric_read) - EGRESS_W'(egress_sent);
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -363,18 +414,14 @@ module stream_scheduler
       egress_reserved <= '0;
       egress_room <= 1'b1;
     end else begin
-      return_count0 <= return_count0_next;
-      return_count1 <= return_count1_next;
-      return_open0 <= (return_count0_next != COUNT_W'(RET_DEPTH));
-      return_open1 <= (return_count1_next != COUNT_W'(RET_DEPTH));
-      if (allocate0) begin
-        alloc_entry0 <= (alloc_entry0 == RET_W'(RET_DEPTH - 1)) ? '0 : alloc_entry0 + 1'b1;
-      end
-      if (allocate1) begin
-        alloc_entry1 <= (alloc_entry1 == RET_W'(RET_DEPTH - 1)) ? '0 : alloc_entry1 + 1'b1;
-      end
-      egress_reserved <= egress_reserved_next;
-      egress_room <= (egress_reserved_next != EGRESS_W'(QUEUE_DEPTH));
+      return_count0 <= loop_next.return_count0;
+      return_count1 <= loop_next.return_count1;
+      return_open0 <= loop_next.return_open0;
+      return_open1 <= loop_next.return_open1;
+      alloc_entry0 <= loop_next.alloc_entry0;
+      alloc_entry1 <= loop_next.alloc_entry1;
+      egress_reserved <= loop_next.egress_reserved;
+      egress_room <= loop_next.egress_room;
     end
   end
 
