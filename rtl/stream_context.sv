@@ -189,48 +189,102 @@ module stream_context
   assign illegal = capture && load_illegal;
   assign walk_end = (advance_last && !link_valid) || illegal;
 
-  // sequence the context
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      state <= STATE_IDLE;
-    end else begin
+  // work out the control registers with and without a grant
+  typedef struct packed {
+    state_t      state;
+    logic [5:0]  load_index;
+    logic [1:0]  buffer_count;
+    logic        buffer_write_pointer;
+    logic        buffer_read_pointer;
+  } control_t;
+
+  control_t [1:0] control_option;
+  control_t       control_next;
+
+  for (genvar granted = 0; granted < 2; granted++) begin : g_granted
+    control_t option;
+
+    always_comb begin
+      logic last;
+      logic pop;
+      logic flush;
+
+      last = (granted == 1) && descriptor_last;
+      pop = (granted == 1) && direction && (endpoint == EP_WR) && operand_complete;
+      flush = (last && !link_valid) || illegal;
+
+      // sequence the context
+      option.state = state;
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state <= STATE_LOAD;
+            option.state = STATE_LOAD;
           end
         end
         STATE_LOAD: begin
           if (load_grant) begin
-            state <= STATE_FETCH;
+            option.state = STATE_FETCH;
           end
         end
         STATE_FETCH: begin
           if (load_valid && load_illegal) begin
-            state <= STATE_IDLE;
+            option.state = STATE_IDLE;
           end else if (load_valid) begin
-            state <= STATE_ACTIVE;
+            option.state = STATE_ACTIVE;
           end
         end
         default: begin
-          if (advance_last && link_valid) begin
-            state <= STATE_LOAD;
-          end else if (advance_last) begin
-            state <= STATE_IDLE;
+          if (last && link_valid) begin
+            option.state = STATE_LOAD;
+          end else if (last) begin
+            option.state = STATE_IDLE;
           end
         end
       endcase
+
+      // remember the descriptor to load
+      if (start) begin
+        option.load_index = start_descriptor;
+      end else if (last) begin
+        option.load_index = link;
+      end else begin
+        option.load_index = load_index;
+      end
+
+      // count the buffered operands
+      if (flush) begin
+        option.buffer_count = '0;
+        option.buffer_write_pointer = 1'b0;
+        option.buffer_read_pointer = 1'b0;
+      end else begin
+        option.buffer_count = buffer_count + 2'(write_push) - 2'(pop);
+        option.buffer_write_pointer = buffer_write_pointer ^ write_push;
+        option.buffer_read_pointer = buffer_read_pointer ^ pop;
+      end
     end
+
+    assign control_option[granted] = option;
   end
 
-  // remember the descriptor to load
+  late_select #(.WIDTH($bits(control_t)), .CHOICES(2)) u_grant_select (
+    .select   (grant),
+    .option   (control_option),
+    .selected (control_next)
+  );
+
   always_ff @(posedge clk) begin
     if (srst) begin
+      state <= STATE_IDLE;
       load_index <= '0;
-    end else if (start) begin
-      load_index <= start_descriptor;
-    end else if (advance_last) begin
-      load_index <= link;
+      buffer_count <= '0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+    end else begin
+      state <= control_next.state;
+      load_index <= control_next.load_index;
+      buffer_count <= control_next.buffer_count;
+      buffer_write_pointer <= control_next.buffer_write_pointer;
+      buffer_read_pointer <= control_next.buffer_read_pointer;
     end
   end
 
@@ -334,33 +388,13 @@ module stream_context
     end
   end
 
-  // count the buffered operands
+  // offer the buffered operands
   logic core_write;
-  logic buffer_pop;
-  logic buffer_flush;
 
   assign core_write = write_active && (endpoint == EP_WR);
-  assign buffer_pop = grant && direction && (endpoint == EP_WR) && operand_complete;
-  assign buffer_flush = walk_end;
   assign buffer_valid = (buffer_count != 2'd0);
   assign write_ready = core_write && (buffer_count != 2'd2);
   assign write_operand = buffer_read_pointer ? buffer_entry1 : buffer_entry0;
-
-  always_ff @(posedge clk) begin
-    if (srst || buffer_flush) begin
-      buffer_count <= '0;
-      buffer_write_pointer <= 1'b0;
-      buffer_read_pointer <= 1'b0;
-    end else begin
-      buffer_count <= buffer_count + 2'(write_push) - 2'(buffer_pop);
-      if (write_push) begin
-        buffer_write_pointer <= !buffer_write_pointer;
-      end
-      if (buffer_pop) begin
-        buffer_read_pointer <= !buffer_read_pointer;
-      end
-    end
-  end
 
   // store the operands
   logic entry0_clock;
