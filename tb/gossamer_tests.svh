@@ -564,24 +564,28 @@
   endtask
 
   // Slot 1 is searched from the context after slot 0's while eligible contexts lie on both sides of it, under
-  // each combination of the core read readies. The middle context takes slot 0 at the third pick.
+  // each combination of the core read readies. The middle context takes slot 0 at the third pick, with the
+  // lower one, started first, and the upper one as slot 1 candidates on the other port.
   task automatic test_slot_search();
     program_descriptor(16, make('h0000, 4, 0, ENDPOINT_READ0, 24, 16));
     program_descriptor(17, make('h1050, 4, 0, ENDPOINT_READ1, 24, 16));
     program_descriptor(18, make('h20A0, 4, 0, ENDPOINT_READ1, 24, 16));
     for (int middle = 1; middle < CONTEXTS - 1; middle++) begin
-      for (int combo = 0; combo < 3; combo++) begin
-        int start;
-        report($sformatf("stall: slot 1 beside context %0d with core_rd0_ready %0d and core_rd1_ready %0d", middle, combo % 2, combo / 2));
-        read_stall = '{combo % 2 == 0, combo / 2 == 0};
-        @(posedge ports.clk);
-        start = cycle + 1;
-        queue_start(middle - 1, 17, 0, start);
-        queue_start(middle, 16, 0, start + 1);
-        queue_start(middle + 1, 18, 0, start + 2);
-        cycles(20);
-        read_stall = '{0, 0};
-        wait_quiet("stall slot search");
+      for (int lower = 0; lower < middle; lower++) begin
+        for (int combo = 0; combo < 3; combo++) begin
+          int start;
+          report($sformatf("stall: slot 1 beside context %0d, from contexts %0d and %0d, with core_rd0_ready %0d and core_rd1_ready %0d",
+                           middle, lower, middle + 1, combo % 2, combo / 2));
+          read_stall = '{combo % 2 == 0, combo / 2 == 0};
+          @(posedge ports.clk);
+          start = cycle + 1;
+          queue_start(lower, 17, 0, start);
+          queue_start(middle, 16, 0, start + 1);
+          queue_start(middle + 1, 18, 0, start + 2);
+          cycles(20);
+          read_stall = '{0, 0};
+          wait_quiet("stall slot search");
+        end
       end
     end
   endtask
