@@ -4,7 +4,7 @@ CHECK_LEVELS = bank_group gossamer
 FOUR_STATE_NETLIST ?=
 FLAT_EXTRA_SDC ?=
 
-.PHONY: check-own check-four-state check-scan check-chains check-slvt check-floorplan-own check-skew \
+.PHONY: check-faults-placed check-own check-four-state check-scan check-chains check-slvt check-floorplan-own check-skew \
   check-flat-timing check-faults
 
 # every own check, each level
@@ -75,4 +75,16 @@ check-faults:
 	  grep -E "^flat_timing" build/checks/flat_timing/fault.log; \
 	fi; \
 	if [ $$status = 0 ]; then echo "check-faults: PASS"; else echo "check-faults: FAIL"; fi; \
+	exit $$status
+
+# Show each own check failing on its fault, for those whose inputs exist once the partition is placed (CI)
+.PHONY: check-faults-placed
+check-faults-placed:
+	@status=0; \
+	scripts/four_state_sim.sh --selftest || status=1; \
+	scripts/chain_check.sh bank_group --selftest || status=1; \
+	scripts/scan_shift_sim.sh bank_group --selftest || status=1; \
+	scripts/slvt_share.sh bank_group --selftest || status=1; \
+	scripts/channel_check.sh bank_group --selftest || status=1; \
+	if [ $$status = 0 ]; then echo "check-faults-placed: PASS"; else echo "check-faults-placed: FAIL"; fi; \
 	exit $$status

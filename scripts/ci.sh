@@ -61,7 +61,7 @@ step early-gossamer verdict build/ci/early-gossamer.out \
 
 # Floorplan and scan targets of the placed partition
 step floorplan-targets make bank_group-check FLOW_CORES="${NUM_CORES:-8}"
-step own-check-faults make check-faults
+step own-check-faults make check-faults-placed
 
 echo
 if [ "$failed" -gt 0 ]; then
