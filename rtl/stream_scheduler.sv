@@ -66,10 +66,10 @@ module stream_scheduler
 
   // rank the contexts from a picker pointer: ahead[i][j] is set when context j comes ahead of context i
   function automatic logic [CONTEXTS-1:0][CONTEXTS-1:0] order_from(input logic [CONTEXTS-1:0] from);
-    logic [CONTEXTS-1:0][CONTEXTS-1:0] ahead;
+    logic [CONTEXTS*CONTEXTS-1:0] ahead;
     for (int i = 0; i < CONTEXTS; i++) begin
       for (int j = 0; j < CONTEXTS; j++) begin
-        ahead[i][j] = (from[j] && !from[i]) || ((from[j] == from[i]) && (j < i));
+        ahead[i*CONTEXTS + j] = (from[j] && !from[i]) || ((from[j] == from[i]) && (j < i));
       end
     end
     return ahead;
@@ -77,10 +77,10 @@ module stream_scheduler
 
   // grant the request that no other request comes ahead of
   function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
-                                                input logic [CONTEXTS-1:0][CONTEXTS-1:0] ahead);
+                                                input logic [CONTEXTS*CONTEXTS-1:0] ahead);
     logic [CONTEXTS-1:0] grant;
     for (int i = 0; i < CONTEXTS; i++) begin
-      grant[i] = request[i] && !(|(request & ahead[i]));
+      grant[i] = request[i] && !(|(request & ahead[i*CONTEXTS +: CONTEXTS]));
     end
     return grant;
   endfunction
@@ -283,6 +283,8 @@ module stream_scheduler
       logic allocate1;
       logic free0;
       logic free1;
+      logic [BANKS-1:0][1:0] count_next;
+      logic [BANKS-1:0] free_next;
 
       read_bank = '0;
       write_bank = '0;
@@ -317,16 +319,18 @@ module stream_scheduler
       // update the scoreboard and bank holds
       for (int b = 0; b < BANKS; b++) begin
         if (read_bank[b]) begin
-          next.bank_count[b] = 2'd1;
+          count_next[b] = 2'd1;
         end else if (write_bank[b]) begin
-          next.bank_count[b] = write_element ? 2'd2 : 2'd1;
+          count_next[b] = write_element ? 2'd2 : 2'd1;
         end else if (bank_count[b] != 2'd0) begin
-          next.bank_count[b] = bank_count[b] - 2'd1;
+          count_next[b] = bank_count[b] - 2'd1;
         end else begin
-          next.bank_count[b] = 2'd0;
+          count_next[b] = 2'd0;
         end
-        next.bank_free[b] = (next.bank_count[b] == 2'd0);
+        free_next[b] = (count_next[b] == 2'd0);
       end
+      next.bank_count = count_next;
+      next.bank_free = free_next;
       next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
       next.bank_open = next.bank_free & ~next.hold;
 
