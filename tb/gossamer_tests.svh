@@ -700,6 +700,26 @@
     clear_sticky(0, 1);
     verify('h5400, 8, 2, 3);
 
+    report("fabric: a route commit applies to wavelets queued behind a waiting head");
+    program_route(13, 1, 1);
+    program_route(14, 1, 2);
+    program_route(15, 1, 3);
+    presend(1, 1);
+    for (int i = 0; i < 6; i++) begin
+      send_unrouted(14, 1);
+      presend(3, 1);
+    end
+    cycles(50);
+    program_route(14, 0, 2);
+    program_descriptor(17, make('h5480, 2, 1, ENDPOINT_FABRIC, 1, 4));
+    program_descriptor(18, make('h54C0, 2, 1, ENDPOINT_FABRIC, 6, 4));
+    start_walk(1, 17);
+    start_walk(3, 18);
+    wait_quiet("fabric route commit behind the head");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+    verify('h5480, 8, 2, 3);
+
     report("fabric: wavelets wait for a context that has no walk");
     program_route(9, 1, 4);
     presend(4, 20);
