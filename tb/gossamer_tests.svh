@@ -368,34 +368,47 @@
     end
   endtask
 
-  // Read walks on the two core ports share every pick, for every ordered pair of contexts
+  // Read walks on the two core ports share every pick, for every ordered pair of contexts. The walk started first
+  // is slot 1 from the second pick on, and its operands keep their cycles while the other port is stalled, with
+  // its ready low in each of the two halves of the ready combinations.
   task automatic test_read_pairs();
     report("latency: read walks on both core ports share every pick, every ordered pair of contexts");
     program_descriptor(17, make('h4000, 4, 0, ENDPOINT_READ0, 16, 16));
     program_descriptor(18, make('h4480, 4, 0, ENDPOINT_READ1, 16, 16));
-    for (int first = 0; first < CONTEXTS; first++) begin
-      for (int second = 0; second < CONTEXTS; second++) begin
-        int port0[$];
-        int port1[$];
-        int offsets0[$];
-        int offsets1[$];
-        int start;
-        if (second == first) continue;
-        for (int i = 0; i < 16; i++) begin
-          offsets0.push_back(START_TO_GRANT + GRANT_TO_DATA + i);
-          offsets1.push_back(START_TO_GRANT + GRANT_TO_DATA + 1 + i);
+    program_descriptor(19, make('h4000, 4, 0, ENDPOINT_READ1, 16, 16));
+    program_descriptor(20, make('h4480, 4, 0, ENDPOINT_READ0, 16, 16));
+    for (int stalled = -1; stalled < 2; stalled++) begin
+      for (int first = 0; first < CONTEXTS; first++) begin
+        for (int second = 0; second < CONTEXTS; second++) begin
+          int port0[$];
+          int port1[$];
+          int offsets0[$];
+          int offsets1[$];
+          int start;
+          if (second == first) continue;
+          for (int i = 0; i < 16; i++) begin
+            offsets0.push_back(START_TO_GRANT + GRANT_TO_DATA + i);
+            offsets1.push_back(START_TO_GRANT + GRANT_TO_DATA + 1 + i);
+          end
+          if (stalled >= 0) read_stall[stalled] = 1;
+          @(posedge ports.clk);
+          start = cycle + 1;
+          queue_start(first, stalled == 0 ? 19 : 17, 1, start);
+          queue_start(second, stalled == 0 ? 20 : 18, 1, start + 1);
+          if (stalled < 0) begin
+            fork
+              transfer_cycles(0, 16, port0);
+              transfer_cycles(1, 16, port1);
+            join
+            expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd0", first, second), start, port0, offsets0);
+            expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd1", first, second), start, port1, offsets1);
+          end else begin
+            transfer_cycles(1 - stalled, 16, port0);
+            expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd%0d stalled", first, second, stalled), start, port0, offsets0);
+            read_stall[stalled] = 0;
+          end
+          wait_quiet("read pairs");
         end
-        @(posedge ports.clk);
-        start = cycle + 1;
-        queue_start(first, 17, 1, start);
-        queue_start(second, 18, 1, start + 1);
-        fork
-          transfer_cycles(0, 16, port0);
-          transfer_cycles(1, 16, port1);
-        join
-        expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd0", first, second), start, port0, offsets0);
-        expect_cycles($sformatf("contexts %0d and %0d sharing picks, core_rd1", first, second), start, port1, offsets1);
-        wait_quiet("read pairs");
       end
     end
   endtask
