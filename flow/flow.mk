@@ -61,11 +61,14 @@ bank_group-final: bank_group-route
 
 # Write the abstract, one corner a session, so that each view keeps its own clock-to-output.
 bank_group-abstract: bank_group-final
-	$(stage) bank_group abstract final $(bank_group_abstract_inputs) -- bash -c ' \
-	  for corner in slow typical fast; do \
-	    $(call orfs,bank_group) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
-	      RUN_LOG_NAME_STEM=7_abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
-	  done'
+	$(stage) bank_group abstract final $(bank_group_abstract_inputs) -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk bank_group-views
+
+.PHONY: bank_group-views
+bank_group-views:
+	$(call orfs,bank_group) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow ABSTRACT_CORNER=slow
+	$(call orfs,bank_group) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typical ABSTRACT_CORNER=typical
+	$(call orfs,bank_group) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast ABSTRACT_CORNER=fast
 
 # top level
 gossamer-synth: bank_group-abstract

@@ -39,8 +39,10 @@ export SYNTH_ARGS = -noabc
 # Skip the setup repair at the floorplan and only strip the synthesis buffers. The loop RTL misses by over 400 ps
 # before any wire, and that repair made no headway in 30 minutes.
 export REMOVE_ABC_BUFFERS = 1
-export DIE_AREA = 0 0 314.496 267.3
-export CORE_AREA = 0 0 314.496 267.3
+# Give the north band 75 um. With 55 um the placer inflated the band's cells by 36% for routability and
+# overflowed 4.5% of the tiles, and on the restructured loop it inflated them by 76% and diverged (GPL-0305).
+export DIE_AREA = 0 0 314.496 287.28
+export CORE_AREA = 0 0 314.496 287.28
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
