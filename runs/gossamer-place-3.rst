@@ -2,7 +2,7 @@ gossamer placement with the restructured loop
 =============================================
 
 The top was synthesized from commit b5acf84 (six contexts, the loop's next state selected by the core readies
-through kept ``late_select`` modules) and placed twice on the floorplan of ``flow/gossamer/config.mk``. Both runs
+through kept ``late_select`` modules) and placed twice on the floorplan that ``flow/gossamer/config.mk`` gave at that commit (die 314.496 x 267.3 um). Both runs
 read the partition's abstract that was written before its routing, and were timed at the slow corner with placement
 parasitics and ideal clocks, in a session of their own that reads the SS Liberty files, the placed database and
 its SDC.
