@@ -33,7 +33,7 @@ ci:
 	scripts/ci.sh
 
 # Full sign-off of every level, from a clean checkout
-signoff: gossamer-final
+signoff: bank_group-abstract gossamer-final
 	scripts/signoff_all.sh
 
 clean:

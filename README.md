@@ -1,45 +1,66 @@
 # Gossamer-SAR
 
 Gossamer-SAR is the stream address router of one processing element of a wafer-scale dataflow processor. It walks
-four-dimensional address patterns (descriptors) for up to six concurrent stream contexts and moves one element per
-grant between the element's 64 KiB local memory and the compute core (north edge) or the wavelet fabric (west edge).
-It grants up to two reads and one write a cycle against a 16-bank scoreboard. You program it over a register ring
+four-dimensional address patterns (descriptors) for six concurrent stream contexts and moves one element per grant
+between the element's 64 KiB local memory and the compute core (north edge) or the wavelet fabric (west edge). Each
+cycle it grants up to two reads and one write against a 16-bank scoreboard. You program it over a register ring
 (south edge). The memory is sixteen 256x128 SRAM banks in four `bank_group` partitions, hardened once and placed four
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![bank_group placed](runs/images/bank_group-place-2.png)
+![gossamer placed](runs/images/gossamer-place-3.png)
 
-*The `bank_group` partition after placement (146.2 x 97.5 um): four banks flush with the south edge in two facing
-pairs, each pair's logic in its channel and its port group above it (run record `runs/bank_group-cts-2.rst`).*
+*The top after placement: the router's own logic in the north band, the four partitions in a 2 x 2 array below it
+(run record `runs/gossamer-place-3.rst`).*
 
 ## Targets and results
 
-The design is not signed off. Every figure below names the run that made it. Open items are listed under
-"Status" and in `signoff/pending`.
+The design is not signed off. Neither level has been routed to GDS yet, and no full `signoff` run has been made.
+Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained accesses per 1,000 cycles | at least 2,600 | 3,000 | bench run `test=workload`, signoff bench check, commit a6668f1 |
-| peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same |
-| grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same |
-| mutants caught | 26 of 30, 14 of 20 control | passed the bars | signoff mutants check, commit a6668f1 |
-| restructured loop against the reference loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 50a11e6 |
-| main clock at SS | 1.111 ns | see runs/ | not yet routed at the top |
-| partition cells | at most 44,000 | 14,097 at synthesis | `runs/bank_group-synth-1.rst` |
-| top's own cells | at most 32,000 | to be measured at 6 contexts | |
-| SLVT share | at most 35% per level | 0% at synthesis (repair only) | `runs/bank_group-synth-1.rst` |
-| scan chains | at most 500 flops | partition 4 chains of 379 to 380 | flow notes in doc/plan.rst |
-| static IR drop | 1% partition, 2% top | not yet run | |
+| sustained accesses per 1,000 cycles | at least 2,600 | 2,845 | bench run `test=workload`, `signoff --only bench`, commit a22d5be |
+| peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
+| grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff --only mutants`, same run |
+| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit b5acf84 |
+| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -108 ps, TNS -26.3 ns | `runs/gossamer-place-3.rst`, commit b5acf84 |
+| partition's timing at SS after its clock tree | slack not negative | setup +79 ps, hold +10 ps | `runs/bank_group-cts-2.rst` |
+| partition cells | at most 44,000 (limit) | 14,097 at synthesis | `runs/bank_group-synth-1.rst` |
+| top's own cells | at most 32,000 (limit) | 30,664 at synthesis | `runs/gossamer-place-3.rst` |
+| SLVT share | at most 35% per level | 0% at synthesis (repair only) | `runs/bank_group-synth-1.rst`, `make check-slvt` |
+| scan chain length | at most 500 flops | partition 379 to 380 (4 chains) | `make check-chains`, partition clock-tree database |
+| partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.1% | `make check-floorplan-own` |
+| channels between partitions | at most 12 um | not yet measured on the current top floorplan | |
+| static IR drop | 1% partition, 2% top | not run | |
+| clock frequency, routed | 1.111 ns at SS | not routed | |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the fabric link and of the grant pipeline (`make model`),
-the reference model and the self-checking bench (twelve runs), the full RTL of both levels, the restructured
-scheduler loop with its trace comparison, constraints by mode, and the partition through placement and clock tree.
+the reference model and the self-checking bench (twelve runs), the RTL of both levels at full size, the
+restructured scheduler loop and its cycle-for-cycle trace comparison with the first verified loop, constraints by
+mode, the partition through its clock tree, and the top through placement.
 
-Open: routing and sign-off of both levels, the top's placement at 6 contexts, the late change (ECO revision) and
-the hand-off views. `signoff/pending` lists each miss with its figure.
+Open:
+
+- The top's placed timing misses the 5% target by 52 ps. The worst paths run from the selected write grant
+  through the 128-bit write-data multiplexer. The planned fix builds the write slot for each ready combination and
+  selects it by the readies (`runs/gossamer-place-3.rst`). RTL freeze has not been declared.
+- Routing, GDS, abstracts from the routed partition, the full `signoff` runs, IR drop, flat timing and skew of both
+  levels.
+- The late change (ECO revision) and the hand-off views (`make views` is not written yet).
+
+Weaknesses found by reasoning or by the models, and not fixed:
+
+- A write can wait without bound when two write walks share a bank and a third write walk on another bank keeps
+  moving the write pointer (doc/interface.rst, section on the bank hold). The Murphi model bounds the wait at three
+  passes for two contexts only.
+- The commit handshake after a reset of both domains assumes that `clk` is not much slower than `ring_clk`
+  (it works from four times faster down to equal clocks); the specified ratio is 9.
+- The egress link sends one wavelet a cycle only while it holds at least three credits.
+- The sustained workload of the bench uses four odd bank steps; it is one workload, not a survey.
 
 ## Using the repository
 
@@ -49,11 +70,12 @@ also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, coverage and mutants at both levels, trace comparison, partition through placement, early sign-off of both levels, floorplan and scan targets |
+| `.ci/run` | the test command: bench, mutants at both levels, trace comparison, partition through placement, top synthesis, early sign-off of both levels, floorplan and scan targets, and the own checks' faults |
 | `make bench` | the bench through `signoff` on the RTL |
-| `make trace` | every bench run on the restructured and the reference loop, compared cycle for cycle |
+| `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-final` | flow stages per level (see `flow/flow.mk`) |
+| `make bank_group-place`, `make gossamer-place` | flow stages per level (`flow/flow.mk`) |
+| `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface (`interface.rst`), the review table
