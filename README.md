@@ -52,8 +52,15 @@ Open:
   levels.
 - The late change (ECO revision) and the hand-off views (`make views` is not written yet).
 
-Weaknesses found by reasoning or by the models, and not fixed:
+Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
+- The read pointer rule of the specification is not round-robin in every case. With two read walks on one core
+  port and one on the other, slot 1 wraps behind slot 0, the pointer returns to the slot 0 context, and the third
+  walk is not granted while the other two run (for ever if one of them is linked to itself). The RTL and the
+  reference loop follow the specification, so no bench run fails on it. Moving the pointer to one past slot 0's
+  context would fix it, and needs the specification, both loops and the bench to change together.
+- A route commit for a color whose wavelet already waits at the ingress head re-routes or discards that wavelet.
+  The specification does not state this, and the bench does not test it.
 - A write can wait without bound when two write walks share a bank and a third write walk on another bank keeps
   moving the write pointer (doc/interface.rst, section on the bank hold). The Murphi model bounds the wait at three
   passes for two contexts only.
