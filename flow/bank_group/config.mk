@@ -33,8 +33,9 @@ export SYNTH_ARGS = -noabc
 # floorplan
 export DIE_AREA = 0 0 146.232 97.47
 # End the rows and the M5 straps four rows short of the north edge, to leave the pins there a clear band. With
-# straps up to the edge, 29 pins shorted to them and the router could not move the pins.
-export CORE_AREA = 0 0 146.232 96.39
+# straps up to the edge, 29 pins shorted to them and the router could not move the pins. Start the rows one row
+# above the south edge, where the banks stand, because a rail on the die edge loses its vias and floats.
+export CORE_AREA = 0 0.27 146.232 96.39
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/bank_group_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1

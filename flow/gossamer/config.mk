@@ -57,7 +57,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# Place for timing alone. The routability loop inflated the band's cells by 69% and diverged (GPL-0305) while the
+# placer counted under 1% of tiles overflowed, so congestion is judged at global route instead.
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
 

@@ -26,10 +26,15 @@ set east_end [expr {$die_width - $bank_width - 1.0}]
 set_io_pin_constraint -pin_names [dict get $groups west] -region top:$west_start-$west_end
 set_io_pin_constraint -pin_names [dict get $groups east] -region top:$east_start-$east_end
 
-# Put clock, reset and scan between the groups, over the middle banks
+# Put reset and scan between the groups, over the middle banks
 set middle_start [expr {$bank_width + $channel + 2.0}]
 set middle_end [expr {3 * $bank_width + $channel - 2.0}]
-set_io_pin_constraint -pin_names [dict get $groups control] -region top:$middle_start-$middle_end
+set control [lsearch -all -inline -not -exact [dict get $groups control] clk]
+set_io_pin_constraint -pin_names $control -region top:[expr {$middle_start + 2.0}]-$middle_end
+
+# Keep the clock pin 2 um from its neighbours. Its root net is routed with double spacing, which a pin on the
+# next track violates.
+set_io_pin_constraint -pin_names clk -region top:$middle_start-[expr {$middle_start + 0.5}]
 
 puts "bank_group_pins: [llength [dict get $groups west]] west, [llength [dict get $groups east]] east,\
  [llength [dict get $groups control]] control pins"
