@@ -40,6 +40,22 @@ the stage, macros aside.
      - not run
      - not run
      - 1,988 (with hold buffers)
+   * - :doc:`bank_group-route-1`
+     - detailed route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 97
+     - 1,988 (clock tree)
+   * - :doc:`bank_group-route-2`
+     - routed, final report stopped
+     - +64.5
+     - 0
+     - +0.7
+     - 0
+     - 2
+     - 2,131
    * - :doc:`gossamer-synth-1`
      - synthesis
      - -423 (no wires)
@@ -64,3 +80,11 @@ the stage, macros aside.
      - not run
      - not run
      - 5,911
+   * - :doc:`gossamer-place-2`
+     - detailed placement
+     - -116
+     - -51
+     - not timed
+     - not run
+     - not run
+     - 5,560

@@ -1,0 +1,55 @@
+gossamer placement of the restructured loop
+===========================================
+
+The restructured loop (read picks for the four ready combinations, selected by the readies) landed at
+``CONTEXTS`` = 6, and the top resynthesized to 30,330 cells in its own module. Its global placement in the
+314.5 x 267.3 um die diverged:
+
+.. code-block:: text
+
+   [INFO GPL-1012] Total routability artificial inflation: 4105.34 (+75.88%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The first RTL had already needed +36% of routability inflation there, with 4.5% of the tiles overflowed, so the
+55 um band was too small for the logic and the wires that meet in it. The band was raised to 75 um (die
+314.496 x 287.28 um). The overflowed tiles fell to 0.8%, but the routability loop still inflated the cells by
+69% and diverged again. Placement of the top is now driven by timing alone, and congestion is judged at global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - band (um)
+     - overflowed tiles
+     - inflation
+     - result
+   * - first RTL
+     - 55.4
+     - 4.5%
+     - +36%
+     - placed, WNS -730 ps
+   * - restructured loop
+     - 55.4
+     - not reported
+     - +76%
+     - diverged
+   * - restructured loop
+     - 75.3
+     - 0.8%
+     - +69%
+     - diverged
+   * - restructured loop, timing only
+     - 75.3
+     - not used
+     - none
+     - placed, WNS -116 ps, TNS -51 ns
+
+.. image:: images/gossamer-place-3.png
+   :width: 600
+
+The worst paths are now logic, not the late readies: ``u_stream_scheduler.bank_open`` through 28 cells to a
+context's ``load_index`` (-116 ps), and the scheduler to the request path (-109 ps). They went to the RTL's owners.
+The floorplan and scan check passes: 15 chains, the longest 480 flops, channels of 11.98 and 12.00 um. The
+timing-only placement packs the band's logic into its middle at the target density of 0.60, which global route
+has to confirm; the clock tree and routing of the top were not run.
