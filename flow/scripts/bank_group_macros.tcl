@@ -23,7 +23,8 @@ if {[dict size $banks] != 4} {
 set channel [expr {($die_width - 4 * $bank_width) / 2.0}]
 puts "bank_group_macros: bank width $bank_width um, channel width [format %.3f $channel] um"
 
-# Place each pair flush south, its bank 0 mirrored so that the pins face the channel
+# Place each pair flush south, its bank 0 mirrored so that the pins face the channel. The banks stand below the
+# rows, outside the core, which place_macro refuses (MPL-0034), so they are placed through odb.
 set columns [list \
     west0 0.0 \
     west1 [expr {$bank_width + $channel}] \
@@ -31,8 +32,9 @@ set columns [list \
     east1 [expr {$die_width - $bank_width}]]
 foreach {key x} $columns {
     set inst [dict get $banks $key]
-    set x [expr {round($x * $units) / double($units)}]
     set orientation [expr {[string index $key end] eq "0" ? "MY" : "R0"}]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $units)}] 0
+    $inst setPlacementStatus FIRM
     puts "bank_group_macros: [$inst getName] at ([format %.3f $x], 0) $orientation"
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orientation
 }
