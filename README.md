@@ -15,7 +15,8 @@ queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at
 
 ## Targets and results
 
-The design is not signed off. Neither level has been routed to GDS yet, and no full `signoff` run has been made.
+The design is not signed off. The partition has been routed to GDS once and has passed a partial `signoff` run
+(timing, placement and routing checks); the top is placed only. No full `signoff` run has been made.
 Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -26,7 +27,7 @@ Each figure names the run that made it; `signoff/pending` lists every known miss
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff --only mutants`, same run |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit b5acf84 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -108 ps, TNS -26.3 ns | `runs/gossamer-place-3.rst`, commit b5acf84 |
-| partition's timing at SS after its clock tree | slack not negative | setup +79 ps, hold +10 ps | `runs/bank_group-cts-2.rst` |
+| partition's routed timing, every mode and corner | slack not negative | setup +60.6 ps, hold +6.4 ps (bank paths estimated) | `runs/bank_group-signoff-1.rst`, partial `signoff` run |
 | partition cells | at most 44,000 (limit) | 14,097 at synthesis | `runs/bank_group-synth-1.rst` |
 | top's own cells | at most 32,000 (limit) | 30,664 at synthesis | `runs/gossamer-place-3.rst` |
 | SLVT share | at most 35% per level | 0% at synthesis (repair only) | `runs/bank_group-synth-1.rst`, `make check-slvt` |
@@ -41,15 +42,17 @@ Each figure names the run that made it; `signoff/pending` lists every known miss
 Closed: the specification (`doc/`), the Murphi models of the fabric link and of the grant pipeline (`make model`),
 the reference model and the self-checking bench (twelve runs), the RTL of both levels at full size, the
 restructured scheduler loop and its cycle-for-cycle trace comparison with the first verified loop, constraints by
-mode, the partition through its clock tree, and the top through placement.
+mode, the partition through routing and GDS with its timing, placement and routing checks passed, and the top
+through placement.
 
 Open:
 
 - The top's placed timing misses the 5% target by 52 ps. The worst paths run from the selected write grant
   through the 128-bit write-data multiplexer. The planned fix builds the write slot for each ready combination and
   selects it by the readies (`runs/gossamer-place-3.rst`). RTL freeze has not been declared.
-- Routing, GDS, abstracts from the routed partition, the full `signoff` runs, IR drop, flat timing and skew of both
-  levels.
+- The partition's remaining checks (gate simulation, equivalence, crossings, power, IR drop, DRC, LVS), its
+  abstracts from the routed database, and the top's clock tree, routing and GDS; full `signoff` runs, flat timing
+  and skew of both levels.
 - The late change (ECO revision) and the hand-off views (`make views` is not written yet).
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
