@@ -51,5 +51,18 @@ route.
 The worst paths are now logic, not the late readies: ``u_stream_scheduler.bank_open`` through 28 cells to a
 context's ``load_index`` (-116 ps), and the scheduler to the request path (-109 ps). They went to the RTL's owners.
 The floorplan and scan check passes: 15 chains, the longest 480 flops, channels of 11.98 and 12.00 um. The
-timing-only placement packs the band's logic into its middle at the target density of 0.60, which global route
-has to confirm; the clock tree and routing of the top were not run.
+timing-only placement packs the band's logic into its middle at the target density of 0.60. Global route of
+that placement (outside the flow, ten congestion passes) left a small overflow, mostly on M6 where the channels
+cross, and lost 60 ps of setup to the routed wires:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              818490        225823           27.59%             2 /  0 / 38
+   M6             1113431        163278           14.66%             2 /  0 / 113
+   Total          6307470       1133122           17.96%             6 /  0 / 175
+   worst slack max -177.47
+
+Of the 162 congested tiles, 155 lie between x 100 and 200 um and y 50 and 150 um, around the crossing of the
+channels, where the request buses to the south row meet the ring wires; 68 are tiles of no capacity. The clock
+tree and routing of the top were not run.
