@@ -89,6 +89,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# scan enable in the flow
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    # Cut the free scan_en from the ring_clk registers, where the flow would bound it as a crossing from clk.
+    # The tester changes scan_en only between shift and capture, with both clocks stopped.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # asynchronous resets
 # Both resets assert asynchronously at their reset_sync cells and release through two stages, so only a bound to one
 # clk period is kept and the hold check is dropped.
