@@ -88,3 +88,11 @@ the stage, macros aside.
      - not run
      - not run
      - 5,560
+   * - :doc:`gossamer-cts-1`
+     - clock tree, repair stopped
+     - -391 (flow only)
+     - -48
+     - -114
+     - not run
+     - not run
+     - not recorded
