@@ -34,9 +34,17 @@ clock arrivals behind it:
 
 The tree builder delays the top's registers to meet the partitions, whose Liberty gives 277 ps from their clock
 pin to their registers, and spreads them over 138 ps at the slow corner and 85 ps at the fast one. That spread,
-not the logic, makes the hold repair. It is the top's next fix: a tree balanced within about 30 ps, for example
-with the clock wires estimated on M5, a BUFx12 tree, and the 75 clock gates' branches built from taps, before the
-timing of the top can be judged after the tree.
+not the logic, makes the hold repair. A second run of the tree alone, with the clock wires estimated on M5
+(19 ohm/um) instead of the platform's 51 ohm/um, narrowed it:
+
+.. code-block:: text
+
+   TOPLAT2 slow gated   n=6151 min=472.5 median=530.2 max=558.4
+   TOPLAT2 slow port    n=549 min=536.2 median=540.6 max=553.5
+   TOPLAT2 fast gated   n=6151 min=292.6 median=330.3 max=348.8
+
+The top's flow now sets that before its tree (``gossamer_pre_cts.tcl``). The remaining 86 ps lie inside the
+branches of the 75 clock gates, which is the next fix before the top's timing can be judged after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -51,5 +59,7 @@ timing of the top can be judged after the tree.
      - 518 to 657 ps, median 590
    * - register arrivals, fast
      - 343 to 428 ps, median 388
+   * - register arrivals, slow, clock wires on M5
+     - 472 to 558 ps, median 530
 
 Not run: the top's route and sign-off.

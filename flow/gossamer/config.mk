@@ -67,6 +67,6 @@ export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pre_cts.tcl
 export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
