@@ -85,14 +85,20 @@ reason = "acknowledge toggle of a ring commit, sampled by sync_2ff in the ring_c
 
 [[crossing]]
 scheme = "qualified"
-from = ["commit_kind", "commit_index", "commit_descriptor", "commit_route_color", "commit_route_valid", "commit_route_context", "commit_control"]
+from = ["u_ring_node.g_descriptor_word*.word_value", "u_ring_node.commit_index", "u_ring_node.commit_kind", "u_ring_node.commit_control", "u_ring_node.commit_route_color", "u_ring_node.commit_route_valid", "u_ring_node.commit_route_context"]
 reason = "commit staging, held stable from the request toggle until the acknowledge returns; the clk side reads it only while its synchronised request differs from its acknowledge"
 
 # status read back over the ring, one bit at a time
 [[crossing]]
 scheme = "synchroniser"
-from = ["main_reset_hold", "status_illegal", "status_unrouted", "status_active"]
-reason = "static status bits, each crossed on its own through sync_2ff; no bit depends on another"
+from = ["main_reset_hold", "u_stream_scheduler.status_illegal", "u_fabric_port.unrouted", "u_stream_scheduler.status_active"]
+reason = "status bits, each crossed on its own through sync_2ff; no bit depends on another"
+
+# ring copy of the combined reset, seen by the clk side of the handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_both_reset_hold"]
+reason = "the ring domain's combined reset stage, sampled by sync_2ff so that the clk side waits for it before it clears the commit"
 
 # resets
 [[crossing]]
