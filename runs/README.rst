@@ -56,6 +56,14 @@ the stage, macros aside.
      - 0
      - 2
      - 2,131
+   * - :doc:`bank_group-run-4`
+     - final, GDS and abstract
+     - +91.1
+     - 0
+     - -4.8
+     - 0
+     - 0
+     - 2,125
    * - :doc:`gossamer-synth-1`
      - synthesis
      - -423 (no wires)

@@ -32,4 +32,21 @@ pdngen removed no via this time (no PDN-0195), and the floorplan and scan check 
    * - global route
      - overflow 0 (M3 at 38%)
    * - detailed route
-     - 5,870 markers after the first pass, 815 after the second
+     - 5,870 markers after the first pass, 815 after the second, 0 after the ninth
+   * - final report
+     - setup +91.1 ps, TNS 0; static drop 2.4 mV on VDD and 3.3 mV on VSS, fed over the M5 straps
+   * - routed, one extraction corner
+     - hold -4.8 ps
+
+The detailed router cleared every marker in nine passes, and the GDS and the three views of the abstract
+(slow, typical, fast, one session each) were written from this database. Repair ends at global route, so the
+detailed wires took 15 ps from the 10 ps hold margin, and the routed design misses hold by 4.8 ps in the flow's
+own extraction. That is the next change to the partition's flow: hold repair on the routed database, or a margin
+that covers the detailed wires. The static drop above is the flow's own estimate fed over whole straps; the
+specification's 1% is judged by sign-off from the top's via-stack points, which has not run.
+
+.. image:: images/bank_group-final-4.png
+   :width: 600
+
+Cells in the routed partition: 17,369 (50 SLVT, 0.3%), of which 1,925 are hold buffers; 2,125 um² of cells and
+taps over 5,618 um² of banks.
