@@ -58,9 +58,9 @@ the stage, macros aside.
      - 2,131
    * - :doc:`bank_group-run-4`
      - final, GDS and abstract
-     - +91.1
+     - +90.7 (sign-off)
      - 0
-     - -4.8
+     - +6.0 (sign-off)
      - 0
      - 0
      - 2,125

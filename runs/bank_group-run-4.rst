@@ -35,14 +35,25 @@ pdngen removed no via this time (no PDN-0195), and the floorplan and scan check 
      - 5,870 markers after the first pass, 815 after the second, 0 after the ninth
    * - final report
      - setup +91.1 ps, TNS 0; static drop 2.4 mV on VDD and 3.3 mV on VSS, fed over the M5 straps
-   * - routed, one extraction corner
+   * - routed, the flow's one extraction for both corners
      - hold -4.8 ps
+   * - sign-off timing, extracted for each corner
+     - setup +90.7 ps, hold +6.0 ps, 8 of 8 timing checks passed
 
 The detailed router cleared every marker in nine passes, and the GDS and the three views of the abstract
-(slow, typical, fast, one session each) were written from this database. Repair ends at global route, so the
-detailed wires took 15 ps from the 10 ps hold margin, and the routed design misses hold by 4.8 ps in the flow's
-own extraction. That is the next change to the partition's flow: hold repair on the routed database, or a margin
-that covers the detailed wires. The static drop above is the flow's own estimate fed over whole straps; the
+(slow, typical, fast, one session each) were written from this database. Repair ends at global route, and the
+detailed wires took 15 ps from the 10 ps hold margin in the flow's own extraction, which uses one set of
+parasitics for both corners. Sign-off extracts each corner and times every mode; its timing group passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  clocks       10 of 10 items passed, 239 s
+   figures: period_ns=1.111 setup_slack_ns=0.090661 hold_slack_ns=0.006031 timed_endpoints=8248
+
+Paths through the banks rest on their typical-only view and are estimates. The 6 ps of hold left is below the
+4 to 6 ps that flat timing at the top can take from a block, so a hold repair on the routed database is still the
+next change to the partition's flow. The static drop above is the flow's own estimate fed over whole straps; the
 specification's 1% is judged by sign-off from the top's via-stack points, which has not run.
 
 .. image:: images/bank_group-final-4.png
