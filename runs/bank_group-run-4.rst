@@ -51,13 +51,27 @@ parasitics for both corners. Sign-off extracts each corner and times every mode;
    PASS  clocks       10 of 10 items passed, 239 s
    figures: period_ns=1.111 setup_slack_ns=0.090661 hold_slack_ns=0.006031 timed_endpoints=8248
 
-Paths through the banks rest on their typical-only view and are estimates. The 6 ps of hold left is below the
-4 to 6 ps that flat timing at the top can take from a block, so a hold repair on the routed database is still the
-next change to the partition's flow. The static drop above is the flow's own estimate fed over whole straps; the
+Paths through the banks rest on their typical-only view and are estimates. The 6 ps of hold left only just
+covers the 4 to 6 ps that flat timing at the top can take from a block, so a hold repair on the routed database
+is still the next change to the partition's flow. The static drop above is the flow's own estimate fed over whole straps; the
 specification's 1% is judged by sign-off from the top's via-stack points, which has not run.
 
 .. image:: images/bank_group-final-4.png
    :width: 600
+
+The layout checks ran on the same database. Placement (4 of 4) and routing (6 of 6) passed, and the macros,
+grid and antenna checks passed every item of their own; they failed only because the pending list still holds
+rows for them that now cover nothing:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  routing      6 of 6 items passed, 170 s
+   FAIL  grid         7 of 8 items passed, 24 s
+           fail pending/*: nothing fails under the pending row bank_group:grid: remove the row
+   figures: die_area_um2=14253 core_area_um2=14056 cell_area_um2=2073.4 wire_length_um=1.4571e+05
+
+Not run on this database: the function and logic groups, power, IR from the top's via-stack points, DRC and LVS.
 
 Cells in the routed partition: 17,369 (50 SLVT, 0.3%), of which 1,925 are hold buffers; 2,125 um² of cells and
 taps over 5,618 um² of banks.
