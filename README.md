@@ -27,7 +27,7 @@ Each figure names the run that made it; `signoff/pending` lists every known miss
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff --only mutants`, same run |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit b5acf84 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -108 ps, TNS -26.3 ns | `runs/gossamer-place-3.rst`, commit b5acf84 |
-| partition's routed timing, every mode and corner | slack not negative | setup +60.6 ps, hold +6.4 ps (bank paths estimated) | `runs/bank_group-signoff-1.rst`, partial `signoff` run |
+| partition's routed timing, every mode and corner | slack not negative | setup +90.7 ps, hold +6.0 ps on the clean route (bank paths estimated) | `signoff --only timing`, commit 221b38d; earlier database +60.6 / +6.4 ps in `runs/bank_group-signoff-1.rst` |
 | partition cells | at most 44,000 (limit) | 14,097 at synthesis | `runs/bank_group-synth-1.rst` |
 | top's own cells | at most 32,000 (limit) | 30,664 at synthesis | `runs/gossamer-place-3.rst` |
 | SLVT share | at most 35% per level | 0% at synthesis (repair only) | `runs/bank_group-synth-1.rst`, `make check-slvt` |
