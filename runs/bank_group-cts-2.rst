@@ -45,3 +45,5 @@ bank is a short path. The hold margin went from 15 to 10 ps.
 Register clock arrivals after the tree, from the first try: 246 to 292 ps at the slow corner (mean 270) and
 148 to 189 ps at the fast corner (mean 166). The request inputs still take most of the hold buffers, about four
 each; they stay, because the minimum input delay of zero is what the top's launching register can promise.
+
+No layout picture was kept of this run: its database was replaced by the next run before it was drawn. The latest partition layout is in ``runs/bank_group-run-4.rst``.

@@ -41,3 +41,5 @@ rows and the straps stop short of the pins and every pin has a clear band to lea
      - M5 spacing at the clock pin
 
 Not checked on this run: routed timing and the sign-off checks, since no final database was written.
+
+No layout picture was kept of this run: its database was replaced by the next run before it was drawn. The latest partition layout is in ``runs/bank_group-run-4.rst``.

@@ -50,3 +50,5 @@ could go on; its routed figures, from the flow's own extraction:
      - stopped on a floating VSS rail (PSM-0069)
 
 Not run on this database: sign-off. The next run, with both fixes, is the one to sign off.
+
+No layout picture was kept of this run: its database was replaced by the next run before it was drawn. The latest partition layout is in ``runs/bank_group-run-4.rst``.

@@ -43,3 +43,9 @@ and a pending row under which nothing fails must be removed. The rows were remov
 Not run: lock, design, bench, coverage and mutants (CI runs them), gatesim, equiv, rtl, structure, crossings,
 macros, grid, antenna, power, ir, drc and lvs. The setup figure rests on the typical-only timing view of the banks
 and is an estimate on those paths.
+
+.. image:: images/bank_group-final.png
+   :width: 600
+
+The picture is drawn from the partition's later clean route (``runs/bank_group-run-4.rst``), which replaced the
+database judged here in the build folder. The database of this run was not drawn before it was replaced.

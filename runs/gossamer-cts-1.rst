@@ -63,3 +63,5 @@ branches of the 75 clock gates, which is the next fix before the top's timing ca
      - 472 to 558 ps, median 530
 
 Not run: the top's route and sign-off.
+
+No layout picture was kept of this run: its database was replaced by the next run before it was drawn. The latest top layout is in ``runs/gossamer-place-3.rst``.
