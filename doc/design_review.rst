@@ -93,7 +93,8 @@ First review
    * - DR-13
      - A late read ready that enters ahead of three serial pickers leaves about 590 ps for 23 gate levels.
      - moderate
-     - Read picks computed for the four ready combinations and selected by the readies.
+     - Read and write picks and the next loop state computed for the four ready combinations and selected by the
+       readies; the write pick computed for each possible slot 0 context beside the slot 0 pick.
      - ``scripts/trace_compare.sh`` (``make trace``); placed timing open
    * - DR-14
      - A partition IR run fed over whole straps misses the drop along them, so both levels pass while the total

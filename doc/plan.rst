@@ -116,8 +116,11 @@ Scheduler loop
 Grant, scoreboard update and context advance form a loop of one cycle, because a bank granted in one pick must show
 busy at the next. ``core_rd0_ready`` and ``core_rd1_ready`` arrive 390 ps into the 1.111 ns period and gate it. The
 first RTL implemented the loop plainly and was verified first. Timing is closed by a restructured loop that
-computes both read picks for the four combinations of the two readies and selects among them by the readies, with
-the write picker and the scoreboard update following the selected read grants. The bank one-hot vectors are
+computes the read picks, the write pick and the next loop state for each of the four combinations of the two
+readies, and selects the finished result by the readies. Within each combination the write pick is worked out for
+every possible slot 0 context beside the slot 0 pick, since the banks that the reads take follow from that context
+alone, and the real slot 0 grant selects it: placed timing (run record ``gossamer-place-3``) had shown the serial
+slot 0, slot 1 and write picks ahead of the 128-bit write-data multiplexer as the worst path. The bank one-hot vectors are
 registered from the next address one cycle early, and the room and pointer state are registered as masks. The
 restructured loop must give the same port trace, cycle for cycle, on every testbench run. The first verified loop
 is kept unchanged in ``rtl/reference/`` (``stream_scheduler``, ``stream_context``, ``request_path``,

@@ -263,14 +263,34 @@ module stream_scheduler
       end
     end
 
-    // pick the write slot on banks that no read took
-    always_comb begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        bank_taken[c] = |(same_bank[c] & (read0 | read1));
+    // Pick the write slot on banks that no read took. The banks that the reads take follow from the slot 0
+    // context alone, so the write pick is worked out for every possible slot 0 context, beside the slot 0
+    // pick rather than after it, and the real slot 0 grant selects it.
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] taken_after;
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] write_after;
+    logic [CONTEXTS-1:0] write_alone;
+
+    for (genvar first = 0; first < CONTEXTS; first++) begin : g_write_first
+      always_comb begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          taken_after[first][c] = same_bank[c][first] || (|(same_bank[c] & read1_after[first]));
+        end
       end
+      assign write_after[first] = pick(write_candidate & ~taken_after[first], write_ahead);
     end
 
-    assign write = pick(write_candidate & ~bank_taken, write_ahead);
+    assign write_alone = pick(write_candidate, write_ahead);
+
+    always_comb begin
+      bank_taken = '0;
+      write = (|read0) ? '0 : write_alone;
+      for (int first = 0; first < CONTEXTS; first++) begin
+        if (read0[first]) begin
+          bank_taken |= taken_after[first];
+          write |= write_after[first];
+        end
+      end
+    end
 
     // classify the grants and work out the next loop state
     always_comb begin
