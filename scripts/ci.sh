@@ -41,9 +41,9 @@ synth_top=build/flow/gossamer-early/results/asap7/gossamer/early/1_2_yosys.v
 
 # Function: bench, mutants and coverage at both levels
 step signoff-gossamer verdict build/ci/signoff-gossamer.out \
-  signoff run signoff/gossamer.toml -j "${NUM_CORES:-8}" --only lock,design,bench,mutants --out build/signoff/ci-gossamer
+  signoff run signoff/gossamer.toml -j "${NUM_CORES:-8}" --only lock,design,bench,mutants,coverage --out build/signoff/ci-gossamer
 step signoff-bank_group verdict build/ci/signoff-bank_group.out \
-  signoff run signoff/bank_group.toml -j "${NUM_CORES:-8}" --only lock,design,bench,mutants --out build/signoff/ci-bank_group
+  signoff run signoff/bank_group.toml -j "${NUM_CORES:-8}" --only lock,design,bench,mutants,coverage --out build/signoff/ci-bank_group
 
 # Restructured loop against the reference loop
 step trace-compare scripts/trace_compare.sh

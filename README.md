@@ -25,6 +25,7 @@ Each figure names the run that made it; `signoff/pending` lists every known miss
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff --only mutants`, same run |
+| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 30ef395 |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit b5acf84 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -108 ps, TNS -26.3 ns | `runs/gossamer-place-3.rst`, commit b5acf84 |
 | partition's routed timing, every mode and corner | slack not negative | setup +90.7 ps, hold +6.0 ps on the clean route (bank paths estimated) | `signoff --only timing`, commit 221b38d; earlier database +60.6 / +6.4 ps in `runs/bank_group-signoff-1.rst` |
@@ -80,7 +81,7 @@ also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants at both levels, trace comparison, partition through placement, top synthesis, early sign-off of both levels, floorplan and scan targets, and the own checks' faults |
+| `.ci/run` | the test command: bench, mutants and coverage at both levels, trace comparison, partition through placement, top synthesis, early sign-off of both levels, floorplan and scan targets, and the own checks' faults |
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
