@@ -39,6 +39,21 @@ signoff: bank_group-abstract gossamer-final
 clean:
 	rm -rf build/flow build/signoff build/tb build/model
 
+# Hand-off views and the partition's pin order
+# The target only copies what the flow left, so that it never starts a stage that takes hours.
+LEVELS ?= bank_group gossamer
+views:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  scripts/views.sh $$level || { status=1; continue; }; \
+	  [[ $$level == bank_group ]] || continue; \
+	  echo "views: bank_group: writing the pin order"; \
+	  PIN_ORDER_ODB=$(call level_results,bank_group)/6_final.odb PIN_ORDER_OUT=build/views/bank_group/bank_group.pins \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || { status=1; continue; }; \
+	  (cd build/views/bank_group && sha256sum bank_group.pins >> MANIFEST); \
+	done; \
+	exit $$status
+
 # Synthesize the top with the partition as a black box, for the early check in CI
 early_sources = $(addprefix rtl/,$(gossamer_sources)) rtl/bank_group.sv $(wildcard rtl/bank_*.sv) rtl/sram_256x128.sv
 early_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
@@ -51,3 +66,9 @@ gossamer-synth-early:
 	  VERILOG_FILES='$(abspath $(early_sources))' SYNTH_BLACKBOXES=bank_group \
 	  ADDITIONAL_LIBS='$(early_libs)' ADDITIONAL_LEFS='$(early_lefs)' \
 	  do-yosys-canonicalize do-yosys
+
+# Write the partition's IR feed points from the top's floorplan (signoff/bank_group_feed.toml is committed)
+.PHONY: feed-points
+feed-points: gossamer-floorplan
+	FEED_TOP_DB=build/flow/gossamer/results/asap7/gossamer/base/2_floorplan.odb FEED_OUT=signoff/bank_group_feed.toml \
+	  openroad -no_splash -exit scripts/feed_points.tcl

@@ -1,5 +1,5 @@
 # Bank group partition sign-off
-include = "signoff/bank_group.limits.toml"
+include = ["signoff/bank_group.limits.toml", "signoff/bank_group_feed.toml"]
 design = "designs/bank_group.json"
 
 [vars]
