@@ -94,6 +94,11 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
     # Cut the free scan_en from the ring_clk registers, where the flow would bound it as a crossing from clk.
     # The tester changes scan_en only between shift and capture, with both clocks stopped.
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+    # Start scan_en and test_mode at the clock edge. Sign-off holds both at 0 in this mode and bounds them at 4 ns
+    # of the 10 ns shift period, so the flow's 444 ps budget on the 1.111 ns clock would only make repair work on
+    # the scan-enable tree.
+    set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 }
 
 # asynchronous resets

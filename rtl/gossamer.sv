@@ -141,6 +141,9 @@ module gossamer
   logic [CONTEXTS-1:0] read0_grant;
   logic [CONTEXTS-1:0] read1_grant;
   logic [CONTEXTS-1:0] write_grant;
+  // The first verified loop in rtl/reference, built with GOSSAMER_REFERENCE_LOOP by the trace comparison,
+  // selects the write slot by the final write grant and has no per-combination grants.
+  logic [3:0][CONTEXTS-1:0] write_grant_option;
 
   // fabric
   logic             ingress_head_valid;
@@ -420,6 +423,9 @@ module gossamer
     .context_illegal      (context_illegal),
     .read0_grant          (read0_grant),
     .read1_grant          (read1_grant),
+`ifndef GOSSAMER_REFERENCE_LOOP
+    .write_grant_option   (write_grant_option),
+`endif
     .write_grant          (write_grant)
   );
 
@@ -430,7 +436,12 @@ module gossamer
     .scan_en                 (scan_en),
     .read0_grant             (read0_grant),
     .read1_grant             (read1_grant),
+`ifdef GOSSAMER_REFERENCE_LOOP
     .write_grant             (write_grant),
+`else
+    .write_grant_option      (write_grant_option),
+    .ready_select            ({core_rd1_ready, core_rd0_ready}),
+`endif
     .context_address         (context_address),
     .context_element_type    (context_element_type),
     .context_lane            (context_lane),

@@ -10,7 +10,8 @@ module request_path
   // grants
   input  logic [CONTEXTS-1:0]           read0_grant,
   input  logic [CONTEXTS-1:0]           read1_grant,
-  input  logic [CONTEXTS-1:0]           write_grant,
+  input  logic [3:0][CONTEXTS-1:0]      write_grant_option,
+  input  logic [1:0]                    ready_select,
 
   // current element of each context
   input  logic [CONTEXTS-1:0][15:0]     context_address,
@@ -158,7 +159,6 @@ module request_path
                            read1_element.color};
   assign read0_found = |read0_grant;
   assign read1_found = |read1_grant;
-  assign write_found = |write_grant;
 
   // prepare each context's write data before the grant arrives
   logic [CONTEXTS-1:0][127:0] context_write_data;
@@ -173,27 +173,47 @@ module request_path
     end
   end
 
-  // select the write element and its data
-  logic [15:0] write_address;
-  request_t write_request;
-  logic [127:0] write_data;
+  // The write grant settles late, and its one-hot select fans out to every data bit. The write slot is
+  // therefore built for each of the four ready combinations from that combination's grant, and the readies
+  // select the finished slot, as the scheduler selects its own next state.
+  typedef struct packed {
+    logic             found;
+    logic [7:0]       valid;
+    request_t         request;
+    logic [127:0]     data;
+  } write_slot_t;
 
-  always_comb begin
-    write_address = '0;
-    write_request = '0;
-    write_data = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (write_grant[c]) begin
-        write_address |= context_address[c];
-        write_request.size |= context_element_type[c];
-        write_request.lane |= context_lane[c];
-        write_data |= context_write_data[c];
+  write_slot_t [3:0] write_option;
+  write_slot_t write_selected;
+
+  for (genvar combo = 0; combo < 4; combo++) begin : g_write_combo
+    always_comb begin
+      logic [15:0] address;
+      address = '0;
+      write_option[combo] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (write_grant_option[combo][c]) begin
+          address |= context_address[c];
+          write_option[combo].request.size |= context_element_type[c];
+          write_option[combo].request.lane |= context_lane[c];
+          write_option[combo].data |= context_write_data[c];
+        end
       end
+      write_option[combo].found = |write_grant_option[combo];
+      write_option[combo].valid = port_group(write_option[combo].found, address[7:5]);
+      write_option[combo].request.bank = address[4];
+      write_option[combo].request.row = address[15:8];
+      write_option[combo].request.offset = address[3:0];
     end
-    write_request.bank = write_address[4];
-    write_request.row = write_address[15:8];
-    write_request.offset = write_address[3:0];
   end
+
+  late_select #(.WIDTH($bits(write_slot_t)), .CHOICES(4)) u_write_select (
+    .select   (ready_select),
+    .option   (write_option),
+    .selected (write_selected)
+  );
+
+  assign write_found = write_selected.found;
 
   // register the valid vectors
   always_ff @(posedge clk) begin
@@ -206,7 +226,7 @@ module request_path
     end else begin
       req_read0_valid <= port_group(read0_found, read0_element.address[7:5]);
       req_read1_valid <= port_group(read1_found, read1_element.address[7:5]);
-      req_write_valid <= port_group(write_found, write_address[7:5]);
+      req_write_valid <= write_selected.valid;
       tag_read0_valid <= read0_found;
       tag_read1_valid <= read1_found;
     end
@@ -272,8 +292,8 @@ module request_path
       write_slot <= '0;
       req_write_data <= '0;
     end else begin
-      write_slot <= write_request;
-      req_write_data <= write_data;
+      write_slot <= write_selected.request;
+      req_write_data <= write_selected.data;
     end
   end
 

@@ -57,7 +57,8 @@ module stream_scheduler
   // grants
   output logic [CONTEXTS-1:0]           read0_grant,
   output logic [CONTEXTS-1:0]           read1_grant,
-  output logic [CONTEXTS-1:0]           write_grant
+  output logic [CONTEXTS-1:0]           write_grant,
+  output logic [3:0][CONTEXTS-1:0]      write_grant_option
 );
 
   localparam int BANKS = 16;
@@ -404,6 +405,11 @@ module stream_scheduler
   assign read0_grant = loop_next.read0_grant;
   assign read1_grant = loop_next.read1_grant;
   assign write_grant = loop_next.write_grant;
+
+  // hand the write grant of each combination to the request path, which selects its write slot the same way
+  for (genvar combo = 0; combo < 4; combo++) begin : g_write_option
+    assign write_grant_option[combo] = combo_next[combo].write_grant;
+  end
   assign context_grant = loop_next.context_grant;
   assign ingress_pop = loop_next.ingress_pop;
 

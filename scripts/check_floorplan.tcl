@@ -219,8 +219,10 @@ foreach bterm [$block getBTerms] {
     if {$length > 500} { lappend problems "chain $chain holds $length flops" }
     if {$length > 0} { lappend chain_lengths $length }
 }
+# Count the scan flops, leaving out the spare flops of the late change
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 if {[dict size $seen] != $scan_flops} { lappend problems "[expr {$scan_flops - [dict size $seen]}] scan flops on no chain" }

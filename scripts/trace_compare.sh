@@ -79,7 +79,7 @@ for file in "${design_files[@]}"; do
 done
 
 build current "${design_files[@]}"
-build reference "${reference_files[@]}"
+build reference +define+GOSSAMER_REFERENCE_LOOP "${reference_files[@]}"
 
 # Run each entry on both and compare
 failed=0

@@ -61,8 +61,9 @@ export MAX_ROUTING_LAYER = M7
 # placer counted under 1% of tiles overflowed, so congestion is judged at global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_scan.tcl
 export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 10
