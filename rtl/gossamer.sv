@@ -433,10 +433,10 @@ module gossamer
   request_path u_request_path (
     .clk                     (clk),
     .srst                    (srst),
-    .scan_en                 (scan_en),
     .read0_grant             (read0_grant),
     .read1_grant             (read1_grant),
 `ifdef GOSSAMER_REFERENCE_LOOP
+    .scan_en                 (scan_en),
     .write_grant             (write_grant),
 `else
     .write_grant_option      (write_grant_option),

@@ -5,7 +5,6 @@ module request_path
 (
   input  logic                          clk,
   input  logic                          srst,
-  input  logic                          scan_en,
 
   // grants
   input  logic [CONTEXTS-1:0]           read0_grant,
@@ -232,66 +231,44 @@ module request_path
     end
   end
 
-  // register read slot 0
-  logic read0_clock;
+  // register the slots
+  // The grants come last out of the scheduler loop, so the slot registers take them as plain enables: a clock
+  // gate would need them before the gate's own, earlier clock edge.
   request_t read0_request;
   tag_t read0_tag;
 
-  clock_gate u_read0_gate (
-    .clk         (clk),
-    .enable      (read0_found || srst),
-    .test_enable (scan_en),
-    .gated_clk   (read0_clock)
-  );
-
-  always_ff @(posedge read0_clock) begin
+  always_ff @(posedge clk) begin
     if (srst) begin
       read0_request <= '0;
       read0_tag <= '0;
-    end else begin
+    end else if (read0_found) begin
       read0_request <= read0_request_next;
       read0_tag <= read0_tag_next;
     end
   end
 
   // register read slot 1
-  logic read1_clock;
   request_t read1_request;
   tag_t read1_tag;
 
-  clock_gate u_read1_gate (
-    .clk         (clk),
-    .enable      (read1_found || srst),
-    .test_enable (scan_en),
-    .gated_clk   (read1_clock)
-  );
-
-  always_ff @(posedge read1_clock) begin
+  always_ff @(posedge clk) begin
     if (srst) begin
       read1_request <= '0;
       read1_tag <= '0;
-    end else begin
+    end else if (read1_found) begin
       read1_request <= read1_request_next;
       read1_tag <= read1_tag_next;
     end
   end
 
   // register the write slot
-  logic write_clock;
   request_t write_slot;
 
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_found || srst),
-    .test_enable (scan_en),
-    .gated_clk   (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge clk) begin
     if (srst) begin
       write_slot <= '0;
       req_write_data <= '0;
-    end else begin
+    end else if (write_found) begin
       write_slot <= write_selected.request;
       req_write_data <= write_selected.data;
     end

@@ -336,17 +336,9 @@ module stream_context
 
   // advance the walk
   // The bank one-hot and the operand start are registered beside the address and lane, so that the
-  // scheduler's lookups start from flops.
-  logic walk_clock;
-
-  clock_gate u_walk_gate (
-    .clk         (clk),
-    .enable      (capture || grant || srst),
-    .test_enable (scan_en),
-    .gated_clk   (walk_clock)
-  );
-
-  always_ff @(posedge walk_clock) begin
+  // scheduler's lookups start from flops. The grant comes last out of the scheduler loop, so these registers
+  // take it as a plain enable: a clock gate would need it before the gate's own, earlier clock edge.
+  always_ff @(posedge clk) begin
     if (srst) begin
       index <= '0;
       address <= '0;
@@ -362,7 +354,7 @@ module stream_context
       row_start <= {3{load_base}};
       lane <= '0;
       operand_start <= 1'b1;
-    end else begin
+    end else if (grant) begin
       address <= next_address;
       bank_select <= bank_decode(next_address[7:4]);
       lane <= next_lane;

@@ -177,9 +177,12 @@ foreach inst [$block getInsts] {
 verdict "macro keep-out" [expr {![llength $intruders]}] \
     "[llength $intruders] cells within $halo_x x $halo_y um of a macro [join [lrange $intruders 0 4] {, }]"
 
-# Search a net's fanout through buffers and inverters for the scan flop whose SI it reaches, or an output port
+# Search a net's fanout through buffers and inverters for the scan flop whose SI it reaches, or else an output
+# port. Only a scan connection reaches an SI pin, so a flop found at any depth wins over a port: a flop that also
+# drives an output port through a buffer would otherwise end the chain there.
 proc follow {net} {
     set nets [list $net]
+    set port ""
     for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
@@ -191,11 +194,12 @@ proc follow {net} {
                 if {[regexp {^(BUF|INV|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
             }
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
+                if {[$bterm getIoType] eq "OUTPUT" && $port eq ""} { set port $bterm }
             }
         }
         set nets [lsearch -all -inline -not -exact $next NULL]
     }
+    if {$port ne ""} { return [list port $port] }
     return {none {}}
 }
 
