@@ -64,6 +64,22 @@ the stage, macros aside.
      - 0
      - 0
      - 2,125
+   * - :doc:`bank_group-signoff-1`
+     - partial sign-off on the first routed database
+     - +60.6 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 2,080
+   * - :doc:`bank_group-signoff-2`
+     - rebuilt to GDS, full sign-off passed
+     - +90.7 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 2,073
    * - :doc:`gossamer-synth-1`
      - synthesis
      - -423 (no wires)
@@ -101,6 +117,14 @@ the stage, macros aside.
      - -391 (flow only)
      - -48
      - -114
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`gossamer-place-3`
+     - detailed placement
+     - -108
+     - -26.3
+     - not timed
      - not run
      - not run
      - not recorded
