@@ -135,7 +135,6 @@ module request_path
   element_t read1_element;
   logic read0_found;
   logic read1_found;
-  logic write_found;
 
   assign read0_element = select_element(read0_grant);
   assign read1_element = select_element(read1_grant);
@@ -176,7 +175,6 @@ module request_path
   // therefore built for each of the four ready combinations from that combination's grant, and the readies
   // select the finished slot, as the scheduler selects its own next state.
   typedef struct packed {
-    logic             found;
     logic [7:0]       valid;
     request_t         request;
     logic [127:0]     data;
@@ -198,8 +196,7 @@ module request_path
           write_option[combo].data |= context_write_data[c];
         end
       end
-      write_option[combo].found = |write_grant_option[combo];
-      write_option[combo].valid = port_group(write_option[combo].found, address[7:5]);
+      write_option[combo].valid = port_group(|write_grant_option[combo], address[7:5]);
       write_option[combo].request.bank = address[4];
       write_option[combo].request.row = address[15:8];
       write_option[combo].request.offset = address[3:0];
@@ -211,8 +208,6 @@ module request_path
     .option   (write_option),
     .selected (write_selected)
   );
-
-  assign write_found = write_selected.found;
 
   // register the valid vectors
   always_ff @(posedge clk) begin
@@ -232,8 +227,8 @@ module request_path
   end
 
   // register the slots
-  // The grants come last out of the scheduler loop, so the slot registers take them as plain enables: a clock
-  // gate would need them before the gate's own, earlier clock edge.
+  // The slot registers load in every cycle, zeros when nothing is granted, because their grants come last out of
+  // the scheduler loop. Every consumer takes the fields only with their valid bit.
   request_t read0_request;
   tag_t read0_tag;
 
@@ -241,7 +236,7 @@ module request_path
     if (srst) begin
       read0_request <= '0;
       read0_tag <= '0;
-    end else if (read0_found) begin
+    end else begin
       read0_request <= read0_request_next;
       read0_tag <= read0_tag_next;
     end
@@ -255,7 +250,7 @@ module request_path
     if (srst) begin
       read1_request <= '0;
       read1_tag <= '0;
-    end else if (read1_found) begin
+    end else begin
       read1_request <= read1_request_next;
       read1_tag <= read1_tag_next;
     end
@@ -268,7 +263,7 @@ module request_path
     if (srst) begin
       write_slot <= '0;
       req_write_data <= '0;
-    end else if (write_found) begin
+    end else begin
       write_slot <= write_selected.request;
       req_write_data <= write_selected.data;
     end

@@ -336,8 +336,72 @@ module stream_context
 
   // advance the walk
   // The bank one-hot and the operand start are registered beside the address and lane, so that the
-  // scheduler's lookups start from flops. The grant comes last out of the scheduler loop, so these registers
-  // take it as a plain enable: a clock gate would need it before the gate's own, earlier clock edge.
+  // scheduler's lookups start from flops. The grant comes last out of the scheduler loop, so the next state is
+  // worked out with and without it and the grant only selects, in a kept module. A clock gate would need the grant
+  // before the gate's own, earlier clock edge, and without the kept module synthesis folds the grant into the
+  // index increments.
+  typedef struct packed {
+    logic [3:0][9:0]  index;
+    logic [15:0]      address;
+    logic [15:0]      bank_select;
+    logic [3:1][15:0] row_start;
+    logic [3:0]       lane;
+    logic             operand_start;
+    logic [RET_W-1:0] saved_entry;
+  } walk_t;
+
+  walk_t walk_now;
+  walk_t walk_loaded;
+  walk_t walk_advanced;
+  walk_t walk_next;
+
+  assign walk_now = {index, address, bank_select, row_start, lane, operand_start, saved_entry};
+
+  // load the first element
+  always_comb begin
+    walk_loaded = walk_now;
+    walk_loaded.index = '0;
+    walk_loaded.address = load_base;
+    walk_loaded.bank_select = bank_decode(load_base[7:4]);
+    walk_loaded.row_start = {3{load_base}};
+    walk_loaded.lane = '0;
+    walk_loaded.operand_start = 1'b1;
+  end
+
+  // step to the next element
+  always_comb begin
+    walk_advanced = walk_now;
+    walk_advanced.address = next_address;
+    walk_advanced.bank_select = bank_decode(next_address[7:4]);
+    walk_advanced.lane = next_lane;
+    walk_advanced.operand_start = (next_lane == 4'd0);
+    if (operand_start) begin
+      walk_advanced.saved_entry = entry;
+    end
+    if (!last_in_dimension[0]) begin
+      walk_advanced.index[0] = index[0] + 10'd1;
+    end else if (!last_in_dimension[1]) begin
+      walk_advanced.index[0] = '0;
+      walk_advanced.index[1] = index[1] + 10'd1;
+      walk_advanced.row_start[1] = next_address;
+    end else if (!last_in_dimension[2]) begin
+      walk_advanced.index[1:0] = '0;
+      walk_advanced.index[2] = index[2] + 10'd1;
+      walk_advanced.row_start[2:1] = {2{next_address}};
+    end else begin
+      walk_advanced.index[2:0] = '0;
+      walk_advanced.index[3] = index[3] + 10'd1;
+      walk_advanced.row_start = {3{next_address}};
+    end
+  end
+
+  // select by the grant, a load taking precedence
+  late_select #(.WIDTH($bits(walk_t)), .CHOICES(2)) u_walk_select (
+    .select   (grant),
+    .option   ({capture ? walk_loaded : walk_advanced, capture ? walk_loaded : walk_now}),
+    .selected (walk_next)
+  );
+
   always_ff @(posedge clk) begin
     if (srst) begin
       index <= '0;
@@ -347,36 +411,8 @@ module stream_context
       lane <= '0;
       operand_start <= 1'b1;
       saved_entry <= '0;
-    end else if (capture) begin
-      index <= '0;
-      address <= load_base;
-      bank_select <= bank_decode(load_base[7:4]);
-      row_start <= {3{load_base}};
-      lane <= '0;
-      operand_start <= 1'b1;
-    end else if (grant) begin
-      address <= next_address;
-      bank_select <= bank_decode(next_address[7:4]);
-      lane <= next_lane;
-      operand_start <= (next_lane == 4'd0);
-      if (operand_start) begin
-        saved_entry <= entry;
-      end
-      if (!last_in_dimension[0]) begin
-        index[0] <= index[0] + 10'd1;
-      end else if (!last_in_dimension[1]) begin
-        index[0] <= '0;
-        index[1] <= index[1] + 10'd1;
-        row_start[1] <= next_address;
-      end else if (!last_in_dimension[2]) begin
-        index[1:0] <= '0;
-        index[2] <= index[2] + 10'd1;
-        row_start[2:1] <= {2{next_address}};
-      end else begin
-        index[2:0] <= '0;
-        index[3] <= index[3] + 10'd1;
-        row_start <= {3{next_address}};
-      end
+    end else begin
+      {index, address, bank_select, row_start, lane, operand_start, saved_entry} <= walk_next;
     end
   end
 
