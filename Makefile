@@ -24,6 +24,17 @@ bench:
 trace:
 	scripts/trace_compare.sh
 
+# ECO revision: the base sources with eco/late_change.patch applied, in build/eco
+.PHONY: eco-rtl eco-bench
+
+eco-rtl:
+	scripts/eco_copy.sh
+
+# Run the ECO revision's bench, then compare its loop with its own reference loop
+eco-bench: eco-rtl
+	signoff run signoff/gossamer_eco.toml --only lock,design,bench --out build/signoff/eco-bench
+	build/eco/scripts/trace_compare.sh --out trace
+
 # Check the Murphi models (outside CI)
 model:
 	$(MAKE) -C model

@@ -1,0 +1,371 @@
+ECO revision of Gossamer-SAR: while the ingress queue holds INGRESS_PRIORITY_LEVEL (48) wavelets or more, the
+write picker grants the fabric write walk of the ingress head ahead of core writes. The fabric port registers
+the level flag, the scheduler ranks that walk first in its write order, the reference loop gets the same rule in
+its plain form, and the fabric run of the testbench checks the write picks against the model. Apply with
+patch -p1 to a copy of the sources (scripts/eco_copy.sh).
+
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -361,7 +361,9 @@
+ 
+ In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
+ (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
+-to the head wavelet's color, ahead of core writes. The base revision has no such priority.
++to the head wavelet's color, ahead of core writes. The level is taken at the start of the pick's cycle, so the pick
++of cycle n counts the wavelets that arrived on the ingress link in cycle n-2 or earlier, less those that left the
++queue before cycle n. The base revision has no such priority.
+ 
+ Fabric links
+ ------------
+diff -ruN a/rtl/fabric_port.sv b/rtl/fabric_port.sv
+--- a/rtl/fabric_port.sv
++++ b/rtl/fabric_port.sv
+@@ -29,7 +29,7 @@
+   output logic [CTX_W-1:0] ingress_head_context,
+   output logic [31:0]      ingress_head_data,
+   input  logic             ingress_pop,
+-  output logic [6:0]       ingress_count,
++  output logic             ingress_priority,
+ 
+   input  logic             egress_push,
+   input  logic [31:0]      egress_data,
+@@ -92,6 +92,7 @@
+   logic [31:0]      settled_data [SLOTS];
+   logic        discard;
+   logic        pop_any;
++  logic [6:0]  ingress_count;
+   logic [6:0]  count_after_write;
+   logic [6:0]  count_settled;
+ 
+@@ -281,9 +282,10 @@
+   end
+ 
+   // Select on the pop in a kept module, so that synthesis cannot fold the late pop into the slot and count
+-  // logic. The count after a pop is prepared here as well.
++  // logic. The count after a pop is prepared here as well, and so is the priority level of the next pick, which
++  // is compared on both counts so that the flag adds nothing behind the pop.
+   localparam int SLOT_W = 2 + CTX_W + 5 + 32;
+-  localparam int POP_W = SLOTS * SLOT_W + 7;
++  localparam int POP_W = SLOTS * SLOT_W + 8;
+ 
+   logic [1:0][POP_W-1:0] pop_option;
+   logic [POP_W-1:0]      pop_selected;
+@@ -295,8 +297,8 @@
+       pop_option[1][index*SLOT_W +: SLOT_W] = {popped_valid[index], popped_routed[index], popped_context[index],
+                                                popped_color[index], popped_data[index]};
+     end
+-    pop_option[0][POP_W-1 -: 7] = count_settled;
+-    pop_option[1][POP_W-1 -: 7] = count_after_write - 7'd1;
++    pop_option[0][POP_W-1 -: 8] = {count_settled >= 7'(INGRESS_PRIORITY_LEVEL), count_settled};
++    pop_option[1][POP_W-1 -: 8] = {count_after_write > 7'(INGRESS_PRIORITY_LEVEL), count_after_write - 7'd1};
+   end
+ 
+   late_select #(.WIDTH(POP_W), .CHOICES(2)) u_pop_select (
+@@ -329,8 +331,9 @@
+   always_ff @(posedge clk) begin
+     if (srst) begin
+       ingress_count <= '0;
++      ingress_priority <= 1'b0;
+     end else begin
+-      ingress_count <= pop_selected[POP_W-1 -: 7];
++      {ingress_priority, ingress_count} <= pop_selected[POP_W-1 -: 8];
+     end
+   end
+ 
+diff -ruN a/rtl/gossamer.sv b/rtl/gossamer.sv
+--- a/rtl/gossamer.sv
++++ b/rtl/gossamer.sv
+@@ -155,10 +155,7 @@
+   logic             egress_push;
+   logic [31:0]      egress_data;
+   logic [4:0]       egress_color;
+-  // Keep the ingress fill level for the write priority of the late change.
+-  /* verilator lint_off UNUSEDSIGNAL */
+-  logic [6:0]       ingress_count;
+-  /* verilator lint_on UNUSEDSIGNAL */
++  logic             ingress_priority;
+ 
+   // requests to the partitions
+   logic [7:0]   req_read0_valid;
+@@ -402,6 +399,7 @@
+     .ingress_head_routed  (ingress_head_routed),
+     .ingress_head_context (ingress_head_context),
+     .ingress_pop          (ingress_pop),
++    .ingress_priority     (ingress_priority),
+     .egress_sent          (egress_sent),
+     .status_active        (status_active),
+     .status_illegal       (status_illegal),
+@@ -774,7 +772,7 @@
+     .ingress_head_context(ingress_head_context),
+     .ingress_head_data   (ingress_head_data),
+     .ingress_pop         (ingress_pop),
+-    .ingress_count       (ingress_count),
++    .ingress_priority    (ingress_priority),
+     .egress_push         (egress_push),
+     .egress_data         (egress_data),
+     .egress_color        (egress_color),
+diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.sv
+--- a/rtl/reference/stream_scheduler.sv
++++ b/rtl/reference/stream_scheduler.sv
+@@ -30,6 +30,7 @@
+   input  logic                          ingress_head_routed,
+   input  logic [CTX_W-1:0]              ingress_head_context,
+   output logic                          ingress_pop,
++  input  logic                          ingress_priority,
+   input  logic                          egress_sent,
+ 
+   // status
+@@ -189,6 +190,8 @@
+   logic [CONTEXTS-1:0]                  write_candidate;
+   logic [CONTEXTS-1:0]                  write_bank_taken;
+   logic [CONTEXTS-1:0]                  write_eligible;
++  logic [CONTEXTS-1:0]                  round_robin_grant;
++  logic [CONTEXTS-1:0]                  ingress_eligible;
+   logic [BANKS-1:0]                     read_bank;
+ 
+   assign read_bank = read0_bank | read1_bank;
+@@ -211,9 +214,18 @@
+   round_robin_picker #(.WIDTH(CONTEXTS)) u_write_picker (
+     .request (write_eligible),
+     .token   (write_token),
+-    .grant   (write_grant)
++    .grant   (round_robin_grant)
+   );
+ 
++  // grant the ingress walk first while the queue is at or above its priority level
++  always_comb begin
++    for (int c = 0; c < CONTEXTS; c++) begin
++      ingress_eligible[c] = ingress_priority && (context_endpoint[c] == EP_FABRIC) && write_eligible[c];
++    end
++  end
++
++  assign write_grant = (|ingress_eligible) ? ingress_eligible : round_robin_grant;
++
+   assign context_grant = read0_grant | read1_grant | write_grant;
+ 
+   // classify the grants
+diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
+--- a/rtl/stream_scheduler.sv
++++ b/rtl/stream_scheduler.sv
+@@ -30,6 +30,7 @@
+   input  logic                          ingress_head_routed,
+   input  logic [CTX_W-1:0]              ingress_head_context,
+   output logic                          ingress_pop,
++  input  logic                          ingress_priority,
+   input  logic                          egress_sent,
+ 
+   // status
+@@ -76,6 +77,18 @@
+     return ahead;
+   endfunction
+ 
++  // rank the marked contexts ahead of every other context
++  function automatic logic [CONTEXTS-1:0][CONTEXTS-1:0] put_first(input logic [CONTEXTS*CONTEXTS-1:0] ahead,
++                                                                  input logic [CONTEXTS-1:0] first);
++    logic [CONTEXTS*CONTEXTS-1:0] ranked;
++    for (int i = 0; i < CONTEXTS; i++) begin
++      for (int j = 0; j < CONTEXTS; j++) begin
++        ranked[i*CONTEXTS + j] = (i != j) && (first[j] || (ahead[i*CONTEXTS + j] && !first[i]));
++      end
++    end
++    return ranked;
++  endfunction
++
+   // grant the request that no other request comes ahead of
+   function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
+                                                 input logic [CONTEXTS*CONTEXTS-1:0] ahead);
+@@ -195,12 +208,23 @@
+     return from;
+   endfunction
+ 
++  // find the ingress walk while the queue is at or above its priority level
++  logic [CONTEXTS-1:0]                  ingress_first;
++
++  always_comb begin
++    for (int c = 0; c < CONTEXTS; c++) begin
++      ingress_first[c] = ingress_priority && (context_endpoint[c] == EP_FABRIC) && write_data_present[c];
++    end
++  end
++
+   // rank the contexts for the read and write pickers
++  // The ingress walk is ranked first in the write order rather than granted over each write pick, because the
++  // order is ready long before the requests, which come through the read picks.
+   logic [CONTEXTS-1:0][CONTEXTS-1:0]    read_ahead;
+   logic [CONTEXTS-1:0][CONTEXTS-1:0]    write_ahead;
+ 
+   assign read_ahead = order_from(read_from);
+-  assign write_ahead = order_from(write_from);
++  assign write_ahead = put_first(order_from(write_from), ingress_first);
+ 
+   // The core read readies arrive late in the cycle, so the grants and the next loop state are
+   // worked out for each of the four ready combinations, and the readies only select the result.
+diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
+--- a/tb/gossamer_model.sv
++++ b/tb/gossamer_model.sv
+@@ -10,6 +10,8 @@
+   localparam int GRANT_TO_DATA = 6;
+   localparam int RETURN_ENTRIES = 8;
+   localparam int QUEUE_ENTRIES = 64;
++  localparam int INGRESS_PRIORITY_LEVEL = 48;
++  localparam int ARRIVAL_TO_LEVEL = 2;
+   localparam int ROUTED_COLORS = 24;
+   localparam int STAGING_WORDS = 8;
+   localparam int ENDLESS_ELEMENTS = 16384;
+@@ -227,6 +229,7 @@
+     bit illegal;
+     bit unrouted;
+     int write_pattern;
++    int write_pointer;
+     random_source random;
+ 
+     function new(random_source source);
+@@ -254,6 +257,7 @@
+       end
+       illegal = 0;
+       unrouted = 0;
++      write_pointer = 0;
+     endfunction
+ 
+     // Write data: random, all zeros or all ones
+@@ -263,6 +267,19 @@
+       return random.next128();
+     endfunction
+ 
++    // Pick one of the eligible write contexts. The ingress walk goes first while the queue holds
++    // INGRESS_PRIORITY_LEVEL wavelets or more, and the others are taken round-robin from the write pointer, which
++    // moves past every grant.
++    function int write_pick(bit [CONTEXTS-1:0] eligible, int ingress_context, int level);
++      int granted = -1;
++      if (ingress_context >= 0 && eligible[ingress_context] && level >= INGRESS_PRIORITY_LEVEL) granted = ingress_context;
++      for (int i = 0; i < CONTEXTS && granted < 0; i++) begin
++        if (eligible[(write_pointer + i) % CONTEXTS]) granted = (write_pointer + i) % CONTEXTS;
++      end
++      if (granted >= 0) write_pointer = (granted + 1) % CONTEXTS;
++      return granted;
++    endfunction
++
+     function int routed_context(int color);
+       if (color >= ROUTED_COLORS || !route_valid[color]) return -1;
+       return route_context[color];
+diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
+--- a/tb/gossamer_tests.svh
++++ b/tb/gossamer_tests.svh
+@@ -810,6 +810,117 @@
+     verify('h6400, 64, 1, 3);
+     expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+     if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));
++
++    test_ingress_priority();
++  endtask
++
++  // Cycles of the next ingress credits
++  task automatic credit_cycles(int count, ref int seen[$], input int limit = 1000);
++    int waited = 0;
++    seen.delete();
++    while (seen.size() < count && waited < limit) begin
++      @(negedge ports.clk);
++      #(clock_period / 4.0);
++      if (ports.fabric_in_credit) seen.push_back(cycle);
++      waited++;
++    end
++  endtask
++
++  // The ingress_priority case. A fabric write walk starts with 48 wavelets queued while 24 more arrive with random
++  // gaps, and meets two core write walks. Each walk keeps to banks of its own and the core walks always hold data,
++  // so all three are eligible at every pick. A wavelet that arrives in cycle m counts from the pick of cycle m+2, so
++  // the level moves around 48 while the wavelets arrive and falls below 48 after them. The model replays
++  // the write picks from the walk's first pick with the cycles in which the wavelets arrived. The ingress credits
++  // show the picks at which the walk was granted, once a lone walk on the idle router has given the distance from
++  // a grant to its credit.
++  task automatic test_ingress_priority();
++    int ingress = 3;
++    int queued = INGRESS_PRIORITY_LEVEL;
++    int arriving = 24;
++    int total = queued + arriving;
++    int grant_to_credit;
++    int first_sent;
++    int next_sent;
++    int first_pick;
++    int level;
++    bit [CONTEXTS-1:0] eligible = '0;
++    int expected[$];
++    int expected_level[$];
++    int seen[$];
++
++    report("fabric: ingress_priority, a lone ingress walk gives the distance from its grant to its credit");
++    program_route(4, 1, ingress);
++    program_descriptor(19, make('h7C00, 2, 1, ENDPOINT_FABRIC, 1, 4));
++    presend(ingress, 1);
++    cycles(50);
++    fork
++      start_walk(ingress, 19);
++      credit_cycles(1, seen);
++    join
++    grant_to_credit = seen.size() > 0 ? seen[0] - (walks[walks.size() - 1].start_cycle + START_TO_GRANT) : 0;
++    report($sformatf("fabric: ingress_priority, credit %0d cycles after the grant", grant_to_credit));
++    if (grant_to_credit < 2) error($sformatf("fabric: ingress_priority, credit %0d cycles after the grant of its wavelet", grant_to_credit));
++    wait_quiet("fabric ingress_priority lone walk");
++
++    report($sformatf("fabric: ingress_priority, an ingress walk with %0d queued and %0d arriving wavelets against two core write walks",
++                     queued, arriving));
++    program_descriptor(20, make('h7000, 2, 1, ENDPOINT_FABRIC, 6, 16, total / 6, 256));
++    program_descriptor(21, make('h7080, 4, 1, ENDPOINT_WRITE, 4, 16, 40, 256));
++    program_descriptor(22, make('h70C0, 4, 1, ENDPOINT_WRITE, 4, 16, 40, 256));
++    presend(ingress, queued);
++    cycles(100);
++    if (sender_credits != QUEUE_ENTRIES - queued) error($sformatf("fabric: sender holds %0d credits with %0d wavelets queued", sender_credits, queued));
++    start_walk(0, 21);
++    start_walk(5, 22);
++    cycles(20);
++    first_sent = ingress_sent_cycles.size();
++    sender_percent = 70;
++    fork
++      start_walk(ingress, 20);
++      credit_cycles(total, seen);
++    join
++    sender_percent = 100;
++    first_pick = walks[walks.size() - 1].start_cycle + START_TO_GRANT;
++
++    // replay the write picks from the walk's first pick, counting each arrival from its pick
++    eligible[ingress] = 1;
++    eligible[0] = 1;
++    eligible[5] = 1;
++    model.write_pointer = ingress;
++    level = queued;
++    next_sent = first_sent;
++    for (int pick = first_pick; expected.size() < total && pick < first_pick + 4 * total; pick++) begin
++      while (next_sent < ingress_sent_cycles.size() && ingress_sent_cycles[next_sent] + ARRIVAL_TO_LEVEL <= pick) begin
++        level++;
++        next_sent++;
++      end
++      if (model.write_pick(eligible, ingress, level) == ingress) begin
++        expected.push_back(pick - first_pick);
++        expected_level.push_back(level);
++        level--;
++      end
++    end
++
++    // compare the picks that the credits show
++    if (seen.size() != total) begin
++      error($sformatf("fabric: ingress_priority, %0d of %0d ingress credits returned", seen.size(), total));
++    end else begin
++      int ahead = 0;
++      foreach (expected_level[i]) ahead += expected_level[i] >= INGRESS_PRIORITY_LEVEL;
++      report($sformatf("fabric: ingress_priority, %0d of %0d grants at a level of %0d or more", ahead, total, INGRESS_PRIORITY_LEVEL));
++      foreach (expected[i]) begin
++        int pick = seen[i] - grant_to_credit - first_pick;
++        if (pick != expected[i]) begin
++          string rule = expected_level[i] >= INGRESS_PRIORITY_LEVEL ? "ahead of the core writes" : "round-robin";
++          error($sformatf("fabric: ingress_priority, wavelet %0d granted at pick %0d of the walk, expected %0d at queue level %0d (%s)",
++                          i, pick, expected[i], expected_level[i], rule));
++          break;
++        end
++      end
++    end
++    wait_quiet("fabric ingress_priority");
++    verify('h7000, 16 * total / 6, 1, 2);
++    verify('h7C00, 1, 1, 2);
+   endtask
+ 
+   // Register map, responses and forwarding

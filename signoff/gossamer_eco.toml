@@ -1,0 +1,71 @@
+# Gossamer top-level sign-off, ECO revision (function)
+include = "signoff/gossamer.limits.toml"
+design = "designs/gossamer_eco.json"
+
+# SRAM and regfile macros, with the project's own behavioural models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Scan flops are swapped in and stitched by location after placement, so the chains' ports are compared in
+# functional mode only.
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
+
+# test_mode reaches the partitions so that both levels share one scan interface, and nothing reads it yet.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset bypass or test mux reads test_mode, and the port stays for the common scan interface"
+
+# commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request_toggle"]
+reason = "request toggle of a ring commit, sampled by sync_2ff in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_store.commit_acknowledge_toggle"]
+reason = "acknowledge toggle of a ring commit, sampled by sync_2ff in the ring_clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_descriptor_word*.word_value", "u_ring_node.commit_index", "u_ring_node.commit_kind", "u_ring_node.commit_control", "u_ring_node.commit_route_color", "u_ring_node.commit_route_valid", "u_ring_node.commit_route_context"]
+reason = "commit staging, held stable from the request toggle until the acknowledge returns; the clk side reads it only while its synchronised request differs from its acknowledge"
+
+# status read back over the ring, one bit at a time
+[[crossing]]
+scheme = "synchroniser"
+from = ["main_reset_hold", "u_stream_scheduler.status_illegal", "u_fabric_port.unrouted", "u_stream_scheduler.status_active"]
+reason = "status bits, each crossed on its own through sync_2ff; no bit depends on another"
+
+# ring copy of the combined reset, seen by the clk side of the handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_both_reset_hold"]
+reason = "the ring domain's combined reset stage, sampled by sync_2ff so that the clk side waits for it before it clears the commit"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset and their combination assert asynchronously at reset_sync and release through its two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive by the tester while the chains shift"
