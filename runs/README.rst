@@ -128,3 +128,11 @@ the stage, macros aside.
      - not run
      - not run
      - not recorded
+   * - :doc:`gossamer-place-4`
+     - detailed placement, with setup repair
+     - -3.5
+     - -0.018
+     - not timed
+     - not run
+     - not run
+     - not recorded
