@@ -196,8 +196,10 @@ module stream_scheduler
   endfunction
 
   // rank the contexts for the read and write pickers
+  // Synthesis keeps the write order as its own nets, so that a change to the write priority can be made on the
+  // routed netlist with a few gates on these nets rather than in every write pick.
   logic [CONTEXTS-1:0][CONTEXTS-1:0]    read_ahead;
-  logic [CONTEXTS-1:0][CONTEXTS-1:0]    write_ahead;
+  (* keep *) logic [CONTEXTS-1:0][CONTEXTS-1:0] write_ahead;
 
   assign read_ahead = order_from(read_from);
   assign write_ahead = order_from(write_from);
