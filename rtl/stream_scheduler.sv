@@ -274,12 +274,15 @@ module stream_scheduler
     logic [CONTEXTS-1:0] write_alone;
 
     for (genvar first = 0; first < CONTEXTS; first++) begin : g_write_first
+      logic [CONTEXTS-1:0] taken;
+
       always_comb begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          taken_after[first][c] = same_bank[c][first] || (|(same_bank[c] & read1_after[first]));
+          taken[c] = same_bank[first][c] || (|(same_bank[c] & read1_after[first]));
         end
       end
-      assign write_after[first] = pick(write_candidate & ~taken_after[first], write_ahead);
+      assign taken_after[first] = taken;
+      assign write_after[first] = pick(write_candidate & ~taken, write_ahead);
     end
 
     assign write_alone = pick(write_candidate, write_ahead);

@@ -79,7 +79,13 @@ for file in "${design_files[@]}"; do
 done
 
 build current "${design_files[@]}"
-build reference +define+GOSSAMER_REFERENCE_LOOP "${reference_files[@]}"
+# The first verified loop in rtl/reference has the ports of its own time, which gossamer.sv connects under
+# GOSSAMER_REFERENCE_LOOP. Any other reference is taken to have the current ports.
+reference_defines=()
+if [ "$reference" = rtl/reference ]; then
+  reference_defines=(+define+GOSSAMER_REFERENCE_LOOP)
+fi
+build reference "${reference_defines[@]}" "${reference_files[@]}"
 
 # Run each entry on both and compare
 failed=0
@@ -96,7 +102,8 @@ for entry in "${plusargs[@]}"; do
     failed=1
     continue
   fi
-  first=$(paste -d'|' "$out/current.$name.trace" "$out/reference.$name.trace" | awk -F'|' '$1 != $2 { print NR; exit }')
+  # Let paste die of SIGPIPE once awk has found the first difference
+  first=$(paste -d'|' "$out/current.$name.trace" "$out/reference.$name.trace" | awk -F'|' '$1 != $2 { print NR; exit }') || true
   if [ -n "$first" ]; then
     echo "trace_compare: FAIL $entry, first difference at trace line $first"
     echo "  current:   $(sed -n "${first}p" "$out/current.$name.trace")"

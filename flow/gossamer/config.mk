@@ -72,6 +72,8 @@ export HOLD_SLACK_MARGIN = 10
 # slow corner spread 27 ps from the 10th to the 90th percentile, against 34 ps with the stock buffer choice.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Skip the flow's metric reports, which took several minutes a stage at the top and judge nothing.
+export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pre_cts.tcl
 export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
