@@ -175,7 +175,7 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
    // grant the request that no other request comes ahead of
    function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
                                                  input logic [CONTEXTS*CONTEXTS-1:0] ahead);
-@@ -195,12 +208,23 @@
+@@ -195,14 +208,25 @@
      return from;
    endfunction
  
@@ -189,10 +189,13 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
 +  end
 +
    // rank the contexts for the read and write pickers
-+  // The ingress walk is ranked first in the write order rather than granted over each write pick, because the
-+  // order is ready long before the requests, which come through the read picks.
+   // Synthesis keeps the write order as its own nets, so that a change to the write priority can be made on the
+-  // routed netlist with a few gates on these nets rather than in every write pick.
++  // routed netlist with a few gates on these nets rather than in every write pick. The ingress walk is ranked
++  // first in the write order rather than granted over each write pick, because the order is ready long before
++  // the requests, which come through the read picks.
    logic [CONTEXTS-1:0][CONTEXTS-1:0]    read_ahead;
-   logic [CONTEXTS-1:0][CONTEXTS-1:0]    write_ahead;
+   (* keep *) logic [CONTEXTS-1:0][CONTEXTS-1:0] write_ahead;
  
    assign read_ahead = order_from(read_from);
 -  assign write_ahead = order_from(write_from);

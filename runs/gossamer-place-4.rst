@@ -39,7 +39,7 @@ of all twelve bench runs equal to the first verified loop (``make trace``).
      - -68.0
      - -2.40
      - ``write_from``
-   * - 1c888cd
+   * - f0fa895
      - setup repair after placement resizing (``flow/scripts/place_repair.tcl``)
      - -3.5
      - -0.018

@@ -11,7 +11,7 @@ queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at
 ![gossamer placed](runs/images/gossamer-place-4.png)
 
 *The top after placement: the router's own logic in the north band, the four partitions in a 2 x 2 array below it
-(run record `runs/gossamer-place-4.rst`, commit 1c888cd).*
+(run record `runs/gossamer-place-4.rst`, commit f0fa895).*
 
 ## Targets and results
 
@@ -27,15 +27,15 @@ miss.
 | mutants caught | 85% of 30, 70% of 20 in control | top 90.0% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit 5343939; partition in `runs/bank_group-signoff-2.rst` |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 5343939 |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 5343939 |
-| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit 1c888cd |
+| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
-| top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,259 with the kept select modules | synthesis of commit 1c888cd |
+| top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,259 with the kept select modules | synthesis of commit f0fa895 |
 | SLVT share | at most 35% per level | partition 0.3% (routed) | `runs/bank_group-run-4.rst`, `make check-slvt` |
-| scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit 1c888cd |
+| scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst` |
-| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit 1c888cd |
+| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
 | top static IR drop | at most 2% | not run | |
 | clock frequency, routed top | 1.111 ns at SS | not routed | |
 
