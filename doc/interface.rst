@@ -678,6 +678,9 @@ and registers the slot at the outputs at the end of cycle 3. A full 128-bit writ
 cycle 2. An element write reads the row in cycle 2, merges the element from its lane into its offset in cycle 3 and
 writes the row in cycle 4.
 
+The partition takes the request fields only with their valid bit. The top loads its request registers in every
+cycle and drives the fields to zero in cycles without a request of that slot.
+
 The partition relies on the top's scoreboard. A request to a bank comes at least 2 cycles after a read or full write
 of that bank and at least 3 cycles after an element write, and no two requests of one cycle name the same bank. A
 read slot's valid bit at the outputs is the request's valid bit at the inputs delayed by three cycles.

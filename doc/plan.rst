@@ -252,6 +252,11 @@ contexts, the write operand buffers, the return buffers, the pipeline stages and
 enable includes the synchronous reset, so that gated registers reset, and its test enable is ``scan_en``, so that
 every register shifts. Synthesis inserts no clock gates of its own.
 
+Registers whose enable is a grant of the scheduler loop are not gated: each context's walk registers and the three
+request slots. A gate's clock arrives at the root of its branch, 150 to 300 ps before the registers that launch the
+grant, and the grant settles only late in the cycle (run record ``gossamer-place-4``). The walk registers select
+their next state by the grant in a kept ``late_select``, and the request slots load in every cycle.
+
 Floorplan
 ---------
 
