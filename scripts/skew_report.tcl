@@ -77,6 +77,9 @@ set arrivals [dict create]
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[on_macro $pin]} continue
+
+    # Leave out the late change's spare flops, whose clock pins are tied low until the change connects them
+    if {[string match spare_* [get_full_name $pin]]} continue
     set clocks [get_property $pin clocks]
     set value [arrival $pin]
     if {[llength $clocks] == 0 || $value eq ""} {
