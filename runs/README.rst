@@ -136,3 +136,11 @@ the stage, macros aside.
      - not run
      - not run
      - not recorded
+   * - :doc:`gossamer-cts-2`
+     - clock tree with repair
+     - +0.35
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - not recorded
