@@ -195,6 +195,9 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Leave out the late change's spare flops, which join a chain only when the change uses them
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SI] ne "NULL"} {
         incr scan_flops
     } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
