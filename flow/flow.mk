@@ -8,9 +8,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 FLOW_SCRIPTS = flow/scripts
 
-# ORFS for one level, from the project's root
+# ORFS for one level, from the project's root, in the base variant unless a third argument names another
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=base WORK_HOME=build/flow/$(1) \
+  DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=$(if $(3),$(3),base) WORK_HOME=build/flow/$(1) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 stage = flow/stage.sh
 
@@ -36,8 +36,9 @@ gossamer_floorplan_inputs = $(call settings,gossamer,floorplan) $(FLOW_SCRIPTS)/
 gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/gossamer_scan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/place_repair.tcl
 gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
-.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final \
-  bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final
+.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair \
+  bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final \
+  gossamer-eco
 
 # bank group partition
 bank_group-synth:
@@ -85,10 +86,31 @@ gossamer-cts: gossamer-place
 	$(stage) gossamer cts place $(gossamer_cts_inputs) -- $(call orfs,gossamer) do-cts
 
 gossamer-route: gossamer-cts
-	$(stage) gossamer route cts -- $(call orfs,gossamer) do-route
+	$(stage) gossamer route cts $(call settings,gossamer,routing) -- $(call orfs,gossamer) do-route
 
 gossamer-final: gossamer-route
 	$(stage) gossamer final route -- $(call orfs,gossamer) do-finish do-gds
+
+# Repair the routed top's timing on its extracted wires, from the router's result, into 5_4_repair.odb. The stage
+# is not yet part of the chain to the final database.
+gossamer-repair: gossamer-route
+	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl -- \
+	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+
+# ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
+# ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
+gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \
+  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl
+
+gossamer-eco: gossamer-final eco-rtl
+	$(stage) gossamer eco final $(gossamer_eco_inputs) -- $(MAKE) --no-print-directory -f flow/flow.mk gossamer-eco-steps
+
+.PHONY: gossamer-eco-steps
+gossamer-eco-steps:
+	$(call orfs,gossamer,$(FLOW_SYNTH_DONT_USE),eco-synth) VERILOG_FILES='$(abspath $(addprefix build/eco/rtl/,$(gossamer_sources)))' \
+	  do-yosys-canonicalize do-yosys
+	$(call orfs,gossamer,,eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_late_change.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,gossamer,,eco) do-6_report do-gds
 
 # floorplan and scan check of each level, on its floorplan and placed databases
 level_results = build/flow/$(1)/results/asap7/$(1)/base

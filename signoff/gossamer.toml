@@ -1,6 +1,8 @@
 # Gossamer top-level sign-off
 include = "signoff/gossamer.limits.toml"
 design = "design.json"
+# The top holds 48,000 cells and four copies of the partition, so every tool gets four times its time-out.
+patience = 4
 
 [vars]
 results = "build/flow/gossamer/results/asap7/gossamer/base"

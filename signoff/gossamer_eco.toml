@@ -1,6 +1,48 @@
-# Gossamer top-level sign-off, ECO revision (function)
+# Gossamer top-level sign-off, ECO revision
 include = "signoff/gossamer.limits.toml"
 design = "designs/gossamer_eco.json"
+# The top holds 48,000 cells and four copies of the partition, so every tool gets four times its time-out.
+patience = 4
+
+[vars]
+results = "build/flow/gossamer/results/asap7/gossamer/eco"
+synthesis = "build/flow/gossamer/results/asap7/gossamer/eco-synth"
+start = "build/flow/gossamer/results/asap7/gossamer/base"
+partition = "build/flow/bank_group/results/asap7/bank_group/base"
+
+# The late change is made on the routed base database, so the ECO sources' own synthesis is the netlist that
+# equivalence compares with.
+[files]
+synth = "$synthesis/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gossamer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gossamer_shift.sdc"]
+
+# clocks, resets and scan ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports at 40% of the period, as in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.444]
 
 # SRAM and regfile macros, with the project's own behavioural models
 [[macro]]
@@ -14,6 +56,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# hardened partition, placed four times
+[[macro]]
+name = "bank_group"
+lef = "$partition/bank_group.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/bank_group_slow.lib", typical = "$partition/bank_group_typical.lib", fast = "$partition/bank_group_fast.lib" }
 
 # Scan flops are swapped in and stitched by location after placement, so the chains' ports are compared in
 # functional mode only.
@@ -69,3 +118,16 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "both resets are held inactive by the tester while the chains shift"
+
+# The change adds its gates and the flag flop around the cells of the routed base top, which stay in place.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_fabric_port.ingress_priority$_SDFF_PN0_"]
+reason = "u_fabric_port.ingress_priority$_SDFF_PN0_ is the flag flop of the change, which joins a leaf of the clk tree as a new sink"
+
+# at most 300 top cells added or moved
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300

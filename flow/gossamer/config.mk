@@ -77,3 +77,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pre_cts.tcl
 export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+
+# routing
+# Skip the repair after global routing. Its parasitics read the top 131 to 143 ps short on 1,708 endpoints, on
+# routes that 24 congestion iterations had detoured, where the clock tree stage had met setup, and the repair
+# worked through them at about 4 s an iteration. The routed database is timed on its extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1

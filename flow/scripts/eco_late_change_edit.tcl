@@ -1,0 +1,531 @@
+# Late change netlist edit
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set eco_added {}
+set eco_used {}
+set eco_touched [dict create]
+
+# Look up objects by name, and fail on a missing one
+proc inst_named {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco_late_change: no instance $name" }
+    return $inst
+}
+
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco_late_change: no net $name" }
+    return $net
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "eco_late_change: [$inst getName]/$pin is unconnected" }
+    return $net
+}
+
+# Create a net, and note each net whose pins change
+proc new_net {name} {
+    global block eco_touched
+    if {[$block findNet $name] ne "NULL"} { error "eco_late_change: net $name exists already" }
+    set net [odb::dbNet_create $block $name]
+    dict set eco_touched $name $net
+    return $net
+}
+
+proc touch {net} {
+    global eco_touched
+    dict set eco_touched [$net getName] $net
+}
+
+# Collect the free spares by master
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output ne "" && [$output getNet] eq "NULL"} {
+        dict lappend spares [[$inst getMaster] getName] $inst
+    }
+}
+puts "eco_late_change: [llength [concat {*}[dict values $spares]]] free spare cells"
+
+# Take the nearest free spare of the master within reach of the anchor, or add a cell there. Spares up to 40 um
+# away were slower than new cells beside the loads (TNS -27 ns against -14 ns on the tree's database), so the
+# reach is 25 um.
+set spare_reach [expr {25 * $units}]
+proc gate {master name anchor connections} {
+    global block db spares spare_reach eco_added eco_used
+    lassign $anchor x y
+    set inst ""
+    if {[dict exists $spares $master]} {
+        set best_distance $spare_reach
+        foreach spare [dict get $spares $master] {
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance <= $best_distance} {
+                set best_distance $distance
+                set inst $spare
+            }
+        }
+    }
+    if {$inst ne ""} {
+        dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $inst]
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                touch [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+        lappend eco_used $inst
+    } else {
+        set cell [$db findMaster $master]
+        if {$cell eq "NULL"} { error "eco_late_change: no master $master" }
+        if {[$block findInst $name] ne "NULL"} { error "eco_late_change: instance $name exists already" }
+        set inst [odb::dbInst_create $block $cell $name]
+        lappend eco_added $inst
+    }
+    dict for {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco_late_change: $master has no pin $pin" }
+        $iterm connect $net
+        touch $net
+    }
+    return $inst
+}
+
+# Give the centre of the cells on a list of nets
+proc anchor_of {nets} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "NONE"} continue
+            lassign [$inst getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+            incr count
+        }
+    }
+    if {$count == 0} { error "eco_late_change: no placed cell on [llength $nets] anchor nets" }
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+# Find the level inputs at the pop select
+set popped_count {}
+set settled_count {}
+for {set bit 0} {$bit < 7} {incr bit} {
+    lappend popped_count [net_named "u_fabric_port.pop_option\\\[[expr {259 + $bit}]\\\]"]
+    lappend settled_count [net_named "u_fabric_port.count_settled\\\[$bit\\\]"]
+}
+set pop [net_named {u_stream_scheduler.loop_next\[116\]}]
+
+# Take the queue's reset enable from the gate in front of the count's top bit
+set count_top [inst_named {u_fabric_port.ingress_count\[6\]$_SDFF_PN0_}]
+set reset_gate ""
+foreach iterm [[pin_net $count_top D] getITerms] {
+    if {[$iterm isOutputSignal]} { set reset_gate [$iterm getInst] }
+}
+if {$reset_gate eq "" || ![string match AND2* [[$reset_gate getMaster] getName]]} {
+    error "eco_late_change: the D input of [$count_top getName] is not driven by an AND2"
+}
+set selected_top [net_named {u_fabric_port.pop_selected\[132\]}]
+set reset_enable ""
+foreach pin {A B} {
+    set net [pin_net $reset_gate $pin]
+    if {$net ne $selected_top} { set reset_enable $net }
+}
+if {$reset_enable eq ""} { error "eco_late_change: no reset enable at [$reset_gate getName]" }
+puts "eco_late_change: queue reset enable [$reset_enable getName] from [$reset_gate getName]"
+
+# Compare each count option with the priority level of 48
+set level_anchor [anchor_of [concat $popped_count $settled_count]]
+lassign $settled_count s0 s1 s2 s3 s4 s5 s6
+lassign $popped_count p0 p1 p2 p3 p4 p5 p6
+set level_settled [new_net u_fabric_port.level_settled]
+gate AO21x1_ASAP7_75t_R eco_level_settled $level_anchor [dict create A1 $s5 A2 $s4 B $s6 Y $level_settled]
+set level_popped_any [new_net u_fabric_port.level_popped_any]
+gate AO21x1_ASAP7_75t_R eco_level_popped_any $level_anchor [dict create A1 $p5 A2 $p4 B $p6 Y $level_popped_any]
+
+# The popped option holds the count less one, which wraps to all ones for an empty queue. The level on it
+# excludes all ones, so that it equals count > 48 before the subtraction.
+set popped_low_ones [new_net u_fabric_port.popped_low_ones]
+gate AND4x1_ASAP7_75t_R eco_popped_low_ones $level_anchor [dict create A $p0 B $p1 C $p2 D $p3 Y $popped_low_ones]
+set popped_high_ones [new_net u_fabric_port.popped_high_ones]
+gate AND3x1_ASAP7_75t_R eco_popped_high_ones $level_anchor [dict create A $p4 B $p5 C $p6 Y $popped_high_ones]
+set popped_unwrapped [new_net u_fabric_port.popped_unwrapped]
+gate NAND2x1_ASAP7_75t_R eco_popped_unwrapped $level_anchor [dict create A $popped_low_ones B $popped_high_ones Y $popped_unwrapped]
+set level_popped [new_net u_fabric_port.level_popped]
+gate AND2x2_ASAP7_75t_R eco_level_popped $level_anchor [dict create A $level_popped_any B $popped_unwrapped Y $level_popped]
+
+# Find the ingress head registers
+set head_flops [list [inst_named {u_fabric_port.slot_valid\[0\]$_SDFF_PN0_}] [inst_named {u_fabric_port.slot_routed\[0\]$_DFF_P_}]]
+for {set bit 0} {$bit < 3} {incr bit} {
+    lappend head_flops [inst_named "u_fabric_port.ingress_head_context\\\[$bit\\\]\$_DFF_P_"]
+}
+set head_nets {}
+foreach inst $head_flops { lappend head_nets [pin_net $inst QN] }
+lassign $head_nets valid_n routed_n
+set context_n [lrange $head_nets 2 end]
+set x 0
+set y 0
+foreach inst $head_flops {
+    lassign [$inst getLocation] fx fy
+    incr x $fx
+    incr y $fy
+}
+set head_anchor [list [expr {$x / [llength $head_flops]}] [expr {$y / [llength $head_flops]}]]
+
+# Take a spare scan flop for the flag if one stands within reach of the head registers, which read it, or
+# add one beside them. The flop gets the name that the ECO revision's synthesis gives the register.
+set flop_name {u_fabric_port.ingress_priority$_SDFF_PN0_}
+if {[$block findInst $flop_name] ne "NULL"} { error "eco_late_change: instance $flop_name exists already" }
+set flop ""
+set best_distance $spare_reach
+set spare_flops [expr {[dict exists $spares SDFHx1_ASAP7_75t_R] ? [dict get $spares SDFHx1_ASAP7_75t_R] : {}}]
+foreach spare $spare_flops {
+    lassign [$spare getLocation] x y
+    set distance [expr {abs($x - [lindex $head_anchor 0]) + abs($y - [lindex $head_anchor 1])}]
+    if {$distance <= $best_distance} {
+        set best_distance $distance
+        set flop $spare
+    }
+}
+if {$flop ne ""} {
+    puts "eco_late_change: [$flop getName] becomes $flop_name"
+    foreach iterm [$flop getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    $flop rename $flop_name
+    lappend eco_used $flop
+} else {
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $flop_name]
+    $flop setLocation {*}$head_anchor
+    $flop setPlacementStatus PLACED
+    lappend eco_added $flop
+    puts "eco_late_change: no spare scan flop within reach of the head registers, $flop_name added"
+}
+set priority_n [new_net u_fabric_port.ingress_priority_n]
+[$flop findITerm QN] connect $priority_n
+
+# Select by the pop and clear on the queue's reset beside the flop, since the pop comes late
+set flop_anchor [$flop getLocation]
+set pop_n [new_net u_fabric_port.pop_n]
+gate INVx1_ASAP7_75t_R eco_pop_n $flop_anchor [dict create A $pop Y $pop_n]
+set level_next [new_net u_fabric_port.level_next]
+gate AO22x1_ASAP7_75t_R eco_level_next $flop_anchor [dict create A1 $pop A2 $level_popped B1 $pop_n B2 $level_settled Y $level_next]
+set priority_next [new_net u_fabric_port.ingress_priority_next]
+gate AND2x2_ASAP7_75t_R eco_priority_next $flop_anchor [dict create A $reset_enable B $level_next Y $priority_next]
+[$flop findITerm D] connect $priority_next
+
+# Find the scan input or scan output that a net reaches, through port and hold buffers
+proc scan_successor {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set following {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm] }
+                set output [$inst findITerm Y]
+                if {[regexp {^(BUF|HB)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend following [$output getNet]
+                }
+            }
+        }
+        set nets $following
+    }
+    return {}
+}
+
+# Walk the clk chains from their scan inputs
+set clk_chains 14
+set chain_of [dict create]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { error "eco_late_change: no net on scan_in\[$chain\]" }
+    set net [$scan_in getNet]
+    set length 0
+    while {[lindex [set step [scan_successor $net]] 0] eq "flop"} {
+        set member [[lindex $step 1] getInst]
+        dict set chain_of [$member getName] $chain
+        set net [pin_net $member QN]
+        incr length
+    }
+    if {[lindex $step 0] ne "port"} { error "eco_late_change: chain $chain reaches no scan output" }
+    puts "eco_late_change: chain $chain holds $length flops up to [[lindex $step 1] getName]"
+}
+
+# Find the chain flops on each leaf of the clk tree, leaving out a synchroniser's first stages
+set leaf_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_clk(_regs)?$} [$inst getName]]} continue
+    foreach iterm [[pin_net $inst Y] getITerms] {
+        set sink [$iterm getInst]
+        if {![dict exists $chain_of [$sink getName]] || [regexp {\.meta(\$_\w+_)?$} [$sink getName]]} continue
+        dict lappend leaf_flops [$inst getName] $sink
+    }
+}
+if {[dict size $leaf_flops] == 0} { error "eco_late_change: no leaf of the clk tree drives a chain flop" }
+
+# Hang the flag on the nearest such leaf
+lassign [$flop getLocation] flop_x flop_y
+set leaf ""
+set best_distance 1e18
+foreach name [dict keys $leaf_flops] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set leaf $inst
+    }
+}
+set leaf_net [pin_net $leaf Y]
+[$flop findITerm CLK] connect $leaf_net
+touch $leaf_net
+puts "eco_late_change: $flop_name clocked by [$leaf getName], [expr {$best_distance / double($units)}] um away"
+
+# Insert the flag into the chain after the nearest flop on the same leaf
+set previous ""
+set best_distance 1e18
+foreach inst [dict get $leaf_flops [$leaf getName]] {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set previous $inst
+    }
+}
+lassign [scan_successor [pin_net $previous QN]] kind successor
+if {$kind eq ""} { error "eco_late_change: [$previous getName] reaches no scan input" }
+set shift_net [$successor getNet]
+$successor disconnect
+$successor connect $priority_n
+set next_name [expr {$kind eq "flop" ? [[$successor getInst] getName] : [$successor getName]}]
+[$flop findITerm SI] connect $shift_net
+[$flop findITerm SE] connect [pin_net $previous SE]
+touch $shift_net
+touch [pin_net $previous SE]
+touch [pin_net $previous QN]
+puts "eco_late_change: chain [dict get $chain_of [$previous getName]], [$previous getName] -> $flop_name -> $next_name"
+
+set contexts 6
+
+# Read the base synthesis, since the floorplan removed its buffers and some write_ahead names with them
+set netlist_file [file join $::env(RESULTS_DIR) .. base 1_2_yosys.v]
+if {![file exists $netlist_file]} { error "eco_late_change: no base netlist $netlist_file" }
+set channel [open $netlist_file]
+set netlist [read $channel]
+close $channel
+
+proc literal {text} {
+    regsub -all {[][\\.$^*+?(){}|]} $text {\\&}
+}
+
+# Find the database net of a synthesized net, through buffers that the floorplan removed
+proc database_net {verilog_name} {
+    global block netlist
+    if {[string index $verilog_name 0] eq "\\"} {
+        set name [string map {[ \\[ ] \\]} [string trim [string range $verilog_name 1 end]]]
+    } else {
+        set name $verilog_name
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { return $net }
+    set pattern {\n\s*BUF\w*\s+\S+\s*\(\s*\.A\((\\\S+ |[^\s)]+)\),\s*\.Y\(}
+    append pattern [literal $verilog_name] {\)}
+    if {[regexp $pattern $netlist -> input]} {
+        return [database_net $input]
+    }
+    return ""
+}
+
+# Find the net of one order bit, or none where synthesis left it unread
+proc order_net {k} {
+    global netlist
+    set verilog_name "\\u_stream_scheduler.write_ahead\[$k\] "
+    set net [database_net $verilog_name]
+    if {$net ne ""} { return $net }
+    set uses [regexp -all [literal $verilog_name] $netlist]
+    set declarations [regexp -all "wire [literal $verilog_name]" $netlist]
+    if {$uses - $declarations > 1} {
+        error "eco_late_change: write_ahead\[$k\] has readers in synthesis and no net in the database"
+    }
+    return ""
+}
+
+# Give the driver of a net, or an empty string
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Give the net that an inverter turns into this one, behind any repair buffers
+proc inverted_from {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} { return "" }
+    set net [pin_net $driver A]
+    while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set net [pin_net $driver A]
+    }
+    return $net
+}
+
+# Pair each order bit with its mirror, which is its inverse
+set order_pairs {}
+set order_nets {}
+for {set i 0} {$i < $contexts} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $contexts} {incr j} {
+        set upper [order_net [expr {$i * $contexts + $j}]]
+        set lower [order_net [expr {$j * $contexts + $i}]]
+        if {$upper eq "" && $lower eq ""} { error "eco_late_change: no order net for contexts $i and $j" }
+        lappend order_pairs [list $i $j $upper $lower]
+        lappend order_nets {*}[concat $upper $lower]
+    }
+}
+set first_anchor [anchor_of $order_nets]
+
+# Qualify the ingress head with the flag beside the head registers, whose outputs reach far
+set head_ready [new_net u_stream_scheduler.ingress_head_ready]
+gate NOR3x2_ASAP7_75t_R eco_head_ready $head_anchor [dict create A $priority_n B $valid_n C $routed_n Y $head_ready]
+set context {}
+for {set bit 0} {$bit < 3} {incr bit} {
+    set net [new_net "u_stream_scheduler.ingress_head_context\\\[$bit\\\]"]
+    gate INVx2_ASAP7_75t_R eco_head_context_$bit $head_anchor [dict create A [lindex $context_n $bit] Y $net]
+    lappend context $net
+}
+
+# Mark the fabric context that the ingress head belongs to, decoding at the head and combining at the order
+set first {}
+set first_n {}
+for {set c 0} {$c < $contexts} {incr c} {
+    set literal {}
+    for {set bit 0} {$bit < 3} {incr bit} {
+        lappend literal [lindex [expr {($c >> $bit) & 1 ? $context : $context_n}] $bit]
+    }
+    set head_match [new_net "u_stream_scheduler.ingress_head_match\\\[$c\\\]"]
+    gate AND4x2_ASAP7_75t_R eco_head_match_$c $head_anchor \
+        [dict create A $head_ready B [lindex $literal 0] C [lindex $literal 1] D [lindex $literal 2] Y $head_match]
+    set endpoint_n0 [pin_net [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[0\\\]\$_DFF_P_"] QN]
+    set endpoint_n1 [pin_net [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[1\\\]\$_DFF_P_"] QN]
+    set fabric [new_net "u_stream_scheduler.context_fabric\\\[$c\\\]"]
+    gate NOR2x1_ASAP7_75t_R eco_context_fabric_$c $first_anchor [dict create A $endpoint_n0 B $endpoint_n1 Y $fabric]
+    set net_n [new_net "u_stream_scheduler.ingress_first_n\\\[$c\\\]"]
+    gate NAND2x1_ASAP7_75t_R eco_ingress_first_n_$c $first_anchor [dict create A $head_match B $fabric Y $net_n]
+    set net [new_net "u_stream_scheduler.ingress_first\\\[$c\\\]"]
+    gate AND2x2_ASAP7_75t_R eco_ingress_first_$c $first_anchor [dict create A $head_match B $fabric Y $net]
+    lappend first $net
+    lappend first_n $net_n
+}
+
+# Rank the marked context first: the old order keeps its driver under a new name, and its loads move to the
+# ranked net, which takes the name write_ahead as in the ECO revision's netlist
+proc rank {net i j} {
+    global block contexts first first_n
+    set k [expr {$i * $contexts + $j}]
+    set name "u_stream_scheduler.write_ahead\\\[$k\\\]"
+    set order_name "u_stream_scheduler.write_order\\\[$k\\\]"
+    if {[$block findNet $order_name] ne "NULL"} { error "eco_late_change: net $order_name exists already" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 0} { error "eco_late_change: order net [$net getName] has no loads" }
+    $net rename $order_name
+    set ranked [new_net $name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $ranked
+    }
+    gate AO21x1_ASAP7_75t_R eco_write_ahead_$k [anchor_of [list $net]] \
+        [dict create A1 $net A2 [lindex $first_n $i] B [lindex $first $j] Y $ranked]
+}
+
+# A mirror that is the inverter of its order net follows the ranking, because at most one context is marked.
+foreach pair $order_pairs {
+    lassign $pair i j upper lower
+    set k [expr {$i * $contexts + $j}]
+    set m [expr {$j * $contexts + $i}]
+    if {$lower eq ""} {
+        rank $upper $i $j
+        puts "eco_late_change: write_ahead\[$k\] ranked, write_ahead\[$m\] is unread"
+    } elseif {$upper eq ""} {
+        rank $lower $j $i
+        puts "eco_late_change: write_ahead\[$m\] ranked, write_ahead\[$k\] is unread"
+    } elseif {[inverted_from $lower] eq $upper} {
+        rank $upper $i $j
+        puts "eco_late_change: write_ahead\[$k\] ranked, write_ahead\[$m\] follows by its inverter"
+    } elseif {[inverted_from $upper] eq $lower} {
+        rank $lower $j $i
+        puts "eco_late_change: write_ahead\[$m\] ranked, write_ahead\[$k\] follows by its inverter"
+    } else {
+        rank $upper $i $j
+        rank $lower $j $i
+        puts "eco_late_change: write_ahead\[$k\] and write_ahead\[$m\] ranked"
+    }
+}
+puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used"
+
+# Place each added gate at the centre of the cells that it connects, twice so that chained gates settle
+foreach pass {1 2} {
+    foreach inst $eco_added {
+        if {$inst eq $flop} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
+        }
+        lassign [anchor_of $nets] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+
+# Legalize the added cells alone: every other placed cell is locked for the step
+set locked {}
+set added [dict create]
+foreach inst $eco_added { dict set added [$inst getName] 1 }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Report the cells of the change
+foreach inst $eco_added {
+    lassign [$inst getLocation] x y
+    puts [format "eco_late_change: added %-28s %-22s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+foreach inst $eco_used {
+    lassign [$inst getLocation] x y
+    puts [format "eco_late_change: used  %-28s %-22s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used, [dict size $eco_touched] nets touched"
