@@ -81,5 +81,5 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # routing
 # Skip the repair after global routing. Its parasitics read the top 131 to 143 ps short on 1,708 endpoints, on
 # routes that 24 congestion iterations had detoured, where the clock tree stage had met setup, and the repair
-# worked through them at about 4 s an iteration. The routed database is timed on its extracted wires instead.
+# worked through them at about 4 s an iteration. The routed database is repaired instead, as its own stage.
 export SKIP_INCREMENTAL_REPAIR = 1
