@@ -88,9 +88,12 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place` | flow stages per level (`flow/flow.mk`) |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; `gossamer-repair` is a trial timing repair on the routed top, outside that chain; `gossamer-eco` makes the ECO revision from the routed top |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
+| `make eco-rtl`, `make eco-bench` | the ECO revision's sources (`eco/late_change.patch` applied to a copy in `build/eco`), its bench and its trace comparison |
+| `make feed-points` | the partition's IR feed points from the top's floorplan (`signoff/bank_group_feed.toml`) |
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface (`interface.rst`), the review table
 (`design_review.rst`), the integration notes (`integration.rst`), the protocol models (`models.rst`) and the
