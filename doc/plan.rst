@@ -331,21 +331,33 @@ central channel, and their wires reach the ring node through that channel.
      - 2 x 97.470 um + 12 um channel
    * - die width, 314.496 um
      - array + 5 um margin on the west and east edges for the pins and the grid edge, rounded to sites
-   * - die height, 267.3 um
+   * - die height, 287.28 um
      - 5 um south margin + array + north band, rounded to rows
-   * - north band, 55.4 um
-     - the descriptor store (46.8 um high, 1 um from the north edge) and the top's own cells
+   * - north band, 75.34 um
+     - the descriptor store (46.8 um high, 1 um from the north edge) and the top's own cells at about a third of
+       the band's free area; with a 55 um band the placer inflated the band's cells by 36% for routability and left
+       4.5% of the routing tiles overflowed
+   * - die area, 90,348 um²
+     - 314.496 x 287.28 um
 
 The descriptor store lies east of the middle of the band with its pins facing the contexts, and the two queues lie
 at the west end, 12 um apart and mirrored so that their pins face east. The core ports, ``clk`` and ``rst_n`` are on
 the north edge over its middle 220 um and the fabric ports on the west edge along the band. The ring ports,
 ``ring_clk``, ``ring_rst_n`` and the scan ports lie on the south edge within the 12 um of the central channel. The
-band holds 17,400 um², of which the three macros take 2,024 um². At 8 contexts the top's own logic took 4,793 um²,
-under a third of what the macros leave, and 6 contexts take less, so the band has room for the request registers and
-the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row and
+band holds 23,694 um², of which the three macros take 2,024 um². After the clock tree the top's own cells take
+6,893 um² (47,729 cells with the hold buffers, run record ``gossamer-cts-2``), about a third of what the macros
+leave, so the band has room for the request registers and the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row and
 drop to the port groups at the partitions' north edges. Each south partition needs 188 shared request wires, 6 valid
 bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7 tracks over the two north
-partitions (0.064 um pitch over 292.5 um). The outline joins the limits at RTL freeze.
+partitions (0.064 um pitch over 292.5 um).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL and the testbench are frozen at commit d85ccd1. The partition was signed off and the top was built
+through its clock tree and routing on that RTL, and later changes to the function come only as the ECO revision's
+patch in ``eco/``. The die outline that follows from the partitions at 52% and the top's band is
+314.496 x 287.28 um, 90,348 um², and joins the limits as the top's ``die_area_um2`` goal.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,7 +51,8 @@ patch (`make eco-bench`).
 Open:
 
 - The top's clock tree, routing, GDS and full `signoff` run; flat timing and skew across the hierarchy.
-- RTL freeze has not been declared.
+- RTL freeze is declared at commit d85ccd1 (the plan, section RTL freeze), with the die outline of 314.496 x
+  287.28 um (90,348 um²); the outline is not yet a goal in the limits.
 - The ECO on the routed top, its sign-off configuration with a `[frozen]` table, and the ECO revision's views.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
