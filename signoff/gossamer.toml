@@ -68,17 +68,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
 
-# test_mode reaches the partitions so that both levels share one scan interface, and nothing reads it yet.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "no reset bypass or test mux reads test_mode, and the port stays for the common scan interface"
-
 # commit handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.commit_request_toggle"]
-reason = "request toggle of a ring commit, sampled by sync_2ff in the clk domain"
+gated_by = ["ring_both_reset_wait"]
+reason = "request toggle of a ring commit, sampled by sync_2ff in the clk domain; its stages are cleared in the clk domain while the clk side waits for the ring copy of the combined reset"
 
 [[crossing]]
 scheme = "synchroniser"
