@@ -102,6 +102,10 @@ and the ECO revision, which adds the ingress priority of the late change (the wr
 while the ingress queue is nearly full, as specified in :doc:`interface`). The ECO revision changes only the top. The partitions and their
 abstracts are the same in both.
 
+``make views`` copies each level's views from its flow results into ``build/views/gossamer`` and
+``build/views/bank_group``, with a ``MANIFEST`` of checksums and the commit. It copies only what the flow left, and
+names each missing file.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -109,25 +113,28 @@ abstracts are the same in both.
    * - view
      - contents
    * - GDS
-     - layout of ``gossamer`` with the partitions merged, and of ``bank_group``
+     - ``gossamer.gds`` with the partitions merged, and ``bank_group.gds``
    * - LEF
-     - abstract of ``gossamer``, and of ``bank_group`` as used inside the top
+     - ``bank_group.lef``, the abstract used inside the top; the top has no abstract of its own yet
    * - Liberty
-     - timing model of each level at the slow and fast corners
+     - ``bank_group_slow.lib``, ``bank_group_typical.lib`` and ``bank_group_fast.lib``, each written in a session of
+       its own from an SDC without port drivers; the top has no timing model yet
    * - netlist
-     - Verilog netlist of each level after routing
+     - ``gossamer.v`` and ``bank_group.v``, the Verilog netlists after routing
    * - SPEF
-     - extracted parasitics of each level at each corner
+     - ``gossamer.spef`` and ``bank_group.spef``, the flow's extraction (the kit has one set of RC rules)
    * - SDC
-     - the constraints of each mode, as below
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of each mode, as below
    * - pin order
-     - the pins of each edge in order, as placed by the floorplan scripts
+     - ``bank_group.pins``: the partition's pins of each edge in order, from its final database
+       (``scripts/pin_order.tcl``); the signed-off partition's copy is committed as ``handoff/bank_group.pins``
    * - trace comparison
-     - the port traces of the restructured scheduler loop against the first verified loop, for every bench run
+     - ``make trace``: the port traces of the restructured scheduler loop against the first verified loop, for
+       every bench run
 
-.. admonition:: Open item
-
-   The output path of each view and of the pin order file is listed here once the Makefile targets exist.
+The constraint files source the port-budget procedures of the sign-off installation (``at_mean_arrival`` from
+``/opt/signoff/sdc.tcl``), so a tool outside this machine needs those procedures or a written-out SDC. The views of the
+top exist only once its final database does.
 
 Constraints by mode
 -------------------
