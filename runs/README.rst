@@ -144,3 +144,11 @@ the stage, macros aside.
      - not run
      - not run
      - not recorded
+   * - :doc:`gossamer-route-1`
+     - detailed route, not finished
+     - -131 (global route estimate)
+     - not timed
+     - not timed
+     - 0 (after 24 iterations)
+     - 26,653 after the first pass
+     - not recorded

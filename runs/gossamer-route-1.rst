@@ -1,0 +1,55 @@
+gossamer first routing
+======================
+
+The clock-tree database of ``gossamer-cts-2`` (commit d85ccd1 RTL) was routed with ``make gossamer-route
+FLOW_CORES=8``. Its layout before routing:
+
+.. image:: images/gossamer-cts-2.png
+   :width: 600
+
+Global routing
+--------------
+
+The first global route left 562 overflowed tiles after five congestion iterations, all horizontal, at the mouths
+of the channels between the partitions (x 125 to 200 um, y 60 to 140 um). The nets were the return buses of the
+south partitions (``ret_read0_data``, ``ret_read1_data``), which leave their port groups at the horizontal channel
+and climb to the band. The channel also holds 678 buffers that repair inserted at placement on those long nets, and
+312 other cells. The router cleared the overflow itself after 24 iterations, in 22 minutes:
+
+.. code-block:: text
+
+   congestion-5.rpt    562 tiles      congestion-10.rpt   334
+   congestion-15.rpt    85            congestion-20.rpt     9
+   M6   1113431   188724   16.95%   0 / 0 / 0
+   M7   1665040   196469   11.80%   0 / 0 / 0
+   Total 6308366 1348380   21.37%   0 / 0 / 0
+
+The flow's repair after global routing then read the design 131 to 143 ps short on 1,708 endpoints, against
++0.35 ps on the clock-tree database with placement parasitics, and worked through them at about 4 s an iteration.
+It was stopped, and the route now skips it (``SKIP_INCREMENTAL_REPAIR``); the routed database is to be timed on
+its extracted wires, and a trial repair stage on it exists (``make gossamer-repair``) but has not run.
+
+Detailed routing
+----------------
+
+The first pass left 26,653 markers after 29.5 minutes on 8 threads, most of them end-of-line keep-outs and shorts
+on M2 in the band, where the top's cells stand at a placement density of 0.60:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26653.
+   Viol/Layer      M1     M2     M3     M4     M5     M6     M7
+   EOL              0   1594    351    210     24      4      0
+   Metal Spacing   78    651    975    522    137     81      1
+   Short            0   2557    793    567    171     39      1
+   eolKeepOut       0   8184   1180    964    114     26      0
+
+The partition met the same kind of markers at a density of 0.60 and routed clean at 0.45
+(``bank_group-place-1``). The second pass ran at about 30 minutes as well, so the top's detailed routing did not
+finish in this session, and the top has no final database, GDS or sign-off run yet. A lower placement density for
+the band, judged at global route, is the next change to try, together with more router threads.
+
+Also measured on the clock-tree database: the top's scan chains shift clean (``scripts/scan_shift_sim.sh gossamer``,
+31 chains, 2,976 bits, 0 errors), and ``structure`` and ``crossings`` of the sign-off pass on its netlist once the
+commit-request synchroniser's clear was named under ``gated_by`` and an ``[[allow]]`` that matched nothing was
+removed.

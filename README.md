@@ -15,8 +15,9 @@ queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at
 
 ## Targets and results
 
-The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS); the top is
-placed and has no routed database yet. Each figure names the run that made it; `signoff/pending` lists every known
+The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS); the top
+has been taken through its clock tree and global routing, and its detailed routing has not finished, so it has no
+final database, GDS or `signoff` run yet. Each figure names the run that made it; `signoff/pending` lists every known
 miss.
 
 | target | specification | measured | run |
@@ -36,8 +37,12 @@ miss.
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst` |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
+| top after the clock tree, placement parasitics | setup and hold not negative | setup +0.35 ps, hold +10.0 ps (2,610 hold buffers) | `runs/gossamer-cts-2.rst`, commit d85ccd1 |
+| top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst` |
+| top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer`, same run |
+| four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
 | top static IR drop | at most 2% | not run | |
-| clock frequency, routed top | 1.111 ns at SS | not routed | |
+| clock frequency, routed top | 1.111 ns at SS | not routed to the end | `runs/gossamer-route-1.rst` |
 
 ## Status
 
@@ -45,15 +50,19 @@ Closed: the specification (`doc/`), the Murphi models of the fabric link and of 
 the reference model and the self-checking bench (twelve runs), the RTL of both levels at full size, the
 restructured scheduler loop and its cycle-for-cycle trace comparison with the first verified loop, constraints by
 mode, the partition through routing, GDS, abstracts and a full sign-off run that passed, the top through placement
-within the 5% target, the hand-off views of the partition (`make views`), and the ECO revision's RTL and bench as a
-patch (`make eco-bench`).
+within the 5% target and through its clock tree, RTL freeze at commit d85ccd1 with the die outline of 314.496 x
+287.28 um (90,348 um², the plan, section RTL freeze), coverage in CI, the scan shift simulation of both levels, the
+four-state simulation, the hand-off views of the partition (`make views`) with its pin order
+(`handoff/bank_group.pins`), and the ECO revision's RTL and bench as a patch (`make eco-bench`).
 
 Open:
 
-- The top's clock tree, routing, GDS and full `signoff` run; flat timing and skew across the hierarchy.
-- RTL freeze is declared at commit d85ccd1 (the plan, section RTL freeze), with the die outline of 314.496 x
-  287.28 um (90,348 um²); the outline is not yet a goal in the limits.
-- The ECO on the routed top, its sign-off configuration with a `[frozen]` table, and the ECO revision's views.
+- The top's detailed routing (26,653 markers after the first pass, about 30 minutes a pass), its final database,
+  GDS, views and full `signoff` run; flat timing across the hierarchy and the final skew of both levels. The top's
+  band is placed at a density of 0.60, which the partition could not route at; a lower density is the next change.
+- The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
+  synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
+- The die outline is not yet a goal in the limits.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
@@ -71,6 +80,13 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
   (it works from four times faster down to equal clocks); the specified ratio is 9.
 - The egress link sends one wavelet a cycle only while it holds at least three credits.
 - The sustained workload of the bench uses four odd bank steps; it is one workload, not a survey.
+- The partition keeps only 6 ps of hold at sign-off, and flat timing, which can read a block's hold a few ps
+  worse, has not run.
+- The top's memory clock pins are hung on the nearest leaf named `clkbuf_leaf_*_clk`, which on the current tree
+  are the leaves of the clock-gate and macro branch, not the register leaves (`*_clk_regs`); the memories may be
+  clocked earlier than the registers around them. Not yet measured.
+- The constraint files source the port-budget procedures of the sign-off installation (`/opt/signoff/sdc.tcl`), so
+  the hand-off SDC needs them or a written-out copy.
 - Three mutants of the top's current draw survive: a partition's reset held inactive (its pipelines drain within
   the reset), one bank's write-waiting bit held at 1 (a hold is cleared by the next write to the bank anyway), and
   bit 3 of context 5's second index held at 0, which no bench walk on context 5 reaches. A fourth, a context's reset
