@@ -32,7 +32,7 @@ miss.
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
-| top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,259 with the kept select modules | synthesis of commit f0fa895 |
+| top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
 | SLVT share | at most 35% per level | partition 0.3% (routed) | `runs/bank_group-run-4.rst`, `make check-slvt` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst` |
