@@ -150,5 +150,5 @@ the stage, macros aside.
      - not timed
      - not timed
      - 0 (after 24 iterations)
-     - 26,653 after the first pass
+     - 26,653, 5,426 after two passes
      - not recorded

@@ -44,9 +44,15 @@ on M2 in the band, where the top's cells stand at a placement density of 0.60:
    Short            0   2557    793    567    171     39      1
    eolKeepOut       0   8184   1180    964    114     26      0
 
-The partition met the same kind of markers at a density of 0.60 and routed clean at 0.45
-(``bank_group-place-1``). The second pass ran at about 30 minutes as well, so the top's detailed routing did not
-finish in this session, and the top has no final database, GDS or sign-off run yet. A lower placement density for
+The second pass brought them to 5,426 in another 29 minutes, and the third was at 4,748 halfway through, about
+as the partition went (5,870, then 815, clean after the ninth). The partition met the same kind of markers at a
+density of 0.60 and routed clean at 0.45 (``bank_group-place-1``). At this rate the top's detailed routing had
+not finished when this record was written, and the top has no final database, GDS or sign-off run yet.
+
+A trial placement of the same netlist at a density of 0.45 (in a scratch folder, with the flow's settings
+otherwise unchanged) reached the clock tree at setup +0.44 ps and hold +10.0 ps, and its global route needed
+congestion iterations as well (still iterating at the twelfth), so the overflow at the channel mouths does not come
+from the band's density. A lower placement density for
 the band, judged at global route, is the next change to try, together with more router threads.
 
 Also measured on the clock-tree database: the top's scan chains shift clean (``scripts/scan_shift_sim.sh gossamer``,

@@ -57,7 +57,8 @@ four-state simulation, the hand-off views of the partition (`make views`) with i
 
 Open:
 
-- The top's detailed routing (26,653 markers after the first pass, about 30 minutes a pass), its final database,
+- The top's detailed routing (26,653 markers after the first pass, 5,426 after the second, about 30 minutes a
+  pass), its final database,
   GDS, views and full `signoff` run; flat timing across the hierarchy and the final skew of both levels. The top's
   band is placed at a density of 0.60, which the partition could not route at; a lower density is the next change.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
