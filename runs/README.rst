@@ -150,5 +150,5 @@ the stage, macros aside.
      - not timed
      - not timed
      - 0 (after 24 iterations)
-     - 26,653, 5,426 after two passes
+     - 16 after the sixth pass (from 26,653)
      - not recorded

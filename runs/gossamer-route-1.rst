@@ -59,3 +59,24 @@ Also measured on the clock-tree database: the top's scan chains shift clean (``s
 31 chains, 2,976 bits, 0 errors), and ``structure`` and ``crossings`` of the sign-off pass on its netlist once the
 commit-request synchroniser's clear was named under ``gated_by`` and an ``[[allow]]`` that matched nothing was
 removed.
+
+The later passes went faster: 4,565 markers after the third pass, 292 after the fourth, 30 after the fifth, and
+16 from the sixth on, where the router's stubborn-tile iterations stopped making progress at about two minutes
+each. The 16 are of two kinds, and neither is a routing problem that more iterations can solve:
+
+.. code-block:: text
+
+   Short         srcs: net:core_wr_valid net:VSS     bbox = (147.2390, 287.0290) - (147.2410, 287.2800) on Layer M5
+   Metal Spacing srcs: net:scan_in[3] net:VSS        bbox = (152.7600, 0.0000) - (152.7840, 0.2480) on Layer M5
+   Lef58EolKeepOut srcs: net:fabric_out_data[31] net:u_fabric_port.egress_read_data\[42\]
+                 bbox = (9.3590, 262.3920) - (9.3590, 262.4160) on Layer M4
+
+#. Signal pins on M5 at the north and south die edges stand next to the ends of the top's M5 supply straps, which
+   run to the edge (nine markers). The partition had the same fault and cured it by ending its straps and rows
+   short of its pin edge; the top needs the same, or its vertical pins on M7 only.
+#. The wires of the west-edge fabric outputs pass along the east-facing pin edge of the egress queue on M4 and
+   break its end-of-line keep-outs (seven markers). They need a routing keep-out along that pin edge, or the
+   queue moved off the path of the fabric wires.
+
+Both are floorplan changes, and the route was left to run its remaining iterations rather than restarted, so that
+the stages after it can still be measured on this database.

@@ -59,8 +59,10 @@ Open:
 
 - The top's detailed routing (26,653 markers after the first pass, 5,426 after the second, about 30 minutes a
   pass), its final database,
-  GDS, views and full `signoff` run; flat timing across the hierarchy and the final skew of both levels. The top's
-  band is placed at a density of 0.60, which the partition could not route at; a lower density is the next change.
+  GDS, views and full `signoff` run; flat timing across the hierarchy and the final skew of both levels. The
+  detailed route converged to 16 markers that more iterations do not clear: pins on M5 at the north and south
+  edges beside the ends of the M5 supply straps, and the fabric output wires along the egress queue's pin edge.
+  Both need floorplan changes (`runs/gossamer-route-1.rst`).
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
