@@ -354,7 +354,8 @@ partitions (0.064 um pitch over 292.5 um).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL and the testbench are frozen at commit d85ccd1. The partition was signed off and the top was built
+The RTL is frozen at commit d85ccd1. The testbench still grows where a mutant survives: the random run now draws an
+outer length above 8 now and then, which caught a stuck index bit. The partition was signed off and the top was built
 through its clock tree and routing on that RTL, and later changes to the function come only as the ECO revision's
 patch in ``eco/``. The die outline that follows from the partitions at 52% and the top's band is
 314.496 x 287.28 um, 90,348 um², and joins the limits as the top's ``die_area_um2`` goal.

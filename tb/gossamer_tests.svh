@@ -1615,7 +1615,10 @@
     d.element_type = 3'(d.endpoint == ENDPOINT_FABRIC ? random.below(3) : random.below(5));
     size = d.element_bytes();
     for (int k = 0; k < 4; k++) begin
-      d.length[k] = 11'(k == 0 ? random.between(1, 24) : (random.chance(40) ? random.between(1, 4) : 1));
+      // Draw an outer length above 8 now and then, so that every index bit of the outer dimensions toggles
+      if (k == 0) d.length[k] = 11'(random.between(1, 24));
+      else if (random.chance(10)) d.length[k] = 11'(random.between(9, 16));
+      else d.length[k] = 11'(random.chance(40) ? random.between(1, 4) : 1);
       d.stride[k] = 16'(random.between(-12, 12) * size * (random.chance(30) ? 16 : 1));
     end
     forever begin
@@ -1626,7 +1629,7 @@
         if (reach < 0) low += reach;
         else high += reach;
       end
-      if (high - low + size <= 4096) break;
+      if (high - low + size <= 4096 && d.length[0] * d.length[1] * d.length[2] * d.length[3] <= 384) break;
       for (int k = 0; k < 4; k++) begin
         if (d.length[k] > 1) begin
           d.length[k] = d.length[k] / 2;
