@@ -25,7 +25,7 @@ miss.
 | sustained accesses per 1,000 cycles | at least 2,600 | 2,845 | bench run `test=workload`, `signoff --only bench`, commit 5343939 |
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
-| mutants caught | 85% of 30, 70% of 20 in control | top 90.0% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit 5343939; partition in `runs/bank_group-signoff-2.rst` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 5343939 |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 5343939 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
@@ -90,11 +90,12 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
   clocked earlier than the registers around them. Not yet measured.
 - The constraint files source the port-budget procedures of the sign-off installation (`/opt/signoff/sdc.tcl`), so
   the hand-off SDC needs them or a written-out copy.
-- Three mutants of the top's current draw survive: a partition's reset held inactive (its pipelines drain within
-  the reset), one bank's write-waiting bit held at 1 (a hold is cleared by the next write to the bank anyway), and
-  bit 3 of context 5's second index held at 0, which no bench walk on context 5 reaches. A fourth, a context's reset
-  held out of one operand buffer's clock-gate enable, is in the control draw. The first two and the fourth leave no
-  trace at the ports in any bench run; the third needs a walk with more than eight rows on context 5.
+- Two mutants of the top's draw of 30 and one of its 20 in control logic survive: a partition's reset held
+  inactive, one bank's write-waiting bit held at 1, and a context's reset held out of one operand buffer's
+  clock-gate enable. None leaves a trace at the ports in any bench run. By reasoning, the partition's pipelines
+  drain within the reset, a hold is cleared by the next write to the bank anyway, and the buffer's data is used
+  only while its count says it is valid; no test has been found that tells them apart. A fourth survivor, a stuck
+  bit of context 5's second index, is now caught by the random run.
 
 ## Using the repository
 
