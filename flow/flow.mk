@@ -89,7 +89,8 @@ gossamer-route: gossamer-cts
 	$(stage) gossamer route cts $(call settings,gossamer,routing) -- $(call orfs,gossamer) do-route
 
 gossamer-final: gossamer-route
-	$(stage) gossamer final route -- $(call orfs,gossamer) do-finish do-gds
+	$(stage) gossamer final route $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
+	  $(call orfs,gossamer) do-finish do-gds
 
 # Repair the routed top's timing on its extracted wires, from the router's result, into 5_4_repair.odb. The stage
 # is not yet part of the chain to the final database.

@@ -145,10 +145,10 @@ the stage, macros aside.
      - not run
      - not recorded
    * - :doc:`gossamer-route-1`
-     - detailed route, not finished
+     - detailed route, 64 iterations
      - -131 (global route estimate)
      - not timed
      - not timed
      - 0 (after 24 iterations)
-     - 16 after the sixth pass (from 26,653)
+     - 12 after the 64th iteration (from 26,653)
      - not recorded

@@ -83,3 +83,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # routes that 24 congestion iterations had detoured, where the clock tree stage had met setup, and the repair
 # worked through them at about 4 s an iteration. The routed database is repaired instead, as its own stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl
