@@ -150,5 +150,5 @@ the stage, macros aside.
      - not timed
      - not timed
      - 0 (after 24 iterations)
-     - 12 after the 64th iteration (from 26,653)
+     - 11 after the 64th iteration (from 26,653)
      - not recorded

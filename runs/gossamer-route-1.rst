@@ -79,8 +79,8 @@ each. The 16 are of two kinds, and neither is a routing problem that more iterat
    queue moved off the path of the fabric wires.
 
 Both are floorplan changes, and the route was left to run its remaining iterations rather than restarted, so that
-the stages after it can still be measured on this database. It ended after the 64th iteration with 12 markers,
-about three hours after the start of detailed routing on 8 threads.
+the stages after it can still be measured on this database. It ended after the 64th iteration with 11 markers,
+3 hours 4 minutes after the start of detailed routing on 8 threads (``Took 11204 seconds: detailed_route``).
 
 The final report then stopped on the flow's own drop analysis of the top's M8 and M9 mesh, which the platform
 leaves without resistance (``[ERROR PSM-0021] Resistance map constains invalid values``). The top's final stage
