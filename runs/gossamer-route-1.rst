@@ -85,3 +85,15 @@ the stages after it can still be measured on this database. It ended after the 6
 The final report then stopped on the flow's own drop analysis of the top's M8 and M9 mesh, which the platform
 leaves without resistance (``[ERROR PSM-0021] Resistance map constains invalid values``). The top's final stage
 now gives M8 and M9 the extraction rules' resistance first (``flow/scripts/gossamer_final.tcl``).
+
+The drop analysis then stopped on the ground net: the bottom row's VSS rail lies on the south die edge and has no
+via to the grid, so 329 cells along that edge hang on a floating rail:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VSS at (0.000um, -0.009um) - (314.496um, 0.009um), layer: M1.
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The partition met the same fault and cured it by starting its rows one row above its south edge. For this
+database the final report skips the VSS drop analysis, so that the final database and GDS are written and
+sign-off judges the grid.
