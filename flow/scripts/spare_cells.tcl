@@ -37,7 +37,11 @@ set spares {
 }
 
 # Tie every spare input low, one tie cell for each eight spares
+# Connect the supplies before dont_touch is set, since neither global_connect nor odb connects a dont_touch cell:
+# a global_connect after it left all 122 cells off VDD and VSS on the routed top.
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
 set count 0
 set tie_net NULL
 set placed {}
@@ -49,10 +53,14 @@ foreach {name number} $spares {
             set tie [odb::dbInst_create $block $tie_master "spare_tie_[expr {$count / 8}]"]
             set tie_net [odb::dbNet_create $block "spare_tie_net_[expr {$count / 8}]"]
             [$tie findITerm L] connect $tie_net
+            [$tie findITerm VDD] connect $vdd
+            [$tie findITerm VSS] connect $vss
             $tie setDoNotTouch 1
             lappend placed $tie
         }
         set inst [odb::dbInst_create $block $master "spare_[string tolower [lindex [split $name _] 0]]_$i"]
+        [$inst findITerm VDD] connect $vdd
+        [$inst findITerm VSS] connect $vss
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -75,5 +83,4 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
     incr index
 }
-global_connect
 puts "spare_cells: $count spare cells and [expr {($count + 7) / 8}] tie cells placed around the scheduler"
