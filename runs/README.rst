@@ -152,3 +152,11 @@ the stage, macros aside.
      - 0 (after 24 iterations)
      - 11 after the 64th iteration (from 26,653)
      - not recorded
+   * - :doc:`gossamer-final-1`
+     - final database and GDS, partial sign-off
+     - -1,541 (flat, SS)
+     - -95.0 (flat)
+     - -41 (flat, SS)
+     - 0
+     - 11 router markers
+     - not recorded

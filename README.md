@@ -8,16 +8,17 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer placed](runs/images/gossamer-place-4.png)
+![gossamer final](runs/images/gossamer-final-1.png)
 
-*The top after placement: the router's own logic in the north band, the four partitions in a 2 x 2 array below it
-(run record `runs/gossamer-place-4.rst`, commit f0fa895).*
+*The top's first final database: the router's own logic in the north band, the four partitions in a 2 x 2 array
+below it (run record `runs/gossamer-final-1.rst`, RTL of commit d85ccd1).*
 
 ## Targets and results
 
-The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS); the top
-has been taken through its clock tree and global routing, and its detailed routing has not finished, so it has no
-final database, GDS or `signoff` run yet. Each figure names the run that made it; `signoff/pending` lists every known
+The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS). The top
+has been routed to a final database and GDS with 11 router markers left, and only part of its `signoff` run has
+been made: equivalence, RTL comparison, structure, crossings, placement, size and power pass, the grid fails on
+the spare cells and the south-edge rail, and flat timing fails by 1.54 ns (`runs/gossamer-final-1.rst`). Each figure names the run that made it; `signoff/pending` lists every known
 miss.
 
 | target | specification | measured | run |
@@ -41,8 +42,9 @@ miss.
 | top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst` |
 | top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer`, same run |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
-| top static IR drop | at most 2% | not run | |
-| clock frequency, routed top | 1.111 ns at SS | not routed to the end | `runs/gossamer-route-1.rst` |
+| top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst` |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | WNS -1.541 ns (setup), -41 ps (hold) | `make check-flat-timing`, `runs/gossamer-final-1.rst` |
+| top power, bench run `test=workload` at TT | reported | 157.9 mW (estimate: macros' assumed power) | same run |
 
 ## Status
 
@@ -57,12 +59,12 @@ four-state simulation, the hand-off views of the partition (`make views`) with i
 
 Open:
 
-- The top's detailed routing (26,653 markers after the first pass, 5,426 after the second, about 30 minutes a
-  pass), its final database,
-  GDS, views and full `signoff` run; flat timing across the hierarchy and the final skew of both levels. The
-  detailed route converged to 16 markers that more iterations do not clear: pins on M5 at the north and south
-  edges beside the ends of the M5 supply straps, and the fabric output wires along the egress queue's pin edge.
-  Both need floorplan changes (`runs/gossamer-route-1.rst`).
+- The top's sign-off: 11 router markers (pins on M5 beside the ends of the M5 supply straps at the north and south
+  edges, fabric output wires along the egress queue's pin edge), the grid (spare cells on no supply, fixed in the
+  script for the next placement; the south-edge VSS rail, which needs the rows to start one row up), flat timing
+  at -1.541 ns from weak drivers on the request buses to the south partitions, and the checks that did not finish
+  (timing, clocks, electrical, DRC, LVS, gate-level simulation and mutants of the top). The top's skew against the
+  partitions (+67 and +74 ps) and its hand-off views.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
