@@ -50,5 +50,21 @@ so the slew that the wire and the partition's internal load give shows only flat
 the request buses to the south row, and a slew limit at the partition pins in the top's repair, are the next
 changes.
 
-Not finished when the session ended: the timing, clocks and electrical checks of the top, DRC, LVS, gate-level
-simulation and mutants of the top, the shift-mode flat timing, and the top's hand-off views.
+The sign-off timing group then finished too. Parasitics and corners pass every item; slack and electrical show the
+same cause as flat timing, the top's weak drivers of the long wires to the south row:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.97691 ns, u_request_path.req_write_data[104]$_SDFF_PN0_/QN to
+        u_bank_group_3/west_req_write_data[104]; 1306 of 16046 endpoints miss, by 78.31 ns in all
+   fail hold/func/SS: -0.038591 ns, u_bank_group_0/east_ret_read0_data[6] to u_return_path.u_slot0.slot_data[6]
+        180 of 15789 endpoints miss, by 2.302 ns in all
+   fail slew/func/SS: 394 pins over; worst place12995/Y 0.8131 ns (at most 0.32)
+   fail capacitance/func/SS: 38 pins over; worst place12998/Y 148.6 fF (at most 92.16)
+
+The flow met setup and hold after the clock tree with placement parasitics (+0.35 and +10.0 ps) and skipped the
+repair after global routing, so nothing repaired these long nets on their routed wires. The trial repair stage on
+the routed database (``make gossamer-repair``) and drivers sized for the routed wires are the next steps.
+
+Not finished when the session ended: the clocks check of the top, DRC, LVS, gate-level simulation and mutants of
+the top, the shift-mode flat timing, and the top's hand-off views.
