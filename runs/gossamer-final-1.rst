@@ -42,6 +42,10 @@ parasitics noted) failed:
    flat_timing: func slow hold: WNS -0.041 ns, TNS -2.741 ns
    flat_timing: func fast setup: WNS -0.900 ns, TNS -3.313 ns
    flat_timing: func fast hold: WNS -0.028 ns, TNS -0.901 ns
+   flat_timing: shift slow setup: WNS 0.580 ns, TNS 0.000 ns
+   flat_timing: shift slow hold: WNS 0.008 ns, TNS 0.000 ns
+   flat_timing: shift fast setup: WNS 0.819 ns, TNS 0.000 ns
+   flat_timing: shift fast hold: WNS -0.020 ns, TNS -0.026 ns
 
 The worst paths run from the top's write slot to the south-east partition's write ports. The top drives the long
 wire down to the partition with a ``BUFx2`` (``place12998``), and the first cell inside the partition, a hold buffer,
