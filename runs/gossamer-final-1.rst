@@ -70,5 +70,10 @@ The flow met setup and hold after the clock tree with placement parasitics (+0.3
 repair after global routing, so nothing repaired these long nets on their routed wires. The trial repair stage on
 the routed database (``make gossamer-repair``) and drivers sized for the routed wires are the next steps.
 
-Not finished when the session ended: the clocks check of the top, DRC, LVS, gate-level simulation and mutants of
-the top, the shift-mode flat timing, and the top's hand-off views.
+The remaining timing and layout checks finished as well. The SDC, constrained, exceptions, macros and levels checks
+pass every item. Clocks fails on the clock-pin slew of 45 ring_clk registers (293.7 ps at TT, at most 60), and
+routing on the 11 router markers and 9 shorts of edge pins to VSS described in ``gossamer-route-1``. Flat timing
+in shift mode meets setup (+0.580 ns at SS) and misses hold by 20 ps at FF.
+
+Not finished when the session ended: DRC, LVS, gate-level simulation and mutants of the top, and the top's
+hand-off views.

@@ -17,8 +17,8 @@ below it (run record `runs/gossamer-final-1.rst`, RTL of commit d85ccd1).*
 
 The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS). The top
 has been routed to a final database and GDS with 11 router markers left, and only part of its `signoff` run has
-been made: equivalence, RTL comparison, structure, crossings, placement, size, power, parasitics and corners
-pass, the grid fails on the spare cells and the south-edge rail, sign-off setup fails by 0.977 ns and hold by 39 ps,
+been made: equivalence, RTL comparison, structure, crossings, placement, size, power, parasitics, corners, SDC,
+constraints, exceptions, macros and levels pass, clocks fails on 45 ring_clk pins' slew, routing on 11 markers, the grid fails on the spare cells and the south-edge rail, sign-off setup fails by 0.977 ns and hold by 39 ps,
 and flat timing fails by 1.54 ns (`runs/gossamer-final-1.rst`). Each figure names the run that made it; `signoff/pending` lists every known
 miss.
 
