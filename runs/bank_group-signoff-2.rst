@@ -4,7 +4,10 @@ bank_group full sign-off
 The partition was rebuilt from an empty build folder at commit 30ef395 with ``make bank_group-abstract
 FLOW_CORES=8``, synthesis to GDS and the three timing views in 31 minutes. The stages repeated run 4
 (``bank_group-run-4``) exactly: 5,870 markers after the first detailed-route pass and none after the ninth,
-and a final setup slack of +91.1 ps in the flow's report. The layout picture of run 4 stands for this database.
+and a final setup slack of +91.1 ps in the flow's report. The layout picture of run 4 stands for this database, whose flow repeated it step for step:
+
+.. image:: images/bank_group-final-4.png
+   :width: 600
 
 The first full run (every check, both modes, every corner) failed only on the pending rows that earlier partial runs
 had left. Every check passed each of its own items:

@@ -31,3 +31,5 @@ keep SLVT available, so that only repair places it on the paths that need it.
 
 The next landing of the partition RTL, with its reset registered locally, synthesized to 14,980 cells, 1,698 um²
 and 1,517 flops. That count sized the outline (:doc:`bank_group-place-1`) and the four scan chains.
+
+This run is synthesis only, so there is no layout to draw.

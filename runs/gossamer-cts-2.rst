@@ -12,6 +12,9 @@ within its own estimate in 178 s, and the placed database times at +62 ps at the
 
 The tree is built of ``BUFx12f`` with a ``BUFx16f`` root, and the clock wires are estimated on M5.
 
+.. image:: images/gossamer-cts-2.png
+   :width: 600
+
 .. code-block:: text
 
    [INFO RSZ-0094] Found 18 endpoints with setup violations.

@@ -43,3 +43,5 @@ listed, it elaborates the partition's submodules even for a black box and stops 
      - 4,793
      - 7,912
      - -423 ps (554 endpoints)
+
+This run is synthesis only, so there is no layout to draw.

@@ -87,3 +87,5 @@ misses by 839 ps from a context's ``bank_select``. This estimate leaves out timi
 and repair, but it shows the next problem: the ready select is about 140 bits wide. The scoreboard masks
 ``bank_free`` and ``bank_open`` (32 of those bits) could be derived from the counters again to narrow it, at the
 cost of one or two levels at the start of the loop.
+
+These runs are synthesis and timing of netlists only, so there is no layout to draw.

@@ -24,27 +24,27 @@ miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained accesses per 1,000 cycles | at least 2,600 | 2,845 | bench run `test=workload`, `signoff --only bench`, commit 5343939 |
+| sustained accesses per 1,000 cycles | at least 2,600 | 2,845 | bench run `test=workload`, `signoff --only bench`, commit b8a5e48 |
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
-| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 5343939 |
-| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 5343939 |
+| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
+| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace` in CI, commit 46fb54e |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
 | top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
-| SLVT share | at most 35% per level | partition 0.3% (routed) | `runs/bank_group-run-4.rst`, `make check-slvt` |
+| SLVT share | at most 35% per level | partition 0.3% (routed) | `runs/bank_group-run-4.rst`, commit 221b38d |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
-| partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst` |
+| partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst`, commit 221b38d |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.35 ps, hold +10.0 ps (2,610 hold buffers) | `runs/gossamer-cts-2.rst`, commit d85ccd1 |
-| top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst` |
-| top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer`, same run |
+| top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst`, commit d85ccd1 RTL, flow of 76b0e07 |
+| top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
-| top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst` |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | WNS -1.541 ns (setup), -41 ps (hold) | `make check-flat-timing`, `runs/gossamer-final-1.rst` |
+| top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst`, final stage of commit dfd6d01 |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | WNS -1.541 ns (setup), -41 ps (hold) | `make check-flat-timing`, `runs/gossamer-final-1.rst`, commit dfd6d01 |
 | top power, bench run `test=workload` at TT | reported | 157.9 mW (estimate: macros' assumed power) | same run |
 
 ## Status
