@@ -86,17 +86,18 @@ gossamer-cts: gossamer-place
 	$(stage) gossamer cts place $(gossamer_cts_inputs) -- $(call orfs,gossamer) do-cts
 
 gossamer-route: gossamer-cts
-	$(stage) gossamer route cts $(call settings,gossamer,routing) -- $(call orfs,gossamer) do-route
+	$(stage) gossamer route cts $(call settings,gossamer,routing) $(FLOW_SCRIPTS)/grt_repair.tcl -- \
+	  $(call orfs,gossamer) do-route
 
-gossamer-final: gossamer-route
-	$(stage) gossamer final route $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
-	  $(call orfs,gossamer) do-finish do-gds
-
-# Repair the routed top's timing on its extracted wires, from the router's result, into 5_4_repair.odb. The stage
-# is not yet part of the chain to the final database.
+# Repair the routed top's timing, slew and capacitance on its extracted wires, from the router's result
+# (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform has no density fill).
 gossamer-repair: gossamer-route
 	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl -- \
 	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+
+gossamer-final: gossamer-repair
+	$(stage) gossamer final repair $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
+	  $(call orfs,gossamer) do-6_final.sdc do-6_report do-gds
 
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.

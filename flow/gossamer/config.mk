@@ -42,7 +42,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Give the north band 75 um. With 55 um the placer inflated the band's cells by 36% for routability and
 # overflowed 4.5% of the tiles, and on the restructured loop it inflated them by 76% and diverged (GPL-0305).
 export DIE_AREA = 0 0 314.496 287.28
-export CORE_AREA = 0 0 314.496 287.28
+# End the rows and the M5 straps four rows short of the north and south edges, as in the partition, to leave the
+# signal pins there a clear band and to keep the bottom row's rail off the die edge. With rows and straps to the
+# edges, nine edge pins shorted to the M5 strap ends in detailed routing, and the bottom row's VSS rail on the
+# die edge had no via to the grid (PSM-0069, 329 cells on a floating rail).
+export CORE_AREA = 0 1.08 314.496 286.2
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
@@ -79,14 +83,21 @@ export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 
 # routing
-# Skip the repair after global routing. Its parasitics read the top 131 to 143 ps short on 1,708 endpoints, on
-# routes that 24 congestion iterations had detoured, where the clock tree stage had met setup, and the repair
-# worked through them at about 4 s an iteration. The routed database is repaired instead, as its own stage.
+# Keep the platform's global-route adjustment of 0.25 on every layer. Adjustments of 0.5 on M2 and 0.35 on M3,
+# meant to keep the long nets off M2 (a 4-pin request net to the south partitions ran 198 um of its 801 um there
+# in the first top route, at 46 ohm/um against 12 on M6 and M7), left 1,301 overflowed tiles after five
+# congestion iterations and 376 after fifteen, against 562 and 85 with 0.25; that run was stopped.
+# Repair slew and capacitance on the global routes, which see the detours that congestion forces on the long nets
+# to the south partitions, as the first half of the flow's own repair after global routing does.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repair.tcl
+# End detailed routing after 20 iterations. The first top route spent its last 50 of 64 iterations at 16 to 11
+# markers that were floorplan faults, about two minutes each; what is left after 20 stands in the router's report.
+export DETAILED_ROUTE_END_ITERATION = 20
+# Skip the flow's setup repair after global routing. Its parasitics read the first top 131 to 143 ps short on 1,708
+# endpoints, on routes that 24 congestion iterations had detoured, where the clock tree stage had met setup, and
+# the repair worked through them at about 4 s an iteration. The routed database is repaired instead, as its own
+# stage on the extracted wires (flow/scripts/route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl
-# Skip the final report's drop analysis of VSS. It stops on the bottom row's VSS rail, which lies on the south die
-# edge and has no via to the grid (PSM-0069, 329 cells), so that the final database and GDS are written and the
-# fault is judged by sign-off. The cure is the partition's: start the rows one row above the south edge.
-export GND_NETS_VOLTAGES =

@@ -61,16 +61,32 @@ foreach inst $partitions {
 }
 if {$off_track > 0} { error "gossamer_macros: $off_track partition pins off the M5 tracks" }
 
-# Band above the array
+# Band above the array, up to the core's north edge, which the rows end four rows short of the die's
 set band_bottom [expr {$north_y + $partition_height}]
-puts "gossamer_macros: north band from [format %.2f $band_bottom] to $die_height um"
+set core_top [expr {[[$block getCoreArea] yMax] / double($units)}]
+puts "gossamer_macros: north band from [format %.2f $band_bottom] to [format %.2f $core_top] um"
+
+# Keep global placement out of the channels between the partitions. In the first top route the placer put 312
+# logic cells there beside 678 repair buffers, and global routing overflowed 562 tiles at the channels' mouths
+# before 24 congestion iterations cleared them by detours. The blockages are soft, so that repair can still put
+# buffers on the long nets there.
+set channel_boxes [list \
+    [list [expr {$west_x + $partition_width}] $south_y $east_x $band_bottom] \
+    [list $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y]]
+foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+        [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]]
+    $blockage setSoft
+    puts "gossamer_macros: soft placement blockage ([format %.2f $x1], [format %.2f $y1]) - ([format %.2f $x2], [format %.2f $y2])"
+}
 
 # Put the descriptor store east of the middle, flush north, its pins facing the contexts
 set store_master [$store getMaster]
 set store_width [expr {[$store_master getWidth] / double($units)}]
 set store_height [expr {[$store_master getHeight] / double($units)}]
 set store_x [expr {$die_width / 2.0 + 30.0}]
-set store_y [expr {$die_height - $store_height - 1.0}]
+set store_y [expr {$core_top - $store_height - 1.0}]
 puts "gossamer_macros: [$store getName] at ($store_x, $store_y) R0"
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
 
@@ -78,7 +94,7 @@ place_macro -macro_name [$store getName] -location [list $store_x $store_y] -ori
 set queue_master [[lindex $queues 0] getMaster]
 set queue_width [expr {[$queue_master getWidth] / double($units)}]
 set queue_height [expr {[$queue_master getHeight] / double($units)}]
-set queue_y [expr {$die_height - $queue_height - 1.0}]
+set queue_y [expr {$core_top - $queue_height - 1.0}]
 set queue_x 1.0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queues] {
     puts "gossamer_macros: [$inst getName] at ($queue_x, $queue_y) MY"

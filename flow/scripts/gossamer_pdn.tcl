@@ -6,12 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2 and straps on M5 in the band and channels, mesh on M8 and M9, supply pins on M9
+# rails on M1 and M2 and straps on M5 in the band and channels, mesh on M8 and M9, supply pins on M9. Offsets count
+# from the core, which starts 1.08 um above the die's south edge: the M8 offset of 0.92 keeps the horizontal straps,
+# and so the via stacks that feed the partitions, where they stood when the core started at the die's edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 0.92
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

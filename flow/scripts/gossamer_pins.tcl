@@ -27,9 +27,14 @@ set north_start [expr {$die_width / 2.0 - 110.0}]
 set north_end [expr {$die_width / 2.0 + 110.0}]
 set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_start-$north_end
 
-# Fabric links west, along the band next to the queues
+# Fabric links west, along the band below the queues. The queues stand against the west edge with their pins
+# facing east; fabric wires from pins beside them ran along the egress queue's pin edge and broke its M4
+# end-of-line keep-outs (seven markers in the first top route).
 set band_bottom [expr {$margin + 2 * $partition_height + $channel}]
-set_io_pin_constraint -pin_names [dict get $groups west] -region left:[expr {$band_bottom + 2.0}]-[expr {$die_height - 2.0}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($units)}]
+set queue_height [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / double($units)}]
+set queue_bottom [expr {$core_top - $queue_height - 1.0}]
+set_io_pin_constraint -pin_names [dict get $groups west] -region left:[expr {$band_bottom + 2.0}]-[expr {$queue_bottom - 2.0}]
 
 # Ring, ring clock, ring reset and scan south, below the central channel
 set channel_start [expr {$margin + $partition_width}]

@@ -1,18 +1,41 @@
-# Timing repair on the routed top
+# Timing and electrical repair on the routed top
+#
+# Reads the routed database (5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc, which the flow's final report
+# and GDS steps take from there. The repair sees the routed wires' extracted parasitics: the first routed top
+# met setup at the clock tree with placement estimates and then missed it by 0.98 ns at sign-off, because global
+# routing detoured the long request nets to the south partitions (one 4-pin net of 214 um half-perimeter was
+# routed with 801 um of wire, 198 um of it on M2) and nothing repaired them on their real wires.
 
-# Start from the filled route, so that the repair always starts from the router's own result
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 
 # Time with the built tree's port budgets and the extracted wires
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "route_repair: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Extraction alone does not annotate the timer: write the SPEF and read it back for each corner, as the final
+# report does. Without that, the routed top read +141 ps of setup slack and no slew miss in this session, where
+# sign-off read -977 ps.
+proc route_repair_extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_repair.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+proc route_repair_report {when} {
+    puts "route_repair: $when"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_4_repair_$when.rpt
+    puts "route_repair: slew violators [sta::max_slew_violation_count], capacitance violators\
+ [sta::max_capacitance_violation_count]"
+}
+route_repair_extract
+route_repair_report before
 
 # Record each cell's master and each net's pins, to find what the repair touches
 proc cell_masters {} {
@@ -22,7 +45,6 @@ proc cell_masters {} {
     }
     return $masters
 }
-
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -36,16 +58,20 @@ proc net_pins {} {
     }
     return $pins
 }
-
 set masters_before [cell_masters]
 set pins_before [net_pins]
 
-# Repair setup, then hold, on the routed netlist
+# Slew and capacitance first, on the extracted wires, then setup and hold. The setup repair is bounded to 300
+# iterations: on the first routed top it spent 8 minutes on 120 iterations at about 4 s each without moving the
+# worst slack, so that one stage could otherwise run for hours.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+route_repair_report after_repair_design
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin 0 -max_iterations 300 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only the added and resized cells
 set block [ord::get_db_block]
@@ -83,12 +109,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 
 # Time the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "route_repair: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_repair.sdc
+route_repair_extract
+route_repair_report after
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,64 @@
+gossamer sign-off of the first final database, remaining groups
+=================================================================
+
+The checks that had not finished on the first final database of the top (``gossamer-final-1``, RTL of commit
+d85ccd1) were run on a copy of its files (``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``), each group with its
+own output folder, so that the second pass of the flow could run beside them:
+
+.. code-block:: text
+
+   signoff run signoff/gossamer.toml -D results=build/snap/route1 --only lvs --out build/signoff/r1-lvs
+   (and likewise --only mutants, --only gatesim, --only drc -j 4)
+
+LVS
+---
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 381 s
+           fail shorts: 1 shorts: VSS to core_rd0_data[58] to core_rd0_data[9] to core_rd1_data[72]
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: bank_group
+
+Opens (0 of 49,802 nets), ports (674 labelled), wells, cells and the GDS against the database pass. The one short
+joins VSS to three north-edge pins beside the ends of the top's M5 supply straps, the floorplan fault that the
+router's markers showed in ``gossamer-route-1``.
+
+Mutants
+-------
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 197 s
+           all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+           control 95 % (at least 70), 19 of 20 caught
+
+The survivors are the three that the README lists: the partition's ``srst`` stuck at 0 (bank_group.sv line 78),
+bit 2 of ``write_waiting_bank`` stuck at 1 (stream_scheduler.sv line 181), and a context's ``srst`` stuck at 0 in
+an operand buffer's clock-gate enable (stream_context.sv line 433).
+
+Gate-level simulation
+---------------------
+
+.. code-block:: text
+
+   OPEN  gatesim      0 of 24 items passed, 206 s
+           fail synth/test=workload: fails from seed2, seed3: %Error: bank_channel.sv:149: Assertion failed in
+                gossamer_tb.dut.u_u_bank_group_1.u_west_channel.unnamedblk2: 'assert' failed.
+           (and the same for each of the 12 runs on the synthesized and on the final netlist)
+
+Every run of the bench passes on both netlists from the first random start and from all ones. From the second and
+third random starts each run stops at once (log time 1000, bench cycle 0) on the partition RTL's assertion that no
+bank takes two accesses in one cycle. The top's gate-level simulation models each partition by its RTL, which
+carries the assertion; its guard is ``!srst``, and the partition's ``srst`` is a flop without a reset
+(``srst <= ~rst_n``). The likely cause, not yet confirmed by a trace, is that the assertion reads that flop's
+random start and the banks' random hits before reset has acted. The cure would be a reset-seen qualifier on the
+assertion, a change of the partition's RTL after the freeze that reruns the partition, and it is not made in this
+session. The partition's own gate-level simulation, on its netlist and without the assertion, passed in its full
+sign-off run.
+
+DRC
+---
+
+Not finished when this record was first written; see below.
