@@ -9,6 +9,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# The grid's M5 to M8 stacks break the M6 width rule; trim them here, before the router's last pass, since this
+# database's grid was built before the rule was seen
+source $::env(PROJECT_ROOT)/flow/scripts/pdn_via_trim.tcl
+
 # Time with the built tree's port budgets and the extracted wires
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
@@ -37,7 +41,8 @@ proc route_repair_report {when} {
 route_repair_extract
 route_repair_report before
 
-# Record each cell's master and each net's pins, to find what the repair touches
+# Record each cell's master and each net's pins with their cells' masters, to find what the repair touches: a
+# resized cell's pins change shape, so its nets are routed again too
 proc cell_masters {} {
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -52,7 +57,7 @@ proc net_pins {} {
         set terms {}
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] x y
-            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y:[[[$iterm getInst] getMaster] getName]"
         }
         dict set pins [$net getName] [lsort $terms]
     }
@@ -90,7 +95,7 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $touched cells added or resized"
 
-# Drop the wires of every net whose pins changed, and route them again
+# Drop the wires of every net whose pins changed, moved or changed cell, and route them again
 set pins_after [net_pins]
 set rerouted 0
 foreach net [$block getNets] {
