@@ -92,7 +92,7 @@ gossamer-route: gossamer-cts
 # Repair the routed top's timing, slew and capacitance on its extracted wires, from the router's result
 # (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform has no density fill).
 gossamer-repair: gossamer-route
-	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl -- \
+	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
 	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 gossamer-final: gossamer-repair

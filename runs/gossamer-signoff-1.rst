@@ -61,4 +61,20 @@ sign-off run.
 DRC
 ---
 
-Not finished when this record was first written; see below.
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 3474 s
+           fail rule/M5.AUX.3: 6 of 'M5 may not bend' at (136.44, 287.20) in gossamer, (136.44, 287.28) in gossamer,
+                (147.24, 287.20) in gossamer and 3 more; stock blocks have none
+           fail rule/M6.W.2: 647 of 'Max. vertical width of M6 : 640nm' at (152.70, 228.80) in gossamer,
+                (147.49, 230.40) in gossamer, (152.89, 230.40) in gossamer and 644 more; stock blocks have none
+           note: the deck ran on 186 of the die's 928 windows; --seed draws others
+           note: 86014 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The run took 58 minutes with four windows at a time. The six M5 markers lie on the north edge beside the pins
+that short to the strap ends (the LVS short above). The 647 M6 markers are the M6 pads of the grid's stacks from
+the 0.12 um M5 straps to the 0.8 um M8 straps: pdngen's via arrays there have ten cuts in a column, and their M6
+shapes are 0.752 um (V6 array) and 0.774 um (V5 array) tall, over the deck's 0.64 um. The partitions' stacks have
+six cuts (0.454 um) and pass. The repair stage of the next pass trims those two via definitions to eight cuts
+(0.592 and 0.614 um, ``flow/scripts/pdn_via_trim.tcl``); the grid script itself should give the connection at
+most eight rows when the floorplan is next rebuilt.

@@ -87,6 +87,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # meant to keep the long nets off M2 (a 4-pin request net to the south partitions ran 198 um of its 801 um there
 # in the first top route, at 46 ohm/um against 12 on M6 and M7), left 1,301 overflowed tiles after five
 # congestion iterations and 376 after fifteen, against 562 and 85 with 0.25; that run was stopped.
+# Let global routing end with the overflow left after its 30 congestion iterations. The second top route had 8
+# overflowed units left (3 at most in one tile, horizontal, at the crossing of the channels) and the flow stopped
+# on GRT-0116; the detailed router clears that much.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair slew and capacitance on the global routes, which see the detours that congestion forces on the long nets
 # to the south partitions, as the first half of the flow's own repair after global routing does.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repair.tcl
