@@ -78,3 +78,22 @@ shapes are 0.752 um (V6 array) and 0.774 um (V5 array) tall, over the deck's 0.6
 six cuts (0.454 um) and pass. The repair stage of the next pass trims those two via definitions to eight cuts
 (0.592 and 0.614 um, ``flow/scripts/pdn_via_trim.tcl``); the grid script itself should give the connection at
 most eight rows when the floorplan is next rebuilt.
+
+Own checks on the first final database
+--------------------------------------
+
+.. code-block:: text
+
+   scripts/slvt_share.sh gossamer --odb build/snap/route1/6_final.odb
+   slvt_share: 47729 cells: 24467 RVT, 20782 LVT, 2480 SLVT
+   slvt_share: PASS gossamer, 5.20% SLVT
+
+   scripts/skew_report.sh gossamer --odb build/snap/route1/6_final.odb     (with its 6_final.spef)
+   slow: clk 6688 flops, insertion 593.7 to 684.4 ps, mean 638.5, skew 90.7 ps
+         ring_clk 356 flops, insertion 267.2 to 352.7 ps, mean 288.3, skew 85.6 ps
+         clk 3304 port registers at most 45.9 ps from the level's mean
+         u_bank_group_0 -15.8 ps, u_bank_group_1 +71.6 ps (MISS), u_bank_group_2 +29.4 ps, u_bank_group_3 -9.4 ps
+   fast: u_bank_group_0 +0.0 ps, u_bank_group_1 +44.2 ps (MISS), u_bank_group_2 +12.0 ps, u_bank_group_3 +12.1 ps
+
+The top's SLVT share, 5.20%, is within the 35% of the requirements. Partition copy 1 (north-east) is clocked
+later than the top's mean by more than the script's 30 ps at both corners.

@@ -1,0 +1,52 @@
+gossamer second layout pass
+===========================
+
+The top's layout was run again from the floorplan (RTL of commit d85ccd1, flow of commit 388d6e0, ``make
+gossamer-floorplan``, ``gossamer-place`` and ``gossamer-cts`` at ``FLOW_CORES=8``, ``gossamer-route`` at 12),
+with the changes that the first pass and its sign-off called for:
+
+- The core ends four rows (1.08 um) short of the north and south die edges, as in the partition: the M5 straps
+  and rows end there, so the edge pins get a clear band and the bottom row's VSS rail is off the die edge. The M8
+  straps keep their places (offset 0.92 um from the new core edge), and the partition's feed points written from
+  this floorplan equal the committed ``signoff/bank_group_feed.toml`` (243 points a supply, no difference).
+- The fabric pins stand on the west edge below the two queues, not beside them.
+- Soft placement blockages cover the channels between the partitions.
+- The spare and tie cells are connected to the supplies before they are made dont_touch.
+- Slew and capacitance are repaired on the global routes (``flow/scripts/grt_repair.tcl``), and setup, hold, slew
+  and capacitance on the routed wires' extracted parasitics in a stage of its own before the final report
+  (``flow/scripts/route_repair.tcl``), which also trims the grid stacks' M6 pads (``flow/scripts/pdn_via_trim.tcl``).
+- Detailed routing ends after 20 iterations.
+
+Floorplan and placement
+-----------------------
+
+The floorplan placed the partitions, store and queues as before, with the band from 211.94 to 286.20 um and the
+queues at y = 257.2 um. The 108 spare and 14 tie cells stand around the scheduler's median at (149.0, 251.9) um.
+The placement repair to 80 ps of margin ended at +76.6 ps (TNS 0) at SS with placement parasitics. In the channels
+the placement has 259 logic cells and 716 buffers, against 275 and 827 in the first pass: the soft blockages keep
+the global placer out, but legalization and repair still put cells there.
+
+Clock tree
+----------
+
+After the tree and the repair against the propagated clocks: setup +0.83 ps and hold +10.02 ps, with 2,754 hold
+buffers (2,610 in the first pass). The ring_clk tree's nets now span at most 62 x 59 um (the first pass had a
+9-sink leaf net 147 um long, whose registers stood along the vertical channel and whose slew sign-off failed).
+
+Global routing
+--------------
+
+A first try with global-route adjustments of 0.5 on M2 and 0.35 on M3, meant to keep the long nets off M2, left
+1,301 overflowed tiles after five congestion iterations and 376 after fifteen (562 and 85 in the first pass), and
+was stopped. With the platform's 0.25 on every layer the router left 656, 269, 190, 87 and 78 tiles after 5, 10,
+15, 20 and 25 iterations, all horizontal at the crossing of the two channels (x 120 to 180 um, y 100 to 120 um),
+and ended its 30 iterations with 8 overflowed units:
+
+.. code-block:: text
+
+   Total          6313037       1521555           24.10%             3 /  0 /  8
+   [INFO GRT-0018] Total wirelength: 998078 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+That took 43 minutes. The route now allows the overflow left after the 30 iterations (``-allow_congestion``) and
+leaves it to the detailed router, and was started again.

@@ -16,11 +16,16 @@ below it (run record `runs/gossamer-final-1.rst`, RTL of commit d85ccd1).*
 ## Targets and results
 
 The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS). The top
-has been routed to a final database and GDS with 11 router markers left, and only part of its `signoff` run has
-been made: equivalence, RTL comparison, structure, crossings, placement, size, power, parasitics, corners, SDC,
-constraints, exceptions, macros and levels pass, clocks fails on 45 ring_clk pins' slew, routing on 11 markers, the grid fails on the spare cells and the south-edge rail, sign-off setup fails by 0.977 ns and hold by 39 ps,
-and flat timing fails by 1.54 ns (`runs/gossamer-final-1.rst`). Each figure names the run that made it; `signoff/pending` lists every known
-miss.
+has been routed to a final database and GDS with 11 router markers left, and every check of its `signoff` run has
+been made on that database, in groups (`runs/gossamer-final-1.rst`, `runs/gossamer-signoff-1.rst`): equivalence,
+RTL comparison, structure, crossings, placement, size, power, parasitics, corners, SDC, constraints, exceptions,
+macros, levels and mutants pass; setup fails by 0.977 ns and hold by 39 ps at SS, electrical on 394 slew and 38
+capacitance misses, clocks on 45 ring_clk pins' slew, routing on 11 markers, the grid on the spare cells and the
+south-edge rail, IR cannot count the spare cells, DRC on 647 M6 via pads of the grid and 6 bent M5 wires at the
+north-edge pins, LVS on one short of three north-edge pins to VSS, and gate-level simulation stops from two of its
+four starts on a partition assertion. Flat timing fails by 1.54 ns. A second pass of the top's layout, with the
+floorplan faults fixed and a repair on the routed wires, is under way (`runs/gossamer-route-2.rst`). Each figure
+names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +40,7 @@ miss.
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
 | top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
-| SLVT share | at most 35% per level | partition 0.3% (routed) | `runs/bank_group-run-4.rst`, commit 221b38d |
+| SLVT share | at most 35% per level | partition 0.3% (routed); top 5.20% (first final database) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-signoff-1.rst`, final stage of commit dfd6d01 |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst`, commit 221b38d |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
@@ -60,12 +65,15 @@ four-state simulation, the hand-off views of the partition (`make views`) with i
 
 Open:
 
-- The top's sign-off: 11 router markers (pins on M5 beside the ends of the M5 supply straps at the north and south
-  edges, fabric output wires along the egress queue's pin edge), the grid (spare cells on no supply, fixed in the
-  script for the next placement; the south-edge VSS rail, which needs the rows to start one row up), flat timing
-  at -1.541 ns from weak drivers on the request buses to the south partitions, and the checks that did not finish
-  (timing, clocks, electrical, DRC, LVS, gate-level simulation and mutants of the top). The top's skew against the
-  partitions (+67 and +74 ps) and its hand-off views.
+- The top's sign-off, on its first final database: setup -0.977 ns and hold -38.6 ps at SS on the long request
+  and return wires to the south partitions, which global routing detoured through congestion at the channels'
+  mouths and on to M2 (one 4-pin net of 214 um half-perimeter took 801 um of wire, 198 um on M2); the clock-pin
+  slew of 45 ring_clk registers; the floorplan faults at the north and south edges (pins beside the M5 strap ends,
+  the bottom row's VSS rail on the die edge) and along the egress queue's pin edge; the spare cells' supply pins;
+  the grid stacks' M6 pads (DRC); and gate-level simulation from two random starts (a partition assertion read
+  before reset has acted, by the likely cause). Flat timing at -1.541 ns, and partition copy 1 clocked +71.6 ps
+  from the top's mean at SS. The second pass (`runs/gossamer-route-2.rst`) addresses all but the last two and the
+  gate-level simulation. The top's hand-off views.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
@@ -112,7 +120,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; `gossamer-repair` is a trial timing repair on the routed top, outside that chain; `gossamer-eco` makes the ECO revision from the routed top |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`) stands between route and final; `gossamer-eco` makes the ECO revision from the routed top |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
