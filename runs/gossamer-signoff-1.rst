@@ -52,9 +52,13 @@ Every run of the bench passes on both netlists from the first random start and f
 third random starts each run stops at once (log time 1000, bench cycle 0) on the partition RTL's assertion that no
 bank takes two accesses in one cycle. The top's gate-level simulation models each partition by its RTL, which
 carries the assertion; its guard is ``!srst``, and the partition's ``srst`` is a flop without a reset
-(``srst <= ~rst_n``). The likely cause, not yet confirmed by a trace, is that the assertion reads that flop's
-random start and the banks' random hits before reset has acted. The cure would be a reset-seen qualifier on the
-assertion, a change of the partition's RTL after the freeze that reruns the partition, and it is not made in this
+(``srst <= ~rst_n``). A diagnostic copy of the bench, built from the gatesim's own command with a copy of
+``bank_channel.sv`` (outside the repository) whose assertion prints instead of stopping, showed the cause on the
+second random start of ``test=workload``: on the first clock edge (1 ns) every channel's ``srst`` reads 0, its
+random start, and four channels of partitions 1 and 3 see two hits on one bank (for example a write and a
+write-back); from the second edge on, no channel sees two hits, and the run ends with ``BENCH PASS`` (2,845
+accesses per 1,000 cycles). The third random start shows the same pattern on the first edge. The cure is a
+reset-seen qualifier on the assertion, a change of the partition's RTL after the freeze that reruns the partition, and it is not made in this
 session. The partition's own gate-level simulation, on its netlist and without the assertion, passed in its full
 sign-off run.
 
