@@ -66,7 +66,7 @@ proc net_pins {} {
 set masters_before [cell_masters]
 set pins_before [net_pins]
 
-# Slew and capacitance first, on the extracted wires, then setup and hold. The setup repair is bounded to 300
+# Slew and capacitance first, on the extracted wires, then setup and hold. The setup repair is bounded to 150
 # iterations: on the first routed top it spent 8 minutes on 120 iterations at about 4 s each without moving the
 # worst slack, so that one stage could otherwise run for hours.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -75,7 +75,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 route_repair_report after_repair_design
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
-repair_timing -setup -setup_margin 0 -max_iterations 300 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0 -max_iterations 150 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only the added and resized cells
