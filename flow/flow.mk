@@ -86,7 +86,8 @@ gossamer-cts: gossamer-place
 	$(stage) gossamer cts place $(gossamer_cts_inputs) -- $(call orfs,gossamer) do-cts
 
 gossamer-route: gossamer-cts
-	$(stage) gossamer route cts $(call settings,gossamer,routing) $(FLOW_SCRIPTS)/grt_repair.tcl -- \
+	$(stage) gossamer route cts $(call settings,gossamer,routing) $(FLOW_SCRIPTS)/gossamer_grt.tcl \
+	  $(FLOW_SCRIPTS)/grt_repair.tcl -- \
 	  $(call orfs,gossamer) do-route
 
 # Repair the routed top's timing, slew and capacitance on its extracted wires, from the router's result

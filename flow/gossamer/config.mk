@@ -91,6 +91,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # overflowed units left (3 at most in one tile, horizontal, at the crossing of the channels) and the flow stopped
 # on GRT-0116; the detailed router clears that much.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_grt.tcl
 # Repair slew and capacitance on the global routes, which see the detours that congestion forces on the long nets
 # to the south partitions, as the first half of the flow's own repair after global routing does.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repair.tcl

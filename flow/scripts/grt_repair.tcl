@@ -1,8 +1,8 @@
 # Slew and capacitance repair on the global routes of the top
 
 # The first half of the flow's own repair after global routing: repair_design on the global routes' parasitics,
-# then legalize and route the changed nets again, allowing the overflow that the global route itself was allowed. The setup and hold repair follows on the routed database
-# (flow/scripts/route_repair.tcl).
+# then legalize and route the changed nets again, allowing the overflow that the global route itself was allowed.
+# The setup and hold repair follows on the routed database (flow/scripts/route_repair.tcl).
 estimate_parasitics -global_routing
 puts "grt_repair: before"
 report_worst_slack -max -digits 3
