@@ -48,5 +48,9 @@ and ended its 30 iterations with 8 overflowed units:
    [INFO GRT-0018] Total wirelength: 998078 um
    [ERROR GRT-0116] Global routing finished with congestion.
 
-That took 43 minutes. The route now allows the overflow left after the 30 iterations (``-allow_congestion``) and
-leaves it to the detailed router, and was started again.
+That took 43 minutes. The route now allows the overflow left after the 30 iterations (``-allow_congestion`` in
+``GLOBAL_ROUTE_ARGS``) and leaves it to the detailed router. Started again, the global route repeated the same
+result exactly (8 units, 998,078 um, 37 minutes), and the flow's own script then stopped on the same GRT-0116 at
+its reroute after power recovery, a ``global_route -end_incremental`` without that option, though power recovery
+is off and nothing had changed. The step now adds the option to every incremental end
+(``flow/scripts/gossamer_grt.tcl``), and the route was started a third time.
