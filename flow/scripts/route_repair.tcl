@@ -66,16 +66,15 @@ proc net_pins {} {
 set masters_before [cell_masters]
 set pins_before [net_pins]
 
-# Slew and capacitance first, on the extracted wires, then setup and hold. The setup repair is bounded to 150
-# iterations: on the first routed top it spent 8 minutes on 120 iterations at about 4 s each without moving the
-# worst slack, so that one stage could otherwise run for hours.
+# Slew and capacitance first, on the extracted wires, then hold. No setup repair: on the first routed top, 120
+# iterations of it took 8 minutes and left the worst slack where it was (-671.8 ps after repair_design), which the
+# detoured wire's own resistance sets (3.8 ns of slew at the far pin behind a BUFx8); that needs routing, not sizing.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 route_repair_report after_repair_design
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
-repair_timing -setup -setup_margin 0 -max_iterations 150 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only the added and resized cells
@@ -107,9 +106,9 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "route_repair: $rerouted nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 30 -verbose 1
+    -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 10 -verbose 1
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
