@@ -107,8 +107,7 @@ foreach net [$block getNets] {
 }
 puts "route_repair: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 10 -verbose 1
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
