@@ -83,13 +83,14 @@ export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 
 # routing
-# Keep the platform's global-route adjustment of 0.25 on every layer. Adjustments of 0.5 on M2 and 0.35 on M3,
-# meant to keep the long nets off M2 (a 4-pin request net to the south partitions ran 198 um of its 801 um there
+# The global-route adjustment is 0.18 on every layer (flow/scripts/gossamer_grt.tcl), not the platform's 0.25.
+# Adjustments of 0.5 on M2 and 0.35 on M3, meant to keep the long nets off M2 (a 4-pin request net to the south partitions ran 198 um of its 801 um there
 # in the first top route, at 46 ohm/um against 12 on M6 and M7), left 1,301 overflowed tiles after five
 # congestion iterations and 376 after fifteen, against 562 and 85 with 0.25; that run was stopped.
 # Let global routing end with the overflow left after its 30 congestion iterations. The second top route had 8
 # overflowed units left (3 at most in one tile, horizontal, at the crossing of the channels) and the flow stopped
-# on GRT-0116; the detailed router clears that much.
+# on GRT-0116. The flow's later steps still stop on a congested route (EST-0005), so this only keeps the step
+# from failing before them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_grt.tcl
 # Repair slew and capacitance on the global routes, which see the detours that congestion forces on the long nets

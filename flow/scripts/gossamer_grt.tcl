@@ -14,3 +14,9 @@ if {[info commands ::gossamer_global_route] eq ""} {
         uplevel 1 [list ::gossamer_global_route {*}$args]
     }
 }
+
+# Global-route adjustment of 0.18 on every layer, in place of the platform's 0.25, as the router itself advises
+# (GRT-0704) when it ends with overflow: with 0.25 the second top pass kept 8 overflowed units at the crossing of
+# the channels after 30 congestion iterations, and the flow cannot go on from a congested global route (its
+# parasitics estimate then stops on EST-0005, and detailed routing refuses to start).
+set_global_routing_layer_adjustment M2-M7 0.18
