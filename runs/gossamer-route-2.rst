@@ -53,4 +53,27 @@ That took 43 minutes. The route now allows the overflow left after the 30 iterat
 result exactly (8 units, 998,078 um, 37 minutes), and the flow's own script then stopped on the same GRT-0116 at
 its reroute after power recovery, a ``global_route -end_incremental`` without that option, though power recovery
 is off and nothing had changed. The step now adds the option to every incremental end
-(``flow/scripts/gossamer_grt.tcl``), and the route was started a third time.
+(``flow/scripts/gossamer_grt.tcl``), and the route was started a third time. That run passed the reroute and then
+stopped on the parasitics estimate after it (``[ERROR EST-0005] Run global_route before estimating parasitics
+for global routing``): the flow cannot go on from a congested global route at all.
+
+The router's own advice at the end of each congested run was ``[WARNING GRT-0704] Try reduce the layer adjustment
+from 25% to 18%``. At an adjustment of 0.18 on every layer (``flow/scripts/gossamer_grt.tcl``) the overflow fell
+to 363, 101, 46, 24 and 7 tiles after 5 to 25 iterations and to none at the 29th, in 23 minutes:
+
+.. code-block:: text
+
+   Total          6844640       1392191           20.34%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 916720 um
+
+The slew repair on the global routes (``grt_repair.tcl``) then read the top on its global-route parasitics at
+setup -114.3 ps with 437 slew and 18 capacitance misses, where the first pass's global routes, read the same way
+on a copy of its database, gave -1,400.5 ps with 345 slew and 56 capacitance misses. It resized 147 cells and
+inserted 429 buffers in 342 nets, in 6 minutes:
+
+.. code-block:: text
+
+   grt_repair: after
+   worst slack max -87.902
+   worst slack min -66.198
+   grt_repair: slew violators 108, capacitance violators 0
