@@ -93,8 +93,14 @@ gossamer-route: gossamer-cts
 # Repair the routed top's timing, slew and capacitance on its extracted wires, from the router's result
 # (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform has no density fill).
 gossamer-repair: gossamer-route
-	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
-	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/route_repair_common.tcl \
+	  $(FLOW_SCRIPTS)/route_repair_route.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk gossamer-repair-steps
+
+.PHONY: gossamer-repair-steps
+gossamer-repair-steps:
+	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route
 
 gossamer-final: gossamer-repair
 	$(stage) gossamer final repair $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \

@@ -1,10 +1,11 @@
 # Timing and electrical repair on the routed top
 #
-# Reads the routed database (5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc, which the flow's final report
-# and GDS steps take from there. The repair sees the routed wires' extracted parasitics: the first routed top
-# met setup at the clock tree with placement estimates and then missed it by 0.98 ns at sign-off, because global
-# routing detoured the long request nets to the south partitions (one 4-pin net of 214 um half-perimeter was
-# routed with 801 um of wire, 198 um of it on M2) and nothing repaired them on their real wires.
+# Reads the routed database (5_route.odb), repairs it and global-routes the changed nets into 5_4_repair.odb;
+# route_repair_route.tcl then routes them in detail and writes 6_1_fill.odb and 6_1_fill.sdc, which the flow's
+# final report and GDS steps take from there. The repair sees the routed wires' extracted parasitics: the first
+# routed top met setup at the clock tree with placement estimates and then missed it by 0.98 ns at sign-off,
+# because global routing detoured the long request nets to the south partitions (one 4-pin net of 214 um
+# half-perimeter was routed with 801 um of wire, 198 um of it on M2) and nothing repaired them on their real wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -17,27 +18,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/pdn_via_trim.tcl
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-# Extraction alone does not annotate the timer: write the SPEF and read it back for each corner, as the final
-# report does. Without that, the routed top read +141 ps of setup slack and no slew miss in this session, where
-# sign-off read -977 ps.
-proc route_repair_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_repair.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-proc route_repair_report {when} {
-    puts "route_repair: $when"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_4_repair_$when.rpt
-    puts "route_repair: slew violators [sta::max_slew_violation_count], capacitance violators\
- [sta::max_capacitance_violation_count]"
-}
+source $::env(PROJECT_ROOT)/flow/scripts/route_repair_common.tcl
 route_repair_extract
 route_repair_report before
 
@@ -107,15 +88,9 @@ foreach net [$block getNets] {
 }
 puts "route_repair: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 10 -verbose 1
 
-# Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Time the result
-route_repair_extract
-route_repair_report after
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed routing runs in a session of its own (route_repair_route.tcl), without this session's parasitics
+# and timing graph: on the first routed top, one session that repaired and then routed grew to 28.7 GB and was
+# killed for memory beside another run.
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_repair.sdc
