@@ -77,3 +77,26 @@ inserted 429 buffers in 342 nets, in 6 minutes:
    worst slack max -87.902
    worst slack min -66.198
    grt_repair: slew violators 108, capacitance violators 0
+
+Detailed routing
+----------------
+
+Detailed routing on 12 threads ended clean after nine passes, in 1 hour 33 minutes (``Took 5560 seconds:
+detailed_route``), against 3 hours 4 minutes and 11 markers left after 64 passes on 8 threads in the first pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31364.
+   [INFO DRT-0199]   Number of violations = 7041.
+   [INFO DRT-0199]   Number of violations = 6013.
+   [INFO DRT-0199]   Number of violations = 443.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+The first pass left more markers than the first top route's (31,364 against 26,653), most of them end-of-line
+keep-outs and shorts on M2, as before; the edge-pin and queue-edge markers that held the first route did not
+appear.
