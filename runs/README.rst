@@ -160,3 +160,19 @@ the stage, macros aside.
      - 0
      - 11 router markers
      - not recorded
+   * - :doc:`gossamer-signoff-1`
+     - sign-off of the first final database, remaining groups
+     - -977 (sign-off, SS)
+     - -78.3 (sign-off)
+     - -38.6 (sign-off, SS)
+     - 0
+     - 11 router markers; DRC 647 + 6 in 186 windows
+     - not recorded
+   * - :doc:`gossamer-route-2`
+     - second pass, detailed route
+     - -87.9 (global routes, after slew repair)
+     - not timed
+     - -66.2 (global routes)
+     - 0 (after 29 iterations, adjustment 0.18)
+     - 0 after nine passes (from 31,364)
+     - not recorded

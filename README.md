@@ -23,8 +23,11 @@ macros, levels and mutants pass; setup fails by 0.977 ns and hold by 39 ps at SS
 capacitance misses, clocks on 45 ring_clk pins' slew, routing on 11 markers, the grid on the spare cells and the
 south-edge rail, IR cannot count the spare cells, DRC on 647 M6 via pads of the grid and 6 bent M5 wires at the
 north-edge pins, LVS on one short of three north-edge pins to VSS, and gate-level simulation stops from two of its
-four starts on a partition assertion. Flat timing fails by 1.54 ns. A second pass of the top's layout, with the
-floorplan faults fixed and a repair on the routed wires, is under way (`runs/gossamer-route-2.rst`). Each figure
+four starts on a partition assertion. Flat timing fails by 1.54 ns. A second pass of the top's layout from
+the floorplan, with the floorplan faults fixed, global routing clean at an adjustment of 0.18 and slew repair on
+the global routes, routed clean (0 markers after nine passes; setup -87.9 ps on the global routes, against
+-1,400 ps on the first pass's); its repair on the routed wires, final database and sign-off follow
+(`runs/gossamer-route-2.rst`). Each figure
 names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -46,6 +49,8 @@ names the run that made it; `signoff/pending` lists every known miss.
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.35 ps, hold +10.0 ps (2,610 hold buffers) | `runs/gossamer-cts-2.rst`, commit d85ccd1 |
 | top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst`, commit d85ccd1 RTL, flow of 76b0e07 |
+| top global route, second pass | no overflow | 0 after 29 iterations at adjustment 0.18; 916,720 um | `runs/gossamer-route-2.rst`, flow of commit 498c3c4 |
+| top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
 | top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
 | top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst`, final stage of commit dfd6d01 |
