@@ -17,6 +17,12 @@ with the changes that the first pass and its sign-off called for:
   (``flow/scripts/route_repair.tcl``), which also trims the grid stacks' M6 pads (``flow/scripts/pdn_via_trim.tcl``).
 - Detailed routing ends after 20 iterations.
 
+The routed database (``make gossamer-image IMAGE_STAGE=5_route``): the router's logic in the north band, the
+store and the two queues against its north edge, repair buffers in the channels and along the east edge.
+
+.. image:: images/gossamer-route-2.png
+   :width: 600
+
 Floorplan and placement
 -----------------------
 
