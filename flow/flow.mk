@@ -36,7 +36,7 @@ gossamer_floorplan_inputs = $(call settings,gossamer,floorplan) $(FLOW_SCRIPTS)/
 gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/gossamer_scan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/place_repair.tcl
 gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
-.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair \
+.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair gossamer-finish \
   bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final \
   gossamer-eco
 
@@ -90,8 +90,15 @@ gossamer-route: gossamer-cts
 	  $(FLOW_SCRIPTS)/grt_repair.tcl -- \
 	  $(call orfs,gossamer) do-route
 
-# Repair the routed top's timing, slew and capacitance on its extracted wires, from the router's result
-# (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform has no density fill).
+# Finish the routed top (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform
+# has no density fill): the grid stacks' M6 pads are trimmed there.
+gossamer-finish: gossamer-route
+	$(stage) gossamer finish route $(FLOW_SCRIPTS)/route_finish.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
+	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_4_finish
+
+# Repair the routed top's timing, slew and capacitance on its extracted wires, outside the chain to the final
+# database: its detailed routing of the changed nets, in a session of its own, started over the existing wires and
+# counted 970,394 markers at 20% of its first pass on the second top pass, and was stopped.
 gossamer-repair: gossamer-route
 	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/route_repair_common.tcl \
 	  $(FLOW_SCRIPTS)/route_repair_route.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
@@ -102,8 +109,8 @@ gossamer-repair-steps:
 	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route
 
-gossamer-final: gossamer-repair
-	$(stage) gossamer final repair $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
+gossamer-final: gossamer-finish
+	$(stage) gossamer final finish $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
 	  $(call orfs,gossamer) do-6_final.sdc do-6_report do-gds
 
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The

@@ -106,3 +106,20 @@ detailed_route``), against 3 hours 4 minutes and 11 markers left after 64 passes
 The first pass left more markers than the first top route's (31,364 against 26,653), most of them end-of-line
 keep-outs and shorts on M2, as before; the edge-pin and queue-edge markers that held the first route did not
 appear.
+
+Repair on the routed wires
+--------------------------
+
+The repair stage read the routed top on its extracted wires (SPEF written and read back for both corners) at
+setup -118.1 ps, hold -64.7 ps and TNS -44,983 ps at SS, with 284 slew misses and no capacitance miss. The worst
+setup path now runs inside the band (``g_context[5].u_stream_context.endpoint[0]`` to
+``u_request_path.req_write_data[3]``), not on the wires to the south partitions. ``repair_design`` resized 156
+cells and inserted 221 buffers in 353 nets (33 slew misses left), and the hold repair inserted 1,050 buffers
+(457 endpoints). The changed nets' global routes (2,554 nets) ended with congestion, allowed. The stage has no
+setup repair: on the first routed top it left the worst slack where the detoured wires set it.
+
+The detailed routing of those nets, in a session of its own, did not route them alone: it started its first pass
+over every net and counted 970,394 markers at 20% of it, against the existing wires, with 27 GB in use, and was
+stopped. The repair stage is therefore out of the chain to the final database for now (``make gossamer-repair``);
+the final stage reads the routed database through a finishing stage that only trims the grid stacks' M6 pads
+(``flow/scripts/route_finish.tcl``), and the slew and hold misses above stand for sign-off to judge.
