@@ -26,7 +26,9 @@ north-edge pins, LVS on one short of three north-edge pins to VSS, and gate-leve
 four starts on a partition assertion. Flat timing fails by 1.54 ns. A second pass of the top's layout from
 the floorplan, with the floorplan faults fixed, global routing clean at an adjustment of 0.18 and slew repair on
 the global routes, routed clean (0 markers after nine passes; setup -87.9 ps on the global routes, against
--1,400 ps on the first pass's); its repair on the routed wires, final database and sign-off follow
+-1,400 ps on the first pass's). On its extracted wires the routed top reads setup -118.1 ps and hold -64.7 ps at
+SS with 284 slew misses, the worst path now inside the band; the repair on the routed wires could not route its
+changes, so the final database is made from the routed one as it is, and its sign-off follows
 (`runs/gossamer-route-2.rst`). Each figure
 names the run that made it; `signoff/pending` lists every known miss.
 
@@ -37,7 +39,8 @@ names the run that made it; `signoff/pending` lists every known miss.
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
-| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace` in CI, commit 46fb54e |
+| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace` in CI, commit 3bade66 |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 in about 20 minutes at 4 cores | `.ci/run` at commit 3bade66 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
@@ -125,7 +128,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`) stands between route and final; `gossamer-eco` makes the ECO revision from the routed top |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stands between route and final, and a repair stage on the routed wires (`gossamer-repair`) stands outside the chain, since its detailed routing of the changed nets starts over every net; `gossamer-eco` makes the ECO revision from the routed top |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
