@@ -123,3 +123,54 @@ over every net and counted 970,394 markers at 20% of it, against the existing wi
 stopped. The repair stage is therefore out of the chain to the final database for now (``make gossamer-repair``);
 the final stage reads the routed database through a finishing stage that only trims the grid stacks' M6 pads
 (``flow/scripts/route_finish.tcl``), and the slew and hold misses above stand for sign-off to judge.
+
+Final database and sign-off
+---------------------------
+
+``make gossamer-final FLOW_CORES=12`` (finishing stage, then the flow's final report and GDS) wrote the final
+database, netlist, SPEF and a 126 MB GDS. The final report's own drop analysis now runs on VSS too: every shape
+of both nets is connected (``PSM-0040``). Sign-off ran on it in groups, each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/gossamer.toml -j 4 --only drc,lvs --out build/signoff/r2-decks
+   signoff run signoff/gossamer.toml -j 2 --only slack,clocks,electrical,corners,parasitics,sdc,constrained,exceptions --out build/signoff/r2-timing
+   signoff run signoff/gossamer.toml -j 2 --only placement,macros,grid,routing,antenna,size,levels --out build/signoff/r2-layout
+   signoff run signoff/gossamer.toml -j 2 --only power,ir --out build/signoff/r2-power
+   signoff run signoff/gossamer.toml -j 1 --only equiv,rtl,structure,crossings --out build/signoff/r2-logic
+
+What the floorplan changes fixed: LVS, the grid and routing now pass every item (they failed on the first final
+database on the edge-pin short, the spare cells' supplies, the floating south rail and the 11 markers), as do
+placement, size, macros, levels, power (157.96 mW, 146.1 mW of it the macros' assumed power), equivalence, RTL
+comparison, structure, crossings, parasitics, corners, SDC, constraints and exceptions. The bent M5 markers
+(M5.AUX.3) are gone from DRC.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42 items passed
+           fail setup/func/SS: -0.11809 ns, g_context[5].u_stream_context.endpoint[0]$_DFF_P_/QN to
+                u_request_path.req_write_data[3]$_SDFF_PN0_/D; 1193 of 16046 endpoints miss, by 42.51 ns in all
+           fail hold/func/SS: -0.064705 ns, u_bank_group_0/east_ret_read1_data[21] to
+                u_return_path.u_slot1.slot_data[21]$_DFF_P_/D; 213 of 15789 endpoints miss
+           fail hold/func/TT: -0.047617 ns, u_ring_node.ring_out_data[1]$_SDFF_PN0_/QN to
+                u_ring_node.ring_out_data[4]$_SDFF_PN0_/SI; 217 of 15789 endpoints miss
+           fail hold/func/FF: -0.053653 ns (same path); 229 of 15789 endpoints miss
+           (shift mode: the same hold misses; setup +0.371 ns at SS)
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 282 pins over; worst place15094/A 0.4685 ns (at most 0.32)
+           (27 at TT, 22 at FF; both modes; no capacitance miss)
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.056749 ns (at most 0.05555); 5 of 3315 port registers over
+           fail slew/func/TT: 110.25 ps (at most 60), u_ring_node.ring_out_data[6]$_SDFF_PN0_/CLK; 43 of 7044 pins over
+   OPEN  ir           0 of 2 items passed
+           fail drop/VSS: 2.6389 % (at most 2), 18.5 mV at u_bank_group_2 (77.823, 85.768)
+           fail drop/VDD: 3.0671 % (at most 2), 21.5 mV at u_bank_group_3 (236.661, 85.408)
+   OPEN  drc          3 of 4 items passed, 2909 s
+           fail rule/M6.W.2: 640 of 'Max. vertical width of M6 : 640nm' at (158.10, 250.40) in gossamer, ...
+
+Setup at TT and FF is met (+67.4 and +154.6 ps). The setup miss at SS has left the wires to the south partitions
+(-977 ps in the first pass) and now lies in the band's own logic. The hold misses are the return data from the
+partitions and the ring's scan path; the repair that would have fixed them (1,050 hold buffers) could not be
+routed. The DRC markers are not the via arrays, which the finishing stage trimmed (0.592 and 0.614 um in the
+GDS): pdngen also draws an M6 fill (``SHAPE DRCFILL``, 0.054 x 0.774 um) beside each M5-M8 stack, which the trim
+did not reach. The drop now counts every cell; it is worst inside the south partitions.
