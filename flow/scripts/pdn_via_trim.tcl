@@ -28,6 +28,37 @@ foreach via [$block getVias] {
     incr trimmed
     puts "pdn_via_trim: [$via getName] from $before to $rows rows of cuts"
 }
+# pdngen also draws an M6 fill (wire shape DRCFILL) beside each stack, as tall as the untrimmed arrays (0.054 x
+# 0.774 um; 640 M6.W.2 markers in 186 windows of the second top GDS after the vias alone were trimmed). Redraw each
+# such fill over the same centre at the height of the tallest trimmed M6 via shape.
+set pad 0
+foreach via [$block getVias] {
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M6"} { set pad [expr {max($pad, [$box getDY])}] }
+    }
+}
+set refilled 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDY] <= $limit} continue
+            if {[$box getWireShapeType] ne "DRCFILL"} {
+                error "pdn_via_trim: [$net getName] has an M6 [$box getWireShapeType] shape [$box getDY] tall"
+            }
+            set layer [$box getTechLayer]
+            set x1 [$box xMin]
+            set x2 [$box xMax]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x1 [expr {$middle - $pad / 2}] $x2 [expr {$middle + $pad / 2}] DRCFILL
+            incr refilled
+        }
+    }
+}
+puts "pdn_via_trim: $refilled M6 fills redrawn [expr {$pad / double($units)}] um tall"
+
 # Report every M6 via shape that is still over the limit, and stop if any is
 foreach via [$block getVias] {
     foreach box [$via getBoxes] {
