@@ -8,28 +8,25 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer final](runs/images/gossamer-final-1.png)
+![gossamer routed, second pass](runs/images/gossamer-route-2.png)
 
-*The top's first final database: the router's own logic in the north band, the four partitions in a 2 x 2 array
-below it (run record `runs/gossamer-final-1.rst`, RTL of commit d85ccd1).*
+*The top's second routed database: the router's own logic in the north band, the four partitions in a 2 x 2 array
+below it, repair buffers in the channels (run record `runs/gossamer-route-2.rst`, RTL of commit d85ccd1).*
 
 ## Targets and results
 
 The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS). The top
-has been routed to a final database and GDS with 11 router markers left, and every check of its `signoff` run has
-been made on that database, in groups (`runs/gossamer-final-1.rst`, `runs/gossamer-signoff-1.rst`): equivalence,
-RTL comparison, structure, crossings, placement, size, power, parasitics, corners, SDC, constraints, exceptions,
-macros, levels and mutants pass; setup fails by 0.977 ns and hold by 39 ps at SS, electrical on 394 slew and 38
-capacitance misses, clocks on 45 ring_clk pins' slew, routing on 11 markers, the grid on the spare cells and the
-south-edge rail, IR cannot count the spare cells, DRC on 647 M6 via pads of the grid and 6 bent M5 wires at the
-north-edge pins, LVS on one short of three north-edge pins to VSS, and gate-level simulation stops from two of its
-four starts on a partition assertion. Flat timing fails by 1.54 ns. A second pass of the top's layout from
-the floorplan, with the floorplan faults fixed, global routing clean at an adjustment of 0.18 and slew repair on
-the global routes, routed clean (0 markers after nine passes; setup -87.9 ps on the global routes, against
--1,400 ps on the first pass's). On its extracted wires the routed top reads setup -118.1 ps and hold -64.7 ps at
-SS with 284 slew misses, the worst path now inside the band; the repair on the routed wires could not route its
-changes, so the final database is made from the routed one as it is, and its sign-off follows
-(`runs/gossamer-route-2.rst`). Each figure
+has been laid out twice. Its second pass (`runs/gossamer-route-2.rst`, RTL of commit d85ccd1, flow of commit
+e512cd3), with the floorplan faults of the first fixed and global routing clean at an adjustment of 0.18, routed
+clean (0 markers after nine passes) and was signed off in groups on its final database: LVS, the grid, routing,
+placement, size, macros, levels, power, equivalence, RTL comparison, structure, crossings, parasitics, corners,
+SDC, constraints and exceptions pass; setup fails by 118.1 ps at SS (met at TT and FF) and hold by 64.7 ps,
+electrical on 282 slew pins, clocks on the pin slew of 43 ring_clk registers (110 ps against 60) and the port skew
+of 5 registers (56.7 ps against 55.55), IR at 3.07% against 2%, and DRC on 640 M6 fills beside the grid stacks
+(the finishing stage now redraws them; that change has not yet been through DRC). The repair on the routed wires that would have fixed the hold and
+slew misses could not route its changes. Gate-level simulation stops from two of its four starts on a partition
+assertion. The first pass and its full set of checks are in `runs/gossamer-final-1.rst` and
+`runs/gossamer-signoff-1.rst`. Each figure
 names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -52,6 +49,8 @@ names the run that made it; `signoff/pending` lists every known miss.
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.35 ps, hold +10.0 ps (2,610 hold buffers) | `runs/gossamer-cts-2.rst`, commit d85ccd1 |
 | top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst`, commit d85ccd1 RTL, flow of 76b0e07 |
+| top sign-off, second pass, SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
+| top static IR drop, second pass | at most 2% | 3.07% VDD, 2.64% VSS (in the south partitions) | same run |
 | top global route, second pass | no overflow | 0 after 29 iterations at adjustment 0.18; 916,720 um | `runs/gossamer-route-2.rst`, flow of commit 498c3c4 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
 | top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
@@ -73,15 +72,13 @@ four-state simulation, the hand-off views of the partition (`make views`) with i
 
 Open:
 
-- The top's sign-off, on its first final database: setup -0.977 ns and hold -38.6 ps at SS on the long request
-  and return wires to the south partitions, which global routing detoured through congestion at the channels'
-  mouths and on to M2 (one 4-pin net of 214 um half-perimeter took 801 um of wire, 198 um on M2); the clock-pin
-  slew of 45 ring_clk registers; the floorplan faults at the north and south edges (pins beside the M5 strap ends,
-  the bottom row's VSS rail on the die edge) and along the egress queue's pin edge; the spare cells' supply pins;
-  the grid stacks' M6 pads (DRC); and gate-level simulation from two random starts (a partition assertion read
-  before reset has acted, by the likely cause). Flat timing at -1.541 ns, and partition copy 1 clocked +71.6 ps
-  from the top's mean at SS. The second pass (`runs/gossamer-route-2.rst`) addresses all but the last two and the
-  gate-level simulation. The top's hand-off views.
+- The top's sign-off, on its second final database: setup -118.1 ps at SS in the band's own logic, hold -64.7 ps
+  on the return data and the ring's scan path, 282 slew pins, the ring_clk pins' slew (110 ps) and the port skew
+  of 5 registers, IR 3.07% inside the south partitions, the M6 fills beside the grid stacks (DRC), gate-level
+  simulation from two random starts (the partition assertion reads its random reset flop on the first edge), the
+  record row. A repair on the routed wires that can route its changes: the stage as written starts its detailed
+  routing over every net. Flat timing and skew of the second pass, partition copy 1 clocked +71.6 ps from the
+  top's mean in the first, and the top's hand-off views.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
