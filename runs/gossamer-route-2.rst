@@ -174,3 +174,8 @@ partitions and the ring's scan path; the repair that would have fixed them (1,05
 routed. The DRC markers are not the via arrays, which the finishing stage trimmed (0.592 and 0.614 um in the
 GDS): pdngen also draws an M6 fill (``SHAPE DRCFILL``, 0.054 x 0.774 um) beside each M5-M8 stack, which the trim
 did not reach. The drop now counts every cell; it is worst inside the south partitions.
+
+Gate-level simulation of the second final netlist (``--only gatesim --out build/signoff/r2-gatesim``, 363 s):
+0 of 24 items pass. Every run stops on the partition assertion of ``gossamer-signoff-1`` from two of its three
+random starts (the synthesized netlist from starts 2 and 3, the final netlist from starts 1 and 2) and passes
+from the others.
