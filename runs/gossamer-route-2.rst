@@ -179,3 +179,29 @@ Gate-level simulation of the second final netlist (``--only gatesim --out build/
 0 of 24 items pass. Every run stops on the partition assertion of ``gossamer-signoff-1`` from two of its three
 random starts (the synthesized netlist from starts 2 and 3, the final netlist from starts 1 and 2) and passes
 from the others.
+
+Own checks on the second final database
+---------------------------------------
+
+.. code-block:: text
+
+   make check-flat-timing            (both final netlists and SPEF files; 1,397 drivers without parasitics noted)
+   flat_timing: func slow setup: WNS -0.223 ns, TNS -42.266 ns
+   flat_timing: func slow hold: WNS -0.070 ns, TNS -9.068 ns
+   flat_timing: func fast setup: WNS 0.172 ns, TNS 0.000 ns
+   flat_timing: func fast hold: WNS -0.054 ns, TNS -6.313 ns
+   flat_timing: shift slow setup: WNS 0.529 ns, TNS 0.000 ns
+   flat_timing: shift slow hold: WNS -0.040 ns, TNS -0.083 ns
+   flat_timing: shift fast setup: WNS 0.733 ns, TNS 0.000 ns
+   flat_timing: shift fast hold: WNS -0.054 ns, TNS -0.340 ns
+
+   scripts/skew_report.sh gossamer
+   slow: clk 6688 flops, insertion 603.5 to 694.1 ps, mean 663.4, skew 90.5 ps
+         u_bank_group_0 -51.0 ps (MISS), u_bank_group_1 +36.5 ps (MISS), u_bank_group_2 +0.6 ps, u_bank_group_3 -45.9 ps (MISS)
+   fast: u_bank_group_0 -19.6 ps, u_bank_group_1 +13.8 ps, u_bank_group_2 -0.6 ps, u_bank_group_3 -19.5 ps
+
+   scripts/slvt_share.sh gossamer
+   slvt_share: PASS gossamer, 3.82% SLVT
+
+Flat setup at SS went from -1.541 ns in the first pass to -0.223 ns; its worst path runs from the top's request
+write data into partition 3's east write channel, where the partition's internal load adds to the top's wire.

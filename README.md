@@ -43,7 +43,7 @@ names the run that made it; `signoff/pending` lists every known miss.
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
 | top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
-| SLVT share | at most 35% per level | partition 0.3% (routed); top 5.20% (first final database) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-signoff-1.rst`, final stage of commit dfd6d01 |
+| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database; 5.20% in the first) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-route-2.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst`, commit 221b38d |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
@@ -56,7 +56,7 @@ names the run that made it; `signoff/pending` lists every known miss.
 | top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
 | top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst`, final stage of commit dfd6d01 |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | WNS -1.541 ns (setup), -41 ps (hold) | `make check-flat-timing`, `runs/gossamer-final-1.rst`, commit dfd6d01 |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold); first pass -1.541 ns and -41 ps | `make check-flat-timing`, `runs/gossamer-route-2.rst` (flow of commit e512cd3), `runs/gossamer-final-1.rst` |
 | top power, bench run `test=workload` at TT | reported | 157.9 mW (estimate: macros' assumed power) | same run |
 
 ## Status
@@ -77,8 +77,8 @@ Open:
   of 5 registers, IR 3.07% inside the south partitions, the M6 fills beside the grid stacks (DRC), gate-level
   simulation from two random starts (the partition assertion reads its random reset flop on the first edge), the
   record row. A repair on the routed wires that can route its changes: the stage as written starts its detailed
-  routing over every net. Flat timing and skew of the second pass, partition copy 1 clocked +71.6 ps from the
-  top's mean in the first, and the top's hand-off views.
+  routing over every net. Flat timing of the second pass at -0.223 ns (setup) and -70 ps (hold) at SS; partition copies 0, 1 and 3
+  clocked -51.0, +36.5 and -45.9 ps from the top's mean at SS against the script's 30 ps; the top's hand-off views.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
