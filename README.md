@@ -79,8 +79,8 @@ Open:
   record row. A repair on the routed wires that can route its changes: the stage as written starts its detailed
   routing over every net. Flat timing of the second pass at -0.223 ns (setup) and -70 ps (hold) at SS; partition copies 0, 1 and 3
   clocked -51.0, +36.5 and -45.9 ps from the top's mean at SS against the script's 30 ps. The top's hand-off
-  views (GDS, netlist, SPEF, SDC) were written from the second final database (`scripts/views.sh gossamer`); the
-  top has no LEF or Liberty view, since nothing instantiates it.
+  views (GDS, netlist, SPEF, SDC) were written from the second final database (`scripts/views.sh gossamer`); its
+  LEF and Liberty views, which the chip integration needs, are not yet written.
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
