@@ -205,3 +205,21 @@ Own checks on the second final database
 
 Flat setup at SS went from -1.541 ns in the first pass to -0.223 ns; its worst path runs from the top's request
 write data into partition 3's east write channel, where the partition's internal load adds to the top's wire.
+
+DRC after the fills were redrawn
+--------------------------------
+
+The finishing stage with the redrawn fills was run on a copy of the routed database in a variant of its own
+(``FLOW_VARIANT=drcfix``: ``route_finish.tcl``, then the flow's final report and GDS), and DRC run on that GDS
+(``signoff run signoff/gossamer.toml -D results=build/flow/gossamer/results/asap7/gossamer/drcfix -j 8 --only drc``):
+
+.. code-block:: text
+
+   pdn_via_trim: 3132 M6 fills redrawn 0.614 um tall
+   FAIL  drc          3 of 4 items passed, 1531 s
+           fail pending/*: nothing fails under the pending row gossamer:drc: remove the row
+           note: the deck ran on 186 of the die's 928 windows; --seed draws others
+           note: 88154 markers lie in 19 rules that stock blocks break too, and are not judged
+
+Every rule that the check judges passes on the 186 windows drawn; the only failing item was the stale pending
+row, now removed. The other 742 windows were not checked.
