@@ -223,3 +223,16 @@ The finishing stage with the redrawn fills was run on a copy of the routed datab
 
 Every rule that the check judges passes on the 186 windows drawn; the only failing item was the stale pending
 row, now removed. The other 742 windows were not checked.
+
+The base chain was then brought up to the committed finishing stage (``make gossamer-final FLOW_CORES=8``, which
+reran only the finishing and final stages). Its ``6_final.def`` equals the variant's byte for byte; the two GDS
+files differ in their bytes and were not compared further. LVS and the grid check pass on it:
+
+.. code-block:: text
+
+   signoff run signoff/gossamer.toml -j 4 --only lvs,grid --out build/signoff/r2-lvs2
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  lvs          7 of 7 items passed, 274 s
+
+The timing, layout, power and logic groups above ran on the final database before the fills were redrawn; the
+change touches only supply shapes on M6.
