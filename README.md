@@ -66,7 +66,8 @@ Closed: the specification (`doc/`), the Murphi models of the fabric link and of 
 the reference model and the self-checking bench (twelve runs), the RTL of both levels at full size, the
 restructured scheduler loop and its cycle-for-cycle trace comparison with the first verified loop, constraints by
 mode, the partition through routing, GDS, abstracts and a full sign-off run that passed, the top through placement
-within the 5% target and through its clock tree, RTL freeze at commit d85ccd1 with the die outline of 314.496 x
+within the 5% target, its clock tree, and a clean route to a final database that passes LVS, the grid, routing
+and DRC on the windows drawn (second pass), RTL freeze at commit d85ccd1 with the die outline of 314.496 x
 287.28 um (90,348 um², the plan, section RTL freeze), coverage in CI, the scan shift simulation of both levels, the
 four-state simulation, the hand-off views of the partition (`make views`) with its pin order
 (`handoff/bank_group.pins`), and the ECO revision's RTL and bench as a patch (`make eco-bench`).
