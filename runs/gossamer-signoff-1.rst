@@ -3,7 +3,12 @@ gossamer sign-off of the first final database, remaining groups
 
 The checks that had not finished on the first final database of the top (``gossamer-final-1``, RTL of commit
 d85ccd1) were run on a copy of its files (``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``), each group with its
-own output folder, so that the second pass of the flow could run beside them:
+own output folder, so that the second pass of the flow could run beside them. The database is the one pictured in
+``gossamer-final-1``:
+
+.. image:: images/gossamer-final-1.png
+   :width: 600
+
 
 .. code-block:: text
 

@@ -23,8 +23,8 @@ placement, size, macros, levels, power, equivalence, RTL comparison, structure, 
 SDC, constraints and exceptions pass; setup fails by 118.1 ps at SS (met at TT and FF) and hold by 64.7 ps,
 electrical on 282 slew pins, clocks on the pin slew of 43 ring_clk registers (110 ps against 60) and the port skew
 of 5 registers (56.7 ps against 55.55), IR at 3.07% against 2%, and DRC on 640 M6 fills beside the grid stacks,
-which the finishing stage now redraws: DRC of that GDS, made in a variant of its own, passes every judged rule on
-the 186 windows drawn. The repair on the routed wires that would have fixed the hold and
+which the finishing stage now redraws (commit e2d0353): DRC of that GDS, made in a variant of its own, passes every
+judged rule on the 186 windows drawn. The repair on the routed wires that would have fixed the hold and
 slew misses could not route its changes. Gate-level simulation stops from two of its four starts on a partition
 assertion. The first pass and its full set of checks are in `runs/gossamer-final-1.rst` and
 `runs/gossamer-signoff-1.rst`. Each figure
@@ -44,7 +44,7 @@ names the run that made it; `signoff/pending` lists every known miss.
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
 | top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
-| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database; 5.20% in the first) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-route-2.rst` |
+| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database; 5.20% in the first) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
 | partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst`, commit 221b38d |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
