@@ -38,7 +38,7 @@ names the run that made it; `signoff/pending` lists every known miss.
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace` in CI, commit 3bade66 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 in about 20 minutes at 4 cores | `.ci/run` at commit 3bade66 |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 in about 20 minutes at 4 cores (3bade66), and in about 16 minutes at 6 cores (20c7f49) | `.ci/run` at commits 3bade66 and 20c7f49 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
 | partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
