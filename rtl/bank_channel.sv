@@ -142,9 +142,19 @@ module bank_channel (
     end
   end
 
+  // Arm the bank check once reset has been seen. The registers start at random
+  // in gate-level simulation, so the first edge would otherwise judge noise.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (srst) reset_seen <= 1'b1;
+  end
+
   // Check that the scheduler never sends two accesses to one bank in one cycle
   always_ff @(posedge clk) begin
-    if (!srst) begin
+    if (reset_seen && !srst) begin
       for (int b = 0; b < 2; b++) begin
         assert (3'(read0_hit[b]) + 3'(read1_hit[b]) + 3'(write_hit[b]) + 3'(writeback_hit[b]) <= 3'd1);
       end

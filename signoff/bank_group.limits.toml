@@ -31,3 +31,8 @@ top_supply_layer = "M5"
 # macro power assumed for IR analysis
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# partition outline: 146.232 x 97.470 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14254

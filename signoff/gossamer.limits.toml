@@ -96,3 +96,8 @@ min = 3000
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# die outline at RTL freeze: 314.496 x 287.28 um, four partitions at 52% in a 2 x 2 array below the north band
+[[goal]]
+figure = "die_area_um2"
+max = 90349

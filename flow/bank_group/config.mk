@@ -57,8 +57,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.
 export SCAN_CHAIN_CLOCKS = clk:4
 
 # clock tree and repair
-# Keep 10 ps of hold in the partition, which flat timing at the top reads a few ps worse.
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 25 ps in the partition. Sign-off read 6 ps at a margin of 10, and flat
+# timing at the top reads a block's hold a few ps worse again, so 10 ps must be left at sign-off.
+export HOLD_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export MEMORY_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/bank_group_clock.tcl
