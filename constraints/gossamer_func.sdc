@@ -61,7 +61,7 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # scan ports at 40% of the period, as in shift mode
-set ring_chain 14
+set ring_chain 15
 set main_scan_inputs [get_ports {scan_en test_mode}]
 set main_scan_outputs {}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {

@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # ring side ports and the ring chain
-set ring_chain 14
+set ring_chain 15
 set ring_inputs [get_ports "ring_in_* scan_in\[$ring_chain\]"]
 set ring_outputs [get_ports "ring_out_* scan_out\[$ring_chain\]"]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs

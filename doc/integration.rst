@@ -180,7 +180,7 @@ further 10%, and figures that rest on them are estimates.
      - 4 ns
      - ``shift``
 
-In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in ``shift`` at 1. Scan chain 14 is
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in ``shift`` at 1. Scan chain 15 is
 the ``ring_clk`` chain and is timed against ``ring_clk``. Every path between ``clk`` and ``ring_clk``, and from
 ``rst_n`` and ``ring_rst_n``, is bounded to 1.111 ns with its hold check dropped, because every crossing goes
 through a synchroniser and the staging registers are held until the acknowledge returns.

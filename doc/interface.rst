@@ -144,8 +144,8 @@ Top-level ports
      - scan shift controls, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 31
-     - scan chains (``SCAN_CHAINS``): 15 of the top and 4 of each partition
+     - 32
+     - scan chains (``SCAN_CHAINS``): 16 of the top and 4 of each partition
 
 Every core and fabric port is on ``clk``. A transfer on a valid/ready pair happens in a cycle in which both are
 high.
@@ -612,8 +612,9 @@ Partition ports
 ---------------
 
 The partition ``bank_group`` holds four 256x128 banks in two pairs. Each pair has its own port group, ``west_`` for
-banks 0 and 1 and ``east_`` for banks 2 and 3. The top drives the same request address and data to all eight groups
-of the four partitions, with a valid bit for each group, and each group returns its own two read slots.
+banks 0 and 1 and ``east_`` for banks 2 and 3. Both groups of a partition are driven from the
+partition's own copy of the request registers, so every group sees the same request address and data, with a
+valid bit of its own. Each group returns its own two read slots.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +680,8 @@ cycle 2. An element write reads the row in cycle 2, merges the element from its 
 writes the row in cycle 4.
 
 The partition takes the request fields only with their valid bit. The top loads its request registers in every
-cycle and drives the fields to zero in cycles without a request of that slot.
+cycle and drives the fields to zero in cycles without a request of that slot. The fields have no reset, so they are
+free in the cycles of a reset, in which every valid bit is low.
 
 The partition relies on the top's scoreboard. A request to a bank comes at least 2 cycles after a read or full write
 of that bank and at least 3 cycles after an element write, and no two requests of one cycle name the same bank. A

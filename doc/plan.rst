@@ -37,7 +37,8 @@ Units
      - the 16-bank scoreboard and bank holds, two read pickers and one write picker, done-pending bits
    * - ``request_path``
      - top
-     - registers the three grants and drives the request buses to the eight port groups
+     - registers the three grants and drives the request buses to the eight port groups, each partition from
+       its own copy of the request registers
    * - ``return_path``
      - top
      - ORs the eight return groups into the top return register, merges element lanes into operands and holds
@@ -160,8 +161,9 @@ bank to the output register gains the same time for setup.
 Resets
 ~~~~~~
 
-Every functional register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no asynchronous
-one. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset input into
+Every control register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no asynchronous
+one. Data registers whose value is used only with a valid bit have no reset: the request fields and write data,
+the return tags and the returned data. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset input into
 internal resets in three steps:
 
 #. ``reset_sync`` asserts asynchronously and releases after two edges of the domain's clock.
@@ -231,6 +233,11 @@ at the first synthesis.
      - 1
      - 1
      - about 350
+   * - top, ``clk``, 6 contexts, request registers per partition
+     - about 7,270
+     - 15
+     - 15
+     - about 485
    * - ``bank_group``, each
      - 1,517
      - 4
@@ -240,8 +247,10 @@ at the first synthesis.
 The plan counted about 4,650 ``clk`` flops in the top at 8 contexts and planned 14 chains. The first synthesis at 8
 contexts has 7,548, so 14 chains would hold 540 flops each, and 16 chains would be needed, with room for the two
 flops of the late change. At 6 contexts the top has 7,042 scan flops, about 6,690 of them on ``clk``, so the
-planned 14 chains hold about 478 flops each and keep room for the late change. ``TOP_CHAINS`` therefore stays 15,
-and the top has 31 scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517, which
+planned 14 chains hold about 478 flops each and keep room for the late change. The request registers per partition
+(section RTL freeze) add 564 ``clk`` flops, and 14 chains would then hold about 519. The top therefore has 15
+``clk`` chains of about 485 and the ``ring_clk`` chain, which is chain 15. ``TOP_CHAINS`` is 16, and the top has 32
+scan ports. The plan counted about 770 flops in a partition, but its first synthesis has 1,517, which
 needs 4 chains of about 380. The abstract then has 8 scan pins, which are frozen with it.
 
 Clock gating
@@ -347,8 +356,8 @@ the north edge over its middle 220 um and the fabric ports on the west edge alon
 band holds 23,694 um², of which the three macros take 2,024 um². After the clock tree the top's own cells take
 6,893 um² (47,729 cells with the hold buffers, run record ``gossamer-cts-2``), about a third of what the macros
 leave, so the band has room for the request registers and the repeaters of the buses. The request and return buses to the south row run on M6 and M7 over the north row and
-drop to the port groups at the partitions' north edges. Each south partition needs 188 shared request wires, 6 valid
-bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7 tracks over the two north
+drop to the port groups at the partitions' north edges. Each south partition needs 188 request wires from its own
+request registers, 6 valid bits and 516 return wires. The 1,420 wires to the south row fill about 31% of the M7 tracks over the two north
 partitions (0.064 um pitch over 292.5 um).
 
 RTL freeze
@@ -359,6 +368,25 @@ outer length above 8 now and then, which caught a stuck index bit. The partition
 through its clock tree and routing on that RTL, and later changes to the function come only as the ECO revision's
 patch in ``eco/``. The die outline that follows from the partitions at 52% and the top's band is
 314.496 x 287.28 um, 90,348 um², and joins the limits as the top's ``die_area_um2`` goal.
+
+Request registers per partition
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+One correction to the RTL was made after the freeze, for timing and without a change of function. At d85ccd1 the
+request path drove every request field (bank, row, offset, size and lane of the three slots) and the 128-bit write
+data from one register each to all eight port groups, and only the valid bits were per group. Each of these 188
+nets had eight pins in four partitions, so its register was placed near their centroid, far from both the write
+pick and the partitions. The worst setup paths of the top's second layout pass ran on them: from a context's
+endpoint register to ``u_request_path.req_write_data[3]`` (-118 ps at SS), and from the request write data into
+the east write channel of ``u_bank_group_3`` (-223 ps in the flat timing across the hierarchy).
+
+Each partition now has its own copy of every request register that it reads, with the valid bits of its two port
+groups beside them, in ``u_request_path.g_partition[0]`` to ``[3]``. The copies load in the same cycle from the same
+next state, so no stage is added, the port traces stay the same cycle for cycle (``make trace``), and the request
+and return wires still get no further flops. Each field net then has two pins in one partition, and placement can
+put its register near them. Synthesis would merge the equal copies, so the registers carry the ``keep`` attribute.
+The copies add 564 flops to the top (7,608 in place of 7,044 in its synthesis with the partition as a black box) and
+a fifteenth ``clk`` scan chain. The partitions and their abstracts do not change.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ diff -ruN a/rtl/gossamer.sv b/rtl/gossamer.sv
 +  logic             ingress_priority;
  
    // requests to the partitions
-   logic [7:0]   req_read0_valid;
+   logic [7:0]         req_read0_valid;
 @@ -402,6 +399,7 @@
      .ingress_head_routed  (ingress_head_routed),
      .ingress_head_context (ingress_head_context),

@@ -9,7 +9,7 @@ package gossamer_pkg;
   localparam int RET_W = $clog2(RET_DEPTH);
 
   // scan chains
-  localparam int TOP_CHAINS = 15;
+  localparam int TOP_CHAINS = 16;
   localparam int BG_CHAINS = 4;
   localparam int SCAN_CHAINS = TOP_CHAINS + 4 * BG_CHAINS;
 

@@ -25,30 +25,30 @@ module request_path
   input  logic [CONTEXTS-1:0][127:0]    context_write_operand,
   input  logic [31:0]                   ingress_head_data,
 
-  // read slot 0
+  // read slot 0, one copy of the fields per partition
   output logic [7:0]                    req_read0_valid,
-  output logic                          req_read0_bank,
-  output logic [7:0]                    req_read0_row,
-  output logic [3:0]                    req_read0_offset,
-  output logic [2:0]                    req_read0_size,
-  output logic [3:0]                    req_read0_lane,
+  output logic [3:0]                    req_read0_bank,
+  output logic [3:0][7:0]               req_read0_row,
+  output logic [3:0][3:0]               req_read0_offset,
+  output logic [3:0][2:0]               req_read0_size,
+  output logic [3:0][3:0]               req_read0_lane,
 
   // read slot 1
   output logic [7:0]                    req_read1_valid,
-  output logic                          req_read1_bank,
-  output logic [7:0]                    req_read1_row,
-  output logic [3:0]                    req_read1_offset,
-  output logic [2:0]                    req_read1_size,
-  output logic [3:0]                    req_read1_lane,
+  output logic [3:0]                    req_read1_bank,
+  output logic [3:0][7:0]               req_read1_row,
+  output logic [3:0][3:0]               req_read1_offset,
+  output logic [3:0][2:0]               req_read1_size,
+  output logic [3:0][3:0]               req_read1_lane,
 
   // write slot
   output logic [7:0]                    req_write_valid,
-  output logic                          req_write_bank,
-  output logic [7:0]                    req_write_row,
-  output logic [3:0]                    req_write_offset,
-  output logic [2:0]                    req_write_size,
-  output logic [3:0]                    req_write_lane,
-  output logic [127:0]                  req_write_data,
+  output logic [3:0]                    req_write_bank,
+  output logic [3:0][7:0]               req_write_row,
+  output logic [3:0][3:0]               req_write_offset,
+  output logic [3:0][2:0]               req_write_size,
+  output logic [3:0][3:0]               req_write_lane,
+  output logic [3:0][127:0]             req_write_data,
 
   // return tags, read slot 0
   output logic                          tag_read0_valid,
@@ -209,84 +209,107 @@ module request_path
     .selected (write_selected)
   );
 
-  // register the valid vectors
+  // decode the read valid vectors
+  logic [7:0] read0_valid_next;
+  logic [7:0] read1_valid_next;
+
+  assign read0_valid_next = port_group(read0_found, read0_element.address[7:5]);
+  assign read1_valid_next = port_group(read1_found, read1_element.address[7:5]);
+
+  // register the tag valid bits
   always_ff @(posedge clk) begin
     if (srst) begin
-      req_read0_valid <= '0;
-      req_read1_valid <= '0;
-      req_write_valid <= '0;
       tag_read0_valid <= 1'b0;
       tag_read1_valid <= 1'b0;
     end else begin
-      req_read0_valid <= port_group(read0_found, read0_element.address[7:5]);
-      req_read1_valid <= port_group(read1_found, read1_element.address[7:5]);
-      req_write_valid <= write_selected.valid;
       tag_read0_valid <= read0_found;
       tag_read1_valid <= read1_found;
     end
   end
 
-  // register the slots
+  // register the return tags
   // The slot registers load in every cycle, zeros when nothing is granted, because their grants come last out of
-  // the scheduler loop. Every consumer takes the fields only with their valid bit.
-  request_t read0_request;
+  // the scheduler loop. Every consumer takes the fields only with their valid bit, so they have no reset.
   tag_t read0_tag;
-
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      read0_request <= '0;
-      read0_tag <= '0;
-    end else begin
-      read0_request <= read0_request_next;
-      read0_tag <= read0_tag_next;
-    end
-  end
-
-  // register read slot 1
-  request_t read1_request;
   tag_t read1_tag;
 
   always_ff @(posedge clk) begin
-    if (srst) begin
-      read1_request <= '0;
-      read1_tag <= '0;
-    end else begin
-      read1_request <= read1_request_next;
-      read1_tag <= read1_tag_next;
-    end
+    read0_tag <= read0_tag_next;
+    read1_tag <= read1_tag_next;
   end
 
-  // register the write slot
-  request_t write_slot;
+  // Give each partition its own copy of the request registers, so that every copy can be placed beside its
+  // partition's two port groups. The keep attributes stop synthesis from merging the equal copies and leave the
+  // partition number in each flop's name (u_request_path.g_partition[N].*), where placement finds them.
+  for (genvar partition = 0; partition < 4; partition++) begin : g_partition
+    (* keep *) logic [1:0]   read0_valid;
+    (* keep *) logic [1:0]   read1_valid;
+    (* keep *) logic [1:0]   write_valid;
+    (* keep *) logic         read0_bank;
+    (* keep *) logic [7:0]   read0_row;
+    (* keep *) logic [3:0]   read0_offset;
+    (* keep *) logic [2:0]   read0_size;
+    (* keep *) logic [3:0]   read0_lane;
+    (* keep *) logic         read1_bank;
+    (* keep *) logic [7:0]   read1_row;
+    (* keep *) logic [3:0]   read1_offset;
+    (* keep *) logic [2:0]   read1_size;
+    (* keep *) logic [3:0]   read1_lane;
+    (* keep *) logic         write_bank;
+    (* keep *) logic [7:0]   write_row;
+    (* keep *) logic [3:0]   write_offset;
+    (* keep *) logic [2:0]   write_size;
+    (* keep *) logic [3:0]   write_lane;
+    (* keep *) logic [127:0] write_data;
 
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      write_slot <= '0;
-      req_write_data <= '0;
-    end else begin
-      write_slot <= write_selected.request;
-      req_write_data <= write_selected.data;
+    // register the valid bits of both port groups
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (srst) begin
+        read0_valid <= '0;
+        read1_valid <= '0;
+        write_valid <= '0;
+      end else begin
+        read0_valid <= read0_valid_next[2*partition +: 2];
+        read1_valid <= read1_valid_next[2*partition +: 2];
+        write_valid <= write_selected.valid[2*partition +: 2];
+      end
     end
+
+    // register the fields and the write data
+    (* keep *)
+    always_ff @(posedge clk) begin
+      {read0_bank, read0_row, read0_offset, read0_size, read0_lane} <= read0_request_next;
+      {read1_bank, read1_row, read1_offset, read1_size, read1_lane} <= read1_request_next;
+      {write_bank, write_row, write_offset, write_size, write_lane} <= write_selected.request;
+      write_data <= write_selected.data;
+    end
+
+    // drive the partition's read slot 0 bus
+    assign req_read0_valid[2*partition +: 2] = read0_valid;
+    assign req_read0_bank[partition] = read0_bank;
+    assign req_read0_row[partition] = read0_row;
+    assign req_read0_offset[partition] = read0_offset;
+    assign req_read0_size[partition] = read0_size;
+    assign req_read0_lane[partition] = read0_lane;
+
+    // drive the partition's read slot 1 bus
+    assign req_read1_valid[2*partition +: 2] = read1_valid;
+    assign req_read1_bank[partition] = read1_bank;
+    assign req_read1_row[partition] = read1_row;
+    assign req_read1_offset[partition] = read1_offset;
+    assign req_read1_size[partition] = read1_size;
+    assign req_read1_lane[partition] = read1_lane;
+
+    // drive the partition's write slot bus
+    assign req_write_valid[2*partition +: 2] = write_valid;
+    assign req_write_bank[partition] = write_bank;
+    assign req_write_row[partition] = write_row;
+    assign req_write_offset[partition] = write_offset;
+    assign req_write_size[partition] = write_size;
+    assign req_write_lane[partition] = write_lane;
+    assign req_write_data[partition] = write_data;
   end
-
-  // drive the request buses
-  assign req_read0_bank = read0_request.bank;
-  assign req_read0_row = read0_request.row;
-  assign req_read0_offset = read0_request.offset;
-  assign req_read0_size = read0_request.size;
-  assign req_read0_lane = read0_request.lane;
-
-  assign req_read1_bank = read1_request.bank;
-  assign req_read1_row = read1_request.row;
-  assign req_read1_offset = read1_request.offset;
-  assign req_read1_size = read1_request.size;
-  assign req_read1_lane = read1_request.lane;
-
-  assign req_write_bank = write_slot.bank;
-  assign req_write_row = write_slot.row;
-  assign req_write_offset = write_slot.offset;
-  assign req_write_size = write_slot.size;
-  assign req_write_lane = write_slot.lane;
 
   // drive the return tags
   assign tag_read0_endpoint = read0_tag.endpoint;

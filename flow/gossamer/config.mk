@@ -66,7 +66,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_scan.tcl
-export SCAN_CHAIN_CLOCKS = clk:14 ring_clk:1
+export SCAN_CHAIN_CLOCKS = clk:15 ring_clk:1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 

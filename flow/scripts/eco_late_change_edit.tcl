@@ -254,7 +254,7 @@ proc scan_successor {net} {
 }
 
 # Walk the clk chains from their scan inputs
-set clk_chains 14
+set clk_chains 15
 set chain_of [dict create]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
