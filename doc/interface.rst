@@ -387,9 +387,12 @@ returned in cycle n+2 at the earliest, and owed credits are returned back to bac
 
 The route table has 24 entries, one for each color from 0 to 23, each holding a valid bit and a context. You write
 an entry over the ring (ROUTE_STAGE and ROUTE_COMMIT). A route commit for a color of 24 or more has no effect, and
-one that names a context of ``CONTEXTS`` or more writes the entry as not valid. A wavelet is routed when it reaches
-the head, by the table as it stands at the start of that cycle, so a route commit also applies to wavelets already
-queued.
+one that names a context of ``CONTEXTS`` or more writes the entry as not valid. The head wavelet is routed in every
+cycle in which it is at the head, by the table as it stands at the start of that cycle. A route commit therefore
+also applies to wavelets already queued, and to a wavelet that waits at the head: from the cycle after the route
+write, a waiting head wavelet whose entry is no longer valid is discarded like any unrouted wavelet, and one whose
+entry names another context waits for that context's fabric write walk, which writes it as its next element. A
+write of the head that is granted in the cycle of the route write follows the old entry.
 
 Egress
 ~~~~~~
@@ -600,6 +603,9 @@ Requests that meet on one resource
    * - a route commit for the color of a queued wavelet
      - The wavelet is routed by the table as it stands at the start of the cycle in which it reaches the head, and
        a route write applies from the next cycle. Seen from the ring, which entry it meets is free.
+   * - a route commit for the color of the wavelet that waits at the head
+     - The wavelet follows the new entry from the cycle after the route write. It is discarded if the entry is not
+       valid, and otherwise written by the fabric write walk of the context that the entry names.
    * - two or three walks ending in one pick
      - Each is reported once on ``core_done``, one a cycle, in round-robin order, which is free.
    * - the ingress walk and core write walks on the write grant

@@ -272,6 +272,15 @@ package gossamer_model_pkg;
       known[address] = 0;
     endfunction
 
+    // Route the wavelets that wait in the ingress queue for a context after a route commit for their color. They
+    // follow the new entry, and one that is not valid discards them. Return the context that now takes them, or -1.
+    function int reroute_waiting(int color, int waiting_context);
+      int context_id = routed_context(color);
+      if (context_id == waiting_context) return waiting_context;
+      if (context_id < 0) unrouted = 1;
+      return context_id;
+    endfunction
+
     // Perform a ring transaction addressed to this node and return the read data
     function bit [31:0] ring_access(bit write, int address, bit [31:0] data);
       if (write) begin

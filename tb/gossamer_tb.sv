@@ -901,8 +901,28 @@ class gossamer_bench;
     int id = ring_post(1, REG_ROUTE_STAGE, {12'h0, 4'(context_id), 7'h0, valid, 3'h0, 5'(color)});
     ring_wait(ring_post(1, REG_ROUTE_COMMIT, 0), result);
     wait_not_busy();
+    route_waiting(color);
     if (color < ROUTED_COLORS && valid && context_id < CONTEXTS) ingress_color[context_id] = color;
   endtask
+
+  // Hand the wavelets that wait for a context with no walk to the model after a route commit for their color
+  function automatic void route_waiting(int color);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int target;
+      if (ingress_color[c] != color || current_walk[c] >= 0 || ingress_ready[c].size() == 0) continue;
+      target = model.reroute_waiting(color, c);
+      if (target == c) continue;
+      report($sformatf("route commit: %0d waiting wavelets of color %0d %s", ingress_ready[c].size(), color,
+                       target < 0 ? "are discarded" : $sformatf("move to context %0d", target)));
+      if (target >= 0) begin
+        if (current_walk[target] >= 0 || ingress_ready[target].size() > 0) begin
+          error($sformatf("route commit: context %0d already has wavelets or a walk, so the order is not modelled", target));
+        end
+        ingress_ready[target] = ingress_ready[c];
+      end
+      ingress_ready[c].delete();
+    end
+  endfunction
 
   task automatic clear_sticky(bit illegal, bit unrouted);
     ring_write(REG_CONTROL_COMMIT, {30'h0, unrouted, illegal});

@@ -733,6 +733,33 @@
     clear_sticky(0, 1);
     verify('h5480, 8, 2, 3);
 
+    report("fabric: a route commit moves the waiting head wavelets to another context");
+    program_route(16, 1, 5);
+    presend(5, 3);
+    cycles(50);
+    if (sender_credits != QUEUE_ENTRIES - 3) error($sformatf("fabric: sender holds %0d credits while 3 wavelets wait", sender_credits));
+    program_route(16, 1, 4);
+    program_descriptor(19, make('h5500, 2, 1, ENDPOINT_FABRIC, 5, 4));
+    start_walk(4, 19);
+    wait_quiet("fabric route commit at the waiting head");
+    expect_status_bit(STATUS_UNROUTED, 0, "UNROUTED");
+    verify('h5500, 4, 2, 3);
+
+    report("fabric: a route commit that clears the entry discards the waiting head wavelets");
+    program_route(17, 1, 5);
+    presend(5, 2);
+    cycles(50);
+    if (sender_credits != QUEUE_ENTRIES - 2) error($sformatf("fabric: sender holds %0d credits while 2 wavelets wait", sender_credits));
+    program_route(17, 0, 5);
+    wait_quiet("fabric route commit discarding the waiting head");
+    expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+    clear_sticky(0, 1);
+    program_route(17, 1, 5);
+    program_descriptor(20, make('h5540, 2, 1, ENDPOINT_FABRIC, 3, 4));
+    start_walk(5, 20);
+    wait_quiet("fabric walk after the discarded head");
+    verify('h5540, 4, 2, 3);
+
     report("fabric: wavelets wait for a context that has no walk");
     program_route(9, 1, 4);
     presend(4, 20);
