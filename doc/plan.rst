@@ -399,6 +399,10 @@ an M8 and M9 mesh, and uses M6 and M7 only for the via stacks that join the part
 partition's own IR run is fed only at the points where the top's via stacks land on its M5 pins, at the top grid's
 pitch (``power.sources``). A run fed over whole straps would never see the drop along them.
 
+The top's IR analysis draws a block's current from the middle of each of its supply pins, so the top grid puts an
+extra M8 pair across each row of partitions at the height of the pins' middle, and gives the two queues M5 straps
+every 1.08 um. Without them the 0.12 um M5 pins between a stack and their middle took most of the top's share.
+
 SLVT cells are at most 35% of each level's cells. Synthesis maps to the L and R cells only, L first, so that flops
 and clock buffers are L cells, and SLVT cells are placed by repair alone, where a path needs them. With SLVT open to
 synthesis the partition's first netlist was already 34.8% SLVT, too close to the limit to leave room for repair.

@@ -176,3 +176,11 @@ the stage, macros aside.
      - 0 (after 29 iterations, adjustment 0.18)
      - 0 after nine passes (from 31,364)
      - not recorded
+   * - :doc:`gossamer-grid-1`
+     - floorplan; IR of the second final database with the new grid
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
