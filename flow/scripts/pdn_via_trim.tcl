@@ -4,7 +4,8 @@
 # leave M6 pads 0.752 to 0.774 um tall. The kit's DRC deck holds M6 to a vertical width of at most 0.64 um
 # (M6.W.2: 647 markers in 186 of 928 windows of the first top GDS). Eight cuts give pads of 0.592 to 0.614 um.
 # Each generated via that has an M6 shape taller than the limit loses rows of cuts until it fits; the M7 to M8
-# via keeps its rows, since its M7 shape runs along M7's direction. Removing metal breaks no spacing rule.
+# via keeps its rows, since its M7 shape runs along M7's direction. Removing metal breaks no spacing rule. Stacks onto
+# the 0.64 um M8 pairs across the partitions have eight rows already and are left as they are.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set limit [expr {round(0.64 * $units)}]
