@@ -8,7 +8,7 @@ status=0
 # Run the sign-off command on the partition, then the top
 for level in bank_group gossamer; do
   echo "signoff_all: $level"
-  signoff run "signoff/$level.toml" -j "${NUM_CORES:-8}" --out "build/signoff/$level" | tee "build/signoff-$level.log"
+  signoff run "signoff/$level.toml" -j "${NUM_CORES:-8}" --out "build/signoff/$level" --record | tee "build/signoff-$level.log"
   tail -1 "build/signoff-$level.log" | grep -q '^SIGNOFF PASS' || status=1
 done
 
