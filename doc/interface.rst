@@ -330,14 +330,14 @@ sent, and a wavelet that leaves the egress queue in cycle n frees its place for 
 
 Slot 0 goes to the first eligible read context at or after the read pointer, in context order with wrap-around. Slot
 1 goes to the first eligible read context after slot 0's context whose bank and endpoint both differ from slot 0's.
-The read pointer then moves to one past the last context granted, and stays where it is when nothing is granted.
+The read pointer then moves as given under Pointer moves and wait bounds below.
 
 A write context is eligible when its walk is on a write descriptor, its write data is present and its current
 element's bank is free and differs from the banks of both read grants. Write data is present for a core write walk
 when the buffer holds the operand that contains the element, and for a fabric write walk when the ingress queue's
-head wavelet is valid and its color is routed to the context. The write picker is round-robin from its own pointer,
-which moves past the context granted. This token passing among ready requesters follows the arbiter of the
-"Programmable Pattern-based Memory Controller" reference.
+head wavelet is valid and its color is routed to the context. The write slot goes to the first eligible write
+context at or after the write pointer, which then moves as given below. This token passing among ready requesters
+follows the arbiter of the "Programmable Pattern-based Memory Controller" reference.
 
 Each bank has a two-bit busy counter. A read or a write of a whole 128-bit element sets it to 1 and an element write
 of 8 to 64 bits sets it to 2. Otherwise it counts down to 0 each cycle, and the bank is free at a pick while its
@@ -352,16 +352,54 @@ bank is granted, or when no active write context has that bank as its current ba
 contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
 
 Reads alone therefore pass over a waiting write at most once for each of its elements. Other write walks on the same
-bank can pass it more often, because a context takes part in the round-robin order only at picks at which its bank
-is free. With two contexts a write is passed over at most 3 times at picks at which its bank is free (the grant
-pipeline model, :doc:`models`). With three or more write walks the wait has no fixed bound: a second write walk on
-the same bank can win every free pick while a third write walk, granted in the busy picks between, moves the write
-pointer past the waiting context each time. The waiting write is then granted only when the competing walk pauses or
-ends. You avoid this by not running two write walks on one bank at the same time.
+bank can pass it more often, within the bound given below. With two contexts a write is passed over at most 3 times
+at picks at which its bank is free (the grant pipeline model, :doc:`models`).
 
 In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
 (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
 to the head wavelet's color, ahead of core writes. The base revision has no such priority.
+
+Pointer moves and wait bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read context is ready when its walk is on a read descriptor, its endpoint has room and its bank is not held, so an
+eligible read context is a ready one whose bank is free. A write context is ready when its walk is on a write
+descriptor and its write data is present.
+
+After a pick that grants slot 0, the read pointer moves to one past slot 0's context. If a ready read context comes
+before slot 0's context in order from the pointer, the pointer moves to the first such context instead. Slot 1 does
+not move the pointer. The write pointer moves in the same way after a pick that grants a write: to one past the
+context granted, or to the first ready write context if one comes before it. A pointer stays where it is when its
+pick grants nothing.
+
+The stop at a ready context keeps a context that waits on a busy bank at the head of the order. Without it, a
+context granted at a pick at which that bank is busy can carry the pointer past the waiting context every time. Two
+read walks on one core port beside a read walk on the other port, or two write walks in one bank beside a write walk
+in other banks, would then keep one context waiting for as long as the others run.
+
+A wait is counted in picks from the first pick at which the context is ready to the pick that grants it, and the
+context must stay ready throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - context
+     - longest wait
+     - condition
+   * - read
+     - 17 picks (3 x ``CONTEXTS`` - 1)
+     - the core keeps the readies of the read ports in use high, and the egress queue has room
+   * - write
+     - 29 picks (5 x ``CONTEXTS`` - 1)
+     - none
+
+Once the pointer has reached a ready context, the context is granted at the first pick at which its bank is free,
+and for a write not taken by a read. That is within 3 picks for a read and within 5 picks for a write, which can
+meet the two busy picks of an element write, then a read that takes the bank and sets the hold, then that read's
+busy pick. The pointer stays at most as long at each of the other positions before it reaches the context. The read
+condition is needed because a read context that loses its room while the pointer waits at it leaves the pointer at a
+context that is not ready, which costs more picks.
 
 Fabric links
 ------------

@@ -88,9 +88,11 @@ Write data arrives at any time and stays until it is granted.
    * - part
      - state in the model
    * - contexts
-     - two, each with direction, kind of write, endpoint of a read, current bank and whether write data is present
+     - two, each with direction, kind of write, endpoint of a read, current bank, whether write data is present
+       and the picks it has waited while ready
    * - scheduler
-     - the read pointer, the write pointer, a two-bit busy counter per bank and a hold flag per bank
+     - the read pointer and the write pointer, each moved past its grant or stopped at a ready context ahead of
+       it, a two-bit busy counter per bank and a hold flag per bank
    * - read pipeline
      - the request register (cycle 1) and the bank access at the end of cycle 2
    * - write pipeline
@@ -117,6 +119,9 @@ grant order always leaves a different row.
      - the row that an element write or full write stores equals the reference value at its grant
    * - bounded wait
      - a write with data whose bank is free at a pick is passed over at most 3 times before it is granted
+   * - bounded wait of a ready context
+     - a read that stays ready waits at most 5 picks and a write that stays ready at most 9 picks, the bounds of
+       :doc:`interface` for 2 contexts (3 x 2 - 1 and 5 x 2 - 1)
    * - no deadlock
      - from every state every walk can end and the write pipeline drain
 
@@ -142,7 +147,9 @@ What the models leave out
        row, with data in bank 0 only. Endpoint room (return buffer and egress reservations) is not modelled,
        because the free choice of when a walk starts already gives every grant timing. Address generation is
        reduced to a free choice of the next bank. The return path after cycle 2, the core stall, the resets and
-       the ingress priority of the ECO revision are left out.
+       the ingress priority of the ECO revision are left out. The cases that made the pointers stop at a ready
+       context need three walks, so the model does not reach them. The bench cases ``read_rotation`` and
+       ``write_rotation`` cover them, and the model checks the rule's bounds for 2 contexts.
 
 Results
 -------
@@ -161,12 +168,12 @@ Both models were run with ``make model`` and 4 verifier threads.
    * - ``fabric_link``
      - 655,379
      - 69 bits
-     - 117 s
+     - 91 s
      - no error found
    * - ``grant_pipeline``
-     - 840,510
-     - 128 bits
-     - 144 s
+     - 1,583,270
+     - 136 bits
+     - 148 s
      - no error found
 
 Each decision below was found by a failing check, and ``make -C model counterexamples`` turns each one off and

@@ -360,6 +360,42 @@ through its clock tree and routing on that RTL, and later changes to the functio
 patch in ``eco/``. The die outline that follows from the partitions at 52% and the top's band is
 314.496 x 287.28 um, 90,348 um², and joins the limits as the top's ``die_area_um2`` goal.
 
+Correction after the freeze: scheduler pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for round-robin among ready contexts, and the frozen pointer rules missed it in two cases. The
+read pointer moved past slot 1. With two read walks on one core port and one on the other, slot 1 wrapped behind
+slot 0 and the pointer came back to the slot 0 context, so the third walk was not granted while the other two ran.
+The write pointer moved past every write granted. With two write walks in one bank and a third in other banks, the
+third was granted at the picks at which the shared bank was busy and carried the pointer past the waiting walk each
+time, so that walk waited until the other one ended.
+
+Both pointers now move past the context granted (slot 0 for reads) but stop at the first ready context that comes
+before it. :doc:`interface` gives the rule and the bounds of 17 picks for a read and 29 for a write under
+Scheduling. The change is a pick among the ready contexts beside each existing pick and a select at the pointer
+registers' inputs, so it adds no stage to the loop. Both loops, the reference model and the grant pipeline model
+follow it, and ``make trace`` compares the loops as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - bench case (latency run)
+     - frozen RTL
+     - corrected RTL
+   * - ``read_rotation``, 12 arrangements
+     - context 1 waited 30 picks (bound 17)
+     - longest wait 2 picks
+   * - ``write_rotation``, 6 arrangements
+     - context 2 waited 62 picks (bound 29)
+     - longest wait 5 picks
+   * - workload run
+     - 2,845 accesses per 1,000 cycles
+     - 2,812 accesses per 1,000 cycles
+
+The partitions are unchanged. The top's layouts recorded in ``runs/`` were built from the frozen RTL, and the top
+must be synthesized and laid out again from the corrected RTL.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,23 +1,25 @@
 ECO revision of Gossamer-SAR: while the ingress queue holds INGRESS_PRIORITY_LEVEL (48) wavelets or more, the
 write picker grants the fabric write walk of the ingress head ahead of core writes. The fabric port registers
 the level flag, the scheduler ranks that walk first in its write order, the reference loop gets the same rule in
-its plain form, and the fabric run of the testbench checks the write picks against the model. Apply with
-patch -p1 to a copy of the sources (scripts/eco_copy.sh).
+its plain form, the write pointer keeps the base revision's rule, and the fabric run of the testbench checks the
+write picks against the model. Apply with patch -p1 to a copy of the sources (scripts/eco_copy.sh).
 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -361,7 +361,9 @@
+@@ -357,7 +357,11 @@
  
  In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
  (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
 -to the head wavelet's color, ahead of core writes. The base revision has no such priority.
 +to the head wavelet's color, ahead of core writes. The level is taken at the start of the pick's cycle, so the pick
 +of cycle n counts the wavelets that arrived on the ingress link in cycle n-2 or earlier, less those that left the
-+queue before cycle n. The base revision has no such priority.
++queue before cycle n. The write pointer then moves by the base revision's rule, so it stops at the first ready
++context that comes before the ingress walk, if there is one. Picks at which the ingress walk goes ahead of an
++eligible context do not count toward that context's wait bound. The base revision has no such priority.
  
- Fabric links
- ------------
+ Pointer moves and wait bounds
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 diff -ruN a/rtl/fabric_port.sv b/rtl/fabric_port.sv
 --- a/rtl/fabric_port.sv
 +++ b/rtl/fabric_port.sv
@@ -116,7 +118,7 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    input  logic                          egress_sent,
  
    // status
-@@ -189,6 +190,8 @@
+@@ -198,6 +199,8 @@
    logic [CONTEXTS-1:0]                  write_candidate;
    logic [CONTEXTS-1:0]                  write_bank_taken;
    logic [CONTEXTS-1:0]                  write_eligible;
@@ -125,12 +127,17 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    logic [BANKS-1:0]                     read_bank;
  
    assign read_bank = read0_bank | read1_bank;
-@@ -211,9 +214,18 @@
+@@ -221,7 +224,7 @@
    round_robin_picker #(.WIDTH(CONTEXTS)) u_write_picker (
      .request (write_eligible),
      .token   (write_token),
 -    .grant   (write_grant)
 +    .grant   (round_robin_grant)
+   );
+ 
+   // find the first ready write context, which the pointer does not pass
+@@ -233,6 +236,15 @@
+     .grant   (write_first_ready)
    );
  
 +  // grant the ingress walk first while the queue is at or above its priority level
@@ -175,7 +182,7 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
    // grant the request that no other request comes ahead of
    function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
                                                  input logic [CONTEXTS*CONTEXTS-1:0] ahead);
-@@ -195,14 +208,25 @@
+@@ -209,14 +222,25 @@
      return from;
    endfunction
  
@@ -201,8 +208,8 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
 -  assign write_ahead = order_from(write_from);
 +  assign write_ahead = put_first(order_from(write_from), ingress_first);
  
-   // The core read readies arrive late in the cycle, so the grants and the next loop state are
-   // worked out for each of the four ready combinations, and the readies only select the result.
+   // find the first ready write context from the write pointer, in the plain order
+   logic [CONTEXTS-1:0]                  write_first_ready;
 diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 --- a/tb/gossamer_model.sv
 +++ b/tb/gossamer_model.sv
@@ -215,7 +222,7 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
    localparam int ROUTED_COLORS = 24;
    localparam int STAGING_WORDS = 8;
    localparam int ENDLESS_ELEMENTS = 16384;
-@@ -227,6 +229,7 @@
+@@ -229,6 +231,7 @@
      bit illegal;
      bit unrouted;
      int write_pattern;
@@ -223,7 +230,7 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
      random_source random;
  
      function new(random_source source);
-@@ -254,6 +257,7 @@
+@@ -256,6 +259,7 @@
        end
        illegal = 0;
        unrouted = 0;
@@ -231,30 +238,30 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
      endfunction
  
      // Write data: random, all zeros or all ones
-@@ -263,6 +267,19 @@
-       return random.next128();
-     endfunction
- 
+@@ -274,6 +278,19 @@
+         if (ready[c]) return c;
+       end
+       return pointer;
++
 +    // Pick one of the eligible write contexts. The ingress walk goes first while the queue holds
-+    // INGRESS_PRIORITY_LEVEL wavelets or more, and the others are taken round-robin from the write pointer, which
-+    // moves past every grant.
++    // INGRESS_PRIORITY_LEVEL wavelets or more, and the others are taken round-robin from the write pointer. Every
++    // context that can be eligible is taken as ready, so the pointer stops at the round-robin choice when the
++    // ingress walk goes ahead of it.
 +    function int write_pick(bit [CONTEXTS-1:0] eligible, int ingress_context, int level);
 +      int granted = -1;
 +      if (ingress_context >= 0 && eligible[ingress_context] && level >= INGRESS_PRIORITY_LEVEL) granted = ingress_context;
 +      for (int i = 0; i < CONTEXTS && granted < 0; i++) begin
 +        if (eligible[(write_pointer + i) % CONTEXTS]) granted = (write_pointer + i) % CONTEXTS;
 +      end
-+      if (granted >= 0) write_pointer = (granted + 1) % CONTEXTS;
++      if (granted >= 0) write_pointer = pointer_after(write_pointer, granted, eligible);
 +      return granted;
-+    endfunction
-+
+     endfunction
+ 
      function int routed_context(int color);
-       if (color >= ROUTED_COLORS || !route_valid[color]) return -1;
-       return route_context[color];
 diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 --- a/tb/gossamer_tests.svh
 +++ b/tb/gossamer_tests.svh
-@@ -810,6 +810,117 @@
+@@ -975,6 +975,117 @@
      verify('h6400, 64, 1, 3);
      expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
      if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));

@@ -10,11 +10,18 @@ const
   BANKS: 2;
   DATA_BANK: 0;
   PASS_BOUND: 3;
+  READ_WAIT_BOUND: 3 * CONTEXTS - 1;
+  WRITE_WAIT_BOUND: 5 * CONTEXTS - 1;
+  -- each context's move after a grant is the next bank or the end of its
+  -- walk, and a rule takes one move for each of the two contexts
+  MOVES: BANKS + 1;
+  MOVE_SETS: MOVES * MOVES;
 
   -- Each rule below is a decision of the model. Setting one to false gives
   -- the design as first planned and its counterexample.
   BANK_HOLD: true;
   ELEMENT_WRITE_BUSY_TWO: true;
+  POINTER_STOPS_AT_READY: true;
 
 type
   context_t: 0..CONTEXTS - 1;
@@ -34,6 +41,7 @@ type
     data_present: boolean;
     lane: lane_t;
     passed: 0..PASS_BOUND;
+    waited: 0..WRITE_WAIT_BOUND;
   end;
 
   read_r: record
@@ -131,6 +139,7 @@ begin
   contexts[c].active := true;
   contexts[c].direction := direction;
   contexts[c].bank := b;
+  contexts[c].waited := 0;
   if direction = READ then
     contexts[c].endpoint := endpoint;
   else
@@ -157,14 +166,29 @@ end;
 
 -- clock cycle
 
-ruleset next0: bank_t; next1: bank_t; last0: boolean; last1: boolean do
+function move_of(moves: 0..MOVE_SETS - 1; c: context_t): 0..MOVES - 1;
+var
+  rest: 0..MOVE_SETS - 1;
+begin
+  rest := moves;
+  for i: context_t do
+    if i < c then
+      rest := rest / MOVES;
+    end;
+  end;
+  return rest % MOVES;
+end;
+
+ruleset moves: 0..MOVE_SETS - 1 do
 rule "cycle"
   true
 ==>
 var
   accesses: array [bank_t] of 0..4;
   eligible: array [context_t] of boolean;
+  read_ready: array [context_t] of boolean;
   write_ready: array [context_t] of boolean;
+  has_data: array [context_t] of boolean;
   granted: array [context_t] of boolean;
   taken: array [bank_t] of boolean;
   slot0: 0..CONTEXTS;
@@ -172,8 +196,8 @@ var
   writer: 0..CONTEXTS;
   c: context_t;
   b: bank_t;
-  next_bank: bank_t;
-  last: boolean;
+  move: 0..MOVES - 1;
+  stop: boolean;
 begin
   -- count bank accesses in this cycle
   for i: bank_t do
@@ -223,11 +247,12 @@ begin
   end;
   write2 := write1;
 
-  -- read eligibility
+  -- read readiness and eligibility
   for i: context_t do
     granted[i] := false;
-    eligible[i] := contexts[i].active & contexts[i].direction = READ
-      & scoreboard[contexts[i].bank] = 0 & !hold[contexts[i].bank];
+    read_ready[i] := contexts[i].active & contexts[i].direction = READ
+      & !hold[contexts[i].bank];
+    eligible[i] := read_ready[i] & scoreboard[contexts[i].bank] = 0;
   end;
 
   -- pick read slot 0 from the pointer
@@ -264,8 +289,9 @@ begin
 
   -- pick the write from its pointer
   for i: context_t do
-    write_ready[i] := contexts[i].active & contexts[i].direction = WRITE
-      & contexts[i].data_present & scoreboard[contexts[i].bank] = 0;
+    has_data[i] := contexts[i].active & contexts[i].direction = WRITE
+      & contexts[i].data_present;
+    write_ready[i] := has_data[i] & scoreboard[contexts[i].bank] = 0;
   end;
   writer := CONTEXTS;
   for k: context_t do
@@ -316,7 +342,23 @@ begin
       granted[i] := true;
     end;
   end;
-  if slot1 < CONTEXTS then
+  -- move the read pointer past slot 0, or stop it at a ready context ahead
+  -- of slot 0
+  if POINTER_STOPS_AT_READY then
+    if slot0 < CONTEXTS then
+      stop := false;
+      for k: context_t do
+        c := (read_pointer + k) % CONTEXTS;
+        if !stop & c = slot0 then
+          read_pointer := (slot0 + 1) % CONTEXTS;
+          stop := true;
+        elsif !stop & read_ready[c] then
+          read_pointer := c;
+          stop := true;
+        end;
+      end;
+    end;
+  elsif slot1 < CONTEXTS then
     read_pointer := (slot1 + 1) % CONTEXTS;
   elsif slot0 < CONTEXTS then
     read_pointer := (slot0 + 1) % CONTEXTS;
@@ -348,7 +390,20 @@ begin
       write1.expected := reference;
     end;
     granted[writer] := true;
-    write_pointer := (writer + 1) % CONTEXTS;
+
+    -- move the write pointer past the write, or stop it at a context with
+    -- data ahead of the write
+    stop := false;
+    for k: context_t do
+      c := (write_pointer + k) % CONTEXTS;
+      if !stop & c = writer then
+        write_pointer := (writer + 1) % CONTEXTS;
+        stop := true;
+      elsif !stop & POINTER_STOPS_AT_READY & has_data[c] then
+        write_pointer := c;
+        stop := true;
+      end;
+    end;
   end;
 
   -- Count the picks at which a write with data found its bank free and was
@@ -364,20 +419,31 @@ begin
     end;
   end;
 
+  -- count the picks that a ready context waits, its bank busy or not
+  for i: context_t do
+    if contexts[i].active then
+      if granted[i] then
+        contexts[i].waited := 0;
+      elsif read_ready[i] then
+        assert contexts[i].waited < READ_WAIT_BOUND "read waited too long";
+        contexts[i].waited := contexts[i].waited + 1;
+      elsif has_data[i] then
+        assert contexts[i].waited < WRITE_WAIT_BOUND "write waited too long";
+        contexts[i].waited := contexts[i].waited + 1;
+      else
+        contexts[i].waited := 0;
+      end;
+    end;
+  end;
+
   -- advance the granted contexts
   for i: context_t do
     if granted[i] then
-      if i = 0 then
-        next_bank := next0;
-        last := last0;
-      else
-        next_bank := next1;
-        last := last1;
-      end;
-      if last then
+      move := move_of(moves, i);
+      if move = BANKS then
         clear_context(i);
       else
-        contexts[i].bank := next_bank;
+        contexts[i].bank := move;
       end;
     end;
   end;

@@ -118,11 +118,13 @@ module stream_scheduler
   // look up each context's bank
   logic [CONTEXTS-1:0]                  context_bank_free;
   logic [CONTEXTS-1:0]                  read_base;
+  logic [CONTEXTS-1:0]                  read_unheld;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       context_bank_free[c] = |(context_bank_select[c] & bank_free);
       read_base[c] = context_read_active[c] && (|(context_bank_select[c] & bank_open));
+      read_unheld[c] = context_read_active[c] && !(|(context_bank_select[c] & hold));
     end
   end
 
@@ -157,6 +159,7 @@ module stream_scheduler
 
   // find write contexts with data on a free bank
   logic [CONTEXTS-1:0]                  write_data_present;
+  logic [CONTEXTS-1:0]                  write_ready;
   logic [CONTEXTS-1:0]                  write_candidate;
 
   always_comb begin
@@ -167,7 +170,8 @@ module stream_scheduler
       end else begin
         write_data_present[c] = context_buffer_valid[c];
       end
-      write_candidate[c] = context_write_active[c] && write_data_present[c] && context_bank_free[c];
+      write_ready[c] = context_write_active[c] && write_data_present[c];
+      write_candidate[c] = write_ready[c] && context_bank_free[c];
     end
   end
 
@@ -195,6 +199,16 @@ module stream_scheduler
     return from;
   endfunction
 
+  // start a picker pointer at a context
+  function automatic logic [CONTEXTS-1:0] positions_from(input logic [CONTEXTS-1:0] first);
+    logic [CONTEXTS-1:0] from;
+    from[0] = first[0];
+    for (int i = 1; i < CONTEXTS; i++) begin
+      from[i] = from[i-1] || first[i];
+    end
+    return from;
+  endfunction
+
   // rank the contexts for the read and write pickers
   // Synthesis keeps the write order as its own nets, so that a change to the write priority can be made on the
   // routed netlist with a few gates on these nets rather than in every write pick.
@@ -203,6 +217,11 @@ module stream_scheduler
 
   assign read_ahead = order_from(read_from);
   assign write_ahead = order_from(write_from);
+
+  // find the first ready write context from the write pointer, in the plain order
+  logic [CONTEXTS-1:0]                  write_first_ready;
+
+  assign write_first_ready = pick(write_ready, order_from(write_from));
 
   // The core read readies arrive late in the cycle, so the grants and the next loop state are
   // worked out for each of the four ready combinations, and the readies only select the result.
@@ -232,6 +251,8 @@ module stream_scheduler
 
   for (genvar combo = 0; combo < 4; combo++) begin : g_combo
     logic [CONTEXTS-1:0] eligible;
+    logic [CONTEXTS-1:0] ready;
+    logic [CONTEXTS-1:0] first_ready;
     logic [CONTEXTS-1:0][CONTEXTS-1:0] read1_after;
     logic [CONTEXTS-1:0] read0;
     logic [CONTEXTS-1:0] read1;
@@ -242,14 +263,18 @@ module stream_scheduler
     // add the room freed by the core transfers of this combination
     always_comb begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = read_base[c] && (room_fixed[c]
-                                       || (room_on_transfer0[c] && (combo % 2 == 1))
-                                       || (room_on_transfer1[c] && (combo / 2 == 1)));
+        logic room;
+        room = room_fixed[c]
+               || (room_on_transfer0[c] && (combo % 2 == 1))
+               || (room_on_transfer1[c] && (combo / 2 == 1));
+        ready[c] = read_unheld[c] && room;
+        eligible[c] = read_base[c] && room;
       end
     end
 
-    // pick read slot 0
+    // pick read slot 0, and the first ready read context that the pointer must not pass
     assign read0 = pick(eligible, read_ahead);
+    assign first_ready = pick(ready, read_ahead);
 
     // pick read slot 1 for every possible slot 0 context
     for (genvar first = 0; first < CONTEXTS; first++) begin : g_first
@@ -360,16 +385,16 @@ module stream_scheduler
       next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
       next.bank_open = next.bank_free & ~next.hold;
 
-      // move the picker pointers
-      if (|read1) begin
-        next.read_from = positions_after(read1);
-      end else if (|read0) begin
-        next.read_from = positions_after(read0);
+      // Move each pointer past its grant (slot 0 for reads), but stop it at a ready context that waits on a
+      // busy bank ahead of the grant. Without the stop, a grant elsewhere in a busy pick could carry the pointer
+      // past that context every time, and it would never be granted.
+      if (|read0) begin
+        next.read_from = (first_ready == read0) ? positions_after(read0) : positions_from(first_ready);
       end else begin
         next.read_from = read_from;
       end
       if (|write) begin
-        next.write_from = positions_after(write);
+        next.write_from = (write_first_ready == write) ? positions_after(write) : positions_from(write_first_ready);
       end else begin
         next.write_from = write_from;
       end

@@ -13,6 +13,8 @@ package gossamer_model_pkg;
   localparam int ROUTED_COLORS = 24;
   localparam int STAGING_WORDS = 8;
   localparam int ENDLESS_ELEMENTS = 16384;
+  localparam int READ_WAIT_PICKS = 3 * CONTEXTS - 1;
+  localparam int WRITE_WAIT_PICKS = 5 * CONTEXTS - 1;
 
   localparam int ENDPOINT_READ0 = 0;
   localparam int ENDPOINT_READ1 = 1;
@@ -261,6 +263,17 @@ package gossamer_model_pkg;
       if (write_pattern == 1) return '0;
       if (write_pattern == 2) return '1;
       return random.next128();
+    endfunction
+
+    // Move a picker pointer after a pick. It goes past the granted context (slot 0 for reads), or stops at the
+    // first ready context from the pointer if that one was not granted.
+    function int pointer_after(int pointer, int granted, bit [CONTEXTS-1:0] ready);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        int c = (pointer + i) % CONTEXTS;
+        if (c == granted) return (granted + 1) % CONTEXTS;
+        if (ready[c]) return c;
+      end
+      return pointer;
     endfunction
 
     function int routed_context(int color);

@@ -146,6 +146,8 @@
     test_read_turns();
     test_read_pairs();
     test_hold_bound();
+    test_read_rotation();
+    test_write_rotation();
   endtask
 
   // Check operand cycles against offsets from a start
@@ -368,9 +370,9 @@
     end
   endtask
 
-  // Read walks on the two core ports share every pick, for every ordered pair of contexts. The walk started first
-  // is slot 1 from the second pick on, and its operands keep their cycles while the other port is stalled, with
-  // its ready low in each of the two halves of the ready combinations.
+  // Read walks on the two core ports share every pick, for every ordered pair of contexts, and take slot 0 in
+  // turn from the second pick on. Each walk's operands keep their cycles while the other port is stalled, with its
+  // ready low in each of the two halves of the ready combinations.
   task automatic test_read_pairs();
     report("latency: read walks on both core ports share every pick, every ordered pair of contexts");
     program_descriptor(17, make('h4000, 4, 0, ENDPOINT_READ0, 16, 16));
@@ -499,6 +501,169 @@
     end
     verify('h9800, 64, 0, 1);
     verify('hA000, 128, 0, 1);
+  endtask
+
+  // The read_rotation case. Two read walks on core_rd0 and one on core_rd1 each keep to four banks of their own,
+  // so all three are eligible at every pick while they run. The model replays the picks from the first one, at
+  // which only the first walk is ready, so the pointer that earlier walks left does not matter. Every operand of
+  // core_rd0 must come from the replayed context and each walk must wait at most READ_WAIT_PICKS picks.
+  task automatic test_read_rotation();
+    int LENGTH = 32;
+    report("latency: read_rotation, two read walks on core_rd0 and one on core_rd1, every arrangement of contexts");
+    program_descriptor(30, make('h4000, 4, 0, ENDPOINT_READ0, 4, 16, LENGTH / 4, 256));
+    program_descriptor(31, make('h4040, 4, 0, ENDPOINT_READ0, 4, 16, LENGTH / 4, 256));
+    program_descriptor(32, make('h4080, 4, 0, ENDPOINT_READ1, 4, 16, LENGTH / 4, 256));
+    for (int arrangement = 0; arrangement < 2 * CONTEXTS; arrangement++) begin
+      int walk[3];
+      int endpoint[3] = '{0, 0, 1};
+      int granted[3] = '{0, 0, 0};
+      int last_pick[3];
+      int expected[$];
+      int port0[$];
+      int port1[$];
+      int pointer = 0;
+      int most = 0;
+      int start;
+      bit late = 0;
+      bit reordered = 0;
+
+      // place the walks in context order first, second, third, or with the core_rd1 walk between the others
+      walk[0] = arrangement % CONTEXTS;
+      walk[1] = (walk[0] + (arrangement < CONTEXTS ? 1 : 2)) % CONTEXTS;
+      walk[2] = (walk[0] + (arrangement < CONTEXTS ? 2 : 1)) % CONTEXTS;
+
+      // replay the picks
+      @(posedge ports.clk);
+      start = cycle + 1;
+      for (int i = 0; i < 3; i++) last_pick[i] = start + i + START_TO_GRANT - 1;
+      for (int pick = start + START_TO_GRANT; expected.size() < 2 * LENGTH; pick++) begin
+        bit [CONTEXTS-1:0] ready = '0;
+        int slot0 = -1;
+        int slot1 = -1;
+        for (int i = 0; i < 3; i++) begin
+          if (pick >= start + i + START_TO_GRANT && granted[i] < LENGTH) ready[walk[i]] = 1;
+        end
+        for (int k = 0; k < CONTEXTS && slot0 < 0; k++) begin
+          for (int i = 0; i < 3; i++) if (ready[walk[i]] && walk[i] == (pointer + k) % CONTEXTS) slot0 = i;
+        end
+        if (slot0 < 0) continue;
+        for (int k = 1; k < CONTEXTS && slot1 < 0; k++) begin
+          for (int i = 0; i < 3; i++) begin
+            if (ready[walk[i]] && walk[i] == (walk[slot0] + k) % CONTEXTS && endpoint[i] != endpoint[slot0]) slot1 = i;
+          end
+        end
+        pointer = model.pointer_after(pointer, walk[slot0], ready);
+        foreach (granted[i]) begin
+          if (i == slot0 || i == slot1) begin
+            granted[i]++;
+            if (endpoint[i] == 0) expected.push_back(i);
+          end
+        end
+      end
+
+      // run the walks and take the operands in port order
+      captured_context[0].delete();
+      capture_read[0] = 1;
+      queue_start(walk[0], 30, 1, start);
+      queue_start(walk[1], 31, 1, start + 1);
+      queue_start(walk[2], 32, 1, start + 2);
+      fork
+        transfer_cycles(0, 2 * LENGTH, port0);
+        transfer_cycles(1, LENGTH, port1);
+      join
+      capture_read[0] = 0;
+      wait_quiet("read rotation");
+
+      // compare with the replay and measure each walk's longest wait
+      if (port0.size() != 2 * LENGTH || port1.size() != LENGTH) begin
+        error($sformatf("read_rotation: %0d and %0d operands on the two ports, expected %0d and %0d", port0.size(), port1.size(), 2 * LENGTH, LENGTH));
+        continue;
+      end
+      foreach (port0[k]) begin
+        int i = captured_context[0][k] == walk[0] ? 0 : 1;
+        int wait_picks = port0[k] - GRANT_TO_DATA - last_pick[i] - 1;
+        if (wait_picks > most) most = wait_picks;
+        if (wait_picks > READ_WAIT_PICKS && !late) begin
+          error($sformatf("read_rotation: context %0d on core_rd0 waited %0d picks while ready, beside contexts %0d and %0d; the bound is %0d",
+                          walk[i], wait_picks, walk[1 - i], walk[2], READ_WAIT_PICKS));
+          late = 1;
+        end
+        if (captured_context[0][k] != walk[expected[k]] && !reordered) begin
+          error($sformatf("read_rotation: core_rd0 operand %0d is context %0d's, the replayed picks give context %0d's", k, captured_context[0][k], walk[expected[k]]));
+          reordered = 1;
+        end
+        last_pick[i] = port0[k] - GRANT_TO_DATA;
+      end
+      foreach (port1[k]) begin
+        if (port1[k] != start + 2 + START_TO_GRANT + GRANT_TO_DATA + k) begin
+          error($sformatf("read_rotation: context %0d on core_rd1 missed a pick before its operand %0d", walk[2], k));
+          break;
+        end
+      end
+      report($sformatf("latency: read_rotation, contexts %0d and %0d on core_rd0 and %0d on core_rd1, longest wait %0d picks",
+                       walk[0], walk[1], walk[2], most));
+    end
+  endtask
+
+  // The write_rotation case. Two write walks of whole words take turns in bank 6 while a third walk of bytes
+  // steps over the odd banks, so it is eligible in the picks at which bank 6 is busy and moves the write pointer
+  // there. Each operand of the bytes walk carries 16 elements, so the bench keeps every walk's data present. A
+  // grant of a bank 6 walk shows as a rise of its core_wr_ready bit in the next cycle, and two rises may be at
+  // most WRITE_WAIT_PICKS + 1 cycles apart.
+  task automatic test_write_rotation();
+    int LENGTH = 32;
+    report("latency: write_rotation, two write walks in bank 6 beside a walk over the odd banks, every arrangement of contexts");
+    program_descriptor(33, make('hA060, 4, 1, ENDPOINT_WRITE, LENGTH, 256));
+    program_descriptor(34, make('hC060, 4, 1, ENDPOINT_WRITE, LENGTH, 256));
+    program_descriptor(35, make('hE010, 0, 1, ENDPOINT_WRITE, 8, 32, 12, 256));
+    for (int arrangement = 0; arrangement < CONTEXTS; arrangement++) begin
+      int mover = arrangement;
+      int bank6[2];
+      int most = 0;
+      int start;
+
+      bank6[0] = (mover + 1) % CONTEXTS;
+      bank6[1] = (mover + 2) % CONTEXTS;
+      write_ready_at.delete();
+      record_write_ready = 1;
+      @(posedge ports.clk);
+      start = cycle + 1;
+      queue_start(mover, 35, 1, start);
+      queue_start(bank6[0], 33, 1, start + 1);
+      queue_start(bank6[1], 34, 1, start + 2);
+      cycles(4);
+      wait_done(bank6[0], 2000);
+      wait_done(bank6[1], 2000);
+      record_write_ready = 0;
+      wait_quiet("write rotation");
+
+      // measure the gaps between grants of each bank 6 walk, from its second operand on
+      foreach (bank6[i]) begin
+        int context_id = bank6[i];
+        int rises[$];
+        int from;
+        if (write_transfer_cycles[context_id].size() < 2) begin
+          error($sformatf("write_rotation: context %0d took no operands", context_id));
+          continue;
+        end
+        from = write_transfer_cycles[context_id][write_transfer_cycles[context_id].size() - LENGTH + 1];
+        foreach (write_ready_at[at]) begin
+          if (at > from && write_ready_at[at][context_id] && write_ready_at.exists(at - 1) && !write_ready_at[at - 1][context_id]) rises.push_back(at);
+        end
+        for (int k = 0; k < rises.size(); k++) begin
+          int wait_picks = rises[k] - 1 - (k == 0 ? from : rises[k - 1] - 1) - 1;
+          if (wait_picks > most) most = wait_picks;
+          if (wait_picks > WRITE_WAIT_PICKS) begin
+            error($sformatf("write_rotation: context %0d in bank 6 waited %0d picks with its data present, beside contexts %0d and %0d; the bound is %0d",
+                            context_id, wait_picks, bank6[1 - i], mover, WRITE_WAIT_PICKS));
+            break;
+          end
+        end
+      end
+      report($sformatf("latency: write_rotation, contexts %0d and %0d in bank 6 beside context %0d, longest wait %0d picks",
+                       bank6[0], bank6[1], mover, most));
+    end
+    verify('hA000, 32, 0, 1);
   endtask
 
   // Long stalls on each core read port with packed operands

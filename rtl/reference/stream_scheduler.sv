@@ -125,12 +125,14 @@ module stream_scheduler
   end
 
   // pick read slot 0
+  logic [CONTEXTS-1:0]                  read_ready;
   logic [CONTEXTS-1:0]                  read_eligible;
   logic                                 read0_found;
   logic [BANKS-1:0]                     read0_bank;
   logic [1:0]                           read0_endpoint;
 
-  assign read_eligible = context_read_active & context_bank_free & ~context_bank_held & endpoint_room;
+  assign read_ready = context_read_active & ~context_bank_held & endpoint_room;
+  assign read_eligible = read_ready & context_bank_free;
 
   round_robin_picker #(.WIDTH(CONTEXTS)) u_read0_picker (
     .request (read_eligible),
@@ -139,6 +141,15 @@ module stream_scheduler
   );
 
   assign read0_found = |read0_grant;
+
+  // find the first ready read context, which the pointer does not pass
+  logic [CONTEXTS-1:0]                  read_first_ready;
+
+  round_robin_picker #(.WIDTH(CONTEXTS)) u_read_ready_picker (
+    .request (read_ready),
+    .token   (read_token),
+    .grant   (read_first_ready)
+  );
 
   always_comb begin
     read0_bank = '0;
@@ -154,7 +165,6 @@ module stream_scheduler
   // pick read slot 1
   logic [CONTEXTS-1:0]                  read1_eligible;
   logic [CONTEXTS-1:0]                  read1_token;
-  logic                                 read1_found;
   logic [BANKS-1:0]                     read1_bank;
 
   always_comb begin
@@ -173,8 +183,6 @@ module stream_scheduler
     .grant   (read1_grant)
   );
 
-  assign read1_found = |read1_grant;
-
   always_comb begin
     read1_bank = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -186,6 +194,7 @@ module stream_scheduler
 
   // pick the write slot
   logic [CONTEXTS-1:0]                  write_data_present;
+  logic [CONTEXTS-1:0]                  write_ready;
   logic [CONTEXTS-1:0]                  write_candidate;
   logic [CONTEXTS-1:0]                  write_bank_taken;
   logic [CONTEXTS-1:0]                  write_eligible;
@@ -201,7 +210,8 @@ module stream_scheduler
       end else begin
         write_data_present[c] = context_buffer_valid[c];
       end
-      write_candidate[c] = context_write_active[c] && write_data_present[c] && context_bank_free[c];
+      write_ready[c] = context_write_active[c] && write_data_present[c];
+      write_candidate[c] = write_ready[c] && context_bank_free[c];
       write_bank_taken[c] = |(context_bank_select[c] & read_bank);
     end
   end
@@ -212,6 +222,15 @@ module stream_scheduler
     .request (write_eligible),
     .token   (write_token),
     .grant   (write_grant)
+  );
+
+  // find the first ready write context, which the pointer does not pass
+  logic [CONTEXTS-1:0]                  write_first_ready;
+
+  round_robin_picker #(.WIDTH(CONTEXTS)) u_write_ready_picker (
+    .request (write_ready),
+    .token   (write_token),
+    .grant   (write_first_ready)
   );
 
   assign context_grant = read0_grant | read1_grant | write_grant;
@@ -276,19 +295,26 @@ module stream_scheduler
     end
   end
 
-  // move the picker tokens
+  // Move each token past its grant (slot 0 for reads), or to the first ready context if one comes ahead of
+  // the grant.
   always_ff @(posedge clk) begin
     if (srst) begin
       read_token <= CONTEXTS'(1);
       write_token <= CONTEXTS'(1);
     end else begin
-      if (read1_found) begin
-        read_token <= {read1_grant[CONTEXTS-2:0], read1_grant[CONTEXTS-1]};
-      end else if (read0_found) begin
-        read_token <= {read0_grant[CONTEXTS-2:0], read0_grant[CONTEXTS-1]};
+      if (read0_found) begin
+        if (read_first_ready == read0_grant) begin
+          read_token <= {read0_grant[CONTEXTS-2:0], read0_grant[CONTEXTS-1]};
+        end else begin
+          read_token <= read_first_ready;
+        end
       end
       if (|write_grant) begin
-        write_token <= {write_grant[CONTEXTS-2:0], write_grant[CONTEXTS-1]};
+        if (write_first_ready == write_grant) begin
+          write_token <= {write_grant[CONTEXTS-2:0], write_grant[CONTEXTS-1]};
+        end else begin
+          write_token <= write_first_ready;
+        end
       end
     end
   end
