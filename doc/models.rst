@@ -264,6 +264,16 @@ that write grant), then starts a read of bank 0 and takes the bank again (passed
 is granted at the next free pick. A bound of 2 fails and a bound of 3 holds. The model keeps the rule as it is,
 because a hold that outlived other contexts' writes could keep reads from the bank for as long as writes arrive.
 
+Pointer stop at a ready context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Constant ``POINTER_STOPS_AT_READY``. It was added after the freeze for the pointer rule of :doc:`interface`. It has
+no counterexample in the model, and ``make -C model counterexamples`` does not turn it off. With the constant false
+(the frozen rule), the verifier found no safety error in 1.58 million states and was stopped in its liveness
+phase, because two contexts cannot make the cases that need the rule. Those cases need a third walk: two read walks
+on one core port beside a read walk on the other, or two write walks in one bank beside a write walk in other banks.
+The bench cases ``read_rotation`` and ``write_rotation`` fail on the frozen rule.
+
 Element write occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -238,11 +238,10 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
      endfunction
  
      // Write data: random, all zeros or all ones
-@@ -274,6 +278,19 @@
-         if (ready[c]) return c;
-       end
+@@ -276,6 +280,20 @@
        return pointer;
-+
+     endfunction
+ 
 +    // Pick one of the eligible write contexts. The ingress walk goes first while the queue holds
 +    // INGRESS_PRIORITY_LEVEL wavelets or more, and the others are taken round-robin from the write pointer. Every
 +    // context that can be eligible is taken as ready, so the pointer stops at the round-robin choice when the
@@ -255,9 +254,11 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 +      end
 +      if (granted >= 0) write_pointer = pointer_after(write_pointer, granted, eligible);
 +      return granted;
-     endfunction
- 
++    endfunction
++
      function int routed_context(int color);
+       if (color >= ROUTED_COLORS || !route_valid[color]) return -1;
+       return route_context[color];
 diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 --- a/tb/gossamer_tests.svh
 +++ b/tb/gossamer_tests.svh

@@ -1232,9 +1232,13 @@
       model.write_pattern = pattern;
       fill('h3000, 288);
       model.write_pattern = 0;
-      for (int order = 0; order < 2; order++) begin
-        start_walk(order, 20);
-        start_walk(1 - order, 21);
+      // The walks take slot 0 in turn, and the one started later takes it at their first shared pick. A start two
+      // cycles after the other gives the first walk one more pick alone, so each walk's even and odd elements
+      // pass through slot 1 in one of the orders.
+      for (int order = 0; order < 3; order++) begin
+        start_walk(order % 2, order < 2 ? 20 : 21);
+        if (order > 0) cycles(1);
+        start_walk(1 - order % 2, order < 2 ? 21 : 20);
         wait_quiet("elements patterns");
       end
     end
