@@ -173,7 +173,7 @@ Both models were run with ``make model`` and 4 verifier threads.
    * - ``grant_pipeline``
      - 1,583,270
      - 136 bits
-     - 148 s
+     - 155 s
      - no error found
 
 Each decision below was found by a failing check, and ``make -C model counterexamples`` turns each one off and

@@ -32,12 +32,13 @@ names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained accesses per 1,000 cycles | at least 2,600 | 2,845 | bench run `test=workload`, `signoff --only bench`, commit b8a5e48 |
+| sustained accesses per 1,000 cycles | at least 2,600 | 2,812 | bench run `test=workload`, `signoff --only bench`, commit 47dfcce |
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
-| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit b8a5e48; partition in `runs/bank_group-signoff-2.rst` |
-| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace` in CI, commit 3bade66 |
+| longest wait of a ready context | read 17 picks, write 29 picks (the specification, Scheduling) | read 2, write 5 in the `read_rotation` and `write_rotation` cases | bench run `test=latency`, same run |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit 47dfcce, both levels |
+| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 47dfcce, both levels |
+| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 47dfcce |
 | CI from a fresh clone, empty HOME | every step passes | 10 of 10 in about 20 minutes at 4 cores (3bade66), and in about 16 minutes at 6 cores (20c7f49) | `.ci/run` at commits 3bade66 and 20c7f49 |
 | top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
@@ -55,7 +56,7 @@ names the run that made it; `signoff/pending` lists every known miss.
 | top global route, second pass | no overflow | 0 after 29 iterations at adjustment 0.18; 916,720 um | `runs/gossamer-route-2.rst`, flow of commit 498c3c4 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
 | top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
-| four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, commit d85ccd1 |
+| four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit 0b68700 |
 | top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst`, final stage of commit dfd6d01 |
 | clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold); first pass -1.541 ns and -41 ps | `make check-flat-timing`, `runs/gossamer-route-2.rst` (flow of commit e512cd3), `runs/gossamer-final-1.rst` |
 | top power, bench run `test=workload` at TT | reported | 157.9 mW (estimate: macros' assumed power) | same run |
@@ -86,19 +87,18 @@ Open:
 - The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
   synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
 - The die outline is not yet a goal in the limits.
+- The scheduler's pointer rules were corrected after the freeze (the plan, section Correction after the freeze:
+  scheduler pointers, commit 0b68700). Every layout and sign-off figure of the top above is from the RTL of commit
+  d85ccd1, so the top must be synthesized and laid out again. The partitions are unchanged.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
-- The read pointer rule of the specification is not round-robin in every case. With two read walks on one core
-  port and one on the other, slot 1 wraps behind slot 0, the pointer returns to the slot 0 context, and the third
-  walk is not granted while the other two run (for ever if one of them is linked to itself). The RTL and the
-  reference loop follow the specification, so no bench run fails on it. Moving the pointer to one past slot 0's
-  context would fix it, and needs the specification, both loops and the bench to change together.
 - A route commit for a color whose wavelet already waits at the ingress head re-routes or discards that wavelet.
   The specification does not state this, and the bench does not test it.
-- A write can wait without bound when two write walks share a bank and a third write walk on another bank keeps
-  moving the write pointer (doc/interface.rst, section on the bank hold). The Murphi model bounds the wait at three
-  passes for two contexts only.
+- The wait bounds of the scheduler (17 picks for a read, 29 for a write) are derived by reasoning. The Murphi
+  model checks them for two contexts only, and the bench measures them in the two cases that the pointer
+  correction fixed. The read bound is stated only while the core keeps the read readies high and the egress queue
+  has room.
 - The commit handshake after a reset of both domains assumes that `clk` is not much slower than `ring_clk`
   (it works from four times faster down to equal clocks); the specified ratio is 9.
 - The egress link sends one wavelet a cycle only while it holds at least three credits.
