@@ -145,3 +145,88 @@ First review
      - serious
      - Discarded at the queue head, its credit returned, sticky status bit UNROUTED set.
      - ``model/fabric_link.m``; bench run ``fabric`` (unrouted_discard)
+
+Scheduler pointer correction
+----------------------------
+
+The correction after the freeze that stops both scheduler pointers at the first ready context (:doc:`plan`,
+Correction after the freeze: scheduler pointers) got the same review, against the rule and the bounds of
+:doc:`interface` (Scheduling, Pointer moves and wait bounds). The cases were run on bench variants that are not in
+the repository. The timing figures come from the top's synthesis with the partition as a black box (``make
+gossamer-synth-early``), timed by OpenSTA at SS with ideal clocks and no wires, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Four read walks, each in four banks of its own, run on contexts 0 and 1 (``core_rd0``) and 2 and 3
+       (``core_rd1``) with the readies high. Slot 0 moves the pointer by one context a pick, and slot 1 always
+       goes to the first context after slot 0 on the other port, so in every four picks contexts 0 and 2 are
+       granted three times and contexts 1 and 3 once. Of the first 24 operands of each port, 18 are context 0's
+       (2's) and 6 are context 1's (3's). The frozen RTL gives 12 and 12 (13 and 11). With three walks, as in
+       ``read_rotation``, ``core_rd0`` splits 2 to 1. The waits stay within 17 picks, but the ready contexts of
+       one port do not take turns, which the requirements (Function) ask for.
+     - moderate
+     - Open. Move the read pointer to the first ready context from the pointer that neither slot granted, or past
+       slot 0 when every ready context was granted. The stop at a waiting context stays, and a model of the pick
+       gives 12, 12, 13 and 11 operands of 24 for this case and 12 and 12 for three walks. The share among the
+       walks of one port then goes into Scheduling, and ``read_rotation`` checks it.
+     - open: a latency case with four read walks, two to a port, in both context orders
+   * - SP-2
+     - ECO revision. A core write walk of whole words and the ingress walk of 32-bit elements both step through
+       bank 6 (stride 256), and the sender keeps the ingress queue above 48 wavelets. The ingress walk is granted
+       at every third pick, and its element write keeps bank 6 busy in the two picks between, so the core walk is
+       never eligible. Its operands were taken up to 568 cycles apart, against 5 in the base revision. The ECO text
+       of Scheduling leaves out only the picks at which the ingress walk goes ahead of an eligible context, so the
+       picks that count pass 29 after about 45 picks and the stated bound cannot be relied on.
+     - moderate
+     - Open. State that a core write in a bank that the ingress walk writes has no wait bound while the queue holds
+       48 or more wavelets, because the requirements (Late change) give that walk the next write grant, and that
+       its bound of 29 picks counts from the pick at which the level falls below 48.
+     - open: an ECO fabric case with a core write walk in the ingress walk's bank
+   * - SP-3
+     - Bounds recomputed for ``CONTEXTS`` = 6: 3 x 6 - 1 = 17 and 5 x 6 - 1 = 29. With the pointer at it, a ready
+       read waits for at most the two busy picks of an element write and is granted at the third pick. A write can
+       also meet a read that takes the bank and sets the hold, then that read's busy pick, and is granted at the
+       fifth. A context that the pointer has just passed is reached after the five other positions.
+       ``read_rotation`` gives 2 picks and ``write_rotation`` 5, and a search over a model of the pick rules, with
+       walks on fixed bank patterns that start and receive write data at any pick, reached 12 picks for a read
+       and 24 for a write.
+     - none
+     - None. Note that the sentence on the other positions holds for contexts that are ready when the pointer
+       reaches them. A context that becomes ready while the pointer waits at it was covered by the search only,
+       not by the argument.
+     - bench run ``latency`` (``read_rotation``, ``write_rotation``)
+   * - SP-4
+     - Grant pipeline model. With two contexts, the context after the granted one is the only other context, so
+       the stop at the first ready context never puts a pointer anywhere other than past the grant, and the model
+       cannot show the rule failing. :doc:`models` says that these cases need a third walk and that the run with
+       the frozen rule was stopped in its liveness phase.
+     - none
+     - None, because the coverage is stated as it is. The bench cases fail on the frozen RTL, where
+       ``read_rotation`` reports a wait of 30 picks against the bound of 17.
+     - bench run ``latency`` (``read_rotation``, ``write_rotation``)
+   * - SP-5
+     - Timing of the loop. The read pointer no longer waits for slot 1, and its select compares slot 0 with the
+       first ready context, which is picked beside slot 0 from the same pointer. The write pointer adds a compare
+       beside the move past the grant and one 2:1 select after the write grant. The worst path into
+       ``write_from`` arrives at 843 ps (840 ps frozen), level with ``bank_count`` at 844 ps (860 ps) and
+       ``bank_open`` at 844 ps (848 ps). ``read_from`` arrives at 773 ps (789 ps). The top grows by 383 cells to
+       37,528.
+     - none
+     - None. The pointer paths are no longer than the paths into the bank state.
+     - open: placed timing of the top from the corrected RTL
+   * - SP-6
+     - Cases with no fault. A reset of ``rst_n`` alone in mid-walk sets both pointers to context 0 and clears the
+       counters, holds and contexts, so no context is ready at the first pick after it, and ``ring_rst_n`` alone
+       does not reach the scheduler. A read in a bank held for a write, and a fabric read without egress room,
+       are not ready, so the pointer passes them and their wait starts again when they become ready.
+     - none
+     - None.
+     - bench runs ``reset_main``, ``reset_ring``, ``latency`` (``hold_pass_over``)
