@@ -176,3 +176,11 @@ the stage, macros aside.
      - 0 (after 29 iterations, adjustment 0.18)
      - 0 after nine passes (from 31,364)
      - not recorded
+   * - :doc:`gossamer-cts-3`
+     - clock tree with repair, partition branches
+     - +1.16
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - not recorded
