@@ -193,10 +193,12 @@ foreach corner $corners {
 }
 
 # Lay the partition branches along the channels
-# Each branch starts at one root buffer beside the clk port, runs down the band to the channels and along them to
-# its partition's clock pin, with a buffer every 40 um. Buffered that closely, the branch's delay rests on its
-# cells and not on the wire estimate, which read the builder's long macro-tree wires 43 to 180 ps slower than
-# they were once routed.
+# One root buffer beside the clk port drives a trunk down the band and into the channel between the north copies,
+# to a hub halfway between the north and the south clock pins. From there, four branches of equal length run along
+# the channels to the pins. Both have a buffer every 40 um, so that a branch's delay rests on its cells rather
+# than on the wire estimate, which read the builder's long macro-tree wires 43 to 180 ps slower than they were
+# once routed. Branches of unequal length, 92 to 388 um from the port, moved apart by 40 ps between the flow's
+# wire estimate and the platform's.
 set root_net [$block findNet [lindex $::partition_clock_pins 0 1]]
 set port [$block findBTerm [$root_net getName]]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -217,23 +219,26 @@ set band_y [expr {$top_edge / double($units) + 4.0}]
 set channel_x [expr {($west_edge + $east_edge) / 2.0 / $units}]
 set channel_y [expr {$bottom_edge / double($units) + 6.0}]
 set pins {}
+set targets {}
+set sum_y 0.0
 foreach entry $::partition_clock_pins {
     lassign $entry iterm root_name
     $iterm connect $root_net
     lappend pins [get_pins [[$iterm getInst] getName]/clk]
+    lassign [$iterm getAvgXY] - x y
+    lappend targets [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.0}]]
+    set sum_y [expr {$sum_y + $y / double($units) + 2.0}]
 }
+set hub [list $channel_x [expr {$sum_y / [llength $targets]}]]
 estimate_parasitics -placement
 buffer_ahead BUFx16f_ASAP7_75t_L $pins $root partition_clkbuf
-foreach entry $::partition_clock_pins pin $pins {
-    set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] - x y
-    set target [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.0}]]
-    if {[lindex $target 1] > $band_y - 6.0} {
-        set path [waypoints $root $target $band_y]
-    } else {
-        set path [concat [lrange [waypoints $root [list $channel_x $channel_y] $band_y] 0 end-1] \
-            [waypoints [list $channel_x $band_y] $target $channel_y]]
-    }
+set load [get_pins [buffer_ahead BUFx16f_ASAP7_75t_L $pins $hub partition_clkbuf]/A]
+foreach point [lreverse [points_along [waypoints $root $hub $band_y] 40.0]] {
+    set load [get_pins [buffer_ahead BUFx12f_ASAP7_75t_L $load $point partition_clkbuf]/A]
+}
+foreach pin $pins target $targets {
+    set turn_y [expr {[lindex $target 1] > [lindex $hub 1] ? $band_y : $channel_y}]
+    set path [list $hub [list $channel_x $turn_y] [list [lindex $target 0] $turn_y] $target]
     set load [get_pins [buffer_ahead BUFx12f_ASAP7_75t_L $pin $target partition_clkbuf]/A]
     foreach point [lreverse [points_along $path 40.0]] {
         set load [get_pins [buffer_ahead BUFx12f_ASAP7_75t_L $load $point partition_clkbuf]/A]
