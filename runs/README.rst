@@ -181,6 +181,11 @@ the stage, macros aside.
      - not timed
      - not timed
      - not timed
+   * - :doc:`gossamer-cts-3`
+     - clock tree with repair, partition branches
+     - +1.16
+     - 0
+     - +10.0
      - not run
      - not run
      - not recorded
