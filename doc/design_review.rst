@@ -145,3 +145,88 @@ First review
      - serious
      - Discarded at the queue head, its credit returned, sticky status bit UNROUTED set.
      - ``model/fabric_link.m``; bench run ``fabric`` (unrouted_discard)
+
+Review of the changes after the RTL freeze
+------------------------------------------
+
+The three changes made after the freeze at d85ccd1 were reviewed in the same way: the request registers per
+partition and the dropped resets of the request fields, write data and return tags (b567a79), the reset-seen flag
+that arms the partition's one-access-a-bank assertion (bf080e5), and the rule for a route commit that meets a
+waiting head wavelet (50e2dab). Rows whose fix reads "none" record a case that was worked through and holds. RC-1
+and RC-2 are not yet fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1
+     - The plan says that each copy of the request registers can be placed beside its partition's port groups.
+       This holds for the north row only. ``u_bank_group_2`` and ``u_bank_group_3`` have their pins at
+       y = 102.5 um, the channels carry soft placement blockages, and the nearest place for a top register is the
+       band at y = 211.9 um, 109 um away, as before the change. The -223 ps flat path that the change was made
+       for ends in ``u_bank_group_3``. The late write pick (``write_selected``), the last net of the -118 ps path
+       at SS, now drives four registers in place of one, and they are meant to be placed apart.
+     - moderate
+     - Open. Place the top on the new RTL and run the flat timing before the next layout pass: the paths from
+       the context endpoints into the four copies, the paths into the south row, and hold at the north row's
+       request inputs, which lose the wire delay of the shared net (partition copy 1 is clocked +36.5 ps from the
+       top's mean at SS). Limit the plan's sentence to the north row.
+     - open (top placement, ``make check-flat-timing``)
+   * - RC-2
+     - The plan now says that every control register has a synchronous reset, apart from the data registers
+       that it lists. ``in_valid`` and ``credit_pending`` of ``fabric_port`` and ``entry_clear`` of
+       ``return_buffer`` are control registers without one. Each is harmless (``in_valid`` reaches the queue
+       only through ``~srst``, ``credit_pending`` is cleared through ``port_enable`` early in every
+       reset, and ``entry_clear`` is 0 after the last reset cycle), but the rule as written is false.
+     - minor
+     - Open. The plan names these registers and why they need no reset.
+     - ``scripts/four_state_sim.sh`` (0 unknown control outputs)
+   * - RC-3
+     - One copy of the request registers loads a value that another copy does not, so two partitions see
+       different requests in one cycle.
+     - none
+     - None. The four copies load the same next-state nets in the same cycle, their valid bits share ``srst``,
+       and none is clock-gated. The top's synthesis keeps 4 x 194 flops, and the four flops of a field bit share
+       one D net. ``TOP_CHAINS`` of 16 gives 15 ``clk`` chains of about 484 flops, and chain 15 is the
+       ``ring_clk`` chain in both SDCs, the scan stitching and the ECO edit.
+     - ``make trace`` (12 of 12 equal); ``make bench`` (16 of 16); ``make eco-bench``
+   * - RC-4
+     - The partition's request stages load the fields during their own reset (gate enable ``req_valid | srst``),
+       so after a reset ``access_bank``, ``access_row``, ``request_size`` and the write data are unknown where
+       they were zero. A consumer that reads them without the valid bit would pass X to a bank or to a control
+       output.
+     - none
+     - None. Every consumer is qualified by its valid bit: the bank hits, ``element_write``, the read element
+       (``align_valid``) and the bank write enables. In scan capture these registers are plain scan flops. The
+       four-state simulation has no unknown control output in 744 ``clk`` cycles on the RTL and on the top's
+       synthesized netlist of b567a79 with the partitions' RTL.
+     - ``scripts/four_state_sim.sh``, with and without ``--netlist``
+   * - RC-5
+     - From a random start the partition's ``srst`` reads 1 at the first edge, which arms the check, and 0 at
+       the next two, while the top is not yet in reset and its request registers hold picks made from random
+       state. The flag could also remain in the netlist, or its ``initial`` statement could reach the
+       equivalence checks.
+     - none
+     - None. The arming edge clears every valid register of the partition. A bench copy built with random
+       register starts (Verilator ``--x-initial unique``, the reset synchronisers cleared at time 0 as the
+       netlist models do) fired the assertion in none of 24,000 starts of ``test=ring``, and without the clearing
+       in none of 492 starts of all twelve runs. The same copy with the old ``!srst`` guard fails 72 of 108 runs
+       at the first edge. The flag has no reader in synthesis: the partition's synthesized netlist has 1,517
+       flops and no ``reset_seen``. A reset of ``rst_n`` alone leaves the flag set and turns the check off only
+       while the partition's ``srst`` is high.
+     - gate-level simulation of the top (rerun open); bench run ``reset_main``
+   * - RC-6
+     - A route commit meets the waiting head wavelet of its color in the cycle of a write grant of that head,
+       of the head's arrival in a slot, of a discard, or of a reset.
+     - none
+     - None. The pop and the table write take the same edge, so a granted write follows the old entry. An
+       arriving wavelet and the held slots both take the written entry at that edge. A discard in the cycle of
+       the write uses the old entry. A commit is not performed while ``srst`` is high, so it reaches the table
+       in the first cycle after the reset, when the queue is empty. A discarded head owes its credit like any
+       other.
+     - bench run ``fabric`` (both route commit cases at the waiting head); ``make eco-bench``
