@@ -163,7 +163,11 @@ Resets
 
 Every control register has a synchronous reset, because the scan flop ``SDFHx1_ASAP7_75t_R`` has no asynchronous
 one. Data registers whose value is used only with a valid bit have no reset: the request fields and write data,
-the return tags and the returned data. Only the flops inside ``reset_sync`` are cleared asynchronously. Each domain turns its reset input into
+the return tags and the returned data. Three control registers have no reset either, because each is held or
+cleared by another that has one: the fabric input stage ``in_valid`` reaches the queue only through ``~srst``,
+``credit_pending`` reaches its port only with ``port_enable`` and reloads from the counters in every cycle, and the
+return buffer's ``entry_clear`` follows an unload and is 0 after the last reset cycle. Only the flops inside
+``reset_sync`` are cleared asynchronously. Each domain turns its reset input into
 internal resets in three steps:
 
 #. ``reset_sync`` asserts asynchronously and releases after two edges of the domain's clock.
@@ -384,8 +388,11 @@ the east write channel of ``u_bank_group_3`` (-223 ps in the flat timing across 
 Each partition now has its own copy of every request register that it reads, with the valid bits of its two port
 groups beside them, in ``u_request_path.g_partition[0]`` to ``[3]``. The copies load in the same cycle from the same
 next state, so no stage is added, the port traces stay the same cycle for cycle (``make trace``), and the request
-and return wires still get no further flops. Each field net then has two pins in one partition, and placement can
-put its register near them. Synthesis would merge the equal copies, so the registers carry the ``keep`` attribute.
+and return wires still get no further flops. Each field net then has two pins in one partition in place of eight
+across the die. The copies of the north row can be placed next to its port groups. The south row's port groups lie
+at its north edge, across the channel from the band, and the channels are kept free of logic, so those copies sit
+at the band's south edge above the central channel, about 109 um from their pins as before. Their gain is the
+shorter net, and their wire to the pins falls within the top's 55% of the period at the port. Synthesis would merge the equal copies, so the registers carry the ``keep`` attribute.
 The copies add 564 flops to the top (7,608 in place of 7,044 in its synthesis with the partition as a black box) and
 a fifteenth ``clk`` scan chain. The partitions and their abstracts do not change.
 
