@@ -53,7 +53,7 @@ if [[ $level == gossamer ]]; then
   done
   echo "skew_report: measuring the partition first"
   rm -f build/checks/skew/bank_group/summary_*.txt
-  scripts/skew_report.sh bank_group > build/checks/skew/partition.log 2>&1 || true
+  SKEW_FLAT_PARTITION=1 scripts/skew_report.sh bank_group > build/checks/skew/partition.log 2>&1 || true
   for corner in slow fast; do
     [[ -f build/checks/skew/bank_group/summary_$corner.txt ]] \
       || cannot_run "build/checks/skew/bank_group/summary_$corner.txt missing"

@@ -40,6 +40,12 @@ puts "skew_report: $level, $corner corner, from $::env(SKEW_ODB)"
 
 # Time the functional mode on the built tree
 set ::clock_tree_built 1
+# Measure the partition for the top without its port drivers, as its abstract is written. In the top a top buffer
+# drives its clock pin, so the partition's own BUFx2 on clk would add about 80 ps at SS to its mean.
+if {[info exists ::env(SKEW_FLAT_PARTITION)]} {
+    set ::abstract_view 1
+    puts "skew_report: partition measured without port drivers, for the top"
+}
 source $::env(SKEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(SKEW_SPEF) ne ""} {
