@@ -173,11 +173,15 @@ gossamer-synth-early``), timed by OpenSTA at SS with ideal clocks and no wires, 
        ``read_rotation``, ``core_rd0`` splits 2 to 1. The waits stay within 17 picks, but the ready contexts of
        one port do not take turns, which the requirements (Function) ask for.
      - moderate
-     - Open. Move the read pointer to the first ready context from the pointer that neither slot granted, or past
-       slot 0 when every ready context was granted. The stop at a waiting context stays, and a model of the pick
-       gives 12, 12, 13 and 11 operands of 24 for this case and 12 and 12 for three walks. The share among the
-       walks of one port then goes into Scheduling, and ``read_rotation`` checks it.
-     - open: a latency case with four read walks, two to a port, in both context orders
+     - The read pointer moves to the first ready context from the pointer that neither slot granted, or past slot
+       0 when the two slots took every ready context, in both loops and the models. The case gives 12, 12, 13 and
+       11 operands of 24. Scheduling states the share as one grant in every max(k0, k1, k0 + k1 - 2) picks for
+       walks that are eligible at every pick, and that the split inside the port with fewer walks can be uneven
+       (3 to 1 for four walks and two). A second pointer for slot 1 did no better in a model of the pick.
+       ``read_from`` arrives at 797 ps (773 ps), and the top grows by 1,234 cells.
+     - bench run ``latency`` (``read_share``: 18 arrangements with two walks a port, which fail on the earlier
+       rule with 18, 6, 18 and 6 operands and a gap of 4 picks, and 12 with three walks on one port beside the
+       other port stalled; ``read_rotation``)
    * - SP-2
      - ECO revision. A core write walk of whole words and the ingress walk of 32-bit elements both step through
        bank 6 (stride 256), and the sender keeps the ingress queue above 48 wavelets. The ingress walk is granted

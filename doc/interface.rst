@@ -366,16 +366,23 @@ A read context is ready when its walk is on a read descriptor, its endpoint has 
 eligible read context is a ready one whose bank is free. A write context is ready when its walk is on a write
 descriptor and its write data is present.
 
-After a pick that grants slot 0, the read pointer moves to one past slot 0's context. If a ready read context comes
-before slot 0's context in order from the pointer, the pointer moves to the first such context instead. Slot 1 does
-not move the pointer. The write pointer moves in the same way after a pick that grants a write: to one past the
-context granted, or to the first ready write context if one comes before it. A pointer stays where it is when its
-pick grants nothing.
+After a pick that grants slot 0, the read pointer moves to the first ready read context, in order from the pointer,
+that neither slot granted. If the two slots took every ready read context, it moves to one past slot 0's context.
+The write pointer moves after a pick that grants a write: to one past the context granted, or to the first ready
+write context if one comes before it. A pointer stays where it is when its pick grants nothing.
 
-The stop at a ready context keeps a context that waits on a busy bank at the head of the order. Without it, a
-context granted at a pick at which that bank is busy can carry the pointer past the waiting context every time. Two
-read walks on one core port beside a read walk on the other port, or two write walks in one bank beside a write walk
-in other banks, would then keep one context waiting for as long as the others run.
+Neither pointer passes a ready context that its pick did not grant. This keeps a context that waits on a busy bank
+at the head of the order. Without it, a context granted at a pick at which that bank is busy can carry the pointer
+past the waiting context every time. Two read walks on one core port beside a read walk on the other port, or two
+write walks in one bank beside a write walk in other banks, would then keep one context waiting for as long as the
+others run. The read pointer also passes the context that slot 1 took, so that the walks of one port take turns
+when slot 1 serves that port.
+
+When every read walk is eligible at every pick, with k0 walks on ``core_rd0``, k1 on ``core_rd1`` and none on the
+fabric, each walk is granted at least once in every max(k0, k1, k0 + k1 - 2) picks. With two walks on each port
+that is every 2 picks, and with three on each port every 4 picks. The split inside the port with fewer walks can be
+uneven within this bound: with four walks on ``core_rd0`` and two on ``core_rd1``, one of the two can take three of
+every four ``core_rd1`` grants.
 
 A wait is counted in picks from the first pick at which the context is ready to the pick that grants it, and the
 context must stay ready throughout.
@@ -397,9 +404,9 @@ context must stay ready throughout.
 Once the pointer has reached a ready context, the context is granted at the first pick at which its bank is free,
 and for a write not taken by a read. That is within 3 picks for a read and within 5 picks for a write, which can
 meet the two busy picks of an element write, then a read that takes the bank and sets the hold, then that read's
-busy pick. The pointer stays at most as long at each of the other positions before it reaches the context. The read
-condition is needed because a read context that loses its room while the pointer waits at it leaves the pointer at a
-context that is not ready, which costs more picks.
+busy pick. The pointer stays at most as long at each of the other positions before it reaches the context, and it
+can skip positions but never the context itself. The read condition is needed because a read context that loses its
+room while the pointer waits at it leaves the pointer at a context that is not ready, which costs more picks.
 
 Fabric links
 ------------

@@ -91,8 +91,9 @@ Write data arrives at any time and stays until it is granted.
      - two, each with direction, kind of write, endpoint of a read, current bank, whether write data is present
        and the picks it has waited while ready
    * - scheduler
-     - the read pointer and the write pointer, each moved past its grant or stopped at a ready context ahead of
-       it, a two-bit busy counter per bank and a hold flag per bank
+     - the read pointer, moved to the first ready context that neither read slot granted, the write pointer,
+       moved past its grant or stopped at a ready context ahead of it, a two-bit busy counter per bank and a hold
+       flag per bank
    * - read pipeline
      - the request register (cycle 1) and the bank access at the end of cycle 2
    * - write pipeline
@@ -272,7 +273,10 @@ no counterexample in the model, and ``make -C model counterexamples`` does not t
 (the frozen rule), the verifier found no safety error in 1.58 million states and was stopped in its liveness
 phase, because two contexts cannot make the cases that need the rule. Those cases need a third walk: two read walks
 on one core port beside a read walk on the other, or two write walks in one bank beside a write walk in other banks.
-The bench cases ``read_rotation`` and ``write_rotation`` fail on the frozen rule.
+The bench cases ``read_rotation`` and ``write_rotation`` fail on the frozen rule. The read rule was then changed
+so that the pointer also passes the context that slot 1 took. With two contexts that change cannot show either,
+because it needs two read walks on each core port, and the bench case ``read_share`` covers it. The model with the
+changed rule passes in 1.58 million states.
 
 Element write occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~

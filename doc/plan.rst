@@ -399,11 +399,29 @@ The write pointer moved past every write granted. With two write walks in one ba
 third was granted at the picks at which the shared bank was busy and carried the pointer past the waiting walk each
 time, so that walk waited until the other one ended.
 
-Both pointers now move past the context granted (slot 0 for reads) but stop at the first ready context that comes
-before it. :doc:`interface` gives the rule and the bounds of 17 picks for a read and 29 for a write under
-Scheduling. The change is a pick among the ready contexts beside each existing pick and a select at the pointer
-registers' inputs, so it adds no stage to the loop. Both loops, the reference model and the grant pipeline model
-follow it, and ``make trace`` compares the loops as before.
+The write pointer now moves past the write granted but stops at the first ready write context that comes before
+it. A first version of the read rule moved the read pointer one past slot 0 with the same stop. It left slot 1 out,
+and slot 1 always went to the first context after slot 0 on the other port. With two read walks on each core port
+(contexts 0 and 1 on ``core_rd0``, 2 and 3 on ``core_rd1``) contexts 0 and 2 were granted three times in every four
+picks and contexts 1 and 3 once. The read pointer now moves to the first ready context from the pointer that neither
+slot granted, and one past slot 0 only when the two slots took every ready context. :doc:`interface` gives the rules,
+the share of the read walks and the bounds of 17 picks for a read and 29 for a write under Scheduling.
+
+A second pointer for slot 1 was considered and not taken. Over every arrangement of walks on the two core ports, in
+a model of the pick, it gave no smaller longest gap between the grants of a walk than the rule above, and it would
+put a pick with a variable order in front of the write pick.
+
+The write change is a pick among the ready contexts beside the existing pick and a select at the pointer register's
+input. For the read pointer, the ready contexts that slot 1 did not take are worked out for every possible slot 0
+context beside the slot 0 pick, as the write pick already is. Those after the slot 0 context and those before it are
+turned into a pointer by two prefix ORs and a 3:1 select, so no pick follows slot 1, and the real slot 0 grant
+selects the result in place of the move past slot 0. Neither change adds a stage to the loop. In the top's
+synthesis with the partition as a black box (``make gossamer-synth-early``), timed by OpenSTA at SS with ideal
+clocks and no wires, the worst path into ``read_from`` arrives at 797 ps, against 773 ps with the move past slot 0,
+and stays below the paths into ``write_from`` (819 ps) and ``bank_count`` (825 ps). The top grows by 1,234 cells to
+38,762, because the pointer is worked out for each of the six slot 0 contexts in each of the four ready
+combinations. These figures are estimates. Both loops, the reference model and the grant pipeline model follow the
+rules, and ``make trace`` compares the loops as before.
 
 .. list-table::
    :header-rows: 1
@@ -414,13 +432,20 @@ follow it, and ``make trace`` compares the loops as before.
      - corrected RTL
    * - ``read_rotation``, 12 arrangements
      - context 1 waited 30 picks (bound 17)
-     - longest wait 2 picks
+     - longest wait 1 pick
+   * - ``read_share``, 18 arrangements of two walks a port
+     - not run on the frozen RTL. The first read rule gave operands 18, 6, 18 and 6 of the first 24 of each port,
+       and a walk granted 4 picks after its last grant (share one in 2).
+     - operands 12, 12, 13 and 11, longest gap 2 picks
+   * - ``read_share``, 12 arrangements of three walks on one port
+     - not run
+     - longest gap 3 picks (share one in 3)
    * - ``write_rotation``, 6 arrangements
      - context 2 waited 62 picks (bound 29)
      - longest wait 5 picks
    * - workload run
      - 2,845 accesses per 1,000 cycles
-     - 2,812 accesses per 1,000 cycles
+     - 2,841 accesses per 1,000 cycles
 
 The partitions are unchanged. The top's layouts recorded in ``runs/`` were built from the frozen RTL, and the top
 must be synthesized and laid out again from the corrected RTL.

@@ -98,7 +98,7 @@ diff -ruN a/rtl/gossamer.sv b/rtl/gossamer.sv
      .egress_sent          (egress_sent),
      .status_active        (status_active),
      .status_illegal       (status_illegal),
-@@ -774,7 +772,7 @@
+@@ -815,7 +813,7 @@
      .ingress_head_context(ingress_head_context),
      .ingress_head_data   (ingress_head_data),
      .ingress_pop         (ingress_pop),
@@ -118,7 +118,7 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    input  logic                          egress_sent,
  
    // status
-@@ -198,6 +199,8 @@
+@@ -189,6 +190,8 @@
    logic [CONTEXTS-1:0]                  write_candidate;
    logic [CONTEXTS-1:0]                  write_bank_taken;
    logic [CONTEXTS-1:0]                  write_eligible;
@@ -127,7 +127,7 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    logic [BANKS-1:0]                     read_bank;
  
    assign read_bank = read0_bank | read1_bank;
-@@ -221,7 +224,7 @@
+@@ -212,7 +215,7 @@
    round_robin_picker #(.WIDTH(CONTEXTS)) u_write_picker (
      .request (write_eligible),
      .token   (write_token),
@@ -136,7 +136,7 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    );
  
    // find the first ready write context, which the pointer does not pass
-@@ -233,6 +236,15 @@
+@@ -224,6 +227,15 @@
      .grant   (write_first_ready)
    );
  
@@ -149,9 +149,9 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
 +
 +  assign write_grant = (|ingress_eligible) ? ingress_eligible : round_robin_grant;
 +
-   assign context_grant = read0_grant | read1_grant | write_grant;
+   // find the first ready read context that neither slot granted, where the read pointer goes next
+   logic [CONTEXTS-1:0]                  read_rest_ready;
  
-   // classify the grants
 diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
 --- a/rtl/stream_scheduler.sv
 +++ b/rtl/stream_scheduler.sv
@@ -238,10 +238,21 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
      endfunction
  
      // Write data: random, all zeros or all ones
-@@ -276,6 +280,20 @@
-       return pointer;
+@@ -275,6 +279,31 @@
+       return (slot0 + 1) % CONTEXTS;
      endfunction
  
++    // Move the write pointer after a pick that granted a write. It goes past the granted context, or stops at
++    // the first ready context from the pointer if that one was not granted.
++    function int write_pointer_after(int pointer, int granted, bit [CONTEXTS-1:0] ready);
++      for (int i = 0; i < CONTEXTS; i++) begin
++        int c = (pointer + i) % CONTEXTS;
++        if (c == granted) return (granted + 1) % CONTEXTS;
++        if (ready[c]) return c;
++      end
++      return pointer;
++    endfunction
++
 +    // Pick one of the eligible write contexts. The ingress walk goes first while the queue holds
 +    // INGRESS_PRIORITY_LEVEL wavelets or more, and the others are taken round-robin from the write pointer. Every
 +    // context that can be eligible is taken as ready, so the pointer stops at the round-robin choice when the
@@ -252,7 +263,7 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 +      for (int i = 0; i < CONTEXTS && granted < 0; i++) begin
 +        if (eligible[(write_pointer + i) % CONTEXTS]) granted = (write_pointer + i) % CONTEXTS;
 +      end
-+      if (granted >= 0) write_pointer = pointer_after(write_pointer, granted, eligible);
++      if (granted >= 0) write_pointer = write_pointer_after(write_pointer, granted, eligible);
 +      return granted;
 +    endfunction
 +
@@ -262,7 +273,7 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 --- a/tb/gossamer_tests.svh
 +++ b/tb/gossamer_tests.svh
-@@ -975,6 +975,117 @@
+@@ -1141,6 +1141,117 @@
      verify('h6400, 64, 1, 3);
      expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
      if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));

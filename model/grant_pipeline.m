@@ -342,20 +342,20 @@ begin
       granted[i] := true;
     end;
   end;
-  -- move the read pointer past slot 0, or stop it at a ready context ahead
-  -- of slot 0
+  -- move the read pointer to the first ready context that neither slot
+  -- granted, or past slot 0 when both slots took every ready context
   if POINTER_STOPS_AT_READY then
     if slot0 < CONTEXTS then
       stop := false;
       for k: context_t do
         c := (read_pointer + k) % CONTEXTS;
-        if !stop & c = slot0 then
-          read_pointer := (slot0 + 1) % CONTEXTS;
-          stop := true;
-        elsif !stop & read_ready[c] then
+        if !stop & read_ready[c] & c != slot0 & c != slot1 then
           read_pointer := c;
           stop := true;
         end;
+      end;
+      if !stop then
+        read_pointer := (slot0 + 1) % CONTEXTS;
       end;
     end;
   elsif slot1 < CONTEXTS then

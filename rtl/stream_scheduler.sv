@@ -291,6 +291,31 @@ module stream_scheduler
       end
     end
 
+    // Find where the read pointer goes for every possible slot 0 context: the first ready context after it that
+    // slot 1 did not take, or one past it. The ready contexts after it and those before it are thermometer coded
+    // apart, so no pick is needed behind slot 1.
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] read_from_after;
+
+    for (genvar first = 0; first < CONTEXTS; first++) begin : g_pointer_first
+      logic [CONTEXTS-1:0] rest;
+      logic [CONTEXTS-1:0] rest_after;
+      logic [CONTEXTS-1:0] rest_before;
+
+      assign rest = ready & ~read1_after[first];
+      assign rest_after = rest & (~CONTEXTS'(0) << (first + 1));
+      assign rest_before = rest & ~(~CONTEXTS'(0) << first);
+
+      always_comb begin
+        if (|rest_after) begin
+          read_from_after[first] = positions_from(rest_after);
+        end else if (|rest_before) begin
+          read_from_after[first] = positions_from(rest_before);
+        end else begin
+          read_from_after[first] = positions_after(CONTEXTS'(1) << first);
+        end
+      end
+    end
+
     // Pick the write slot on banks that no read took. The banks that the reads take follow from the slot 0
     // context alone, so the write pick is worked out for every possible slot 0 context, beside the slot 0
     // pick rather than after it, and the real slot 0 grant selects it.
@@ -385,11 +410,19 @@ module stream_scheduler
       next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
       next.bank_open = next.bank_free & ~next.hold;
 
-      // Move each pointer past its grant (slot 0 for reads), but stop it at a ready context that waits on a
-      // busy bank ahead of the grant. Without the stop, a grant elsewhere in a busy pick could carry the pointer
-      // past that context every time, and it would never be granted.
+      // Move each pointer to the first ready context that the pick did not grant. Without the stop, a grant
+      // elsewhere in a busy pick could carry the pointer past a context that waits on a busy bank every time, and
+      // it would never be granted. A ready context ahead of slot 0 was not granted, because slot 1 follows slot 0.
       if (|read0) begin
-        next.read_from = (first_ready == read0) ? positions_after(read0) : positions_from(first_ready);
+        next.read_from = positions_from(first_ready);
+        if (first_ready == read0) begin
+          next.read_from = '0;
+          for (int first = 0; first < CONTEXTS; first++) begin
+            if (read0[first]) begin
+              next.read_from |= read_from_after[first];
+            end
+          end
+        end
       end else begin
         next.read_from = read_from;
       end

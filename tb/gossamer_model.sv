@@ -265,15 +265,14 @@ package gossamer_model_pkg;
       return random.next128();
     endfunction
 
-    // Move a picker pointer after a pick. It goes past the granted context (slot 0 for reads), or stops at the
-    // first ready context from the pointer if that one was not granted.
-    function int pointer_after(int pointer, int granted, bit [CONTEXTS-1:0] ready);
+    // Move the read pointer after a pick that granted slot 0. It goes to the first ready context from the
+    // pointer that neither slot granted, or past slot 0 when both slots took every ready context.
+    function int read_pointer_after(int pointer, int slot0, int slot1, bit [CONTEXTS-1:0] ready);
       for (int i = 0; i < CONTEXTS; i++) begin
         int c = (pointer + i) % CONTEXTS;
-        if (c == granted) return (granted + 1) % CONTEXTS;
-        if (ready[c]) return c;
+        if (ready[c] && c != slot0 && c != slot1) return c;
       end
-      return pointer;
+      return (slot0 + 1) % CONTEXTS;
     endfunction
 
     function int routed_context(int color);

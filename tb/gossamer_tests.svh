@@ -147,6 +147,7 @@
     test_read_pairs();
     test_hold_bound();
     test_read_rotation();
+    test_read_share();
     test_write_rotation();
   endtask
 
@@ -552,7 +553,7 @@
             if (ready[walk[i]] && walk[i] == (walk[slot0] + k) % CONTEXTS && endpoint[i] != endpoint[slot0]) slot1 = i;
           end
         end
-        pointer = model.pointer_after(pointer, walk[slot0], ready);
+        pointer = model.read_pointer_after(pointer, walk[slot0], slot1 < 0 ? -1 : walk[slot1], ready);
         foreach (granted[i]) begin
           if (i == slot0 || i == slot1) begin
             granted[i]++;
@@ -603,6 +604,144 @@
       report($sformatf("latency: read_rotation, contexts %0d and %0d on core_rd0 and %0d on core_rd1, longest wait %0d picks",
                        walk[0], walk[1], walk[2], most));
     end
+  endtask
+
+  // The read_share case. Two read walks on each core port keep to four banks of their own, so all four are
+  // eligible at every pick while they run, and each walk must be granted at least once in every 2 picks, the
+  // larger count of walks on one port. Three walks on one port, with the other port's ready held low, must take
+  // turns in 3 picks, and their start order lets the pointer land on a context behind the one just granted. The
+  // model replays the picks as in read_rotation, and every operand must come from the replayed context.
+  task automatic test_read_share();
+    int orders[3][4] = '{'{0, 0, 1, 1}, '{1, 1, 0, 0}, '{0, 1, 0, 1}};
+    int endpoint[4];
+    int walk[4];
+    report("latency: read_share, two read walks on each core port, every arrangement of contexts");
+    for (int arrangement = 0; arrangement < 3 * CONTEXTS; arrangement++) begin
+      for (int i = 0; i < 4; i++) begin
+        endpoint[i] = orders[arrangement / CONTEXTS][i];
+        walk[i] = (arrangement % CONTEXTS + i) % CONTEXTS;
+      end
+      read_share_case(4, endpoint, walk, 2);
+    end
+    report("latency: read_share, three read walks on one core port with the other port stalled");
+    for (int arrangement = 0; arrangement < 2 * CONTEXTS; arrangement++) begin
+      int port = arrangement / CONTEXTS;
+      int first = arrangement % CONTEXTS;
+      endpoint = '{port, port, port, port};
+      walk[0] = (first + CONTEXTS - 1) % CONTEXTS;
+      walk[1] = first;
+      walk[2] = (first + 2) % CONTEXTS;
+      read_stall[1 - port] = 1;
+      read_share_case(3, endpoint, walk, 3);
+      read_stall[1 - port] = 0;
+    end
+  endtask
+
+  // Run count walks of 24 operands from descriptors 36 to 39, started one cycle apart in walk order
+  task automatic read_share_case(int count, int endpoint[4], int walk[4], int share);
+    int LENGTH = 24;
+    int index[4];
+    int granted[4] = '{0, 0, 0, 0};
+    int last_pick[4];
+    int expected[2][$];
+    int seen[2][$];
+    int counts[4] = '{0, 0, 0, 0};
+    int port_walks[2] = '{0, 0};
+    int pointer = 0;
+    int most = 0;
+    int start;
+    bit late = 0;
+    bit reordered = 0;
+
+    program_descriptor(36, make('h4000, 4, 0, ENDPOINT_READ0, 4, 16, LENGTH / 4, 256));
+    program_descriptor(37, make('h4040, 4, 0, ENDPOINT_READ0, 4, 16, LENGTH / 4, 256));
+    program_descriptor(38, make('h4080, 4, 0, ENDPOINT_READ1, 4, 16, LENGTH / 4, 256));
+    program_descriptor(39, make('h40C0, 4, 0, ENDPOINT_READ1, 4, 16, LENGTH / 4, 256));
+    program_descriptor(40, make('h4080, 4, 0, ENDPOINT_READ0, 4, 16, LENGTH / 4, 256));
+    program_descriptor(41, make('h4000, 4, 0, ENDPOINT_READ1, 4, 16, LENGTH / 4, 256));
+
+    // give each walk four banks of its own on its port
+    for (int i = 0; i < count; i++) begin
+      index[i] = 36 + 2 * endpoint[i] + port_walks[endpoint[i]];
+      if (port_walks[endpoint[i]] == 2) index[i] = 40 + endpoint[i];
+      port_walks[endpoint[i]]++;
+    end
+
+    // replay the picks
+    @(posedge ports.clk);
+    start = cycle + 1;
+    for (int i = 0; i < count; i++) last_pick[i] = start + i + START_TO_GRANT - 1;
+    for (int pick = start + START_TO_GRANT; expected[0].size() + expected[1].size() < count * LENGTH; pick++) begin
+      bit [CONTEXTS-1:0] ready = '0;
+      int slot0 = -1;
+      int slot1 = -1;
+      for (int i = 0; i < count; i++) begin
+        if (pick >= start + i + START_TO_GRANT && granted[i] < LENGTH) ready[walk[i]] = 1;
+      end
+      for (int k = 0; k < CONTEXTS && slot0 < 0; k++) begin
+        for (int i = 0; i < count; i++) if (ready[walk[i]] && walk[i] == (pointer + k) % CONTEXTS) slot0 = i;
+      end
+      if (slot0 < 0) continue;
+      for (int k = 1; k < CONTEXTS && slot1 < 0; k++) begin
+        for (int i = 0; i < count; i++) begin
+          if (ready[walk[i]] && walk[i] == (walk[slot0] + k) % CONTEXTS && endpoint[i] != endpoint[slot0]) slot1 = i;
+        end
+      end
+      pointer = model.read_pointer_after(pointer, walk[slot0], slot1 < 0 ? -1 : walk[slot1], ready);
+      for (int i = 0; i < count; i++) begin
+        if (i == slot0 || i == slot1) begin
+          granted[i]++;
+          expected[endpoint[i]].push_back(i);
+        end
+      end
+    end
+
+    // run the walks and take the operands in port order
+    // The last walk can meet running walks at its first pick, so its first operand can come one pick late.
+    captured_context[0].delete();
+    captured_context[1].delete();
+    capture_read = '{1, 1};
+    for (int i = 0; i < count; i++) queue_start(walk[i], index[i], i < count - 1, start + i);
+    fork
+      transfer_cycles(0, expected[0].size(), seen[0]);
+      transfer_cycles(1, expected[1].size(), seen[1]);
+    join
+    capture_read = '{0, 0};
+    wait_quiet("read share");
+
+    // compare with the replay and measure each walk's longest gap between grants
+    for (int port = 0; port < 2; port++) begin
+      if (seen[port].size() != expected[port].size()) begin
+        error($sformatf("read_share: %0d operands on core_rd%0d, expected %0d", seen[port].size(), port, expected[port].size()));
+        late = 1;
+        continue;
+      end
+      foreach (seen[port][k]) begin
+        int i = -1;
+        int gap;
+        for (int j = 0; j < count; j++) if (walk[j] == captured_context[port][k]) i = j;
+        if (i < 0) begin
+          error($sformatf("read_share: core_rd%0d operand %0d is context %0d's, which runs no walk here", port, k, captured_context[port][k]));
+          break;
+        end
+        gap = seen[port][k] - GRANT_TO_DATA - last_pick[i];
+        if (k < LENGTH) counts[i]++;
+        if (gap > most) most = gap;
+        if (gap > share && !late) begin
+          error($sformatf("read_share: context %0d on core_rd%0d was granted %0d picks after its last grant, beside contexts %0d, %0d and %0d; the share is one in %0d",
+                          walk[i], port, gap, walk[(i + 1) % 4], walk[(i + 2) % 4], walk[(i + 3) % 4], share));
+          late = 1;
+        end
+        if (i != expected[port][k] && !reordered) begin
+          error($sformatf("read_share: core_rd%0d operand %0d is context %0d's, the replayed picks give context %0d's", port, k, walk[i], walk[expected[port][k]]));
+          reordered = 1;
+        end
+        last_pick[i] = seen[port][k] - GRANT_TO_DATA;
+      end
+    end
+    report($sformatf("latency: read_share, contexts %0d %0d %0d %0d on ports %0d %0d %0d %0d, %0d %0d %0d %0d of the first %0d operands of each port, longest gap %0d picks",
+                     walk[0], walk[1], walk[2], count > 3 ? walk[3] : -1, endpoint[0], endpoint[1], endpoint[2], count > 3 ? endpoint[3] : -1,
+                     counts[0], counts[1], counts[2], counts[3], LENGTH, most));
   endtask
 
   // The write_rotation case. Two write walks of whole words take turns in bank 6 while a third walk of bytes

@@ -142,15 +142,6 @@ module stream_scheduler
 
   assign read0_found = |read0_grant;
 
-  // find the first ready read context, which the pointer does not pass
-  logic [CONTEXTS-1:0]                  read_first_ready;
-
-  round_robin_picker #(.WIDTH(CONTEXTS)) u_read_ready_picker (
-    .request (read_ready),
-    .token   (read_token),
-    .grant   (read_first_ready)
-  );
-
   always_comb begin
     read0_bank = '0;
     read0_endpoint = '0;
@@ -233,6 +224,15 @@ module stream_scheduler
     .grant   (write_first_ready)
   );
 
+  // find the first ready read context that neither slot granted, where the read pointer goes next
+  logic [CONTEXTS-1:0]                  read_rest_ready;
+
+  round_robin_picker #(.WIDTH(CONTEXTS)) u_read_rest_picker (
+    .request (read_ready & ~read0_grant & ~read1_grant),
+    .token   (read_token),
+    .grant   (read_rest_ready)
+  );
+
   assign context_grant = read0_grant | read1_grant | write_grant;
 
   // classify the grants
@@ -295,18 +295,19 @@ module stream_scheduler
     end
   end
 
-  // Move each token past its grant (slot 0 for reads), or to the first ready context if one comes ahead of
-  // the grant.
+  // Move the read token to the first ready context that neither slot granted, or past slot 0 when every ready
+  // context was granted. Move the write token past its grant, or to the first ready context if one comes ahead
+  // of the grant.
   always_ff @(posedge clk) begin
     if (srst) begin
       read_token <= CONTEXTS'(1);
       write_token <= CONTEXTS'(1);
     end else begin
       if (read0_found) begin
-        if (read_first_ready == read0_grant) begin
-          read_token <= {read0_grant[CONTEXTS-2:0], read0_grant[CONTEXTS-1]};
+        if (|read_rest_ready) begin
+          read_token <= read_rest_ready;
         end else begin
-          read_token <= read_first_ready;
+          read_token <= {read0_grant[CONTEXTS-2:0], read0_grant[CONTEXTS-1]};
         end
       end
       if (|write_grant) begin
