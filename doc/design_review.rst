@@ -190,10 +190,12 @@ gossamer-synth-early``), timed by OpenSTA at SS with ideal clocks and no wires, 
        of Scheduling leaves out only the picks at which the ingress walk goes ahead of an eligible context, so the
        picks that count pass 29 after about 45 picks and the stated bound cannot be relied on.
      - moderate
-     - Open. State that a core write in a bank that the ingress walk writes has no wait bound while the queue holds
-       48 or more wavelets, because the requirements (Late change) give that walk the next write grant, and that
-       its bound of 29 picks counts from the pick at which the level falls below 48.
-     - open: an ECO fabric case with a core write walk in the ingress walk's bank
+     - The ECO text of Scheduling now states that a core write in a bank that the ingress walk writes has no wait
+       bound while the level is at or above 48, and that its bound of 29 picks counts from the pick at which the
+       level falls below 48, starting again if the level comes back to 48.
+     - ECO bench run ``fabric`` (``ingress_bank_wait``: 80 ingress elements and a core write walk in bank 6, longest
+       wait 99 picks, 4 picks after the level fell below 48; with the priority level moved to 32 in the RTL it
+       fails at 50 picks)
    * - SP-3
      - Bounds recomputed for ``CONTEXTS`` = 6: 3 x 6 - 1 = 17 and 5 x 6 - 1 = 29. With the pointer at it, a ready
        read waits for at most the two busy picks of an element write and is granted at the third pick. A write can

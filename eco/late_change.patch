@@ -2,12 +2,13 @@ ECO revision of Gossamer-SAR: while the ingress queue holds INGRESS_PRIORITY_LEV
 write picker grants the fabric write walk of the ingress head ahead of core writes. The fabric port registers
 the level flag, the scheduler ranks that walk first in its write order, the reference loop gets the same rule in
 its plain form, the write pointer keeps the base revision's rule, and the fabric run of the testbench checks the
-write picks against the model. Apply with patch -p1 to a copy of the sources (scripts/eco_copy.sh).
+write picks against the model and the wait of a core write in the ingress walk's bank from the pick at which the
+level falls below 48. Apply with patch -p1 to a copy of the sources (scripts/eco_copy.sh).
 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -357,7 +357,11 @@
+@@ -357,7 +357,15 @@
  
  In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
  (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
@@ -16,7 +17,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +of cycle n counts the wavelets that arrived on the ingress link in cycle n-2 or earlier, less those that left the
 +queue before cycle n. The write pointer then moves by the base revision's rule, so it stops at the first ready
 +context that comes before the ingress walk, if there is one. Picks at which the ingress walk goes ahead of an
-+eligible context do not count toward that context's wait bound. The base revision has no such priority.
++eligible context do not count toward that context's wait bound. A core write in a bank that the ingress walk
++writes has no wait bound while the level is at or above 48, because the ingress walk then takes the bank at every
++pick at which it is free and its element writes keep it busy in between. The bound of 29 picks for that core write
++counts from the pick at which the level falls below 48, and starts again if the level comes back to 48. The base
++revision has no such priority.
  
  Pointer moves and wait bounds
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +278,7 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 --- a/tb/gossamer_tests.svh
 +++ b/tb/gossamer_tests.svh
-@@ -1141,6 +1141,117 @@
+@@ -1141,6 +1141,212 @@
      verify('h6400, 64, 1, 3);
      expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
      if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));
@@ -388,6 +393,101 @@ diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 +    wait_quiet("fabric ingress_priority");
 +    verify('h7000, 16 * total / 6, 1, 2);
 +    verify('h7C00, 1, 1, 2);
++
++    test_ingress_bank_wait(grant_to_credit);
++  endtask
++
++  // The ingress_bank_wait case. A core write walk of whole words and the ingress walk of 32-bit elements both step
++  // through bank 6. While the queue holds 48 wavelets or more, the ingress walk takes bank 6 at every pick at which
++  // it is free, so the core walk is never eligible. The sender keeps the queue full until its last 16 wavelets are
++  // sent, and the level then falls below 48. A core grant shows as a rise of the core walk's core_wr_ready bit in
++  // the next cycle, and it must come within WRITE_WAIT_PICKS picks of the pick from which the level stays below 48.
++  task automatic test_ingress_bank_wait(int grant_to_credit);
++    int ingress = 3;
++    int core = 0;
++    int queued = QUEUE_ENTRIES;
++    int total = QUEUE_ENTRIES + 16;
++    int first_sent;
++    int first_pick;
++    int level = QUEUE_ENTRIES;
++    int next_sent;
++    int next_credit = 0;
++    int previous;
++    int longest = 0;
++    int after_fall = 0;
++    int held_waits = 0;
++    bit held;
++    int count_from;
++    int credits[$];
++    int grants[$];
++
++    report($sformatf("fabric: ingress_bank_wait, an ingress walk of %0d elements and a core write walk in bank 6", total));
++    program_descriptor(23, make('h2060, 2, 1, ENDPOINT_FABRIC, total, 256));
++    program_descriptor(24, make('hE060, 4, 1, ENDPOINT_WRITE, 24, 256));
++    presend(ingress, queued);
++    cycles(100);
++    if (sender_credits != 0) error($sformatf("fabric: ingress_bank_wait, sender holds %0d credits with the queue full", sender_credits));
++    first_sent = ingress_sent_cycles.size();
++
++    // start the core walk, then the ingress walk, and record both walks' grants
++    write_ready_at.delete();
++    record_write_ready = 1;
++    start_walk(core, 24);
++    cycles(6);
++    fork
++      start_walk(ingress, 23);
++      credit_cycles(total, credits, 2000);
++    join
++    first_pick = walks[walks.size() - 1].start_cycle + START_TO_GRANT;
++    wait_done(core, 2000);
++    record_write_ready = 0;
++    wait_quiet("fabric ingress_bank_wait");
++    if (credits.size() != total) error($sformatf("fabric: ingress_bank_wait, %0d of %0d ingress credits returned", credits.size(), total));
++    foreach (write_ready_at[at]) begin
++      if (at > first_pick && write_ready_at[at][core] && write_ready_at.exists(at - 1) && !write_ready_at[at - 1][core]) grants.push_back(at - 1);
++    end
++
++    // replay the level at each pick and measure each core wait from the pick at which the level last fell below 48
++    next_sent = first_sent;
++    previous = first_pick - 1;
++    held = 0;
++    count_from = first_pick;
++    foreach (grants[k]) begin
++      for (int pick = previous + 1; pick <= grants[k]; pick++) begin
++        while (next_sent < ingress_sent_cycles.size() && ingress_sent_cycles[next_sent] + ARRIVAL_TO_LEVEL <= pick) begin
++          level++;
++          next_sent++;
++        end
++        while (next_credit < credits.size() && credits[next_credit] - grant_to_credit < pick) begin
++          level--;
++          next_credit++;
++        end
++        if (level >= INGRESS_PRIORITY_LEVEL) begin
++          held = 1;
++          count_from = pick + 1;
++        end
++      end
++      if (grants[k] - previous - 1 > longest) longest = grants[k] - previous - 1;
++      if (grants[k] - count_from > after_fall) after_fall = grants[k] - count_from;
++      if (grants[k] - count_from > WRITE_WAIT_PICKS) begin
++        error($sformatf("fabric: ingress_bank_wait, core grant at pick %0d of the walk, %0d picks after the level fell below %0d; the bound is %0d",
++                        grants[k] - first_pick, grants[k] - count_from, INGRESS_PRIORITY_LEVEL, WRITE_WAIT_PICKS));
++      end
++      held_waits += held;
++      held = 0;
++      previous = grants[k];
++      count_from = grants[k] + 1;
++    end
++    if (held_waits == 0) error("fabric: ingress_bank_wait, no core write waited while the level was at or above 48");
++    report($sformatf("fabric: ingress_bank_wait, %0d core grants, longest wait %0d picks, longest after the level fell below %0d: %0d picks",
++                     grants.size(), longest, INGRESS_PRIORITY_LEVEL, after_fall));
++
++    report("fabric: ingress_bank_wait, reading back both walks' rows in bank 6");
++    program_descriptor(62, make('h2060, 4, 0, ENDPOINT_READ0, total, 256));
++    program_descriptor(61, make('hE060, 4, 0, ENDPOINT_READ1, 24, 256));
++    start_walk(1, 62);
++    start_walk(2, 61);
++    wait_quiet("fabric ingress_bank_wait read back");
    endtask
  
    // Register map, responses and forwarding
