@@ -245,7 +245,7 @@ The three changes made after the freeze at d85ccd1 were reviewed in the same way
 partition and the dropped resets of the request fields, write data and return tags (b567a79), the reset-seen flag
 that arms the partition's one-access-a-bank assertion (bf080e5), and the rule for a route commit that meets a
 waiting head wavelet (50e2dab). Rows whose fix reads "none" record a case that was worked through and holds. RC-1
-and RC-2 are not yet fixed in the plan.
+and RC-2 were fixed in the plan afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +264,11 @@ and RC-2 are not yet fixed in the plan.
        for ends in ``u_bank_group_3``. The late write pick (``write_selected``), the last net of the -118 ps path
        at SS, now drives four registers in place of one, and they are meant to be placed apart.
      - moderate
-     - Open. Place the top on the new RTL and run the flat timing before the next layout pass: the paths from
-       the context endpoints into the four copies, the paths into the south row, and hold at the north row's
-       request inputs, which lose the wire delay of the shared net (partition copy 1 is clocked +36.5 ps from the
-       top's mean at SS). Limit the plan's sentence to the north row.
-     - open (top placement, ``make check-flat-timing``)
+     - The plan now says that only the north row's copies stand beside their port groups, and that the south
+       row's stand at the band's south edge above the central channel, where their gain is the two-pin net. The
+       top was placed on the new RTL before its third layout pass: the write pick into the copies is the worst
+       path at global route (-85.8 ps, ``u_request_path.g_partition[0].write_row[0]``, before repair).
+     - top placement and global route of the third pass; flat timing on its final database
    * - RC-2
      - The plan now says that every control register has a synchronous reset, apart from the data registers
        that it lists. ``in_valid`` and ``credit_pending`` of ``fabric_port`` and ``entry_clear`` of
@@ -276,7 +276,7 @@ and RC-2 are not yet fixed in the plan.
        only through ``~srst``, ``credit_pending`` is cleared through ``port_enable`` early in every
        reset, and ``entry_clear`` is 0 after the last reset cycle), but the rule as written is false.
      - minor
-     - Open. The plan names these registers and why they need no reset.
+     - The plan (Resets) names these registers and why they need no reset.
      - ``scripts/four_state_sim.sh`` (0 unknown control outputs)
    * - RC-3
      - One copy of the request registers loads a value that another copy does not, so two partitions see
