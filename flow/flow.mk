@@ -90,24 +90,18 @@ gossamer-route: gossamer-cts
 	  $(FLOW_SCRIPTS)/grt_repair.tcl -- \
 	  $(call orfs,gossamer) do-route
 
-# Finish the routed top (5_route.odb) into the database that the final report reads (6_1_fill.odb; the platform
-# has no density fill): the grid stacks' M6 pads are trimmed there.
-gossamer-finish: gossamer-route
-	$(stage) gossamer finish route $(FLOW_SCRIPTS)/route_finish.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
-	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_4_finish
-
-# Repair the routed top's timing, slew and capacitance on its extracted wires, outside the chain to the final
-# database: its detailed routing of the changed nets, in a session of its own, started over the existing wires and
-# counted 970,394 markers at 20% of its first pass on the second top pass, and was stopped.
+# Repair the routed top's timing, slew and capacitance on its extracted wires, and route only the nets that the
+# repair changed (5_4_repair.odb)
 gossamer-repair: gossamer-route
-	$(stage) gossamer repair route $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/route_repair_common.tcl \
-	  $(FLOW_SCRIPTS)/route_repair_route.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
-	  $(MAKE) --no-print-directory -f flow/flow.mk gossamer-repair-steps
+	$(stage) gossamer repair route $(call settings,gossamer,repair on the routed wires) $(FLOW_SCRIPTS)/route_repair.tcl \
+	  $(FLOW_SCRIPTS)/route_repair_common.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/gossamer_grt.tcl -- \
+	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 
-.PHONY: gossamer-repair-steps
-gossamer-repair-steps:
-	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route
+# Finish the repaired top into the database that the final report reads (6_1_fill.odb; the platform has no
+# density fill): the grid stacks' M6 pads are trimmed there.
+gossamer-finish: gossamer-repair
+	$(stage) gossamer finish repair $(FLOW_SCRIPTS)/route_finish.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
+	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
 
 gossamer-final: gossamer-finish
 	$(stage) gossamer final finish $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
@@ -116,7 +110,7 @@ gossamer-final: gossamer-finish
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
 gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \
-  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl
+  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl
 
 gossamer-eco: gossamer-final eco-rtl
 	$(stage) gossamer eco final $(gossamer_eco_inputs) -- $(MAKE) --no-print-directory -f flow/flow.mk gossamer-eco-steps

@@ -176,3 +176,11 @@ the stage, macros aside.
      - 0 (after 29 iterations, adjustment 0.18)
      - 0 after nine passes (from 31,364)
      - not recorded
+   * - :doc:`gossamer-repair-1`
+     - repair on the routed wires, hold alone (stopped in detailed route)
+     - -118.1 (extracted, SS, before)
+     - -44.98 (before)
+     - -64.7 (extracted, SS, before)
+     - not judged
+     - 780 at 30% of the first pass
+     - not recorded

@@ -105,5 +105,16 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # stage on the extracted wires (flow/scripts/route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# repair on the routed wires
+# Repair and time the routed top at the typical corner as well, which sign-off also judges (hold missed by 47.6 ps
+# there on the ring's scan path).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION)/bank_group_typical.lib
+export REPAIR_CORNERS = slow typical fast
+# The repairs run in this order; a shorter list on make's command line (hold alone) makes a smaller trial change.
+export ROUTE_REPAIR_STEPS = slew setup hold
+# Bound the setup repair. On the first routed top 120 iterations took 8 minutes and left the worst slack where the
+# wires' own resistance set it.
+export ROUTE_REPAIR_SETUP_ITERATIONS = 100
+
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl

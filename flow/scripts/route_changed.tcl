@@ -1,0 +1,75 @@
+# Routing of the changed nets on a routed database
+
+# Route again the nets whose pins changed, and keep every other wire. The caller has removed the fillers, opened
+# the global route with 'global_route -start_incremental' and changed the netlist in this session. The wires of
+# the changed nets are dropped and their global routes redone; the detailed router then keeps every wire that it
+# reads from the database and routes the rest.
+proc route_changed_nets {nets drc_report} {
+    set block [ord::get_db_block]
+
+    # Drop the changed nets' wires and route them globally
+    set dropped 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        }
+    }
+    puts "route_changed: wires of $dropped of [llength $nets] changed nets dropped"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file [file rootname $drc_report]_congestion.rpt
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_args -output_drc $drc_report -verbose 1
+
+    # Route in detail. The router can stop well into its first pass on a pin of an unchanged net that has no
+    # access point beside the new cells (DRT-1231); drop that net's wire too and route again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
+        set blocked {}
+        foreach line [split $log "\n"] {
+            if {![string match *DRT-1231* $line]} continue
+            foreach word [split [regsub -all {[(),]} $line " "]] {
+                set net [$block findNet $word]
+                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} { set net [$iterm getNet] }
+                }
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend blocked [$net getName]
+                }
+            }
+        }
+        if {[llength $blocked] == 0} { error "route_changed: DRT-1231 names no routed net" }
+        puts "route_changed: wires of [llength $blocked] nets without pin access dropped: [lsort -unique $blocked]"
+    }
+
+    # Repair antennas that the new wires broke, three rounds at most
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    check_antennas -report_file [file rootname $drc_report]_antennas.log
+    if {![design_is_routed]} { error "route_changed: the design has unrouted nets" }
+
+    # Fill and connect the supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+}

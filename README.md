@@ -78,8 +78,10 @@ Open:
   on the return data and the ring's scan path, 282 slew pins, the ring_clk pins' slew (110 ps) and the port skew
   of 5 registers, IR 3.07% inside the south partitions, gate-level
   simulation from two random starts (the partition assertion reads its random reset flop on the first edge), the
-  record row. A repair on the routed wires that can route its changes: the stage as written starts its detailed
-  routing over every net. Flat timing of the second pass at -0.223 ns (setup) and -70 ps (hold) at SS; partition copies 0, 1 and 3
+  record row. The repair on the routed wires (`gossamer-repair`), now in the chain: its
+  detailed routing keeps the existing wires (780 markers at 30% of its first pass, against 970,394 at 20% before),
+  but no run has ended yet. The router stopped once on a pin without access point (DRT-1231), and its second
+  start, past that pin, was stopped for time (`runs/gossamer-repair-1.rst`). Flat timing of the second pass at -0.223 ns (setup) and -70 ps (hold) at SS; partition copies 0, 1 and 3
   clocked -51.0, +36.5 and -45.9 ps from the top's mean at SS against the script's 30 ps. The top's hand-off
   views (GDS, netlist, SPEF, SDC) were written from the second final database (`scripts/views.sh gossamer`); its
   LEF and Liberty views, which the chip integration needs, are not yet written.
@@ -129,7 +131,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stands between route and final, and a repair stage on the routed wires (`gossamer-repair`) stands outside the chain, since its detailed routing of the changed nets starts over every net; `gossamer-eco` makes the ECO revision from the routed top |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
