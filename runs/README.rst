@@ -188,4 +188,11 @@ the stage, macros aside.
      - +10.0
      - not run
      - not run
+   * - :doc:`gossamer-repair-1`
+     - repair on the routed wires, hold alone (stopped in detailed route)
+     - -118.1 (extracted, SS, before)
+     - -44.98 (before)
+     - -64.7 (extracted, SS, before)
+     - not judged
+     - 780 at 30% of the first pass
      - not recorded
