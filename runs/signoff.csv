@@ -1,16 +1,16 @@
 name,figure,value
-bank_group,bench_accesses_per_kcycle,2845
+bank_group,bench_accesses_per_kcycle,2841
 bank_group,bench_peak_accesses_per_kcycle,3000
 bank_group,bench_read_latency_cycles,6
-bank_group,cell_area_um2,2073.41
+bank_group,cell_area_um2,2214.1
 bank_group,core_area_um2,14055.8
 bank_group,die_area_um2,14253.2
 bank_group,excepted_endpoints,0
 bank_group,exceptions,4
-bank_group,hold_slack_ns,0.006031
+bank_group,hold_slack_ns,0.020491
 bank_group,period_ns,1.111
-bank_group,power_mw,31.6399
-bank_group,setup_slack_ns,0.090661
-bank_group,synth_cells,14985
+bank_group,power_mw,31.7922
+bank_group,setup_slack_ns,0.051094
+bank_group,synth_cells,14983
 bank_group,timed_endpoints,8248
-bank_group,wire_length_um,145706
+bank_group,wire_length_um,149808
