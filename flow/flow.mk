@@ -128,6 +128,23 @@ gossamer-eco-steps:
 	$(call orfs,gossamer,,eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_late_change.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call orfs,gossamer,,eco) do-6_report do-gds
 
+# Try the late change on the top's clock-tree database (base/4_cts.odb), outside the chain: the edit's cells added
+# and moved, the flag's clock leaf and chain, then the write-pick slack before and after on placement parasitics,
+# one corner a session. The sessions after the edit can run in parallel (make -j4).
+ECO_TRIAL_VARIANT ?= eco-trial
+eco_trial = $(call orfs,gossamer,,$(ECO_TRIAL_VARIANT)) CORNERS=$(2) ECO_TRIAL_STEP=$(1) \
+  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_trial_cts.tcl RUN_LOG_NAME_STEM=eco_trial_$(1)_$(2)
+eco_trial_steps = before-slow before-fast after-slow after-fast
+
+.PHONY: gossamer-eco-trial gossamer-eco-trial-edit $(addprefix gossamer-eco-trial-,$(eco_trial_steps))
+gossamer-eco-trial: $(addprefix gossamer-eco-trial-,$(eco_trial_steps))
+
+gossamer-eco-trial-edit:
+	$(call eco_trial,edit,slow)
+
+$(addprefix gossamer-eco-trial-,$(eco_trial_steps)): gossamer-eco-trial-%: gossamer-eco-trial-edit
+	$(call eco_trial,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
 # floorplan and scan check of each level, on its floorplan and placed databases
 level_results = build/flow/$(1)/results/asap7/$(1)/base
 check_floorplan = LEVEL=$(1) FLOOR_DB=$(call level_results,$(1))/2_floorplan.odb \
