@@ -47,6 +47,25 @@ if {$step eq "edit"} {
     puts "eco_trial: cells added [llength $eco_added], moved [llength $moved], removed $removed, spares used [llength $eco_used]"
     puts "eco_trial: cells added and moved [expr {[llength $eco_added] + [llength $moved]}] against 300"
 
+    # Measure how far the free spares stand from the added cells of their master
+    set nearest "none"
+    set nearest_distance 1e18
+    foreach inst $eco_added {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $spares $master]} continue
+        lassign [$inst getLocation] x y
+        foreach spare [dict get $spares $master] {
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest "[$spare getName] to [$inst getName]"
+            }
+        }
+    }
+    puts [format "eco_trial: %d free spares, nearest of a master in use %s at %.1f um (reach %.1f um)" \
+        [llength [concat {*}[dict values $spares]]] $nearest [expr {$nearest_distance / double($units)}] [expr {$spare_reach / double($units)}]]
+
     # Show the flag flop's clock leaf and its place in the chain
     set clock_net [[$flop findITerm CLK] getNet]
     set leaf_driver [driver_of $clock_net]
