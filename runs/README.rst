@@ -181,11 +181,22 @@ the stage, macros aside.
      - not timed
      - not timed
      - not timed
+     - not run
+     - not run
+     - not recorded
    * - :doc:`gossamer-cts-3`
      - clock tree with repair, partition branches
      - +1.16
      - 0
      - +10.0
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`gossamer-eco-trial-1`
+     - clock tree of the third pass, late change tried (placement parasitics)
+     - -99.7 after the change (-17.4 before)
+     - -62.17 after the change (-0.68 before)
+     - -37.4 at FF, the same before and after
      - not run
      - not run
      - not recorded
