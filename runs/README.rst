@@ -181,6 +181,9 @@ the stage, macros aside.
      - not timed
      - not timed
      - not timed
+     - not run
+     - not run
+     - not recorded
    * - :doc:`gossamer-cts-3`
      - clock tree with repair, partition branches
      - +1.16
@@ -195,4 +198,12 @@ the stage, macros aside.
      - -64.7 (extracted, SS, before)
      - not judged
      - 780 at 30% of the first pass
+     - not recorded
+   * - :doc:`gossamer-eco-trial-1`
+     - clock tree of the third pass, late change tried (placement parasitics)
+     - -99.7 after the change (-17.4 before)
+     - -62.17 after the change (-0.68 before)
+     - -37.4 at FF, the same before and after
+     - not run
+     - not run
      - not recorded
