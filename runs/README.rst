@@ -191,6 +191,7 @@ the stage, macros aside.
      - +10.0
      - not run
      - not run
+     - not recorded
    * - :doc:`gossamer-repair-1`
      - repair on the routed wires, hold alone (stopped in detailed route)
      - -118.1 (extracted, SS, before)
@@ -206,4 +207,20 @@ the stage, macros aside.
      - -37.4 at FF, the same before and after
      - not run
      - not run
+     - not recorded
+   * - :doc:`bank_group-signoff-3`
+     - sign-off, corrected RTL, hold repaired to 25 ps
+     - +51.1 (extracted, SS)
+     - 0
+     - +20.5 (extracted, FF)
+     - 0
+     - 0 markers; signoff drc passes
+     - 2,214
+   * - :doc:`gossamer-route-3`
+     - global route of the third pass (detailed route running)
+     - -221.6 (global routes, SS)
+     - -117.0
+     - -10.2 (global routes, SS)
+     - 0 after 11 iterations
+     - not yet
      - not recorded
