@@ -8,108 +8,108 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer routed, second pass](runs/images/gossamer-route-2.png)
+![gossamer after the clock tree, third pass](runs/images/gossamer-cts-4.png)
 
-*The top's second routed database: the router's own logic in the north band, the four partitions in a 2 x 2 array
-below it, repair buffers in the channels (run record `runs/gossamer-route-2.rst`, RTL of commit d85ccd1).*
+*The top's third pass after the clock tree: the router's own logic in the north band, the four partitions in a
+2 x 2 array below it (run record `runs/gossamer-route-3.rst`, RTL of commit 93b3256).*
 
 ## Targets and results
 
-The design is not signed off. The partition `bank_group` has passed a full `signoff` run (SIGNOFF PASS). The top
-has been laid out twice. Its second pass (`runs/gossamer-route-2.rst`, RTL of commit d85ccd1, flow of commit
-e512cd3), with the floorplan faults of the first fixed and global routing clean at an adjustment of 0.18, routed
-clean (0 markers after nine passes) and was signed off in groups on its final database: LVS, the grid, routing,
-placement, size, macros, levels, power, equivalence, RTL comparison, structure, crossings, parasitics, corners,
-SDC, constraints and exceptions pass; setup fails by 118.1 ps at SS (met at TT and FF) and hold by 64.7 ps,
-electrical on 282 slew pins, clocks on the pin slew of 43 ring_clk registers (110 ps against 60) and the port skew
-of 5 registers (56.7 ps against 55.55), IR at 3.07% against 2%, and DRC on 640 M6 fills beside the grid stacks,
-which the finishing stage now redraws (commit e2d0353): DRC of that GDS, made in a variant of its own, passes every
-judged rule on the 186 windows drawn. The repair on the routed wires that would have fixed the hold and
-slew misses could not route its changes. Gate-level simulation stops from two of its four starts on a partition
-assertion. The first pass and its full set of checks are in `runs/gossamer-final-1.rst` and
-`runs/gossamer-signoff-1.rst`. Each figure
-names the run that made it; `signoff/pending` lists every known miss.
+The design is not signed off. The partition `bank_group` was rebuilt from the corrected RTL and passed a full
+`signoff` run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-3.rst`, commit 4b15d15). Three corrections
+were made to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per
+partition (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5); the plan,
+section RTL freeze, describes them. The top is in its third layout pass on that RTL, with a new clock tree
+(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`). It is placed, its clock tree meets setup and
+hold on placement parasitics and the skew check, and global routing ended with no overflow, but setup on the global
+routes misses by 221.6 ps at SS on the write pick into the four request copies (`runs/gossamer-route-3.rst`).
+The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
+table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every
+known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained accesses per 1,000 cycles | at least 2,600 | 2,812 | bench run `test=workload`, `signoff --only bench`, commit 47dfcce |
+| sustained accesses per 1,000 cycles | at least 2,600 | 2,841 | bench run `test=workload` in the partition's full sign-off, commit 4b15d15 (`runs/bank_group-signoff-3.rst`) |
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
-| longest wait of a ready context | read 17 picks, write 29 picks (the specification, Scheduling) | read 2, write 5 in the `read_rotation` and `write_rotation` cases | bench run `test=latency`, same run |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0%; partition 93.3% and 100% | `signoff --only mutants` at commit 47dfcce, both levels |
-| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.63% branches; partition 100% and 100% | `signoff --only coverage`, commit 47dfcce, both levels |
-| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 47dfcce |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 in about 20 minutes at 4 cores (3bade66), and in about 16 minutes at 6 cores (20c7f49) | `.ci/run` at commits 3bade66 and 20c7f49 |
-| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | -3.5 ps, TNS -0.018 ns | `runs/gossamer-place-4.rst`, commit f0fa895 |
-| partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +90.7 ps, hold +6.0 ps (bank paths estimated) | `runs/bank_group-signoff-2.rst`, build of commit 30ef395 |
-| partition static IR drop | at most 1% | 0.33% fed at the top's via stacks | same run |
-| partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,985 | same run |
-| top cells | at most 48,000 synthesized (1.5 x 32,000) | 41,340 with the kept select modules and the four partition and three memory instances | synthesis of commit d85ccd1 |
-| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database; 5.20% in the first) | `runs/bank_group-run-4.rst`, commit 221b38d; `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
-| scan chain length | at most 500 flops | partition 380 (4 chains), top 479 (15 chains) | `make bank_group-check`, `make gossamer-check` at commit f0fa895 |
-| partition outline | 1.5:1 at 52% | 146.232 x 97.470 um, 1.500:1, 52.8% at placement | `runs/bank_group-run-4.rst`, commit 221b38d |
-| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, commit f0fa895 |
-| top after the clock tree, placement parasitics | setup and hold not negative | setup +0.35 ps, hold +10.0 ps (2,610 hold buffers) | `runs/gossamer-cts-2.rst`, commit d85ccd1 |
-| top global route | no overflow | 0 after 24 iterations | `runs/gossamer-route-1.rst`, commit d85ccd1 RTL, flow of 76b0e07 |
-| top sign-off, second pass, SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
-| top static IR drop, second pass | at most 2% | 3.07% VDD, 2.64% VSS (in the south partitions) | same run |
-| top global route, second pass | no overflow | 0 after 29 iterations at adjustment 0.18; 916,720 um | `runs/gossamer-route-2.rst`, flow of commit 498c3c4 |
+| longest wait of a ready context | read 17 picks, write 29 picks (the specification, Scheduling) | read 2, write 5 (`read_rotation`, `write_rotation`); two read walks a port share 12/12/13/11 of 24 operands (`read_share`) | bench run `test=latency`, `make bench` at commit d4a95a8 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
+| line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
+| restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10, about 26 minutes at 3 cores beside a layout run | `.ci/run` at commit 4b15d15 |
+| partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-3.rst`, commit 4b15d15, `--record` |
+| partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
+| partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
+| partition outline | 146.232 x 97.470 um (goal, at most 14,254 um²) | 14,253 um² | same run |
+| top cells | at most 48,000 synthesized (1.5 x 32,000) | 43,207 with the kept select modules | synthesis of the third pass, RTL of commit 93b3256 |
+| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | +62.9 ps after placement repair | third pass, `runs/gossamer-route-3.rst` |
+| top after the clock tree, placement parasitics | setup and hold not negative | setup +2.91 ps, hold +10.0 ps (1,394 hold buffers) | same run |
+| partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -18.2 to -14.0 ps at SS, -2.1 to +1.5 ps at FF, on the clock-tree database | `scripts/skew_report.sh gossamer --odb`, same run |
+| top global route | no overflow | 0 after 11 iterations, 947,713 um | same run |
+| top setup on the global routes, SS | not negative | -221.6 ps after slew repair, on the write pick into the request copies | same run |
+| top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
+| late change on the clock-tree database | at most 300 cells added or moved, setup met | 53 added, 0 moved; setup -99.7 ps on its new paths | `runs/gossamer-eco-trial-1.rst`, commit e2148ea |
+| scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, third pass placement) | `make bank_group-check`; `make gossamer-check` on the third pass |
+| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, third pass |
+| four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
+| top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
-| top scan shift | every chain | 31 chains, 2,976 bits, 0 errors (clock-tree netlist) | `scripts/scan_shift_sim.sh gossamer` on the database of `runs/gossamer-cts-2.rst`, commit d85ccd1 |
-| four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit 0b68700 |
-| top static IR drop | at most 2% | not measured: 118 spare and tie cells on no supply net | `runs/gossamer-final-1.rst`, final stage of commit dfd6d01 |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold); first pass -1.541 ns and -41 ps | `make check-flat-timing`, `runs/gossamer-route-2.rst` (flow of commit e512cd3), `runs/gossamer-final-1.rst` |
-| top power, bench run `test=workload` at TT | reported | 157.9 mW (estimate: macros' assumed power) | same run |
+| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database) | `runs/bank_group-run-4.rst`; `runs/gossamer-route-2.rst` |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold) | `make check-flat-timing`, `runs/gossamer-route-2.rst` |
+| top power, bench run `test=workload` at TT | reported | 157.9 mW, second pass (estimate: macros' assumed power) | same run |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the fabric link and of the grant pipeline (`make model`),
-the reference model and the self-checking bench (twelve runs), the RTL of both levels at full size, the
-restructured scheduler loop and its cycle-for-cycle trace comparison with the first verified loop, constraints by
-mode, the partition through routing, GDS, abstracts and a full sign-off run that passed, the top through placement
-within the 5% target, its clock tree, and a clean route to a final database that passes LVS, the grid, routing
-and DRC on the windows drawn (second pass), RTL freeze at commit d85ccd1 with the die outline of 314.496 x
-287.28 um (90,348 um², the plan, section RTL freeze), coverage in CI, the scan shift simulation of both levels, the
-four-state simulation, the hand-off views of the partition (`make views`) with its pin order
-(`handoff/bank_group.pins`), and the ECO revision's RTL and bench as a patch (`make eco-bench`).
+the reference model and the self-checking bench, the RTL of both levels at full size with the three corrections
+after its freeze (the plan, section RTL freeze), the restructured scheduler loop and its cycle-for-cycle trace
+comparison with the first verified loop, constraints by mode, the partition rebuilt from the corrected RTL to GDS,
+its abstract written one corner a session and its full sign-off run with `--record` (SIGNOFF PASS), the design
+reviews of the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the
+repair stage on the routed top in the chain (`gossamer-repair`: extraction without losing the wires, edits inside an
+incremental global route, only the changed nets routed), the top's new grid (IR 1.45% on the second pass's
+placement) and clock tree (partition copies within 18.2 ps of the top's registers on the third pass's tree), and
+the ECO revision's RTL and bench as a patch (`make eco-bench`).
 
 Open:
 
-- The top's sign-off, on its second final database: setup -118.1 ps at SS in the band's own logic, hold -64.7 ps
-  on the return data and the ring's scan path, 282 slew pins, the ring_clk pins' slew (110 ps) and the port skew
-  of 5 registers, IR 3.07% inside the south partitions, gate-level
-  simulation from two random starts (the partition assertion reads its random reset flop on the first edge), the
-  record row. The repair on the routed wires (`gossamer-repair`), now in the chain: its
-  detailed routing keeps the existing wires (780 markers at 30% of its first pass, against 970,394 at 20% before),
-  but no run has ended yet. The router stopped once on a pin without access point (DRT-1231), and its second
-  start, past that pin, was stopped for time (`runs/gossamer-repair-1.rst`). Flat timing of the second pass at -0.223 ns (setup) and -70 ps (hold) at SS; partition copies 0, 1 and 3
-  clocked -51.0, +36.5 and -45.9 ps from the top's mean at SS against the script's 30 ps. The top's hand-off
-  views (GDS, netlist, SPEF, SDC) were written from the second final database (`scripts/views.sh gossamer`); its
-  LEF and Liberty views, which the chip integration needs, are not yet written.
-- The ECO on the routed top: the script (`make gossamer-eco`, 53 cells added) is proved equivalent to the ECO
-  synthesis only on the clock-tree database, where it costs about 96 ps of setup that a repair round must recover.
-- The die outline is not yet a goal in the limits.
-- The scheduler's pointer rules were corrected after the freeze (the plan, section Correction after the freeze:
-  scheduler pointers, commit 0b68700). Every layout and sign-off figure of the top above is from the RTL of commit
-  d85ccd1, so the top must be synthesized and laid out again. The partitions are unchanged.
+- The top's third pass. Setup on the global routes misses by 221.6 ps at SS, all on the write pick into the four
+  request copies: the copies are placed toward their partitions, so each pick output is a four-pin net across the
+  band whose routed capacitance is 2.4 times its placement estimate, and the 600 ps clock tree costs 65 ps of OCV
+  on that path (`runs/gossamer-route-3.rst`). A bounded setup repair on those global routes brought it from
+  -221.6 to -111.7 ps in 40 iterations in a trial outside the flow. A fence that held the copies beside the pick
+  made global placement diverge (GPL-0305) twice and was dropped. Detailed routing of the third pass was running
+  when this was written; its repair, finishing, final report and sign-off have not run.
+- The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
+  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) stand in `signoff/pending` until a run on the third
+  pass replaces them.
+- The repair stage on the routed wires has not yet ended on a top (`runs/gossamer-repair-1.rst`): each router start
+  spends about 40 minutes on its first pass at 6 threads, and a pin without access point (DRT-1231) costs a start.
+- The late change needs about 100 ps more on its new write-pick paths than the third pass's clock tree gives: the
+  ingress head registers are clocked 78 ps after the registers they reach, and the decode takes 272 ps
+  (`runs/gossamer-eco-trial-1.rst`). The base must give that margin before it is frozen.
+- `make gossamer-check` on the third pass's placement fails two of its eight items: the top's supply nets have pins
+  on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too), and the trace of clk
+  chain 5 does not end at `scan_out[5]` although that port is driven from the chain's last flop through five
+  buffers; the scan shift simulation of that database decides whether the chain or the trace is at fault.
+- The top's LEF and Liberty views, and the hand-off views of the ECO revision, are not written.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
-- A route commit for a color whose wavelet already waits at the ingress head re-routes or discards that wavelet.
-  The specification does not state this, and the bench does not test it.
 - The wait bounds of the scheduler (17 picks for a read, 29 for a write) are derived by reasoning. The Murphi
-  model checks them for two contexts only, and the bench measures them in the two cases that the pointer
-  correction fixed. The read bound is stated only while the core keeps the read readies high and the egress queue
-  has room.
+  model checks them for two contexts only, and the bench measures them in the rotation and share cases of the
+  pointer corrections. The read bound is stated only while the core keeps the read readies high and the egress
+  queue has room. Within one port the share can be uneven: with four read walks on one port and two on the other,
+  the port with two splits its grants 3 to 1 (the specification, Scheduling).
+- In the ECO revision, a core write in a bank that the ingress walk writes has no wait bound while the ingress
+  level is at or above 48; the 29-pick bound counts from the pick where the level falls below 48.
 - The commit handshake after a reset of both domains assumes that `clk` is not much slower than `ring_clk`
   (it works from four times faster down to equal clocks); the specified ratio is 9.
 - The egress link sends one wavelet a cycle only while it holds at least three credits.
 - The sustained workload of the bench uses four odd bank steps; it is one workload, not a survey.
-- The partition keeps only 6 ps of hold at sign-off, and flat timing, which can read a block's hold a few ps
-  worse, has not run.
-- The top's memory clock pins are hung on the nearest leaf named `clkbuf_leaf_*_clk`, which on the current tree
-  are the leaves of the clock-gate and macro branch, not the register leaves (`*_clk_regs`); the memories may be
-  clocked earlier than the registers around them. Not yet measured.
+- The partition keeps 20.5 ps of hold at sign-off; flat timing across the hierarchy has not run on it.
+- The south row's request copies cannot stand beside their port groups, which lie across the channel from the
+  band, so their wires to the ports stay about 109 um long (design review RC-1).
 - The constraint files source the port-budget procedures of the sign-off installation (`/opt/signoff/sdc.tcl`), so
   the hand-off SDC needs them or a written-out copy.
 - Two mutants of the top's draw of 30 and one of its 20 in control logic survive: a partition's reset held
