@@ -131,7 +131,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
