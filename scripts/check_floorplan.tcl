@@ -178,7 +178,7 @@ verdict "macro keep-out" [expr {![llength $intruders]}] \
     "[llength $intruders] cells within $halo_x x $halo_y um of a macro [join [lrange $intruders 0 4] {, }]"
 
 # Search a net's fanout through buffers and inverters for the scan flop whose SI it reaches, or else an output
-# port. Only a scan connection reaches an SI pin, so a flop found at any depth wins over a port: a flop that also
+# port, a scan output first. Only a scan connection reaches an SI pin, so a flop found at any depth wins over a port: a flop that also
 # drives an output port through a buffer would otherwise end the chain there.
 proc follow {net} {
     set nets [list $net]
@@ -193,8 +193,13 @@ proc follow {net} {
                 if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
                 if {[regexp {^(BUF|INV|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
             }
+            # Prefer a scan output to a functional one, since a chain's last flop can also drive a core port
+            # through an inverter, nearer than the buffers to its scan output
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT" && $port eq ""} { set port $bterm }
+                if {[$bterm getIoType] ne "OUTPUT"} continue
+                if {$port eq "" || ([string match {scan_out*} [$bterm getName]] && ![string match {scan_out*} [$port getName]])} {
+                    set port $bterm
+                }
             }
         }
         set nets [lsearch -all -inline -not -exact $next NULL]
