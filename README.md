@@ -88,10 +88,10 @@ Open:
 - The late change needs about 100 ps more on its new write-pick paths than the third pass's clock tree gives: the
   ingress head registers are clocked 78 ps after the registers they reach, and the decode takes 272 ps
   (`runs/gossamer-eco-trial-1.rst`). The base must give that margin before it is frozen.
-- `make gossamer-check` on the third pass's placement fails two of its eight items: the top's supply nets have pins
-  on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too), and the trace of clk
-  chain 5 does not end at `scan_out[5]` although that port is driven from the chain's last flop through five
-  buffers; the scan shift simulation of that database decides whether the chain or the trace is at fault.
+- `make gossamer-check` on the third pass's placement fails one of its eight items: the top's supply nets have pins
+  on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too). Its scan-chain item
+  passes since the trace prefers a chain's scan output (commit after 4b15d15); the scan shift simulation of the
+  third pass's clock-tree netlist passes 32 chains, 3,072 bits, 0 errors.
 - The top's LEF and Liberty views, and the hand-off views of the ECO revision, are not written.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
