@@ -75,9 +75,24 @@ partitions' internal latency (226 ps behind a 394 ps branch). With 5% OCV on clo
 the launch and capture clocks of this path differ by 65 ps after pessimism removal (634.6 ps late against
 525.6 + 43.5 ps early). A shorter partition branch lets the whole tree be shorter.
 
-A bounded setup repair on the global routes (``repair_timing -setup -repair_tns 20 -max_iterations 300`` inside an
-incremental global route) was started on this database to see what the flow's own repair after global routing
-would recover; its result is not recorded here.
+Three trials followed, each outside the chain and judged at global route or earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - bounded setup repair on this database's global routes (``repair_timing -setup -repair_tns 20
+       -max_iterations 300`` inside an incremental global route, 4 threads)
+     - -221.6 ps to -148.9, -134.1, -118.6 and -111.7 ps after 10, 20, 30 and 40 iterations (about 15 minutes,
+       mostly resizing); stopped there to free the cores
+   * - the copies fenced in one block of 66 x 10.8 um at the band's south edge above the central channel
+       (``dbRegion`` of type EXCLUSIVE, 40% full)
+     - global placement diverged (GPL-0305) before the skip-IO placement ended, at 30 rows and 60% full and again
+       at 40 rows and 40% full; dropped
+   * - ``PLACE_DENSITY`` 0.45 in place of 0.60, to spread the band's clump
+     - setup after placement repair +14.0 ps (against +62.9); the clock tree stage's repair was still at -43.7 ps
+       after 110 iterations
 
 Late change on this clock tree
 ------------------------------
