@@ -91,8 +91,9 @@ Three trials followed, each outside the chain and judged at global route or earl
      - global placement diverged (GPL-0305) before the skip-IO placement ended, at 30 rows and 60% full and again
        at 40 rows and 40% full; dropped
    * - ``PLACE_DENSITY`` 0.45 in place of 0.60, to spread the band's clump
-     - setup after placement repair +14.0 ps (against +62.9); the clock tree stage's repair was still at -43.7 ps
-       after 110 iterations
+     - setup after placement repair +14.0 ps (against +62.9); the clock tree stage's repair, on placement
+       parasitics, was still at -36.4 ps after 200 iterations (against +2.91 at 0.60) and was stopped, so its
+       global route was not judged
 
 Late change on this clock tree
 ------------------------------
