@@ -106,5 +106,6 @@ placement parasitics. The head registers are clocked 78 ps after the registers t
 Not done
 --------
 
-Detailed routing, the repair on the routed wires, finishing, the final report, sign-off and the own checks of the
-third pass had not ended when this record was written.
+Detailed routing had counted 35,365, 10,147 and 8,895 markers after its first three passes (about 35 minutes a
+pass at 10 threads, beside other runs) when this record was written. The repair on the routed wires, finishing, the
+final report, sign-off and the own checks of the third pass had not run.
