@@ -68,7 +68,8 @@ its abstract written one corner a session and its full sign-off run with `--reco
 reviews of the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the
 repair stage on the routed top in the chain (`gossamer-repair`: extraction without losing the wires, edits inside an
 incremental global route, only the changed nets routed), the top's new grid (IR 1.45% on the second pass's
-placement) and clock tree (partition copies within 18.2 ps of the top's registers on the third pass's tree), and
+placement) and clock tree (partition copies within 18.2 ps of the top's registers on the third pass's tree; every memory clock
+pin within 15 ps of the registers it talks to at SS and FF on the second pass's placement, run `gossamer-cts-3`), and
 the ECO revision's RTL and bench as a patch (`make eco-bench`).
 
 Open:
