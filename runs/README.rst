@@ -217,10 +217,10 @@ the stage, macros aside.
      - 0 markers; signoff drc passes
      - 2,214
    * - :doc:`gossamer-route-3`
-     - global route of the third pass (detailed route running)
+     - detailed route of the third pass (setup judged at global route)
      - -221.6 (global routes, SS)
      - -117.0
      - -10.2 (global routes, SS)
      - 0 after 11 iterations
-     - not yet
+     - 0 markers after 17 passes
      - not recorded

@@ -5,8 +5,7 @@ The top was synthesized and laid out again from commit 93b3256: the request regi
 scheduler pointers, the route commit rule, the partition rebuilt with its bank check armed after reset (run
 ``bank_group-signoff-3``), the clock tree of run ``gossamer-cts-3`` and the grid of run ``gossamer-grid-1``. The
 chain ran with ``make -f flow/flow.mk gossamer-route FLOW_CORES=10``; the partition's stages were skipped on
-unchanged inputs. This record covers the stages up to global routing. Detailed routing was still running when it
-was written.
+unchanged inputs. This record covers the stages up to detailed routing.
 
 .. image:: images/gossamer-cts-4.png
    :width: 600
@@ -106,6 +105,11 @@ placement parasitics. The head registers are clocked 78 ps after the registers t
 Not done
 --------
 
-Detailed routing had counted 35,365, 10,147 and 8,895 markers after its first three passes (about 35 minutes a
-pass at 10 threads, beside other runs) when this record was written. The repair on the routed wires, finishing, the
-final report, sign-off and the own checks of the third pass had not run.
+Detailed routing ended clean after 17 passes, in 2 hours 40 minutes at 10 threads beside other runs:
+
+.. code-block:: text
+
+   35365 10147 8895 1150 512 130 76 59 48 48 40 27 22 22 3 3 0   (DRT-0199, markers after each pass)
+
+The repair on the routed wires, finishing, the final report, sign-off and the own checks of the third pass had not
+run when this record was written.

@@ -46,6 +46,7 @@ known miss.
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +2.91 ps, hold +10.0 ps (1,394 hold buffers) | same run |
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -18.2 to -14.0 ps at SS, -2.1 to +1.5 ps at FF, on the clock-tree database | `scripts/skew_report.sh gossamer --odb`, same run |
 | top global route | no overflow | 0 after 11 iterations, 947,713 um | same run |
+| top detailed route, third pass | no marker | 0 after 17 passes (2 h 40 min, 10 threads) | same run |
 | top setup on the global routes, SS | not negative | -221.6 ps after slew repair, on the write pick into the request copies | same run |
 | top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 53 added, 0 moved; setup -99.7 ps on its new paths | `runs/gossamer-eco-trial-1.rst`, commit e2148ea |
@@ -79,9 +80,9 @@ Open:
   band whose routed capacitance is 2.4 times its placement estimate, and the 600 ps clock tree costs 65 ps of OCV
   on that path (`runs/gossamer-route-3.rst`). A bounded setup repair on those global routes brought it from
   -221.6 to -111.7 ps in 40 iterations in a trial outside the flow. A fence that held the copies beside the pick
-  made global placement diverge (GPL-0305) twice and was dropped. Detailed routing of the third pass was running
-  when this was written (35,365, 10,147 and 8,895 markers after its first three passes, about 35 minutes a pass at
-  10 threads); its repair, finishing, final report and sign-off have not run.
+  made global placement diverge (GPL-0305) twice and was dropped. Detailed routing of the third pass ended clean
+  (0 markers after 17 passes, 2 h 40 min at 10 threads beside other runs); its repair on the routed wires,
+  finishing, final report and sign-off had not run when this was written.
 - The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
   second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) stand in `signoff/pending` until a run on the third
   pass replaces them.
