@@ -111,5 +111,17 @@ Detailed routing ended clean after 17 passes, in 2 hours 40 minutes at 10 thread
 
    35365 10147 8895 1150 512 130 76 59 48 48 40 27 22 22 3 3 0   (DRT-0199, markers after each pass)
 
-The repair on the routed wires, finishing, the final report, sign-off and the own checks of the third pass had not
-run when this record was written.
+The repair stage then started on the routed database. Its timing before any change, on the wires extracted by
+OpenRCX, one corner at a time:
+
+.. code-block:: text
+
+   route_repair: corner      setup WNS      setup TNS     hold WNS       hold TNS   slew
+   route_repair: slow        -297.8 ps   -233922.1 ps     -12.3 ps       -12.3 ps    528
+   route_repair: typical       25.5 ps         0.0 ps      -5.3 ps        -5.3 ps    108
+   route_repair: fast         116.1 ps         0.0 ps     -11.4 ps       -55.4 ps     97
+
+Against the second pass's routed database (SS setup -118.1 ps, hold -64.7 ps at SS and -53.7 ps at FF), hold is
+nearly met with the new clock tree, while setup at SS is worse by the write-pick miss found at global route. The
+repair's own result, finishing, the final report, sign-off and the own checks of the third pass had not ended when
+this record was written.
