@@ -6,6 +6,11 @@ with the partition views that pass used. The stage keys of the earlier stages we
 flow's ``orfs`` macro ran the stage directly (``do-cts`` at three threads, with a measurement session beside it).
 The stage took 15.2 minutes, 13.7 of them in ``post_cts.tcl``.
 
+.. image:: images/gossamer-cts-3.png
+   :width: 600
+
+The clock-tree database of this run, on the second pass's placement (RTL of d85ccd1).
+
 Cause
 -----
 

@@ -9,6 +9,11 @@ times the write-pick paths that the edit lengthens before and after it. Both sid
 (``estimate_parasitics -placement``) and the same ``4_cts.sdc``, with setup at SS and hold at FF, one corner a
 session.
 
+.. image:: images/gossamer-cts-4.png
+   :width: 600
+
+The third pass's clock-tree database on which the edit was tried; the 53 added cells are not marked in it.
+
 .. code-block:: text
 
    make eco-rtl

@@ -6,6 +6,12 @@ The top's second final database read 3.07% of static IR drop on VDD and 2.64% on
 specification's 3%. This run finds where the drop built up and changes the top grid
 (``flow/scripts/gossamer_pdn.tcl``) to bring it under the share.
 
+.. image:: images/gossamer-route-2.png
+   :width: 600
+
+The second final database whose grid was replaced for the IR runs; the picture shows its cells and macros, not the
+grid.
+
 Where the drop was
 ------------------
 

@@ -9,6 +9,11 @@ again only the nets whose pins changed (``flow/scripts/route_changed.tcl``, whic
 too). It then fills, connects the supplies, writes ``5_4_repair.odb``, and times the result the same way. The
 finishing stage reads that database in place of ``5_route.odb``.
 
+.. image:: images/gossamer-route-2.png
+   :width: 600
+
+The routed database of the second pass on which the repair trials ran.
+
 Both trials ran on a copy of the second pass's routed top (RTL of commit d85ccd1, ``runs/gossamer-route-2.rst``),
 through make at ``FLOW_CORES=6``, with the hold repair alone (``ROUTE_REPAIR_STEPS=hold`` on make's command line),
 to see whether the router keeps the existing wires.

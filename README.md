@@ -42,16 +42,16 @@ known miss.
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
 | partition outline | 146.232 x 97.470 um (goal, at most 14,254 um²) | 14,253 um² | same run |
 | top cells | at most 48,000 synthesized (1.5 x 32,000) | 43,207 with the kept select modules | synthesis of the third pass, RTL of commit 93b3256 |
-| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | +62.9 ps after placement repair | third pass, `runs/gossamer-route-3.rst` |
+| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | +62.9 ps after placement repair | third pass, `runs/gossamer-route-3.rst`, chain run at commit 93b3256 |
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +2.91 ps, hold +10.0 ps (1,394 hold buffers) | same run |
-| partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -18.2 to -14.0 ps at SS, -2.1 to +1.5 ps at FF, on the clock-tree database | `scripts/skew_report.sh gossamer --odb`, same run |
+| partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -18.2 to -14.0 ps at SS, -2.1 to +1.5 ps at FF, on the clock-tree database | `scripts/skew_report.sh gossamer --odb` (check of commit a87c89a) on the same run's clock-tree database |
 | top global route | no overflow | 0 after 11 iterations, 947,713 um | same run |
 | top detailed route, third pass | no marker | 0 after 17 passes (2 h 40 min, 10 threads) | same run |
 | top setup on the global routes, SS | not negative | -221.6 ps after slew repair, on the write pick into the request copies | same run |
 | top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 53 added, 0 moved; setup -99.7 ps on its new paths | `runs/gossamer-eco-trial-1.rst`, commit e2148ea |
-| scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, third pass placement) | `make bank_group-check`; `make gossamer-check` on the third pass |
-| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check`, third pass |
+| scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, third pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the third pass's placement, check of commit 3454402 |
+| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the third pass's placement, check of commit 3454402 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
