@@ -36,7 +36,7 @@ known miss.
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10, about 26 minutes at 3 cores (4b15d15) and about 22 minutes at 4 cores (8c68da4), each beside a detailed route | `.ci/run` at commits 4b15d15 and 8c68da4 |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10, about 26 minutes at 3 cores (4b15d15), about 22 minutes at 4 cores (8c68da4) and again at 25e7397, each beside a layout run | `.ci/run` at commits 4b15d15, 8c68da4 and 25e7397 |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-3.rst`, commit 4b15d15, `--record` |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
