@@ -17,8 +17,16 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# Keep the progress lines as the comparison's report
+mkdir -p "$out"
+report=$out/report.txt
+: > "$report"
+say() {
+  echo "$@" | tee -a "$report"
+}
+
 if ! ls "$reference"/*.sv > /dev/null 2>&1; then
-  echo "trace_compare: FAIL, no reference RTL in $reference"
+  say "trace_compare: FAIL, no reference RTL in $reference"
   exit 1
 fi
 
@@ -41,6 +49,7 @@ else:
 mapfile -t design_files < <(read_design files)
 mapfile -t bench_files < <(read_design bench)
 mapfile -t plusargs < <(read_design plusargs)
+total=${#plusargs[@]}
 bench_top=$(read_design top)
 models=(rtl/models/*.sv)
 if [ -n "$only" ]; then
@@ -50,21 +59,22 @@ if [ "$runs" -gt 0 ]; then
   plusargs=("${plusargs[@]:0:$runs}")
 fi
 if [ "${#plusargs[@]}" -eq 0 ]; then
-  echo "trace_compare: FAIL, no bench run selected"
+  say "trace_compare: FAIL, no bench run selected"
   exit 1
 fi
+say "trace_compare: ${#plusargs[@]} of $total bench runs selected"
 
 # Build one bench
 build() {
   local name=$1
   shift
-  echo "trace_compare: building the $name bench"
+  say "trace_compare: building the $name bench"
   rm -rf "$out/$name"
   mkdir -p "$out/$name"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --x-initial 0 --x-assign 0 -CFLAGS -O1 --output-split-cfuncs 1000 \
     --top-module "$bench_top" -Itb -Mdir "$out/$name" -o bench "$@" "${models[@]}" "${bench_files[@]}" \
-    > "$out/$name.build.log" 2>&1 || { tail -20 "$out/$name.build.log"; echo "trace_compare: FAIL, the $name bench does not build"; exit 1; }
+    > "$out/$name.build.log" 2>&1 || { tail -20 "$out/$name.build.log"; say "trace_compare: FAIL, the $name bench does not build"; exit 1; }
 }
 
 # Swap in the reference files
@@ -72,11 +82,15 @@ reference_files=()
 for file in "${design_files[@]}"; do
   if [ -f "$reference/$(basename "$file")" ]; then
     reference_files+=("$reference/$(basename "$file")")
-    echo "trace_compare: reference $(basename "$file") from $reference"
+    say "trace_compare: reference $(basename "$file") from $reference"
   else
     reference_files+=("$file")
   fi
 done
+
+# Record the checksum of every file that goes into either bench
+say "trace_compare: sources"
+sha256sum "${design_files[@]}" "${reference_files[@]}" "${models[@]}" "${bench_files[@]}" | sort -u -k 2 | tee -a "$report"
 
 build current "${design_files[@]}"
 # The first verified loop in rtl/reference has the ports of its own time, which gossamer.sv connects under
@@ -98,25 +112,25 @@ for entry in "${plusargs[@]}"; do
   done
   lines=$(wc -l < "$out/current.$name.trace")
   if [ "$lines" -eq 0 ]; then
-    echo "trace_compare: FAIL $entry, no trace from the current RTL (see $out/current.$name.log)"
+    say "trace_compare: FAIL $entry, no trace from the current RTL (see $out/current.$name.log)"
     failed=1
     continue
   fi
   # Let paste die of SIGPIPE once awk has found the first difference
   first=$(paste -d'|' "$out/current.$name.trace" "$out/reference.$name.trace" | awk -F'|' '$1 != $2 { print NR; exit }') || true
   if [ -n "$first" ]; then
-    echo "trace_compare: FAIL $entry, first difference at trace line $first"
-    echo "  current:   $(sed -n "${first}p" "$out/current.$name.trace")"
-    echo "  reference: $(sed -n "${first}p" "$out/reference.$name.trace")"
+    say "trace_compare: FAIL $entry, first difference at trace line $first"
+    say "  current:   $(sed -n "${first}p" "$out/current.$name.trace")"
+    say "  reference: $(sed -n "${first}p" "$out/reference.$name.trace")"
     failed=1
   else
     verdict=$(grep -o 'BENCH [A-Z]*' "$out/current.$name.log" | tail -1 || true)
-    echo "trace_compare: $entry, $lines cycles equal (${verdict:-no verdict})"
+    say "trace_compare: $entry, $lines cycles equal (${verdict:-no verdict})"
   fi
 done
 
 if [ "$failed" -ne 0 ]; then
-  echo "trace_compare: FAIL"
+  say "trace_compare: FAIL"
   exit 1
 fi
-echo "trace_compare: PASS, ${#plusargs[@]} runs equal cycle for cycle"
+say "trace_compare: PASS, ${#plusargs[@]} runs equal cycle for cycle"
