@@ -48,20 +48,15 @@ signoff: bank_group-abstract gossamer-final
 	scripts/signoff_all.sh
 
 clean:
-	rm -rf build/flow build/signoff build/tb build/model
+	rm -rf build/flow build/signoff build/tb build/model build/views
 
-# Hand-off views and the partition's pin order
-# The target only copies what the flow left, so that it never starts a stage that takes hours.
-LEVELS ?= bank_group gossamer
+# Hand-off views of each revision, written from the databases that the flow and sign-off left. The target starts no
+# flow stage, and a revision whose sources are missing fails without stopping the other.
+REVISIONS ?= base eco
 views:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  scripts/views.sh $$level || { status=1; continue; }; \
-	  [[ $$level == bank_group ]] || continue; \
-	  echo "views: bank_group: writing the pin order"; \
-	  PIN_ORDER_ODB=$(call level_results,bank_group)/6_final.odb PIN_ORDER_OUT=build/views/bank_group/bank_group.pins \
-	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || { status=1; continue; }; \
-	  (cd build/views/bank_group && sha256sum bank_group.pins >> MANIFEST); \
+	for revision in $(REVISIONS); do \
+	  scripts/views.sh $$revision || status=1; \
 	done; \
 	exit $$status
 
