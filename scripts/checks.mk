@@ -61,6 +61,7 @@ check-faults:
 	scripts/slvt_share.sh bank_group --selftest || status=1; \
 	scripts/channel_check.sh bank_group --selftest || status=1; \
 	scripts/skew_report.sh bank_group --selftest || status=1; \
+	tests/faults/check_sdc_readback.sh || status=1; \
 	echo "check-faults: flat timing on a missing partition netlist"; \
 	if FLAT_PARTITION_RESULTS=build/checks/flat_timing/missing sta -no_init -no_splash -exit scripts/flat_timing.tcl; then \
 	  echo "check-faults: FAIL, flat timing passed without its inputs"; status=1; \
