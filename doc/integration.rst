@@ -96,45 +96,71 @@ with an unrouted color is discarded and sets UNROUTED, which you can read in STA
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels, and ``make signoff`` rebuilds every level from a clean
-checkout to GDS, the ECO revision included, and runs the sign-off. Both revisions are delivered: the base revision
-and the ECO revision, which adds the ingress priority of the late change (the write grant goes to the ingress walk
-while the ingress queue is nearly full, as specified in :doc:`interface`). The ECO revision changes only the top. The partitions and their
-abstracts are the same in both.
-
-``make views`` copies each level's views from its flow results into ``build/views/gossamer`` and
-``build/views/bank_group``, with a ``MANIFEST`` of checksums and the commit. It copies only what the flow left, and
-names each missing file.
+``make views`` writes the hand-off views of both revisions from the databases that the flow and the sign-off runs
+left. It starts no flow stage. The base revision comes from the flow variant ``base`` and the sign-off run in
+``build/signoff/gossamer``, and goes to ``build/views/base``. The ECO revision, which adds the ingress priority of
+the late change (the write grant goes to the ingress walk while the ingress queue is nearly full, as specified in
+:doc:`interface`), comes from the variant ``eco`` and ``build/signoff/gossamer_eco``, and goes to
+``build/views/eco``. The ECO revision changes only the top, so both folders carry the same partition, taken from
+its own results and ``build/signoff/bank_group``. ``make signoff`` rebuilds every level from a clean checkout and
+runs the sign-off, and ``make views REVISIONS=base`` writes one revision alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 66
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - ``gossamer.gds`` with the partitions merged, and ``bank_group.gds``
-   * - LEF
-     - ``bank_group.lef``, the abstract used inside the top; the top has no abstract of its own yet
-   * - Liberty
-     - ``bank_group_slow.lib``, ``bank_group_typical.lib`` and ``bank_group_fast.lib``, each written in a session of
-       its own from an SDC without port drivers; the top has no timing model yet
-   * - netlist
-     - ``gossamer.v`` and ``bank_group.v``, the Verilog netlists after routing
-   * - SPEF
-     - ``gossamer.spef`` and ``bank_group.spef``, the flow's extraction (the kit has one set of RC rules)
-   * - SDC
-     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of each mode, as below
-   * - pin order
-     - ``bank_group.pins``: the partition's pins of each edge in order, from its final database
-       (``scripts/pin_order.tcl``); the signed-off partition's copy is committed as ``handoff/bank_group.pins``
-   * - trace comparison
-     - ``make trace``: the port traces of the restructured scheduler loop against the first verified loop, for
-       every bench run
+   * - ``gossamer.gds``, ``bank_group.gds``
+     - the final layouts, the top's with the partitions merged
+   * - ``gossamer.lef``, ``bank_group.lef``
+     - abstracts from ``write_abstract_lef`` with the occupied layers blocked
+   * - ``gossamer_slow.lib``, ``gossamer_typical.lib``, ``gossamer_fast.lib`` and the same for ``bank_group``
+     - timing models, each written in an OpenROAD session of its own that reads only that corner's libraries
+       and SPEF
+   * - ``gossamer.v``, ``bank_group.v``
+     - the netlists after routing
+   * - ``gossamer_SS.spef``, ``gossamer_TT.spef``, ``gossamer_FF.spef`` and the same for ``bank_group``
+     - the parasitics that sign-off extracted and timed, one file for each corner
+   * - ``gossamer_func.sdc``, ``gossamer_shift.sdc``, ``bank_group_func.sdc``, ``bank_group_shift.sdc``
+     - the constraints of each mode, written out by OpenSTA on the final database
+   * - ``gossamer.pins``, ``bank_group.pins``
+     - the signal pins of each edge in order, copied from ``handoff/``
+   * - ``trace_compare.txt``
+     - the report of ``make trace`` (``make eco-bench`` for the ECO revision), with the checksum of every source
+       that it compared
+   * - ``MANIFEST``
+     - the commit, any failed check, and the size in bytes and SHA-256 of every file
 
-The constraint files source the port-budget procedures of the sign-off installation (``at_mean_arrival`` from
-``/opt/signoff/sdc.tcl``), so a tool outside this machine needs those procedures or a written-out SDC. The views of the
-top exist only once its final database does.
+The timing models are written from the functional constraints with the ``set_driving_cell`` commands left out,
+because ``write_timing_model`` would otherwise add the port driver to every arc (about 25 ps). ``scan_en`` and
+``test_mode`` are left free, as in the flow, so the models keep the arcs of the scan ports. The parasitics are read
+before the constraints, because the constraints time the design to find the mean clock arrival.
+
+The constraint files in ``constraints/`` source the port-budget procedures of the sign-off installation
+(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). The written SDC files need nothing of it. Each port's budget
+is written with ``-reference_pin`` on the register whose clock arrival is nearest the mean at all three corners, and
+the clocks are propagated.
+
+Before a revision passes, ``make views`` checks that:
+
+* the pin order built from each final database equals the committed one in ``handoff/``, and the partition that
+  the top places has the pins of the partition's own database;
+* every net with a load has parasitics at each corner, and ``read_spef`` gives no warning;
+* each written SDC reads back in a fresh ``sta`` session with the netlist and the slow libraries, with no error
+  and no warning (``tests/faults/check_sdc_readback.sh`` shows the check refusing two broken copies);
+* the trace comparison passed every bench run on the sources that the revision holds (``build/eco`` for the ECO
+  revision).
+
+If a source is missing, the revision is not written and every missing file is named. The other revision is still
+written, and the target fails. If a check fails, the views are written, the check is listed as ``FAILED`` at the
+top of ``MANIFEST``, and the target fails. The session logs are in ``build/views/logs``.
+
+The pin order is a result of each flow run, because the IO placer orders the pins within their regions. When a
+rerun moves pins, write the new order into ``handoff/`` and commit it with the run, for example::
+
+   PIN_ORDER_ODB=build/flow/gossamer/results/asap7/gossamer/base/6_final.odb PIN_ORDER_OUT=handoff/gossamer.pins \
+     openroad -no_init -no_splash -exit scripts/pin_order.tcl
 
 Constraints by mode
 -------------------

@@ -95,7 +95,10 @@ Open:
   on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too). Its scan-chain item
   passes since the trace prefers a chain's scan output (commit after 4b15d15); the scan shift simulation of the
   third pass's clock-tree netlist passes 32 chains, 3,072 bits, 0 errors.
-- The top's LEF and Liberty views, and the hand-off views of the ECO revision, are not written.
+- `make views` writes the top's LEF and Liberty with the other views, but neither revision passes it on the
+  databases at hand. The top's final database places the earlier partition, whose north-edge pins the IO placer
+  has since reordered, and the top's sign-off parasitics were extracted from an earlier database than its final
+  one. The ECO revision's database does not exist.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
@@ -113,8 +116,6 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 - The partition keeps 20.5 ps of hold at sign-off; flat timing across the hierarchy has not run on it.
 - The south row's request copies cannot stand beside their port groups, which lie across the channel from the
   band, so their wires to the ports stay about 109 um long (design review RC-1).
-- The constraint files source the port-budget procedures of the sign-off installation (`/opt/signoff/sdc.tcl`), so
-  the hand-off SDC needs them or a written-out copy.
 - Two mutants of the top's draw of 30 and one of its 20 in control logic survive: a partition's reset held
   inactive, one bank's write-waiting bit held at 1, and a context's reset held out of one operand buffer's
   clock-gate enable. None leaves a trace at the ports in any bench run. By reasoning, the partition's pipelines
@@ -137,7 +138,7 @@ also needs the Debian package `rumur`.
 | `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
-| `make views` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) and the partition's pin order, into `build/views` |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, trace report) into `build/views/base` and `build/views/eco`, with their checks |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's sources (`eco/late_change.patch` applied to a copy in `build/eco`), its bench and its trace comparison |
 | `make feed-points` | the partition's IR feed points from the top's floorplan (`signoff/bank_group_feed.toml`) |
 
