@@ -129,7 +129,7 @@ for level in bank_group gossamer; do
     fi
     warnings=$(grep -c '^\[WARNING.*\.spef' "$log" || true)
     if ((warnings > 0)); then
-      failed+=("${level}_$mode.sdc: read_spef warned $warnings times, so the SPEF is not of this database ($log)")
+      failed+=("${level}_$mode.sdc: $warnings warning lines from read_spef, so the SPEF is not of this database ($log)")
     fi
     [[ -s $sdc ]] || continue
 
