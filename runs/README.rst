@@ -232,3 +232,19 @@ the stage, macros aside.
      - 0 after 11 iterations
      - 0 markers after 17 passes
      - not recorded
+   * - :doc:`gossamer-repair-2`
+     - repair on the routed wires of the third pass, every step (routing of the changed nets not ended)
+     - -297.8 (extracted, SS, before); -45.3 (repair's estimate after sizing)
+     - -233.9 (before); -5.34 (estimate)
+     - -12.3 (extracted, SS, before)
+     - not judged
+     - 44,980 after the first pass of the changed nets' route
+     - not recorded
+   * - :doc:`gossamer-route-4`
+     - fourth pass through global route (copies beside the pick), trials
+     - -249.7 (global routes, SS, after slew repair; 20 um trial)
+     - not recorded
+     - +10.0 (clock tree, placement parasitics)
+     - 0 after 30 iterations (20 um trial)
+     - not run
+     - not recorded

@@ -19,11 +19,11 @@ The design is not signed off. The partition `bank_group` was rebuilt from the co
 `signoff` run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-3.rst`, commit 4b15d15). Three corrections
 were made to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per
 partition (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5); the plan,
-section RTL freeze, describes them. The top is in its third layout pass on that RTL, with a new clock tree
-(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`). It is placed, its clock tree meets setup and
-hold on placement parasitics and the skew check, and global routing ended with no overflow, but setup on the global
-routes misses by 221.6 ps at SS on the write pick into the four request copies (`runs/gossamer-route-3.rst`).
-The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
+section RTL freeze, describes them. The top's third layout pass on that RTL, with a new clock tree
+(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`), routed clean, and its repair on the routed
+wires ran every step for the first time (`runs/gossamer-repair-2.rst`); the routing of the nets that the repair
+changed had not ended when this was written. A fourth pass with the request copies moved beside the write pick was
+tried through global routing and read worse setup there (`runs/gossamer-route-4.rst`). The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
 table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every
 known miss.
 
@@ -75,26 +75,32 @@ the ECO revision's RTL and bench as a patch (`make eco-bench`).
 
 Open:
 
-- The top's third pass. Setup on the global routes misses by 221.6 ps at SS, all on the write pick into the four
-  request copies: the copies are placed toward their partitions, so each pick output is a four-pin net across the
-  band whose routed capacitance is 2.4 times its placement estimate, and the 600 ps clock tree costs 65 ps of OCV
-  on that path (`runs/gossamer-route-3.rst`). A bounded setup repair on those global routes brought it from
-  -221.6 to -111.7 ps in 40 iterations in a trial outside the flow. A fence that held the copies beside the pick
-  made global placement diverge (GPL-0305) twice and was dropped. Detailed routing of the third pass ended clean
-  (0 markers after 17 passes, 2 h 40 min at 10 threads beside other runs); its repair on the routed wires,
-  finishing, final report and sign-off had not run when this was written.
+- The top's third pass. Setup on the global routes missed by 221.6 ps at SS, all on the write pick into the four
+  request copies, and by 297.8 ps on the extracted wires of the clean route (`runs/gossamer-route-3.rst`). Its
+  repair on the routed wires sized 1,998 cells (1,642 of them to SLVT) and added 364 slew and 231 hold buffers,
+  reaching -45.3 ps at SS by its own estimate before the 4,910 changed nets were routed again
+  (`runs/gossamer-repair-2.rst`). That routing restarted once on a pin without access point (DRT-1231) and its
+  first pass ended with 44,980 markers; its later passes, finishing, the final report, sign-off and the own checks
+  were still running at this commit.
+- The repair's setup step did not stop at its iteration bound and ran past 600 iterations on the first try; it is
+  now bounded by the share of violating endpoints as well (commit 49509c6).
+- The fourth pass's trials (`runs/gossamer-route-4.rst`, branch commits in the history) moved the request copies
+  beside the write pick after global placement. Global routing then needed all 30 congestion iterations and,
+  with a 10 um reach, kept 8 overflowed units; with 20 um it cleared them but read -249.7 ps at SS after the slew
+  repair, against -221.6 ps on the third pass. Three causes remain on the worst paths: a copy valid's own reset
+  gate left toward the partition (the hook now moves it too, not yet judged), a ten-load select net in the pick
+  (229.7 ps), and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share. The flow
+  in this commit is still the third pass's, apart from the repair bound.
 - The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
-  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) stand in `signoff/pending` until a run on the third
-  pass replaces them.
-- The repair stage on the routed wires has not yet ended on a top (`runs/gossamer-repair-1.rst`): each router start
-  spends about 40 minutes on its first pass at 6 threads, and a pin without access point (DRT-1231) costs a start.
+  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the third pass's figures before repair stand in
+  `signoff/pending` until a sign-off run replaces them.
 - The late change's paths keep +44.7 ps at SS on the fourth pass's clock tree, 14.7 ps more than the 30 ps set
   aside for routing, now that the edit sizes and places its own gates (`runs/gossamer-eco-trial-2.rst`). Only
   placement parasitics have judged it: the routed ECO has not run.
 - `make gossamer-check` on the third pass's placement fails one of its eight items: the top's supply nets have pins
-  on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too). Its scan-chain item
-  passes since the trace prefers a chain's scan output (commit after 4b15d15); the scan shift simulation of the
-  third pass's clock-tree netlist passes 32 chains, 3,072 bits, 0 errors.
+  on M8, M2 and M1 at the die edges besides M9. pdngen makes a pin shape wherever a rail or strap reaches the die
+  edge; the fourth pass's flow removes the shapes off M9 after pdngen (`flow/scripts/supply_pins.tcl`), and its
+  placement passes 8 of 8, but that change is not yet in the flow of this commit.
 - `make views` writes the top's LEF and Liberty with the other views, but neither revision passes it on the
   databases at hand. The top's final database places the earlier partition, whose north-edge pins the IO placer
   has since reordered, and the top's sign-off parasitics were extracted from an earlier database than its final
