@@ -56,6 +56,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pdn.tcl
+# Keep the supply pins on M9 alone: the rails and M8 pairs that reach the die's west and east edges get no pins.
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -66,6 +68,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_scan.tcl
+# Move the request copies beside the pick outputs that load them, after global placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/request_copies.tcl
 export SCAN_CHAIN_CLOCKS = clk:15 ring_clk:1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
@@ -96,6 +100,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_grt.tcl
 # Repair slew and capacitance on the global routes, which see the detours that congestion forces on the long nets
 # to the south partitions, as the first half of the flow's own repair after global routing does.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repair.tcl
+# Bound of the setup repair on the global routes. On the third pass's global routes a trial went from -221.6 to
+# -111.7 ps in 40 iterations (about 15 minutes).
+export GRT_REPAIR_SETUP_ITERATIONS = 60
 # End detailed routing after 20 iterations. The first top route spent its last 50 of 64 iterations at 16 to 11
 # markers that were floorplan faults, about two minutes each; what is left after 20 stands in the router's report.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -1,0 +1,58 @@
+# Request copies beside their picks, after global placement of the top
+#
+# The request path keeps one copy of the request registers for each partition (u_request_path.g_partition[N]),
+# loaded in the same cycle from one pick output. Global placement pulls each copy toward its partition's port
+# group, so that each pick output became a net of four far pins across the band: on the third pass's global routes
+# it was 2.4 times its placement estimate, and every failing endpoint at global route was a copy (-221.6 ps at SS).
+# A copy's output has the top's share of the period for its wire to the port group, so the copy belongs beside the
+# pick. This hook moves each copy register to within COPY_REACH of the cell that drives its D input, toward the
+# place that global placement gave it, and leaves the rest to the placement repair and detailed placement.
+#
+# A fence (an EXCLUSIVE region) holding the copies was tried instead and made global placement diverge (GPL-0305).
+
+set copy_reach 10.0
+set block [ord::get_db_block]
+set units [[$block getDb] getDbuPerMicron]
+set reach [expr {$copy_reach * $units}]
+
+set moved 0
+set total 0
+set distance_before 0.0
+set distance_after 0.0
+foreach inst [$block getInsts] {
+    if {![string match {u_request_path.g_partition*} [$inst getName]]} { continue }
+    if {![[$inst getMaster] isSequential]} { continue }
+    incr total
+    set d_iterm [$inst findITerm D]
+    if {$d_iterm eq "NULL" || [$d_iterm getNet] eq "NULL"} {
+        error "request_copies: [$inst getName] has no D net"
+    }
+    set driver ""
+    foreach iterm [[$d_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+        error "request_copies: the D net of [$inst getName] has no driving cell"
+    }
+    lassign [$driver getLocation] dx dy
+    lassign [$inst getLocation] x y
+    set ddx [expr {$x - $dx}]
+    set ddy [expr {$y - $dy}]
+    set dist [expr {hypot($ddx, $ddy)}]
+    set distance_before [expr {$distance_before + $dist / $units}]
+    if {$dist > $reach} {
+        set scale [expr {$reach / $dist}]
+        set x [expr {round($dx + $ddx * $scale)}]
+        set y [expr {round($dy + $ddy * $scale)}]
+        $inst setLocation $x $y
+        incr moved
+        set dist $reach
+    }
+    set distance_after [expr {$distance_after + $dist / $units}]
+}
+if {$total != 776} {
+    error "request_copies: found $total copy registers, the request path has 4 x 194"
+}
+puts [format "request_copies: %d of %d copy registers moved to within %.1f um of their D drivers;\
+ mean distance %.1f um before, %.1f um after" $moved $total $copy_reach \
+    [expr {$distance_before / $total}] [expr {$distance_after / $total}]]
