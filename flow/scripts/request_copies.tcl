@@ -9,8 +9,10 @@
 # place that global placement gave it, and leaves the rest to the placement repair and detailed placement.
 #
 # A fence (an EXCLUSIVE region) holding the copies was tried instead and made global placement diverge (GPL-0305).
+# A reach of 10 um packed the copies into the band's middle beside the descriptor store, and global routing ended
+# with 8 overflowed units there and at the crossing of the channels after 30 congestion iterations.
 
-set copy_reach 10.0
+set copy_reach 20.0
 set block [ord::get_db_block]
 set units [[$block getDb] getDbuPerMicron]
 set reach [expr {$copy_reach * $units}]
