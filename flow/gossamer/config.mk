@@ -120,8 +120,11 @@ export REPAIR_CORNERS = slow typical fast
 # The repairs run in this order; a shorter list on make's command line (hold alone) makes a smaller trial change.
 export ROUTE_REPAIR_STEPS = slew setup hold
 # Bound the setup repair. On the first routed top 120 iterations took 8 minutes and left the worst slack where the
-# wires' own resistance set it.
+# wires' own resistance set it. The iteration bound alone did not hold on the third pass, whose repair went on past
+# 600 iterations (one violating endpoint each, about 8 s each, 1,891 endpoints), so the share of the violating
+# endpoints that it works on is bounded too. At 180 iterations that run had taken SS setup from -297.8 to -102.3 ps.
 export ROUTE_REPAIR_SETUP_ITERATIONS = 100
+export ROUTE_REPAIR_SETUP_ENDPOINTS = 10
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl

@@ -49,7 +49,8 @@ if {"slew" in $::env(ROUTE_REPAIR_STEPS)} {
 # Repair setup by sizing alone, within a bound. The setup repair's buffering moves build trees from
 # the global routes, and a global route read back from the routed database lacks some of them (RSZ-0074).
 if {"setup" in $::env(ROUTE_REPAIR_STEPS)} {
-    repair_timing -setup -sequence sizeup -max_iterations $::env(ROUTE_REPAIR_SETUP_ITERATIONS) -verbose
+    repair_timing -setup -sequence sizeup -max_iterations $::env(ROUTE_REPAIR_SETUP_ITERATIONS) \
+        -repair_tns $::env(ROUTE_REPAIR_SETUP_ENDPOINTS) -verbose
 }
 
 # Repair hold
