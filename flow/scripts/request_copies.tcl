@@ -17,8 +17,17 @@ set block [ord::get_db_block]
 set units [[$block getDb] getDbuPerMicron]
 set reach [expr {$copy_reach * $units}]
 
+# Return the cell that drives a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 set moved 0
 set total 0
+set private 0
 set distance_before 0.0
 set distance_after 0.0
 foreach inst [$block getInsts] {
@@ -29,13 +38,34 @@ foreach inst [$block getInsts] {
     if {$d_iterm eq "NULL" || [$d_iterm getNet] eq "NULL"} {
         error "request_copies: [$inst getName] has no D net"
     }
-    set driver ""
-    foreach iterm [[$d_iterm getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set d_net [$d_iterm getNet]
+    set driver [net_driver $d_net]
     if {$driver eq ""} {
         error "request_copies: the D net of [$inst getName] has no driving cell"
     }
+
+    # Move a gate that serves this copy alone (the synchronous reset of a valid) with it, and measure from the
+    # driver of its input net with the fewest pins, which is the pick's side rather than the reset tree
+    set cells [list $inst]
+    if {![[$driver getMaster] isSequential] && [llength [$d_net getITerms]] == 2} {
+        set anchor ""
+        set fewest 1e9
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            set count [llength [[$iterm getNet] getITerms]]
+            set source [net_driver [$iterm getNet]]
+            if {$source ne "" && $count < $fewest} {
+                set fewest $count
+                set anchor $source
+            }
+        }
+        if {$anchor ne ""} {
+            lappend cells $driver
+            set driver $anchor
+            incr private
+        }
+    }
+
     lassign [$driver getLocation] dx dy
     lassign [$inst getLocation] x y
     set ddx [expr {$x - $dx}]
@@ -46,7 +76,7 @@ foreach inst [$block getInsts] {
         set scale [expr {$reach / $dist}]
         set x [expr {round($dx + $ddx * $scale)}]
         set y [expr {round($dy + $ddy * $scale)}]
-        $inst setLocation $x $y
+        foreach cell $cells { $cell setLocation $x $y }
         incr moved
         set dist $reach
     }
@@ -55,6 +85,6 @@ foreach inst [$block getInsts] {
 if {$total != 776} {
     error "request_copies: found $total copy registers, the request path has 4 x 194"
 }
-puts [format "request_copies: %d of %d copy registers moved to within %.1f um of their D drivers;\
- mean distance %.1f um before, %.1f um after" $moved $total $copy_reach \
+puts [format "request_copies: %d of %d copy registers moved to within %.1f um of their D drivers, %d with a gate\
+ of their own; mean distance %.1f um before, %.1f um after" $moved $total $copy_reach $private \
     [expr {$distance_before / $total}] [expr {$distance_after / $total}]]
