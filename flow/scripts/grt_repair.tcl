@@ -13,8 +13,9 @@ puts "grt_repair: slew violators [sta::max_slew_violation_count], capacitance vi
 global_route -start_incremental
 repair_design_helper
 # Then a bounded setup repair on the same routes. The placement-stage and clock-tree repairs time long nets on
-# placement estimates, which the global routes exceeded up to 2.4 times on the third pass.
-repair_timing -setup -repair_tns 20 -max_iterations $::env(GRT_REPAIR_SETUP_ITERATIONS) -verbose
+# placement estimates, which the global routes exceeded up to 2.4 times on the third pass. It works on the worst 5%
+# of the violating endpoints: the iteration bound alone does not end it, and each endpoint took about 20 s there.
+repair_timing -setup -repair_tns 5 -max_iterations $::env(GRT_REPAIR_SETUP_ITERATIONS) -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
