@@ -6,6 +6,7 @@ set units [$block getDbUnitsPerMicron]
 set eco_added {}
 set eco_used {}
 set eco_touched [dict create]
+set eco_pinned [dict create]
 
 # Look up objects by name, and fail on a missing one
 proc inst_named {name} {
@@ -56,14 +57,14 @@ puts "eco_late_change: [llength [concat {*}[dict values $spares]]] free spare ce
 
 # Take the nearest free spare of the master within reach of the anchor, or add a cell there. Spares up to 40 um
 # away were slower than new cells beside the loads (TNS -27 ns against -14 ns on the tree's database), so the
-# reach is 25 um.
+# reach is 25 um unless a gate asks for less.
 set spare_reach [expr {25 * $units}]
-proc gate {master name anchor connections} {
+proc gate {master name anchor connections {reach ""}} {
     global block db spares spare_reach eco_added eco_used
     lassign $anchor x y
     set inst ""
     if {[dict exists $spares $master]} {
-        set best_distance $spare_reach
+        set best_distance [expr {$reach eq "" ? $spare_reach : $reach}]
         foreach spare [dict get $spares $master] {
             lassign [$spare getLocation] sx sy
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
@@ -88,6 +89,8 @@ proc gate {master name anchor connections} {
         if {$cell eq "NULL"} { error "eco_late_change: no master $master" }
         if {[$block findInst $name] ne "NULL"} { error "eco_late_change: instance $name exists already" }
         set inst [odb::dbInst_create $block $cell $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
         lappend eco_added $inst
     }
     dict for {pin net} $connections {
@@ -97,6 +100,24 @@ proc gate {master name anchor connections} {
         touch $net
     }
     return $inst
+}
+
+# Put a gate at its anchor and keep it there, beside the base cells whose nets it loads or whose late signal it
+# takes. A spare serves only if it stands at the anchor.
+set near_reach [expr {2 * $units}]
+proc fixed_gate {master name anchor connections} {
+    global eco_pinned near_reach
+    set inst [gate $master $name $anchor $connections $near_reach]
+    dict set eco_pinned [$inst getName] 1
+    return $inst
+}
+
+# Give the driver of a net, or an empty string
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
 }
 
 # Give the centre of the cells on a list of nets
@@ -117,6 +138,20 @@ proc anchor_of {nets} {
     if {$count == 0} { error "eco_late_change: no placed cell on [llength $nets] anchor nets" }
     return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
+
+# Give the centre of a list of cells
+proc centre_of {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set contexts 6
 
 # Find the level inputs at the pop select
 set popped_count {}
@@ -150,20 +185,20 @@ set level_anchor [anchor_of [concat $popped_count $settled_count]]
 lassign $settled_count s0 s1 s2 s3 s4 s5 s6
 lassign $popped_count p0 p1 p2 p3 p4 p5 p6
 set level_settled [new_net u_fabric_port.level_settled]
-gate AO21x1_ASAP7_75t_R eco_level_settled $level_anchor [dict create A1 $s5 A2 $s4 B $s6 Y $level_settled]
+fixed_gate AO21x1_ASAP7_75t_R eco_level_settled $level_anchor [dict create A1 $s5 A2 $s4 B $s6 Y $level_settled]
 set level_popped_any [new_net u_fabric_port.level_popped_any]
-gate AO21x1_ASAP7_75t_R eco_level_popped_any $level_anchor [dict create A1 $p5 A2 $p4 B $p6 Y $level_popped_any]
+fixed_gate AO21x1_ASAP7_75t_R eco_level_popped_any $level_anchor [dict create A1 $p5 A2 $p4 B $p6 Y $level_popped_any]
 
 # The popped option holds the count less one, which wraps to all ones for an empty queue. The level on it
 # excludes all ones, so that it equals count > 48 before the subtraction.
 set popped_low_ones [new_net u_fabric_port.popped_low_ones]
-gate AND4x1_ASAP7_75t_R eco_popped_low_ones $level_anchor [dict create A $p0 B $p1 C $p2 D $p3 Y $popped_low_ones]
+fixed_gate AND4x1_ASAP7_75t_R eco_popped_low_ones $level_anchor [dict create A $p0 B $p1 C $p2 D $p3 Y $popped_low_ones]
 set popped_high_ones [new_net u_fabric_port.popped_high_ones]
-gate AND3x1_ASAP7_75t_R eco_popped_high_ones $level_anchor [dict create A $p4 B $p5 C $p6 Y $popped_high_ones]
+fixed_gate AND3x1_ASAP7_75t_R eco_popped_high_ones $level_anchor [dict create A $p4 B $p5 C $p6 Y $popped_high_ones]
 set popped_unwrapped [new_net u_fabric_port.popped_unwrapped]
-gate NAND2x1_ASAP7_75t_R eco_popped_unwrapped $level_anchor [dict create A $popped_low_ones B $popped_high_ones Y $popped_unwrapped]
+fixed_gate NAND2x1_ASAP7_75t_R eco_popped_unwrapped $level_anchor [dict create A $popped_low_ones B $popped_high_ones Y $popped_unwrapped]
 set level_popped [new_net u_fabric_port.level_popped]
-gate AND2x2_ASAP7_75t_R eco_level_popped $level_anchor [dict create A $level_popped_any B $popped_unwrapped Y $level_popped]
+fixed_gate AND2x2_ASAP7_75t_R eco_level_popped $level_anchor [dict create A $level_popped_any B $popped_unwrapped Y $level_popped]
 
 # Find the ingress head registers
 set head_flops [list [inst_named {u_fabric_port.slot_valid\[0\]$_SDFF_PN0_}] [inst_named {u_fabric_port.slot_routed\[0\]$_DFF_P_}]]
@@ -174,14 +209,7 @@ set head_nets {}
 foreach inst $head_flops { lappend head_nets [pin_net $inst QN] }
 lassign $head_nets valid_n routed_n
 set context_n [lrange $head_nets 2 end]
-set x 0
-set y 0
-foreach inst $head_flops {
-    lassign [$inst getLocation] fx fy
-    incr x $fx
-    incr y $fy
-}
-set head_anchor [list [expr {$x / [llength $head_flops]}] [expr {$y / [llength $head_flops]}]]
+set head_anchor [centre_of $head_flops]
 
 # Take a spare scan flop for the flag if one stands within reach of the head registers, which read it, or
 # add one beside them. The flop gets the name that the ECO revision's synthesis gives the register.
@@ -218,14 +246,14 @@ if {$flop ne ""} {
 set priority_n [new_net u_fabric_port.ingress_priority_n]
 [$flop findITerm QN] connect $priority_n
 
-# Select by the pop and clear on the queue's reset beside the flop, since the pop comes late
-set flop_anchor [$flop getLocation]
+# Select by the pop and clear on the queue's reset beside the pop's driver, since the pop comes last
+set pop_anchor [[driver_of $pop] getLocation]
 set pop_n [new_net u_fabric_port.pop_n]
-gate INVx1_ASAP7_75t_R eco_pop_n $flop_anchor [dict create A $pop Y $pop_n]
+fixed_gate INVx1_ASAP7_75t_SL eco_pop_n $pop_anchor [dict create A $pop Y $pop_n]
 set level_next [new_net u_fabric_port.level_next]
-gate AO22x1_ASAP7_75t_R eco_level_next $flop_anchor [dict create A1 $pop A2 $level_popped B1 $pop_n B2 $level_settled Y $level_next]
+fixed_gate AO22x2_ASAP7_75t_SL eco_level_next $pop_anchor [dict create A1 $pop A2 $level_popped B1 $pop_n B2 $level_settled Y $level_next]
 set priority_next [new_net u_fabric_port.ingress_priority_next]
-gate AND2x2_ASAP7_75t_R eco_priority_next $flop_anchor [dict create A $reset_enable B $level_next Y $priority_next]
+fixed_gate AND2x4_ASAP7_75t_SL eco_priority_next $pop_anchor [dict create A $reset_enable B $level_next Y $priority_next]
 [$flop findITerm D] connect $priority_next
 
 # Find the scan input or scan output that a net reaches, through port and hold buffers
@@ -325,8 +353,6 @@ touch [pin_net $previous SE]
 touch [pin_net $previous QN]
 puts "eco_late_change: chain [dict get $chain_of [$previous getName]], [$previous getName] -> $flop_name -> $next_name"
 
-set contexts 6
-
 # Read the base synthesis, since the floorplan removed its buffers and some write_ahead names with them
 set netlist_file [file join $::env(RESULTS_DIR) .. base 1_2_yosys.v]
 if {![file exists $netlist_file]} { error "eco_late_change: no base netlist $netlist_file" }
@@ -370,14 +396,6 @@ proc order_net {k} {
     return ""
 }
 
-# Give the driver of a net, or an empty string
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 # Give the net that an inverter turns into this one, behind any repair buffers
 proc inverted_from {net} {
     set driver [driver_of $net]
@@ -403,17 +421,20 @@ for {set i 0} {$i < $contexts} {incr i} {
 }
 set first_anchor [anchor_of $order_nets]
 
-# Qualify the ingress head with the flag beside the head registers, whose outputs reach far
+# Qualify the ingress head with the flag beside the head registers, whose outputs reach far. The gates from here
+# to the ranked order nets, and those of the flag's select, are SLVT, because they lengthen the write pick and
+# the pop, which close the scheduler loop at SS.
 set head_ready [new_net u_stream_scheduler.ingress_head_ready]
-gate NOR3x2_ASAP7_75t_R eco_head_ready $head_anchor [dict create A $priority_n B $valid_n C $routed_n Y $head_ready]
+fixed_gate NOR3x2_ASAP7_75t_SL eco_head_ready $head_anchor [dict create A $priority_n B $valid_n C $routed_n Y $head_ready]
 set context {}
 for {set bit 0} {$bit < 3} {incr bit} {
     set net [new_net "u_stream_scheduler.ingress_head_context\\\[$bit\\\]"]
-    gate INVx2_ASAP7_75t_R eco_head_context_$bit $head_anchor [dict create A [lindex $context_n $bit] Y $net]
+    fixed_gate INVx2_ASAP7_75t_SL eco_head_context_$bit $head_anchor [dict create A [lindex $context_n $bit] Y $net]
     lappend context $net
 }
 
-# Mark the fabric context that the ingress head belongs to, decoding at the head and combining at the order
+# Mark the fabric context that the ingress head belongs to, decoding at the head and combining at the order. A
+# buffer beside the head drives each decoded context across the band to the order.
 set first {}
 set first_n {}
 for {set c 0} {$c < $contexts} {incr c} {
@@ -422,16 +443,23 @@ for {set c 0} {$c < $contexts} {incr c} {
         lappend literal [lindex [expr {($c >> $bit) & 1 ? $context : $context_n}] $bit]
     }
     set head_match [new_net "u_stream_scheduler.ingress_head_match\\\[$c\\\]"]
-    gate AND4x2_ASAP7_75t_R eco_head_match_$c $head_anchor \
+    fixed_gate AND4x2_ASAP7_75t_SL eco_head_match_$c $head_anchor \
         [dict create A $head_ready B [lindex $literal 0] C [lindex $literal 1] D [lindex $literal 2] Y $head_match]
-    set endpoint_n0 [pin_net [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[0\\\]\$_DFF_P_"] QN]
-    set endpoint_n1 [pin_net [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[1\\\]\$_DFF_P_"] QN]
+    set head_buffered [new_net "u_stream_scheduler.ingress_head_match_buffered\\\[$c\\\]"]
+    fixed_gate BUFx6f_ASAP7_75t_SL eco_head_match_buffer_$c $head_anchor [dict create A $head_match Y $head_buffered]
+    set endpoint_flops {}
+    for {set bit 0} {$bit < 2} {incr bit} {
+        lappend endpoint_flops [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[$bit\\\]\$_DFF_P_"]
+    }
+    set endpoint_n0 [pin_net [lindex $endpoint_flops 0] QN]
+    set endpoint_n1 [pin_net [lindex $endpoint_flops 1] QN]
     set fabric [new_net "u_stream_scheduler.context_fabric\\\[$c\\\]"]
-    gate NOR2x1_ASAP7_75t_R eco_context_fabric_$c $first_anchor [dict create A $endpoint_n0 B $endpoint_n1 Y $fabric]
+    set endpoint_anchor [centre_of $endpoint_flops]
+    fixed_gate NOR2x1_ASAP7_75t_SL eco_context_fabric_$c $endpoint_anchor [dict create A $endpoint_n0 B $endpoint_n1 Y $fabric]
     set net_n [new_net "u_stream_scheduler.ingress_first_n\\\[$c\\\]"]
-    gate NAND2x1_ASAP7_75t_R eco_ingress_first_n_$c $first_anchor [dict create A $head_match B $fabric Y $net_n]
+    gate NAND2x2_ASAP7_75t_SL eco_ingress_first_n_$c $first_anchor [dict create A $head_buffered B $fabric Y $net_n]
     set net [new_net "u_stream_scheduler.ingress_first\\\[$c\\\]"]
-    gate AND2x2_ASAP7_75t_R eco_ingress_first_$c $first_anchor [dict create A $head_match B $fabric Y $net]
+    gate AND2x4_ASAP7_75t_SL eco_ingress_first_$c $first_anchor [dict create A $head_buffered B $fabric Y $net]
     lappend first $net
     lappend first_n $net_n
 }
@@ -455,7 +483,7 @@ proc rank {net i j} {
         $iterm disconnect
         $iterm connect $ranked
     }
-    gate AO21x1_ASAP7_75t_R eco_write_ahead_$k [anchor_of [list $net]] \
+    gate AO21x2_ASAP7_75t_SL eco_write_ahead_$k [anchor_of [list $net]] \
         [dict create A1 $net A2 [lindex $first_n $i] B [lindex $first $j] Y $ranked]
 }
 
@@ -487,7 +515,7 @@ puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spa
 # Place each added gate at the centre of the cells that it connects, twice so that chained gates settle
 foreach pass {1 2} {
     foreach inst $eco_added {
-        if {$inst eq $flop} continue
+        if {$inst eq $flop || [dict exists $eco_pinned [$inst getName]]} continue
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
