@@ -250,8 +250,10 @@ set priority_n [new_net u_fabric_port.ingress_priority_n]
 set pop_anchor [[driver_of $pop] getLocation]
 set pop_n [new_net u_fabric_port.pop_n]
 fixed_gate INVx1_ASAP7_75t_SL eco_pop_n $pop_anchor [dict create A $pop Y $pop_n]
+set pop_copy [new_net u_fabric_port.pop_copy]
+fixed_gate INVx1_ASAP7_75t_SL eco_pop_copy $pop_anchor [dict create A $pop_n Y $pop_copy]
 set level_next [new_net u_fabric_port.level_next]
-fixed_gate AO22x2_ASAP7_75t_SL eco_level_next $pop_anchor [dict create A1 $pop A2 $level_popped B1 $pop_n B2 $level_settled Y $level_next]
+fixed_gate AO22x2_ASAP7_75t_SL eco_level_next $pop_anchor [dict create A1 $pop_copy A2 $level_popped B1 $pop_n B2 $level_settled Y $level_next]
 set priority_next [new_net u_fabric_port.ingress_priority_next]
 fixed_gate AND2x4_ASAP7_75t_SL eco_priority_next $pop_anchor [dict create A $reset_enable B $level_next Y $priority_next]
 [$flop findITerm D] connect $priority_next
@@ -425,12 +427,19 @@ set first_anchor [anchor_of $order_nets]
 # to the ranked order nets, and those of the flag's select, are SLVT, because they lengthen the write pick and
 # the pop, which close the scheduler loop at SS.
 set head_ready [new_net u_stream_scheduler.ingress_head_ready]
-fixed_gate NOR3x2_ASAP7_75t_SL eco_head_ready $head_anchor [dict create A $priority_n B $valid_n C $routed_n Y $head_ready]
+fixed_gate NOR3x1_ASAP7_75t_SL eco_head_ready $head_anchor [dict create A $priority_n B $valid_n C $routed_n Y $head_ready]
+
+# Load each head context register with one small inverter and decode from its output and a second inverter's, to
+# keep the registers' own paths in the base as fast as they were
 set context {}
+set context_n_copy {}
 for {set bit 0} {$bit < 3} {incr bit} {
     set net [new_net "u_stream_scheduler.ingress_head_context\\\[$bit\\\]"]
-    fixed_gate INVx2_ASAP7_75t_SL eco_head_context_$bit $head_anchor [dict create A [lindex $context_n $bit] Y $net]
+    fixed_gate INVx1_ASAP7_75t_SL eco_head_context_$bit $head_anchor [dict create A [lindex $context_n $bit] Y $net]
     lappend context $net
+    set net_n [new_net "u_stream_scheduler.ingress_head_context_n\\\[$bit\\\]"]
+    fixed_gate INVx1_ASAP7_75t_SL eco_head_context_n_$bit $head_anchor [dict create A $net Y $net_n]
+    lappend context_n_copy $net_n
 }
 
 # Mark the fabric context that the ingress head belongs to, decoding at the head and combining at the order. A
@@ -440,7 +449,7 @@ set first_n {}
 for {set c 0} {$c < $contexts} {incr c} {
     set literal {}
     for {set bit 0} {$bit < 3} {incr bit} {
-        lappend literal [lindex [expr {($c >> $bit) & 1 ? $context : $context_n}] $bit]
+        lappend literal [lindex [expr {($c >> $bit) & 1 ? $context : $context_n_copy}] $bit]
     }
     set head_match [new_net "u_stream_scheduler.ingress_head_match\\\[$c\\\]"]
     fixed_gate AND4x2_ASAP7_75t_SL eco_head_match_$c $head_anchor \
