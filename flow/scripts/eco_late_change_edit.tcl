@@ -151,7 +151,43 @@ proc centre_of {insts} {
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# Find where to read each context's endpoint bits, on the base's timing before any change. The endpoint registers
+# start the base's worst paths, so each bit is read from the buffer that repeats it with the most setup slack, and
+# from the register itself only where no buffer does. A buffer that serves the scan chain alone is never taken.
 set contexts 6
+estimate_parasitics -placement
+proc scan_only {net} {
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { return 0 }
+    }
+    return 1
+}
+set endpoint_copies [dict create]
+for {set c 0} {$c < $contexts} {incr c} {
+    for {set bit 0} {$bit < 2} {incr bit} {
+        set register [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[$bit\\\]\$_DFF_P_"]
+        set copy [pin_net $register QN]
+        set driver $register
+        set best_slack ""
+        foreach iterm [$copy getITerms] {
+            set buffer [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            set output [[$buffer findITerm Y] getNet]
+            if {$output eq "NULL" || [scan_only $output]} continue
+            set slack [get_property [sta::find_pin "[$buffer getName]/Y"] slack_max]
+            if {$best_slack eq "" || $slack > $best_slack} {
+                set best_slack $slack
+                set best [list $output $buffer]
+            }
+        }
+        if {$best_slack ne ""} { lassign $best copy driver }
+        dict set endpoint_copies $c $bit [list $copy $driver]
+        puts "eco_late_change: context $c endpoint bit $bit read from [$copy getName], driven by [$driver getName]"
+    }
+}
 
 # Find the level inputs at the pop select
 set popped_count {}
@@ -456,14 +492,10 @@ for {set c 0} {$c < $contexts} {incr c} {
         [dict create A $head_ready B [lindex $literal 0] C [lindex $literal 1] D [lindex $literal 2] Y $head_match]
     set head_buffered [new_net "u_stream_scheduler.ingress_head_match_buffered\\\[$c\\\]"]
     fixed_gate BUFx6f_ASAP7_75t_SL eco_head_match_buffer_$c $head_anchor [dict create A $head_match Y $head_buffered]
-    set endpoint_flops {}
-    for {set bit 0} {$bit < 2} {incr bit} {
-        lappend endpoint_flops [inst_named "g_context\\\[$c\\\].u_stream_context.endpoint\\\[$bit\\\]\$_DFF_P_"]
-    }
-    set endpoint_n0 [pin_net [lindex $endpoint_flops 0] QN]
-    set endpoint_n1 [pin_net [lindex $endpoint_flops 1] QN]
+    lassign [dict get $endpoint_copies $c 0] endpoint_n0 driver0
+    lassign [dict get $endpoint_copies $c 1] endpoint_n1 driver1
     set fabric [new_net "u_stream_scheduler.context_fabric\\\[$c\\\]"]
-    set endpoint_anchor [centre_of $endpoint_flops]
+    set endpoint_anchor [centre_of [list $driver0 $driver1]]
     fixed_gate NOR2x1_ASAP7_75t_SL eco_context_fabric_$c $endpoint_anchor [dict create A $endpoint_n0 B $endpoint_n1 Y $fabric]
     set net_n [new_net "u_stream_scheduler.ingress_first_n\\\[$c\\\]"]
     gate NAND2x2_ASAP7_75t_SL eco_ingress_first_n_$c $first_anchor [dict create A $head_buffered B $fabric Y $net_n]
