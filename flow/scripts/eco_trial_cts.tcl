@@ -158,4 +158,15 @@ if {$step eq "after"} {
     set head_ready [pin_named eco_head_ready/Y]
     puts "eco_trial: $step $corner ingress head to order: [worst [list -through $head_ready]]"
     report_checks -through $head_ready -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+    # Show the worst path through any cell of the change
+    set change_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match eco_* [$inst getName]] && [$inst getName] ne $trial_flop} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend change_pins [pin_named "[$inst getName]/[[$iterm getMTerm] getName]"] }
+        }
+    }
+    puts "eco_trial: $step $corner every cell of the change: [worst [list -through $change_pins]]"
+    report_checks -through $change_pins -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
