@@ -208,6 +208,14 @@ the stage, macros aside.
      - not run
      - not run
      - not recorded
+   * - :doc:`gossamer-eco-trial-2`
+     - clock tree of the fourth pass, late change with sized and placed gates (placement parasitics)
+     - -11.5 after the change, the base's own (the change's paths +44.7)
+     - -0.093 after the change (-0.084 before)
+     - -28.5 at FF, the same before and after
+     - not run
+     - not run
+     - not recorded
    * - :doc:`bank_group-signoff-3`
      - sign-off, corrected RTL, hold repaired to 25 ps
      - +51.1 (extracted, SS)

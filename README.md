@@ -49,7 +49,7 @@ known miss.
 | top detailed route, third pass | no marker | 0 after 17 passes (2 h 40 min, 10 threads) | same run |
 | top setup on the global routes, SS | not negative | -221.6 ps after slew repair, on the write pick into the request copies | same run |
 | top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
-| late change on the clock-tree database | at most 300 cells added or moved, setup met | 53 added, 0 moved; setup -99.7 ps on its new paths | `runs/gossamer-eco-trial-1.rst`, commit e2148ea |
+| late change on the clock-tree database | at most 300 cells added or moved, setup met | fourth pass: 63 added, 0 moved; the change's paths +44.7 ps at SS, the top's worst -11.5 ps as before the change (placement parasitics) | `runs/gossamer-eco-trial-2.rst`, edit of commit 85274e5 |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, third pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the third pass's placement, check of commit 3454402 |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the third pass's placement, check of commit 3454402 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
@@ -88,9 +88,9 @@ Open:
   pass replaces them.
 - The repair stage on the routed wires has not yet ended on a top (`runs/gossamer-repair-1.rst`): each router start
   spends about 40 minutes on its first pass at 6 threads, and a pin without access point (DRT-1231) costs a start.
-- The late change needs about 100 ps more on its new write-pick paths than the third pass's clock tree gives: the
-  ingress head registers are clocked 78 ps after the registers they reach, and the decode takes 272 ps
-  (`runs/gossamer-eco-trial-1.rst`). The base must give that margin before it is frozen.
+- The late change's paths keep +44.7 ps at SS on the fourth pass's clock tree, 14.7 ps more than the 30 ps set
+  aside for routing, now that the edit sizes and places its own gates (`runs/gossamer-eco-trial-2.rst`). Only
+  placement parasitics have judged it: the routed ECO has not run.
 - `make gossamer-check` on the third pass's placement fails one of its eight items: the top's supply nets have pins
   on M8, M2 and M1 at the die edges besides M9 (the second pass's database has them too). Its scan-chain item
   passes since the trace prefers a chain's scan output (commit after 4b15d15); the scan shift simulation of the
