@@ -91,67 +91,6 @@ proc buffer_ahead {cell loads point prefix} {
     return [get_full_name [get_cells -of_objects $driver]]
 }
 
-# Return the clock pins of the registers below a clock net, through the tree's buffers
-proc registers_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        } elseif {[string match BUF* [$master getName]]} {
-            set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] ne "NULL"} { lappend pins {*}[registers_below [$output getNet]] }
-        }
-    }
-    return $pins
-}
-
-# Return the mean late arrival at some clock pins less the mean at every clk register, at the slow corner
-proc gated_offset {pins} {
-    set mean [dict get [register_means clk slow] slow]
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [corner_arrival $pin clk slow]}]
-    }
-    return [expr {$sum / [llength $pins] - $mean}]
-}
-
-# Feed each clock gate from further up the tree while that brings its registers closer to the mean. The builder
-# hangs the gates on leaves of the main tree and builds their own trees below, and the registers behind the
-# contexts' descriptor gates came out about 70 ps after the other registers at SS, on paths into the request copies.
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_input [$inst findITerm CLK]
-    set gated [$inst findITerm GCLK]
-    if {[$clock_input getNet] eq "NULL" || [$gated getNet] eq "NULL"} continue
-    set pins [registers_below [$gated getNet]]
-    if {![llength $pins]} continue
-    estimate_parasitics -placement
-    set offset [gated_offset $pins]
-    set first $offset
-    while {$offset > 10.0} {
-        set feed [[$clock_input getNet] getFirstOutput]
-        if {$feed eq "NULL"} break
-        set upper [[$feed getInst] findITerm A]
-        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
-        set lower [$clock_input getNet]
-        $clock_input disconnect
-        $clock_input connect [$upper getNet]
-        estimate_parasitics -placement
-        set moved [gated_offset $pins]
-        if {abs($moved) >= abs($offset)} {
-            $clock_input disconnect
-            $clock_input connect $lower
-            estimate_parasitics -placement
-            break
-        }
-        set offset $moved
-    }
-    puts [format "gossamer_clock: %s, %d registers, %+.1f ps from the mean, now %+.1f ps (slow)" [$inst getName] \
-        [llength $pins] $first $offset]
-}
-
 # Give each memory a clock buffer beside it, fed from the input of the nearest leaf buffer of its clock's register
 # tree, so that the store and the queues are clocked with the registers around them. Hung on the leaves of the
 # macro tree, they had shared buffers with clock gates up to 290 um away, and one queue's read clock had 400 ps of
