@@ -44,17 +44,17 @@ Trials
      - +2.91 / +10.00 ps, 1,394
      - +4.79 / +10.00 ps, 1,253
      - +0.51 / +10.00 ps, 1,280
-     - see below
+     - +1.07 / +10.03 ps, 1,260
    * - global route
      - 0 overflow after 11 iterations
      - 8 overflowed units after 30 iterations; the flow stopped on EST-0005
      - 0 overflow after 30 iterations, 1,041,099 um
-     - see below
+     - 0 overflow after 30 iterations, 1,041,938 um
    * - setup on the global routes, SS, after the slew repair
      - -221.6 ps
      - not reached
      - -249.7 ps (1,853 endpoints), -154.0 ps after 50 setup iterations; stopped
-     - see below
+     - -423.8 ps before the slew repair (1,476 slew pins); the rest not ended at this record
 
 With a reach of 10 um the copies packed into the band's middle beside the descriptor store, and eight units
 stayed overflowed, five in a column of tiles at x = 179 to 196 um around the store's south-west corner and two
@@ -103,4 +103,14 @@ same as before the edit (-11.5 ps).
 Not done
 --------
 
-Detailed routing, the repair on the routed wires and sign-off have not run on this pass.
+Detailed routing, the repair on the routed wires and sign-off have not run on this pass. The setup figures before
+the slew repair (-357.8 ps on the 20 um trial, -423.8 ps on the last) are not comparable with the third pass's:
+the flow leaves ``scan_en`` free and starts it at the clock edge, and in the quick global route of the 10 um
+database the worst path before any repair ran from ``scan_en`` into a moved copy's ``SE`` pin (-409.6 ps). After the
+slew repair the worst endpoints were copies' ``D`` pins. Sign-off times ``scan_en`` only in the shift mode, against
+4 ns of its 10 ns period.
+
+The third trial's clock-tree stage first ran with a step that fed each clock gate from further up the tree
+(committed by mistake with 3f3aeca). The gates' registers stood -21.3 to +15.0 ps from the mean at SS, so the
+step was not needed; it stopped on a register without an arrival after 28 minutes and was taken out (commit
+0bba930) before the stage ran again.
