@@ -16,6 +16,12 @@ and changes the placement and the repair on the global routes:
   M1 and M2 rails and the M8 pairs reach the die's west and east edges. The supply pins are on M9 alone, and
   ``make gossamer-check`` passes 8 of 8 items on the pass's placement (7 of 8 on the third pass).
 
+.. image:: images/gossamer-cts-5.png
+   :width: 600
+
+The last trial's clock-tree database (reach 20 um, a copy's own gate moved with it). The request copies (dark blue)
+stand in a narrower stretch of the band's south edge than on the third pass, beside the write pick.
+
 All runs used ``make -f flow/flow.mk gossamer-route FLOW_CORES=8`` on branch commits named below, with the
 partition, synthesis and floorplan stages skipped on unchanged inputs.
 
