@@ -19,8 +19,8 @@ and changes the placement and the repair on the global routes:
 .. image:: images/gossamer-cts-5.png
    :width: 600
 
-The last trial's clock-tree database (reach 20 um, a copy's own gate moved with it). The request copies (dark blue)
-stand in a narrower stretch of the band's south edge than on the third pass, beside the write pick.
+The last trial's clock-tree database (reach 20 um, a copy's own gate moved with it), with the request copies in
+dark blue. At this scale their spread along the band's south edge looks much as on the third pass.
 
 All runs used ``make -f flow/flow.mk gossamer-route FLOW_CORES=8`` on branch commits named below, with the
 partition, synthesis and floorplan stages skipped on unchanged inputs.
