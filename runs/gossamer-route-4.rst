@@ -60,7 +60,8 @@ Trials
      - -221.6 ps
      - not reached
      - -249.7 ps (1,853 endpoints), -154.0 ps after 50 setup iterations; stopped
-     - -423.8 ps before the slew repair (1,476 slew pins); the rest not ended at this record
+     - -165.9 ps (1,782 endpoints); the setup repair on 5% of them reached -147.4 ps by its estimate, and
+       -204.6 ps (hold -56.5 ps) once its changes were routed again
 
 With a reach of 10 um the copies packed into the band's middle beside the descriptor store, and eight units
 stayed overflowed, five in a column of tiles at x = 179 to 196 um around the store's south-west corner and two
@@ -90,7 +91,10 @@ quick global route (5 congestion iterations) of the 10 um database shows the pat
                             -186.7   slack (VIOLATED)
 
 Three parts add up. The reset gate's input wire takes 90.9 ps; the hook now moves a copy's own gate with it,
-measured from the driver of the gate's input with the fewest pins (the pick's side, not the reset tree). A select
+measured from the driver of the gate's input with the fewest pins (the pick's side, not the reset tree). That
+took setup on the global routes after the slew repair from -249.7 to -165.9 ps, 55.7 ps better than the third
+pass, and the worst endpoints became a south partition's input pins (``u_bank_group_2/wes*``) and the contexts'
+registers. A copy for a south partition now carries about 300 um of wire through the channels on its output. A select
 net of ten loads (52.8 fF) in the write pick takes 229.7 ps to its farthest ``AO22``; the pick's data muxes spread
 between the six contexts' registers. And the launching register sits behind a context's descriptor clock gate:
 the tree's two halves part after the root's delay chain, and about 300 ps of unshared tree on each side cost
