@@ -94,7 +94,12 @@ Three parts add up. The reset gate's input wire takes 90.9 ps; the hook now move
 measured from the driver of the gate's input with the fewest pins (the pick's side, not the reset tree). That
 took setup on the global routes after the slew repair from -249.7 to -165.9 ps, 55.7 ps better than the third
 pass, and the worst endpoints became a south partition's input pins (``u_bank_group_2/wes*``) and the contexts'
-registers. A copy for a south partition now carries about 300 um of wire through the channels on its output. A select
+registers. A copy for a south partition now carries about 300 um of wire through the channels on its output.
+
+The setup repair on the global routes did not pay. It sized 1,572 cells (1,534 of them Vt swaps) and added 24
+buffers, and timed its changed nets on placement estimates; once they were routed again the worst setup read
+-204.6 ps, 38.7 ps worse than before it, and hold -56.5 ps. The repair on the routed wires of the third pass made
+the same kind of gain with its changes measured after routing. A select
 net of ten loads (52.8 fF) in the write pick takes 229.7 ps to its farthest ``AO22``; the pick's data muxes spread
 between the six contexts' registers. And the launching register sits behind a context's descriptor clock gate:
 the tree's two halves part after the root's delay chain, and about 300 ps of unshared tree on each side cost

@@ -87,10 +87,12 @@ Open:
 - The fourth pass's trials (`runs/gossamer-route-4.rst`, branch commits in the history) moved the request copies
   beside the write pick after global placement. Global routing then needed all 30 congestion iterations and,
   with a 10 um reach, kept 8 overflowed units; with 20 um it cleared them but read -249.7 ps at SS after the slew
-  repair, against -221.6 ps on the third pass. Three causes remain on the worst paths: a copy valid's own reset
-  gate left toward the partition (the hook now moves it too, not yet judged), a ten-load select net in the pick
-  (229.7 ps), and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share. The flow
-  in this commit is still the third pass's, apart from the repair bound.
+  repair, against -221.6 ps on the third pass. With a copy valid's own reset gate moved along with it, the last
+  trial read -165.9 ps after the slew repair, 55.7 ps better than the third pass; the worst endpoints were then a
+  south partition's input pins, whose copies carry about 300 um of wire through the channels. A setup repair on
+  those global routes made it -204.6 ps once its changes were routed again. A ten-load select net in the pick
+  (229.7 ps) and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share remain. The
+  flow in this commit is still the third pass's, apart from the repair bound.
 - The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
   second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the third pass's figures before repair stand in
   `signoff/pending` until a sign-off run replaces them.
