@@ -32,8 +32,9 @@ gossamer_synth_inputs = $(addprefix rtl/, $(gossamer_sources)) flow/gossamer/sou
   $(call settings,gossamer,design;memories and partition;corners;synthesis) \
   build/flow/bank_group/keys/abstract.key
 gossamer_floorplan_inputs = $(call settings,gossamer,floorplan) $(FLOW_SCRIPTS)/gossamer_macros.tcl $(FLOW_SCRIPTS)/gossamer_pins.tcl \
-  $(FLOW_SCRIPTS)/gossamer_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/gossamer_scan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/place_repair.tcl
+  $(FLOW_SCRIPTS)/gossamer_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/supply_pins.tcl
+gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/gossamer_scan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/place_repair.tcl \
+  $(FLOW_SCRIPTS)/request_copies.tcl
 gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
 .PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair gossamer-finish \

@@ -233,12 +233,12 @@ the stage, macros aside.
      - 0 markers after 17 passes
      - not recorded
    * - :doc:`gossamer-repair-2`
-     - repair on the routed wires of the third pass, every step (routing of the changed nets not ended)
-     - -297.8 (extracted, SS, before); -45.3 (repair's estimate after sizing)
-     - -233.9 (before); -5.34 (estimate)
-     - -12.3 (extracted, SS, before)
+     - repair on the routed wires of the third pass, every step; the changed nets' route ended broken
+     - -297.8 before; -893.0 after (extracted, SS)
+     - -233.9 before; -554.1 after
+     - -12.3 before; +27.3 after (extracted, SS)
      - not judged
-     - 44,980 after the first pass of the changed nets' route
+     - 10,549 markers after 20 passes
      - not recorded
    * - :doc:`gossamer-route-4`
      - fourth pass through global route (copies beside the pick), trials

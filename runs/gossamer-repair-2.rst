@@ -54,8 +54,41 @@ start of the detailed router stopped after about 20 minutes on a pin without acc
 the stage dropped that net's wire too and started again, as designed. The second start ended its first pass with
 44,980 markers, more than the 35,365 of the pass's first full route, after 38 minutes at 8 threads and 29 GB.
 
-Not done at the time of writing
--------------------------------
+The routed result
+-----------------
 
-The router's later passes, the repair's timing after routing, finishing, the final report, sign-off and the own
-checks of the third pass were still running when this record was written.
+The router stopped at its 20th pass with 10,549 markers, the same count since its 6th pass:
+
+.. code-block:: text
+
+   44980 14334 13072 10696 10573 10554 10549 10549 ... 10549   (DRT-0199, markers after each pass)
+
+   5396 Short   3599 Lef58EolKeepOut   727 Metal Spacing   488 Lef58SpacingEndOfLine   272 Lef58CutSpacingTable
+   66 Cut Short   1 Corner Spacing; 3,083 on M2, 2,626 on M3, 2,260 on M4, 1,307 on M5, the rest above
+
+The markers are spread over many nets, at most 56 on one signal net. The new routes of 4,910 nets could not find
+room among the kept wires. On the extracted result the repair's own timing is far off:
+
+.. code-block:: text
+
+   route_repair: corner      setup WNS      setup TNS     hold WNS       hold TNS   slew
+   route_repair: slow        -893.0 ps   -554145.5 ps      27.3 ps         0.0 ps    318
+   route_repair: typical     -590.9 ps   -237301.6 ps      13.3 ps         0.0 ps    225
+   route_repair: fast        -481.2 ps    -80495.7 ps       5.1 ps         0.0 ps    208
+
+The chain went on to finishing and the final report, and a sign-off run was started on that database and stopped
+before any result, since its route is broken. Nothing was recorded in ``runs/signoff.csv``.
+
+Cause and fix
+-------------
+
+The stage routes a net again when any pin of it was added, moved or resized, and it counted a Vt swap as a resize.
+1,642 of the 1,998 resized cells were Vt swaps. Every Vt pair of the library has the same width and pin shapes
+(1,272 pairs compared on the routed database, none differs), so a swapped cell needs no new wires. The stage now
+compares footprints (width and pin shapes), keeps a swapped cell locked in place with its wires, and routes only
+the nets of added, moved or resized cells (commit 134328b). On this repair that would have left the nets of the
+595 added cells and of at most 356 cells resized to another size.
+
+Whether the incremental route then ends clean has not been tried. The router stopped improving after its 6th
+pass here, and the several hundred buffers of the slew and hold steps may leave it stuck in the same way. The
+other way is to destroy every wire and route again along the kept guides, which has not been tried on the top.

@@ -56,6 +56,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_pdn.tcl
+# Keep the supply pins on M9 alone: the rails and M8 pairs that reach the die's west and east edges get no pins.
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -66,6 +68,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_scan.tcl
+# Move the request copies beside the pick outputs that load them, after global placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/request_copies.tcl
 export SCAN_CHAIN_CLOCKS = clk:15 ring_clk:1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl

@@ -22,19 +22,42 @@ remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# Note each cell's master and each net's pins, with their cells' places and masters: a net routes again when a
-# pin of it was added, removed, moved or resized
+# Return a master's footprint: its width and every pin shape. The Vt flavours of a cell share one, so a Vt swap
+# needs no new wires.
+proc footprint {master} {
+    global footprints footprint_ids
+    set name [$master getName]
+    if {![info exists footprints($name)]} {
+        set shapes [list [$master getWidth]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes "[$mterm getName]:[[$box getTechLayer] getName]:[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+                }
+            }
+        }
+        set shapes [lsort $shapes]
+        if {![info exists footprint_ids($shapes)]} { set footprint_ids($shapes) [array size footprint_ids] }
+        set footprints($name) $footprint_ids($shapes)
+    }
+    return $footprints($name)
+}
+
+# Note each cell's footprint and each net's pins, with their cells' places and footprints: a net routes again when
+# a pin of it was added, removed, moved or changed in shape
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[footprint [$inst getMaster]]"
     }
     return [lsort $pins]
 }
 set masters_before [dict create]
+set footprints_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set footprints_before [$inst getName] [footprint [$inst getMaster]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -58,19 +81,23 @@ if {"hold" in $::env(ROUTE_REPAIR_STEPS)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
-# Legalize the added and resized cells alone
+# Legalize the added and resized cells alone. A cell swapped to another Vt keeps its place and its wires.
 set added 0
 set resized 0
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
         incr added
-    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $footprints_before $name] ne [footprint [$inst getMaster]]} {
         incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    } else {
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { incr swapped }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -81,7 +108,7 @@ set removed 0
 dict for {name master} $masters_before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "route_repair: $added cells added, $resized resized, $removed removed"
+puts "route_repair: $added cells added, $resized resized, $swapped swapped to another Vt, $removed removed"
 
 # Route again every net whose pins changed
 set changed {}

@@ -20,10 +20,11 @@ The design is not signed off. The partition `bank_group` was rebuilt from the co
 were made to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per
 partition (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5); the plan,
 section RTL freeze, describes them. The top's third layout pass on that RTL, with a new clock tree
-(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`), routed clean, and its repair on the routed
-wires ran every step for the first time (`runs/gossamer-repair-2.rst`); the routing of the nets that the repair
-changed had not ended when this was written. A fourth pass with the request copies moved beside the write pick was
-tried through global routing and read worse setup there (`runs/gossamer-route-4.rst`). The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
+(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`), routed clean but missed setup by 297.8 ps at SS
+on its extracted wires (`runs/gossamer-route-3.rst`). Its repair on the routed wires ran every step for the first
+time, and the routing of the 4,910 nets that it changed ended with 10,549 markers (`runs/gossamer-repair-2.rst`),
+so the third pass has no usable repaired database. A fourth pass with the request copies moved beside the write
+pick was tried through global routing (`runs/gossamer-route-4.rst`). The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
 table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every
 known miss.
 
@@ -77,11 +78,11 @@ Open:
 
 - The top's third pass. Setup on the global routes missed by 221.6 ps at SS, all on the write pick into the four
   request copies, and by 297.8 ps on the extracted wires of the clean route (`runs/gossamer-route-3.rst`). Its
-  repair on the routed wires sized 1,998 cells (1,642 of them to SLVT) and added 364 slew and 231 hold buffers,
-  reaching -45.3 ps at SS by its own estimate before the 4,910 changed nets were routed again
-  (`runs/gossamer-repair-2.rst`). That routing restarted once on a pin without access point (DRT-1231) and its
-  first pass ended with 44,980 markers; its later passes, finishing, the final report, sign-off and the own checks
-  were still running at this commit.
+  repair on the routed wires sized 1,998 cells (1,642 of them Vt swaps) and added 364 slew and 231 hold buffers,
+  reaching -45.3 ps at SS by its own estimate, but the routing of the 4,910 changed nets stopped improving at
+  10,549 markers and the result read -893.0 ps (`runs/gossamer-repair-2.rst`). The stage counted a Vt swap as a
+  resize; every Vt pair of the library has the same footprint, and the stage now keeps swapped cells and their
+  wires (commit 134328b). Whether it then routes clean on the top has not been tried.
 - The repair's setup step did not stop at its iteration bound and ran past 600 iterations on the first try; it is
   now bounded by the share of violating endpoints as well (commit 49509c6).
 - The fourth pass's trials (`runs/gossamer-route-4.rst`, branch commits in the history) moved the request copies
@@ -91,8 +92,10 @@ Open:
   trial read -165.9 ps after the slew repair, 55.7 ps better than the third pass; the worst endpoints were then a
   south partition's input pins, whose copies carry about 300 um of wire through the channels. A setup repair on
   those global routes made it -204.6 ps once its changes were routed again. A ten-load select net in the pick
-  (229.7 ps) and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share remain. The
-  flow in this commit is still the third pass's, apart from the repair bound.
+  (229.7 ps) and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share remain. A
+  fifth trial moves only the north partitions' copies and drops the setup repair on the global routes. The flow
+  of this commit is that trial's (with the supply pins on M9 alone and the repair's footprint rule); it was
+  started on this machine and has no result here.
 - The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
   second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the third pass's figures before repair stand in
   `signoff/pending` until a sign-off run replaces them.
@@ -101,8 +104,8 @@ Open:
   placement parasitics have judged it: the routed ECO has not run.
 - `make gossamer-check` on the third pass's placement fails one of its eight items: the top's supply nets have pins
   on M8, M2 and M1 at the die edges besides M9. pdngen makes a pin shape wherever a rail or strap reaches the die
-  edge; the fourth pass's flow removes the shapes off M9 after pdngen (`flow/scripts/supply_pins.tcl`), and its
-  placement passes 8 of 8, but that change is not yet in the flow of this commit.
+  edge; the flow now removes the shapes off M9 after pdngen (`flow/scripts/supply_pins.tcl`), and the fourth
+  pass's placement passes 8 of 8, but no routed database has it yet.
 - `make views` writes the top's LEF and Liberty with the other views, but neither revision passes it on the
   databases at hand. The top's final database places the earlier partition, whose north-edge pins the IO placer
   has since reordered, and the top's sign-off parasitics were extracted from an earlier database than its final
