@@ -12,11 +12,6 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $results/$stage.odb
 
-# Read the constraints without port drivers, which the model would add to every arc
-set ::abstract_view 1
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-
 # Time with the extracted or estimated parasitics
 if {[file exists $results/$stage.spef]} {
     read_spef $results/$stage.spef
@@ -24,6 +19,13 @@ if {[file exists $results/$stage.spef]} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
 }
+
+# Read the constraints without port drivers, which the model would add to every arc. They time the design to
+# find the mean clock arrival, so the parasitics must be read first: read after them, the slow view's
+# clock-to-output came out 27 ps short of the extracted figure.
+set ::abstract_view 1
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the timing model and, once, the LEF
