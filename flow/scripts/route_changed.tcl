@@ -7,6 +7,18 @@
 proc route_changed_nets {nets drc_report} {
     set block [ord::get_db_block]
 
+    # Take the clock tree's non-default rules off. The root nets were routed to double spacing, and a second
+    # detailed route measures their kept wires against it and marks spacing faults to the rails at the cells'
+    # pins that it cannot mend (215 markers on the unchanged routed partition, none without the rules).
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "route_changed: non-default rules taken off $cleared nets"
+
     # Drop the changed nets' wires and route them globally
     set dropped 0
     foreach net $nets {
