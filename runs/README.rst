@@ -248,3 +248,11 @@ the stage, macros aside.
      - 0 after 30 iterations (20 um trial)
      - not run
      - not recorded
+   * - :doc:`bank_group-signoff-4`
+     - rebuilt on a new machine, same result; timing views written with the parasitics read first
+     - +51.1 (extracted, SS)
+     - 0
+     - +20.5 (extracted, FF)
+     - 0
+     - 0 markers; signoff drc passes
+     - 2,214
