@@ -256,3 +256,19 @@ the stage, macros aside.
      - 0
      - 0 markers; signoff drc passes
      - 2,214
+   * - :doc:`gossamer-route-5`
+     - fifth pass rebuilt on a new machine, routed; south copies halfway tried through global route
+     - -245.2 (global routes, SS, after slew repair); -342.8 (extracted, SS)
+     - -217.7 (extracted, SS)
+     - -58.2 (global routes); -65.5 (extracted, FF)
+     - 0 after 30 iterations, 994,091 um
+     - 4 markers after 20 passes
+     - not recorded
+   * - :doc:`gossamer-repair-3`
+     - repair on the routed wires of the fifth pass; the changed nets' route stopped on pin access
+     - -342.8 before; -70.0 by the repair's own estimate (SS)
+     - -217.7 before; -5.5 by estimate
+     - -65.5 before; +10.0 by estimate
+     - not judged
+     - did not converge (53,590, 62,956 and 72,203 markers at three starts)
+     - not recorded

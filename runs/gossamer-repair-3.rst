@@ -53,3 +53,64 @@ hold buffers in a chain (105.0, 65.1, 64.7, 31.2, 25.0 and 42.6 ps at SS), and t
 area. The hold repair judged its setup cost on placement estimates, which missed it by over 200 ps. A hold margin
 of 45 ps at the partition's inputs, whose minimum input delay is zero, is far beyond what the flow asks for, so
 this is a trial of the routing step and not of the repair's settings.
+
+The repair of the fifth pass
+----------------------------
+
+The stage ran in the chain (``make -f flow/flow.mk gossamer-final FLOW_CORES=12``, commit e3f1257 with the
+routing step of commit 80cd8b4) on the fifth pass's routed top (run ``gossamer-route-5``):
+
+.. code-block:: text
+
+   route_repair: slow        -342.8 ps   -217676.6 ps     -48.7 ps       -98.6 ps    580     (before)
+   [INFO RSZ-0038] Inserted 421 buffers in 595 nets.
+   [INFO RSZ-0099] Repairing 187 out of 1871 (10.00%) violating endpoints...
+       final |  0 | 1484 | 0 | 0 | 0 | +0.0% | -69.973 | -5548.6 | -16762.6 | 804 | u_stream_scheduler.bank_open\[5\]...
+   [INFO RSZ-0051] Resized 1484 instances: 272 up, 0 up match, 0 down, 1212 VT
+   [INFO RSZ-0032] Inserted 276 hold buffers.
+   route_repair: 697 cells added, 423 resized, 1157 swapped to another Vt, 0 removed
+   route_changed: non-default rules taken off 168 nets
+   route_changed: wires of 1615 of 2312 changed nets dropped
+
+The setup repair worked about 45 minutes, held at -150 ps from its 190th move to its 250th, and ended at -70.0 ps
+by its own estimate with 804 endpoints still failing. The 1,157 cells that only changed Vt kept their wires (the
+library's Vt pairs differ only in the implant layers and the ``FOREIGN`` name), so 2,312 nets were routed again.
+
+The routing of the changed nets did not converge:
+
+.. code-block:: text
+
+   start 1: 53590 11269                   [ERROR DRT-1231] Pin g_context\[1\].u_stream_context.row_start\[47\]$_SDFF_PN0_/SI
+                                          does not have access point
+   start 2: 62956 20560                   [ERROR DRT-1231] Pin g_context\[1\].u_stream_context.index\[7\]$_SDFF_PN0_/SI ...
+   start 3: 72203 ...
+
+Each start stopped in its third pass on a scan input without an access point, on a net that the repair had not
+touched, and the step dropped that net's wire and started again, as the signoff guide advises. Each start began
+with more markers than the one before. The stopped router probably leaves its partial routes in the database, but
+that was not checked. The first pass of the first start had 53,590 markers, more than the full route's first pass
+(39,746).
+
+Fix
+---
+
+The partition's trial above was run again with every wire dropped after the incremental global route (variant
+``repair-all``, four threads beside the top's run). The whole session took 23 minutes:
+
+.. code-block:: text
+
+   route_changed: wires of 2834 of 5803 changed nets dropped
+   route_changed: wires of 17186 more nets dropped for a full route
+   7528 1486 1275 399 205 10 9 9 0                                                    (markers after each pass)
+   route_repair: slow        -157.8 ps     -1070.5 ps      44.8 ps         0.0 ps     10     (after)
+   route_repair: fast         122.7 ps         0.0 ps      40.1 ps         0.0 ps      4
+
+The full route from the global routes ended clean in 9 passes, and its slack is within 1.8 ps of the kept-wire
+route's (-156.0 ps at SS, hold 41.4 ps at FF).
+
+
+The stage now routes the whole top again from the global routes after the repair (``ROUTE_REPAIR_SCOPE = all``):
+it drops every signal wire once the incremental global route has routed the changed nets, and the detailed router
+starts from the guides as in the first route, which ended with 4 markers after 20 passes in 82 minutes. The
+signoff guide reports the same choice on a block, with the slack within 7 ps of the kept-wire route. The late
+change keeps the kept-wire route of its few touched nets.

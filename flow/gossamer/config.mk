@@ -122,6 +122,11 @@ export ROUTE_REPAIR_STEPS = slew setup hold
 # endpoints that it works on is bounded too. At 180 iterations that run had taken SS setup from -297.8 to -102.3 ps.
 export ROUTE_REPAIR_SETUP_ITERATIONS = 100
 export ROUTE_REPAIR_SETUP_ENDPOINTS = 10
+# Route the whole top again from its global routes after the repair. With only the changed nets routed among the
+# kept wires, the third pass stopped at 10,549 markers, and the fifth pass's router stopped twice on a scan pin
+# without an access point (DRT-1231) and started again each time with more markers (53,590, 62,956, 72,203).
+# Routed again in full, the partition's trial of 5,803 changed nets ended clean in 9 passes with the same slack.
+export ROUTE_REPAIR_SCOPE = all
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl

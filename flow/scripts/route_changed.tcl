@@ -3,8 +3,9 @@
 # Route again the nets whose pins changed, and keep every other wire. The caller has removed the fillers, opened
 # the global route with 'global_route -start_incremental' and changed the netlist in this session. The wires of
 # the changed nets are dropped and their global routes redone; the detailed router then keeps every wire that it
-# reads from the database and routes the rest.
-proc route_changed_nets {nets drc_report} {
+# reads from the database and routes the rest. With scope "all", every signal wire is dropped once the global
+# routes are done, and the detailed router routes the whole block again from them.
+proc route_changed_nets {nets drc_report {scope changed}} {
     set block [ord::get_db_block]
 
     # Take the clock tree's non-default rules off. The root nets were routed to double spacing, and a second
@@ -31,6 +32,19 @@ proc route_changed_nets {nets drc_report} {
     puts "route_changed: wires of $dropped of [llength $nets] changed nets dropped"
     global_route -end_incremental -allow_congestion \
         -congestion_report_file [file rootname $drc_report]_congestion.rpt
+
+    # Drop every other signal wire too for a full route from the global routes
+    if {$scope eq "all"} {
+        set dropped 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+        puts "route_changed: wires of $dropped more nets dropped for a full route"
+    } elseif {$scope ne "changed"} {
+        error "route_changed: unknown scope $scope"
+    }
 
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1

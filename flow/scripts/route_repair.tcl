@@ -110,14 +110,14 @@ dict for {name master} $masters_before {
 }
 puts "route_repair: $added cells added, $resized resized, $swapped swapped to another Vt, $removed removed"
 
-# Route again every net whose pins changed
+# Route again every net whose pins changed, or every net
 set changed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { lappend changed $net }
 }
-route_changed_nets $changed $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+route_changed_nets $changed $::env(REPORTS_DIR)/5_4_repair_drc.rpt $::env(ROUTE_REPAIR_SCOPE)
 
 # Write the result before the extraction, and keep the routed database's constraints
 orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb

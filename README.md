@@ -8,25 +8,29 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer after the clock tree, third pass](runs/images/gossamer-cts-4.png)
+![gossamer after the clock tree, fifth pass](runs/images/gossamer-cts-6.png)
 
-*The top's third pass after the clock tree: the router's own logic in the north band, the four partitions in a
-2 x 2 array below it (run record `runs/gossamer-route-3.rst`, RTL of commit 93b3256).*
+*The top's fifth pass after the clock tree: the router's own logic in the north band, the request copies (dark
+blue) along its south edge, and the four partitions in a 2 x 2 array below it (run record
+`runs/gossamer-route-5.rst`, commit e3f1257).*
 
 ## Targets and results
 
-The design is not signed off. The partition `bank_group` was rebuilt from the corrected RTL and passed a full
-`signoff` run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-3.rst`, commit 4b15d15). Three corrections
-were made to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per
-partition (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5); the plan,
-section RTL freeze, describes them. The top's third layout pass on that RTL, with a new clock tree
-(`runs/gossamer-cts-3.rst`) and grid (`runs/gossamer-grid-1.rst`), routed clean but missed setup by 297.8 ps at SS
-on its extracted wires (`runs/gossamer-route-3.rst`). Its repair on the routed wires ran every step for the first
-time, and the routing of the 4,910 nets that it changed ended with 10,549 markers (`runs/gossamer-repair-2.rst`),
-so the third pass has no usable repaired database. A fourth pass with the request copies moved beside the write
-pick was tried through global routing (`runs/gossamer-route-4.rst`). The top has no full sign-off run on this RTL. The figures of its second pass (RTL of d85ccd1) are kept in the
-table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every
-known miss.
+The design is not signed off. The partition `bank_group` passes a full `signoff` run with `--record` (SIGNOFF
+PASS). It was rebuilt from the committed files on a new machine and repeated its earlier build exactly
+(`runs/bank_group-signoff-4.rst`, commit e3f1257). Three corrections were made to the RTL after its freeze at
+commit d85ccd1, each for a fault found on it: the request registers per partition (b567a79), the scheduler
+pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section RTL freeze, describes
+them.
+
+The top has no full sign-off run on this RTL. Its fifth layout pass was rebuilt from the committed files and
+routed with 4 markers left, but missed setup by 342.8 ps at SS on its extracted wires, on the pick into the south
+partitions' request copies (`runs/gossamer-route-5.rst`). The repair on the routed wires brought its own estimate
+to -70.0 ps, and routing the 2,312 nets that it changed did not converge in this session
+(`runs/gossamer-repair-3.rst`). A trial that places the south copies halfway between the pick and their
+partitions read 75.6 ps better on the global routes, and the flow on `main` now places them so (commit a296647,
+not yet routed). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one
+exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,22 +41,23 @@ known miss.
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10, about 26 minutes at 3 cores (4b15d15), about 22 minutes at 4 cores (8c68da4) and again at 25e7397, each beside a layout run | `.ci/run` at commits 4b15d15, 8c68da4 and 25e7397 |
-| partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-3.rst`, commit 4b15d15, `--record` |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10, 14 min 45 s at 3 cores beside a layout run (f3410b8); earlier 10 of 10 at 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
 | partition outline | 146.232 x 97.470 um (goal, at most 14,254 um²) | 14,253 um² | same run |
-| top cells | at most 48,000 synthesized (1.5 x 32,000) | 43,207 with the kept select modules | synthesis of the third pass, RTL of commit 93b3256 |
-| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | +62.9 ps after placement repair | third pass, `runs/gossamer-route-3.rst`, chain run at commit 93b3256 |
-| top after the clock tree, placement parasitics | setup and hold not negative | setup +2.91 ps, hold +10.0 ps (1,394 hold buffers) | same run |
-| partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -18.2 to -14.0 ps at SS, -2.1 to +1.5 ps at FF, on the clock-tree database | `scripts/skew_report.sh gossamer --odb` (check of commit a87c89a) on the same run's clock-tree database |
-| top global route | no overflow | 0 after 11 iterations, 947,713 um | same run |
-| top detailed route, third pass | no marker | 0 after 17 passes (2 h 40 min, 10 threads) | same run |
-| top setup on the global routes, SS | not negative | -221.6 ps after slew repair, on the write pick into the request copies | same run |
+| top cells | at most 48,000 synthesized (1.5 x 32,000) | 43,207 with the kept select modules | synthesis of the fifth pass, commit e3f1257 (`runs/gossamer-route-5.rst`) |
+| top's placed timing at SS, before the clock tree | WNS no worse than -56 ps | +67.7 ps after placement repair | fifth pass, `runs/gossamer-route-5.rst`, chain run at commit e3f1257 |
+| top after the clock tree, placement parasitics | setup and hold not negative | setup +0.97 ps, hold +10.01 ps (1,375 hold buffers) | same run |
+| partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -19.4 to -15.1 ps at SS, -2.9 to +0.7 ps at FF, on the clock-tree database (placement parasitics) | `scripts/skew_report.sh gossamer --odb` (check of commit f3410b8) on the same run's clock-tree database |
+| top global route | no overflow | 0 after 30 iterations, 994,091 um | same run |
+| top detailed route | no marker | fifth pass: 4 after 20 passes (82 min, 12 threads), two of them at the `ring_clk` pin (`runs/gossamer-route-5.rst`); third pass: 0 after 17 passes (`runs/gossamer-route-3.rst`) | same run |
+| top setup on the global routes, SS | not negative | -245.2 ps after slew repair, on the pick into the south request copies; -169.6 ps with the south copies halfway (trial) | same run |
+| top on its extracted wires before the repair, fifth pass | setup and hold not negative | setup -342.8 ps at SS, -39.0 at TT, +73.7 at FF; hold -48.7, -58.7 and -65.5 ps | same run |
 | top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
-| late change on the clock-tree database | at most 300 cells added or moved, setup met | fourth pass: 63 added, 0 moved; the change's paths +44.7 ps at SS, the top's worst -11.5 ps as before the change (placement parasitics) | `runs/gossamer-eco-trial-2.rst`, edit of commit 85274e5 |
-| scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, third pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the third pass's placement, check of commit 3454402 |
-| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the third pass's placement, check of commit 3454402 |
+| late change on the clock-tree database | at most 300 cells added or moved, setup met | fifth pass: 63 added, 0 moved; the change's paths +22.6 ps at SS (placement parasitics), 7.4 ps under the 30 ps set aside for routing | `make gossamer-eco-trial`, `runs/gossamer-route-5.rst`, commit e3f1257 |
+| scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
+| channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
@@ -66,50 +71,44 @@ Closed: the specification (`doc/`), the Murphi models of the fabric link and of 
 the reference model and the self-checking bench, the RTL of both levels at full size with the three corrections
 after its freeze (the plan, section RTL freeze), the restructured scheduler loop and its cycle-for-cycle trace
 comparison with the first verified loop, constraints by mode, the partition rebuilt from the corrected RTL to GDS,
-its abstract written one corner a session and its full sign-off run with `--record` (SIGNOFF PASS), the design
+its abstract written one corner a session with the parasitics read before the constraints, and its full sign-off
+run with `--record` (SIGNOFF PASS), the design
 reviews of the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the
 repair stage on the routed top in the chain (`gossamer-repair`: extraction without losing the wires, edits inside an
-incremental global route, only the changed nets routed), the top's new grid (IR 1.45% on the second pass's
-placement) and clock tree (partition copies within 18.2 ps of the top's registers on the third pass's tree; every memory clock
-pin within 15 ps of the registers it talks to at SS and FF on the second pass's placement, run `gossamer-cts-3`), and
+incremental global route, only the changed nets routed, which routed 5,803 changed nets of the partition clean but
+has not yet converged on the top), the top's new grid (IR 1.45% on the second pass's
+placement) and clock tree (partition copies within 19.4 ps of the top's registers on the fifth pass's tree; every memory clock
+pin within 15 ps of the registers it talks to at SS and FF on the second pass's placement, run `gossamer-cts-3`), the
+floorplan check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and
 the ECO revision's RTL and bench as a patch (`make eco-bench`).
 
 Open:
 
-- The top's third pass. Setup on the global routes missed by 221.6 ps at SS, all on the write pick into the four
-  request copies, and by 297.8 ps on the extracted wires of the clean route (`runs/gossamer-route-3.rst`). Its
-  repair on the routed wires sized 1,998 cells (1,642 of them Vt swaps) and added 364 slew and 231 hold buffers,
-  reaching -45.3 ps at SS by its own estimate, but the routing of the 4,910 changed nets stopped improving at
-  10,549 markers and the result read -893.0 ps (`runs/gossamer-repair-2.rst`). The stage counted a Vt swap as a
-  resize; every Vt pair of the library has the same footprint, and the stage now keeps swapped cells and their
-  wires (commit 134328b). Whether it then routes clean on the top has not been tried.
-- The repair's setup step did not stop at its iteration bound and ran past 600 iterations on the first try; it is
-  now bounded by the share of violating endpoints as well (commit 49509c6).
-- The fourth pass's trials (`runs/gossamer-route-4.rst`, branch commits in the history) moved the request copies
-  beside the write pick after global placement. Global routing then needed all 30 congestion iterations and,
-  with a 10 um reach, kept 8 overflowed units; with 20 um it cleared them but read -249.7 ps at SS after the slew
-  repair, against -221.6 ps on the third pass. With a copy valid's own reset gate moved along with it, the last
-  trial read -165.9 ps after the slew repair, 55.7 ps better than the third pass; the worst endpoints were then a
-  south partition's input pins, whose copies carry about 300 um of wire through the channels. A setup repair on
-  those global routes made it -204.6 ps once its changes were routed again. A ten-load select net in the pick
-  (229.7 ps) and about 60 ps of OCV on the 300 ps of clock tree that launch and capture do not share remain. A
-  fifth trial moves only the north partitions' copies and drops the setup repair on the global routes. The flow
-  of this commit is that trial's (with the supply pins on M9 alone and the repair's footprint rule); it was
-  started on this machine and has no result here.
+- Setup of the top. Every pass so far has missed it on the pick into the request copies. The fifth pass left the
+  south copies at their partitions' port groups and read -245.2 ps at SS on its global routes and -342.8 ps on its
+  extracted wires (`runs/gossamer-route-5.rst`); the third pass, with every copy at its port group, read -221.6
+  and -297.8 ps (`runs/gossamer-route-3.rst`); the fourth pass's trials, with every copy beside the pick, read
+  -165.9 ps at best on the global routes, where the south copies' 300 um output wires then failed
+  (`runs/gossamer-route-4.rst`). A trial with the south copies halfway read -169.6 ps on the global routes and
+  -56.2 ps on placement parasitics (-149.4 ps for the fifth pass), with hold at -23.2 ps against -58.2 ps. The flow
+  on `main` places the south copies halfway (commit a296647); it has not been routed.
+- The repair on the routed wires. On the fifth pass it sized 1,484 cells (1,212 of them Vt swaps, which keep their
+  wires), added 421 slew and 276 hold buffers, and reached -70.0 ps at SS by its own estimate. Routing the 2,312
+  changed nets among the kept wires began with 53,590 markers and had 20,560 after four passes
+  (`runs/gossamer-repair-3.rst`), where the partition's trial of 5,803 changed nets routed clean in 13 passes. The
+  third pass's repair stopped at 10,549 markers (`runs/gossamer-repair-2.rst`). The signoff guide's other way,
+  dropping every wire and routing again from the guides, has not been tried on the top.
+- `ring_clk` routing. Two of the fifth pass's four markers stand between the `ring_clk` pin and the pins on the
+  tracks beside it, because the clock tree's double-spacing rule covers the port's net. The repair stage takes the
+  rules off before it routes; the flow on `main` also takes the rule off the ports' nets after the clock tree
+  (commit a296647, not yet run).
 - The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
-  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the third pass's figures before repair stand in
+  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the later passes' figures stand in
   `signoff/pending` until a sign-off run replaces them.
-- The late change's paths keep +44.7 ps at SS on the fourth pass's clock tree, 14.7 ps more than the 30 ps set
-  aside for routing, now that the edit sizes and places its own gates (`runs/gossamer-eco-trial-2.rst`). Only
-  placement parasitics have judged it: the routed ECO has not run.
-- `make gossamer-check` on the third pass's placement fails one of its eight items: the top's supply nets have pins
-  on M8, M2 and M1 at the die edges besides M9. pdngen makes a pin shape wherever a rail or strap reaches the die
-  edge; the flow now removes the shapes off M9 after pdngen (`flow/scripts/supply_pins.tcl`), and the fourth
-  pass's placement passes 8 of 8, but no routed database has it yet.
-- `make views` writes the top's LEF and Liberty with the other views, but neither revision passes it on the
-  databases at hand. The top's final database places the earlier partition, whose north-edge pins the IO placer
-  has since reordered, and the top's sign-off parasitics were extracted from an earlier database than its final
-  one. The ECO revision's database does not exist.
+- The late change keeps +22.6 ps at SS on the fifth pass's clock tree (placement parasitics), 7.4 ps under the
+  30 ps set aside for routing; its worst path ends on a south copy's write data, the paths that limit the base.
+  The routed ECO, its sign-off and the views of both revisions (`make views`) need a routed and repaired base and
+  have not run on this RTL.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
