@@ -333,3 +333,15 @@ dict for {key members} $groups {
     puts [format "gossamer_clock: %s drives %d ring_clk registers at (%.1f, %.1f)" $name $count {*}$point]
 }
 estimate_parasitics -placement
+
+# Take the non-default rule off the clock ports' nets
+# The tree builder gives its root nets double spacing, and the ports' nets start at pins that the IO placer sets
+# on adjacent tracks. The fifth pass's detailed route kept two spacing markers between the ring_clk pin and the
+# ring_in_data pins beside it on M5 through every pass after the 13th.
+foreach port {clk ring_clk} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "gossamer_clock: non-default rule taken off the $port port's net"
+    }
+}

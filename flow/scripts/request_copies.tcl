@@ -9,8 +9,9 @@
 # place that global placement gave it, and leaves the rest to the placement repair and detailed placement.
 #
 # A fence (an EXCLUSIVE region) holding the copies was tried instead and made global placement diverge (GPL-0305).
-# Only the copies of the north partitions move. Moved too, a south partition's copies carried about 300 um of wire
-# through the channels on their outputs, and their port pins became the worst endpoints on the global routes.
+# A south partition's copies move halfway. Moved to the pick, they carried about 300 um of wire through the
+# channels on their outputs, and their port pins became the worst endpoints on the global routes; left at their
+# port groups, the pick's cycle carried it, and the global routes read -245.2 ps at SS against -169.6 ps halfway.
 # A reach of 10 um packed the copies into the band's middle beside the descriptor store, and global routing ended
 # with 8 overflowed units there and at the crossing of the channels after 30 congestion iterations.
 
@@ -34,7 +35,6 @@ set distance_before 0.0
 set distance_after 0.0
 foreach inst [$block getInsts] {
     if {![regexp {^u_request_path\.g_partition\\?\[([0-9])\\?\]} [$inst getName] -> partition]} { continue }
-    if {$partition > 1} { continue }
     if {![[$inst getMaster] isSequential]} { continue }
     incr total
     set d_iterm [$inst findITerm D]
@@ -75,19 +75,21 @@ foreach inst [$block getInsts] {
     set ddy [expr {$y - $dy}]
     set dist [expr {hypot($ddx, $ddy)}]
     set distance_before [expr {$distance_before + $dist / $units}]
-    if {$dist > $reach} {
-        set scale [expr {$reach / $dist}]
+    set limit [expr {$partition > 1 ? max($reach, $dist / 2) : $reach}]
+    if {$dist > $limit} {
+        set scale [expr {$limit / $dist}]
         set x [expr {round($dx + $ddx * $scale)}]
         set y [expr {round($dy + $ddy * $scale)}]
         foreach cell $cells { $cell setLocation $x $y }
         incr moved
-        set dist $reach
+        set dist $limit
     }
     set distance_after [expr {$distance_after + $dist / $units}]
 }
-if {$total != 388} {
-    error "request_copies: found $total copy registers of the north partitions, the request path has 2 x 194"
+if {$total != 776} {
+    error "request_copies: found $total copy registers, the request path has 4 x 194"
 }
-puts [format "request_copies: %d of %d copy registers moved to within %.1f um of their D drivers, %d with a gate\
- of their own; mean distance %.1f um before, %.1f um after" $moved $total $copy_reach $private \
+puts [format "request_copies: %d of %d copy registers moved, the north ones to within %.1f um of their D drivers\
+ and the south ones halfway, %d with a gate of their own; mean distance %.1f um before, %.1f um after" \
+    $moved $total $copy_reach $private \
     [expr {$distance_before / $total}] [expr {$distance_after / $total}]]
