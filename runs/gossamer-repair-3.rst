@@ -83,13 +83,15 @@ The routing of the changed nets did not converge:
    start 1: 53590 11269                   [ERROR DRT-1231] Pin g_context\[1\].u_stream_context.row_start\[47\]$_SDFF_PN0_/SI
                                           does not have access point
    start 2: 62956 20560                   [ERROR DRT-1231] Pin g_context\[1\].u_stream_context.index\[7\]$_SDFF_PN0_/SI ...
-   start 3: 72203 ...
+   start 3: 72203 29791 26442 22853 21958   (stopped by hand)
 
 Each start stopped in its third pass on a scan input without an access point, on a net that the repair had not
 touched, and the step dropped that net's wire and started again, as the signoff guide advises. Each start began
 with more markers than the one before. The stopped router probably leaves its partial routes in the database, but
 that was not checked. The first pass of the first start had 53,590 markers, more than the full route's first pass
-(39,746).
+(39,746). The third start got past its third pass and had 21,958 markers after its fifth, 81 minutes after the
+first start; it was stopped there, since the fix below needs the stage to run again in any case. The pass has no
+repaired database, and the finishing, final and sign-off stages did not run on it.
 
 Fix
 ---

@@ -26,8 +26,8 @@ them.
 The top has no full sign-off run on this RTL. Its fifth layout pass was rebuilt from the committed files and
 routed with 4 markers left, but missed setup by 342.8 ps at SS on its extracted wires, on the pick into the south
 partitions' request copies (`runs/gossamer-route-5.rst`). The repair on the routed wires brought its own estimate
-to -70.0 ps, and routing the 2,312 nets that it changed did not converge in this session
-(`runs/gossamer-repair-3.rst`). A trial that places the south copies halfway between the pick and their
+to -70.0 ps, and routing the 2,312 nets that it changed among the kept wires did not converge
+(`runs/gossamer-repair-3.rst`); the stage now routes the whole top again after its repair. A trial that places the south copies halfway between the pick and their
 partitions read 75.6 ps better on the global routes, and the flow on `main` now places them so (commit a296647,
 not yet routed). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one
 exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
@@ -95,9 +95,11 @@ Open:
 - The repair on the routed wires. On the fifth pass it sized 1,484 cells (1,212 of them Vt swaps, which keep their
   wires), added 421 slew and 276 hold buffers, and reached -70.0 ps at SS by its own estimate. Routing the 2,312
   changed nets among the kept wires began with 53,590 markers and had 20,560 after four passes
-  (`runs/gossamer-repair-3.rst`), where the partition's trial of 5,803 changed nets routed clean in 13 passes. The
-  third pass's repair stopped at 10,549 markers (`runs/gossamer-repair-2.rst`). The signoff guide's other way,
-  dropping every wire and routing again from the guides, has not been tried on the top.
+  (`runs/gossamer-repair-3.rst`), stopping twice on scan pins without an access point (DRT-1231), where the
+  partition's trial of 5,803 changed nets routed clean in 13 passes. The third pass's repair stopped at 10,549
+  markers (`runs/gossamer-repair-2.rst`). The stage now drops every wire after the repair and routes the top again
+  from its global routes (commit cf8dac9); on the partition's trial that ended clean in 9 passes with the slack
+  within 1.8 ps of the kept-wire route. It has not run on the top.
 - `ring_clk` routing. Two of the fifth pass's four markers stand between the `ring_clk` pin and the pins on the
   tracks beside it, because the clock tree's double-spacing rule covers the port's net. The repair stage takes the
   rules off before it routes; the flow on `main` also takes the rule off the ports' nets after the clock tree
