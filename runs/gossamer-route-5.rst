@@ -132,3 +132,28 @@ On the extracted wires, one corner at a time, before the repair on the routed wi
 
 Setup at SS is 45.0 ps worse than the third pass's routed figure (-297.8 ps), and 97.6 ps worse than this pass's
 own global routes after the slew repair, so the detailed routes did not recover what the global routes lost.
+
+The next pass's flow through global route
+-----------------------------------------
+
+The flow with the south copies halfway and the clock ports' nets without the double-spacing rule (merge commit
+98b731b) was run in the chain from placement (``make -f flow/flow.mk gossamer-route FLOW_CORES=12``). Placement
+and clock tree repeated the trial ``mid`` exactly (512 of 776 copies moved, +1.78 / +10.01 ps, 1,327 hold
+buffers), and the rule came off both ports' nets:
+
+.. code-block:: text
+
+   gossamer_clock: non-default rule taken off the clk port's net
+   gossamer_clock: non-default rule taken off the ring_clk port's net
+   [INFO GRT-0018] Total wirelength: 1012046 um                      (0 overflow)
+   grt_repair: before
+   worst slack max -292.094
+   grt_repair: after
+   worst slack max -208.690
+   worst slack min -49.461
+
+The global route differs from the trial's (1,012,046 um against 1,007,274 um, 16.8 minutes against 10.4) although
+only the two port nets' rule changed, and setup after the slew repair reads -208.7 ps, 39.1 ps worse than the
+trial and 36.5 ps better than this pass. Setup on the global routes moves by tens of picoseconds between runs
+that differ this little, so the halfway placement's gain is measured at 36.5 to 75.6 ps here. Its detailed route
+was started and did not finish before the session ended.

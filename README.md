@@ -28,8 +28,8 @@ routed with 4 markers left, but missed setup by 342.8 ps at SS on its extracted 
 partitions' request copies (`runs/gossamer-route-5.rst`). The repair on the routed wires brought its own estimate
 to -70.0 ps, and routing the 2,312 nets that it changed among the kept wires did not converge
 (`runs/gossamer-repair-3.rst`); the stage now routes the whole top again after its repair. A trial that places the south copies halfway between the pick and their
-partitions read 75.6 ps better on the global routes, and the flow on `main` now places them so (commit a296647,
-not yet routed). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one
+partitions read 75.6 ps better on the global routes, and the flow on `main` now places them so (commit a296647);
+its own chain run read 36.5 ps better than the fifth pass there and has not been routed in detail. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one
 exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -41,7 +41,7 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10, 14 min 45 s at 3 cores beside a layout run (f3410b8); earlier 10 of 10 at 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 47806f0 (13 min 30 s) and at f3410b8 (14 min 45 s), each at 3 cores beside a layout run; earlier 10 of 10 at 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -91,7 +91,8 @@ Open:
   -165.9 ps at best on the global routes, where the south copies' 300 um output wires then failed
   (`runs/gossamer-route-4.rst`). A trial with the south copies halfway read -169.6 ps on the global routes and
   -56.2 ps on placement parasitics (-149.4 ps for the fifth pass), with hold at -23.2 ps against -58.2 ps. The flow
-  on `main` places the south copies halfway (commit a296647); it has not been routed.
+  on `main` places the south copies halfway (commit a296647); its chain run read -208.7 ps on the global routes
+  after the slew repair (hold -49.5 ps) and has not been routed in detail (`runs/gossamer-route-5.rst`).
 - The repair on the routed wires. On the fifth pass it sized 1,484 cells (1,212 of them Vt swaps, which keep their
   wires), added 421 slew and 276 hold buffers, and reached -70.0 ps at SS by its own estimate. Routing the 2,312
   changed nets among the kept wires began with 53,590 markers and had 20,560 after four passes
