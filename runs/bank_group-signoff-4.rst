@@ -8,6 +8,11 @@ of run ``bank_group-signoff-3``. Synthesis to GDS took 20 minutes, 12 of them in
 the same markers after each routing pass (6,120, 957, 510, 21, 5, 0), a layout picture equal byte for byte to
 ``images/bank_group-final-5.png``, and the same figures in ``runs/signoff.csv``.
 
+.. image:: images/bank_group-final-5.png
+   :width: 600
+
+The final partition of this run, the picture of run ``bank_group-signoff-3``, which this run drew again byte for byte.
+
 Timing views
 ------------
 

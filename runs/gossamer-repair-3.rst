@@ -107,6 +107,12 @@ The partition's trial above was run again with every wire dropped after the incr
    route_repair: slow        -157.8 ps     -1070.5 ps      44.8 ps         0.0 ps     10     (after)
    route_repair: fast         122.7 ps         0.0 ps      40.1 ps         0.0 ps      4
 
+.. image:: images/bank_group-repair-1.png
+   :width: 600
+
+The partition after the trial's full route (variant ``repair-all``, ``5_4_repair.odb``). The top's repair wrote no
+database, since its route was stopped.
+
 The full route from the global routes ended clean in 9 passes, and its slack is within 1.8 ps of the kept-wire
 route's (-156.0 ps at SS, hold 41.4 ps at FF).
 

@@ -152,6 +152,12 @@ buffers), and the rule came off both ports' nets:
    worst slack max -208.690
    worst slack min -49.461
 
+.. image:: images/gossamer-cts-7.png
+   :width: 600
+
+The clock-tree database of this run, with the south copies (dark blue) spread further north than on the fifth
+pass's picture above.
+
 The global route differs from the trial's (1,012,046 um against 1,007,274 um, 16.8 minutes against 10.4) although
 only the two port nets' rule changed, and setup after the slew repair reads -208.7 ps, 39.1 ps worse than the
 trial and 36.5 ps better than this pass. Setup on the global routes moves by tens of picoseconds between runs

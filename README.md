@@ -35,8 +35,8 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained accesses per 1,000 cycles | at least 2,600 | 2,841 | bench run `test=workload` in the partition's full sign-off, commit 4b15d15 (`runs/bank_group-signoff-3.rst`) |
-| peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run |
-| grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run |
+| peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run (commit 4b15d15) |
+| grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run (commit 4b15d15) |
 | longest wait of a ready context | read 17 picks, write 29 picks (the specification, Scheduling) | read 2, write 5 (`read_rotation`, `write_rotation`); two read walks a port share 12/12/13/11 of 24 operands (`read_share`) | bench run `test=latency`, `make bench` at commit d4a95a8 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
@@ -52,7 +52,7 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -19.4 to -15.1 ps at SS, -2.9 to +0.7 ps at FF, on the clock-tree database (placement parasitics) | `scripts/skew_report.sh gossamer --odb` (check of commit f3410b8) on the same run's clock-tree database |
 | top global route | no overflow | 0 after 30 iterations, 994,091 um | same run |
 | top detailed route | no marker | fifth pass: 4 after 20 passes (82 min, 12 threads), two of them at the `ring_clk` pin (`runs/gossamer-route-5.rst`); third pass: 0 after 17 passes (`runs/gossamer-route-3.rst`) | same run |
-| top setup on the global routes, SS | not negative | -245.2 ps after slew repair, on the pick into the south request copies; -169.6 ps with the south copies halfway (trial) | same run |
+| top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
 | top on its extracted wires before the repair, fifth pass | setup and hold not negative | setup -342.8 ps at SS, -39.0 at TT, +73.7 at FF; hold -48.7, -58.7 and -65.5 ps | same run |
 | top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | fifth pass: 63 added, 0 moved; the change's paths +22.6 ps at SS (placement parasitics), 7.4 ps under the 30 ps set aside for routing | `make gossamer-eco-trial`, `runs/gossamer-route-5.rst`, commit e3f1257 |
@@ -61,8 +61,8 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
-| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database) | `runs/bank_group-run-4.rst`; `runs/gossamer-route-2.rst` |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold) | `make check-flat-timing`, `runs/gossamer-route-2.rst` |
+| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database) | `runs/bank_group-run-4.rst`; `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold) | `make check-flat-timing`, `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top power, bench run `test=workload` at TT | reported | 157.9 mW, second pass (estimate: macros' assumed power) | same run |
 
 ## Status
