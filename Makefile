@@ -44,7 +44,7 @@ ci:
 	scripts/ci.sh
 
 # Full sign-off of every level, from a clean checkout
-signoff: bank_group-abstract gossamer-final
+signoff: bank_group-abstract gossamer-final gossamer-eco
 	scripts/signoff_all.sh
 
 clean:
