@@ -13,6 +13,7 @@ You run them through make:
 .. code-block:: sh
 
    make check-own                    # every check below, at both levels
+   make check-own-eco                # the same checks on the ECO revision's top
    make check-four-state FOUR_STATE_NETLIST=final
    make check-faults                 # each check on its own fault, which must fail
 
@@ -108,6 +109,42 @@ The testbench holds ``scan_en`` and ``test_mode`` at 1, runs every clock at 10 n
 pseudo-random sequence into each chain, and compares 96 bits at each output. Every shifted bit also toggles the
 functional logic, so the top with its four partitions takes about 15 minutes in Icarus. When the flow writes its own record
 of the chains (``scan_chains.txt`` next to the database), the chain check compares it with the trace.
+
+ECO revision
+------------
+
+The checks judge the flow variant ``base`` unless ``CHECK_VARIANT`` names another. The variable moves only the
+top, because both revisions share the partition, which is always read from ``base``. ``make check-own-eco`` runs
+every check of the top with ``CHECK_VARIANT=eco``, and you can also give the variable to a single target
+(``make check-chains CHECK_VARIANT=eco CHECK_LEVELS=gossamer``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - input of the ECO revision
+   * - four-state simulation
+     - ``build/eco/rtl``, written by ``make eco-rtl``. The netlists ``final`` and ``synth`` are
+       ``eco/6_final.v`` and ``eco-synth/1_2_yosys.v``.
+   * - chains, scan shift, SLVT share, skew
+     - the newest database of the variant ``eco`` (``6_final.odb``, with its SPEF for the skew)
+   * - floorplan
+     - ``eco/6_final.odb``, since the change starts from the routed base and has no floorplan stage. The
+       channels come out as in ``base`` because no partition moves, but the top's utilization figure then
+       counts the placed cells.
+   * - flat timing
+     - ``eco/6_final.v`` and ``eco/6_final.spef``
+
+The reports of another variant go to their own folders, ``build/checks/CHECK/gossamer_VARIANT`` (for example
+``build/checks/chains/gossamer_eco``), and the four-state runs to ``rtl_eco`` and ``netlist_eco``, so a run on
+``base`` keeps its reports. A variant without its database fails with ``cannot run:`` and never falls back to
+``base``. The four-state simulation knows the sources of ``base`` and ``eco`` only.
+
+The variable was tried on a copy of the top's base databases under another variant name, where the chain,
+SLVT, floorplan and skew checks gave the figures of ``base``, and on a missing ``eco`` variant, where every check
+of ``make check-own-eco`` failed with ``cannot run:``. The four-state simulation of the ECO RTL passed. The checks
+have not yet run on a routed ECO database.
 
 Faults
 ------

@@ -25,8 +25,18 @@ cannot_run() {
 
 command -v openroad >/dev/null || cannot_run "openroad missing"
 
+# Read the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=base
+if [[ $level == gossamer ]]; then
+  variant=${CHECK_VARIANT:-base}
+elif [[ ${CHECK_VARIANT:-base} != base ]]; then
+  echo "chain_check: note: the partition is read from base in every revision"
+fi
+name=$level
+[[ $variant == base ]] || name=${level}_$variant
+
 # Pick the newest database written after stitching
-results=build/flow/$level/results/asap7/$level/base
+results=build/flow/$level/results/asap7/$level/$variant
 if [[ -z $odb ]]; then
   stages=(6_final 6_1_fill 5_route 5_3_fillcell 5_2_route 5_1_grt 4_cts 4_1_cts 3_place 3_5_place_dp 3_4_place_resized
           3_3_place_gp 3_2_place_iop 3_1_place_gp_skip_io)
@@ -34,7 +44,7 @@ if [[ -z $odb ]]; then
   for stage in "${stages[@]}"; do
     [[ -f $results/$stage.odb ]] && candidates+=("$results/$stage.odb")
   done
-  [[ ${#candidates[@]} -gt 0 ]] || cannot_run "$results/3_1_place_gp_skip_io.odb missing (no stitched database)"
+  [[ ${#candidates[@]} -gt 0 ]] || cannot_run "no stitched database in $results (3_1_place_gp_skip_io.odb or later)"
   odb=$(ls -t "${candidates[@]}" | head -1)
 fi
 [[ -f $odb ]] || cannot_run "$odb missing"
@@ -66,16 +76,16 @@ run() {
 # Run on the flow's database
 if [[ $selftest == 0 ]]; then
   status=0
-  run "$level" "$odb" || status=$?
-  [[ $status == 0 ]] || echo "chain_check: FAIL $level (exit $status), log in build/checks/chains/$level/chain_check.log"
+  run "$name" "$odb" || status=$?
+  [[ $status == 0 ]] || echo "chain_check: FAIL $name (exit $status), log in build/checks/chains/$name/chain_check.log"
   exit $status
 fi
 
 # Damage a copy and expect the check to fail with the fault's own miss, which the clean database lacks
-fault_dir=build/checks/chains/selftest_$level
+fault_dir=build/checks/chains/selftest_$name
 mkdir -p "$fault_dir"
-run "selftest_$level/clean" "$odb" > /dev/null || true
-clean_log=build/checks/chains/selftest_$level/clean/chain_check.log
+run "selftest_$name/clean" "$odb" > /dev/null || true
+clean_log=$fault_dir/clean/chain_check.log
 declare -A signatures=([cut]="is broken" [join]="but ends at" [mix]="mixes clocks" [meta_end]="synchroniser first stage")
 faults=(cut join)
 [[ $level == gossamer ]] && faults+=(mix meta_end)
@@ -89,8 +99,8 @@ for fault in "${faults[@]}"; do
   grep "^chain_faults" "$fault_dir/$fault.log"
   signature=${signatures[$fault]}
   grep -q "MISS.*$signature" "$clean_log" && cannot_run "the clean database already shows '$signature'"
-  run "selftest_$level/$fault" "$fault_dir/$fault.odb" | grep "MISS.*$signature" || true
-  if ! grep -q "MISS.*$signature" "build/checks/chains/selftest_$level/$fault/chain_check.log"; then
+  run "selftest_$name/$fault" "$fault_dir/$fault.odb" | grep "MISS.*$signature" || true
+  if ! grep -q "MISS.*$signature" "$fault_dir/$fault/chain_check.log"; then
     echo "chain_check: selftest FAIL, the fault $fault gave no '$signature' miss"
     exit 1
   fi

@@ -25,17 +25,33 @@ cannot_run() {
 
 command -v openroad >/dev/null || cannot_run "openroad missing"
 
+# Read the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=base
+if [[ $level == gossamer ]]; then
+  variant=${CHECK_VARIANT:-base}
+elif [[ ${CHECK_VARIANT:-base} != base ]]; then
+  echo "channel_check: note: the partition is read from base in every revision"
+fi
+name=$level
+[[ $variant == base ]] || name=${level}_$variant
+
 # The partition is judged at its starting floorplan, the top once its partitions are placed
-results=build/flow/$level/results/asap7/$level/base
+results=build/flow/$level/results/asap7/$level/$variant
 if [[ -z $odb ]]; then
   if [[ $level == bank_group ]]; then
     odb=$results/2_1_floorplan.odb
   else
     odb=$results/2_floorplan.odb
   fi
+
+  # An ECO variant starts from the routed base and has no floorplan stage of its own
+  if [[ $variant != base && ! -f $odb ]]; then
+    echo "channel_check: note: $odb missing, judging $results/6_final.odb"
+    odb=$results/6_final.odb
+  fi
 fi
 [[ -f $odb ]] || cannot_run "$odb missing"
-out=build/checks/channels/$level
+out=build/checks/channels/$name
 mkdir -p "$out"
 
 run() {
@@ -49,7 +65,7 @@ run() {
 if [[ $selftest == 0 ]]; then
   status=0
   run "$odb" "$out/channel_check.log" || status=$?
-  [[ $status == 0 ]] || echo "channel_check: FAIL $level (exit $status), log in $out/channel_check.log"
+  [[ $status == 0 ]] || echo "channel_check: FAIL $name (exit $status), log in $out/channel_check.log"
   exit $status
 fi
 

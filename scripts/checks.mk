@@ -4,7 +4,12 @@ CHECK_LEVELS = bank_group gossamer
 FOUR_STATE_NETLIST ?=
 FLAT_EXTRA_SDC ?=
 
-.PHONY: check-faults-placed check-own check-four-state check-scan check-chains check-slvt check-floorplan-own check-skew \
+# Flow variant of the top that the checks judge. The partition is read from base in every revision.
+CHECK_VARIANT ?= base
+export CHECK_VARIANT
+flat_timing_dir = build/checks/flat_timing$(if $(filter-out base,$(CHECK_VARIANT)),/gossamer_$(CHECK_VARIANT))
+
+.PHONY: check-faults-placed check-own check-own-eco check-four-state check-scan check-chains check-slvt check-floorplan-own check-skew \
   check-flat-timing check-faults
 
 # every own check, each level
@@ -15,6 +20,10 @@ check-own:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# every own check of the ECO revision's top
+check-own-eco:
+	$(MAKE) --no-print-directory check-own CHECK_VARIANT=eco CHECK_LEVELS=gossamer
 
 # Run the four-state simulation on the RTL, and on FOUR_STATE_NETLIST (final, synth or files) when given
 check-four-state:
@@ -38,14 +47,14 @@ check-skew:
 
 # Time both levels flat, one mode and corner a session
 check-flat-timing:
-	@mkdir -p build/checks/flat_timing; \
+	@mkdir -p $(flat_timing_dir); \
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(if $(FLAT_EXTRA_SDC),FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC)) \
-	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_timing/$${mode}_$$corner.log 2>&1 \
+	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(flat_timing_dir)/$${mode}_$$corner.log 2>&1 \
 	      || status=1; \
-	    grep -E "^(flat_timing|FIGURE)|Error" build/checks/flat_timing/$${mode}_$$corner.log || true; \
+	    grep -E "^(flat_timing|FIGURE)|Error" $(flat_timing_dir)/$${mode}_$$corner.log || true; \
 	  done; \
 	done; \
 	exit $$status

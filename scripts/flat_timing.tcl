@@ -2,8 +2,12 @@
 
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "slow"}]
+
+# Take the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+set variant [expr {[info exists ::env(CHECK_VARIANT)] && $::env(CHECK_VARIANT) ne "" ? $::env(CHECK_VARIANT) : "base"}]
 set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_RESULTS) \
-    : "build/flow/gossamer/results/asap7/gossamer/base"}]
+    : "build/flow/gossamer/results/asap7/gossamer/$variant"}]
+set out_dir [expr {$variant eq "base" ? "build/checks/flat_timing" : "build/checks/flat_timing/gossamer_$variant"}]
 set partition_results [expr {[info exists ::env(FLAT_PARTITION_RESULTS)] ? $::env(FLAT_PARTITION_RESULTS) \
     : "build/flow/bank_group/results/asap7/bank_group/base"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -11,7 +15,7 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
     puts "flat_timing: cannot run: mode $mode or corner $corner unknown"
     exit 1
 }
-puts "flat_timing: mode $mode, corner $corner"
+puts "flat_timing: mode $mode, corner $corner, top from $top_results"
 
 # Check every input before reading any
 set sdc constraints/gossamer_$mode.sdc
@@ -53,8 +57,8 @@ read_spef $top_results/6_final.spef
 foreach partition $partitions {
     read_spef -path [get_name $partition] $partition_results/6_final.spef
 }
-file mkdir build/checks/flat_timing
-set annotation build/checks/flat_timing/annotation_${mode}_$corner.rpt
+file mkdir $out_dir
+set annotation $out_dir/annotation_${mode}_$corner.rpt
 report_parasitic_annotation > $annotation
 set stream [open $annotation]
 set text [read $stream]
@@ -83,8 +87,8 @@ foreach {check side} {setup max hold min} {
     if {$worst < 0} {
         incr failed
         report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
-            > build/checks/flat_timing/${check}_${mode}_$corner.rpt
-        puts "flat_timing: worst paths in build/checks/flat_timing/${check}_${mode}_$corner.rpt"
+            > $out_dir/${check}_${mode}_$corner.rpt
+        puts "flat_timing: worst paths in $out_dir/${check}_${mode}_$corner.rpt"
     }
 }
 

@@ -47,14 +47,34 @@ command -v iverilog >/dev/null || cannot_run "iverilog missing"
 command -v vvp >/dev/null || cannot_run "vvp missing"
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
+# Take the top's RTL and netlists from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=${CHECK_VARIANT:-base}
+case $variant in
+  base)
+    rtl_dir=rtl
+    synth_variant=base
+    suffix=""
+    ;;
+  eco)
+    rtl_dir=build/eco/rtl
+    synth_variant=eco-synth
+    suffix=_eco
+    [[ -f $rtl_dir/gossamer.sv ]] || cannot_run "$rtl_dir/gossamer.sv missing (make eco-rtl writes it)"
+    echo "four_state: ECO revision, RTL from $rtl_dir"
+    ;;
+  *)
+    cannot_run "no sources known for the variant $variant (base or eco)"
+    ;;
+esac
+
 # Expand the level shorthands
 case "${netlists[*]:-}" in
   final)
-    netlists=(build/flow/gossamer/results/asap7/gossamer/base/6_final.v
+    netlists=(build/flow/gossamer/results/asap7/gossamer/$variant/6_final.v
               build/flow/bank_group/results/asap7/bank_group/base/6_final.v)
     ;;
   synth)
-    netlists=(build/flow/gossamer/results/asap7/gossamer/base/1_2_yosys.v
+    netlists=(build/flow/gossamer/results/asap7/gossamer/$synth_variant/1_2_yosys.v
               build/flow/bank_group/results/asap7/bank_group/base/1_2_yosys.v)
     ;;
 esac
@@ -62,20 +82,19 @@ for netlist in "${netlists[@]}"; do
   [[ -f $netlist ]] || cannot_run "$netlist missing"
 done
 
-# Pick the run folder and the RTL
-rtl_dir=rtl
+# Pick the run folder, and the RTL of the selftest
 if [[ $selftest == 1 ]]; then
-  run=build/checks/four_state/selftest
+  run=build/checks/four_state/selftest$suffix
   rm -rf "$run"
   mkdir -p "$run"
-  cp -r rtl "$run/rtl"
-  echo "four_state: selftest, applying tests/faults/four_state_unreset.patch to a copy of rtl/"
+  cp -r "$rtl_dir" "$run/rtl"
+  echo "four_state: selftest, applying tests/faults/four_state_unreset.patch to a copy of $rtl_dir/"
   patch -s -p1 -d "$run" < tests/faults/four_state_unreset.patch || cannot_run "the fault patch does not apply"
   rtl_dir=$run/rtl
 elif [[ ${#netlists[@]} -gt 0 ]]; then
-  run=build/checks/four_state/netlist
+  run=build/checks/four_state/netlist$suffix
 else
-  run=build/checks/four_state/rtl
+  run=build/checks/four_state/rtl$suffix
 fi
 mkdir -p "$run"
 run=$(cd "$run" && pwd)

@@ -35,15 +35,22 @@ for tool in iverilog vvp openroad; do
   command -v $tool >/dev/null || cannot_run "$tool missing"
 done
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-run=build/checks/scan/$level$([[ $selftest == 1 ]] && echo _selftest || true)
+
+# Read the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=base
+[[ $level == gossamer ]] && variant=${CHECK_VARIANT:-base}
+name=$level
+[[ $variant == base ]] || name=${level}_$variant
+run=build/checks/scan/$name$([[ $selftest == 1 ]] && echo _selftest || true)
 rm -rf "$run"
 mkdir -p "$run/sdf"
 run=$(cd "$run" && pwd)
 
-# Trace the chains for their lengths and inversions
-echo "scan_shift: tracing the chains of $level"
+# Trace the chains for their lengths and inversions, dropping an earlier trace so that a missing database fails
+echo "scan_shift: tracing the chains of $name"
+chains=build/checks/chains/$name/chains.txt
+rm -f "$chains"
 scripts/chain_check.sh "$level" "${odb_option[@]}" > "$run/chain_check.log" 2>&1 || true
-chains=build/checks/chains/$level/chains.txt
 [[ -s $chains ]] || { tail -5 "$run/chain_check.log"; cannot_run "$chains missing"; }
 grep -E "^chain_check: (chain|MISS)" "$run/chain_check.log" || true
 
@@ -58,7 +65,7 @@ write_verilog $out" > "$run/write_$(basename "$out" .v).tcl"
 }
 
 if [[ ${#netlists[@]} -eq 0 ]]; then
-  source_odb=$(cat "build/checks/chains/$level/source.txt")
+  source_odb=$(cat "build/checks/chains/$name/source.txt")
   write_netlist "$source_odb" "$run/${level}_written.v"
   netlists=("$run/${level}_written.v")
   if [[ $level == gossamer ]]; then
@@ -256,5 +263,5 @@ if [[ $selftest == 1 ]]; then
   echo "scan_shift: selftest FAIL, the check passed on a cut chain"
   exit 1
 fi
-[[ $verdict == PASS && $count == "$ports" ]] || { echo "scan_shift: FAIL $level"; exit 1; }
-echo "scan_shift: PASS $level"
+[[ $verdict == PASS && $count == "$ports" ]] || { echo "scan_shift: FAIL $name"; exit 1; }
+echo "scan_shift: PASS $name"

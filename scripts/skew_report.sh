@@ -26,8 +26,18 @@ cannot_run() {
 command -v openroad >/dev/null || cannot_run "openroad missing"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
+# Read the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=base
+if [[ $level == gossamer ]]; then
+  variant=${CHECK_VARIANT:-base}
+elif [[ ${CHECK_VARIANT:-base} != base ]]; then
+  echo "skew_report: note: the partition is read from base in every revision"
+fi
+name=$level
+[[ $variant == base ]] || name=${level}_$variant
+
 # Judge the final database, or the clock tree stage before it
-results=build/flow/$level/results/asap7/$level/base
+results=build/flow/$level/results/asap7/$level/$variant
 partition_results=build/flow/bank_group/results/asap7/bank_group/base
 spef=""
 if [[ -z $odb ]]; then
@@ -37,26 +47,31 @@ if [[ -z $odb ]]; then
       break
     fi
   done
-  [[ -n $odb ]] || cannot_run "$results/4_cts.odb missing (no clock tree yet)"
+  [[ -n $odb ]] || cannot_run "no clock tree database in $results (4_cts.odb or later)"
 fi
 [[ -f $odb ]] || cannot_run "$odb missing"
 [[ $odb == */6_final.odb && -f ${odb%.odb}.spef ]] && spef=${odb%.odb}.spef
 sdc=constraints/${level}_func.sdc
 [[ -f $sdc ]] || cannot_run "$sdc missing"
-out=build/checks/skew/$level
+out=${SKEW_REPORT_DIR:-build/checks/skew/$name}
 mkdir -p "$out"
 
-# The top needs the partition's own mean arrival, measured afresh
+# The top needs the partition's own mean arrival, measured afresh, and another variant keeps that measurement apart
+partition_out=build/checks/skew/bank_group
+partition_log=build/checks/skew/partition.log
+if [[ $variant != base ]]; then
+  partition_out=$out/partition
+  partition_log=$out/partition.log
+fi
 if [[ $level == gossamer ]]; then
   for corner in slow fast; do
     [[ -f $partition_results/bank_group_$corner.lib ]] || cannot_run "$partition_results/bank_group_$corner.lib missing"
   done
   echo "skew_report: measuring the partition first"
-  rm -f build/checks/skew/bank_group/summary_*.txt
-  SKEW_FLAT_PARTITION=1 scripts/skew_report.sh bank_group > build/checks/skew/partition.log 2>&1 || true
+  rm -f "$partition_out"/summary_*.txt
+  SKEW_FLAT_PARTITION=1 SKEW_REPORT_DIR=$partition_out scripts/skew_report.sh bank_group > "$partition_log" 2>&1 || true
   for corner in slow fast; do
-    [[ -f build/checks/skew/bank_group/summary_$corner.txt ]] \
-      || cannot_run "build/checks/skew/bank_group/summary_$corner.txt missing"
+    [[ -f $partition_out/summary_$corner.txt ]] || cannot_run "$partition_out/summary_$corner.txt missing"
   done
 fi
 
@@ -65,7 +80,7 @@ run() {
   for corner in slow fast; do
     status=0
     SKEW_LEVEL=$level SKEW_CORNER=$corner SKEW_ODB=$database SKEW_SDC=$sdc SKEW_SPEF=$spef SKEW_OUT=$out \
-      SKEW_PARTITION_RESULTS=$partition_results SKEW_PARTITION_SUMMARY=build/checks/skew/bank_group/summary_$corner.txt \
+      SKEW_PARTITION_RESULTS=$partition_results SKEW_PARTITION_SUMMARY=$partition_out/summary_$corner.txt \
       timeout 1800 openroad -no_init -no_splash -exit scripts/skew_report.tcl > "$out/${name}_$corner.log" 2>&1 \
       || status=$?
     grep -E "^(skew_report|FIGURE)|ERROR|Error" "$out/${name}_$corner.log" || true

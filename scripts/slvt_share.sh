@@ -25,8 +25,18 @@ cannot_run() {
 
 command -v openroad >/dev/null || cannot_run "openroad missing"
 
+# Read the top from CHECK_VARIANT, and the partition, which both revisions share, from base
+variant=base
+if [[ $level == gossamer ]]; then
+  variant=${CHECK_VARIANT:-base}
+elif [[ ${CHECK_VARIANT:-base} != base ]]; then
+  echo "slvt_share: note: the partition is read from base in every revision"
+fi
+name=$level
+[[ $variant == base ]] || name=${level}_$variant
+
 # Judge the final database, or else the newest one while the flow is under way
-results=build/flow/$level/results/asap7/$level/base
+results=build/flow/$level/results/asap7/$level/$variant
 if [[ -z $odb ]]; then
   odb=$results/6_final.odb
   if [[ ! -f $odb ]]; then
@@ -37,7 +47,7 @@ if [[ -z $odb ]]; then
   fi
 fi
 [[ -f $odb ]] || cannot_run "$odb missing"
-out=build/checks/slvt/$level
+out=build/checks/slvt/$name
 mkdir -p "$out"
 
 run() {
