@@ -25,6 +25,19 @@ proc first_scan_input {net} {
     error "no scan input found behind [$net getName]"
 }
 
+# Find the cell that drives a net, through buffers
+proc last_flop {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 switch $::env(FAULT) {
     cut {
         set iterm [first_scan_input [[$block findBTerm "scan_in\[0\]"] getNet]]
@@ -62,15 +75,13 @@ switch $::env(FAULT) {
         $after disconnect
         $after connect $before
 
-        # Hang the first stage between the old last flop and the chain's output
+        # Hang the first stage between the old last flop and the chain's output. Placement puts buffers between
+        # the last flop and the port, so look through them.
         set tail_port ""
         foreach bterm [$block getBTerms] {
             if {![regexp {^scan_out\[\d+\]$} [$bterm getName]]} continue
-            foreach iterm [[$bterm getNet] getITerms] {
-                if {[$iterm isOutputSignal] && [string match *ring_node* [[$iterm getInst] getName]]} {
-                    set tail_port $bterm
-                }
-            }
+            set driver [last_flop [$bterm getNet]]
+            if {$driver ne "" && [string match *ring_node* [$driver getName]]} { set tail_port $bterm }
         }
         if {$tail_port eq ""} { error "no chain ending in the ring node" }
         set tail_net [$tail_port getNet]
