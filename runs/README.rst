@@ -272,3 +272,11 @@ the stage, macros aside.
      - not judged
      - did not converge (53,590, 62,956 and 72,203 markers at three starts)
      - not recorded
+   * - :doc:`gossamer-route-6`
+     - sixth pass (south copies halfway), routed
+     - -208.7 (global routes, SS, after slew repair); -264.6 (extracted, SS); +35.1 (TT)
+     - -247.9 (extracted, SS)
+     - -49.5 (global routes); -46.4 (extracted, FF)
+     - 0 after 30 iterations, 1,012,046 um
+     - 0 after 17 passes
+     - not recorded
