@@ -73,6 +73,17 @@ asserted and for four cycles of their own clock after it is released.
    * - both domains
      - both inputs low together for 2 ``ring_clk`` cycles
 
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, timed at 0.63 V (SS, 100 C), 0.7 V (TT, 25 C) and 0.77 V (FF, 0 C). Its only
+supply pins are the M9 straps of its grid (1.6 um wide, in pairs every 21.6 um across the whole die), so feed it
+from above on M9 or higher. Every other level of the grid (M1 and M2 rails, M5 straps, the M8 mesh and the via
+stacks that join the partitions' M5 pins) is inside the block. The partitions are fed only through the top's
+stacks and have no pins of their own at the chip level. Static IR drop is budgeted as 2% at the top and 1% inside a
+partition. The sign-off run judges the top's drop with its supply fed over the M9 straps; the drop under the chip's
+own bump pattern was not analysed, because that pattern is not known here.
+
 Programming over the ring
 -------------------------
 
@@ -161,6 +172,29 @@ rerun moves pins, write the new order into ``handoff/`` and commit it with the r
 
    PIN_ORDER_ODB=build/flow/gossamer/results/asap7/gossamer/base/6_final.odb PIN_ORDER_OUT=handoff/gossamer.pins \
      openroad -no_init -no_splash -exit scripts/pin_order.tcl
+
+Revisions
+---------
+
+Both revisions have the same ports, pin order, outline, partitions, clock tree and supply grid, and take the same
+constraints. The ECO revision adds the ingress priority of the late change: while the ingress queue holds 48 or
+more wavelets, the next write grant goes to the fabric write walk of the head wavelet's color, ahead of core
+writes (:doc:`interface`, section Scheduling). Its gates and one flag register were added on the routed base
+database, the flag on an existing ``clk`` leaf and in an existing scan chain, and only the nets that the change
+touched were routed again. Software sees no new register and no new status bit. A core write in the bank that the
+ingress walk writes has no wait bound while the level stays at or above 48.
+
+What was not checked
+--------------------
+
+* The drop of the supply under the chip's bumps, and electromigration (the kit gives no current limits).
+* Timing with the chip's own clock sources. The clocks are ideal at the ports, with the uncertainty given above.
+* The SRAM and register-file macros beyond their behavioural models and typical-corner views, so every figure that
+  rests on them is an estimate.
+* Crossings beyond the synchronisers that the sign-off run checks, and any reset order other than the one above.
+* A device-level comparison of the merged GDS with a schematic. The sign-off run checks that every pin and port
+  extracted from the GDS is on the net that the database gives it, and the flow's own LVS target does not run on
+  this installation.
 
 Constraints by mode
 -------------------
