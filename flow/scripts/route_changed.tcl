@@ -3,8 +3,8 @@
 # Route again the nets whose pins changed, and keep every other wire. The caller has removed the fillers, opened
 # the global route with 'global_route -start_incremental' and changed the netlist in this session. The wires of
 # the changed nets are dropped and their global routes redone; the detailed router then keeps every wire that it
-# reads from the database and routes the rest. With scope "all", every signal wire is dropped once the global
-# routes are done, and the detailed router routes the whole block again from them.
+# reads from the database and routes the rest. With scope "all", every signal wire is dropped, the whole block is
+# routed globally again, and the detailed router routes it from those routes.
 proc route_changed_nets {nets drc_report {scope changed}} {
     set block [ord::get_db_block]
 
@@ -33,7 +33,10 @@ proc route_changed_nets {nets drc_report {scope changed}} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file [file rootname $drc_report]_congestion.rpt
 
-    # Drop every other signal wire too for a full route from the global routes
+    # Drop every other signal wire too, and route the whole block globally again with the flow's congestion
+    # iterations. The incremental global route leaves the repair's new buffers on congested edges, and the sixth
+    # pass's detailed route from those guides still had 7,636 markers after eight passes, where the first route from
+    # a global route without overflow had 163.
     if {$scope eq "all"} {
         set dropped 0
         foreach net [$block getNets] {
@@ -42,6 +45,7 @@ proc route_changed_nets {nets drc_report {scope changed}} {
             incr dropped
         }
         puts "route_changed: wires of $dropped more nets dropped for a full route"
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file [file rootname $drc_report]_full_congestion.rpt
     } elseif {$scope ne "changed"} {
         error "route_changed: unknown scope $scope"
     }
