@@ -88,3 +88,38 @@ On the extracted wires, one corner at a time, before the repair on the routed wi
 The halfway copies gained 78.2 ps of worst setup slack at SS on the routed wires, at the top of the 36.5 to
 75.6 ps that global routing showed, and setup at TT is now met. The total negative slack at SS grew by 30 ns, so
 more endpoints share a smaller miss.
+
+Repair on the routed wires
+--------------------------
+
+The repair stage ran in the chain on this routed database (``ROUTE_REPAIR_SCOPE = all``, commit 89ec0c9):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 426 buffers in 609 nets.                       (slew)
+   [INFO RSZ-0099] Repairing 188 out of 1888 (10.00%) violating endpoints...
+       final |  0 | 1519 | 0 | 0 | 0 | +0.0% | -70.570 | -3813.4 | -31197.9 | 1004 | ...saved_entry\[0\]...
+   [INFO RSZ-0051] Resized 1519 instances: 254 up, 0 up match, 0 down, 1265 VT
+   [INFO RSZ-0046] Found 352 endpoints with hold violations.
+       0 | 0 | 0 | 0 | +0.0% | -46.370 | -755.555 | g_context[0].u_stream_context.link[0]$_DFF_P_/SI
+       final | 0 | 2 | 0 | +0.0% | 7.259 | 0.000 | u_request_path.g_partition[1].write_data[123]$_DFF_P_/SI
+   route_repair: 822 cells added, 389 resized, 1243 swapped to another Vt, 0 removed
+   route_changed: wires of 1641 of 2463 changed nets dropped
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   route_changed: wires of 48614 more nets dropped for a full route
+
+By its own estimate the repair took setup at SS from -264.6 to -70.6 ps (1,004 endpoints still failing) and hold
+from -46.4 to +7.3 ps, much as on the fifth pass (-70.0 ps). The edits took about 32 minutes.
+
+The detailed route from those guides did not converge:
+
+.. code-block:: text
+
+   60137 26238 23163 11714 9422 8460 7636      (DRT-0199, markers after each pass, about 8 minutes a pass)
+
+The first route of this database, from a global route without overflow, stood at 163 markers after eight passes.
+The guides here come from the incremental global route that closes the repair's edits, which routes only the
+changed nets and ended congested (GRT-0115) around the new buffers, so the full detailed route inherited their
+overflow. The run was stopped after the eighth pass. The stage now routes the whole top globally again, with the
+flow's 30 congestion iterations, once every wire is dropped (commit d5f9dfd), and the chain was started
+again from the repair stage.
