@@ -1,9 +1,11 @@
 # Late change on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+set base [expr {[info exists ::env(ECO_BASE_VARIANT)] ? $::env(ECO_BASE_VARIANT) : "base"}]
+load_design ../$base/6_final.odb ../$base/6_final.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/scripts/route_changed.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_marked.tcl
 
 # Open the routed database for the change
 remove_fillers
@@ -14,9 +16,10 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
 # Route the touched nets, keeping every other wire
 route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
+route_marked_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Hand the result to the flow's final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+file copy -force $::env(RESULTS_DIR)/../$base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../$base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 puts "eco_late_change: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
