@@ -123,3 +123,62 @@ changed nets and ended congested (GRT-0115) around the new buffers, so the full 
 overflow. The run was stopped after the eighth pass. The stage now routes the whole top globally again, with the
 flow's 30 congestion iterations, once every wire is dropped (commit d5f9dfd), and the chain was started
 again from the repair stage.
+
+The route stage's database through sign-off
+-------------------------------------------
+
+While the repair stage ran again, the routed database before the repair was finished and reported in a scratch
+variant (``unrepaired``: ``route_finish.tcl``, then the flow's ``do-6_final.sdc do-6_report do-gds``) and judged by
+``signoff run signoff/gossamer.toml -j 3 -D results=.../unrepaired --out build/signoff/trial-unrepaired`` (no
+``--record``). The run took 62 minutes, the DRC deck most of it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gossamer (not signed off): 24 passed; failed: gatesim, ir; open: slack, clocks, electrical,
+     record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  ir       fail pending/*: nothing fails under the pending row gossamer:ir: remove the row
+   FAIL  gatesim  fail pending/*: nothing fails under the pending row gossamer:gatesim: remove the row
+   PASS  drc      3 of 3 items passed, 3694 s
+   PASS  lvs      7 of 7 items passed
+   OPEN  slack    setup/func/SS: -0.26457 ns, ... to u_stream_scheduler.hold[4]$_SDFF_PN0_/D; 1888 of 17174
+                  endpoints miss; hold -18.4 ps (SS), -34.8 ps (TT), -46.4 ps (FF)
+   OPEN  clocks   slew/func/TT: 233.44 ps (at most 60), g_context[0].u_stream_context.color[3]$_DFF_P_/CLK;
+                  35 of 7608 pins over; port_skew/func/SS/clk: 0.073132 ns (at most 0.05555), 209 of 3876
+   OPEN  electrical  slew/func/SS: 627 pins over; worst _57319_/B 0.7391 ns (at most 0.32)
+
+The two failures are rows of ``signoff/pending`` under which nothing fails any more: the top's gate-level
+simulation passes 24 of 24 runs, and the IR drop is 1.45% (10.2 mV) against the top's 2%. Both rows are removed
+(commit 1e0ebc0). DRC, LVS, routing, equivalence and the bench pass on the routed top. Setup, hold and
+slew are what the repair stage works on.
+
+The clock-pin slew is new. A timing session on the same database and parasitics at TT (``report_checks -format full_clock_expanded``)
+shows the leaf of context 0's descriptor clock gate: ``clkbuf_4_3__f_g_context[0].u_stream_context.descriptor_clock``
+(BUFx16f at 220.5, 237.1 um) drives 7 flops spread from x = 151 to 232 um, 40.5 fF in all, and reaches
+``color[3]`` (151.1, 248.9 um) with a slew of 228.3 ps and 68.8 ps of wire delay. The gated branches of the tree
+have few sinks scattered along the band, so their leaves span up to 80 um, and the tree builder's wire estimate
+(M5 resistance) hides it until the leaf is routed on the lower layers. The same late leaves put 209 port registers
+outside the port-skew limit. Neither the repair stage nor the flow repairs clock nets; a buffer at the far sinks
+of each such leaf (``insert_buffer -load_pins``) or clock routing held to the upper layers would, and neither has
+been tried.
+
+Late change on the routed database
+----------------------------------
+
+The ECO script ran on the same unrepaired final database (variant ``eco-unrepaired``, ``ECO_BASE_VARIANT =
+unrepaired``, 6 threads), to try its routing step before the base is final:
+
+.. code-block:: text
+
+   eco_late_change: 63 cells added, 0 spares used, 110 nets touched
+   route_changed: wires of 47 of 110 changed nets dropped
+   [ERROR DRT-1231] Pin g_context\[4\].u_stream_context.buffer_entry0\[24\]$_DFF_P_/SE does not have access point
+   route_changed: wires of 1 nets without pin access dropped: net16516
+   1308 658 634 541 510 509 509 ... 509     (DRT-0199 after each pass, passes 0 to 20)
+
+The router stopped once on a scan-enable pin beside the new cells and went on after the step dropped that net's
+wire, as the step intends. It then held 509 markers from its sixth pass to its twentieth: 247 shorts, 164
+end-of-line keep-outs, 37 cut spacings and 29 metal spacings, nearly all between the change's nets
+(``u_stream_scheduler.context_fabric[*]``, ``ingress_head_match_buffered[*]``, ``loop_next[116]``) and unchanged
+nets beside them, within 30 um of the change. The router does not rip up those kept wires. The ECO script now
+drops the wires of every net in a marker and routes again, twice at most (``flow/scripts/route_marked.tcl``,
+commit 1e0ebc0); that has not yet run.
