@@ -182,3 +182,35 @@ end-of-line keep-outs, 37 cut spacings and 29 metal spacings, nearly all between
 nets beside them, within 30 um of the change. The router does not rip up those kept wires. The ECO script now
 drops the wires of every net in a marker and routes again, twice at most (``flow/scripts/route_marked.tcl``,
 commit 1e0ebc0); that has not yet run.
+
+Own checks on the route stage's database
+----------------------------------------
+
+The project's checks were run on the same database (``make check-skew check-flat-timing check-chains check-slvt
+check-scan CHECK_VARIANT=unrepaired``):
+
+.. code-block:: text
+
+   skew_report: u_bank_group_0 ... -19.6 ps from the top's mean                    (slow)
+   skew_report: MISS u_bank_group_1 registers are clocked -36.4 ps from the top's mean arrival, more than 30 ps
+   skew_report: MISS u_bank_group_2 registers are clocked -34.6 ps from the top's mean arrival, more than 30 ps
+   skew_report: MISS u_bank_group_3 registers are clocked -35.4 ps from the top's mean arrival, more than 30 ps
+   skew_report: PASS gossamer fast
+   flat_timing: func slow setup: WNS -0.265 ns, TNS -247.960 ns      func slow hold: WNS -0.029 ns
+   flat_timing: func fast setup: WNS 0.119 ns                        func fast hold: WNS -0.046 ns
+   flat_timing: shift slow hold: WNS -0.002 ns                       shift fast hold: WNS -0.030 ns
+   chain_check: PASS bank_group, PASS gossamer
+   slvt_share: PASS bank_group, 0.33% SLVT; PASS gossamer, 3.11% SLVT
+
+On the clock-tree database the copies stood -11.9 to -14.5 ps from the top's mean at SS; routed, the top's own
+registers arrive about 20 ps later, through the same long leaves that break the clock-pin slew, and three copies
+fall outside the 30 ps limit. Flat timing agrees with the sign-off trial within 1 ps on setup, and reads hold
+10.6 ps worse at SS than the block-level views.
+
+Memory
+------
+
+The restarted repair stage was killed by the kernel's out-of-memory handler in its detailed route's second pass
+(``Out of memory: Killed process 31104 (openroad.bin) ... anon-rss:31119604kB``), with the ECO trial's sign-off
+run, the own checks above and a helper session beside it. The repair stage was started once more with nothing
+else of size running; its result is in the next run record if it finished.

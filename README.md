@@ -8,29 +8,31 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer after the clock tree, fifth pass](runs/images/gossamer-cts-6.png)
+![gossamer routed, sixth pass](runs/images/gossamer-route-6.png)
 
-*The top's fifth pass after the clock tree: the router's own logic in the north band, the request copies (dark
-blue) along its south edge, and the four partitions in a 2 x 2 array below it (run record
-`runs/gossamer-route-5.rst`, commit e3f1257).*
+*The top's sixth pass after detailed routing: the router's own logic in the north band, the request copies (dark
+blue) in its south part, and the four partitions in a 2 x 2 array below it (run record `runs/gossamer-route-6.rst`,
+flow of commit 89ec0c9).*
 
 ## Targets and results
 
-The design is not signed off. The partition `bank_group` passes a full `signoff` run with `--record` (SIGNOFF
-PASS). It was rebuilt from the committed files on a new machine and repeated its earlier build exactly
-(`runs/bank_group-signoff-4.rst`, commit e3f1257). Three corrections were made to the RTL after its freeze at
-commit d85ccd1, each for a fault found on it: the request registers per partition (b567a79), the scheduler
-pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section RTL freeze, describes
-them.
+The design is not signed off, in either revision. Only the partition `bank_group` is: it passes a full `signoff`
+run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`, commit e3f1257). Three corrections were made
+to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per partition
+(b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section
+RTL freeze, describes them.
 
-The top has no full sign-off run on this RTL. Its fifth layout pass was rebuilt from the committed files and
-routed with 4 markers left, but missed setup by 342.8 ps at SS on its extracted wires, on the pick into the south
-partitions' request copies (`runs/gossamer-route-5.rst`). The repair on the routed wires brought its own estimate
-to -70.0 ps, and routing the 2,312 nets that it changed among the kept wires did not converge
-(`runs/gossamer-repair-3.rst`); the stage now routes the whole top again after its repair. A trial that places the south copies halfway between the pick and their
-partitions read 75.6 ps better on the global routes, and the flow on `main` now places them so (commit a296647);
-its own chain run read 36.5 ps better than the fifth pass there and has not been routed in detail. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one
-exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
+The top has no full sign-off run with `--record` on this RTL. Its sixth pass was routed clean (0 markers after 17
+passes) and judged by a sign-off trial before its repair (`runs/gossamer-route-6.rst`, flow of commit 89ec0c9):
+DRC, LVS, IR drop (1.45%), equivalence, gate-level simulation and the bench pass, and setup at SS (-264.6 ps),
+hold (-46.4 ps at FF), data slew, clock-pin slew and port skew are open. The repair on the routed wires estimated
+-70.6 ps and +7.3 ps of hold on it; its full route from a congested incremental global route did not converge,
+the fix (a full global route before it, commit d5f9dfd) gave 38,408 markers after the first pass against 60,137,
+and that run was then stopped when the machine ran out of memory. The ECO revision was tried on the unrepaired
+routed top: frozen parts pass, but its netlist edit differs from the ECO RTL on the write pointer (5 registers)
+and its routing kept 509 markers beside the change. The figures of the second pass (RTL of d85ccd1) are kept in
+the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists
+every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +43,7 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at bea97df (8 min 57 s at 8 cores); at 47806f0 (13 min 30 s) and at f3410b8 (14 min 45 s), each at 3 cores beside a layout run; earlier 10 of 10 at 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 2c6f973 (10 min 36 s at 6 cores beside a layout run) and at bea97df (8 min 57 s at 8 cores); earlier 10 of 10 at 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -51,67 +53,69 @@ exists, and say so. Each figure names the run that made it; `signoff/pending` li
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.97 ps, hold +10.01 ps (1,375 hold buffers) | same run |
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -19.4 to -15.1 ps at SS, -2.9 to +0.7 ps at FF, on the clock-tree database (placement parasitics) | `scripts/skew_report.sh gossamer --odb` (check of commit f3410b8) on the same run's clock-tree database |
 | top global route | no overflow | 0 after 30 iterations, 994,091 um | same run |
-| top detailed route | no marker | fifth pass: 4 after 20 passes (82 min, 12 threads), two of them at the `ring_clk` pin (`runs/gossamer-route-5.rst`); third pass: 0 after 17 passes (`runs/gossamer-route-3.rst`) | same run |
+| top detailed route | no marker | sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
 | top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
-| top on its extracted wires before the repair, fifth pass | setup and hold not negative | setup -342.8 ps at SS, -39.0 at TT, +73.7 at FF; hold -48.7, -58.7 and -65.5 ps | same run |
-| top static IR drop | at most 2% | 1.45% VDD, 1.40% VSS with the new grid on the second final database | `runs/gossamer-grid-1.rst`, commit 25826b8 |
-| late change on the clock-tree database | at most 300 cells added or moved, setup met | fifth pass: 63 added, 0 moved; the change's paths +22.6 ps at SS (placement parasitics), 7.4 ps under the 30 ps set aside for routing | `make gossamer-eco-trial`, `runs/gossamer-route-5.rst`, commit e3f1257 |
+| top on its extracted wires before the repair | setup and hold not negative | sixth pass: setup -264.6 ps at SS (1,888 endpoints), +35.1 at TT, +120.0 at FF; hold -18.1, -34.8 and -46.4 ps; fifth pass: setup -342.8 ps at SS | `runs/gossamer-route-6.rst`; `runs/gossamer-route-5.rst` |
+| top static IR drop | at most 2% | 1.45% (10.2 mV) on the sixth pass's routed database | sign-off trial in `runs/gossamer-route-6.rst` (flow of commit 89ec0c9) |
+| late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass: 63 added, 0 moved; the change's paths +13.7 ps at SS (placement parasitics), 16.3 ps under the 30 ps set aside for routing; fifth pass +22.6 ps | `make gossamer-eco-trial`, `runs/gossamer-route-6.rst` and `runs/gossamer-route-5.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
+| top sign-off trial, sixth pass before its repair | SIGNOFF PASS | not signed off: 24 checks pass (DRC, LVS, IR, equivalence, gatesim, bench among them); slack (setup -264.6 ps at SS, hold -46.4 ps at FF), clocks (clock-pin slew 233.4 ps at TT, port skew 73.1 ps at SS), data slew (627 pins at SS) open | `signoff run` without `--record` on the route stage's database, `runs/gossamer-route-6.rst` |
+| partition copies against the top's registers, routed (own skew check) | within 30 ps at SS and FF | sixth pass before its repair: -36.4, -34.6 and -35.4 ps at SS for copies 1 to 3 (miss), within the limit at FF | `make check-skew CHECK_VARIANT=unrepaired`, `runs/gossamer-route-6.rst` |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
 | SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database) | `runs/bank_group-run-4.rst`; `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold) | `make check-flat-timing`, `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top power, bench run `test=workload` at TT | reported | 157.9 mW, second pass (estimate: macros' assumed power) | same run |
 
+## Release 1.0
+
+Release 1.0 has not been made. It is the commit at which one `make signoff` from a clean checkout with an empty
+build folder gives SIGNOFF PASS for `bank_group`, `gossamer` and the ECO revision `gossamer_eco`, with the own
+checks passing on both revisions, followed by `signoff run --release` on each configuration and the views of both
+revisions from that run. That run has not been started: the top's repaired database, its sign-off run and the
+routed ECO are still open (below), and the release run would reproduce the misses that `signoff/pending` lists.
+The partition alone meets its part of it (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`).
+
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the fabric link and of the grant pipeline (`make model`),
 the reference model and the self-checking bench, the RTL of both levels at full size with the three corrections
 after its freeze (the plan, section RTL freeze), the restructured scheduler loop and its cycle-for-cycle trace
-comparison with the first verified loop, constraints by mode, the partition rebuilt from the corrected RTL to GDS,
-its abstract written one corner a session with the parasitics read before the constraints, and its full sign-off
-run with `--record` (SIGNOFF PASS), the design
-reviews of the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the
-repair stage on the routed top in the chain (`gossamer-repair`: extraction without losing the wires, edits inside an
-incremental global route, only the changed nets routed, which routed 5,803 changed nets of the partition clean but
-has not yet converged on the top), the top's new grid (IR 1.45% on the second pass's
-placement) and clock tree (partition copies within 19.4 ps of the top's registers on the fifth pass's tree; every memory clock
-pin within 15 ps of the registers it talks to at SS and FF on the second pass's placement, run `gossamer-cts-3`), the
-floorplan check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and
-the ECO revision's RTL and bench as a patch (`make eco-bench`).
+comparison with the first verified loop, constraints by mode, the partition rebuilt from the corrected RTL to GDS
+with its full sign-off run (SIGNOFF PASS) and its abstract written one corner a session, the design reviews of
+the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the top's grid
+(IR 1.45% on the sixth pass's routed database), the top's placement, clock tree and detailed route in the chain
+(sixth pass: 0 markers; DRC, LVS, equivalence and gate-level simulation pass in its sign-off trial), the floorplan
+check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and
+bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit 2c6f973).
 
 Open:
 
-- Setup of the top. Every pass so far has missed it on the pick into the request copies. The fifth pass left the
-  south copies at their partitions' port groups and read -245.2 ps at SS on its global routes and -342.8 ps on its
-  extracted wires (`runs/gossamer-route-5.rst`); the third pass, with every copy at its port group, read -221.6
-  and -297.8 ps (`runs/gossamer-route-3.rst`); the fourth pass's trials, with every copy beside the pick, read
-  -165.9 ps at best on the global routes, where the south copies' 300 um output wires then failed
-  (`runs/gossamer-route-4.rst`). A trial with the south copies halfway read -169.6 ps on the global routes and
-  -56.2 ps on placement parasitics (-149.4 ps for the fifth pass), with hold at -23.2 ps against -58.2 ps. The flow
-  on `main` places the south copies halfway (commit a296647); its chain run read -208.7 ps on the global routes
-  after the slew repair (hold -49.5 ps) and has not been routed in detail (`runs/gossamer-route-5.rst`).
-- The repair on the routed wires. On the fifth pass it sized 1,484 cells (1,212 of them Vt swaps, which keep their
-  wires), added 421 slew and 276 hold buffers, and reached -70.0 ps at SS by its own estimate. Routing the 2,312
-  changed nets among the kept wires began with 53,590 markers and had 20,560 after four passes
-  (`runs/gossamer-repair-3.rst`), stopping twice on scan pins without an access point (DRT-1231), where the
-  partition's trial of 5,803 changed nets routed clean in 13 passes. The third pass's repair stopped at 10,549
-  markers (`runs/gossamer-repair-2.rst`). The stage now drops every wire after the repair and routes the top again
-  from its global routes (commit cf8dac9); on the partition's trial that ended clean in 9 passes with the slack
-  within 1.8 ps of the kept-wire route. It has not run on the top.
-- `ring_clk` routing. Two of the fifth pass's four markers stand between the `ring_clk` pin and the pins on the
-  tracks beside it, because the clock tree's double-spacing rule covers the port's net. The repair stage takes the
-  rules off before it routes; the flow on `main` also takes the rule off the ports' nets after the clock tree
-  (commit a296647, not yet run).
-- The top has no full sign-off run on the corrected RTL, and no row in `runs/signoff.csv`. The misses of its
-  second pass (RTL of d85ccd1, `runs/gossamer-route-2.rst`) and the later passes' figures stand in
-  `signoff/pending` until a sign-off run replaces them.
-- The late change keeps +22.6 ps at SS on the fifth pass's clock tree (placement parasitics), 7.4 ps under the
-  30 ps set aside for routing; its worst path ends on a south copy's write data, the paths that limit the base.
-  The routed ECO, its sign-off and the views of both revisions (`make views`) need a routed and repaired base and
-  have not run on this RTL.
+- Setup of the top at SS. Every pass has missed it on the pick into the request copies: -297.8 ps routed on the
+  third pass, -342.8 ps on the fifth and -264.6 ps on the sixth, which places the south copies halfway between the
+  pick and their partitions (`runs/gossamer-route-6.rst`). Setup is met at TT and FF on the sixth pass. The repair
+  on the routed wires estimates -70.6 ps on it; closing the rest needs a change to the pick or the copies' place,
+  not more repair.
+- The repair stage on the top. Its full route from the incremental global route did not converge (7,636 markers
+  after eight passes), and it now routes the whole top globally first (commit d5f9dfd). That run reached 38,408
+  markers after the first pass (60,137 before the fix) and was killed when the machine ran out of memory; it was
+  started again and its result is not part of these figures.
+- Clock-pin slew and port skew on the routed top: the gated descriptor clocks' leaves span up to 80 um of the band,
+  so after routing 35 clock pins see up to 233.4 ps of slew at TT (limit 60 ps), 209 port registers stand up to
+  73.1 ps from the mean (limit 55.55 ps), and three partition copies drift to -36.4 ps from the top's registers
+  (limit 30 ps). The flow does not repair clock nets yet.
+- Hold on the routed top (-46.4 ps at FF before the repair) and data slew (627 pins at SS), which the repair stage
+  works on.
+- The ECO revision. On the unrepaired routed top the script added 63 cells, and sign-off's frozen check passed, but
+  its equivalence check found 5 registers (`u_stream_scheduler.write_from[0..4]`) whose next state differs from
+  the ECO RTL's synthesis: the edit moves every load of the write order nets to the ranked order, the write
+  pointer's among them, where the RTL keeps the plain order for the pointer. Its routing kept 509 markers beside
+  the change; a second routing round on the nets in markers (commit 1e0ebc0) has not yet run. The late change also
+  keeps only +13.7 ps at SS on the clock-tree database, below the 30 ps allowance.
+- The top's and the ECO revision's sign-off runs with `--record`, the views of both revisions (`make views`), and
+  the release run (`make signoff` from a clean checkout, then `signoff run --release`) have not run.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
@@ -150,7 +154,7 @@ also needs the Debian package `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff --record` on each configuration, the project's own checks on both revisions (`check-own`, `check-own-eco`), `signoff --release` on each configuration and `make views`; the time of each step goes to `build/signoff/steps.txt` |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, trace report) into `build/views/base` and `build/views/eco`, with their checks |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's sources (`eco/late_change.patch` applied to a copy in `build/eco`), its bench and its trace comparison |
 | `make feed-points` | the partition's IR feed points from the top's floorplan (`signoff/bank_group_feed.toml`) |
