@@ -201,6 +201,7 @@ check-scan CHECK_VARIANT=unrepaired``):
    flat_timing: shift slow hold: WNS -0.002 ns                       shift fast hold: WNS -0.030 ns
    chain_check: PASS bank_group, PASS gossamer
    slvt_share: PASS bank_group, 0.33% SLVT; PASS gossamer, 3.11% SLVT
+   scan_shift: PASS bank_group, PASS gossamer_unrepaired
 
 On the clock-tree database the copies stood -11.9 to -14.5 ps from the top's mean at SS; routed, the top's own
 registers arrive about 20 ps later, through the same long leaves that break the clock-pin slew, and three copies
