@@ -216,6 +216,14 @@ the stage, macros aside.
      - not run
      - not run
      - not recorded
+   * - :doc:`gossamer-eco-trial-3`
+     - clock tree of the sixth pass, late change with the write pointer on the plain order (placement parasitics)
+     - -20.04 after the change, the base's own (the change's paths +20.3)
+     - -0.498 after the change
+     - not run
+     - not run
+     - not run
+     - not recorded
    * - :doc:`bank_group-signoff-3`
      - sign-off, corrected RTL, hold repaired to 25 ps
      - +51.1 (extracted, SS)

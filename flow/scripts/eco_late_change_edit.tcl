@@ -505,8 +505,85 @@ for {set c 0} {$c < $contexts} {incr c} {
     lappend first_n $net_n
 }
 
-# Rank the marked context first: the old order keeps its driver under a new name, and its loads move to the
-# ranked net, which takes the name write_ahead as in the ECO revision's netlist
+# Tell whether every register that a cell feeds is a write pointer register. The write pointer keeps the base
+# revision's rule, so its first ready context is still found in the plain order, which synthesis took from the
+# same kept nets as the write picks.
+proc pointer_only {inst} {
+    set seen [dict create]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]] > 0} { return 0 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock]} { return 0 }
+            if {[$master findMTerm CLK] ne "NULL"} {
+                if {![string match {u_stream_scheduler.write_from\\\[*} [$load getName]]} { return 0 }
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return 1
+}
+
+# Tell whether a net reaches a write pointer load through repeaters alone
+proc reaches_pointer {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[pointer_only $inst]} { return 1 }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_pointer [pin_net $inst Y]]} { return 1 }
+    }
+    return 0
+}
+
+# Hand the write pointer loads behind a ranked repeater to a copy of the repeater on the plain order. The mirror
+# inverter of an order net is such a repeater, and its copy drives write_order under the mirror's index.
+set pointer_copies 0
+proc keep_plain {ranked plain k} {
+    global pointer_copies
+    foreach iterm [$ranked getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} continue
+        set output [pin_net $inst Y]
+        if {![reaches_pointer $output]} continue
+        incr pointer_copies
+        if {[regexp {write_ahead\\\[([0-9]+)\\\]$} [$output getName] -> m]} {
+            set copy [new_net "u_stream_scheduler.write_order\\\[$m\\\]"]
+        } else {
+            set copy [new_net "u_stream_scheduler.write_order_copy_$pointer_copies"]
+        }
+        set moved 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [pointer_only [$load getInst]]} {
+                $load disconnect
+                $load connect $copy
+                incr moved
+            }
+        }
+        touch $output
+        gate $master eco_write_order_copy_$pointer_copies [anchor_of [list $plain]] [dict create A $plain Y $copy]
+        puts "eco_late_change: [$inst getName] ($master) copied on [$plain getName] for $moved write pointer loads of [$output getName]"
+        keep_plain $output $copy $k
+    }
+}
+
+# Rank the marked context first: the old order keeps its driver under a new name, and the write picks' loads move
+# to the ranked net, which takes the name write_ahead as in the ECO revision's netlist. The write pointer's loads
+# stay on the plain order.
 proc rank {net i j} {
     global block contexts first first_n
     set k [expr {$i * $contexts + $j}]
@@ -514,10 +591,16 @@ proc rank {net i j} {
     set order_name "u_stream_scheduler.write_order\\\[$k\\\]"
     if {[$block findNet $order_name] ne "NULL"} { error "eco_late_change: net $order_name exists already" }
     set loads {}
+    set pointer_loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isInputSignal]} continue
+        if {[pointer_only [$iterm getInst]]} {
+            incr pointer_loads
+        } else {
+            lappend loads $iterm
+        }
     }
-    if {[llength $loads] == 0} { error "eco_late_change: order net [$net getName] has no loads" }
+    if {[llength $loads] == 0} { error "eco_late_change: order net [$net getName] has no write pick loads" }
     $net rename $order_name
     set ranked [new_net $name]
     foreach iterm $loads {
@@ -526,9 +609,12 @@ proc rank {net i j} {
     }
     gate AO21x2_ASAP7_75t_SL eco_write_ahead_$k [anchor_of [list $net]] \
         [dict create A1 $net A2 [lindex $first_n $i] B [lindex $first $j] Y $ranked]
+    puts "eco_late_change: write_ahead\[$k\] has [llength $loads] write pick loads, $pointer_loads write pointer loads stay on write_order\[$k\]"
+    keep_plain $ranked $net $k
 }
 
 # A mirror that is the inverter of its order net follows the ranking, because at most one context is marked.
+# Its write pointer loads are moved to a copy of the inverter on the plain order.
 foreach pair $order_pairs {
     lassign $pair i j upper lower
     set k [expr {$i * $contexts + $j}]
@@ -551,7 +637,7 @@ foreach pair $order_pairs {
         puts "eco_late_change: write_ahead\[$k\] and write_ahead\[$m\] ranked"
     }
 }
-puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used"
+puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used, $pointer_copies repeaters copied for the write pointer"
 
 # Place each added gate at the centre of the cells that it connects, twice so that chained gates settle
 foreach pass {1 2} {
