@@ -57,7 +57,7 @@ every known miss.
 | top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
 | top on its extracted wires before the repair | setup and hold not negative | sixth pass: setup -264.6 ps at SS (1,888 endpoints), +35.1 at TT, +120.0 at FF; hold -18.1, -34.8 and -46.4 ps; fifth pass: setup -342.8 ps at SS | `runs/gossamer-route-6.rst`; `runs/gossamer-route-5.rst` |
 | top static IR drop | at most 2% | 1.45% (10.2 mV) on the sixth pass's routed database | sign-off trial in `runs/gossamer-route-6.rst` (flow of commit 89ec0c9) |
-| late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass: 63 added, 0 moved; the change's paths +13.7 ps at SS (placement parasitics), 16.3 ps under the 30 ps set aside for routing; fifth pass +22.6 ps | `make gossamer-eco-trial`, `runs/gossamer-route-6.rst` and `runs/gossamer-route-5.rst` |
+| late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass, edit of commit e211554: 74 added, 0 moved, equivalent to the ECO RTL; the change's paths +20.3 ps at SS (placement parasitics), 9.7 ps under the 30 ps set aside for routing (63 cells and +13.7 ps with the earlier edit, which was not equivalent) | `make gossamer-eco-trial`, `runs/gossamer-eco-trial-3.rst`, `runs/gossamer-route-6.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
@@ -108,12 +108,13 @@ Open:
   (limit 30 ps). The flow does not repair clock nets yet.
 - Hold on the routed top (-46.4 ps at FF before the repair) and data slew (627 pins at SS), which the repair stage
   works on.
-- The ECO revision. On the unrepaired routed top the script added 63 cells, and sign-off's frozen check passed, but
-  its equivalence check found 5 registers (`u_stream_scheduler.write_from[0..4]`) whose next state differs from
-  the ECO RTL's synthesis: the edit moves every load of the write order nets to the ranked order, the write
-  pointer's among them, where the RTL keeps the plain order for the pointer. Its routing kept 509 markers beside
-  the change; a second routing round on the nets in markers (commit 1e0ebc0) has not yet run. The late change also
-  keeps only +13.7 ps at SS on the clock-tree database, below the 30 ps allowance.
+- The ECO revision. On the unrepaired routed top the script added 63 cells and sign-off's frozen check passed,
+  but its equivalence check found 5 registers (`u_stream_scheduler.write_from[0..4]`) whose next state differed
+  from the ECO RTL's synthesis, because the edit moved the write pointer's loads to the ranked order too. The edit
+  now keeps them on the plain order (74 cells added, equivalence passes on the clock-tree and the unrepaired
+  routed database, `runs/gossamer-eco-trial-3.rst`, commit e211554); the routed ECO with it has not run. Its
+  routing kept 509 markers beside the change; a second routing round on the nets in markers (commit 1e0ebc0) has
+  not yet run. The late change keeps +20.3 ps at SS on the clock-tree database, below the 30 ps allowance.
 - The top's and the ECO revision's sign-off runs with `--record`, the views of both revisions (`make views`), and
   the release run (`make signoff` from a clean checkout, then `signoff run --release`) have not run.
 
