@@ -32,7 +32,8 @@ Late change on the clock-tree database
    eco_trial: after fast every cell of the change: 17.4 ps, u_fabric_port.ingress_priority$_SDFF_PN0_/QN to ...
 
 The change's paths keep +13.7 ps at SS on placement parasitics, 16.3 ps under the 30 ps set aside for routing
-(+22.6 ps on the fifth pass's tree). The worst of them runs from a context's endpoint through the new ingress
+(+22.6 ps on the fifth pass's tree). This edit was later found not to be equivalent to the ECO RTL; the corrected
+edit adds 74 cells and keeps +20.3 ps on the same tree (run ``gossamer-eco-trial-3``). The worst of them runs from a context's endpoint through the new ingress
 ranking into a south copy's write data. The copies now stand halfway down the band, so the pick's own cycle holds
 more of the wire to them than on the fifth pass.
 
