@@ -158,9 +158,20 @@ shows the leaf of context 0's descriptor clock gate: ``clkbuf_4_3__f_g_context[0
 ``color[3]`` (151.1, 248.9 um) with a slew of 228.3 ps and 68.8 ps of wire delay. The gated branches of the tree
 have few sinks scattered along the band, so their leaves span up to 80 um, and the tree builder's wire estimate
 (M5 resistance) hides it until the leaf is routed on the lower layers. The same late leaves put 209 port registers
-outside the port-skew limit. Neither the repair stage nor the flow repairs clock nets; a buffer at the far sinks
-of each such leaf (``insert_buffer -load_pins``) or clock routing held to the upper layers would, and neither has
-been tried.
+outside the port-skew limit. On the clock-tree database (``4_cts.odb``), 39 of the 814 clock nets that reach
+registers span more than 40 um (half-perimeter of driver and sinks) and 16 more than 60 um: four are the feeds of
+the partitions' clock pins, which span 158 to 187 um by design and end on a single pin, and all the others but one
+are leaves of the contexts' gated descriptor clocks, with 2 to 7 registers each:
+
+.. code-block:: text
+
+   104.3 um    8 pins    7 regs  clknet_4_3__leaf_g_context\[0\].u_stream_context.descriptor_clock
+   100.2 um    6 pins    4 regs  clknet_4_5__leaf_g_context\[1\].u_stream_context.descriptor_clock
+    88.5 um    6 pins    4 regs  clknet_4_1__leaf_g_context\[0\].u_stream_context.descriptor_clock
+
+Neither the repair stage nor the flow repairs clock nets. A bound on the tree builder's cluster diameter, a
+buffer at the far sinks of each such leaf (``insert_buffer -load_pins``) or clock routing held to the upper layers
+would address it; none has been tried.
 
 Late change on the routed database
 ----------------------------------
