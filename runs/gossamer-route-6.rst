@@ -228,3 +228,34 @@ The restarted repair stage was killed by the kernel's out-of-memory handler in i
 run, the own checks above and a helper session beside it. The repair stage was started once more with nothing
 else of size running. Its full global route ended with no overflow (1,013,015 um) and its detailed route was
 running when this record was written.
+
+Clock routing on the upper layers, judged at global route
+---------------------------------------------------------
+
+Two global routes of the clock-tree database (``4_cts.odb``) were compared in scratch sessions at TT, with the
+flow's layer adjustments and 30 congestion iterations, one as the flow routes and one with the clock nets held to
+M5 to M7 (``set_routing_layers -signal M2-M7 -clock M5-M7``). Clock-pin slew on the global routes' parasitics,
+worst pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock nets on every layer
+     - clock nets on M5 to M7
+   * - worst clock-pin slew
+     - 217.2 ps (``g_context[0].u_stream_context.color[3]``)
+     - 121.7 ps (``g_context[0].u_stream_context.endpoint[1]``)
+   * - ``color[3]``
+     - 217.2 ps
+     - 87.8 ps
+   * - worst setup and hold on the global routes, no repair
+     - -65.4 ps, -29.7 ps
+     - -25.7 ps, -6.1 ps
+   * - global route time, one thread
+     - about 20 minutes
+     - about 70 minutes; the router dropped the double-spacing rule of two clock nets to ease congestion (GRT-0273)
+
+The global routes reproduce the routed top's worst clock-pin slew within 16 ps (233.4 ps at sign-off). Holding the
+clocks to the upper layers halves it but leaves it twice the 60 ps limit, so the long leaves need buffering as
+well; the layer rule alone is not a fix, and it has not been put into the flow.
