@@ -252,9 +252,9 @@ worst pins:
    * - worst setup and hold on the global routes, no repair
      - -65.4 ps, -29.7 ps
      - -25.7 ps, -6.1 ps
-   * - global route time, one thread
-     - about 20 minutes
-     - about 70 minutes; the router dropped the double-spacing rule of two clock nets to ease congestion (GRT-0273)
+   * - session time, one thread (global route and timing)
+     - about 30 minutes
+     - about 85 minutes; the router dropped the double-spacing rule of two clock nets to ease congestion (GRT-0273)
 
 The global routes reproduce the routed top's worst clock-pin slew within 16 ps (233.4 ps at sign-off). Holding the
 clocks to the upper layers halves it but leaves it twice the 60 ps limit, so the long leaves need buffering as
