@@ -259,3 +259,54 @@ worst pins:
 The global routes reproduce the routed top's worst clock-pin slew within 16 ps (233.4 ps at sign-off). Holding the
 clocks to the upper layers halves it but leaves it twice the 60 ps limit, so the long leaves need buffering as
 well; the layer rule alone is not a fix, and it has not been put into the flow.
+
+The restarted repair stage and the final database
+-------------------------------------------------
+
+The repair stage with the full global route (commit d5f9dfd) ran alone from 23:21 and routed the repaired top from
+a global route without overflow (1,013,015 um):
+
+.. code-block:: text
+
+   38408 11936 11593 1975 673 231 130 108 55 46 23 14 14 3 3 3 1 1 1 1 1   (DRT-0199, passes 0 to 20)
+   violation type: Metal Spacing   srcs: net:net11334 net:VSS   on Layer M6 at (179.673, 218.387)
+   route_repair: after
+   route_repair: corner      setup WNS      setup TNS     hold WNS       hold TNS   slew
+   route_repair: slow        -199.2 ps   -131335.1 ps     -12.9 ps       -12.9 ps    285
+   route_repair: typical       86.8 ps         0.0 ps     -26.2 ps       -42.1 ps     78
+   route_repair: fast         154.3 ps         0.0 ps     -32.8 ps      -185.0 ps     84
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted
+     - before the repair
+     - repair's own estimate
+     - after the repair and the full route
+   * - setup at SS
+     - -264.6 ps (TNS 247.9 ns)
+     - -70.6 ps
+     - -199.2 ps (TNS 131.3 ns)
+   * - setup at TT and FF
+     - +35.1, +120.0 ps
+     - not reported
+     - +86.8, +154.3 ps
+   * - hold at SS, TT, FF
+     - -18.1, -34.8, -46.4 ps
+     - +7.3 ps
+     - -12.9, -26.2, -32.8 ps
+   * - slew pins at SS
+     - 627
+     - 0 (its own slew repair)
+     - 285
+   * - markers
+     - 0
+     - not routed
+     - 1
+
+The full route converged (one marker, an M6 spacing to ``VSS`` that the router could not mend in its last five
+passes), but the repair kept only 65 ps of the 194 ps that it estimated. Its sizing was judged on the first
+route's wires, and the whole top was then routed again from a different global route, so the wires that it sized
+for no longer exist. The finishing and final stages followed in the chain (``6_final.odb`` and ``6_final.gds``
+at 01:19 and 01:23). A sign-off run with ``--record`` on this final database was started at 01:27; its result is
+not part of this record.
