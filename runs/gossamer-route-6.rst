@@ -308,5 +308,5 @@ The full route converged (one marker, an M6 spacing to ``VSS`` that the router c
 passes), but the repair kept only 65 ps of the 194 ps that it estimated. Its sizing was judged on the first
 route's wires, and the whole top was then routed again from a different global route, so the wires that it sized
 for no longer exist. The finishing and final stages followed in the chain (``6_final.odb`` and ``6_final.gds``
-at 01:19 and 01:23). A sign-off run with ``--record`` on this final database was started at 01:27; its result is
+at 01:19 and 01:23). A sign-off run with ``--record`` on this final database was started at 01:25; its result is
 not part of this record.

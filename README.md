@@ -99,9 +99,11 @@ Open:
   on the routed wires estimates -70.6 ps on it; closing the rest needs a change to the pick or the copies' place,
   not more repair.
 - The repair stage on the top. Its full route from the incremental global route did not converge (7,636 markers
-  after eight passes), and it now routes the whole top globally first (commit d5f9dfd). That run reached 38,408
-  markers after the first pass (60,137 before the fix) and was killed when the machine ran out of memory; it was
-  started again and its result is not part of these figures.
+  after eight passes); it now routes the whole top globally first (commit d5f9dfd). Run again alone, that route
+  converged to 1 marker (an M6 spacing to `VSS`), but setup at SS reads -199.2 ps after it against the repair's own
+  estimate of -70.6 ps, and hold -32.8 ps at FF, because the repair sized cells for the first route's wires and the
+  whole top was then routed anew (`runs/gossamer-route-6.rst`). The chain then wrote the final database; its
+  sign-off run had not finished at this commit.
 - Clock-pin slew and port skew on the routed top: the gated descriptor clocks' leaves span up to 80 um of the band,
   so after routing 35 clock pins see up to 233.4 ps of slew at TT (limit 60 ps), 209 port registers stand up to
   73.1 ps from the mean (limit 55.55 ps), and three partition copies drift to -36.4 ps from the top's registers
