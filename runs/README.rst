@@ -288,3 +288,11 @@ the stage, macros aside.
      - 0 after 30 iterations, 1,012,046 um
      - 0 after 17 passes
      - not recorded
+   * - :doc:`gossamer-signoff-2`
+     - sixth pass, repaired and routed again in full, final; ``signoff --record``: SIGNOFF FAIL, slack, clocks and slew open
+     - -199.2 (SS)
+     - -131.3 (SS)
+     - -32.8 (FF)
+     - 0 (full global route of the repair stage, 1,013,015 um)
+     - 0 router violations; signoff drc passes
+     - 7,613.5

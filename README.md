@@ -22,7 +22,7 @@ to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the
 (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section
 RTL freeze, describes them.
 
-The top has no full sign-off run with `--record` on this RTL. Its sixth pass was routed clean (0 markers after 17
+The top's first full sign-off run on this RTL (`runs/gossamer-signoff-2.rst`) gives SIGNOFF FAIL: 26 checks pass, and slack (-199.2 ps at SS), clocks and slew are open. Its sixth pass was routed clean (0 markers after 17
 passes) and judged by a sign-off trial before its repair (`runs/gossamer-route-6.rst`, flow of commit 89ec0c9):
 DRC, LVS, IR drop (1.45%), equivalence, gate-level simulation and the bench pass, and setup at SS (-264.6 ps),
 hold (-46.4 ps at FF), data slew, clock-pin slew and port skew are open. The repair on the routed wires estimated
@@ -61,6 +61,7 @@ every known miss.
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
+| top sign-off, sixth pass final database | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -199.2 ps at SS, 1,763 endpoints; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.4 ps at SS) and data slew (285 pins at SS) open; the pending row of the missing record failed and is removed | `signoff run --record`, `runs/gossamer-signoff-2.rst` (flow of commit 89ec0c9 with d5f9dfd) |
 | top sign-off trial, sixth pass before its repair | SIGNOFF PASS | not signed off: 24 checks pass (DRC, LVS, IR, equivalence, gatesim, bench among them); slack (setup -264.6 ps at SS, hold -46.4 ps at FF), clocks (clock-pin slew 233.4 ps at TT, port skew 73.1 ps at SS), data slew (627 pins at SS) open | `signoff run` without `--record` on the route stage's database, `runs/gossamer-route-6.rst` |
 | partition copies against the top's registers, routed (own skew check) | within 30 ps at SS and FF | sixth pass before its repair: -36.4, -34.6 and -35.4 ps at SS for copies 1 to 3 (miss), within the limit at FF | `make check-skew CHECK_VARIANT=unrepaired`, `runs/gossamer-route-6.rst` |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
@@ -102,8 +103,8 @@ Open:
   after eight passes); it now routes the whole top globally first (commit d5f9dfd). Run again alone, that route
   converged to 1 marker (an M6 spacing to `VSS`), but setup at SS reads -199.2 ps after it against the repair's own
   estimate of -70.6 ps, and hold -32.8 ps at FF, because the repair sized cells for the first route's wires and the
-  whole top was then routed anew (`runs/gossamer-route-6.rst`). The chain then wrote the final database; its
-  sign-off run had not finished at this commit.
+  whole top was then routed anew (`runs/gossamer-route-6.rst`). The chain then wrote the final database, and its sign-off run
+  with `--record` gives SIGNOFF FAIL with slack, clocks and slew open (`runs/gossamer-signoff-2.rst`).
 - Clock-pin slew and port skew on the routed top: the gated descriptor clocks' leaves span up to 80 um of the band,
   so after routing 35 clock pins see up to 233.4 ps of slew at TT (limit 60 ps), 209 port registers stand up to
   73.1 ps from the mean (limit 55.55 ps), and three partition copies drift to -36.4 ps from the top's registers
@@ -117,8 +118,9 @@ Open:
   routed database, `runs/gossamer-eco-trial-3.rst`, commit e211554); the routed ECO with it has not run. Its
   routing kept 509 markers beside the change; a second routing round on the nets in markers (commit 1e0ebc0) has
   not yet run. The late change keeps +20.3 ps at SS on the clock-tree database, below the 30 ps allowance.
-- The top's and the ECO revision's sign-off runs with `--record`, the views of both revisions (`make views`), and
-  the release run (`make signoff` from a clean checkout, then `signoff run --release`) have not run.
+- The ECO revision's routed database and its sign-off run, the own checks on the top's final database, the views
+  of both revisions (`make views`), and the release run (`make signoff` from a clean checkout, then `signoff run
+  --release`) have not run.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
