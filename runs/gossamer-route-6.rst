@@ -225,7 +225,7 @@ Memory
 
 The restarted repair stage was killed by the kernel's out-of-memory handler in its detailed route's second pass
 (``Out of memory: Killed process 31104 (openroad.bin) ... anon-rss:31119604kB``), with the ECO trial's sign-off
-run, the own checks above and a helper session beside it. The repair stage was started once more with nothing
+run, the own checks above and an equivalence trial beside it. The repair stage was started once more with nothing
 else of size running. Its full global route ended with no overflow (1,013,015 um) and its detailed route was
 running when this record was written.
 
