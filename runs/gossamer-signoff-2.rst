@@ -6,6 +6,11 @@ database (``make -f flow/flow.mk gossamer-final FLOW_CORES=12``, flow of commit 
 full global route of commit d5f9dfd; run ``gossamer-route-6``). The run took 17 minutes at 14 jobs, the DRC deck
 being the last check to finish, and wrote the top's rows into ``runs/signoff.csv``.
 
+.. image:: images/gossamer-signoff-2.png
+   :width: 600
+
+The final database (``6_final.odb``), drawn by ``make -f flow/flow.mk gossamer-image IMAGE_STAGE=6_final``.
+
 .. code-block:: text
 
    SIGNOFF FAIL gossamer (not signed off): 26 passed; failed: record; open: slack, clocks, electrical;
