@@ -37,7 +37,7 @@ gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan
   $(FLOW_SCRIPTS)/request_copies.tcl
 gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
-.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair gossamer-finish \
+.PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair gossamer-tune gossamer-finish \
   bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final \
   gossamer-eco
 
@@ -98,10 +98,17 @@ gossamer-repair: gossamer-route
 	  $(FLOW_SCRIPTS)/route_repair_common.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/gossamer_grt.tcl -- \
 	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 
+# Repair the result again on its own extracted wires, and route only the nets that this changes (5_5_tune.odb)
+gossamer-tune: gossamer-repair
+	$(stage) gossamer tune repair $(call settings,gossamer,repair on the rerouted wires) $(FLOW_SCRIPTS)/route_tune.tcl \
+	  $(FLOW_SCRIPTS)/route_pins.tcl $(FLOW_SCRIPTS)/route_repair_common.tcl $(FLOW_SCRIPTS)/route_changed.tcl \
+	  $(FLOW_SCRIPTS)/route_marked.tcl $(FLOW_SCRIPTS)/gossamer_grt.tcl -- \
+	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_tune.tcl RUN_LOG_NAME_STEM=5_5_tune
+
 # Finish the repaired top into the database that the final report reads (6_1_fill.odb; the platform has no
 # density fill): the grid stacks' M6 pads are trimmed there.
-gossamer-finish: gossamer-repair
-	$(stage) gossamer finish repair $(FLOW_SCRIPTS)/route_finish.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
+gossamer-finish: gossamer-tune
+	$(stage) gossamer finish tune $(FLOW_SCRIPTS)/route_finish.tcl $(FLOW_SCRIPTS)/pdn_via_trim.tcl -- \
 	  $(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
 
 gossamer-final: gossamer-finish
@@ -111,7 +118,8 @@ gossamer-final: gossamer-finish
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
 gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \
-  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/route_marked.tcl
+  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/route_marked.tcl \
+  $(FLOW_SCRIPTS)/route_reguide.tcl
 
 gossamer-eco: gossamer-final eco-rtl
 	$(stage) gossamer eco final $(gossamer_eco_inputs) -- $(MAKE) --no-print-directory -f flow/flow.mk gossamer-eco-steps

@@ -296,3 +296,11 @@ the stage, macros aside.
      - 0 (full global route of the repair stage, 1,013,015 um)
      - 0 router violations; signoff drc passes
      - 7,613.5
+   * - :doc:`gossamer-tune-1`
+     - second repair on the sixth pass's rerouted wires, Vt swaps before routing; stopped in its detailed route
+     - -199.2 before; -21.0 after two SLVT rounds and +2.2 after one sizing move, by estimate (SS)
+     - -131.3 before
+     - -32.8 before (FF)
+     - not judged
+     - did not converge (96,115 to 51,305 markers in four passes)
+     - not recorded

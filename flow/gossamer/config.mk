@@ -128,5 +128,17 @@ export ROUTE_REPAIR_SETUP_ENDPOINTS = 10
 # Routed again in full, the partition's trial of 5,803 changed nets ended clean in 9 passes with the same slack.
 export ROUTE_REPAIR_SCOPE = all
 
+# repair on the rerouted wires
+# The repair stage's full route replaces the wires that it sized for: on the sixth pass it estimated -70.6 ps at SS
+# and the rerouted result read -199.2 ps. This second repair keeps those wires. After its slew repair, swapping
+# every logic cell on the ten worst paths to each missing endpoint to SLVT took that database from -199.2 to
+# -21.0 ps at SS in two rounds, with no cell moved (estimated on the new nets) and 6,411 cells swapped; the
+# resizer's own Vt moves gained 67 ps in 50 iterations of 15 s each. The swaps come after the routing, so the hold
+# repair before it keeps a wider margin than the flow's.
+export ROUTE_TUNE_STEPS = slew setup hold
+export ROUTE_TUNE_SLVT_ROUNDS = 12
+export ROUTE_TUNE_SLVT_PATHS = 10
+export ROUTE_TUNE_HOLD_MARGIN = 20
+
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/gossamer_final.tcl

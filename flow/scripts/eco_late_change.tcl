@@ -6,6 +6,7 @@ load_design ../$base/6_final.odb ../$base/6_final.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/scripts/route_changed.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/route_marked.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_reguide.tcl
 
 # Open the routed database for the change
 remove_fillers
@@ -16,7 +17,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
 # Route the touched nets, keeping every other wire
 route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
-route_marked_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
+route_reguide_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Hand the result to the flow's final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,91 @@
+# Second repair of the routed top, on the wires of its full reroute
+
+# The repair stage sizes and buffers for the first route's wires and then routes the whole top again, so its result
+# misses by what the new wires changed (sixth pass: -70.6 ps estimated, -199.2 ps extracted at SS). This stage
+# repairs that result on its own extracted wires and keeps them: slew and hold by buffers, whose nets alone are
+# routed, then setup by Vt swaps, which keep every footprint and wire.
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::env(CORNERS) $::env(REPAIR_CORNERS)
+load_design 5_4_repair.odb 5_4_repair.sdc
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/scripts/gossamer_grt.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_repair_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_changed.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_marked.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_reguide.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_pins.tcl
+
+# Extracted wires and built tree
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+route_repair_extract $::env(RESULTS_DIR)/5_5_tune_before.spef
+route_repair_report tune_before
+
+# Open the routed database
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+route_pins_snapshot
+
+# Slew and capacitance
+if {"slew" in $::env(ROUTE_TUNE_STEPS)} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+
+# Hold, with room for the Vt swaps that follow the routing
+if {"hold" in $::env(ROUTE_TUNE_STEPS)} {
+    repair_timing -hold -hold_margin $::env(ROUTE_TUNE_HOLD_MARGIN) -verbose
+}
+
+# Legalize the new and resized cells, route their nets, and route the nets in markers again with new global routes
+route_pins_legalize
+route_changed_nets [route_pins_changed] $::env(REPORTS_DIR)/5_5_tune_drc.rpt changed
+route_reguide_rounds $::env(REPORTS_DIR)/5_5_tune_drc.rpt
+
+# Setup by Vt alone, on the extracted wires. Each round swaps every logic cell on the worst paths to each missing
+# endpoint to SLVT where that keeps its footprint, so that no wire changes. The swaps come after the routing: made
+# before it, 6,410 swaps on the sixth pass led the detailed router to 96,115 markers in its first pass among the
+# kept wires and 51,305 in its fourth.
+route_repair_extract $::env(RESULTS_DIR)/5_5_tune_after.spef
+proc slvt_master {master} {
+    if {[string match ICG* [$master getName]]} { return NULL }
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [$master getName] -> base]} { return NULL }
+    set slvt [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$slvt eq "NULL" || [route_pins_footprint $slvt] ne [route_pins_footprint $master]} { return NULL }
+    return $slvt
+}
+if {"setup" in $::env(ROUTE_TUNE_STEPS)} {
+    global_route -start_incremental
+    set total 0
+    for {set round 1} {$round <= $::env(ROUTE_TUNE_SLVT_ROUNDS)} {incr round} {
+        set cells [dict create]
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count $::env(ROUTE_TUNE_SLVT_PATHS) -slack_max 0 -unique_paths_to_endpoint] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell ne ""} { dict set cells [[sta::sta_to_db_inst $cell] getName] 1 }
+            }
+        }
+        set swapped 0
+        foreach name [dict keys $cells] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set slvt [slvt_master [$inst getMaster]]
+            if {$slvt eq "NULL"} continue
+            $inst swapMaster $slvt
+            incr swapped
+        }
+        incr total $swapped
+        puts "route_tune: SLVT round $round, [dict size $cells] cells on missing paths, $swapped swapped,\
+ setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+        if {$swapped == 0} break
+    }
+    puts "route_tune: $total cells swapped to SLVT"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_tune.odb
+file copy -force $::env(RESULTS_DIR)/5_4_repair.sdc $::env(RESULTS_DIR)/5_5_tune.sdc
+route_repair_report tune_after
