@@ -61,12 +61,74 @@ Its detailed route among the kept wires did not converge, and the run was stoppe
    96115 58706 55502 51305                               (markers after each pass, about 9 minutes a pass)
 
 The late change, whose edit adds 74 cells and touches 132 nets, started at 1,463 markers on the same database
-(below). The 6,410 swapped cells are the likely difference, not tested alone: each swap marks the cell's nets
+(below). The 6,410 swapped cells were the likely difference, not tested alone: each swap marks the cell's nets
 for the incremental global route, which gives them new guides while their wires are kept, and the detailed router
-takes up every pin of a swapped cell anew. The stage now swaps after the routing, on the extracted wires of the
-routed result, and its hold repair keeps a margin of 20 ps (the flow's is 10) for
-the swaps that follow it. Its routing then ends with ``route_reguide_rounds`` (below).
+takes up every pin of a swapped cell anew.
 
+Buffers first, swaps after the routing
+--------------------------------------
+
+The second run was set to make the swaps after the routing, on the routed result's extracted wires, and repaired hold before
+the routing with a margin of 20 ps (the flow's is 10) to leave room for them. The hold repair then had many more
+endpoints to mend:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 157 buffers in 307 nets.
+   [INFO RSZ-0046] Found 5268 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1165 hold buffers.
+   route_pins: 5088 cells added, 63 resized, 0 swapped to another Vt, 0 removed
+   route_pins: 10204 nets changed
+   route_changed: wires of 5116 of 10204 changed nets dropped
+   route_changed: wires of 1 nets without pin access dropped: net16503
+   route_changed: wires of 1 nets without pin access dropped: _08388_
+   32605 15709 34626 17726                               (markers after each pass, about 7 minutes a pass)
+
+The stage's own count of added cells (5,088) is larger than the 1,322 buffers that the resizer reports; the
+difference was not traced. The route among the kept wires converged no better than the partition's trial of the
+same step had led us to expect (5,803 changed nets clean in 13 passes, run ``gossamer-repair-3``), and the run was
+stopped in its fifth pass, 51 minutes into the stage.
+
+Vt swaps alone
+--------------
+
+The stage now buffers nothing unless ``ROUTE_TUNE_STEPS`` names slew or hold, and then routes nothing. With the
+swaps alone (``make gossamer-final FLOW_CORES=12``, flow of commit 84fb5b2 with this change), the stage took
+eight minutes and the stage's own extraction read:
+
+.. code-block:: text
+
+   route_tune: SLVT round 1, 6738 cells on missing paths, 5942 swapped, setup -45.4 ps
+   route_tune: SLVT round 2, 523 cells on missing paths, 340 swapped, setup -21.0 ps
+   route_tune: SLVT round 3, 20 cells on missing paths, 0 swapped, setup -21.0 ps
+   route_repair: corner      setup WNS      setup TNS     hold WNS       hold TNS   slew
+   route_repair: slow         -21.0 ps       -21.0 ps     -40.6 ps      -915.9 ps    155     (after)
+   route_repair: typical      151.2 ps         0.0 ps     -40.5 ps     -1346.7 ps     38
+   route_repair: fast         244.5 ps         0.0 ps     -47.1 ps     -2375.2 ps     22
+
+Setup at SS went from -199.2 ps on 1,763 endpoints to -21.0 ps on one, and the slew misses from 313 to 155, since
+the faster drivers sharpen their edges. Hold became worse, from -32.8 to -47.1 ps at FF and from 0.19 to 2.38 ns
+of negative slack in all: a swapped register also launches its scan neighbour's shift path and its short
+functional paths faster.
+
+The swaps then skipped a cell whose outputs kept less than 15 ps of hold at any corner (197 and 8 cells kept in
+the two rounds, hold -41.2 ps at FF, TNS 2.10 ns), and then a cell with any such pin, inputs too (327 and 20 kept).
+The stage's own reading of the second (``make gossamer-final FLOW_CORES=12``, 6 minutes for tune, finish and
+final):
+
+.. code-block:: text
+
+   route_tune: SLVT round 1, 6738 cells on missing paths, 5615 swapped, 327 kept for hold, setup -45.4 ps, hold -41.2 ps
+   route_tune: SLVT round 2, 627 cells on missing paths, 364 swapped, 20 kept for hold, setup -21.0 ps, hold -41.2 ps
+   route_tune: SLVT round 3, 20 cells on missing paths, 0 swapped, 0 kept for hold, setup -21.0 ps, hold -41.2 ps
+   route_tune: 5979 cells swapped to SLVT
+   route_repair: slow         -21.0 ps       -21.0 ps     -40.6 ps      -754.9 ps    162
+   route_repair: typical      151.2 ps         0.0 ps     -40.5 ps     -1078.0 ps     39
+   route_repair: fast         244.5 ps         0.0 ps     -41.2 ps     -1920.7 ps     22
+
+Setup holds at -21.0 ps, and the worst hold does not move: the filter keeps the swapped cells off the pins that
+had little hold before, so the paths that now miss must take their loss elsewhere. None of the 5,979 swapped
+cells is a cell of the clock tree (compared by name and master against the repair stage's database).
 The late change's routing on the sixth pass
 -------------------------------------------
 

@@ -130,12 +130,15 @@ export ROUTE_REPAIR_SCOPE = all
 
 # repair on the rerouted wires
 # The repair stage's full route replaces the wires that it sized for: on the sixth pass it estimated -70.6 ps at SS
-# and the rerouted result read -199.2 ps. This second repair keeps those wires. After its slew repair, swapping
-# every logic cell on the ten worst paths to each missing endpoint to SLVT took that database from -199.2 to
-# -21.0 ps at SS in two rounds, with no cell moved (estimated on the new nets) and 6,411 cells swapped; the
-# resizer's own Vt moves gained 67 ps in 50 iterations of 15 s each. The swaps come after the routing, so the hold
-# repair before it keeps a wider margin than the flow's.
-export ROUTE_TUNE_STEPS = slew setup hold
+# and the rerouted result read -199.2 ps. This second repair keeps those wires. Swapping every logic cell on the
+# five worst paths to each missing endpoint to SLVT, eight rounds, took the sixth pass's sign-off database from
+# -199.2 to -57.7 ps at SS (TNS 131.3 to 1.1 ns) in three minutes, with no cell moved and 9,900 SLVT cells; the
+# resizer's own Vt moves gained 67 ps in 50 iterations of 15 s each. The stage can also buffer for slew and hold
+# and route those nets among the kept wires, but on the sixth pass that route did not converge (1,322 buffers,
+# 32,605 to 17,726 markers in four passes, runs/gossamer-tune-1.rst), so it swaps Vt alone. A cell with a pin that
+# keeps less than 15 ps of hold at any corner keeps its Vt.
+export ROUTE_TUNE_STEPS = setup
+export ROUTE_TUNE_SLVT_HOLD_ROOM = 15
 export ROUTE_TUNE_SLVT_ROUNDS = 12
 export ROUTE_TUNE_SLVT_PATHS = 10
 export ROUTE_TUNE_HOLD_MARGIN = 20

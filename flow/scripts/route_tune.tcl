@@ -22,40 +22,51 @@ set_propagated_clock [all_clocks]
 route_repair_extract $::env(RESULTS_DIR)/5_5_tune_before.spef
 route_repair_report tune_before
 
-# Open the routed database
+# Repair slew and hold by buffers, legalize the new and resized cells, route their nets, and route the nets in
+# markers again with new global routes. Without either step no wire changes, and the stage routes nothing.
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-global_route -start_incremental
-est::set_parasitics_src placement
-route_pins_snapshot
-
-# Slew and capacitance
-if {"slew" in $::env(ROUTE_TUNE_STEPS)} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+set buffered [expr {"slew" in $::env(ROUTE_TUNE_STEPS) || "hold" in $::env(ROUTE_TUNE_STEPS)}]
+if {$buffered} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    remove_fillers
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    route_pins_snapshot
+    if {"slew" in $::env(ROUTE_TUNE_STEPS)} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
+    }
+    # With room for the Vt swaps that follow the routing
+    if {"hold" in $::env(ROUTE_TUNE_STEPS)} {
+        repair_timing -hold -hold_margin $::env(ROUTE_TUNE_HOLD_MARGIN) -verbose
+    }
+    route_pins_legalize
+    route_changed_nets [route_pins_changed] $::env(REPORTS_DIR)/5_5_tune_drc.rpt changed
+    route_reguide_rounds $::env(REPORTS_DIR)/5_5_tune_drc.rpt
+    route_repair_extract $::env(RESULTS_DIR)/5_5_tune_after.spef
 }
-
-# Hold, with room for the Vt swaps that follow the routing
-if {"hold" in $::env(ROUTE_TUNE_STEPS)} {
-    repair_timing -hold -hold_margin $::env(ROUTE_TUNE_HOLD_MARGIN) -verbose
-}
-
-# Legalize the new and resized cells, route their nets, and route the nets in markers again with new global routes
-route_pins_legalize
-route_changed_nets [route_pins_changed] $::env(REPORTS_DIR)/5_5_tune_drc.rpt changed
-route_reguide_rounds $::env(REPORTS_DIR)/5_5_tune_drc.rpt
 
 # Setup by Vt alone, on the extracted wires. Each round swaps every logic cell on the worst paths to each missing
-# endpoint to SLVT where that keeps its footprint, so that no wire changes. The swaps come after the routing: made
+# endpoint to SLVT where that keeps its footprint, so that no wire changes. The swaps come after any routing: made
 # before it, 6,410 swaps on the sixth pass led the detailed router to 96,115 markers in its first pass among the
 # kept wires and 51,305 in its fourth.
-route_repair_extract $::env(RESULTS_DIR)/5_5_tune_after.spef
 proc slvt_master {master} {
     if {[string match ICG* [$master getName]]} { return NULL }
     if {![regexp {^(.*)_ASAP7_75t_[LR]$} [$master getName] -> base]} { return NULL }
     set slvt [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     if {$slvt eq "NULL" || [route_pins_footprint $slvt] ne [route_pins_footprint $master]} { return NULL }
     return $slvt
+}
+# The least hold slack at any pin of a cell, any corner. A swapped register launches its scan neighbour's shift
+# path faster and may need more hold at its own inputs: with every register and gate of the missing paths swapped,
+# the sixth pass went from -199.2 to -21.0 ps of setup at SS and from -32.8 to -47.1 ps of hold at FF (TNS 0.19 to
+# 2.38 ns), and judged at the outputs alone, to -41.2 ps (TNS 2.10 ns).
+proc hold_room {cell} {
+    set room 1e30
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $room} { set room $slack }
+    }
+    return $room
 }
 if {"setup" in $::env(ROUTE_TUNE_STEPS)} {
     global_route -start_incremental
@@ -66,21 +77,33 @@ if {"setup" in $::env(ROUTE_TUNE_STEPS)} {
                           -endpoint_path_count $::env(ROUTE_TUNE_SLVT_PATHS) -slack_max 0 -unique_paths_to_endpoint] {
             foreach point [get_property $path points] {
                 set cell [get_cells -quiet -of_objects [get_property $point pin]]
-                if {$cell ne ""} { dict set cells [[sta::sta_to_db_inst $cell] getName] 1 }
+                if {$cell ne ""} { dict set cells [[sta::sta_to_db_inst $cell] getName] $cell }
             }
         }
-        set swapped 0
-        foreach name [dict keys $cells] {
+        # Judge every candidate's hold before the round's first swap, which would make each later reading time
+        # the design again
+        set candidates {}
+        set kept 0
+        dict for {name cell} $cells {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
             set slvt [slvt_master [$inst getMaster]]
             if {$slvt eq "NULL"} continue
+            if {[hold_room $cell] < $::env(ROUTE_TUNE_SLVT_HOLD_ROOM)} {
+                incr kept
+                continue
+            }
+            lappend candidates $inst $slvt
+        }
+        set swapped 0
+        foreach {inst slvt} $candidates {
             $inst swapMaster $slvt
             incr swapped
         }
         incr total $swapped
-        puts "route_tune: SLVT round $round, [dict size $cells] cells on missing paths, $swapped swapped,\
- setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+        puts "route_tune: SLVT round $round, [dict size $cells] cells on missing paths, $swapped swapped, $kept kept\
+ for hold, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+ hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
         if {$swapped == 0} break
     }
     puts "route_tune: $total cells swapped to SLVT"
