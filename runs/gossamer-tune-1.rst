@@ -126,9 +126,31 @@ final):
    route_repair: typical      151.2 ps         0.0 ps     -40.5 ps     -1078.0 ps     39
    route_repair: fast         244.5 ps         0.0 ps     -41.2 ps     -1920.7 ps     22
 
-Setup holds at -21.0 ps, and the worst hold does not move: the filter keeps the swapped cells off the pins that
-had little hold before, so the paths that now miss must take their loss elsewhere. None of the 5,979 swapped
-cells is a cell of the clock tree (compared by name and master against the repair stage's database).
+None of the 5,979 swapped cells is a cell of the clock tree (compared by name and master against the repair
+stage's database).
+
+Sign-off of that database
+-------------------------
+
+``signoff run signoff/gossamer.toml -j 14 --record`` on the final database of that run (12 minutes) read much
+less than the stage had:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gossamer (not signed off): 26 passed; open: slack, clocks, electrical
+   setup/func/SS  -0.11227 ns, g_context[2].u_stream_context.endpoint[1]$_DFF_P_/QN to
+                  u_request_path.g_partition[2].write_offset[3]$_DFF_P_/D; 700 of 17174 endpoints miss, by 20.02 ns in all
+   hold/func/FF   -0.032826 ns, g_context[3].u_stream_context.link[0]$_DFF_P_/QN to
+                  g_context[3].u_stream_context.link[2]$_DFF_P_/SI; 22 of 16917 endpoints miss
+   slew/func/SS   244 pins over; worst _65971_/A 0.5441 ns (at most 0.32)
+
+Sign-off's worst paths run through cells that the stage had not swapped, so the stage had judged them met. Before
+the swaps the stage and sign-off agreed to the picosecond (-199.2 ps). The stage reads its SPEF reduced, which
+keeps its session small for the router, and the difference is consistent with a swap dropping the reduced
+parasitics of the swapped cell's nets, so that the stage timed them without wires; the experiments above, which
+read the SPEF in full, gave the same slack before and after reading it again. The stage now reads the SPEF in full
+for the swaps. Hold at sign-off did not change (-32.8 ps at FF, 22 endpoints, as before the stage), and the
+slew misses fell from 285 to 244 pins at SS.
 The late change's routing on the sixth pass
 -------------------------------------------
 

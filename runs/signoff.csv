@@ -22,11 +22,11 @@ gossamer,core_area_um2,89669.1
 gossamer,die_area_um2,90348.4
 gossamer,excepted_endpoints,1676
 gossamer,exceptions,16
-gossamer,hold_slack_ns,-0.032772
+gossamer,hold_slack_ns,-0.032826
 gossamer,max_delays_ns,1.111
 gossamer,period_ns,1.111
-gossamer,power_mw,161.091
-gossamer,setup_slack_ns,-0.199178
+gossamer,power_mw,161.552
+gossamer,setup_slack_ns,-0.112268
 gossamer,synth_cells,43200
 gossamer,timed_endpoints,35170
 gossamer,wire_length_um,887912

@@ -44,6 +44,7 @@ if {$buffered} {
     route_reguide_rounds $::env(REPORTS_DIR)/5_5_tune_drc.rpt
     route_repair_extract $::env(RESULTS_DIR)/5_5_tune_after.spef
 }
+set spef $::env(RESULTS_DIR)/[expr {$buffered ? "5_5_tune_after.spef" : "5_5_tune_before.spef"}]
 
 # Setup by Vt alone, on the extracted wires. Each round swaps every logic cell on the worst paths to each missing
 # endpoint to SLVT where that keeps its footprint, so that no wire changes. The swaps come after any routing: made
@@ -68,7 +69,13 @@ proc hold_room {cell} {
     }
     return $room
 }
+# The swaps are judged on the full parasitics. A swap drops the reduced parasitics of the cell's nets, which the
+# stage reads for the router: judged on those, the sixth pass's swaps read -21.0 ps at SS in the stage and
+# -112.3 ps at sign-off.
 if {"setup" in $::env(ROUTE_TUNE_STEPS)} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
     global_route -start_incremental
     set total 0
     for {set round 1} {$round <= $::env(ROUTE_TUNE_SLVT_ROUNDS)} {incr round} {
