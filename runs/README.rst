@@ -297,10 +297,19 @@ the stage, macros aside.
      - 0 router violations; signoff drc passes
      - 7,613.5
    * - :doc:`gossamer-tune-1`
-     - second repair on the sixth pass's rerouted wires, Vt swaps before routing; stopped in its detailed route
-     - -199.2 before; -21.0 after two SLVT rounds and +2.2 after one sizing move, by estimate (SS)
-     - -131.3 before
-     - -32.8 before (FF)
-     - not judged
-     - did not converge (96,115 to 51,305 markers in four passes)
+     - second repair on the sixth pass's rerouted wires: two runs with buffers stopped in their detailed routes,
+       then Vt swaps alone, no routing
+     - -199.2 before; -57.3 after 7,180 swaps (SS, the stage's extraction)
+     - -131.3 before; -1.88 after
+     - -32.8 before and after (FF)
+     - not run (no routing)
+     - buffer runs did not converge (96,115 to 51,305 and 32,605 to 17,726 markers in four passes); swaps alone: none
      - not recorded
+   * - :doc:`gossamer-signoff-3`
+     - sixth pass with the Vt swaps, final; ``signoff --record``: SIGNOFF OPEN, slack, clocks and slew open
+     - -57.3 (SS, 94 endpoints); +93.9 (TT)
+     - -1.90 (SS)
+     - -32.8 (FF)
+     - 0 (repair stage's full global route)
+     - 0 router violations; signoff drc passes
+     - 7,613.5

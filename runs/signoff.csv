@@ -25,8 +25,8 @@ gossamer,exceptions,16
 gossamer,hold_slack_ns,-0.032826
 gossamer,max_delays_ns,1.111
 gossamer,period_ns,1.111
-gossamer,power_mw,161.552
-gossamer,setup_slack_ns,-0.112268
+gossamer,power_mw,161.584
+gossamer,setup_slack_ns,-0.057336
 gossamer,synth_cells,43200
 gossamer,timed_endpoints,35170
 gossamer,wire_length_um,887912
