@@ -5,7 +5,7 @@
 import klayout.db as db
 import klayout.lay as lay
 
-colors = {"die": 0x000000, "macro": 0x9a9a9a, "pin": 0xd02020, "cell": 0x404040}
+colors = {"die": 0x000000, "macro": 0x9a9a9a, "pin": 0xd02020, "cell": 0x404040, "mark": 0xe00090}
 palette = [0x2060c0, 0x20a050, 0xc07020, 0x8040b0, 0x20a0b0, 0xb04070, 0x708020, 0x3040a0, 0xa06040, 0x50b080]
 
 # Read the boxes into one layer per kind
@@ -33,7 +33,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().cell("picture").cell_index(), index)
 groups = sorted(kind for kind in layers if kind.startswith("cell_"))
-for kind in ["die", "macro"] + groups + ["cell", "pin"]:
+for kind in ["die", "macro"] + groups + ["cell", "pin", "mark"]:
     if kind not in layers:
         continue
     properties = lay.LayerProperties()
