@@ -70,3 +70,42 @@ picosecond (-57.3 ps, TNS 1.88 ns):
    route_repair: slow         -57.3 ps     -1882.4 ps     -12.9 ps       -12.9 ps    254
    route_repair: typical       98.3 ps         0.0 ps     -26.3 ps       -42.1 ps     92
    route_repair: fast         149.7 ps         0.0 ps     -32.8 ps      -185.5 ps     89
+
+The project's own checks
+------------------------
+
+``make check-own`` on this final database (14 minutes, beside the late change's routing):
+
+.. code-block:: text
+
+   four_state: PASS
+   chain_check: PASS bank_group
+   chain_check: PASS gossamer
+   scan_shift: PASS bank_group
+   scan_shift: PASS gossamer
+   slvt_share: 51102 cells: 23310 RVT, 17803 LVT, 9989 SLVT
+   slvt_share: PASS gossamer, 19.55% SLVT
+   channel_check: PASS gossamer
+   skew_report: u_bank_group_0 clock pin 378.0 ps + own mean 226.3 = 604.3 ps, -7.7 ps from the top's mean
+   skew_report: u_bank_group_1 clock pin 375.2 ps + own mean 226.3 = 601.4 ps, -10.6 ps from the top's mean
+   skew_report: u_bank_group_2 clock pin 391.3 ps + own mean 226.3 = 617.6 ps, +5.6 ps from the top's mean
+   skew_report: u_bank_group_3 clock pin 398.6 ps + own mean 226.3 = 624.8 ps, +12.8 ps from the top's mean
+   skew_report: PASS gossamer slow
+   skew_report: u_bank_group_3 clock pin 262.7 ps + own mean 143.3 = 406.0 ps, +25.0 ps from the top's mean
+   skew_report: PASS gossamer fast
+   flat_timing: func slow setup: WNS -0.057 ns, TNS -1.932 ns
+   flat_timing: func slow hold: WNS -0.013 ns, TNS -0.013 ns
+   flat_timing: func fast setup: WNS 0.136 ns, TNS 0.000 ns
+   flat_timing: func fast hold: WNS -0.033 ns, TNS -0.186 ns
+   flat_timing: shift slow setup: WNS 0.486 ns, TNS 0.000 ns
+   flat_timing: shift slow hold: WNS 0.018 ns, TNS 0.000 ns
+   flat_timing: shift fast setup: WNS 0.726 ns, TNS 0.000 ns
+   flat_timing: shift fast hold: WNS -0.008 ns, TNS -0.022 ns
+
+Every own check passes except flat timing, which misses what sign-off misses (setup -57 ps at SS, hold -13 and
+-33 ps at SS and FF) and adds -8 ps of shift hold at FF across the hierarchy. The partition copies now stand
+within 30 ps of the top's registers at both corners (-10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF), where the
+route stage's database had missed by up to 6.4 ps at SS (run ``gossamer-route-6``), so the ``check-skew`` row
+leaves ``signoff/pending``. The chain check notes that the flow wrote no ``scan_chains.txt`` for the top, so its
+comparison with the flow's own chain list was skipped; the chains were traced in the netlist and shifted in
+simulation.
