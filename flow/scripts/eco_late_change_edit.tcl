@@ -670,7 +670,7 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
 }
 # Keep two sites free beside each new cell: packed into the gaps next to the write picker, the change left 554
 # markers among the kept wires after twenty passes
-set_placement_padding -instances $eco_added -left 2 -right 2
+set_placement_padding -instances [get_cells [lmap inst $eco_added {$inst getName}]] -left 2 -right 2
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
