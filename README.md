@@ -22,17 +22,19 @@ to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the
 (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section
 RTL freeze, describes them.
 
-The top's first full sign-off run on this RTL (`runs/gossamer-signoff-2.rst`) gives SIGNOFF FAIL: 26 checks pass, and slack (-199.2 ps at SS), clocks and slew are open. Its sixth pass was routed clean (0 markers after 17
-passes) and judged by a sign-off trial before its repair (`runs/gossamer-route-6.rst`, flow of commit 89ec0c9):
-DRC, LVS, IR drop (1.45%), equivalence, gate-level simulation and the bench pass, and setup at SS (-264.6 ps),
-hold (-46.4 ps at FF), data slew, clock-pin slew and port skew are open. The repair on the routed wires estimated
--70.6 ps and +7.3 ps of hold on it; its full route from a congested incremental global route did not converge,
-the fix (a full global route before it, commit d5f9dfd) gave 38,408 markers after the first pass against 60,137,
-and that run was then stopped when the machine ran out of memory. The ECO revision was tried on the unrepaired
-routed top: frozen parts pass, but its netlist edit differs from the ECO RTL on the write pointer (5 registers)
-and its routing kept 509 markers beside the change. The figures of the second pass (RTL of d85ccd1) are kept in
-the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists
-every known miss.
+The top's latest full sign-off run (`runs/gossamer-signoff-3.rst`, chain run at commit 0c56490) gives SIGNOFF OPEN:
+26 checks pass, among them DRC, LVS, IR drop (1.45%), equivalence, gate-level simulation and the bench, and slack,
+clocks and slew are open. It is the sixth layout pass (`runs/gossamer-route-6.rst`) with its repair on the routed
+wires and a second stage, `tune`, that swaps the cells of the missing paths to SLVT on the routed wires without
+moving a cell (`runs/gossamer-tune-1.rst`): setup at SS went from -199.2 ps on 1,763 endpoints to -57.3 ps on 94,
+hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.5 ps at TT) and the port skew
+(67.5 ps at SS) come from the clock tree's long leaves and are unchanged, and 254 pins miss the slew limit at SS.
+Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
+project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
+routed database has not been finished: its routing on the sixth pass stopped at 554 markers beside the change,
+and a run with the new cells padded and the marked nets routed globally again was still running when this README
+was written. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
+say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +45,7 @@ every known miss.
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -61,22 +63,24 @@ every known miss.
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
-| top sign-off, sixth pass final database | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -199.2 ps at SS, 1,763 endpoints; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.4 ps at SS) and data slew (285 pins at SS) open; the pending row of the missing record failed and is removed | `signoff run --record`, `runs/gossamer-signoff-2.rst` (flow of commit 89ec0c9 with d5f9dfd) |
+| top sign-off, sixth pass final database with the SLVT swaps | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -57.3 ps at SS on 94 endpoints, TNS 1.90 ns, +93.9 ps at TT; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.5 ps at SS) and data slew (254 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-3.rst` (chain run at commit 0c56490) |
+| top sign-off, sixth pass final database before the swaps | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (setup -199.2 ps at SS, 1,763 endpoints; hold -32.8 ps at FF), clocks and data slew (285 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-2.rst` (flow of commit 89ec0c9 with d5f9dfd) |
+| top's own checks, sixth pass final database with the SLVT swaps | every check passes | four-state, chains, scan shift (both levels), SLVT 19.55%, channels and skew (copies -10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF) pass; flat timing fails: func setup -57 ps and hold -13 ps at SS, hold -33 ps at FF, shift hold -8 ps at FF | `make check-own`, `runs/gossamer-signoff-3.rst` |
 | top sign-off trial, sixth pass before its repair | SIGNOFF PASS | not signed off: 24 checks pass (DRC, LVS, IR, equivalence, gatesim, bench among them); slack (setup -264.6 ps at SS, hold -46.4 ps at FF), clocks (clock-pin slew 233.4 ps at TT, port skew 73.1 ps at SS), data slew (627 pins at SS) open | `signoff run` without `--record` on the route stage's database, `runs/gossamer-route-6.rst` |
-| partition copies against the top's registers, routed (own skew check) | within 30 ps at SS and FF | sixth pass before its repair: -36.4, -34.6 and -35.4 ps at SS for copies 1 to 3 (miss), within the limit at FF | `make check-skew CHECK_VARIANT=unrepaired`, `runs/gossamer-route-6.rst` |
+| partition copies against the top's registers, routed (own skew check) | within 30 ps at SS and FF | sixth pass final: -10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF (pass); before its repair -36.4 ps at SS (miss) | `make check-own`, `runs/gossamer-signoff-3.rst`; `runs/gossamer-route-6.rst` |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
-| SLVT share | at most 35% per level | partition 0.3% (routed); top 3.82% (second final database) | `runs/bank_group-run-4.rst`; `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | second pass: WNS -0.223 ns (setup), -70 ps (hold) | `make check-flat-timing`, `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
-| top power, bench run `test=workload` at TT | reported | 157.9 mW, second pass (estimate: macros' assumed power) | same run |
+| SLVT share | at most 35% per level | partition 0.33% (routed); top 19.55% (sixth pass final, after the tune stage's swaps) | `make check-own`, `runs/gossamer-signoff-3.rst` |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | sixth pass final: WNS -0.057 ns (setup), hold -13 ps at SS and -33 ps at FF | `make check-flat-timing` in `make check-own`, `runs/gossamer-signoff-3.rst` |
+| top power, bench run `test=workload` at TT | reported | 161.6 mW, of it 0.59 mW leakage, sixth pass final with the swaps (estimate: macros' assumed power) | `runs/gossamer-signoff-3.rst` |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It is the commit at which one `make signoff` from a clean checkout with an empty
 build folder gives SIGNOFF PASS for `bank_group`, `gossamer` and the ECO revision `gossamer_eco`, with the own
 checks passing on both revisions, followed by `signoff run --release` on each configuration and the views of both
-revisions from that run. That run has not been started: the top's repaired database, its sign-off run and the
-routed ECO are still open (below), and the release run would reproduce the misses that `signoff/pending` lists.
+revisions from that run. That run has not been started: the top's sign-off still misses slack, clocks and slew, the
+routed ECO is still open (below), and the release run would reproduce the misses that `signoff/pending` lists.
 The partition alone meets its part of it (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`).
 
 ## Status
@@ -88,39 +92,34 @@ comparison with the first verified loop, constraints by mode, the partition rebu
 with its full sign-off run (SIGNOFF PASS) and its abstract written one corner a session, the design reviews of
 the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the top's grid
 (IR 1.45% on the sixth pass's routed database), the top's placement, clock tree and detailed route in the chain
-(sixth pass: 0 markers; DRC, LVS, equivalence and gate-level simulation pass in its sign-off trial), the floorplan
+(sixth pass: 0 markers; DRC, LVS, equivalence, gate-level simulation and IR pass at sign-off), the own checks on
+the top's final database but flat timing (four-state, chains, scan shift, SLVT, channels, skew), the floorplan
 check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and
 bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit 2c6f973).
 
 Open:
 
-- Setup of the top at SS. Every pass has missed it on the pick into the request copies: -297.8 ps routed on the
-  third pass, -342.8 ps on the fifth and -264.6 ps on the sixth, which places the south copies halfway between the
-  pick and their partitions (`runs/gossamer-route-6.rst`). Setup is met at TT and FF on the sixth pass. The repair
-  on the routed wires estimates -70.6 ps on it; closing the rest needs a change to the pick or the copies' place,
-  not more repair.
-- The repair stage on the top. Its full route from the incremental global route did not converge (7,636 markers
-  after eight passes); it now routes the whole top globally first (commit d5f9dfd). Run again alone, that route
-  converged to 1 marker (an M6 spacing to `VSS`), but setup at SS reads -199.2 ps after it against the repair's own
-  estimate of -70.6 ps, and hold -32.8 ps at FF, because the repair sized cells for the first route's wires and the
-  whole top was then routed anew (`runs/gossamer-route-6.rst`). The chain then wrote the final database, and its sign-off run
-  with `--record` gives SIGNOFF FAIL with slack, clocks and slew open (`runs/gossamer-signoff-2.rst`).
-- Clock-pin slew and port skew on the routed top: the gated descriptor clocks' leaves span up to 80 um of the band,
-  so after routing 35 clock pins see up to 233.4 ps of slew at TT (limit 60 ps), 209 port registers stand up to
-  73.1 ps from the mean (limit 55.55 ps), and three partition copies drift to -36.4 ps from the top's registers
-  (limit 30 ps). The flow does not repair clock nets yet.
-- Hold on the routed top (-46.4 ps at FF before the repair) and data slew (627 pins at SS), which the repair stage
-  works on.
-- The ECO revision. On the unrepaired routed top the script added 63 cells and sign-off's frozen check passed,
-  but its equivalence check found 5 registers (`u_stream_scheduler.write_from[0..4]`) whose next state differed
-  from the ECO RTL's synthesis, because the edit moved the write pointer's loads to the ranked order too. The edit
-  now keeps them on the plain order (74 cells added, equivalence passes on the clock-tree and the unrepaired
-  routed database, `runs/gossamer-eco-trial-3.rst`, commit e211554); the routed ECO with it has not run. Its
-  routing kept 509 markers beside the change; a second routing round on the nets in markers (commit 1e0ebc0) has
-  not yet run. The late change keeps +20.3 ps at SS on the clock-tree database, below the 30 ps allowance.
-- The ECO revision's routed database and its sign-off run, the own checks on the top's final database, the views
-  of both revisions (`make views`), and the release run (`make signoff` from a clean checkout, then `signoff run
-  --release`) have not run.
+- Setup of the top at SS: -57.3 ps on 94 endpoints after three different attempts (placing the request copies,
+  repair with a full reroute, SLVT swaps on the routed wires; `runs/gossamer-signoff-3.rst`). The rest lies in the
+  wire from the pick's 36-load buffer to the south copies and in the contexts' clock arriving about 100 ps after the
+  copies' (`runs/gossamer-tune-1.rst`); Vt has no more to give there. It needs the pick or the copies' place
+  changed, or useful skew in the tree.
+- Hold (-32.8 ps at FF on 22 endpoints, the scan path from `g_context[3].u_stream_context.link[0]`) and data slew
+  (254 pins at SS). Their buffers must be routed among the kept wires, and two such runs of the tune stage did not
+  converge (1,322 buffers: 32,605 to 17,726 markers in four passes; `runs/gossamer-tune-1.rst`). The repair stage
+  before it routes the whole top again, which replaces the wires that it repaired for.
+- Clock-pin slew (222.5 ps at TT on 27 pins, limit 60 ps) and port skew (67.5 ps at SS on 191 registers, limit
+  55.55 ps): leaves of the descriptor clocks of contexts 0 and 3 reach registers 65 to 80 um from their leaf
+  buffers, and the contexts' walk registers sit on deep, late leaves of the register tree. The flow has no
+  clock-net repair, and the tree is not rebuilt after routing.
+- The ECO revision. The edit is equivalent to the ECO RTL (74 cells added, commit e211554) and keeps +20.3 ps at SS
+  on the clock-tree database. Its routing on the sixth pass's final database stopped at 554 markers beside the
+  change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
+  at the same 554 (`runs/gossamer-tune-1.rst`). The edit now pads its new cells and the marker rounds route the
+  marked nets globally again (`flow/scripts/route_reguide.tcl`); that run had not finished when this was written,
+  so the ECO revision has no routed database, sign-off run, own checks or views yet.
+- The views of the base revision were being written (`make views REVISIONS=base`) when this was written; the
+  release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
@@ -157,7 +156,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then only the changed nets routed again) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then the whole top routed again), a second repair that keeps the wires (`gossamer-tune`: SLVT swaps of the missing paths) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff --record` on each configuration, the project's own checks on both revisions (`check-own`, `check-own-eco`), `signoff --release` on each configuration and `make views`; the time of each step goes to `build/signoff/steps.txt` |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, trace report) into `build/views/base` and `build/views/eco`, with their checks |
