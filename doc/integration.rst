@@ -184,6 +184,15 @@ database, the flag on an existing ``clk`` leaf and in an existing scan chain, an
 touched were routed again. Software sees no new register and no new status bit. A core write in the bank that the
 ingress walk writes has no wait bound while the level stays at or above 48.
 
+Sign-off status
+---------------
+
+Neither revision passes sign-off yet. The base revision's final database misses setup at the slow corner by 57 ps
+on 94 endpoints, hold at the fast corner by 33 ps on 22 scan-path endpoints, the clock-pin slew and port-skew limits
+on the contexts' clock leaves, and the slew limit on 254 pins. The ECO revision has no routed database yet. Views
+written now come from these databases as they are; the project's README, section Status, gives each figure with
+its run.
+
 What was not checked
 --------------------
 
