@@ -15,7 +15,9 @@ global_route -start_incremental
 # Edit the netlist and legalize the new cells
 source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
-# Route the touched nets, keeping every other wire
+# Route the touched nets, keeping every other wire. The markers among the kept wires settle by the fifth pass
+# (sixth pass: 1419 747 706 572 571, then 571 to the twentieth), so each routing ends after eight.
+set ::env(DETAILED_ROUTE_END_ITERATION) 8
 route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
 route_reguide_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
 

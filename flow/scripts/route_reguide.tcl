@@ -4,7 +4,8 @@
 # change on the sixth pass: 554 markers beside the change after twenty passes, the same 554 after twenty more with
 # the wires of the 341 nets in them dropped. Those nets are routed globally again here, around the congestion
 # that the change added, before the detailed router takes them. The global router takes up only nets whose pins
-# changed, so each net is marked by taking one pin off it and putting it back.
+# changed, so each net is marked by taking one pin off it and putting it back (not a pin of a spare cell, which
+# is dont_touch).
 proc route_reguide_rounds {drc_report {rounds 2}} {
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
@@ -25,10 +26,11 @@ proc route_reguide_rounds {drc_report {rounds 2}} {
         global_route -start_incremental
         foreach net $marked {
             odb::dbWire_destroy [$net getWire]
-            set iterm [lindex [$net getITerms] 0]
-            if {$iterm ne ""} {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getInst] isDoNotTouch]} continue
                 $iterm disconnect
                 $iterm connect $net
+                break
             }
         }
         global_route -end_incremental -allow_congestion \
