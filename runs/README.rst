@@ -313,3 +313,11 @@ the stage, macros aside.
      - 0 (repair stage's full global route)
      - 0 router violations; signoff drc passes
      - 7,613.5
+   * - :doc:`gossamer-eco-1`
+     - late change on the sixth pass's final database, routed among the kept wires
+     - not timed (no routed result)
+     - not timed
+     - not timed
+     - incremental (132 touched nets)
+     - did not converge: 554 and 571 markers beside the change after twenty passes
+     - not recorded

@@ -1,0 +1,40 @@
+gossamer late change on the routed top
+======================================
+
+The late change (``eco/late_change.patch``; the plan, section Late change) is made by
+``flow/scripts/eco_late_change.tcl`` on the base's final routed database, in the flow variant ``eco``
+(``make gossamer-eco``). The edit (``flow/scripts/eco_late_change_edit.tcl``, equivalent to the ECO RTL since commit
+e211554) adds 74 cells beside the write picker and touches 132 nets; only those nets are routed again, among the
+kept wires, with the routing step of ``flow/scripts/route_changed.tcl``.
+
+Runs on the sixth pass
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - base database
+     - edit and routing
+     - markers after each pass
+     - end
+   * - final, before the SLVT swaps
+     - no padding; marker rounds on the old guides
+     - 1463 726 672 557 554, then 554 to pass 20; round 1 (341 nets): 5009 888 745 588 561 560 554, then 554
+     - stopped in round 2 (run ``gossamer-tune-1``)
+   * - final with the SLVT swaps (run ``gossamer-signoff-3``)
+     - two free sites beside each new cell
+     - stopped before routing: ``set_placement_padding -instances`` takes timing instances, not database ones
+       (STA-0126)
+     - fixed in commit 1399378
+   * - same
+     - padded; marker rounds with new global routes
+     - 1419 747 706 572 571, then 571 to pass 20
+     - the first marker round stopped on a spare cell's pin, which is dont_touch (ODB-0370)
+
+Each run also lost about ten minutes to one scan-enable net whose pin next to the change had no access point
+(DRT-1231 on ``u_return_path.u_rd1_buffer.g_entry[1].data_q[124]$_SDFF_PP0_/SE``, net ``net16503``); the routing
+step drops that net's wire and starts again, as it is written to.
+
+The padding changed little: 1,419 markers after the first pass against 1,463, and 571 left against 554. The
+marker rounds now skip the spare cells' pins, and each routing of the late change ends after eight passes, since
+the markers settle by the fifth.
