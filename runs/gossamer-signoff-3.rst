@@ -109,3 +109,41 @@ route stage's database had missed by up to 6.4 ps at SS (run ``gossamer-route-6`
 leaves ``signoff/pending``. The chain check notes that the flow wrote no ``scan_chains.txt`` for the top, so its
 comparison with the flow's own chain list was skipped; the chains were traced in the netlist and shifted in
 simulation.
+
+Views of the base revision
+--------------------------
+
+``make views REVISIONS=base`` from this database and this sign-off run (commit ce61148, 8 minutes) wrote 25 files
+and their ``MANIFEST`` into ``build/views/base`` and passed its checks: both pin orders equal to the committed ones
+in ``handoff/``, each mode's SDC written on the final database and read back with the netlist alone, the top's
+Liberty written one corner a session, and the trace comparison's report from ``make trace`` at the same commit
+(12 of 12 runs equal). Its first run failed on the top's pin order, which had been committed from an earlier pass;
+the order was written again from this database (commit cdcc078).
+
+.. code-block:: text
+
+   bank_group.gds               28516744
+   bank_group.lef                 171004
+   bank_group.pins                 60166
+   bank_group.v                  2212890
+   bank_group_FF.spef           33054607
+   bank_group_SS.spef           33054607
+   bank_group_TT.spef           33054607
+   bank_group_fast.lib            800891
+   bank_group_func.sdc            427798
+   bank_group_shift.sdc           426890
+   bank_group_slow.lib            802478
+   bank_group_typical.lib         801453
+   gossamer.gds                137702220
+   gossamer.lef                   112470
+   gossamer.pins                   44588
+   gossamer.v                    7627851
+   gossamer_FF.spef            136777531
+   gossamer_SS.spef            136777531
+   gossamer_TT.spef            136777531
+   gossamer_fast.lib              600506
+   gossamer_func.sdc              319992
+   gossamer_shift.sdc             312831
+   gossamer_slow.lib              602317
+   gossamer_typical.lib           601043
+   trace_compare.txt                4499

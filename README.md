@@ -118,8 +118,9 @@ Open:
   at the same 554 (`runs/gossamer-tune-1.rst`). The edit now pads its new cells and the marker rounds route the
   marked nets globally again (`flow/scripts/route_reguide.tcl`); that run had not finished when this was written,
   so the ECO revision has no routed database, sign-off run, own checks or views yet.
-- The views of the base revision were being written (`make views REVISIONS=base`) when this was written; the
-  release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run.
+- The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. The views of
+  the base revision are written from the database above (`make views REVISIONS=base`: 25 files, every check passes,
+  `runs/gossamer-signoff-3.rst`); those of the ECO revision wait for its routed database.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
