@@ -61,6 +61,7 @@ say so. Each figure names the run that made it; `signoff/pending` lists every kn
 | top static IR drop | at most 2% | 1.45% (10.2 mV) on the sixth pass's routed database | sign-off trial in `runs/gossamer-route-6.rst` (flow of commit 89ec0c9) |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass, edit of commit e211554: 74 added, 0 moved, equivalent to the ECO RTL; the change's paths +20.3 ps at SS (placement parasitics), 9.7 ps under the 30 ps set aside for routing (63 cells and +13.7 ps with the earlier edit, which was not equivalent) | `make gossamer-eco-trial`, `runs/gossamer-eco-trial-3.rst`, `runs/gossamer-route-6.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
+| hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes | `make views REVISIONS=base` at commit ce61148, `runs/gossamer-signoff-3.rst` |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, sixth pass final database with the SLVT swaps | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -57.3 ps at SS on 94 endpoints, TNS 1.90 ns, +93.9 ps at TT; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.5 ps at SS) and data slew (254 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-3.rst` (chain run at commit 0c56490) |
