@@ -31,9 +31,9 @@ hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.
 (67.5 ps at SS) come from the clock tree's long leaves and are unchanged, and 254 pins miss the slew limit at SS.
 Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
 project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
-routed database has not been finished: its routing on the sixth pass stopped at 554 markers beside the change,
-and a run with the new cells padded and the marked nets routed globally again was still running when this README
-was written. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
+routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
+change (`runs/gossamer-eco-1.rst`), and a run whose marker rounds route the marked nets globally again was still
+running when this README was written. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
 say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -45,7 +45,7 @@ say so. Each figure names the run that made it; `signoff/pending` lists every kn
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -116,9 +116,10 @@ Open:
 - The ECO revision. The edit is equivalent to the ECO RTL (74 cells added, commit e211554) and keeps +20.3 ps at SS
   on the clock-tree database. Its routing on the sixth pass's final database stopped at 554 markers beside the
   change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
-  at the same 554 (`runs/gossamer-tune-1.rst`). The edit now pads its new cells and the marker rounds route the
-  marked nets globally again (`flow/scripts/route_reguide.tcl`); that run had not finished when this was written,
-  so the ECO revision has no routed database, sign-off run, own checks or views yet.
+  at the same 554 (`runs/gossamer-tune-1.rst`). With the new cells padded, on the Vt-swapped base, it settled at
+  571 (`runs/gossamer-eco-1.rst`). The marker rounds now route the marked nets globally again
+  (`flow/scripts/route_reguide.tcl`); that run had not finished when this was written, so the ECO revision has no
+  routed database, sign-off run, own checks or views yet.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. The views of
   the base revision are written from the database above (`make views REVISIONS=base`: 25 files, every check passes,
   `runs/gossamer-signoff-3.rst`); those of the ECO revision wait for its routed database.
