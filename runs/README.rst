@@ -319,5 +319,5 @@ the stage, macros aside.
      - not timed
      - not timed
      - incremental (132 touched nets)
-     - did not converge: 554 and 571 markers beside the change after twenty passes
+     - did not converge: 554 and 571 markers beside the change, 571 after two new-guide rounds
      - not recorded

@@ -38,3 +38,22 @@ step drops that net's wire and starts again, as it is written to.
 The padding changed little: 1,419 markers after the first pass against 1,463, and 571 left against 554. The
 marker rounds now skip the spare cells' pins, and each routing of the late change ends after eight passes, since
 the markers settle by the fifth.
+
+With both fixes (commit after 1399378, ``make gossamer-eco FLOW_CORES=12``), the marker rounds ran and did not
+help either; the run was stopped after its second round, before the antenna repair and the fill:
+
+.. code-block:: text
+
+   route_changed: wires of 58 of 132 changed nets dropped
+   route_changed: wires of 1 nets without pin access dropped: net16503
+   1419 747 706 572 571 571 571 571 571
+   route_reguide: round 1, 344 nets in markers routed globally again
+   5551 965 752 594 573 572 571 571 571
+   route_reguide: round 2, 344 nets in markers routed globally again
+   5546 958 683 595 572 571 571 571 571
+
+The 571 markers (292 shorts, 176 end-of-line keep-outs, 37 metal spacing, 30 end-of-line spacing, 28 cut spacing,
+8 cut shorts) lie between x = 31.8 and 159.6 um and y = 227.3 and 271.9 um, the band's west half around the write
+picker and the fabric port. New guides for the nets in them end at the same count, so the faults are not in the
+routes of those nets alone: the change's 74 cells and their 132 nets do not fit among the kept wires there. Not
+tried yet: dropping every wire in a window around the change, or moving the change's gates to spare rows.

@@ -32,8 +32,7 @@ hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.
 Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
 project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
 routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
-change (`runs/gossamer-eco-1.rst`), and a run whose marker rounds route the marked nets globally again was still
-running when this README was written. The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
+change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
 say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -118,8 +117,8 @@ Open:
   change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
   at the same 554 (`runs/gossamer-tune-1.rst`). With the new cells padded, on the Vt-swapped base, it settled at
   571 (`runs/gossamer-eco-1.rst`). The marker rounds now route the marked nets globally again
-  (`flow/scripts/route_reguide.tcl`); that run had not finished when this was written, so the ECO revision has no
-  routed database, sign-off run, own checks or views yet.
+  (`flow/scripts/route_reguide.tcl`), and two such rounds ended at the same 571 markers
+  (`runs/gossamer-eco-1.rst`). The ECO revision has no routed database, sign-off run, own checks or views.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. The views of
   the base revision are written from the database above (`make views REVISIONS=base`: 25 files, every check passes,
   `runs/gossamer-signoff-3.rst`); those of the ECO revision wait for its routed database.
