@@ -7,6 +7,12 @@ The late change (``eco/late_change.patch``; the plan, section Late change) is ma
 e211554) adds 74 cells beside the write picker and touches 132 nets; only those nets are routed again, among the
 kept wires, with the routing step of ``flow/scripts/route_changed.tcl``.
 
+.. image:: images/gossamer-tune-1.png
+   :width: 600
+
+No run wrote a routed ECO database, so the picture is the base database that the edit starts from (run
+``gossamer-signoff-3``); the markers lie in its band's west half, x = 31.8 to 159.6 um, y = 227.3 to 271.9 um.
+
 Runs on the sixth pass
 ----------------------
 

@@ -8,6 +8,13 @@ rerouted result read -199.2 ps (run ``gossamer-route-6``): the sizing was chosen
 replaced. A new stage, ``tune`` (``flow/scripts/route_tune.tcl``, between ``repair`` and ``finish``), repairs the
 rerouted database again and keeps its wires.
 
+.. image:: images/gossamer-tune-1.png
+   :width: 600
+
+The final database after the stage's last run (Vt swaps alone), with its 9,989 SLVT logic cells in magenta
+(``LAYOUT_MARK_MASTERS='*_ASAP7_75t_SL' make gossamer-image IMAGE_STAGE=6_final``). The buffer runs wrote no
+database, and their placement is that of run ``gossamer-route-6``.
+
 Where the missing paths stand
 -----------------------------
 
