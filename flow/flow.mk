@@ -118,7 +118,7 @@ gossamer-final: gossamer-finish
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
 gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \
-  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/route_marked.tcl \
+  $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/route_marked.tcl $(FLOW_SCRIPTS)/route_window.tcl \
   $(FLOW_SCRIPTS)/route_reguide.tcl
 
 gossamer-eco: gossamer-final eco-rtl

@@ -7,6 +7,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/scripts/route_changed.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/route_marked.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/route_reguide.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/route_window.tcl
 
 # Open the routed database for the change
 remove_fillers
@@ -17,8 +18,11 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
 # Route the touched nets, keeping every other wire. The markers among the kept wires settle by the fifth pass
 # (sixth pass: 1419 747 706 572 571, then 571 to the twentieth), so each routing ends after eight.
+# Every signal net with a global route within 10 um of the new cells is routed again too, on its own global route
+# (route_window_nets in route_window.tcl).
 set ::env(DETAILED_ROUTE_END_ITERATION) 8
-route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
+set eco_window [route_window_nets $eco_added 10]
+route_changed_nets [lsort -unique [concat [dict values $eco_touched] $eco_window]] $::env(REPORTS_DIR)/eco_route_drc.rpt
 route_reguide_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Hand the result to the flow's final report
