@@ -32,7 +32,7 @@ hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.
 Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
 project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
 routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
-change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
+change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); it was stopped at the session's end while its detailed routing was still converging (`runs/gossamer-eco-1.rst`, section Routing a window around the change). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
 say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -44,7 +44,7 @@ say so. Each figure names the run that made it; `signoff/pending` lists every kn
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
