@@ -32,7 +32,7 @@ hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.
 Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
 project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
 routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
-change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); it was stopped at the session's end while its detailed routing was still converging (`runs/gossamer-eco-1.rst`, section Routing a window around the change). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
+change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); its markers fell from 32,135 to 62 in nine passes, and it was stopped at the session's end in its first marker round, without a database (`runs/gossamer-eco-1.rst`, section Routing a window around the change). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
 say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
