@@ -173,3 +173,29 @@ bank_group-image:
 
 gossamer-image:
 	$(call layout_image,gossamer)
+
+# Read-only probe of named paths and clock arrivals on a stage database of the top (flow/scripts/path_probe.tcl,
+# whose head names its settings), logged as probe_PROBE_NAME
+.PHONY: gossamer-probe
+PROBE_NAME ?= probe
+gossamer-probe:
+	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME)
+
+# Try the clock tree with local buffers for far clk registers (flow/scripts/clock_leaf_buffers.tcl) on the top's
+# placed database, outside the chain, into the variant clock-trial: clock tree, then global route with the flow's
+# repair and a report of the clock-pin slew and the named paths (flow/scripts/clock_trial_report.tcl). The variant
+# clock-control globally routes the chain's own clock-tree database the same way, for comparison.
+clock_trial_grt = $(call orfs,gossamer,,$(1)) POST_GLOBAL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/clock_trial_grt.tcl) do-5_1_grt
+clock_trial_seed = rm -rf build/flow/gossamer/results/asap7/gossamer/$(1) build/flow/gossamer/objects/asap7/gossamer/$(1) && \
+  mkdir -p build/flow/gossamer/results/asap7/gossamer/$(1) && \
+  cp $(call level_results,gossamer)/$(2).odb $(call level_results,gossamer)/$(2).sdc build/flow/gossamer/results/asap7/gossamer/$(1)/ && \
+  cp -r build/flow/gossamer/objects/asap7/gossamer/base build/flow/gossamer/objects/asap7/gossamer/$(1)
+.PHONY: gossamer-clock-trial gossamer-clock-control
+gossamer-clock-trial:
+	$(call clock_trial_seed,clock-trial,3_place)
+	$(call orfs,gossamer,,clock-trial) MEMORY_CLOCK_TCL=$(abspath $(FLOW_SCRIPTS)/clock_trial.tcl) do-cts
+	$(call clock_trial_grt,clock-trial)
+
+gossamer-clock-control:
+	$(call clock_trial_seed,clock-control,4_cts)
+	$(call clock_trial_grt,clock-control)
