@@ -35,7 +35,8 @@ gossamer_floorplan_inputs = $(call settings,gossamer,floorplan) $(FLOW_SCRIPTS)/
   $(FLOW_SCRIPTS)/gossamer_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/supply_pins.tcl
 gossamer_place_inputs = $(call settings,gossamer,placement) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/gossamer_scan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/place_repair.tcl \
   $(FLOW_SCRIPTS)/request_copies.tcl
-gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl $(FLOW_SCRIPTS)/post_cts.tcl
+gossamer_cts_inputs = $(call settings,gossamer,clock tree and repair) $(FLOW_SCRIPTS)/gossamer_pre_cts.tcl $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/gossamer_clock.tcl \
+  $(FLOW_SCRIPTS)/clock_leaf_buffers.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
 .PHONY: bank_group-synth bank_group-floorplan bank_group-place bank_group-cts bank_group-route bank_group-final gossamer-repair gossamer-tune gossamer-finish \
   bank_group-abstract gossamer-synth gossamer-floorplan gossamer-place gossamer-cts gossamer-route gossamer-final \
@@ -181,21 +182,16 @@ PROBE_NAME ?= probe
 gossamer-probe:
 	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME)
 
-# Try the clock tree with local buffers for far clk registers (flow/scripts/clock_leaf_buffers.tcl) on the top's
-# placed database, outside the chain, into the variant clock-trial: clock tree, then global route with the flow's
-# repair and a report of the clock-pin slew and the named paths (flow/scripts/clock_trial_report.tcl). The variant
-# clock-control globally routes the chain's own clock-tree database the same way, for comparison.
+# Globally route the chain's clock-tree database (base/4_cts.odb) outside the chain, into the variant clock-control,
+# with the flow's repair after global routing and a report of the clock-pin slew and the two paths that sign-off
+# names (flow/scripts/clock_trial_grt.tcl), to judge a clock tree before detailed routing. Run gossamer-clock-trial-1
+# compared the tree with and without clock_leaf_buffers.tcl this way (commit 1c89f83).
 clock_trial_grt = $(call orfs,gossamer,,$(1)) POST_GLOBAL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/clock_trial_grt.tcl) do-5_1_grt
 clock_trial_seed = rm -rf build/flow/gossamer/results/asap7/gossamer/$(1) build/flow/gossamer/objects/asap7/gossamer/$(1) && \
   mkdir -p build/flow/gossamer/results/asap7/gossamer/$(1) && \
   cp $(call level_results,gossamer)/$(2).odb $(call level_results,gossamer)/$(2).sdc build/flow/gossamer/results/asap7/gossamer/$(1)/ && \
   cp -r build/flow/gossamer/objects/asap7/gossamer/base build/flow/gossamer/objects/asap7/gossamer/$(1)
-.PHONY: gossamer-clock-trial gossamer-clock-control
-gossamer-clock-trial:
-	$(call clock_trial_seed,clock-trial,3_place)
-	$(call orfs,gossamer,,clock-trial) MEMORY_CLOCK_TCL=$(abspath $(FLOW_SCRIPTS)/clock_trial.tcl) do-cts
-	$(call clock_trial_grt,clock-trial)
-
+.PHONY: gossamer-clock-control
 gossamer-clock-control:
 	$(call clock_trial_seed,clock-control,4_cts)
 	$(call clock_trial_grt,clock-control)

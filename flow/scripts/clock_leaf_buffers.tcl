@@ -1,13 +1,16 @@
 # Local buffers for the clk registers far from their leaf buffers
 #
-# Sourced after gossamer_clock.tcl, whose procedures (buffer_ahead) and variables (block, units) it uses. The tree
+# Sourced at the end of gossamer_clock.tcl, whose procedures (buffer_ahead) and variables (block, units) it uses. The tree
 # builder's leaves of the contexts' gated descriptor clocks reach registers up to 82 um from their leaf buffers on
 # the clock-tree database (192 clk register pins more than 20 um from their driver, most of them on the descriptor
 # clocks). After routing those leaves had up to 222.5 ps of clock-pin slew at TT against 60 ps (sign-off, run
 # gossamer-signoff-3), and the scan path into one of them missed hold by 32.8 ps at FF, which the placement
 # estimates at the clock tree had given +10.5 ps. As gossamer_clock.tcl does for ring_clk, the clk registers more
 # than CLOCK_LEAF_REACH um from the cell that drives their clock pin now hang, in groups of squares of that size,
-# on a buffer of their own beside them.
+# on a buffer of their own beside them. On the seventh pass's placement this added 81 buffers for 184 registers,
+# and at global route (against the same tree without them, each after the flow's slew repair) the worst
+# clock-pin slew fell from 247.7 to 40.7 ps and the setup WNS at SS rose from -208.7 to -171.5 ps; the worst hold
+# fell from -49.5 to -55.8 ps (run gossamer-clock-trial-1).
 
 set reach [expr {[info exists ::env(CLOCK_LEAF_REACH)] ? $::env(CLOCK_LEAF_REACH) : 20}]
 set groups [dict create]

@@ -345,3 +345,6 @@ foreach port {clk ring_clk} {
         puts "gossamer_clock: non-default rule taken off the $port port's net"
     }
 }
+
+# Give the distant clk registers local buffers as well (clock_leaf_buffers.tcl)
+source $::env(PROJECT_ROOT)/flow/scripts/clock_leaf_buffers.tcl
