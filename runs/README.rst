@@ -321,3 +321,12 @@ the stage, macros aside.
      - incremental (132 touched nets)
      - did not converge: 554 and 571 markers beside the change, 571 after two new-guide rounds
      - not recorded
+   * - :doc:`gossamer-clock-trial-1`
+     - seventh pass: both levels rebuilt from an empty build folder; clock tree with local buffers for far clk
+       registers, judged at global route against the chain's tree
+     - -171.5 (SS, global routes) against -208.7
+     - -125.5 against -168.4
+     - -55.8 against -49.5 (FF, global routes)
+     - allowed by the flow, as in the chain
+     - not run (global route only)
+     - not recorded
