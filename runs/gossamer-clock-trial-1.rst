@@ -101,5 +101,47 @@ The local buffers went into the chain (commit 7f4b680, ``clock_leaf_buffers.tcl`
 ``gossamer_clock.tcl`` and listed among the clock-tree stage's inputs), and the chain was started again from the
 clock tree (``make gossamer-final FLOW_CORES=12``, run ``gossamer-route-7``).
 
-Not done: the late change's trial on the new clock-tree database; the port skew of the walk registers (67.5 ps at
+The chain's clock tree with the local buffers repeated the trial's at 12 threads (+1.66 ps, +10.01 ps, 1,329 hold
+buffers, 81 local buffers for 184 registers).
+
+The late change on the new clock tree
+-------------------------------------
+
+``make -j4 -f flow/flow.mk gossamer-eco-trial FLOW_CORES=1`` (commit 7f4b680) on the chain's new clock-tree
+database, placement parasitics, one corner a session:
+
+.. code-block:: text
+
+   eco_late_change: 74 cells added, 0 spares used, 132 nets touched
+   eco_trial: cells added and moved 74 against 300
+   eco_trial: u_fabric_port.ingress_priority$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) clock net clknet_leaf_104_clk_regs, driven by clkbuf_leaf_104_clk_regs (BUFx12f_ASAP7_75t_L), 26 sinks
+   eco_trial: before slow every order group: 117.6 ps, u_stream_scheduler.write_from[4]$_SDFF_PN1_/QN to u_stream_scheduler.bank_count[5]$_SDFF_PN0_/D
+   eco_trial: before slow pop: -8.7 ps, g_context[0].u_stream_context.endpoint[0]$_DFF_P_/QN to u_fabric_port.ingress_head_data[1]$_DFF_P_/D
+   eco_trial: after slow every order group: 6.1 ps, g_context[5].u_stream_context.endpoint[1]$_DFF_P_/QN to u_request_path.g_partition[2].write_data[67]$_DFF_P_/D
+   eco_trial: after slow pop: -12.2 ps, g_context[0].u_stream_context.endpoint[0]$_DFF_P_/QN to u_fabric_port.ingress_head_data[1]$_DFF_P_/D
+   eco_trial: after fast every cell of the change: 17.3 ps, u_fabric_port.ingress_priority$_SDFF_PN0_/QN to u_fabric_port.ingress_head_context[2]$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - late change on the clock-tree database, SS, placement parasitics
+     - sixth pass (run ``gossamer-eco-trial-3``)
+     - seventh pass, local buffers
+   * - cells added and moved
+     - 74, 0
+     - 74, 0
+   * - every order group after the change
+     - +20.3 ps
+     - +6.1 ps
+   * - pop after the change (before)
+     - +11.7 ps
+     - -12.2 ps (-8.7 ps)
+
+Both worst paths start at context descriptor registers (``endpoint[0]`` and ``endpoint[1]``), which is where the
+local buffers add a stage to the launch clock; the placement estimates count that stage but not the long leaf wire
+that it replaces, which the global routes above do count. The margin that the plan sets aside for routing (30 ps)
+is therefore not met on placement parasitics (6.1 ps), and the pop path misses before the change; the routed
+figures of run ``gossamer-route-7`` decide it. Hold at FF keeps +17.3 ps on the change's cells.
+
+Not done: the port skew of the walk registers (67.5 ps at
 SS on the sixth pass), which this change does not address.
