@@ -32,8 +32,12 @@ hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.
 Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
 project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
 routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
-change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); its markers fell from 32,135 to 62 in nine passes, and it was stopped at the session's end in its first marker round, without a database (`runs/gossamer-eco-1.rst`, section Routing a window around the change). The figures of the second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and
-say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
+change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); its markers fell from 32,135 to 62 in nine passes, and it was stopped at the session's end in its first marker round, without a database (`runs/gossamer-eco-1.rst`, section Routing a window around the change). A seventh pass is under way (commit 7f4b680, `runs/gossamer-clock-trial-1.rst`): the build folder was empty,
+both levels were built again from the committed files (the partition repeated its sign-off exactly), and the
+clock tree now hangs the 184 `clk` registers that stood more than 20 um from their leaf buffers on 81 local
+buffers. On the global routes that took the worst clock-pin slew from 247.7 to 40.7 ps and setup at SS from
+-208.7 to -171.5 ps; the seventh pass has no routed database yet. The figures of the second pass (RTL of d85ccd1)
+are kept in the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +48,7 @@ say so. Each figure names the run that made it; `signoff/pending` lists every kn
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at c259a24 (17 min 15 s at 3 cores, beside a layout run), at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -57,8 +61,10 @@ say so. Each figure names the run that made it; `signoff/pending` lists every kn
 | top detailed route | no marker | sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
 | top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
 | top on its extracted wires before the repair | setup and hold not negative | sixth pass: setup -264.6 ps at SS (1,888 endpoints), +35.1 at TT, +120.0 at FF; hold -18.1, -34.8 and -46.4 ps; fifth pass: setup -342.8 ps at SS | `runs/gossamer-route-6.rst`; `runs/gossamer-route-5.rst` |
+| top clock-pin slew on the global routes, worst corner | at most 60 ps (sign-off reads TT) | seventh pass with local clock buffers: 40.7 ps, no pin over 60 ps; the same tree without them: 247.7 ps, 40 pins over | `runs/gossamer-clock-trial-1.rst`, commits 1c89f83 and 7f4b680 |
 | top static IR drop | at most 2% | 1.45% (10.2 mV) on the sixth pass's routed database | sign-off trial in `runs/gossamer-route-6.rst` (flow of commit 89ec0c9) |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass, edit of commit e211554: 74 added, 0 moved, equivalent to the ECO RTL; the change's paths +20.3 ps at SS (placement parasitics), 9.7 ps under the 30 ps set aside for routing (63 cells and +13.7 ps with the earlier edit, which was not equivalent) | `make gossamer-eco-trial`, `runs/gossamer-eco-trial-3.rst`, `runs/gossamer-route-6.rst` |
+| late change on the seventh pass's clock-tree database | at most 300 cells added or moved, setup met | 74 added, 0 moved; the change's paths +6.1 ps at SS on placement parasitics (30 ps set aside for routing not met); the pop path -12.2 ps (-8.7 ps before the change) | `make gossamer-eco-trial` at commit 7f4b680, `runs/gossamer-clock-trial-1.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes | `make views REVISIONS=base` at commit ce61148, `runs/gossamer-signoff-3.rst` |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
@@ -110,8 +116,10 @@ Open:
   before it routes the whole top again, which replaces the wires that it repaired for.
 - Clock-pin slew (222.5 ps at TT on 27 pins, limit 60 ps) and port skew (67.5 ps at SS on 191 registers, limit
   55.55 ps): leaves of the descriptor clocks of contexts 0 and 3 reach registers 65 to 80 um from their leaf
-  buffers, and the contexts' walk registers sit on deep, late leaves of the register tree. The flow has no
-  clock-net repair, and the tree is not rebuilt after routing.
+  buffers, and the contexts' walk registers sit on deep, late leaves of the register tree. The seventh pass hangs
+  registers more than 20 um from their leaf buffer on local buffers (`flow/scripts/clock_leaf_buffers.tcl`, 40.7 ps
+  worst on its global routes, `runs/gossamer-clock-trial-1.rst`); its routed result is not in yet. The port skew
+  is not addressed by it.
 - The ECO revision. The edit is equivalent to the ECO RTL (74 cells added, commit e211554) and keeps +20.3 ps at SS
   on the clock-tree database. Its routing on the sixth pass's final database stopped at 554 markers beside the
   change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
