@@ -330,3 +330,11 @@ the stage, macros aside.
      - allowed by the flow, as in the chain
      - not run (global route only)
      - not recorded
+   * - :doc:`gossamer-route-7`
+     - seventh pass with local clock buffers, routed; repair stage running at the session's end
+     - -281.8 (SS, extracted, before repair); +44.6 (TT)
+     - -237.7 (SS)
+     - -49.3 (FF)
+     - allowed by the flow
+     - 0 after 15 passes (103 min)
+     - not recorded
