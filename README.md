@@ -36,7 +36,10 @@ change, also after two rounds that route the marked nets globally again (`runs/g
 both levels were built again from the committed files (the partition repeated its sign-off exactly), and the
 clock tree now hangs the 184 `clk` registers that stood more than 20 um from their leaf buffers on 81 local
 buffers. On the global routes that took the worst clock-pin slew from 247.7 to 40.7 ps and setup at SS from
--208.7 to -171.5 ps; the seventh pass has no routed database yet. The figures of the second pass (RTL of d85ccd1)
+-208.7 to -171.5 ps. The seventh pass routed clean in 15 passes (`runs/gossamer-route-7.rst`); on its extracted
+wires before repair the worst clock-pin slew at TT reads 32.6 ps by the project's path probe and the sixth pass's
+hold path keeps +44.1 ps at TT, while setup at SS reads -281.8 ps (-264.6 on the sixth pass). Its repair stage was
+running when the session ended, so it has no final database or sign-off run yet. The figures of the second pass (RTL of d85ccd1)
 are kept in the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -118,8 +121,8 @@ Open:
   55.55 ps): leaves of the descriptor clocks of contexts 0 and 3 reach registers 65 to 80 um from their leaf
   buffers, and the contexts' walk registers sit on deep, late leaves of the register tree. The seventh pass hangs
   registers more than 20 um from their leaf buffer on local buffers (`flow/scripts/clock_leaf_buffers.tcl`, 40.7 ps
-  worst on its global routes, `runs/gossamer-clock-trial-1.rst`); its routed result is not in yet. The port skew
-  is not addressed by it.
+  worst on its global routes, `runs/gossamer-clock-trial-1.rst`; 32.6 ps at TT on its routed wires by the path
+  probe, `runs/gossamer-route-7.rst`); sign-off has not read it yet. The port skew is not addressed by it.
 - The ECO revision. The edit is equivalent to the ECO RTL (74 cells added, commit e211554) and keeps +20.3 ps at SS
   on the clock-tree database. Its routing on the sixth pass's final database stopped at 554 markers beside the
   change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
