@@ -61,7 +61,7 @@ are kept in the table where no newer one exists, and say so. Each figure names t
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.97 ps, hold +10.01 ps (1,375 hold buffers) | same run |
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -19.4 to -15.1 ps at SS, -2.9 to +0.7 ps at FF, on the clock-tree database (placement parasitics) | `scripts/skew_report.sh gossamer --odb` (check of commit f3410b8) on the same run's clock-tree database |
 | top global route | no overflow | 0 after 30 iterations, 994,091 um | same run |
-| top detailed route | no marker | sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
+| top detailed route | no marker | seventh pass (local clock buffers, chain at commit 7f4b680): 0 after 15 passes (103 min, 12 threads), `runs/gossamer-route-7.rst`; sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
 | top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
 | top on its extracted wires before the repair | setup and hold not negative | sixth pass: setup -264.6 ps at SS (1,888 endpoints), +35.1 at TT, +120.0 at FF; hold -18.1, -34.8 and -46.4 ps; fifth pass: setup -342.8 ps at SS | `runs/gossamer-route-6.rst`; `runs/gossamer-route-5.rst` |
 | top clock-pin slew on the global routes, worst corner | at most 60 ps (sign-off reads TT) | seventh pass with local clock buffers: 40.7 ps, no pin over 60 ps; the same tree without them: 247.7 ps, 40 pins over | `runs/gossamer-clock-trial-1.rst`, commits 1c89f83 and 7f4b680 |
