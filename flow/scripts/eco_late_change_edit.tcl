@@ -294,10 +294,13 @@ set priority_next [new_net u_fabric_port.ingress_priority_next]
 fixed_gate AND2x4_ASAP7_75t_SL eco_priority_next $pop_anchor [dict create A $reset_enable B $level_next Y $priority_next]
 [$flop findITerm D] connect $priority_next
 
-# Find the scan input or scan output that a net reaches, through port and hold buffers
+# Find the scan input or scan output that a net reaches, through port and hold buffers. The search goes 24 buffers
+# deep, as the project's chain check does: the seventh pass's repair put eight hold buffers in series on one link of
+# chain 9 (g_context[3].u_stream_context.color[4] to g_context[1].u_stream_context.color[4]), and a search of eight
+# stopped the edit with "chain 9 reaches no scan output".
 proc scan_successor {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets] > 0} {incr depth} {
         set following {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
