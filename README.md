@@ -8,11 +8,11 @@ cycle it grants up to two reads and one write against a 16-bank scoreboard. You 
 times. The top level `gossamer` holds the router's own logic, the 64x256 descriptor store and the two 64x64 fabric
 queues. The design is implemented in the ASAP7 PDK with OpenROAD-flow-scripts at 900 MHz (1.111 ns, SS corner).
 
-![gossamer routed, sixth pass](runs/images/gossamer-route-6.png)
+![gossamer final, seventh pass](runs/images/gossamer-signoff-4.png)
 
-*The top's sixth pass after detailed routing: the router's own logic in the north band, the request copies (dark
-blue) in its south part, and the four partitions in a 2 x 2 array below it (run record `runs/gossamer-route-6.rst`,
-flow of commit 89ec0c9).*
+*The top's seventh pass, final database: the router's own logic in the north band, the request copies (dark
+blue) in its south part, and the four partitions in a 2 x 2 array below it (run record `runs/gossamer-signoff-4.rst`,
+chain run at commit 976341d).*
 
 ## Targets and results
 
@@ -22,25 +22,24 @@ to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the
 (b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section
 RTL freeze, describes them.
 
-The top's latest full sign-off run (`runs/gossamer-signoff-3.rst`, chain run at commit 0c56490) gives SIGNOFF OPEN:
-26 checks pass, among them DRC, LVS, IR drop (1.45%), equivalence, gate-level simulation and the bench, and slack,
-clocks and slew are open. It is the sixth layout pass (`runs/gossamer-route-6.rst`) with its repair on the routed
-wires and a second stage, `tune`, that swaps the cells of the missing paths to SLVT on the routed wires without
-moving a cell (`runs/gossamer-tune-1.rst`): setup at SS went from -199.2 ps on 1,763 endpoints to -57.3 ps on 94,
-hold stays at -32.8 ps at FF on 22 scan-path endpoints, the clock-pin slew (222.5 ps at TT) and the port skew
-(67.5 ps at SS) come from the clock tree's long leaves and are unchanged, and 254 pins miss the slew limit at SS.
-Buffers for hold and slew could not be routed among the kept wires (two runs stopped without converging). The
-project's own checks pass on that database except flat timing, which shows the same misses. The ECO revision's
-routed database has not been finished: its routing among the kept wires settles at 554 to 571 markers beside the
-change, also after two rounds that route the marked nets globally again (`runs/gossamer-eco-1.rst`). A third attempt routes again every signal net whose global route crosses a window around the new cells (15,704 nets, commit bc90bd6); its markers fell from 32,135 to 62 in nine passes, and it was stopped at the session's end in its first marker round, without a database (`runs/gossamer-eco-1.rst`, section Routing a window around the change). A seventh pass is under way (commit 7f4b680, `runs/gossamer-clock-trial-1.rst`): the build folder was empty,
-both levels were built again from the committed files (the partition repeated its sign-off exactly), and the
-clock tree now hangs the 184 `clk` registers that stood more than 20 um from their leaf buffers on 81 local
-buffers. On the global routes that took the worst clock-pin slew from 247.7 to 40.7 ps and setup at SS from
--208.7 to -171.5 ps. The seventh pass routed clean in 15 passes (`runs/gossamer-route-7.rst`); on its extracted
-wires before repair the worst clock-pin slew at TT reads 32.6 ps by the project's path probe and the sixth pass's
-hold path keeps +44.1 ps at TT, while setup at SS reads -281.8 ps (-264.6 on the sixth pass). Its repair stage was
-running when the session ended, so it has no final database or sign-off run yet. The figures of the second pass (RTL of d85ccd1)
-are kept in the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
+The top's latest full sign-off run is that of the seventh layout pass (`runs/gossamer-signoff-4.rst`, chain run at
+commit 976341d): SIGNOFF FAIL, 25 checks pass, among them DRC, LVS, IR drop (1.45%), equivalence, gate-level
+simulation (24 of 24), mutants and the bench. Routing fails on one metal-spacing marker on M3 that the repair
+stage's full reroute kept for its last five passes; two attempts to route it away in the finish stage stopped on
+pins without an access point and were not committed. Slack (setup -111.6 ps at SS on 313 endpoints, TNS 8.05 ns;
+hold -32.5 ps at FF), clocks (clock-pin slew 106.0 ps at TT on 2 pins; port skew 102.6 ps at SS) and data slew
+(224 pins at SS) are open. The seventh pass hangs the 184 `clk` registers that stood more than 20 um from their
+leaf buffers on 81 local buffers (`flow/scripts/clock_leaf_buffers.tcl`, `runs/gossamer-clock-trial-1.rst`): that
+took the clock-pin slew from 222.5 ps on 27 pins to 106.0 ps on 2, and the data slew misses fell at every corner,
+but setup at SS lost 54 ps and the port skew rose by 35 ps against the sixth pass, whose sign-off
+(`runs/gossamer-signoff-3.rst`, chain run at commit 0c56490: SIGNOFF OPEN, 26 pass, setup -57.3 ps, no marker)
+remains the best on those two figures. The local buffers come after the tree is balanced and clock the descriptor
+registers late, which the worst setup path and the port skew both start from. The project's own checks pass on
+the seventh pass's final database except flat timing, which shows the same misses. The ECO revision has no routed
+database: on the seventh pass its edit stands (74 cells added, 0 moved, the flag on an existing leaf and chain),
+and its window route was stopped after two of its passes, which took 18 and 19 minutes at 8 threads
+(`runs/gossamer-eco-2.rst`); on the sixth pass it did not converge (`runs/gossamer-eco-1.rst`). The figures of the
+second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,7 +60,7 @@ are kept in the table where no newer one exists, and say so. Each figure names t
 | top after the clock tree, placement parasitics | setup and hold not negative | setup +0.97 ps, hold +10.01 ps (1,375 hold buffers) | same run |
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -19.4 to -15.1 ps at SS, -2.9 to +0.7 ps at FF, on the clock-tree database (placement parasitics) | `scripts/skew_report.sh gossamer --odb` (check of commit f3410b8) on the same run's clock-tree database |
 | top global route | no overflow | 0 after 30 iterations, 994,091 um | same run |
-| top detailed route | no marker | seventh pass (local clock buffers, chain at commit 7f4b680): 0 after 15 passes (103 min, 12 threads), `runs/gossamer-route-7.rst`; sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
+| top detailed route | no marker | seventh pass, the repair stage's full reroute: 1 after 21 passes (1 h 13 min, 12 threads), `runs/gossamer-signoff-4.rst`; seventh pass (local clock buffers, chain at commit 7f4b680): 0 after 15 passes (103 min, 12 threads), `runs/gossamer-route-7.rst`; sixth pass: 0 after 17 passes (77 min, 12 threads); fifth pass: 4 after 20 passes, two at the `ring_clk` pin | `runs/gossamer-route-6.rst` (flow of commit 89ec0c9); `runs/gossamer-route-5.rst` |
 | top setup on the global routes, SS | not negative | fifth pass: -245.2 ps after slew repair, on the pick into the south request copies; south copies halfway: -169.6 ps (trial `mid`), -208.7 ps (chain run of merge commit 98b731b) | `runs/gossamer-route-5.rst`, commit e3f1257 and 98b731b |
 | top on its extracted wires before the repair | setup and hold not negative | sixth pass: setup -264.6 ps at SS (1,888 endpoints), +35.1 at TT, +120.0 at FF; hold -18.1, -34.8 and -46.4 ps; fifth pass: setup -342.8 ps at SS | `runs/gossamer-route-6.rst`; `runs/gossamer-route-5.rst` |
 | top clock-pin slew on the global routes, worst corner | at most 60 ps (sign-off reads TT) | seventh pass with local clock buffers: 40.7 ps, no pin over 60 ps; the same tree without them: 247.7 ps, 40 pins over | `runs/gossamer-clock-trial-1.rst`, commits 1c89f83 and 7f4b680 |
@@ -72,6 +71,9 @@ are kept in the table where no newer one exists, and say so. Each figure names t
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes | `make views REVISIONS=base` at commit ce61148, `runs/gossamer-signoff-3.rst` |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
+| top sign-off, seventh pass final database (local clock buffers, repair, SLVT swaps) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, mutants); routing fails on 1 marker (metal spacing on M3, `_16561_` against VSS); slack (setup -111.6 ps at SS on 313 endpoints, TNS 8.05 ns; hold -14.1 / -26.3 / -32.5 ps at SS / TT / FF), clocks (clock-pin slew 106.0 ps at TT on 2 pins, port skew 102.6 ps at SS on 158 registers) and data slew (224 / 62 / 49 pins at SS / TT / FF) open | `signoff run --record`, `runs/gossamer-signoff-4.rst` (chain run at commit 976341d) |
+| top's own checks, seventh pass final database | every check passes | four-state, chains, scan shift (both levels), SLVT 20.69%, channels and skew (copies -13.6 to +9.7 ps at SS, +1.9 to +21.5 ps at FF) pass; flat timing fails: func setup -112 ps and hold -13 ps at SS, hold -32 ps at FF, shift hold -2 ps at SS | `make check-own`, `runs/gossamer-signoff-4.rst` |
+| late change on the routed seventh pass | at most 300 cells added or moved; SIGNOFF PASS | edit: 74 cells added, 0 moved, 132 nets touched, flag on an existing `clk` leaf and in chain 2 (484 flops); window route of 17,616 nets stopped after two passes (42,614 and 16,708 markers, 18 and 19 min at 8 threads); no database | `make gossamer-eco` at commit 0294e8d, `runs/gossamer-eco-2.rst` |
 | top sign-off, sixth pass final database with the SLVT swaps | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -57.3 ps at SS on 94 endpoints, TNS 1.90 ns, +93.9 ps at TT; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.5 ps at SS) and data slew (254 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-3.rst` (chain run at commit 0c56490) |
 | top sign-off, sixth pass final database before the swaps | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (setup -199.2 ps at SS, 1,763 endpoints; hold -32.8 ps at FF), clocks and data slew (285 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-2.rst` (flow of commit 89ec0c9 with d5f9dfd) |
 | top's own checks, sixth pass final database with the SLVT swaps | every check passes | four-state, chains, scan shift (both levels), SLVT 19.55%, channels and skew (copies -10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF) pass; flat timing fails: func setup -57 ps and hold -13 ps at SS, hold -33 ps at FF, shift hold -8 ps at FF | `make check-own`, `runs/gossamer-signoff-3.rst` |
@@ -79,9 +81,9 @@ are kept in the table where no newer one exists, and say so. Each figure names t
 | partition copies against the top's registers, routed (own skew check) | within 30 ps at SS and FF | sixth pass final: -10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF (pass); before its repair -36.4 ps at SS (miss) | `make check-own`, `runs/gossamer-signoff-3.rst`; `runs/gossamer-route-6.rst` |
 | top sign-off, second pass (RTL of d85ccd1), SS | setup and hold not negative | setup -118.1 ps (TT +67.4, FF +154.6), hold -64.7 ps | `runs/gossamer-route-2.rst`, flow of commit e512cd3 |
 | top detailed route, second pass | no marker | 0 after nine passes (1 h 33 min, 12 threads) | same run |
-| SLVT share | at most 35% per level | partition 0.33% (routed); top 19.55% (sixth pass final, after the tune stage's swaps) | `make check-own`, `runs/gossamer-signoff-3.rst` |
-| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | sixth pass final: WNS -0.057 ns (setup), hold -13 ps at SS and -33 ps at FF | `make check-flat-timing` in `make check-own`, `runs/gossamer-signoff-3.rst` |
-| top power, bench run `test=workload` at TT | reported | 161.6 mW, of it 0.59 mW leakage, sixth pass final with the swaps (estimate: macros' assumed power) | `runs/gossamer-signoff-3.rst` |
+| SLVT share | at most 35% per level | partition 0.33% (routed); top 20.69% (seventh pass final, after the tune stage's swaps; 19.55% on the sixth) | `make check-own`, `runs/gossamer-signoff-4.rst`; `runs/gossamer-signoff-3.rst` |
+| clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | seventh pass final: WNS -0.112 ns (setup), hold -13 ps at SS and -32 ps at FF; sixth pass final: WNS -0.057 ns, hold -13 and -33 ps | `make check-flat-timing` in `make check-own`, `runs/gossamer-signoff-4.rst`; `runs/gossamer-signoff-3.rst` |
+| top power, bench run `test=workload` at TT | reported | 161.6 mW on the seventh pass final and on the sixth (of it 0.59 mW leakage on the sixth; estimate: macros' assumed power) | `runs/gossamer-signoff-4.rst`; `runs/gossamer-signoff-3.rst` |
 
 ## Release 1.0
 
@@ -101,38 +103,42 @@ comparison with the first verified loop, constraints by mode, the partition rebu
 with its full sign-off run (SIGNOFF PASS) and its abstract written one corner a session, the design reviews of
 the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the top's grid
 (IR 1.45% on the sixth pass's routed database), the top's placement, clock tree and detailed route in the chain
-(sixth pass: 0 markers; DRC, LVS, equivalence, gate-level simulation and IR pass at sign-off), the own checks on
+(sixth pass: 0 markers; seventh pass: 0 markers after the route stage, 1 after the repair stage's full reroute;
+DRC, LVS, equivalence, gate-level simulation and IR pass at sign-off on both), the own checks on
 the top's final database but flat timing (four-state, chains, scan shift, SLVT, channels, skew), the floorplan
 check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and
 bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit 2c6f973).
 
 Open:
 
-- Setup of the top at SS: -57.3 ps on 94 endpoints after three different attempts (placing the request copies,
-  repair with a full reroute, SLVT swaps on the routed wires; `runs/gossamer-signoff-3.rst`). The rest lies in the
-  wire from the pick's 36-load buffer to the south copies and in the contexts' clock arriving about 100 ps after the
-  copies' (`runs/gossamer-tune-1.rst`); Vt has no more to give there. It needs the pick or the copies' place
-  changed, or useful skew in the tree.
-- Hold (-32.8 ps at FF on 22 endpoints, the scan path from `g_context[3].u_stream_context.link[0]`) and data slew
-  (254 pins at SS). Their buffers must be routed among the kept wires, and two such runs of the tune stage did not
-  converge (1,322 buffers: 32,605 to 17,726 markers in four passes; `runs/gossamer-tune-1.rst`). The repair stage
-  before it routes the whole top again, which replaces the wires that it repaired for.
-- Clock-pin slew (222.5 ps at TT on 27 pins, limit 60 ps) and port skew (67.5 ps at SS on 191 registers, limit
-  55.55 ps): leaves of the descriptor clocks of contexts 0 and 3 reach registers 65 to 80 um from their leaf
-  buffers, and the contexts' walk registers sit on deep, late leaves of the register tree. The seventh pass hangs
-  registers more than 20 um from their leaf buffer on local buffers (`flow/scripts/clock_leaf_buffers.tcl`, 40.7 ps
-  worst on its global routes, `runs/gossamer-clock-trial-1.rst`; 32.6 ps at TT on its routed wires by the path
-  probe, `runs/gossamer-route-7.rst`); sign-off has not read it yet. The port skew is not addressed by it.
-- The ECO revision. The edit is equivalent to the ECO RTL (74 cells added, commit e211554) and keeps +20.3 ps at SS
-  on the clock-tree database. Its routing on the sixth pass's final database stopped at 554 markers beside the
-  change after twenty passes, and twenty more with the 341 nets in markers routed again on their old guides ended
-  at the same 554 (`runs/gossamer-tune-1.rst`). With the new cells padded, on the Vt-swapped base, it settled at
-  571 (`runs/gossamer-eco-1.rst`). The marker rounds now route the marked nets globally again
-  (`flow/scripts/route_reguide.tcl`), and two such rounds ended at the same 571 markers
-  (`runs/gossamer-eco-1.rst`). The ECO revision has no routed database, sign-off run, own checks or views.
-- The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. The views of
-  the base revision are written from the database above (`make views REVISIONS=base`: 25 files, every check passes,
-  `runs/gossamer-signoff-3.rst`); those of the ECO revision wait for its routed database.
+- Routing of the seventh pass: one metal-spacing marker on M3 (`_16561_` against VSS) that the repair stage's full
+  reroute kept for its last five passes. Routing its net again in the finish stage stopped on pins without an
+  access point after the tune stage's Vt swaps (`_36863_/A`, swapped from RVT to SLVT), and rerouting the nets of
+  those pins left eight markers, one against a clock net; neither attempt was committed
+  (`runs/gossamer-signoff-4.rst`). Not tried: swapping such cells back, or moving them by a site, before routing.
+- Setup of the top at SS: -111.6 ps on 313 endpoints on the seventh pass, -57.3 ps on 94 on the sixth
+  (`runs/gossamer-signoff-4.rst`, `runs/gossamer-signoff-3.rst`), after three different attempts (placing the request
+  copies, repair with a full reroute, SLVT swaps on the routed wires). The worst path runs from a context's
+  `endpoint[1]` register into partition 2's request copy: the wire from the pick's 36-load buffer to the south
+  copies, and the contexts' clock arriving late (`runs/gossamer-tune-1.rst`); on the seventh pass that register
+  hangs alone on a local clock buffer and is clocked 103 ps after the port registers' mean. It needs the local
+  buffers inside the balanced tree, the pick or the copies' place changed, or useful skew in the tree.
+- Hold (-32.5 ps at FF on 15 endpoints, scan paths such as `g_context[2].u_stream_context.link[2]` to `link[3]/SI`)
+  and data slew (224 pins at SS). The repair stage fixes hold to +10 ps on its own estimate and then routes the
+  whole top again, which replaces the wires that it repaired for; buffers routed among the kept wires did not
+  converge (`runs/gossamer-tune-1.rst`).
+- Clock-pin slew (106.0 ps at TT on 2 pins of context 4's descriptor clock, limit 60 ps) and port skew (102.6 ps
+  at SS on 158 registers, limit 55.55 ps). The local buffers took the clock-pin slew from 222.5 ps on 27 pins to
+  106.0 on 2, and raised the port skew from 67.5 ps (`runs/gossamer-signoff-4.rst`).
+- The ECO revision. Its edit on the seventh pass's final database stands (74 cells added, 0 moved, 132 nets
+  touched; the flag flop on an existing `clk` leaf and in chain 2), after the edit's scan search was made deep
+  enough for the repair's chains of hold buffers (commit 0294e8d). Its window route of 17,616 nets was stopped after
+  two passes (42,614 and 16,708 markers, 18 and 19 minutes each at 8 threads beside the sign-off run), so it has no
+  routed database, sign-off run, own checks or views (`runs/gossamer-eco-2.rst`). On the sixth pass the same route
+  reached 62 markers in nine passes and was stopped at a session's end (`runs/gossamer-eco-1.rst`).
+- The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run: from an empty
+  build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
+  more, which does not fit with the work above in one session.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
