@@ -179,17 +179,20 @@ Revisions
 Both revisions have the same ports, pin order, outline, partitions, clock tree and supply grid, and take the same
 constraints. The ECO revision adds the ingress priority of the late change: while the ingress queue holds 48 or
 more wavelets, the next write grant goes to the fabric write walk of the head wavelet's color, ahead of core
-writes (:doc:`interface`, section Scheduling). Its gates and one flag register were added on the routed base
-database, the flag on an existing ``clk`` leaf and in an existing scan chain, and only the nets that the change
-touched were routed again. Software sees no new register and no new status bit. A core write in the bank that the
+writes (:doc:`interface`, section Scheduling). Its gates and one flag register are added by script on the routed
+base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The nets that the change touches
+are routed again, and with them every signal net whose global route crosses a window around the new cells (17,616
+nets on the seventh pass); every other wire and the clock nets are kept. No run of that routing has reached its
+end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. A core write in the bank that the
 ingress walk writes has no wait bound while the level stays at or above 48.
 
 Sign-off status
 ---------------
 
-Neither revision passes sign-off yet. The base revision's final database misses setup at the slow corner by 57 ps
-on 94 endpoints, hold at the fast corner by 33 ps on 22 scan-path endpoints, the clock-pin slew and port-skew limits
-on the contexts' clock leaves, and the slew limit on 254 pins. The ECO revision has no routed database yet. Views
+Neither revision passes sign-off yet. The base revision's final database (seventh layout pass) has one routing
+marker, a metal spacing on M3, and misses setup at the slow corner by 112 ps on 313 endpoints, hold at the fast
+corner by 32 ps on 15 scan-path endpoints, the clock-pin slew limit on 2 pins, the port-skew limit (102.6 ps
+against 55.55 ps at the slow corner) and the slew limit on 224 pins. The ECO revision has no routed database yet. Views
 written now come from these databases as they are; the project's README, section Status, gives each figure with
 its run.
 

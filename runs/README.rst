@@ -338,3 +338,20 @@ the stage, macros aside.
      - allowed by the flow
      - 0 after 15 passes (103 min)
      - not recorded
+   * - :doc:`gossamer-signoff-4`
+     - seventh pass: repair with full reroute, Vt swaps, final; ``signoff --record``: SIGNOFF FAIL, routing failed
+       (1 marker), slack, clocks and slew open; own checks but flat timing pass; views of the base written
+     - -111.6 (SS, 313 endpoints); +127.3 (TT, the stage's extraction)
+     - -8.05 (SS)
+     - -32.5 (FF)
+     - 0 (repair stage's full global route)
+     - 1 router marker (metal spacing on M3); signoff drc passes
+     - 7,637.3
+   * - :doc:`gossamer-eco-2`
+     - late change on the seventh pass's final database, window route
+     - not timed (no routed result)
+     - not timed
+     - not timed
+     - incremental (17,616 nets in the window)
+     - stopped after two passes: 42,614 and 16,708 markers
+     - not recorded

@@ -181,3 +181,36 @@ Every own check passes except flat timing, which misses what sign-off misses (se
 -32 ps at SS and FF) and adds -2 ps of shift hold at SS across the hierarchy (the sixth pass: -8 ps at FF). The
 partition copies stand within 30 ps of the top's registers at both corners (-13.6 to +9.7 ps at SS, +1.9 to
 +21.5 ps at FF). Flat timing notes 1,469 drivers without parasitics, as earlier passes did (1,397 on the second).
+
+Views of the base revision
+--------------------------
+
+``make trace`` (12 of 12 runs equal cycle for cycle) and then ``make views REVISIONS=base`` from this database and
+this sign-off run (10 minutes, 05:28 to 05:38) wrote 25 files and their ``MANIFEST`` into ``build/views/base`` and
+passed every check of the target: both pin orders equal to the committed ones in ``handoff/``, each mode's SDC
+written on the final database and read back with the netlist alone, the top's Liberty written one corner a
+session. The ``MANIFEST`` names commit 2230227 with uncommitted changes; the only change then open was to
+``doc/integration.rst``. An earlier start the same session failed because the trace comparison's report was
+missing from the build folder, as the target requires:
+
+.. code-block:: text
+
+   views: base: missing or empty build/tb/trace/report.txt
+   views: base: FAIL, nothing written (1 missing)
+   ...
+   views: base: PASS, 25 files and MANIFEST in build/views/base
+
+   gossamer.gds                137464750
+   gossamer.lef                   112470
+   gossamer.pins                   44588
+   gossamer.v                    7634606
+   gossamer_SS.spef            136219808
+   gossamer_func.sdc              307700
+   gossamer_shift.sdc             307763
+   gossamer_slow.lib              602336
+   gossamer_typical.lib           601026
+   gossamer_fast.lib              600495
+   bank_group.gds               28516744
+   bank_group.lef                 171004
+   bank_group_slow.lib            802478
+   trace_compare.txt                4499

@@ -68,7 +68,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass, edit of commit e211554: 74 added, 0 moved, equivalent to the ECO RTL; the change's paths +20.3 ps at SS (placement parasitics), 9.7 ps under the 30 ps set aside for routing (63 cells and +13.7 ps with the earlier edit, which was not equivalent) | `make gossamer-eco-trial`, `runs/gossamer-eco-trial-3.rst`, `runs/gossamer-route-6.rst` |
 | late change on the seventh pass's clock-tree database | at most 300 cells added or moved, setup met | 74 added, 0 moved; the change's paths +6.1 ps at SS on placement parasitics (30 ps set aside for routing not met); the pop path -12.2 ps (-8.7 ps before the change) | `make gossamer-eco-trial` at commit 7f4b680, `runs/gossamer-clock-trial-1.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
-| hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes | `make views REVISIONS=base` at commit ce61148, `runs/gossamer-signoff-3.rst` |
+| hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes, from the seventh pass's final database (as before from the sixth, at commit ce61148) | `make views REVISIONS=base` at commit 2230227, `runs/gossamer-signoff-4.rst`; `runs/gossamer-signoff-3.rst` |
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, seventh pass final database (local clock buffers, repair, SLVT swaps) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, mutants); routing fails on 1 marker (metal spacing on M3, `_16561_` against VSS); slack (setup -111.6 ps at SS on 313 endpoints, TNS 8.05 ns; hold -14.1 / -26.3 / -32.5 ps at SS / TT / FF), clocks (clock-pin slew 106.0 ps at TT on 2 pins, port skew 102.6 ps at SS on 158 registers) and data slew (224 / 62 / 49 pins at SS / TT / FF) open | `signoff run --record`, `runs/gossamer-signoff-4.rst` (chain run at commit 976341d) |
@@ -138,7 +138,9 @@ Open:
   reached 62 markers in nine passes and was stopped at a session's end (`runs/gossamer-eco-1.rst`).
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run: from an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
-  more, which does not fit with the work above in one session.
+  more, which does not fit with the work above in one session. The views of the base revision are written from the
+  seventh pass's final database (`make views REVISIONS=base`: 25 files, every check passes,
+  `runs/gossamer-signoff-4.rst`); those of the ECO revision wait for its routed database.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
