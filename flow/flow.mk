@@ -182,6 +182,12 @@ PROBE_NAME ?= probe
 gossamer-probe:
 	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME)
 
+# Count the final database's missing setup paths at SS by startpoint (on a local clock buffer, on the tree, or a
+# port) and by endpoint group (flow/scripts/startpoint_probe.tcl, read-only), logged as probe_startpoints
+.PHONY: gossamer-startpoints
+gossamer-startpoints:
+	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/startpoint_probe.tcl RUN_LOG_NAME_STEM=probe_startpoints
+
 # Globally route the chain's clock-tree database (base/4_cts.odb) outside the chain, into the variant clock-control,
 # with the flow's repair after global routing and a report of the clock-pin slew and the two paths that sign-off
 # names (flow/scripts/clock_trial_grt.tcl), to judge a clock tree before detailed routing. Run gossamer-clock-trial-1
