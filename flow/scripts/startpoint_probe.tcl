@@ -1,7 +1,7 @@
 # Read-only count of the top's missing setup paths at SS by startpoint and endpoint group, on the final database
 # and its SPEF. A startpoint register is counted as "local" when its clock pin hangs on a buffer of
-# flow/scripts/clock_leaf_buffers.tcl (clk_leafbuf*), as "tree" otherwise, a cell without a CLK pin as "no-clock-pin", and a port as "port". It changes no
-# database. Run gossamer-signoff-4 used it to tie the seventh pass's setup loss to the local buffers.
+# flow/scripts/clock_leaf_buffers.tcl (clk_leafbuf*), as "tree" otherwise, a cell without a CLK pin as
+# "no-clock-pin", and a port as "port". It changes no database. Run gossamer-signoff-4 used it to tie the seventh pass's setup loss to the local buffers.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) slow
 load_design 6_final.odb 6_final.sdc
