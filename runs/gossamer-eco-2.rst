@@ -59,8 +59,8 @@ Result
 
 Neither start wrote a database, so this record has no layout picture; the new cells' places are in the edit's log
 lines (``eco_late_change: added ...``, for example ``eco_write_ahead_15 AO21x2_ASAP7_75t_SL (132.840, 246.240)``),
-all within the window named above, and the sixth pass's trial shows the same edit drawn
-(``runs/gossamer-eco-trial-3.rst``).
+all within the window named above. The base database that the edit starts from is drawn in run
+``gossamer-signoff-4``.
 
 The ECO revision has no routed database, sign-off run, own checks or views on the seventh pass. The edit itself
 stands: 74 cells added, 0 moved, 132 nets touched, the flag on an existing ``clk`` leaf 2.9 um from its buffer and
