@@ -62,13 +62,24 @@ proc route_changed_nets {nets drc_report {scope changed}} {
     lappend route_args -output_drc $drc_report -verbose 1
 
     # Route in detail. The router can stop well into its first pass on a pin of an unchanged net that has no
-    # access point beside the new cells (DRT-1231); drop that net's wire too and route again.
+    # access point beside the new cells (DRT-1231); drop that net's wire too and route again. A stop after the
+    # first pass leaves that attempt's wires in the database, and the next attempt kept them: on the seventh
+    # pass's late change the third attempt settled at 14,946 markers across the whole top, where the second had
+    # fallen to 16,708 in two passes (run gossamer-eco-3). So every attempt starts from the changed nets without
+    # wires, the nets of the blocked pins among them.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         if {!$failed} break
-        if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
+        if {$attempt == 6 || ![string match *DRT-1231* $message]} { error $message }
+        set dropped 0
+        foreach net [expr {$scope eq "all" ? [$block getNets] : $nets}] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+        puts "route_changed: attempt $attempt stopped on a pin without access point; wires of $dropped nets dropped again"
         set blocked {}
         foreach line [split $log "\n"] {
             if {![string match *DRT-1231* $line]} continue
@@ -78,13 +89,13 @@ proc route_changed_nets {nets drc_report {scope changed}} {
                     set inst [$block findInst $inst_name]
                     if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} { set net [$iterm getNet] }
                 }
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend blocked [$net getName]
-                }
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                lappend blocked [$net getName]
+                if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
             }
         }
-        if {[llength $blocked] == 0} { error "route_changed: DRT-1231 names no routed net" }
+        if {[llength $blocked] == 0} { error "route_changed: DRT-1231 names no net" }
         puts "route_changed: wires of [llength $blocked] nets without pin access dropped: [lsort -unique $blocked]"
     }
 
