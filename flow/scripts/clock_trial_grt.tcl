@@ -24,3 +24,6 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
     -to [get_pins {u_request_path.g_partition?2?.write_offset?3?$_DFF_P_/D}]
 report_tns -digits 1
 report_worst_slack -min -digits 1
+# The worst setup path at the slow corner, with its launch clock, and the worst setup slack at each corner
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
