@@ -188,6 +188,16 @@ gossamer-probe:
 gossamer-startpoints:
 	$(call orfs,gossamer) run RUN_SCRIPT=$(FLOW_SCRIPTS)/startpoint_probe.tcl RUN_LOG_NAME_STEM=probe_startpoints
 
+# Clock arrivals of the clk registers at SS by how they are clocked (flow/scripts/arrival_probe.tcl, read-only), on
+# ARRIVAL_DB of the variant ARRIVAL_VARIANT with ARRIVAL_PARASITICS (grt or placement), logged as arrival_probe
+ARRIVAL_VARIANT ?= base
+ARRIVAL_DB ?= 5_1_grt
+ARRIVAL_PARASITICS ?= grt
+.PHONY: gossamer-arrivals
+gossamer-arrivals:
+	$(call orfs,gossamer,,$(ARRIVAL_VARIANT)) CORNERS=slow PROBE_DB=$(ARRIVAL_DB).odb PROBE_SDC=$(ARRIVAL_DB).sdc \
+	  PROBE_PARASITICS=$(ARRIVAL_PARASITICS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/arrival_probe.tcl RUN_LOG_NAME_STEM=arrival_probe
+
 # Globally route the chain's clock-tree database (base/4_cts.odb) outside the chain, into the variant clock-control,
 # with the flow's repair after global routing and a report of the clock-pin slew and the two paths that sign-off
 # names (flow/scripts/clock_trial_grt.tcl), to judge a clock tree before detailed routing. Run gossamer-clock-trial-1
