@@ -61,12 +61,23 @@ proc route_changed_nets {nets drc_report {scope changed}} {
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -output_drc $drc_report -verbose 1
 
-    # Route in detail. The router can stop well into its first pass on a pin of an unchanged net that has no
-    # access point beside the new cells (DRT-1231); drop that net's wire too and route again. A stop after the
-    # first pass leaves that attempt's wires in the database, and the next attempt kept them: on the seventh
-    # pass's late change the third attempt settled at 14,946 markers across the whole top, where the second had
-    # fallen to 16,708 in two passes (run gossamer-eco-3). So every attempt starts from the changed nets without
-    # wires, the nets of the blocked pins among them.
+    # Find the access points of every pin again. The global-route stage stored them for the cells of that time;
+    # cells whose master changed since (the tune stage's Vt swaps) have none, and the detailed router looks for
+    # access points only on the cells of the nets that it routes, so it stopped on such a cell's pin once it
+    # ripped up a kept net there (DRT-1231 on _36863_/A, swapped from RVT to SLVT, runs gossamer-signoff-4 and
+    # gossamer-eco-3).
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+
+    # Route in detail. The router can stop on a pin of an unchanged net that has no access point (DRT-1231); drop
+    # that net's wire too and route again. On the seventh pass's late change, before the access points were found
+    # again above, a third attempt after a stop in the second attempt's third pass settled at 14,946 markers
+    # across the whole top, though no changed net had kept a wire (run gossamer-eco-3). Each retry drops the
+    # changed nets' wires again (every signal wire with scope all) in case a stop leaves any, and the blocked
+    # pins' nets join the changed set.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
