@@ -355,3 +355,21 @@ the stage, macros aside.
      - incremental (17,616 nets in the window)
      - stopped after two passes: 42,614 and 16,708 markers
      - not recorded
+   * - :doc:`gossamer-clock-trial-2`
+     - seventh pass's placement: local clock buffers fed from above their leaves (trunks), judged at global route
+       against clock trial 1's tree; not adopted
+     - -190.6 (SS, global routes) against -171.5
+     - -164.6 against -125.5
+     - -33.2 against -55.8 (FF, global routes)
+     - 0 overflow
+     - not run (global route only)
+     - not recorded
+   * - :doc:`gossamer-eco-3`
+     - late change on the seventh pass's final database, window route to its end, three starts; stage failed on a
+       pin without access point in its marker round
+     - not timed (no routed result)
+     - not timed
+     - not timed
+     - incremental (17,617 nets dropped)
+     - settled at 14,946 markers after a retry; no database
+     - not recorded
