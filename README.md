@@ -35,10 +35,12 @@ but setup at SS lost 54 ps and the port skew rose by 35 ps against the sixth pas
 (`runs/gossamer-signoff-3.rst`, chain run at commit 0c56490: SIGNOFF OPEN, 26 pass, setup -57.3 ps, no marker)
 remains the best on those two figures. The local buffers come after the tree is balanced and clock the descriptor
 registers late, which the worst setup path and the port skew both start from. The project's own checks pass on
-the seventh pass's final database except flat timing, which shows the same misses. The ECO revision has no routed
-database: on the seventh pass its edit stands (74 cells added, 0 moved, the flag on an existing leaf and chain),
-and its window route was stopped after two of its passes, which took 18 and 19 minutes at 8 threads
-(`runs/gossamer-eco-2.rst`); on the sixth pass it did not converge (`runs/gossamer-eco-1.rst`). The figures of the
+the seventh pass's final database except flat timing, which shows the same misses. Feeding the local buffers from above their leaves instead lost 19 ps of setup at global route and was not
+adopted (`runs/gossamer-clock-trial-2.rst`). The ECO revision has no routed database: on the seventh pass its edit
+stands (74 cells added, 0 moved, the flag on an existing leaf and chain), and its window route, let run to its
+end, stopped on pins without access point of kept nets, settled at 14,946 markers after a retry in the same
+session, and failed in its marker round (`runs/gossamer-eco-3.rst`); on the sixth pass it did not converge
+(`runs/gossamer-eco-1.rst`). The figures of the
 second pass (RTL of d85ccd1) are kept in the table where no newer one exists, and say so. Each figure names the run that made it; `signoff/pending` lists every known miss.
 
 | target | specification | measured | run |
@@ -50,7 +52,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at c5fdada (13 min 40 s at 14 cores), at b235bd1 (14 min 5 s at 12 cores) and at 2230227 (15 min 11 s at 8 cores, beside a timing probe); at 51da5e0 (16 min 1 s at 4 cores) and at c259a24 (17 min 15 s at 3 cores), both beside a layout run; at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 22093e6 (11 min 5 s at 14 cores) and at 5821e89 (16 min at 4 cores, beside the late change's routing); at c5fdada (13 min 40 s at 14 cores), at b235bd1 (14 min 5 s at 12 cores) and at 2230227 (15 min 11 s at 8 cores, beside a timing probe); at 51da5e0 (16 min 1 s at 4 cores) and at c259a24 (17 min 15 s at 3 cores), both beside a layout run; at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -73,7 +75,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off, seventh pass final database (local clock buffers, repair, SLVT swaps) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, mutants); routing fails on 1 marker (metal spacing on M3, `_16561_` against VSS); slack (setup -111.6 ps at SS on 313 endpoints, TNS 8.05 ns; hold -14.1 / -26.3 / -32.5 ps at SS / TT / FF), clocks (clock-pin slew 106.0 ps at TT on 2 pins, port skew 102.6 ps at SS on 158 registers) and data slew (224 / 62 / 49 pins at SS / TT / FF) open | `signoff run --record`, `runs/gossamer-signoff-4.rst` (chain run at commit 976341d) |
 | top's own checks, seventh pass final database | every check passes | four-state, chains, scan shift (both levels), SLVT 20.69%, channels and skew (copies -13.6 to +9.7 ps at SS, +1.9 to +21.5 ps at FF) pass; flat timing fails: func setup -112 ps and hold -13 ps at SS, hold -32 ps at FF, shift hold -2 ps at SS | `make check-own`, `runs/gossamer-signoff-4.rst` |
-| late change on the routed seventh pass | at most 300 cells added or moved; SIGNOFF PASS | edit: 74 cells added, 0 moved, 132 nets touched, flag on an existing `clk` leaf and in chain 2 (484 flops); window route of 17,616 nets stopped after two passes (42,614 and 16,708 markers, 18 and 19 min at 8 threads); no database | `make gossamer-eco` at commit 0294e8d, `runs/gossamer-eco-2.rst` |
+| late change on the routed seventh pass | at most 300 cells added or moved; SIGNOFF PASS | edit: 74 cells added, 0 moved, 132 nets touched, flag on an existing `clk` leaf and in chain 2 (484 flops); window route of 17,617 nets: stops on pins without access point of kept nets, 14,946 markers after a retry, stage failed in its marker round; no database | ECO stage at commits 14e49cc, e16b22f and 22093e6, `runs/gossamer-eco-3.rst`; `runs/gossamer-eco-2.rst` |
 | top sign-off, sixth pass final database with the SLVT swaps | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, routing); slack (setup -57.3 ps at SS on 94 endpoints, TNS 1.90 ns, +93.9 ps at TT; hold -32.8 ps at FF), clocks (clock-pin slew 222.5 ps at TT, port skew 67.5 ps at SS) and data slew (254 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-3.rst` (chain run at commit 0c56490) |
 | top sign-off, sixth pass final database before the swaps | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (setup -199.2 ps at SS, 1,763 endpoints; hold -32.8 ps at FF), clocks and data slew (285 pins at SS) open | `signoff run --record`, `runs/gossamer-signoff-2.rst` (flow of commit 89ec0c9 with d5f9dfd) |
 | top's own checks, sixth pass final database with the SLVT swaps | every check passes | four-state, chains, scan shift (both levels), SLVT 19.55%, channels and skew (copies -10.6 to +12.8 ps at SS, +5.5 to +25.0 ps at FF) pass; flat timing fails: func setup -57 ps and hold -13 ps at SS, hold -33 ps at FF, shift hold -8 ps at FF | `make check-own`, `runs/gossamer-signoff-3.rst` |
@@ -121,8 +123,11 @@ Open:
   copies, repair with a full reroute, SLVT swaps on the routed wires). The worst path runs from a context's
   `endpoint[1]` register into partition 2's request copy: the wire from the pick's 36-load buffer to the south
   copies, and the contexts' clock arriving late (`runs/gossamer-tune-1.rst`); on the seventh pass that register
-  hangs alone on a local clock buffer and is clocked 103 ps after the port registers' mean. It needs the local
-  buffers inside the balanced tree, the pick or the copies' place changed, or useful skew in the tree.
+  hangs alone on a local clock buffer and is clocked 103 ps after the port registers' mean. Feeding the local
+  buffers from above their leaves through trunk buffers lost 19 ps of WNS at global route (-190.6 against -171.5
+  ps), since those long feeds read 60 to 140 ps slower there than on the placement estimate that the tree is
+  balanced on (`runs/gossamer-clock-trial-2.rst`, not adopted). It needs the far registers' clock balanced on the
+  global routes' parasitics, clock-gate copies beside them, the pick or the copies' place changed, or useful skew.
 - Hold (-32.5 ps at FF on 15 endpoints, scan paths such as `g_context[2].u_stream_context.link[2]` to `link[3]/SI`)
   and data slew (224 pins at SS). The repair stage fixes hold to +10 ps on its own estimate and then routes the
   whole top again, which replaces the wires that it repaired for; buffers routed among the kept wires did not
@@ -131,11 +136,13 @@ Open:
   at SS on 158 registers, limit 55.55 ps). The local buffers took the clock-pin slew from 222.5 ps on 27 pins to
   106.0 on 2, and raised the port skew from 67.5 ps (`runs/gossamer-signoff-4.rst`).
 - The ECO revision. Its edit on the seventh pass's final database stands (74 cells added, 0 moved, 132 nets
-  touched; the flag flop on an existing `clk` leaf and in chain 2), after the edit's scan search was made deep
-  enough for the repair's chains of hold buffers (commit 0294e8d). Its window route of 17,616 nets was stopped after
-  two passes (42,614 and 16,708 markers, 18 and 19 minutes each at 8 threads beside the sign-off run), so it has no
-  routed database, sign-off run, own checks or views (`runs/gossamer-eco-2.rst`). On the sixth pass the same route
-  reached 62 markers in nine passes and was stopped at a session's end (`runs/gossamer-eco-1.rst`).
+  touched; the flag flop on an existing `clk` leaf and in chain 2). Its window route (17,617 nets) stopped on
+  pins without access point of kept nets that the router ripped up after its first pass (`_36863_/A`, swapped by
+  the tune stage, and two flops' scan-enable pins); a retry in the same session after such a stop settled at
+  14,946 markers across the top, and the stage failed in its marker round, which has no retry. Finding the pins'
+  access points again before routing changed nothing (`runs/gossamer-eco-3.rst`). So it has no routed database,
+  sign-off run, own checks or views. Next: each retry in a new OpenROAD session, with the blocked pins' nets among
+  the changed nets from the start.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run: from an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more, which does not fit with the work above in one session. The views of the base revision are written from the
