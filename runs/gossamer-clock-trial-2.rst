@@ -119,3 +119,10 @@ descriptor clock within 20 um). The script returns to the seventh
 pass's form in the commit after this record. Not tried: balancing the local buffers on the global routes'
 parasitics, after global routing; clock-gate copies beside the far registers; keeping those registers near their
 tree in placement.
+
+.. image:: images/gossamer-clock-trial-2.png
+   :width: 600
+
+The trial's clock-tree database (before global routing), drawn with ``flow/scripts/layout_boxes.tcl`` and
+``flow/scripts/layout_image.py`` with the 81 local buffers and 20 trunk buffers marked in magenta, in the band's
+context logic.
