@@ -84,6 +84,16 @@ check-faults:
 	else \
 	  grep -E "^flat_timing" build/checks/flat_timing/fault.log; \
 	fi; \
+	echo "check-faults: flat timing with tests/faults/flat_bank_derate.sdc"; \
+	if FLAT_EXTRA_SDC=tests/faults/flat_bank_derate.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > build/checks/flat_timing/fault_derate.log 2>&1; then \
+	  echo "check-faults: FAIL, flat timing passed with the banks at 5%"; status=1; \
+	elif ! grep -q "derated less" build/checks/flat_timing/fault_derate.log; then \
+	  grep -E "^flat_timing" build/checks/flat_timing/fault_derate.log; \
+	  echo "check-faults: FAIL, flat timing failed without reporting the banks' derate"; status=1; \
+	else \
+	  grep -E "^flat_timing: fakeram|derated less" build/checks/flat_timing/fault_derate.log; \
+	fi; \
 	if [ $$status = 0 ]; then echo "check-faults: PASS"; else echo "check-faults: FAIL"; fi; \
 	exit $$status
 

@@ -71,13 +71,56 @@ if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated] && $unannota
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
+
+# Derate the partition's banks as its own constraints do. They have a typical view only, and the top's constraints
+# name only the top's macros, since sign-off reads the partition there as an abstract.
+set banks [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay $banks
+set_timing_derate -late 1.10 -cell_delay $banks
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
     puts "flat_timing: adding $::env(FLAT_EXTRA_SDC)"
     source $::env(FLAT_EXTRA_SDC)
 }
 
-# Report setup and hold
+# Measure the late derate on each macro's clock-to-output arc
 set failed 0
+foreach {macro clock_pin output} {fakeram_256x128 clk rd_out fakeram7_64x256 clk rd_out fakeregfile_64x64 rclk rdata_out} {
+    set instances [get_cells -hierarchical -filter "ref_name == $macro"]
+    if {[llength $instances] == 0} {
+        puts "flat_timing: cannot run: no instance of $macro"
+        exit 1
+    }
+    set ratio ""
+    foreach instance $instances {
+        set name [get_full_name $instance]
+        set ends [find_timing_paths -through [get_pins $name/$output*] -path_delay max -group_path_count 1]
+        if {[llength $ends] == 0} { continue }
+        set first [lindex [get_property [lindex $ends 0] points] 0]
+        set pin [get_property $first pin]
+        set edge [get_timing_edges -from [get_pins $name/$clock_pin] -to $pin]
+        set rise [get_property $edge delay_max_rise]
+        set fall [get_property $edge delay_max_fall]
+        if {abs($rise - $fall) > 1e-6 || $rise <= 0} {
+            puts "flat_timing: cannot run: $macro arc to [get_full_name $pin] has rise $rise and fall $fall"
+            exit 1
+        }
+        set clock_arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+        set ratio [expr {([get_property $first arrival] - $clock_arrival) / $rise}]
+        break
+    }
+    if {$ratio eq ""} {
+        puts "flat_timing: cannot run: no path from an output of $macro"
+        exit 1
+    }
+    puts [format "flat_timing: %s late cell derate %.3f on %d instances (%s)" $macro $ratio [llength $instances] $name]
+    puts [format "FIGURE flat_derate_%s_%s_%s %.3f" $macro $mode $corner $ratio]
+    if {$ratio < 1.099} {
+        puts "flat_timing: $macro is derated less than its typical-only 10%"
+        incr failed
+    }
+}
+
+# Report setup and hold
 foreach {check side} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
     set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
