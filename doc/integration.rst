@@ -183,8 +183,9 @@ writes (:doc:`interface`, section Scheduling). Its gates and one flag register a
 base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The nets that the change touches
 are routed again, and with them every signal net whose global route crosses a window around the new cells (17,616
 nets on the seventh pass); every other wire and the clock nets are kept. No run of that routing has reached its
-end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. A core write in the bank that the
-ingress walk writes has no wait bound while the level stays at or above 48.
+end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. While the
+level is at or above 48, a core write has no wait bound: the ingress walk takes every write pick at which it is
+eligible, and its bank at every pick at which that bank is free.
 
 Sign-off status
 ---------------

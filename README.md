@@ -156,8 +156,9 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
   pointer corrections. The read bound is stated only while the core keeps the read readies high and the egress
   queue has room. Within one port the share can be uneven: with four read walks on one port and two on the other,
   the port with two splits its grants 3 to 1 (the specification, Scheduling).
-- In the ECO revision, a core write in a bank that the ingress walk writes has no wait bound while the ingress
-  level is at or above 48; the 29-pick bound counts from the pick where the level falls below 48.
+- In the ECO revision, while the ingress level is at or above 48, a core write has no wait bound: the ingress walk
+  takes every write pick at which it is eligible, and its bank at every pick at which that bank is free. The 29-pick
+  bound counts from the pick where the level falls below 48.
 - The commit handshake after a reset of both domains assumes that `clk` is not much slower than `ring_clk`
   (it works from four times faster down to equal clocks); the specified ratio is 9.
 - The egress link sends one wavelet a cycle only while it holds at least three credits.
