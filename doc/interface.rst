@@ -258,9 +258,10 @@ Starting and ending a walk
 --------------------------
 
 A start transfers in a cycle in which ``core_start_valid`` and ``core_start_ready[core_start_ctx]`` are both high,
-so at most one walk starts a cycle. Bit c of ``core_start_ready`` is high while context c has no walk, no completion
-waiting to be reported and no descriptor load waiting. After a start in cycle n the bit is low from cycle n+1 on. It
-is high again, and the context can be started again, in the cycle after ``core_done_valid`` reports the context.
+so at most one walk starts a cycle. A start whose ``core_start_ctx`` is ``CONTEXTS`` or more never transfers. Bit c
+of ``core_start_ready`` is high while context c has no walk, no completion waiting to be reported and no descriptor
+load waiting. After a start in cycle n the bit is low from cycle n+1 on. It is high again, and the context can be
+started again, in the cycle after ``core_done_valid`` reports the context.
 
 The descriptor store reads the descriptor in cycle n+1 and the context checks it in cycle n+2. The context can be
 granted from cycle n+3 on. On an idle router the first grant therefore comes exactly 3 cycles after the start
@@ -270,12 +271,13 @@ among the contexts, so either can delay a load. Route and control commits do not
 
 A walk ends in the cycle in which its last element is granted, or in which it checks an illegal descriptor. Each
 context then sets its own done-pending bit, and from the next cycle ``core_done_valid`` reports one pending context
-a cycle, round-robin, with its number on ``core_done_ctx``. Up to three walks can end in one pick, and several
-completions can be pending, so a walk that ends in cycle g is reported in one of the cycles g+1 to g+``CONTEXTS``. A
-walk started in cycle n on an illegal descriptor is reported in cycle n+3 at the earliest. Note that the end of a
-read walk is reported before its last operands have reached the core port, and the end of a write walk before its
-last bank write. Accesses to one bank take effect in grant order, so a walk that you start after a ``core_done``
-sees every write of the ended walk.
+a cycle, round-robin, with its number on ``core_done_ctx``. After a reset of ``rst_n``, this order and the order of
+descriptor loads start at context 0. Up to three walks can end in one pick, and several completions can be pending,
+so a walk that ends in cycle g is reported in one of the cycles g+1 to g+``CONTEXTS``. A walk started in cycle n on
+an illegal descriptor is reported in cycle n+3 at the earliest. Note that the end of a read walk is reported before
+its last operands have reached the core port, and the end of a write walk before its last bank write. Accesses to
+one bank take effect in grant order, so a walk that you start after a ``core_done`` sees every write of the ended
+walk.
 
 Core read ports
 ---------------
@@ -299,8 +301,9 @@ Core write port
 ---------------
 
 The core write port carries the walks whose endpoint is 2, packed as for the read ports. An operand transfers in a
-cycle in which ``core_wr_valid`` and ``core_wr_ready[core_wr_ctx]`` are both high. You send each context's operands
-in walk order, one operand for every operand of the walk. The lanes that a partial operand does not use are ignored.
+cycle in which ``core_wr_valid`` and ``core_wr_ready[core_wr_ctx]`` are both high, and one whose ``core_wr_ctx`` is
+``CONTEXTS`` or more never transfers. You send each context's operands in walk order, one operand for every operand
+of the walk. The lanes that a partial operand does not use are ignored.
 
 Every context has a write buffer of two operands. Bit c of ``core_wr_ready`` is high while context c runs a
 descriptor on the core write port and its buffer holds fewer than two operands. It is low while the context is idle,
@@ -369,7 +372,8 @@ descriptor and its write data is present.
 After a pick that grants slot 0, the read pointer moves to the first ready read context, in order from the pointer,
 that neither slot granted. If the two slots took every ready read context, it moves to one past slot 0's context.
 The write pointer moves after a pick that grants a write: to one past the context granted, or to the first ready
-write context if one comes before it. A pointer stays where it is when its pick grants nothing.
+write context if one comes before it. A pointer stays where it is when its pick grants nothing. After a reset of
+``rst_n``, both pointers are at context 0.
 
 Neither pointer passes a ready context that its pick did not grant. This keeps a context that waits on a busy bank
 at the head of the order. Without it, a context granted at a pick at which that bank is busy can carry the pointer
@@ -384,8 +388,8 @@ that is every 2 picks, and with three on each port every 4 picks. The split insi
 uneven within this bound: with four walks on ``core_rd0`` and two on ``core_rd1``, one of the two can take three of
 every four ``core_rd1`` grants.
 
-A wait is counted in picks from the first pick at which the context is ready to the pick that grants it, and the
-context must stay ready throughout.
+A wait is counted in picks from the first pick at which the context is ready to the pick that grants it (a context
+granted at the first pick at which it is ready waits 0 picks), and the context must stay ready throughout.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,8 @@ context must stay ready throughout.
      - condition
    * - read
      - 17 picks (3 x ``CONTEXTS`` - 1)
-     - the core keeps the readies of the read ports in use high, and the egress queue has room
+     - the core keeps the readies of the read ports in use high (a port is in use while a read walk on it runs),
+       and the egress queue has room
    * - write
      - 29 picks (5 x ``CONTEXTS`` - 1)
      - none
@@ -530,7 +535,8 @@ three fields with the other bits zero. When a sticky bit is set and cleared in o
    * - UNROUTED
      - sticky: an ingress wavelet with an unrouted color was discarded
    * - active
-     - context c has a walk running
+     - context c was started and its end has not yet been reported on ``core_done``, which outside a reset are the
+       cycles in which bit c of ``core_start_ready`` is low
 
 Each status bit from the ``clk`` domain is crossed alone through a two-flop synchroniser, so a read of STATUS can
 show bits of different ``clk`` cycles and lags the ``clk`` domain by the synchroniser's two ``ring_clk`` cycles. In
@@ -545,10 +551,19 @@ A write to DESC_COMMIT, ROUTE_COMMIT or CONTROL_COMMIT flips a request toggle, a
 store write, a route table write or the clearing of sticky bits) in one cycle and flips its acknowledge toggle. A
 commit that is pending when ``rst_n`` is asserted, or that arrives during that reset, is performed in the first
 cycle after the reset ends, so BUSY stays set while the ``clk`` domain is in reset. BUSY clears when the ring domain
-sees the acknowledge toggle through its own synchroniser, about 2 ``clk`` and 3 ``ring_clk`` cycles after the commit
-write. While BUSY is set, writes to the staging and commit registers are ignored, so you must poll STATUS until BUSY
-is clear before the next staging write. A commit does not clear the staging, so you can commit the same descriptor
-or route again, for example to a second index. :doc:`integration` gives the programming sequence.
+sees the acknowledge toggle through its own synchroniser.
+
+The ``clk`` domain flips its acknowledge toggle at the third ``clk`` edge after the ``ring_clk`` edge that samples
+the commit write (two synchroniser flops and the commit), and BUSY clears at the second ``ring_clk`` edge after that
+(two synchroniser flops). Each synchroniser can take one edge more, when its first edge comes too soon after the
+toggle changed. BUSY is therefore clear at most 4 ``clk`` cycles and 3 ``ring_clk`` cycles after the commit write is
+sampled, outside a reset of ``rst_n`` and from the third ``clk`` cycle after the ring domain leaves a reset of both
+domains. With the specified clocks the acknowledge toggle flips within 4.5 ns, before the next ``ring_clk`` edge, so
+BUSY reads as set in the two ``ring_clk`` cycles after the commit write and as clear from the third.
+
+While BUSY is set, writes to the staging and commit registers are ignored, so you must poll STATUS until BUSY is
+clear before the next staging write. A commit does not clear the staging, so you can commit the same descriptor or
+route again, for example to a second index. :doc:`integration` gives the programming sequence.
 
 Resets
 ------
@@ -583,7 +598,8 @@ When ``rst_n`` falls in cycle a, ``core_start_ready``, ``core_wr_ready`` and ``f
 a+1, and the logic behind them is in reset from cycle a+2. No start, write or credit therefore transfers on the
 reset edge. Outputs that were already valid can still transfer in cycles a+1 and a+2: ``core_rd0_valid``,
 ``core_rd1_valid`` and ``fabric_out_valid`` are low from cycle a+3, and a wavelet driven in a+1 or a+2 costs its
-credit. A wavelet that arrives in cycle a+1 is queued and flushed, and owes its credit like every other flushed
+credit. ``core_done_valid`` can still report, in cycles a+1 and a+2, walks that ended before cycle a+2, and is low
+from cycle a+3. A wavelet that arrives in cycle a+1 is queued and flushed, and owes its credit like every other flushed
 wavelet. The counters of credits owed and of egress credits keep counting through a reset of ``rst_n`` alone. After
 a reset of ``rst_n`` the data, context and last outputs of the core read ports and the data and color of the egress
 link are zero.

@@ -560,6 +560,9 @@ The link with credits, both queues and the commit handshake, and the grant, scor
 pipeline, are model-checked in Murphi before their RTL (:doc:`models`). The top-level testbench is written from
 :doc:`interface` by someone other than the RTL's author. It includes a sustained workload, in which every context
 runs an interleaved strided stream, for the throughput of at least 2.6 accesses a cycle and the activity for power.
+In that workload the six contexts walk 128-bit elements at strides of 1, 3, 5, 7, 1 and 3 16-byte words from start
+banks 0, 2, 5, 8, 10 and 13 (contexts 0 to 5 respectively), and contexts 0 and 2 read on ``core_rd0``, 1 and 3 on
+``core_rd1``, and 4 and 5 write on the core write port.
 :doc:`checks` describes the project's own checks beside the sign-off, and :doc:`design_review` lists the review's
 findings and the test or run that covers each.
 
