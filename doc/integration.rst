@@ -58,7 +58,8 @@ of its domain's clock however short the input pulse was. The logic handles an ov
 number of cycles, so the minimum widths below are set only to keep every pulse far above the synchronisers' own
 minimum clear pulse. A runt overlap could otherwise clear the combined synchroniser of one domain and not the
 other. Both clocks must run while a reset is
-asserted and for four cycles of their own clock after it is released.
+asserted and for four cycles of their own clock after it is released. Either clock may stop outside a reset. A
+commit in flight completes once both run.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,9 @@ writes (:doc:`interface`, section Scheduling). Its gates and one flag register a
 base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The nets that the change touches
 are routed again, and with them every signal net whose global route crosses a window around the new cells (17,616
 nets on the seventh pass); every other wire and the clock nets are kept. No run of that routing has reached its
-end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. A core write in the bank that the
-ingress walk writes has no wait bound while the level stays at or above 48.
+end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. While the
+level is at or above 48, a core write has no wait bound: the ingress walk takes every write pick at which it is
+eligible, and its bank at every pick at which that bank is free.
 
 Sign-off status
 ---------------
