@@ -116,7 +116,9 @@ gossamer-final: gossamer-finish
 	$(stage) gossamer final finish $(call settings,gossamer,final) $(FLOW_SCRIPTS)/gossamer_final.tcl -- \
 	  $(call orfs,gossamer) do-6_final.sdc do-6_report do-gds
 
-# ECO revision of the top: the late change as a script on the routed base database, into the variant eco. The
+# ECO revision of the top: the late change as a script on the routed base database, into the variant eco. A
+# session that the detailed router stops on pins without access point saves their nets, and the next session routes
+# them with the changed nets from the start. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
 gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \
   $(FLOW_SCRIPTS)/eco_late_change_edit.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/route_marked.tcl $(FLOW_SCRIPTS)/route_window.tcl \
@@ -129,7 +131,16 @@ gossamer-eco: gossamer-final eco-rtl
 gossamer-eco-steps:
 	$(call orfs,gossamer,$(FLOW_SYNTH_DONT_USE),eco-synth) VERILOG_FILES='$(abspath $(addprefix build/eco/rtl/,$(gossamer_sources)))' \
 	  do-yosys-canonicalize do-yosys
-	$(call orfs,gossamer,,eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_late_change.tcl RUN_LOG_NAME_STEM=6_eco
+	@blocked=$(abspath build/flow/gossamer/eco_route_blocked.txt); rm -f $$blocked; \
+	for attempt in 1 2 3 4; do \
+	  echo "gossamer-eco: session $$attempt of the late change"; \
+	  if ROUTE_BLOCKED_FILE=$$blocked $(call orfs,gossamer,,eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_late_change.tcl \
+	      RUN_LOG_NAME_STEM=6_eco_$$attempt; then exit 0; fi; \
+	  saved=$$(cat $$blocked 2>/dev/null | wc -l); \
+	  if [ "$$saved" = "$${last:-0}" ]; then echo "gossamer-eco: failed without a new stop on pin access"; exit 1; fi; \
+	  last=$$saved; \
+	done; \
+	echo "gossamer-eco: still stopping on pins without access point after 4 sessions"; exit 1
 	$(call orfs,gossamer,,eco) do-6_report do-gds
 
 # Try the late change on the top's clock-tree database (base/4_cts.odb), outside the chain: the edit's cells added

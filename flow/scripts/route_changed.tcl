@@ -5,8 +5,57 @@
 # the changed nets are dropped and their global routes redone; the detailed router then keeps every wire that it
 # reads from the database and routes the rest. With scope "all", every signal wire is dropped, the whole block is
 # routed globally again, and the detailed router routes it from those routes.
+# Return the signal nets of the pins that DRT-1231 lines in a router log name
+proc route_blocked_nets {log} {
+    set block [ord::get_db_block]
+    set blocked {}
+    foreach line [split $log "\n"] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach word [split [regsub -all {[(),]} $line " "]] {
+            set net [$block findNet $word]
+            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} { set net [$iterm getNet] }
+            }
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            lappend blocked $net
+        }
+    }
+    return [lsort -unique $blocked]
+}
+
+# Save the nets of a stop on pins without access point for the next session, and stop this one. A retry in the
+# same session after a stop in a later pass settled at 14,946 markers on the seventh pass's late change, though no
+# changed net kept a wire (run gossamer-eco-3), so with ROUTE_BLOCKED_FILE set the caller starts a new session,
+# which routes those nets with the changed ones from the start.
+proc route_blocked_stop {log} {
+    set blocked [route_blocked_nets $log]
+    if {[llength $blocked] == 0} { error "route_changed: DRT-1231 names no net" }
+    set stream [open $::env(ROUTE_BLOCKED_FILE) a]
+    foreach net $blocked { puts $stream [$net getName] }
+    close $stream
+    puts "route_changed: [llength $blocked] nets without pin access saved to $::env(ROUTE_BLOCKED_FILE)"
+    error "route_changed: stopped on pins without access point, run again"
+}
+
 proc route_changed_nets {nets drc_report {scope changed}} {
     set block [ord::get_db_block]
+
+    # Add the nets that an earlier session stopped on
+    if {[info exists ::env(ROUTE_BLOCKED_FILE)] && [file exists $::env(ROUTE_BLOCKED_FILE)]} {
+        set stream [open $::env(ROUTE_BLOCKED_FILE)]
+        set added 0
+        foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "route_changed: saved net $name not found" }
+            if {[lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+                incr added
+            }
+        }
+        close $stream
+        puts "route_changed: $added nets of earlier stops on pins without access point added"
+    }
 
     # Take the clock tree's non-default rules off. The root nets were routed to double spacing, and a second
     # detailed route measures their kept wires against it and marks spacing faults to the rails at the cells'
@@ -77,13 +126,14 @@ proc route_changed_nets {nets drc_report {scope changed}} {
     # again above, a third attempt after a stop in the second attempt's third pass settled at 14,946 markers
     # across the whole top, though no changed net had kept a wire (run gossamer-eco-3). Each retry drops the
     # changed nets' wires again (every signal wire with scope all) in case a stop leaves any, and the blocked
-    # pins' nets join the changed set.
+    # pins' nets join the changed set. With ROUTE_BLOCKED_FILE set, a stop ends the session instead.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         if {!$failed} break
         if {$attempt == 6 || ![string match *DRT-1231* $message]} { error $message }
+        if {[info exists ::env(ROUTE_BLOCKED_FILE)]} { route_blocked_stop $log }
         set dropped 0
         foreach net [expr {$scope eq "all" ? [$block getNets] : $nets}] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -91,23 +141,13 @@ proc route_changed_nets {nets drc_report {scope changed}} {
             incr dropped
         }
         puts "route_changed: attempt $attempt stopped on a pin without access point; wires of $dropped nets dropped again"
-        set blocked {}
-        foreach line [split $log "\n"] {
-            if {![string match *DRT-1231* $line]} continue
-            foreach word [split [regsub -all {[(),]} $line " "]] {
-                set net [$block findNet $word]
-                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
-                    set inst [$block findInst $inst_name]
-                    if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} { set net [$iterm getNet] }
-                }
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                lappend blocked [$net getName]
-                if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
-            }
-        }
+        set blocked [route_blocked_nets $log]
         if {[llength $blocked] == 0} { error "route_changed: DRT-1231 names no net" }
-        puts "route_changed: wires of [llength $blocked] nets without pin access dropped: [lsort -unique $blocked]"
+        foreach net $blocked {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+        }
+        puts "route_changed: wires of [llength $blocked] nets without pin access dropped"
     }
 
     # Repair antennas that the new wires broke, three rounds at most

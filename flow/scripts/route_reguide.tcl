@@ -36,7 +36,13 @@ proc route_reguide_rounds {drc_report {rounds 2}} {
         global_route -end_incremental -allow_congestion \
             -congestion_report_file [file rootname $drc_report]_reguide_$round.rpt
         puts "route_reguide: round $round, [llength $marked] nets in markers routed globally again"
-        detailed_route {*}$route_args
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            if {[string match *DRT-1231* $message] && [info exists ::env(ROUTE_BLOCKED_FILE)]} { route_blocked_stop $log }
+            error $message
+        }
         set routed 1
     }
     if {!$routed} return
