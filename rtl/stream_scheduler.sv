@@ -175,13 +175,15 @@ module stream_scheduler
     end
   end
 
-  // mark banks that active write contexts wait on
+  // mark banks that ready write contexts wait on
+  // Only a write with its data present keeps a hold, because a hold for a write that cannot be granted would stop
+  // the bank's reads for as long as its data stays away.
   logic [BANKS-1:0]                     write_waiting_bank;
 
   always_comb begin
     write_waiting_bank = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (context_write_active[c]) begin
+      if (write_ready[c]) begin
         write_waiting_bank |= context_bank_select[c];
       end
     end

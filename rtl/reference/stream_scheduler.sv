@@ -260,7 +260,7 @@ module stream_scheduler
         write_element |= (context_element_type[c] != TYPE_128);
         fabric_write |= (context_endpoint[c] == EP_FABRIC);
       end
-      if (context_write_active[c]) begin
+      if (write_ready[c]) begin
         write_waiting_bank |= context_bank_select[c];
       end
       if (write_candidate[c] && write_bank_taken[c]) begin
