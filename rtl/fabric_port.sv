@@ -119,9 +119,10 @@ module fabric_port
   logic [26:0] unused_ingress_bits;
   logic [26:0] unused_egress_bits;
 
-  // register the ingress link
+  // Judge each wavelet by the reset of its own cycle, because srst can fall before the registered wavelet is
+  // queued. A wavelet that arrives in a reset cycle is counted in that cycle's flush instead.
   always_ff @(posedge clk) begin
-    in_valid <= fabric_in_valid;
+    in_valid <= fabric_in_valid & ~srst;
     in_data <= fabric_in_data;
     in_color <= fabric_in_color;
   end
@@ -348,7 +349,7 @@ module fabric_port
   // owe a credit for every wavelet that leaves or is flushed
   assign fabric_in_credit = credit_pending & port_enable;
   assign owed_running = credits_owed + 7'(released) - 7'(fabric_in_credit);
-  assign owed_flushed = owed_running + ingress_count + 7'(in_valid);
+  assign owed_flushed = owed_running + ingress_count + 7'(in_valid) + 7'(fabric_in_valid);
 
   // Add the flush on both sides of the srst select, so that srst, which
   // arrives late through its buffer tree, only picks between two sums.
