@@ -238,9 +238,10 @@ module gossamer
   );
 
   // Drop the port enables one cycle ahead of the logic resets, so that no
-  // transfer completes in the cycle in which a reset takes hold. The main
-  // stages also wait for the combined synchroniser, so that srst always
-  // covers both_srst even when the two synchronisers resolve on different edges.
+  // transfer completes in the cycle in which a reset takes hold. The stages of
+  // each domain's own reset also wait for its combined synchroniser, so that the
+  // own reset always covers the combined one even when the two synchronisers
+  // resolve on different edges.
   always_ff @(posedge clk) begin
     main_reset_stage <= main_reset_n_sync & main_both_reset_n_sync;
     main_reset_hold <= main_reset_stage;
@@ -249,7 +250,7 @@ module gossamer
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_reset_stage <= ring_reset_n_sync;
+    ring_reset_stage <= ring_reset_n_sync & ring_both_reset_n_sync;
     ring_reset_hold <= ring_reset_stage;
     ring_both_reset_stage <= ring_both_reset_n_sync;
     ring_both_reset_hold <= ring_both_reset_stage;
