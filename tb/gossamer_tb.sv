@@ -144,6 +144,7 @@ class gossamer_bench;
   int captured_context[2][$];
   int write_transfer_cycles[1 << CTX_W][$];
   int ingress_sent_cycles[$];
+  int ingress_credit_cycles[$];
   bit record_write_ready = 0;
   bit [CONTEXTS-1:0] write_ready_at[int];
 
@@ -657,6 +658,7 @@ class gossamer_bench;
     end
     if (ports.fabric_in_credit) begin
       sender_credits++;
+      ingress_credit_cycles.push_back(cycle);
       if (sender_credits > QUEUE_ENTRIES) error("fabric_in_credit returned a credit that the sender never spent");
       if (sent_cycles.size() > 0) begin
         int sent = sent_cycles.pop_front();

@@ -1633,6 +1633,7 @@
     verify('h0000, 512, 0, 1);
     test_credit_edges();
     test_writes_at_reset();
+    test_release_wavelets();
   endtask
 
   // The rst_n_credit_edges case. rst_n falls while owed credits are being returned, and the sender sends in
@@ -1661,6 +1662,100 @@
     end
     wait_quiet("reset_main rst_n_credit_edges");
     clear_sticky(0, 1);
+  endtask
+
+  // Put one color-4 wavelet on the ingress link in the current cycle
+  function automatic void send_release_wavelet(int release_cycle);
+    wavelet_t wavelet;
+    wavelet.color = 5'd4;
+    wavelet.data = 32'hDEAD_0000 | 32'(release_cycle);
+    wavelet.known = 4'hF;
+    sender_queue.push_back(wavelet);
+    sender_walk.push_back(-1);
+  endfunction
+
+  // The release_cycle_wavelet case. One color-4 wavelet is sent in release cycle k of rst_n, for k from 0 to 3,
+  // with two wavelets waiting in the queue at the fall. Color 4 is either routed during the reset to a fabric
+  // write walk that starts in cycle 4, or not routed at all. The wavelet must be flushed, so the three owed credits
+  // come back in release cycles 4 to 6, the walk writes only its own two wavelets and UNROUTED stays clear.
+  task automatic test_release_wavelets();
+    bit [31:0] status;
+    int release0;
+    int id;
+    sender_percent = 100;
+    program_descriptor(30, make('hD000, 2, 1, ENDPOINT_FABRIC, 2, 4));
+    for (int routed = 1; routed >= 0; routed--) begin
+      for (int k = 0; k < RELEASE_CYCLES; k++) begin
+        string route_case = routed ? "routed in the reset to a walk started in cycle 4" : "not routed";
+        report($sformatf("reset_main: release_cycle_wavelet, a color-4 wavelet in release cycle %0d, color 4 %s", k, route_case));
+
+        // queue two wavelets that wait for a walk
+        program_route(5, 1, 5);
+        presend(5, 2);
+        while (sender_queue.size() > 0) @(posedge ports.clk);
+        cycles(10);
+
+        // route color 4 from inside the reset
+        @(posedge ports.clk);
+        #(clock_period * 0.3);
+        ports.rst_n = 0;
+        report("rst_n asserted with two wavelets waiting");
+        cycles(5);
+        if (routed) begin
+          ingress_color[2] = 4;
+          id = ring_post(1, REG_ROUTE_STAGE, {12'h0, 4'(2), 7'h0, 1'b1, 3'h0, 5'(4)});
+          id = ring_post(1, REG_ROUTE_COMMIT, 0);
+          ring_wait(id, status);
+          queue_start(2, 30, 1);
+        end
+        cycles(10);
+
+        // release, with the wavelet in cycle k
+        ingress_sent_cycles.delete();
+        ingress_credit_cycles.delete();
+        @(posedge ports.clk);
+        release0 = cycle;
+        if (k == 0) send_release_wavelet(k);
+        #(clock_period * 0.6);
+        ports.rst_n = 1;
+        report("rst_n released");
+        if (k > 0) begin
+          repeat (k) @(posedge ports.clk);
+          send_release_wavelet(k);
+        end
+        cycles(24);
+
+        // check the send, the start and the owed credits
+        if (release_cycle0 != release0) error($sformatf("reset_main: release cycle 0 is %0d, expected %0d", release_cycle0, release0));
+        if (ingress_sent_cycles.size() == 0 || ingress_sent_cycles[0] != release0 + k) begin
+          error($sformatf("reset_main: the color-4 wavelet was not sent in release cycle %0d", k));
+        end
+        if (routed && first_start_after_release != RELEASE_CYCLES) begin
+          error($sformatf("reset_main: the fabric write walk started in release cycle %0d", first_start_after_release));
+        end
+        for (int n = 0; n < 3; n++) begin
+          int expected = release0 + RELEASE_CYCLES + n;
+          if (ingress_credit_cycles.size() <= n || ingress_credit_cycles[n] != expected) begin
+            error($sformatf("reset_main: owed credit %0d of 3 in release cycle %0d, expected %0d", n + 1,
+                            ingress_credit_cycles.size() > n ? ingress_credit_cycles[n] - release0 : NO_CYCLE, expected - release0));
+          end
+        end
+        if (!routed && ingress_credit_cycles.size() != 3) begin
+          error($sformatf("reset_main: %0d credits returned after the release, expected the 3 owed", ingress_credit_cycles.size()));
+        end
+        report($sformatf("reset_main: %0d credits returned, the first three in release cycles %0d, %0d and %0d", ingress_credit_cycles.size(),
+                         ingress_credit_cycles.size() > 0 ? ingress_credit_cycles[0] - release0 : NO_CYCLE,
+                         ingress_credit_cycles.size() > 1 ? ingress_credit_cycles[1] - release0 : NO_CYCLE,
+                         ingress_credit_cycles.size() > 2 ? ingress_credit_cycles[2] - release0 : NO_CYCLE));
+
+        // check the written elements and UNROUTED
+        wait_not_busy();
+        wait_quiet("reset_main release_cycle_wavelet");
+        if (routed) verify('hD000, 1, 0, 1);
+        read_status(status);
+        if (status[STATUS_UNROUTED]) error($sformatf("reset_main: UNROUTED set by the wavelet of release cycle %0d", k));
+      end
+    end
   endtask
 
   // Element writes in flight in partition 0 when rst_n falls each land whole or not at all, and the rest of
