@@ -16,11 +16,17 @@ module four_state_tb;
   localparam int WALK_OPERANDS = 8;
   localparam int WALK_LIMIT = 400;
   localparam int ERROR_LIMIT = 20;
+  localparam int RELEASE_FIRST_CYCLE = 3;
+  localparam int RELEASE_LAST_CYCLE = 6;
+  localparam real RELEASE_LEAD_NS = 0.020;
+  localparam real COMBINED_LAG_NS = 0.040;
 
   // ring registers
   localparam logic [9:0] REG_DESC_WORD0 = 10'h000;
   localparam logic [9:0] REG_DESC_COMMIT = 10'h008;
   localparam logic [9:0] REG_STATUS = 10'h020;
+  localparam logic [31:0] RELEASE_WORD = 32'hDEAD_BEEF;
+  localparam logic [31:0] RELEASE_INDEX = 32'd63;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -138,6 +144,7 @@ module four_state_tb;
   int done_seen = 0;
   logic [31:0] ring_response;
   bit ring_response_valid = 1'b0;
+  int release_failures = 0;
 
   // Count edges since each reset was asserted
   always @(posedge clk) begin
@@ -235,6 +242,78 @@ module four_state_tb;
     $finish(1);
   endtask
 
+  // Drive one ring transaction in the current ring_clk cycle, and report whether it was forwarded
+  task automatic ring_cycle_access(bit write, logic [9:0] register, logic [31:0] data, output bit forwarded);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_addr = {6'd0, register};
+    ring_in_data = data;
+    @(negedge ring_clk);
+    forwarded = ring_out_valid === 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+  endtask
+
+  // Release both resets just ahead of a ring_clk edge. With a lag, the input of the ring domain's combined
+  // synchroniser is held low past that edge, so that it resolves the rise one edge after the domain's own one.
+  task automatic release_both(bit lag);
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(10.0 - RELEASE_LEAD_NS);
+`ifndef GATE_ANNOTATE
+    if (lag) force dut.u_ring_both_reset_sync.rst_n_in = 1'b0;
+`endif
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(COMBINED_LAG_NS);
+`ifndef GATE_ANNOTATE
+    if (lag) release dut.u_ring_both_reset_sync.rst_n_in;
+`endif
+  endtask
+
+  // Write DESC_WORD0 or DESC_COMMIT in ring_clk cycle k of a release, counting the cycle ended by the first edge
+  // that samples ring_rst_n high as cycle 0. A transaction that ring_in forwards must be performed, and ring_in
+  // must forward from cycle 4 of the later of the two synchronisers.
+  task automatic release_case(bit lag, bit commit, int k);
+    int first = lag ? 5 : 4;
+    bit forwarded;
+    bit ignored;
+    bit busy_after;
+    bit [31:0] word;
+    string outcome;
+    string release_kind = lag ? "with the combined synchronisers one edge late" : "on one edge";
+    string access = commit ? "DESC_COMMIT" : "DESC_WORD0 write";
+    string verdict;
+    release_both(lag);
+    repeat (k) @(negedge ring_clk);
+    if (commit) begin
+      ring_cycle_access(1'b1, REG_DESC_COMMIT, RELEASE_INDEX, forwarded);
+      ring_response_valid = 1'b0;
+      ring_cycle_access(1'b0, REG_STATUS, '0, ignored);
+      @(negedge ring_clk);
+      busy_after = ring_response_valid && ring_response[0] === 1'b1;
+      outcome = $sformatf("BUSY %0d in the next cycle", busy_after);
+      if (forwarded != busy_after || forwarded != (k >= first)) release_failures++;
+      if (busy_after) wait_not_busy();
+    end else begin
+      ring_cycle_access(1'b1, REG_DESC_WORD0, RELEASE_WORD, forwarded);
+      repeat (2) @(negedge ring_clk);
+      ring_response_valid = 1'b0;
+      ring_cycle_access(1'b0, REG_DESC_WORD0, '0, ignored);
+      @(negedge ring_clk);
+      word = ring_response_valid ? ring_response : 32'hXXXX_XXXX;
+      outcome = $sformatf("DESC_WORD0 reads %h", word);
+      if (word !== (forwarded ? RELEASE_WORD : 32'h0) || forwarded != (k >= first)) release_failures++;
+    end
+    verdict = forwarded ? "forwarded" : "dropped";
+    $display("four_state: release %s, %s in ring_clk cycle %0d: %s, %s", release_kind, access, k, verdict, outcome);
+  endtask
+
   // One read walk: base 0, 128-bit elements, to core read port 0, 8 elements of stride 16
   logic [31:0] descriptor_words [8] = '{
     32'h0004_0000,
@@ -307,6 +386,17 @@ module four_state_tb;
     // Run idle again
     repeat (IDLE_CYCLES) @(negedge clk);
 
+    // Release the ring domain's synchronisers on one edge and on two
+`ifndef GATE_ANNOTATE
+    for (int lag = 0; lag < 2; lag++) begin
+      for (int commit = 0; commit < 2; commit++) begin
+        for (int k = RELEASE_FIRST_CYCLE; k <= RELEASE_LAST_CYCLE; k++) release_case(lag, commit, k);
+      end
+    end
+`else
+    $display("four_state: the release cases force an RTL net and are run on the RTL only");
+`endif
+
     // Report
     $display("four_state: %0d operands on core_rd0, %0d marked last", rd0_operands, rd0_last_seen);
     $display("FIGURE four_state_clk_cycles_checked %0d", main_checked);
@@ -319,6 +409,11 @@ module four_state_tb;
     end
     if (unknowns > 0) begin
       $display("four_state: FAIL %0d unknown control output samples", unknowns);
+      $finish(1);
+    end
+    if (release_failures > 0) begin
+      $display("four_state: FAIL %0d release cases dropped a forwarded transaction or forwarded outside the first-transfer cycle",
+               release_failures);
       $finish(1);
     end
     $display("four_state: PASS");
