@@ -58,7 +58,8 @@ of its domain's clock however short the input pulse was. The logic handles an ov
 number of cycles, so the minimum widths below are set only to keep every pulse far above the synchronisers' own
 minimum clear pulse. A runt overlap could otherwise clear the combined synchroniser of one domain and not the
 other. Both clocks must run while a reset is
-asserted and for four cycles of their own clock after it is released.
+asserted and for five cycles of their own clock after it is released, because a domain whose own and combined
+synchronisers resolve the release on different edges leaves reset one cycle later.
 
 .. list-table::
    :header-rows: 1

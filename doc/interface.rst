@@ -601,7 +601,9 @@ First transfer after a reset
 
 Each domain releases its reset through a synchroniser of two flops and two plain stages, and its logic leaves reset
 in cycle 4. The readies and the ingress credit stay low until then, so no port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. Each domain also has its own synchroniser for the combined reset, and its logic waits for
+both. When the two resolve one release on different edges, the domain leaves reset one cycle later, and the cycles
+below count from the later of the two.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +622,9 @@ behind it is in reset.
    * - ``fabric_in_credit`` (first owed credit returned)
      - ``rst_n``
      - 4
+   * - ``fabric_in`` (first wavelet queued)
+     - ``rst_n``
+     - 4, wavelets in cycles 0 to 3 are flushed and their credits are among the owed credits returned from cycle 4
    * - ``ring_in``
      - ``ring_rst_n``
      - 4 (``ring_clk``), transactions in ``ring_clk`` cycles 0 to 3 are dropped
