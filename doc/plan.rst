@@ -195,8 +195,7 @@ Two further rules come from the fabric link model (:doc:`models`), which found a
   plain stages clears the credit counters before the ingress queue is flushed, and the flush then owes credits
   that the sender already holds. The ``ring_clk`` domain's own reset waits for its combined synchroniser in the
   same way, so ``ring_in`` accepts nothing while the ring node's staging registers and request toggle are still
-  held by the combined reset. This was added as a correction after the freeze, when a four-state simulation
-  with the two ring synchronisers resolving on different edges lost the first ring write and commit.
+  held by the combined reset.
 * The ``clk`` side of the commit handshake is held cleared while ``both_srst`` is asserted and also while a
   ``sync_2ff`` on ``clk`` still shows the ring domain's combined reset. The ``clk`` domain leaves the combined
   reset within two ``clk`` cycles, long before the ring domain has had an edge to clear its request toggle, and
