@@ -1141,6 +1141,119 @@
     verify('h6400, 64, 1, 3);
     expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
     if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));
+
+    test_hold_reroute();
+  endtask
+
+  // The hold_reroute case. A read walk R streams bank 5 on core_rd0 and a fabric write walk X of one element waits
+  // in bank 5. One color-3 wavelet is sent for X at a chosen cycle after a ROUTE_COMMIT that moves color 3 to Y.
+  // When it reaches X first, R's grant takes bank 5 and sets the hold, and when the route write then comes before
+  // X's grant, the wavelet goes to Y and X is left without data. R must keep its operands coming. The route write's
+  // cycle is not seen at the ports, so the send cycle is moved down in coarse steps until X writes the wavelet and
+  // then up by one until Y takes it, and the first attempt that Y takes had the hold set for X.
+  task automatic test_hold_reroute();
+    int reader = 0;
+    int writer = 1;
+    int other = 4;
+    int window = 160;
+    int send_at = 64;
+    int step = 8;
+    int attempts = 0;
+    bit fine = 0;
+    bit to_other;
+    bit [31:0] value;
+    int commit_edge;
+    int seen[$];
+    int longest;
+    int previous;
+
+    report("fabric: hold_reroute, colors 3 and 7 to context 1, color 9 to context 4");
+    program_route(7, 1, writer);
+    program_route(9, 1, other);
+    program_descriptor(24, make('h0050, 4, 0, ENDPOINT_READ0, 120, 256, 2, 0));
+    program_descriptor(25, make('h8050, 0, 1, ENDPOINT_FABRIC, 1, 256));
+    program_descriptor(26, make('h8090, 0, 1, ENDPOINT_FABRIC, 1, 256));
+
+    while (attempts < 24) begin
+      attempts++;
+      value = random.next32();
+      program_route(3, 1, writer);
+
+      // start R, then X without data
+      start_walk(reader, 24);
+      cycles(20);
+      ingress_ready[writer].push_back(value);
+      start_walk(writer, 25);
+
+      // post the route commit just after a ring_clk edge, and send the wavelet send_at cycles later
+      begin
+        bit [31:0] result;
+        ring_wait(ring_post(1, REG_ROUTE_STAGE, {12'h0, 4'(other), 7'h0, 1'b1, 3'h0, 5'd3}), result);
+      end
+      @(negedge ports.ring_clk);
+      #(1.0);
+      commit_edge = cycle;
+      void'(ring_post(1, REG_ROUTE_COMMIT, 0));
+      fork
+        transfer_cycles(0, window, seen, window);
+        begin
+          wavelet_t wavelet;
+          cycles(send_at);
+          wavelet.color = 5'd3;
+          wavelet.data = value;
+          wavelet.known = 4'hF;
+          sender_queue.push_back(wavelet);
+          sender_walk.push_back(-1);
+        end
+      join
+      wait_not_busy();
+
+      // hand the wavelet to Y if X did not write it, and send X a color-7 wavelet
+      to_other = current_walk[writer] >= 0;
+      if (to_other) begin
+        wavelet_t wavelet;
+        ingress_ready[other].push_back(value);
+        start_walk(other, 26);
+        wavelet.color = 5'd7;
+        wavelet.data = value;
+        wavelet.known = 4'hF;
+        sender_queue.push_back(wavelet);
+        sender_walk.push_back(-1);
+      end
+      wait_quiet("fabric hold_reroute");
+
+      // find R's longest gap in the window
+      longest = 0;
+      previous = commit_edge;
+      foreach (seen[i]) begin
+        if (seen[i] - previous > longest) longest = seen[i] - previous;
+        previous = seen[i];
+      end
+      if (commit_edge + window - previous > longest) longest = commit_edge + window - previous;
+      report($sformatf("fabric: hold_reroute, wavelet sent %0d cycles after the commit edge, written by context %0d, R's longest gap %0d cycles",
+                       send_at, to_other ? other : writer, longest));
+      if (longest > READ_WAIT_PICKS) begin
+        error($sformatf("hold_reroute: R took no operand for %0d cycles with the wavelet sent %0d cycles after the commit edge", longest, send_at));
+      end
+
+      // step down until X writes the wavelet, then up until Y takes it
+      if (!fine && attempts == 1 && !to_other) begin
+        error("hold_reroute: the first wavelet came before the route write, so the search cannot bracket it");
+        break;
+      end
+      if (fine && to_other) break;
+      if (!to_other) fine = 1;
+      if (fine) send_at++;
+      else send_at -= step;
+      if (send_at < 0) begin
+        error("hold_reroute: no send cycle before the route write found");
+        break;
+      end
+    end
+    if (!fine || !to_other) error($sformatf("hold_reroute: the route write was not bracketed in %0d attempts", attempts));
+    report($sformatf("fabric: hold_reroute, route write bracketed in %0d attempts", attempts));
+    verify('h8050, 1, 0, 2);
+    verify('h8090, 1, 0, 2);
   endtask
 
   // Register map, responses and forwarding
