@@ -117,8 +117,9 @@ First review
    * - R2-2
      - A read walk that stays in one bank keeps a write to that bank waiting without limit.
      - serious
-     - A bank taken by a read from an otherwise eligible write is held against reads until the write is granted.
-     - ``model/grant_pipeline.m``; bench run ``latency`` (hold_pass_over)
+     - A bank taken by a read from an otherwise eligible write is held against reads until the write is granted,
+       and only while that write has its data.
+     - ``model/grant_pipeline.m``; bench runs ``latency`` (hold_pass_over), ``fabric`` (hold_reroute)
    * - R2-3
      - The two domains can disagree on whether both resets were asserted, which gives a false commit.
      - serious

@@ -79,7 +79,8 @@ Grant pipeline model
 
 The model steps the scheduler one cycle per rule. A context starts a read or write walk on either bank at any
 time, a write walk of elements or of whole rows, and after each grant the walk moves to either bank or ends.
-Write data arrives at any time and stays until it is granted.
+Write data arrives at any time and stays until it is granted. The data of an element write can also leave before
+its grant, as the head wavelet of a fabric write does when a route commit hands it to another context.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,10 @@ grant order always leaves a different row.
    * - no lost write
      - the row that an element write or full write stores equals the reference value at its grant
    * - bounded wait
-     - a write with data whose bank is free at a pick is passed over at most 3 times before it is granted
+     - a write with data whose bank is free at a pick is passed over at most 3 times before it is granted or its
+       data leaves
+   * - hold only for a write with data
+     - after each pick, every held bank is the current bank of a write context that had its data at the pick
    * - bounded wait of a ready context
      - a read that stays ready waits at most 5 picks and a write that stays ready at most 9 picks, the bounds of
        :doc:`interface` for 2 contexts (3 x 2 - 1 and 5 x 2 - 1)
@@ -155,7 +159,7 @@ What the models leave out
 Results
 -------
 
-Both models were run with ``make model`` and 4 verifier threads.
+Both models were run with ``make model``, the link model with 4 verifier threads and the pipeline model with 3.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +176,9 @@ Both models were run with ``make model`` and 4 verifier threads.
      - 91 s
      - no error found
    * - ``grant_pipeline``
-     - 1,583,270
+     - 2,349,664
      - 136 bits
-     - 155 s
+     - 204 s
      - no error found
 
 Each decision below was found by a failing check, and ``make -C model counterexamples`` turns each one off and
@@ -265,6 +269,13 @@ that write grant), then starts a read of bank 0 and takes the bank again (passed
 is granted at the next free pick. A bound of 2 fails and a bound of 3 holds. The model keeps the rule as it is,
 because a hold that outlived other contexts' writes could keep reads from the bank for as long as writes arrive.
 
+Constant ``HOLD_NEEDS_WRITE_DATA``. Without it the hold is kept by any active write context in the bank, and the
+model fails with "bank held for a write without data". Context 0 reads bank 0, context 1 has an element write to
+bank 0 with its data, and the read takes the bank, which sets the hold. The write's data then leaves, and the hold
+stays although no write to bank 0 can be granted, so reads of the bank wait until new data arrives. In the design
+this is a route commit that hands the waiting head wavelet of a fabric write walk to another context. Decision: a
+held bank stays held only while a write context that is ready (its data present) has it as its current bank.
+
 Pointer stop at a ready context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -311,6 +322,10 @@ Bench runs for the counterexamples
    * - ``unrouted_discard``
      - wavelets with colors 24 to 31 and with an invalid route among routed ones. Each discarded wavelet returns
        its credit and sets UNROUTED.
+   * - ``hold_reroute``
+     - a read walk streaming one bank on ``core_rd0``, a fabric write walk of one element in that bank, and a route
+       commit that hands its wavelet to another context after the read has set the hold. The read keeps its
+       operands coming.
    * - ``hold_pass_over``
      - a write walk on one bank, a read walk streaming that bank, and single-element write walks to that bank
        started by a third context. The waiting write is granted within the bound that the specification states.

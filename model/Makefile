@@ -8,7 +8,7 @@ TIME_LIMIT := 300
 # decisions of the fabric link model and of the pipeline model
 FABRIC_RULES := CREDIT_ON_PIN EGRESS_COUNTS_IN_RESET UNROUTED_OWES_CREDIT \
 	OWN_RESET_IN_COMBINED HANDSHAKE_WAITS_FOR_RING
-PIPELINE_RULES := BANK_HOLD ELEMENT_WRITE_BUSY_TWO
+PIPELINE_RULES := BANK_HOLD HOLD_NEEDS_WRITE_DATA ELEMENT_WRITE_BUSY_TWO
 
 .PHONY: all counterexamples clean
 

@@ -20,6 +20,7 @@ const
   -- Each rule below is a decision of the model. Setting one to false gives
   -- the design as first planned and its counterexample.
   BANK_HOLD: true;
+  HOLD_NEEDS_WRITE_DATA: true;
   ELEMENT_WRITE_BUSY_TWO: true;
   POINTER_STOPS_AT_READY: true;
 
@@ -161,6 +162,20 @@ begin
   if contexts[c].kind = ELEMENT then
     contexts[c].lane := lane;
   end;
+end;
+end;
+
+-- A fabric write's data can leave before its grant, when a route commit hands
+-- the head wavelet to another context. Fabric walks write elements only.
+ruleset c: context_t do
+rule "write data leaves"
+  contexts[c].active & contexts[c].direction = WRITE
+  & contexts[c].kind = ELEMENT & contexts[c].data_present
+==>
+begin
+  contexts[c].data_present := false;
+  undefine contexts[c].lane;
+  contexts[c].passed := 0;
 end;
 end;
 
@@ -306,9 +321,14 @@ begin
     if writer < CONTEXTS & contexts[writer].bank = i then
       hold[i] := false;
     end;
-    if !exists j: context_t do
-         contexts[j].active & contexts[j].direction = WRITE
-         & contexts[j].bank = i end then
+    if HOLD_NEEDS_WRITE_DATA then
+      if !exists j: context_t do
+           has_data[j] & contexts[j].bank = i end then
+        hold[i] := false;
+      end;
+    elsif !exists j: context_t do
+            contexts[j].active & contexts[j].direction = WRITE
+            & contexts[j].bank = i end then
       hold[i] := false;
     end;
   end;
@@ -318,6 +338,13 @@ begin
         hold[contexts[i].bank] := true;
       end;
     end;
+  end;
+
+  -- a held bank keeps its reads off only for a write that has its data
+  for i: bank_t do
+    assert !hold[i] | exists j: context_t do
+        has_data[j] & contexts[j].bank = i end
+      "bank held for a write without data";
   end;
 
   -- count down the scoreboard
