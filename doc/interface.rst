@@ -347,13 +347,17 @@ one pick.
 
 A read walk that stays in one bank would otherwise keep a write to that bank waiting without limit. When a write
 context is eligible in every respect except that a read grant of this pick took its bank, the bank is held. While a
-bank is held, which takes effect from the next pick, reads of it are not eligible. The hold ends when a write to the
-bank is granted, or when no active write context has that bank as its current bank. That condition is taken on the
-contexts' state before the pick advances them, so a hold can outlast its write context by one pick.
+bank is held, which takes effect from the next pick, reads of it are not eligible. A hold keeps reads off the bank
+only while a write that it protects can be granted at the bank's next free pick. A held bank stays held for the next
+pick when this pick granted no write to it and a ready write context (its walk on a write descriptor and its write
+data present) has it as its current bank, and otherwise the hold ends. A context that is loading a descriptor, a
+linked one too, is not on a write descriptor and keeps no hold. The condition is taken on the contexts' state before
+the pick advances them, so a hold can outlast the data of its write by one pick, for example when a route commit
+hands the waiting head wavelet to another context.
 
-Reads alone therefore pass over a waiting write at most once for each of its elements. Other write walks on the same
-bank can pass it more often, within the bound given below. With two contexts a write is passed over at most 3 times
-at picks at which its bank is free (the grant pipeline model, :doc:`models`).
+Reads alone therefore pass over a waiting write at most once for each of its elements while its data stays present.
+Other write walks on the same bank can pass it more often, within the bound given below. With two contexts a write
+is passed over at most 3 times at picks at which its bank is free (the grant pipeline model, :doc:`models`).
 
 In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
 (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound

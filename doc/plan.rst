@@ -588,7 +588,8 @@ Changes from the architecture plan
        from a late core input.
    * - bank hold
      - A read stream that stays in one bank could starve a write to that bank without limit. A bank that a read
-       took from an otherwise eligible write is held against reads until the write is granted.
+       took from an otherwise eligible write is held against reads until the write is granted, and only while
+       that write has its data.
    * - combined reset
      - The plan cleared the handshake and the credit counters only while both resets were asserted, but the two
        domains could disagree on that and create a false commit. One combined reset input, synchronised in each
