@@ -1,27 +1,31 @@
 ECO revision of Gossamer-SAR: while the ingress queue holds INGRESS_PRIORITY_LEVEL (48) wavelets or more, the
-write picker grants the fabric write walk of the ingress head ahead of core writes. The fabric port registers
-the level flag, the scheduler ranks that walk first in its write order, the reference loop gets the same rule in
-its plain form, the write pointer keeps the base revision's rule, and the fabric run of the testbench checks the
-write picks against the model and the wait of a core write in the ingress walk's bank from the pick at which the
-level falls below 48. Apply with patch -p1 to a copy of the sources (scripts/eco_copy.sh).
+write picker grants the fabric write walk of the ingress head ahead of core writes, and a pick that grants that
+walk at that level ends every bank hold, because the core writes that it passes over cannot be granted. The fabric
+port registers the level flag, the scheduler ranks that walk first in its write order and clears the holds behind
+its grant, the reference loop gets the same rules in their plain form, the write pointer keeps the base revision's
+rule, and the fabric run of the testbench checks the write picks against the model, the wait of a core write in
+the ingress walk's bank from the pick at which the level falls below 48, and the reads of a bank that a passed-over
+core write shares. Apply with patch -p1 to a copy of the sources (scripts/eco_copy.sh).
 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -357,7 +357,15 @@
+@@ -361,7 +361,17 @@
  
  In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
  (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
 -to the head wavelet's color, ahead of core writes. The base revision has no such priority.
-+to the head wavelet's color, ahead of core writes. The level is taken at the start of the pick's cycle, so the pick
-+of cycle n counts the wavelets that arrived on the ingress link in cycle n-2 or earlier, less those that left the
-+queue before cycle n. The write pointer then moves by the base revision's rule, so it stops at the first ready
-+context that comes before the ingress walk, if there is one. Picks at which the ingress walk goes ahead of an
-+eligible context do not count toward that context's wait bound. A core write in a bank that the ingress walk
-+writes has no wait bound while the level is at or above 48, because the ingress walk then takes the bank at every
-+pick at which it is free and its element writes keep it busy in between. The bound of 29 picks for that core write
-+counts from the pick at which the level falls below 48, and starts again if the level comes back to 48. The base
-+revision has no such priority.
++to the head wavelet's color, ahead of core writes. At a pick at which the ingress walk is not eligible, the write
++slot is picked as in the base revision. The level is taken at the start of the pick's cycle, so the pick of cycle n
++counts the wavelets that arrived on the ingress link in cycle n-2 or earlier, less those that left the queue before
++cycle n. The write pointer then moves by the base revision's rule, so it stops at the first ready context that
++comes before the ingress walk, if there is one. While the level is at or above 48, a core write has no wait bound,
++because the ingress walk takes every write pick at which it is eligible and its bank at every pick at which that
++bank is free. The bound of 29 picks for a core write counts from the pick at which the level falls below 48, and
++starts again if the level comes back to 48. A pick at which the level is at or above 48 and the write grant goes to
++the ingress walk ends every hold and sets none, so no bank is held at the next pick. A core write that the ingress
++walk passes over cannot be granted at that pick, and a hold for it would keep reads off its bank for as long as the
++level stays up. The base revision has no such priority.
  
  Pointer moves and wait bounds
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +161,19 @@ diff -ruN a/rtl/reference/stream_scheduler.sv b/rtl/reference/stream_scheduler.s
    // find the first ready read context that neither slot granted, where the read pointer goes next
    logic [CONTEXTS-1:0]                  read_rest_ready;
  
+@@ -291,7 +303,11 @@
+           bank_count[b] <= bank_count[b] - 2'd1;
+         end
+       end
+-      hold <= hold_set | (hold & ~write_bank & write_waiting_bank);
++      if (ingress_priority && fabric_write) begin
++        hold <= '0;
++      end else begin
++        hold <= hold_set | (hold & ~write_bank & write_waiting_bank);
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
 --- a/rtl/stream_scheduler.sv
 +++ b/rtl/stream_scheduler.sv
@@ -187,7 +204,7 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
    // grant the request that no other request comes ahead of
    function automatic logic [CONTEXTS-1:0] pick(input logic [CONTEXTS-1:0] request,
                                                  input logic [CONTEXTS*CONTEXTS-1:0] ahead);
-@@ -209,14 +222,25 @@
+@@ -211,14 +224,25 @@
      return from;
    endfunction
  
@@ -215,6 +232,21 @@ diff -ruN a/rtl/stream_scheduler.sv b/rtl/stream_scheduler.sv
  
    // find the first ready write context from the write pointer, in the plain order
    logic [CONTEXTS-1:0]                  write_first_ready;
+@@ -409,7 +433,13 @@
+       end
+       next.bank_count = count_next;
+       next.bank_free = free_next;
+-      next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
++      // End every hold when the ingress walk takes the write pick at the priority level. No core write can be
++      // granted then, and its hold would stop the bank's reads for as long as the level stays up.
++      if (ingress_priority && next.ingress_pop) begin
++        next.hold = '0;
++      end else begin
++        next.hold = hold_set | (hold & ~write_bank & write_waiting_bank);
++      end
+       next.bank_open = next.bank_free & ~next.hold;
+ 
+       // Move each pointer to the first ready context that the pick did not grant. Without the stop, a grant
 diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 --- a/tb/gossamer_model.sv
 +++ b/tb/gossamer_model.sv
@@ -278,14 +310,19 @@ diff -ruN a/tb/gossamer_model.sv b/tb/gossamer_model.sv
 diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 --- a/tb/gossamer_tests.svh
 +++ b/tb/gossamer_tests.svh
-@@ -1141,6 +1141,212 @@
-     verify('h6400, 64, 1, 3);
-     expect_status_bit(STATUS_UNROUTED, 1, "UNROUTED");
+@@ -1143,6 +1143,8 @@
      if (egress_credits != QUEUE_ENTRIES) error($sformatf("fabric: router holds %0d egress credits at the end", egress_credits));
-+
+ 
+     test_hold_reroute();
 +    test_ingress_priority();
-+  endtask
-+
++    test_priority_hold();
+   endtask
+ 
+   // The hold_reroute case. A read walk R streams bank 5 on core_rd0 and a fabric write walk X of one element waits
+@@ -1256,6 +1258,261 @@
+     verify('h8090, 1, 0, 2);
+   endtask
+ 
 +  // Cycles of the next ingress credits
 +  task automatic credit_cycles(int count, ref int seen[$], input int limit = 1000);
 +    int waited = 0;
@@ -488,6 +525,59 @@ diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 +    start_walk(1, 62);
 +    start_walk(2, 61);
 +    wait_quiet("fabric ingress_bank_wait read back");
-   endtask
- 
++  endtask
++
++  // The priority_hold case. The ingress walk writes 32-bit elements through banks 0 to 7 with the queue kept full,
++  // so it takes every write pick. A core write walk and a read walk on core_rd0 share bank 12. The read takes the
++  // bank from the core write, which cannot be granted while the ingress walk goes first, so the read must not be
++  // held for it. The window checks the read's gaps while the ingress walk runs and the core write takes nothing.
++  task automatic test_priority_hold();
++    int ingress = 1;
++    int core = 0;
++    int reader = 2;
++    int total = QUEUE_ENTRIES + 8 * 60;
++    int window = 300;
++    int window_start;
++    int core_transfers = 0;
++    int longest = 0;
++    int previous;
++    int seen[$];
++
++    report("fabric: priority_hold, an ingress walk through banks 0 to 7, a core write walk and a read walk in bank 12");
++    program_route(5, 1, ingress);
++    program_descriptor(27, make('h9000, 2, 1, ENDPOINT_FABRIC, 8, 16, total / 8, 256));
++    program_descriptor(28, make('hC0C0, 4, 1, ENDPOINT_WRITE, 24, 256));
++    program_descriptor(29, make('h00C0, 4, 0, ENDPOINT_READ0, 150, 256));
++    presend(ingress, QUEUE_ENTRIES);
++    cycles(100);
++    if (sender_credits != 0) error($sformatf("fabric: priority_hold, sender holds %0d credits with the queue full", sender_credits));
++
++    // start the ingress walk, then the two walks in bank 12
++    start_walk(ingress, 27);
++    cycles(10);
++    start_walk(core, 28);
++    start_walk(reader, 29);
++    cycles(START_TO_GRANT + GRANT_TO_DATA);
++    window_start = cycle;
++    transfer_cycles(0, window, seen, window);
++    if (current_walk[ingress] < 0) error("fabric: priority_hold, the ingress walk ended inside the window");
++    foreach (write_transfer_cycles[core][i]) begin
++      if (write_transfer_cycles[core][i] > window_start) core_transfers++;
++    end
++    if (core_transfers > 0) error($sformatf("fabric: priority_hold, the core write took %0d operands while the ingress walk went first", core_transfers));
++
++    // find the read's longest gap in the window
++    previous = window_start;
++    foreach (seen[i]) begin
++      if (seen[i] - previous > longest) longest = seen[i] - previous;
++      previous = seen[i];
++    end
++    if (window_start + window - previous > longest) longest = window_start + window - previous;
++    report($sformatf("fabric: priority_hold, %0d read operands in %0d cycles, longest gap %0d cycles", seen.size(), window, longest));
++    if (longest > READ_WAIT_PICKS) error($sformatf("priority_hold: the read took no operand for %0d cycles while the ingress walk went first", longest));
++    wait_quiet("fabric priority_hold");
++  endtask
++
    // Register map, responses and forwarding
+   task automatic test_ring();
+     bit [31:0] value;
