@@ -371,8 +371,9 @@ RTL freeze
 
 The RTL is frozen at commit d85ccd1. The testbench still grows where a mutant survives: the random run now draws an
 outer length above 8 now and then, which caught a stuck index bit. The partition was signed off and the top was built
-through its clock tree and routing on that RTL. Three corrections followed, each for a fault found on that RTL and
-described below, and the top and the partition were built again from them. Changes to the function itself come only
+through its clock tree and routing on that RTL. Four corrections followed, each for faults found on that RTL and
+described below, and the top and the partition were built again from the first three. The fourth changes only the
+top. Changes to the function itself come only
 as the ECO revision's patch in ``eco/``. The die outline that follows from the partitions at 52% and the top's band is
 314.496 x 287.28 um, 90,348 um², and joins the limits as the top's ``die_area_um2`` goal.
 
@@ -466,6 +467,28 @@ The partition's check that no bank gets two accesses in one cycle is armed once 
 has been seen. Its guard read only that reset register, which starts at random in gate-level simulation, so the
 check fired on the first clock edge in two of three random starts of every top run, before reset had acted. The
 flag is a simulation variable that nothing in the design reads, so synthesis removes it.
+
+Correction after the freeze: bank hold, ingress release and ring reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three faults of the top were found at its ports and mended at commits cf70027, efb7756 and a04dace. The partition
+does not change.
+
+* A bank hold stayed while any active write context had the bank as its current bank, also when that write had
+  lost its data to a route commit for the head wavelet's color. The read on the bank then got no grant until a
+  new wavelet arrived for the old context. Both loops now keep a hold only for a ready write context, as the
+  interface states (Scheduling). The bench case ``hold_reroute`` fails on the old rule, and so does the grant
+  pipeline model. The ECO revision also ends every hold at a pick that grants the ingress walk at the priority
+  level, because a core write cannot be granted there.
+* The fabric port registered each ingress wavelet and judged it by the next cycle's reset, so a wavelet of release
+  cycle 3 of ``rst_n`` was queued in cycle 4. Each wavelet is now judged by the reset of its own cycle and counted
+  in that cycle's flush. The bench's ``reset_main`` run sends a wavelet in each of release cycles 0 to 3.
+* The ring domain's own reset stage followed only its own synchroniser, so when the combined synchroniser resolved
+  one ``ring_clk`` edge later, ``ring_in`` accepted a write or a commit that the combined reset then dropped. The
+  stage now waits for both, as the ``clk`` domain's does. The four-state simulation releases the two ring
+  synchronisers on different edges and checks the first accepted write and commit.
+
+The grant order, the port traces of the bench's other runs and the wait bounds do not change (``make trace``).
 
 
 Partition port budgets
