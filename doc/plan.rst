@@ -488,7 +488,7 @@ does not change.
   stage now waits for both, as the ``clk`` domain's does. The four-state simulation releases the two ring
   synchronisers on different edges and checks the first accepted write and commit.
 
-The grant order, the port traces of the bench's other runs and the wait bounds do not change (``make trace``).
+The two loops stay equal cycle for cycle on every bench run (``make trace``), and the wait bounds do not change.
 
 
 Partition port budgets
