@@ -222,3 +222,14 @@ clock_trial_seed = rm -rf build/flow/gossamer/results/asap7/gossamer/$(1) build/
 gossamer-clock-control:
 	$(call clock_trial_seed,clock-control,4_cts)
 	$(call clock_trial_grt,clock-control)
+
+# Finish the route stage's database (base/5_route.odb) outside the chain, in the variant unrepaired, for a sign-off
+# trial of the routed top before its repair stage: signoff run signoff/gossamer.toml -D results=<that variant>.
+.PHONY: gossamer-route-trial
+gossamer-route-trial:
+	$(call clock_trial_seed,unrepaired,5_route)
+	cd build/flow/gossamer/results/asap7/gossamer/unrepaired && mv 5_route.odb 5_5_tune.odb && mv 5_route.sdc 5_5_tune.sdc
+	cd $(call level_results,gossamer) && cp 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc clock_period.txt mem.json \
+	  $(abspath build/flow/gossamer/results/asap7/gossamer/unrepaired)/
+	$(call orfs,gossamer,,unrepaired) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
+	$(call orfs,gossamer,,unrepaired) do-6_final.sdc do-6_report do-gds
