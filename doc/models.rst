@@ -325,7 +325,7 @@ Bench runs for the counterexamples
    * - ``hold_reroute``
      - a read walk streaming one bank on ``core_rd0``, a fabric write walk of one element in that bank, and a route
        commit that hands its wavelet to another context after the read has set the hold. The read keeps its
-       operands coming.
+       operands coming. The case runs in each of the 16 banks.
    * - ``hold_pass_over``
      - a write walk on one bank, a read walk streaming that bank, and single-element write walks to that bank
        started by a third context. The waiting write is granted within the bound that the specification states.

@@ -1145,19 +1145,38 @@
     test_hold_reroute();
   endtask
 
-  // The hold_reroute case. A read walk R streams bank 5 on core_rd0 and a fabric write walk X of one element waits
-  // in bank 5. One color-3 wavelet is sent for X at a chosen cycle after a ROUTE_COMMIT that moves color 3 to Y.
-  // When it reaches X first, R's grant takes bank 5 and sets the hold, and when the route write then comes before
-  // X's grant, the wavelet goes to Y and X is left without data. R must keep its operands coming. The route write's
-  // cycle is not seen at the ports, so the send cycle is moved down in coarse steps until X writes the wavelet and
-  // then up by one until Y takes it, and the first attempt that Y takes had the hold set for X.
+  // The hold_reroute case. A read walk R streams one bank on core_rd0 and a fabric write walk X of one element
+  // waits in the same bank. One color-3 wavelet is sent for X at a chosen cycle after a ROUTE_COMMIT that moves
+  // color 3 to Y. When it reaches X first, R's grant takes the bank and sets the hold, and when the route write then
+  // comes before X's grant, the wavelet goes to Y and X is left without data. R must keep its operands coming. The
+  // case runs in bank 5 and then in every other bank, because each bank keeps its own hold.
   task automatic test_hold_reroute();
+    int send_at;
+
+    report("fabric: hold_reroute, colors 3 and 7 to context 1, color 9 to context 4");
+    program_route(7, 1, 1);
+    program_route(9, 1, 4);
+    program_descriptor(26, make('h8190, 0, 1, ENDPOINT_FABRIC, 1, 256));
+    hold_reroute_bank(5, 64, 8, 240, 160, send_at);
+
+    // Start each further bank's search one cycle below the last bracket. Its send cycles stay near the route
+    // write, so a shorter R and window suffice.
+    program_descriptor(27, make('h81A0, 0, 1, ENDPOINT_FABRIC, 1, 256));
+    for (int bank = 0; bank < 16; bank++) begin
+      if (bank != 5) hold_reroute_bank(bank, send_at - 1, 1, 120, 100, send_at);
+    end
+    verify('h8000, 16, 0, 2);
+    verify('h8190, 2, 0, 2);
+  endtask
+
+  // Run hold_reroute in one bank. The route write's cycle is not seen at the ports, so the send cycle is moved
+  // down in steps until X writes the wavelet and then up by one until Y takes it, and the first attempt that Y
+  // takes had the hold set for X. X writes 'h8000 plus 16 times the bank, and Y writes in bank 9, or in bank 10
+  // while X is in bank 9.
+  task automatic hold_reroute_bank(int bank, int first_send, int step, int elements, int window, output int send_at);
     int reader = 0;
     int writer = 1;
     int other = 4;
-    int window = 160;
-    int send_at = 64;
-    int step = 8;
     int attempts = 0;
     bit fine = 0;
     bit to_other;
@@ -1167,12 +1186,10 @@
     int longest;
     int previous;
 
-    report("fabric: hold_reroute, colors 3 and 7 to context 1, color 9 to context 4");
-    program_route(7, 1, writer);
-    program_route(9, 1, other);
-    program_descriptor(24, make('h0050, 4, 0, ENDPOINT_READ0, 120, 256, 2, 0));
-    program_descriptor(25, make('h8050, 0, 1, ENDPOINT_FABRIC, 1, 256));
-    program_descriptor(26, make('h8090, 0, 1, ENDPOINT_FABRIC, 1, 256));
+    report($sformatf("fabric: hold_reroute in bank %0d, first send %0d cycles after the commit edge", bank, first_send));
+    program_descriptor(24, make(16 * bank, 4, 0, ENDPOINT_READ0, 120, 256, elements / 120, 0));
+    program_descriptor(25, make('h8000 + 16 * bank, 0, 1, ENDPOINT_FABRIC, 1, 256));
+    send_at = first_send;
 
     while (attempts < 24) begin
       attempts++;
@@ -1213,7 +1230,7 @@
       if (to_other) begin
         wavelet_t wavelet;
         ingress_ready[other].push_back(value);
-        start_walk(other, 26);
+        start_walk(other, bank == 9 ? 27 : 26);
         wavelet.color = 5'd7;
         wavelet.data = value;
         wavelet.known = 4'hF;
@@ -1230,14 +1247,16 @@
         previous = seen[i];
       end
       if (commit_edge + window - previous > longest) longest = commit_edge + window - previous;
-      report($sformatf("fabric: hold_reroute, wavelet sent %0d cycles after the commit edge, written by context %0d, R's longest gap %0d cycles",
-                       send_at, to_other ? other : writer, longest));
+      report($sformatf("fabric: hold_reroute in bank %0d, wavelet sent %0d cycles after the commit edge, written by context %0d, R's longest gap %0d cycles",
+                       bank, send_at, to_other ? other : writer, longest));
       if (longest > READ_WAIT_PICKS) begin
-        error($sformatf("hold_reroute: R took no operand for %0d cycles with the wavelet sent %0d cycles after the commit edge", longest, send_at));
+        error($sformatf("hold_reroute: R took no operand in bank %0d for %0d cycles with the wavelet sent %0d cycles after the commit edge",
+                        bank, longest, send_at));
       end
 
-      // step down until X writes the wavelet, then up until Y takes it
-      if (!fine && attempts == 1 && !to_other) begin
+      // Step down until X writes the wavelet, then up until Y takes it. A coarse search must start above the route
+      // write, and a search by single cycles may start below it.
+      if (!fine && attempts == 1 && !to_other && step > 1) begin
         error("hold_reroute: the first wavelet came before the route write, so the search cannot bracket it");
         break;
       end
@@ -1246,14 +1265,12 @@
       if (fine) send_at++;
       else send_at -= step;
       if (send_at < 0) begin
-        error("hold_reroute: no send cycle before the route write found");
+        error($sformatf("hold_reroute: no send cycle before the route write found in bank %0d", bank));
         break;
       end
     end
-    if (!fine || !to_other) error($sformatf("hold_reroute: the route write was not bracketed in %0d attempts", attempts));
-    report($sformatf("fabric: hold_reroute, route write bracketed in %0d attempts", attempts));
-    verify('h8050, 1, 0, 2);
-    verify('h8090, 1, 0, 2);
+    if (!fine || !to_other) error($sformatf("hold_reroute: the route write was not bracketed in bank %0d in %0d attempts", bank, attempts));
+    report($sformatf("fabric: hold_reroute in bank %0d, route write bracketed in %0d attempts", bank, attempts));
   endtask
 
   // Register map, responses and forwarding
