@@ -10,7 +10,7 @@ core write shares. Apply with patch -p1 to a copy of the sources (scripts/eco_co
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -361,7 +361,17 @@
+@@ -364,7 +364,17 @@
  
  In the ECO revision the write picker also follows this rule: while the ingress queue holds 48 or more wavelets
  (``INGRESS_PRIORITY_LEVEL``), the next write grant goes to the ingress stream, which is the fabric write walk bound
@@ -49,7 +49,7 @@ diff -ruN a/rtl/fabric_port.sv b/rtl/fabric_port.sv
    logic [6:0]  count_after_write;
    logic [6:0]  count_settled;
  
-@@ -281,9 +282,10 @@
+@@ -282,9 +283,10 @@
    end
  
    // Select on the pop in a kept module, so that synthesis cannot fold the late pop into the slot and count
@@ -62,7 +62,7 @@ diff -ruN a/rtl/fabric_port.sv b/rtl/fabric_port.sv
  
    logic [1:0][POP_W-1:0] pop_option;
    logic [POP_W-1:0]      pop_selected;
-@@ -295,8 +297,8 @@
+@@ -296,8 +298,8 @@
        pop_option[1][index*SLOT_W +: SLOT_W] = {popped_valid[index], popped_routed[index], popped_context[index],
                                                 popped_color[index], popped_data[index]};
      end
@@ -73,7 +73,7 @@ diff -ruN a/rtl/fabric_port.sv b/rtl/fabric_port.sv
    end
  
    late_select #(.WIDTH(POP_W), .CHOICES(2)) u_pop_select (
-@@ -329,8 +331,9 @@
+@@ -330,8 +332,9 @@
    always_ff @(posedge clk) begin
      if (srst) begin
        ingress_count <= '0;
@@ -99,7 +99,7 @@ diff -ruN a/rtl/gossamer.sv b/rtl/gossamer.sv
  
    // requests to the partitions
    logic [7:0]         req_read0_valid;
-@@ -402,6 +399,7 @@
+@@ -403,6 +400,7 @@
      .ingress_head_routed  (ingress_head_routed),
      .ingress_head_context (ingress_head_context),
      .ingress_pop          (ingress_pop),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/gossamer.sv b/rtl/gossamer.sv
      .egress_sent          (egress_sent),
      .status_active        (status_active),
      .status_illegal       (status_illegal),
-@@ -815,7 +813,7 @@
+@@ -816,7 +814,7 @@
      .ingress_head_context(ingress_head_context),
      .ingress_head_data   (ingress_head_data),
      .ingress_pop         (ingress_pop),
@@ -318,9 +318,9 @@ diff -ruN a/tb/gossamer_tests.svh b/tb/gossamer_tests.svh
 +    test_priority_hold();
    endtask
  
-   // The hold_reroute case. A read walk R streams bank 5 on core_rd0 and a fabric write walk X of one element waits
-@@ -1256,6 +1258,261 @@
-     verify('h8090, 1, 0, 2);
+   // The hold_reroute case. A read walk R streams one bank on core_rd0 and a fabric write walk X of one element
+@@ -1273,6 +1275,261 @@
+     report($sformatf("fabric: hold_reroute in bank %0d, route write bracketed in %0d attempts", bank, attempts));
    endtask
  
 +  // Cycles of the next ingress credits
