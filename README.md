@@ -49,7 +49,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | peak accesses per 1,000 cycles | 3,000 | 3,000 | bench run `test=peak`, same run (commit 4b15d15) |
 | grant to operand data, no contention | at most 7 cycles | 6 | bench run `test=latency`, same run (commit 4b15d15) |
 | longest wait of a ready context | read 17 picks, write 29 picks (the specification, Scheduling) | read 2, write 5 (`read_rotation`, `write_rotation`); two read walks a port share 12/12/13/11 of 24 operands (`read_share`) | bench run `test=latency`, `make bench` at commit d4a95a8 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95.0% (commit d4a95a8); partition 93.3% and 100% (commit 4b15d15) | `signoff --only mutants`; the partition's full sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95.0% (19 of 20), commit 3e98d14; partition 93.3% and 100% (commit 4b15d15) | `signoff --only lock,design,bench,mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
 | CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 22093e6 (11 min 5 s at 14 cores) and at 5821e89 (16 min at 4 cores, beside the late change's routing); at c5fdada (13 min 40 s at 14 cores), at b235bd1 (14 min 5 s at 12 cores) and at 2230227 (15 min 11 s at 8 cores, beside a timing probe); at 51da5e0 (16 min 1 s at 4 cores) and at c259a24 (17 min 15 s at 3 cores), both beside a layout run; at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
@@ -166,12 +166,15 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 - The partition keeps 20.5 ps of hold at sign-off; flat timing across the hierarchy has not run on it.
 - The south row's request copies cannot stand beside their port groups, which lie across the channel from the
   band, so their wires to the ports stay about 109 um long (design review RC-1).
-- Two mutants of the top's draw of 30 and one of its 20 in control logic survive: a partition's reset held
-  inactive, one bank's write-waiting bit held at 1, and a context's reset held out of one operand buffer's
-  clock-gate enable. None leaves a trace at the ports in any bench run. By reasoning, the partition's pipelines
-  drain within the reset, a hold is cleared by the next write to the bank anyway, and the buffer's data is used
-  only while its count says it is valid; no test has been found that tells them apart. A fourth survivor, a stuck
-  bit of context 5's second index, is now caught by the random run.
+- One mutant of the top's draw of 30 and one of its 20 in control logic survive: partition 0's reset held
+  inactive, and a context's reset held out of one operand buffer's clock-gate enable. Neither leaves a trace at
+  the ports in any bench run, and by reasoning no allowed input can show them. An `rst_n` pulse of the minimum
+  width (two `clk` cycles, the integration notes, Clocks and resets) keeps the top in reset for four cycles, and
+  the return of the last read granted before the reset leaves partition 0 in the last of them, where the top
+  drops it. An element write granted before the reset may land either way (the specification, Resets). Only a
+  shorter pulse would bring that return out after the top has left reset. The buffer's entry is read only while
+  its count says it is valid, and the first operand after a reset overwrites it. A write-waiting bit held at 1
+  is caught in any bank by `hold_reroute`, which runs in each of the 16 banks.
 
 ## Using the repository
 
