@@ -323,3 +323,126 @@ and RC-2 were fixed in the plan afterwards.
        in the first cycle after the reset, when the queue is empty. A discarded head owes its credit like any
        other.
      - bench run ``fabric`` (both route commit cases at the waiting head); ``make eco-bench``
+
+Review of the fourth correction
+-------------------------------
+
+The fourth correction after the freeze (:doc:`plan`, Correction after the freeze: bank hold, ingress release and
+ring reset) was reviewed against :doc:`interface` (Scheduling, Resets, First transfer after a reset): the hold rule
+of both loops (cf70027), the ingress wavelets judged by the reset of their own cycle (efb7756), the ring domain's
+own reset stage behind the combined synchroniser (a04dace), and the ECO revision's rule that a pick granting the
+ingress walk at the priority level ends every hold. Cases marked as variants were run on bench copies that are not
+in the repository. The timing figure comes from a synthesis of ``fabric_port`` alone (Yosys, ASAP7 RVT at SS,
+ideal clock, no wires), timed by OpenSTA, and is an estimate. RD-1 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RD-1
+     - ECO revision. The ingress walk (context 1) writes 8-bit elements in bank 0 only (base 0x9000, 64 elements at
+       stride 256, then 8 at stride 1), and the sender sends while it holds a credit, so the queue holds 62 or more
+       wavelets throughout. Its element writes keep bank 0 busy for two picks, so it is granted at most at every third
+       pick. A core write walk of whole words (context 0, base 0xC0C0, stride 256) and a read walk on ``core_rd0``
+       (context 2, base 0x00C0, stride 256) share bank 12, and the core keeps write data present. The read takes bank
+       12 and sets the hold. Every ingress grant ends it, also at a pick at which bank 12 is busy and the core write
+       could not be granted, and the read takes bank 12 again at its next free pick. The read's cycle of two picks and
+       the ingress walk's of three lock, so that no pick finds bank 12 free and held while the ingress walk is not
+       eligible. In a window of 300 cycles the core walk took 0 operands and the read 100, and the ingress walk
+       returned 106 credits from its start to the end of the window. With the clear of the holds removed, the same
+       case gives 21 core operands and 120 read operands. The core walk stays stopped for as long as the sender holds
+       the level up, although two of every three write picks go unused and the ingress walk never writes bank 12. The
+       ECO text of Scheduling gives the ingress walk's use of every write pick and of its own bank as the reason for
+       the missing bound, which does not apply here, and the requirements (Late change) ask only that the next write
+       grant go to the ingress stream ahead of core writes.
+     - moderate
+     - Open. The clear cannot simply be dropped: without it the read in ``priority_hold`` took no operand in 300
+       cycles. The rule must let the core write take a free pick of its bank that the ingress walk cannot use,
+       and still let the read reach the bank.
+     - open (variant of ``priority_hold`` with the ingress walk in one bank); ECO bench run ``fabric``
+       (``priority_hold``) for the read side
+   * - RD-2
+     - A write that is ready and waits on a bank that reads keep taking. The hold is set when a read takes the
+       bank from the eligible write, and it is kept while that write stays ready, because the keep term reads
+       the readiness of every write context at the pick. It ends only at a write grant to the bank, which is the
+       case that the bound of 29 picks already counts, or when no ready write has the bank, and then the waiting
+       write is not ready and its wait starts again. A hold that outlasts its write's data by one pick costs the
+       read one pick.
+     - none
+     - None. The bounds of Pointer moves and wait bounds stay as stated.
+     - bench run ``latency`` (``hold_pass_over``, ``write_rotation``); ``model/grant_pipeline.m`` (bounded wait
+       of a ready context); ``make trace`` (the ``latency``, ``reset_main`` and ``fabric`` runs were compared
+       and are equal)
+   * - RD-3
+     - A read starved by a hold whose write lost its data. On the old rule the bench case ``hold_reroute``
+       fails in every one of the 16 banks, with the read waiting 80 to 141 cycles (19 errors). On the new rule
+       the read's longest gap is 5 cycles in every bank. A ready write on a held bank that is free is eligible, because no
+       read can take a held bank, so it is granted within the round-robin order and the hold ends.
+     - none
+     - None.
+     - bench run ``fabric`` (``hold_reroute``, every bank)
+   * - RD-4
+     - Grant pipeline model. The new check that every held bank has a write with data restates the rule, and
+       the read wait bound skips every pick at which the read's bank is held, because such a read is not ready.
+       The model therefore cannot show a read kept off its bank by a hold, whatever the rule.
+     - minor
+     - None for this change, because the bench case covers the starvation. The coverage of the model is
+       narrower than the counterexample text suggests.
+     - bench run ``fabric`` (``hold_reroute``)
+   * - RD-5
+     - Ingress credits in every release pattern: a wavelet in the cycle before ``srst`` rises (counted through
+       ``in_valid`` in the first reset cycle's flush), in every reset cycle and in release cycles 0 to 3
+       (counted through ``fabric_in_valid`` in its own cycle, with ``in_valid`` 0 in the next), in release
+       cycle 4 (queued), and ``rst_n`` asserted again one cycle after the release. A variant sent a wavelet in
+       every cycle while ``rst_n`` was held low for 1 to 8 cycles at 7 phases (35 resets). Every owed credit
+       came back in order from release cycle 4 and the sender ended with 64 credits. The same variant on a
+       copy whose ``in_valid`` ignores ``srst`` fails with credits that the sender never spent. A second variant
+       ended the combined reset 0 to 7 cycles before ``rst_n`` rose and sent from the first cycle after
+       ``both_srst``, with the same result. A wavelet in a cycle of ``both_srst`` now owes nothing, where before
+       the last such cycle's wavelet was counted one cycle later. No wavelet may cross the link then (Resets).
+     - none
+     - None.
+     - bench run ``reset_main`` (``release_cycle_wavelet``, which fails on the old ``fabric_port`` with 9 errors,
+       and ``rst_n_credit_edges``)
+   * - RD-6
+     - Timing. ``fabric_in_valid`` (500 ps input delay) now feeds the flush sum into ``credits_owed`` and
+       ``credit_pending``, where before it fed only ``in_valid``. In ``fabric_port`` alone the path takes 371 ps
+       and meets 1,111 ps with 184 ps of slack after the 30 ps uncertainty. The wire from the west-edge pin to
+       these registers is not in the figure.
+     - minor
+     - None in the RTL. The path must be checked in the top's timing.
+     - open: placed timing of the top from the fourth correction's RTL
+   * - RD-7
+     - Unknown outputs after a reset. ``in_valid`` has no reset and now loads ``fabric_in_valid`` gated by
+       ``srst``, so it is 0 from the first reset edge. The flush sum takes ``fabric_in_valid`` directly, so an
+       unknown wavelet valid during a reset of ``rst_n`` alone makes ``credits_owed`` unknown, as it did one
+       cycle later through ``in_valid``. The ring stage adds an AND of two cleared synchronisers.
+     - none
+     - None. Note that the four-state simulation holds ``fabric_in_valid`` at 0, so it does not cover the
+       ingress path of a release.
+     - ``scripts/four_state_sim.sh`` (0 unknown control outputs, base and ECO)
+   * - RD-8
+     - Ring reset against the first-transfer table. A reset of ``ring_rst_n`` alone leaves the combined
+       synchroniser high. With ``rst_n`` released first, the combined synchroniser releases before the ring's
+       own, which decides as before. With ``ring_rst_n`` released first or with both together, both
+       synchronisers see one rise, and the domain leaves reset at cycle 4 of the later one, as the table states.
+       Released on one edge, ``ring_in`` drops cycle 3 and performs 4 to 6. With the combined synchroniser
+       forced one edge late it drops 3 and 4 and performs 5 and 6, and a DESC_WORD0 write or DESC_COMMIT that is
+       forwarded is always performed. The stage is built like the ``clk`` domain's.
+     - none
+     - None.
+     - ``scripts/four_state_sim.sh`` (release cases)
+   * - RD-9
+     - ECO revision, the rest of the hold rule. The level flag compares the count after a pop as greater than 48,
+       which equals a count of 48 or more after the pop. The ingress walk's own hold is kept until its grant,
+       because only that grant clears the holds. Both loops clear on the same condition (the ingress walk
+       granted with the flag set).
+     - none
+     - None.
+     - ECO bench run ``fabric`` (``ingress_priority``, ``ingress_bank_wait``, ``priority_hold`` with a longest
+       read gap of 3 cycles)
