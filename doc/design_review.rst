@@ -381,8 +381,8 @@ ideal clock, no wires), timed by OpenSTA, and is an estimate. RD-1 is open.
    * - RD-3
      - A read starved by a hold whose write lost its data. On the old rule the bench case ``hold_reroute``
        fails in every one of the 16 banks, with the read waiting 80 to 141 cycles (19 errors). On the new rule
-       the read's longest gap is 5 cycles in every bank. A ready write on a held bank that is free is eligible, because no
-       read can take a held bank, so it is granted within the round-robin order and the hold ends.
+       the read's longest gap is 5 cycles in every bank. A ready write on a held bank that is free is eligible,
+       because no read can take a held bank, so it is granted within the round-robin order and the hold ends.
      - none
      - None.
      - bench run ``fabric`` (``hold_reroute``, every bank)
