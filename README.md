@@ -17,10 +17,13 @@ chain run at commit 976341d).*
 ## Targets and results
 
 The design is not signed off, in either revision. Only the partition `bank_group` is: it passes a full `signoff`
-run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`, commit e3f1257). Three corrections were made
-to the RTL after its freeze at commit d85ccd1, each for a fault found on it: the request registers per partition
-(b567a79), the scheduler pointers (0b68700, d4a95a8) and the partition's bank check (bf080e5). The plan, section
-RTL freeze, describes them.
+run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`, commit e3f1257; a full run without
+`--record` on the partition rebuilt from an empty build folder at commit 769c64b passed again with the same
+figures). Four corrections were made to the RTL after its freeze at commit d85ccd1, each for faults found on it:
+the request registers per partition (b567a79), the scheduler pointers (0b68700, d4a95a8), the partition's bank
+check (bf080e5), and at the top the bank hold, the ingress release and the ring reset (cf70027, efb7756, a04dace).
+The plan, section RTL freeze, describes them. The fourth changes only the top, so every layout figure of the top
+below comes from RTL before it; the eighth layout pass, on the corrected RTL, is described under Status.
 
 The top's latest full sign-off run is that of the seventh layout pass (`runs/gossamer-signoff-4.rst`, chain run at
 commit 976341d): SIGNOFF FAIL, 25 checks pass, among them DRC, LVS, IR drop (1.45%), equivalence, gate-level
@@ -99,8 +102,8 @@ The partition alone meets its part of it (SIGNOFF PASS, `runs/bank_group-signoff
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the fabric link and of the grant pipeline (`make model`),
-the reference model and the self-checking bench, the RTL of both levels at full size with the three corrections
-after its freeze (the plan, section RTL freeze), the restructured scheduler loop and its cycle-for-cycle trace
+the reference model and the self-checking bench, the RTL of both levels at full size with the four corrections
+after its freeze (the plan, section RTL freeze; each with a bench case or four-state case that fails before it), the restructured scheduler loop and its cycle-for-cycle trace
 comparison with the first verified loop, constraints by mode, the partition rebuilt from the corrected RTL to GDS
 with its full sign-off run (SIGNOFF PASS) and its abstract written one corner a session, the design reviews of
 the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-state simulation, the top's grid
@@ -109,7 +112,7 @@ the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-
 DRC, LVS, equivalence, gate-level simulation and IR pass at sign-off on both), the own checks on
 the top's final database but flat timing (four-state, chains, scan shift, SLVT, channels, skew), the floorplan
 check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and
-bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit 2c6f973).
+bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit ffe27b0).
 
 Open:
 
@@ -141,8 +144,11 @@ Open:
   the tune stage, and two flops' scan-enable pins); a retry in the same session after such a stop settled at
   14,946 markers across the top, and the stage failed in its marker round, which has no retry. Finding the pins'
   access points again before routing changed nothing (`runs/gossamer-eco-3.rst`). So it has no routed database,
-  sign-off run, own checks or views. Next: each retry in a new OpenROAD session, with the blocked pins' nets among
-  the changed nets from the start.
+  sign-off run, own checks or views. Each stop on pins without access point now ends the session, and the next
+  session routes the blocked pins' nets with the changed nets from the start (commit 9622ec6, only parsed so far:
+  no routed base database existed to run it on). The late change's patch also changed with the fourth
+  correction: a pick that grants the ingress walk at the priority level ends every bank hold (design review,
+  RD-1, for the starvation that this rule allows).
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run: from an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more, which does not fit with the work above in one session. The views of the base revision are written from the
@@ -163,6 +169,19 @@ Weaknesses found by reasoning, by the bench or by the models, and not fixed:
   (it works from four times faster down to equal clocks); the specified ratio is 9.
 - The egress link sends one wavelet a cycle only while it holds at least three credits.
 - The sustained workload of the bench uses four odd bank steps; it is one workload, not a survey.
+- In the ECO revision, a pick that grants the ingress walk at the priority level ends every bank hold, so that a
+  read is not stopped by a core write that the ingress walk keeps out. When the ingress walk is eligible only at
+  some picks (its own bank busy in between), a read and a core write in one bank can lock in step: in a 300-cycle
+  run the core write took no operand and the read 100, with two of three write picks unused (design review, RD-1,
+  reproduced on a copy of the testbench, no case in the repository). This is within the stated rule, under which
+  a core write has no wait bound while the level is at or above 48. Removing the clear brings back the read's
+  starvation in the bench case `priority_hold`, and a narrower clear tried in a sketch of the pick rules did not
+  cure it. An exact rule would need the ingress walk's eligibility of the same pick in the read pick, which is
+  on the critical path.
+- The Murphi grant model skips picks at which a read's bank is held when it counts the read's wait, so it cannot
+  show a read starved by a hold; only the bench case `hold_reroute` does (design review, RD-4).
+- No bench case drives an `rst_n` pulse shorter than the minimum width of the integration notes. The statement
+  there that the logic handles any overlap therefore rests on reasoning for the partition's own reset.
 - The partition keeps 20.5 ps of hold at sign-off; flat timing across the hierarchy has not run on it.
 - The south row's request copies cannot stand beside their port groups, which lie across the channel from the
   band, so their wires to the ports stay about 109 um long (design review RC-1).
