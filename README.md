@@ -112,7 +112,7 @@ the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-
 DRC, LVS, equivalence, gate-level simulation and IR pass at sign-off on both), the own checks on
 the top's final database but flat timing (four-state, chains, scan shift, SLVT, channels, skew), the floorplan
 check (8 of 8 items on the fifth pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and
-bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit ffe27b0).
+bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit b13ff1e).
 
 Open:
 
