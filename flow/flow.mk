@@ -228,7 +228,7 @@ gossamer-clock-control:
 .PHONY: gossamer-route-trial
 gossamer-route-trial:
 	$(call clock_trial_seed,unrepaired,5_route)
-	cd build/flow/gossamer/results/asap7/gossamer/unrepaired && mv 5_route.odb 5_5_tune.odb && mv 5_route.sdc 5_5_tune.sdc
+	cd build/flow/gossamer/results/asap7/gossamer/unrepaired && cp 5_route.odb 5_5_tune.odb && cp 5_route.sdc 5_5_tune.sdc
 	cd $(call level_results,gossamer) && cp 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc clock_period.txt mem.json \
 	  $(abspath build/flow/gossamer/results/asap7/gossamer/unrepaired)/
 	$(call orfs,gossamer,,unrepaired) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_finish.tcl RUN_LOG_NAME_STEM=5_5_finish
