@@ -82,43 +82,7 @@ if {[info exists ::env(FLAT_EXTRA_SDC)]} {
     source $::env(FLAT_EXTRA_SDC)
 }
 
-# Measure the late derate on each macro's clock-to-output arc
 set failed 0
-foreach {macro clock_pin output} {fakeram_256x128 clk rd_out fakeram7_64x256 clk rd_out fakeregfile_64x64 rclk rdata_out} {
-    set instances [get_cells -hierarchical -filter "ref_name == $macro"]
-    if {[llength $instances] == 0} {
-        puts "flat_timing: cannot run: no instance of $macro"
-        exit 1
-    }
-    set ratio ""
-    foreach instance $instances {
-        set name [get_full_name $instance]
-        set ends [find_timing_paths -through [get_pins $name/$output*] -path_delay max -group_path_count 1]
-        if {[llength $ends] == 0} { continue }
-        set first [lindex [get_property [lindex $ends 0] points] 0]
-        set pin [get_property $first pin]
-        set edge [get_timing_edges -from [get_pins $name/$clock_pin] -to $pin]
-        set rise [get_property $edge delay_max_rise]
-        set fall [get_property $edge delay_max_fall]
-        if {abs($rise - $fall) > 1e-6 || $rise <= 0} {
-            puts "flat_timing: cannot run: $macro arc to [get_full_name $pin] has rise $rise and fall $fall"
-            exit 1
-        }
-        set clock_arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
-        set ratio [expr {([get_property $first arrival] - $clock_arrival) / $rise}]
-        break
-    }
-    if {$ratio eq ""} {
-        puts "flat_timing: cannot run: no path from an output of $macro"
-        exit 1
-    }
-    puts [format "flat_timing: %s late cell derate %.3f on %d instances (%s)" $macro $ratio [llength $instances] $name]
-    puts [format "FIGURE flat_derate_%s_%s_%s %.3f" $macro $mode $corner $ratio]
-    if {$ratio < 1.099} {
-        puts "flat_timing: $macro is derated less than its typical-only 10%"
-        incr failed
-    }
-}
 
 # Report setup and hold
 foreach {check side} {setup max hold min} {
@@ -132,6 +96,51 @@ foreach {check side} {setup max hold min} {
         report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
             > $out_dir/${check}_${mode}_$corner.rpt
         puts "flat_timing: worst paths in $out_dir/${check}_${mode}_$corner.rpt"
+    }
+}
+
+# Measure the late derate on each macro's clock-to-output arc, as the arc's delay on a timed path over the same
+# delay with the macro's cell derate set to 1. This comes last, because it changes the derates.
+set measures {}
+foreach {macro clock_pin output} {fakeram_256x128 clk rd_out fakeram7_64x256 clk rd_out fakeregfile_64x64 rclk rdata_out} {
+    set instances [get_cells -hierarchical -filter "ref_name == $macro"]
+    if {[llength $instances] == 0} {
+        puts "flat_timing: cannot run: no instance of $macro"
+        exit 1
+    }
+    set pin ""
+    foreach instance $instances {
+        set name [get_full_name $instance]
+        set ends [find_timing_paths -through [get_pins $name/$output*] -path_delay max -group_path_count 1]
+        if {[llength $ends] == 0} continue
+        set first [lindex [get_property [lindex $ends 0] points] 0]
+        set pin [get_property $first pin]
+        set clock [get_pins $name/$clock_pin]
+        set delay [expr {[get_property $first arrival] - [get_property $clock arrival_max_rise]}]
+        break
+    }
+    if {$pin eq ""} {
+        puts "flat_timing: cannot run: no path from an output of $macro"
+        exit 1
+    }
+    lappend measures $macro $name $pin $clock $delay [llength $instances]
+}
+foreach {macro name pin clock delay count} $measures {
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$macro]
+    set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+    set first [lindex [get_property [lindex $ends 0] points] 0]
+    set plain [expr {[get_property $first arrival] - [get_property $clock arrival_max_rise]}]
+    if {$plain <= 0 || $plain > 1e4 || $delay <= 0 || $delay > 1e4} {
+        puts "flat_timing: cannot run: $macro clock-to-output reads $delay ps derated and $plain ps plain"
+        exit 1
+    }
+    set ratio [expr {$delay / $plain}]
+    puts [format "flat_timing: %s late cell derate %.3f (%.1f ps over %.1f ps) on %d instances (%s)" $macro $ratio \
+        $delay $plain $count $name]
+    puts [format "FIGURE flat_derate_%s_%s_%s %.3f" $macro $mode $corner $ratio]
+    if {$ratio < 1.099} {
+        puts "flat_timing: $macro is derated less than its typical-only 10%"
+        incr failed
     }
 }
 
