@@ -55,7 +55,8 @@ Checks
    * - ``check-flat-timing``, ``scripts/flat_timing.tcl``
      - Setup and hold slack across both levels is not negative in ``func`` and ``shift``, at the slow and the
        fast corner. The partition's banks are derated by 10% here as in its own constraints, and the late derate
-       of each macro's clock-to-output arc, measured on a timed path, is at least 1.10.
+       of each macro's clock-to-output arc is at least 1.10. It is measured on a timed path, as the arc's delay
+       over the same delay with that macro's cell derate set to 1.
      - ``6_final.v`` and ``6_final.spef`` of both levels, ``constraints/gossamer_func.sdc`` and
        ``constraints/gossamer_shift.sdc``
 
@@ -185,7 +186,8 @@ file begins with the words "deliberate test bug".
    * - flat timing
      - missing partition netlist, ``tests/faults/flat_slow_partition.sdc``, which doubles the cell delays of
        one partition copy, and ``tests/faults/flat_bank_derate.sdc``, which puts the banks back on the global 5%
-     - failed on the missing netlist. The other two need routed databases of both levels.
+     - failed on the missing netlist, and on the banks' 5% (derate 1.050 read, on the top's eighth-pass route
+       database). The slow partition needs routed databases of both levels.
 
 ``make check-faults`` plants the faults in the partition's databases, and the chain faults in the top's as well.
 The floorplan fault was also run on the top's floorplan. The partition offset of the skew report and the slow
