@@ -100,9 +100,16 @@ foreach {check side} {setup max hold min} {
 }
 
 # Measure the late derate on each macro's clock-to-output arc, as the arc's delay on a timed path over the same
-# delay with the macro's cell derate set to 1. This comes last, because it changes the derates.
+# delay with the macro's cell derate set to 1. This comes last, because it changes the derates. Shift mode holds
+# the macros' outputs off every timed path, so the measure is taken in func mode, whose derates are set by the
+# same lines.
 set measures {}
-foreach {macro clock_pin output} {fakeram_256x128 clk rd_out fakeram7_64x256 clk rd_out fakeregfile_64x64 rclk rdata_out} {
+set macros {fakeram_256x128 clk rd_out fakeram7_64x256 clk rd_out fakeregfile_64x64 rclk rdata_out}
+if {$mode ne "func"} {
+    puts "flat_timing: macro derates are measured in func mode, none in $mode"
+    set macros {}
+}
+foreach {macro clock_pin output} $macros {
     set instances [get_cells -hierarchical -filter "ref_name == $macro"]
     if {[llength $instances] == 0} {
         puts "flat_timing: cannot run: no instance of $macro"
