@@ -373,3 +373,11 @@ the stage, macros aside.
      - incremental (17,617 nets dropped)
      - settled at 14,946 markers after a retry; no database
      - not recorded
+   * - :doc:`gossamer-route-8`
+     - detailed route (fourth correction), sign-off trial before repair
+     - -223.6 (SS, sign-off trial)
+     - 219.9
+     - -73.8 (FF)
+     - 0
+     - 0 markers after 17 passes; DRC passes
+     - not recorded
