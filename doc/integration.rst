@@ -195,8 +195,10 @@ Sign-off status
 Neither revision passes sign-off yet. The base revision's final database (seventh layout pass) has one routing
 marker, a metal spacing on M3, and misses setup at the slow corner by 112 ps on 313 endpoints, hold at the fast
 corner by 32 ps on 15 scan-path endpoints, the clock-pin slew limit on 2 pins, the port-skew limit (102.6 ps
-against 55.55 ps at the slow corner) and the slew limit on 224 pins. The ECO revision has no routed database yet. Views
-written now come from these databases as they are; the project's README, section Status, gives each figure with
+against 55.55 ps at the slow corner) and the slew limit on 224 pins. That database was built from RTL before the
+reset and bank-hold corrections (the plan, RTL freeze). The layout of the corrected RTL has been routed with no
+marker but has not yet been through its repair stage or a recorded sign-off. The ECO revision has no routed
+database yet. Views written now come from these databases as they are; the project's README, section Status, gives each figure with
 its run.
 
 What was not checked
