@@ -640,6 +640,83 @@ foreach pair $order_pairs {
         puts "eco_late_change: write_ahead\[$k\] and write_ahead\[$m\] ranked"
     }
 }
+
+# Find the bank state registers of the scheduler
+set banks 16
+set hold_flops {}
+set open_flops {}
+set free_flops {}
+for {set b 0} {$b < $banks} {incr b} {
+    lappend hold_flops [inst_named "u_stream_scheduler.hold\\\[$b\\\]\$_SDFF_PN0_"]
+    lappend open_flops [inst_named "u_stream_scheduler.bank_open\\\[$b\\\]\$_SDFF_PN1_"]
+    lappend free_flops [inst_named "u_stream_scheduler.bank_free\\\[$b\\\]\$_SDFF_PN1_"]
+}
+set bank_anchor [centre_of [concat $hold_flops $open_flops]]
+
+# Repeat the pop beside its driver for the bank registers. Loaded directly, the wire to them took 24 ps from the
+# base's pop paths into the fabric port.
+set hold_pop [new_net u_stream_scheduler.hold_pop]
+fixed_gate BUFx4f_ASAP7_75t_SL eco_hold_pop $pop_anchor [dict create A $pop Y $hold_pop]
+
+# Decode the hold clear, a pop at the priority level, beside the bank registers
+set priority [new_net u_stream_scheduler.ingress_priority]
+gate INVx1_ASAP7_75t_SL eco_ingress_priority $bank_anchor [dict create A $priority_n Y $priority]
+set clear_n [new_net u_stream_scheduler.hold_clear_n]
+gate NAND2x2_ASAP7_75t_SL eco_hold_clear_n $bank_anchor [dict create A $hold_pop B $priority Y $clear_n]
+set clear [new_net u_stream_scheduler.hold_clear]
+gate AND2x2_ASAP7_75t_SL eco_hold_clear $bank_anchor [dict create A $hold_pop B $priority Y $clear]
+
+# Give the reset gate in front of a bank register, with its reset input and its late select input
+proc reset_gate {flop master} {
+    set reset_gate [driver_of [pin_net $flop D]]
+    if {$reset_gate eq "" || ![string match $master* [[$reset_gate getMaster] getName]]} {
+        error "eco_late_change: the D input of [$flop getName] is not driven by $master"
+    }
+    set selected ""
+    set reset ""
+    foreach pin {A B} {
+        set net [pin_net $reset_gate $pin]
+        set driver [driver_of $net]
+        if {$driver ne "" && [string match u_stream_scheduler.u_ready_select/* [$driver getName]]} {
+            set selected $net
+        } else {
+            set reset $net
+        }
+    }
+    if {$selected eq "" || $reset eq ""} { error "eco_late_change: no late select input at [$reset_gate getName]" }
+    return [list $reset_gate $reset $selected]
+}
+
+# Clear every hold at such a pick, and open each bank that will be free. The open flags are registered from the
+# holds, so without the second term bank_open would differ from bank_free and not hold. Each register's reset
+# gate is replaced by one gate that takes the clear as well, because the late select already ends at these D
+# inputs and a gate behind the reset gate costs 25 ps on the loop.
+set eco_removed {}
+for {set b 0} {$b < $banks} {incr b} {
+    set hold_flop [lindex $hold_flops $b]
+    set hold_next [pin_net $hold_flop D]
+    lassign [reset_gate $hold_flop AND2] hold_gate hold_reset hold_selected
+    set anchor [$hold_gate getLocation]
+    lappend eco_removed [$hold_gate getName]
+    odb::dbInst_destroy $hold_gate
+    touch $hold_reset
+    touch $hold_selected
+    fixed_gate AND3x1_ASAP7_75t_SL eco_hold_cleared_$b $anchor [dict create A $hold_reset B $hold_selected C $clear_n Y $hold_next]
+
+    set open_flop [lindex $open_flops $b]
+    set open_next [pin_net $open_flop D]
+    lassign [reset_gate $open_flop OR2] open_gate open_reset open_selected
+    lassign [reset_gate [lindex $free_flops $b] OR2] free_gate free_reset free_selected
+    set anchor [$open_gate getLocation]
+    lappend eco_removed [$open_gate getName]
+    odb::dbInst_destroy $open_gate
+    touch $open_reset
+    touch $open_selected
+    fixed_gate AO211x2_ASAP7_75t_SL eco_bank_opened_$b $anchor \
+        [dict create A1 $clear A2 $free_selected B $open_reset C $open_selected Y $open_next]
+}
+puts "eco_late_change: $banks holds cleared and $banks open flags opened at a pop at the priority level, [llength $eco_removed] reset gates replaced"
+
 puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used, $pointer_copies repeaters copied for the write pointer"
 
 # Place each added gate at the centre of the cells that it connects, twice so that chained gates settle
@@ -689,4 +766,4 @@ foreach inst $eco_used {
     puts [format "eco_late_change: used  %-28s %-22s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
-puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used, [dict size $eco_touched] nets touched"
+puts "eco_late_change: [llength $eco_added] cells added, [llength $eco_used] spares used, [llength $eco_removed] removed, [dict size $eco_touched] nets touched"
