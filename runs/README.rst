@@ -381,3 +381,11 @@ the stage, macros aside.
      - 0
      - 0 markers after 17 passes; DRC passes
      - not recorded
+   * - :doc:`gossamer-eco-trial-4`
+     - late change's edit with the hold clear, eighth pass's clock tree
+     - -45.1 (SS, placement parasitics; change's paths -39.0)
+     - 10.21
+     - -31.85 (FF)
+     - not run
+     - not run
+     - 110 cells added, 0 moved

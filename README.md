@@ -163,9 +163,10 @@ Open:
   session routes the blocked pins' nets with the changed nets from the start (commit 9622ec6, only parsed so far:
   no routed base database existed to run it on). The late change's patch also changed with the fourth
   correction: a pick that grants the ingress walk at the priority level ends every bank hold (design review,
-  RD-1, for the starvation that this rule allows). The netlist edit of the late change
-  (`flow/scripts/eco_late_change_edit.tcl`) does not yet make that hold clear, so it is not equivalent to the
-  present ECO RTL, and its cell count is not measured.
+  RD-1, for the starvation that this rule allows). The netlist edit makes that clear since commit 2908e05: on the
+  eighth pass's clock-tree database it adds 110 cells and moves none, and is equivalent to the ECO RTL (7,609 of
+  7,609 registers), but the change's paths miss by 39.0 ps at SS on placement parasitics
+  (`runs/gossamer-eco-trial-4.rst`).
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run: from an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more, which does not fit with the work above in one session. The views of the base revision are written from the
