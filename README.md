@@ -74,6 +74,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | top clock-pin slew on the global routes, worst corner | at most 60 ps (sign-off reads TT) | seventh pass with local clock buffers: 40.7 ps, no pin over 60 ps; the same tree without them: 247.7 ps, 40 pins over | `runs/gossamer-clock-trial-1.rst`, commits 1c89f83 and 7f4b680 |
 | top static IR drop | at most 2% | 1.45% (10.2 mV) on the sixth pass's routed database | sign-off trial in `runs/gossamer-route-6.rst` (flow of commit 89ec0c9) |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | sixth pass, edit of commit e211554: 74 added, 0 moved, equivalent to the ECO RTL; the change's paths +20.3 ps at SS (placement parasitics), 9.7 ps under the 30 ps set aside for routing (63 cells and +13.7 ps with the earlier edit, which was not equivalent) | `make gossamer-eco-trial`, `runs/gossamer-eco-trial-3.rst`, `runs/gossamer-route-6.rst` |
+| late change on the eighth pass's clock-tree database, with the hold clear | at most 300 cells added or moved, setup met | 110 added, 0 moved (32 base gates replaced), equivalent to the ECO RTL; the change's paths -39.0 ps at SS on placement parasitics (top WNS -45.1 against -44.0 ps before the change) | `make gossamer-eco-trial` at commit 2908e05, `runs/gossamer-eco-trial-4.rst` |
 | late change on the seventh pass's clock-tree database | at most 300 cells added or moved, setup met | 74 added, 0 moved; the change's paths +6.1 ps at SS on placement parasitics (30 ps set aside for routing not met); the pop path -12.2 ps (-8.7 ps before the change) | `make gossamer-eco-trial` at commit 7f4b680, `runs/gossamer-clock-trial-1.rst` |
 | scan chain length | at most 500 flops | partition 380 (4 chains), top 484 (16 chains, fifth pass placement) | `make bank_group-check` (commit 221b38d); `make gossamer-check` on the fifth pass's placement, 8 of 8 items, commit f3410b8 |
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST, every check passes, from the seventh pass's final database (as before from the sixth, at commit ce61148) | `make views REVISIONS=base` at commit 2230227, `runs/gossamer-signoff-4.rst`; `runs/gossamer-signoff-3.rst` |
