@@ -7,6 +7,14 @@ The late change's ECO RTL now ends every bank hold at a pick that grants the ing
 ``make -f flow/flow.mk gossamer-eco-trial ECO_TRIAL_VARIANT=eco-trial-hold FLOW_CORES=2``, after the ECO RTL was
 synthesized into the variant ``eco-synth``.
 
+.. image:: images/gossamer-eco-trial-4.png
+   :width: 600
+
+The edited clock-tree database (``eco-trial-hold/4_cts_eco.odb``), the 110 added cells in magenta, drawn 2 um wide:
+the cells' names are those of the edited database that the base ``4_cts.odb`` does not hold, passed to
+``flow/scripts/layout_boxes.tcl`` as ``LAYOUT_MARK_INSTS`` and drawn by ``flow/scripts/layout_image.py``, as
+``make gossamer-image`` does for the base variant.
+
 The registered ``bank_open`` (free and not held) follows the hold, so the edit changes both. It decodes the clear
 from the level flag's inverted output and a buffered copy of the pop, widens each of the 16 hold registers' reset
 AND gates to an AND3 with the clear's inverse, and replaces each of the 16 ``bank_open`` reset OR gates with an
