@@ -18,8 +18,8 @@ chain run at commit 976341d).*
 
 The design is not signed off, in either revision. Only the partition `bank_group` is: it passes a full `signoff`
 run with `--record` (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`, commit e3f1257; a full run without
-`--record` on the partition rebuilt from an empty build folder at commit 769c64b passed again with the same
-figures). Four corrections were made to the RTL after its freeze at commit d85ccd1, each for faults found on it:
+`--record` at commit 9622ec6, on the partition rebuilt from an empty build folder at commit 769c64b, passed again
+with the same figures). Four corrections were made to the RTL after its freeze at commit d85ccd1, each for faults found on it:
 the request registers per partition (b567a79), the scheduler pointers (0b68700, d4a95a8), the partition's bank
 check (bf080e5), and at the top the bank hold, the ingress release and the ring reset (cf70027, efb7756, a04dace).
 The plan, section RTL freeze, describes them. The fourth changes only the top, so every layout figure of the top
@@ -81,7 +81,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | channels between partitions | at most 12 um | 11.98 and 12.00 um | `make gossamer-check` on the fifth pass's placement, commit f3410b8 |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs | `scripts/four_state_sim.sh`, RTL of commit d4a95a8 |
 | top sign-off trial, eighth pass route database before repair (fourth correction) | SIGNOFF PASS | not signed off: 25 checks pass (DRC, LVS, IR, gatesim 24 of 24, equivalence, bench); setup -223.6 ps at SS (1,899 endpoints, TNS 219.9 ns), -53.7 ps at TT; hold -44.4 / -45.7 / -73.8 ps at SS / TT / FF; port skew 149.8 ps at SS; slew 666 / 127 / 124 pins; 0 routing markers | `signoff run` without `--record` on the variant `unrepaired`, `runs/gossamer-route-8.rst` (chain at commit 2e67af7) |
-| flat timing's macro derates | banks and top macros at 1.10 (the specification's typical-only derate) | 1.100 for `fakeram_256x128`, `fakeram7_64x256` and `fakeregfile_64x64`; 1.050 with the banks' old 5%, which fails | `make check-own CHECK_VARIANT=unrepaired`, `runs/gossamer-route-8.rst` |
+| flat timing's macro derates | banks and top macros at 1.10 (the specification's typical-only derate) | 1.100 for `fakeram_256x128`, `fakeram7_64x256` and `fakeregfile_64x64`; 1.050 with the banks' old 5%, which fails | `make check-own CHECK_VARIANT=unrepaired` with the flat check of commit 95b1838 (func mode; shift mode as of cb09a93), `runs/gossamer-route-8.rst` |
 | top sign-off, seventh pass final database (local clock buffers, repair, SLVT swaps) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR 1.45%, gatesim 24 of 24, equivalence, bench, mutants); routing fails on 1 marker (metal spacing on M3, `_16561_` against VSS); slack (setup -111.6 ps at SS on 313 endpoints, TNS 8.05 ns; hold -14.1 / -26.3 / -32.5 ps at SS / TT / FF), clocks (clock-pin slew 106.0 ps at TT on 2 pins, port skew 102.6 ps at SS on 158 registers) and data slew (224 / 62 / 49 pins at SS / TT / FF) open | `signoff run --record`, `runs/gossamer-signoff-4.rst` (chain run at commit 976341d) |
 | top's own checks, seventh pass final database | every check passes | four-state, chains, scan shift (both levels), SLVT 20.69%, channels and skew (copies -13.6 to +9.7 ps at SS, +1.9 to +21.5 ps at FF) pass; flat timing fails: func setup -112 ps and hold -13 ps at SS, hold -32 ps at FF, shift hold -2 ps at SS | `make check-own`, `runs/gossamer-signoff-4.rst` |
 | late change on the routed seventh pass | at most 300 cells added or moved; SIGNOFF PASS | edit: 74 cells added, 0 moved, 132 nets touched, flag on an existing `clk` leaf and in chain 2 (484 flops); window route of 17,617 nets: stops on pins without access point of kept nets, 14,946 markers after a retry, stage failed in its marker round; no database | ECO stage at commits 14e49cc, e16b22f and 22093e6, `runs/gossamer-eco-3.rst`; `runs/gossamer-eco-2.rst` |
