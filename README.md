@@ -58,7 +58,7 @@ second pass (RTL of d85ccd1) are kept in the table where no newer one exists, an
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95.0% (19 of 20), commit 3e98d14; partition 93.3% and 100% (commit 4b15d15) | `signoff --only lock,design,bench,mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal | `make trace`, commit 93b3256 |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at a44581b (12 min 41 s at 14 cores), at f54381a (15 min 23 s at 8 cores, beside a netlist-edit trial) and at 958310f (18 min 52 s at 3 cores, beside the eighth pass's layout run); 10 of 10 at 22093e6 (11 min 5 s at 14 cores) and at 5821e89 (16 min at 4 cores, beside the late change's routing); at c5fdada (13 min 40 s at 14 cores), at b235bd1 (14 min 5 s at 12 cores) and at 2230227 (15 min 11 s at 8 cores, beside a timing probe); at 51da5e0 (16 min 1 s at 4 cores) and at c259a24 (17 min 15 s at 3 cores), both beside a layout run; at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 0fdf72a (12 min 26 s at 14 cores), at a44581b (12 min 41 s at 14 cores), at f54381a (15 min 23 s at 8 cores, beside a netlist-edit trial) and at 958310f (18 min 52 s at 3 cores, beside the eighth pass's layout run); 10 of 10 at 22093e6 (11 min 5 s at 14 cores) and at 5821e89 (16 min at 4 cores, beside the late change's routing); at c5fdada (13 min 40 s at 14 cores), at b235bd1 (14 min 5 s at 12 cores) and at 2230227 (15 min 11 s at 8 cores, beside a timing probe); at 51da5e0 (16 min 1 s at 4 cores) and at c259a24 (17 min 15 s at 3 cores), both beside a layout run; at 5c9bf7f (11 min 54 s at 12 cores), at bc90bd6 (16 min 22 s at 3 cores, beside the late change's routing), at 0221280 (10 min 45 s at 12 cores), at 20a9599 (13 min 13 s at 4 cores, beside the late change's routing) and at 84fb5b2 (8 min 4 s at 6 cores, beside a layout run), at 618a656 (10 min 27 s at 12 cores), at e0d07f7 (14 min 36 s at 4 cores) and at 2c6f973 (10 min 36 s at 6 cores), both beside a layout run; earlier 10 of 10 at bea97df, 47806f0, f3410b8, 4b15d15, 8c68da4, 25e7397, 995a964 and e24e170 | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` (the same figures as `runs/bank_group-signoff-3.rst`, commit 4b15d15) |
 | partition static IR drop | at most 1% | 0.30% fed at the top's new via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
