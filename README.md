@@ -233,6 +233,22 @@ also needs the Debian package `rumur`.
 | `make eco-rtl`, `make eco-bench` | the ECO revision's sources (`eco/late_change.patch` applied to a copy in `build/eco`), its bench and its trace comparison |
 | `make feed-points` | the partition's IR feed points from the top's floorplan (`signoff/bank_group_feed.toml`) |
 
+Scripts outside the chain. These stay in the tree for the runs that they made and are neither stage inputs nor
+part of CI; each ran at the commit named:
+
+| script (target) | what it does | ran at |
+|---|---|---|
+| `flow/scripts/eco_trial_cts.tcl` (`make -f flow/flow.mk gossamer-eco-trial`) | the late change's netlist edit on the clock-tree database, with slack before and after on placement parasitics | commit 2908e05 on the eighth pass (`runs/gossamer-eco-trial-4.rst`) |
+| `flow/scripts/clock_trial_grt.tcl` (`gossamer-clock-control` and the clock trials) | global route of a clock-tree database with a report of clock-pin slew and named paths | commits 1c89f83 and d4dc9f9 (`runs/gossamer-clock-trial-1.rst`, `runs/gossamer-clock-trial-2.rst`) |
+| `flow/scripts/arrival_probe.tcl` (`gossamer-arrivals`) | clock arrivals of the `clk` registers by how they are clocked, read-only | commit bbb3d4d (`runs/gossamer-clock-trial-2.rst`) |
+| `flow/scripts/path_probe.tcl` (`gossamer-probe`) | named paths and clock arrivals on a stage database, read-only | commit 1c89f83 (`runs/gossamer-clock-trial-1.rst`, `runs/gossamer-route-7.rst`) |
+| `flow/scripts/startpoint_probe.tcl` (`gossamer-startpoints`) | missing setup paths counted by startpoint and endpoint group, read-only | commit 614b968, on the seventh pass's final database |
+| `gossamer-route-trial` in `flow/flow.mk` | finishes a route database unrepaired in a scratch variant for a sign-off trial | commit a6d677b on the eighth pass (`runs/gossamer-route-8.rst`) |
+
+No metal-only change or ECO script of an earlier layout is kept apart from these: the finish-stage attempts on the
+seventh pass were not committed (`runs/gossamer-signoff-4.rst`), and the late change's scripts are stage inputs of
+`gossamer-eco`.
+
 The documents are in `doc/`: the plan (`plan.rst`), the interface (`interface.rst`), the review table
 (`design_review.rst`), the integration notes (`integration.rst`), the protocol models (`models.rst`) and the
 project's own checks (`checks.rst`). Run records are in `runs/`.
