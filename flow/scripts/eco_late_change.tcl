@@ -7,7 +7,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/scripts/route_changed.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/route_marked.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/route_reguide.tcl
-source $::env(PROJECT_ROOT)/flow/scripts/route_window.tcl
 
 # Open the routed database for the change
 remove_fillers
@@ -16,14 +15,12 @@ global_route -start_incremental
 # Edit the netlist and legalize the new cells
 source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
-# Route the touched nets, keeping every other wire. Every signal net with a global route within 10 um of the new
-# cells is routed again too, on its own global route (route_window_nets in route_window.tcl). With the touched nets
-# alone the markers among the kept wires settled by the fifth pass (sixth pass: 1419 747 706 572 571, then 571 to
-# the twentieth); with the window they still fell at the ninth pass (118 to 62, run gossamer-eco-1), so the first
-# routing may take twenty passes, as the full route did, and each marker round ends after eight.
-set ::env(DETAILED_ROUTE_END_ITERATION) 20
-set eco_window [route_window_nets $eco_added 10]
-route_changed_nets [lsort -unique [concat [dict values $eco_touched] $eco_window]] $::env(REPORTS_DIR)/eco_route_drc.rpt
+# Route every signal net again and keep the clock tree's wires. Routed among the kept signal wires, the change did
+# not converge (571 markers on the sixth pass; 14,946 with a 10 um window of nets on the seventh, runs gossamer-eco-1
+# and gossamer-eco-3), while the repair stage's full routes of the same top ended with 0 and 1 markers.
+route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt signal
+
+# Route the nets of any remaining markers again from new global routes, eight passes a round
 set ::env(DETAILED_ROUTE_END_ITERATION) 8
 route_reguide_rounds $::env(REPORTS_DIR)/eco_route_drc.rpt
 
