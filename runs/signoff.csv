@@ -17,16 +17,16 @@ bank_group,wire_length_um,149808
 gossamer,bench_accesses_per_kcycle,2841
 gossamer,bench_peak_accesses_per_kcycle,3000
 gossamer,bench_read_latency_cycles,6
-gossamer,cell_area_um2,7637.34
+gossamer,cell_area_um2,7534.17
 gossamer,core_area_um2,89669.1
 gossamer,die_area_um2,90348.4
 gossamer,excepted_endpoints,1676
 gossamer,exceptions,16
-gossamer,hold_slack_ns,-0.032494
+gossamer,hold_slack_ns,-0.035243
 gossamer,max_delays_ns,1.111
 gossamer,period_ns,1.111
-gossamer,power_mw,161.605
-gossamer,setup_slack_ns,-0.111551
-gossamer,synth_cells,43200
+gossamer,power_mw,161.283
+gossamer,setup_slack_ns,-0.224918
+gossamer,synth_cells,42511
 gossamer,timed_endpoints,35170
-gossamer,wire_length_um,883791
+gossamer,wire_length_um,866207
