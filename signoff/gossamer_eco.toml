@@ -118,8 +118,9 @@ reason = "both resets are held inactive by the tester while the chains shift"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_fabric_port.ingress_priority$_SDFF_PN0_"]
-reason = "u_fabric_port.ingress_priority$_SDFF_PN0_ is the flag flop of the change, which joins a leaf of the clk tree as a new sink"
+except = ["u_fabric_port.ingress_priority$_SDFF_PN0_",
+  "_63150_", "_63151_", "_63152_", "_63153_", "_63154_", "_63156_", "_63157_", "_63158_", "_63159_", "_63160_", "_63161_", "_63162_", "_63163_", "_63164_", "_63165_", "_63182_", "_63184_", "_63185_", "_63186_", "_63187_", "_63188_", "_63189_", "_63190_", "_63191_", "_63192_", "_63193_", "_63195_", "_63196_", "_63197_", "_63198_", "_63987_", "_63989_"]
+reason = "u_fabric_port.ingress_priority$_SDFF_PN0_ is the flag flop of the change, which joins a leaf of the clk tree as a new sink; the 32 gates after it are the hold and open-flag reset gates of the 16 banks, which the edit removes and replaces with gates that also clear at a pick at the priority level"
 
 # at most 300 top cells added or moved
 [[goal]]

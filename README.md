@@ -29,7 +29,7 @@ SIGNOFF OPEN, 26 checks pass, among them routing (no marker), DRC, LVS, IR drop,
 (24 of 24), mutants and the bench. Slack (setup -224.9 ps at SS on 667 endpoints, TNS 19.74 ns; hold -35.2 ps at
 SS and -34.1 ps at FF), clocks (port skew 165.1 ps at SS) and data slew (203 pins at SS) are open and listed in
 `signoff/pending`. The project's own checks pass on that database except flat timing, which shows the same misses.
-The ECO revision has no recorded sign-off (see Status). Each figure names the run that made it, and the run
+The ECO revision's first routed database fails its recorded sign-off (see Status). Each figure names the run that made it, and the run
 records in `runs/` keep the earlier passes.
 
 | target | specification | measured | run |
@@ -41,7 +41,7 @@ records in `runs/` keep the earlier passes.
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95.0% (19 of 20), commit 3e98d14 and again in `runs/gossamer-signoff-5.rst`; partition 93.3% and 100% (commit 4b15d15) | `signoff --only lock,design,bench,mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal; ECO revision 12 of 12 | `make trace`, commit 93b3256; `make eco-bench`, commit b13ff1e |
-| CI from a fresh clone, empty HOME | every step passes | CI_FIGURE | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 8a9b185 (17 min 21 s at 3 cores, beside the late change's routing) and at 0fdf72a (12 min 26 s at 14 cores) | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` |
 | partition static IR drop | at most 1% | 0.30% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -62,8 +62,8 @@ records in `runs/` keep the earlier passes.
 | channels between partitions | at most 12 um | 12.00 um | same run |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs (3,293 `clk` and 360 `ring_clk` cycles) | same run |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 110 added, 0 moved (32 base gates replaced), equivalent to the ECO RTL; the change's paths -39.0 ps at SS on placement parasitics | `make gossamer-eco-trial` at commit 2908e05, `runs/gossamer-eco-trial-4.rst` |
-| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | ECO_FIGURE | `runs/gossamer-eco-4.rst` |
-| hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | VIEWS_FIGURE | `make views REVISIONS=base` |
+| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL. `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; slew 693 pins and capacitance 28 pins at SS | `runs/gossamer-eco-4.rst` |
+| hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST from the eighth pass's final database, every check passes (pin order as committed in `handoff/gossamer.pins`) | `make views REVISIONS=base` at commit 8a9b185 with the pin order of 89e9e64 |
 
 ## Release 1.0
 
@@ -71,7 +71,7 @@ Release 1.0 has not been made. It is the commit at which one `make signoff` from
 build folder gives SIGNOFF PASS for `bank_group`, `gossamer` and the ECO revision `gossamer_eco`, with the own
 checks passing on both revisions, followed by `signoff run --release` on each configuration and the views of both
 revisions from that run. That run has not been started: the top's sign-off misses slack, clocks and slew, the
-ECO revision has no recorded sign-off (below), and the release run would reproduce the misses that
+ECO revision fails its sign-off (below), and the release run would reproduce the misses that
 `signoff/pending` lists. The partition alone meets its part of it (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`).
 
 ## Status
@@ -105,10 +105,23 @@ Open:
 - Port skew (165.1 ps at SS on 134 of 3,884 `clk` port registers, limit 55.55 ps). The registers more than 20 um
   from their leaf buffer hang on local buffers added after the tree is balanced, which clock the contexts'
   registers late. The clock-pin slew that those buffers were added for has no miss on this pass.
-- The ECO revision. ECO_OPEN
+- The ECO revision. Its first routed database exists (`runs/gossamer-eco-4.rst`). The
+  edit adds 110 cells and moves none. The window route among the kept signal wires was stopped after its first pass
+  (33,805 markers), since the same route settled at 14,946 markers on the seventh pass. The late change now routes
+  every signal net again and keeps the clock nets' wires, which ended with 0 markers after 8 passes. That stage ran
+  as `make -f flow/flow.mk gossamer-eco-steps`, because its new routing scope changed `route_changed.tcl`, an input
+  of the base's repair and tune stages, and `make gossamer-eco` would have run those again first. Its recorded sign-off fails. `[frozen]` did not list the 32 base gates that the edit
+  replaces, which its placement item counts as changes; with them listed, `--only frozen` passes on the same
+  database, but the recorded run has not been repeated. The reroute, with no repair after it,
+  lost setup (-591.6 ps at SS, 976 endpoints, from the partitions' return data into the return slots), slew (693
+  pins at SS) and capacitance (28 pins). Not tried yet: dropping the signal wires but routing them on the base's
+  own global routes, which keeps each net on its old path. The late change's own paths missed by 39.0 ps at SS on
+  placement parasitics of the clock-tree database (`runs/gossamer-eco-trial-4.rst`). Its own checks and views
+  have not run.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
-  more. VIEWS_OPEN
+  more. The views of the base revision are written from the eighth pass's final database (`make views
+  REVISIONS=base`: 25 files, every check passes); those of the ECO revision wait for its sign-off.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
@@ -162,7 +175,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then the whole top routed again), a second repair that keeps the wires (`gossamer-tune`: SLVT swaps of the missing paths) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top with the same routing step, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then the whole top routed again), a second repair that keeps the wires (`gossamer-tune`: SLVT swaps of the missing paths) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top and routes every signal net again around the kept clock wires, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff --record` on each configuration, the project's own checks on both revisions (`check-own`, `check-own-eco`), `signoff --release` on each configuration and `make views`; the time of each step goes to `build/signoff/steps.txt` |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, trace report) into `build/views/base` and `build/views/eco`, with their checks |
