@@ -389,3 +389,21 @@ the stage, macros aside.
      - not run
      - not run
      - 110 cells added, 0 moved
+   * - :doc:`gossamer-signoff-5`
+     - eighth pass: repair with full reroute, Vt swaps, final; ``signoff --record``: SIGNOFF OPEN (slack, clocks,
+       slew); own checks but flat timing pass; views of the base written
+     - -224.9 (SS, 667 endpoints); -29.0 (TT)
+     - -19.74 (SS)
+     - -34.1 (FF); -35.2 (SS)
+     - 0 (repair stage's full global route)
+     - 0 router markers after 14 passes; signoff routing and drc pass
+     - 7,534.2
+   * - :doc:`gossamer-eco-4`
+     - late change on the eighth pass's final database, every signal net routed again around the kept clock wires;
+       ``signoff --record``: SIGNOFF FAIL (frozen: 32 replaced gates not excepted), slack, clocks, slew open
+     - -591.6 (SS, 976 endpoints)
+     - -53.08 (SS)
+     - -35.4 (FF)
+     - 45 (global route with the clock wires kept)
+     - 0 router markers after 8 passes (45 min)
+     - 7,544.4

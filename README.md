@@ -62,7 +62,7 @@ records in `runs/` keep the earlier passes.
 | channels between partitions | at most 12 um | 12.00 um | same run |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs (3,293 `clk` and 360 `ring_clk` cycles) | same run |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 110 added, 0 moved (32 base gates replaced), equivalent to the ECO RTL; the change's paths -39.0 ps at SS on placement parasitics | `make gossamer-eco-trial` at commit 2908e05, `runs/gossamer-eco-trial-4.rst` |
-| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL. `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; slew 693 pins and capacitance 28 pins at SS | `runs/gossamer-eco-4.rst` |
+| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL, 26 checks pass (routing, DRC, LVS, IR 1.45%, equivalence, gate-level simulation, mutants, bench, eco_cells 110). `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; port skew 174.0 ps at SS; slew 693 pins and capacitance 28 pins at SS | `runs/gossamer-eco-4.rst` |
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST from the eighth pass's final database, every check passes (pin order as committed in `handoff/gossamer.pins`) | `make views REVISIONS=base` at commit 8a9b185 with the pin order of 89e9e64 |
 
 ## Release 1.0
@@ -116,8 +116,8 @@ Open:
   lost setup (-591.6 ps at SS, 976 endpoints, from the partitions' return data into the return slots), slew (693
   pins at SS) and capacitance (28 pins). Not tried yet: dropping the signal wires but routing them on the base's
   own global routes, which keeps each net on its old path. The late change's own paths missed by 39.0 ps at SS on
-  placement parasitics of the clock-tree database (`runs/gossamer-eco-trial-4.rst`). Its own checks and views
-  have not run.
+  placement parasitics of the clock-tree database (`runs/gossamer-eco-trial-4.rst`). Its own checks pass but
+  flat timing (setup -0.977 ns at SS and -0.487 ns at FF); its views have not been written.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more. The views of the base revision are written from the eighth pass's final database (`make views
