@@ -53,7 +53,7 @@ records in `runs/` keep the earlier passes.
 | top detailed route | no marker | 0 after 17 passes (route stage, 97 min at 12 threads); 0 after the repair stage's full reroute (14 passes, 49 min) | `runs/gossamer-route-8.rst`, `runs/gossamer-signoff-5.rst` |
 | top sign-off, every check, mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; setup -224.9 ps at SS (667 endpoints, TNS 19.74 ns) and -29.0 ps at TT (1 endpoint), from `core_rd1_ready` into partition 2's request copy; hold -35.2 / -32.4 / -34.1 ps at SS / TT / FF; port skew 165.1 ps at SS on 134 registers (limit 55.55 ps); data slew 203 / 34 / 20 pins at SS / TT / FF; no clock-pin slew miss | `signoff run --record`, `runs/gossamer-signoff-5.rst` |
 | top static IR drop | at most 2% | 1.45% (10.2 mV) | same run |
-| top power, bench run `test=workload` at TT | reported | 161.3 mW (estimate: the macros' assumed power) | same run |
+| top power, bench run `test=workload` at TT | reported | 161.3 mW (estimate: the macros' assumed power) | same run (commit 7f86fa5) |
 | partition copies against the top's registers (own skew check) | within 30 ps at SS and FF | -20.7 to +5.7 ps at SS, -3.2 to +19.6 ps at FF | `make check-own`, `runs/gossamer-signoff-5.rst` |
 | clock frequency, routed top, flat across the hierarchy | 1.111 ns at SS | WNS -0.222 ns (setup); hold -38 ps at SS and -31 ps at FF; shift hold -9 and -15 ps | `make check-flat-timing` in `make check-own`, same run |
 | flat timing's macro derates | banks and top macros at 1.10 (the specification's typical-only derate) | 1.100 for `fakeram_256x128`, `fakeram7_64x256` and `fakeregfile_64x64`; 1.050 with the banks' old 5%, which fails | `make check-own`, same run; `make check-faults` |
@@ -62,7 +62,7 @@ records in `runs/` keep the earlier passes.
 | channels between partitions | at most 12 um | 12.00 um | same run |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs (3,293 `clk` and 360 `ring_clk` cycles) | same run |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 110 added, 0 moved (32 base gates replaced), equivalent to the ECO RTL; the change's paths -39.0 ps at SS on placement parasitics | `make gossamer-eco-trial` at commit 2908e05, `runs/gossamer-eco-trial-4.rst` |
-| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL, 26 checks pass (routing, DRC, LVS, IR 1.45%, equivalence, gate-level simulation, mutants, bench, eco_cells 110). `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; port skew 174.0 ps at SS; slew 693 pins and capacitance 28 pins at SS | `runs/gossamer-eco-4.rst` |
+| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL, 26 checks pass (routing, DRC, LVS, IR 1.45%, equivalence, gate-level simulation, mutants, bench, eco_cells 110). `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; port skew 174.0 ps at SS; slew 693 pins and capacitance 28 pins at SS | `signoff run --record` at commit 89e9e64 on the ECO stage of commit be88f93, `runs/gossamer-eco-4.rst` |
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST from the eighth pass's final database, every check passes (pin order as committed in `handoff/gossamer.pins`) | `make views REVISIONS=base` at commit 8a9b185 with the pin order of 89e9e64 |
 
 ## Release 1.0
