@@ -182,24 +182,19 @@ Both revisions have the same ports, pin order, outline, partitions, clock tree a
 constraints. The ECO revision adds the ingress priority of the late change: while the ingress queue holds 48 or
 more wavelets, the next write grant goes to the fabric write walk of the head wavelet's color, ahead of core
 writes (:doc:`interface`, section Scheduling). Its gates and one flag register are added by script on the routed
-base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The nets that the change touches
-are routed again, and with them every signal net whose global route crosses a window around the new cells (17,616
-nets on the seventh pass); every other wire and the clock nets are kept. No run of that routing has reached its
-end yet, so the ECO revision has no routed database. Software sees no new register and no new status bit. While the
+base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The script routes every signal
+net of the top again and keeps the clock nets' wires (:doc:`plan`, section Late change). The ECO revision has a
+routed database that is not signed off. Software sees no new register and no new status bit. While the
 level is at or above 48, a core write has no wait bound: the ingress walk takes every write pick at which it is
 eligible, and its bank at every pick at which that bank is free.
 
 Sign-off status
 ---------------
 
-Neither revision passes sign-off yet. The base revision's final database (seventh layout pass) has one routing
-marker, a metal spacing on M3, and misses setup at the slow corner by 112 ps on 313 endpoints, hold at the fast
-corner by 32 ps on 15 scan-path endpoints, the clock-pin slew limit on 2 pins, the port-skew limit (102.6 ps
-against 55.55 ps at the slow corner) and the slew limit on 224 pins. That database was built from RTL before the
-reset and bank-hold corrections (the plan, RTL freeze). The layout of the corrected RTL has been routed with no
-marker but has not yet been through its repair stage or a recorded sign-off. The ECO revision has no routed
-database yet. Views written now come from these databases as they are; the project's README, section Status, gives each figure with
-its run.
+Neither revision passes sign-off yet. The base revision's final database is the eighth layout pass, built from
+the corrected RTL (:doc:`plan`, RTL freeze) and routed with no marker; its recorded sign-off misses slack, clock and
+slew limits, and the hand-off views are written from it. The ECO revision's routed database has a recorded
+sign-off that misses limits as well. The project's README, section Status, gives each figure with its run.
 
 What was not checked
 --------------------
