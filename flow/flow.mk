@@ -117,7 +117,8 @@ gossamer-final: gossamer-finish
 	  $(call orfs,gossamer) do-6_final.sdc do-6_report do-gds
 
 # ECO revision of the top: the late change as a script on the routed base database, into the variant eco. Every
-# signal net is routed again and the clock nets keep their wires. A session that the detailed router stops on pins
+# signal net is routed again in detail, each unchanged one on the base's own global route, and the clock nets keep
+# their wires. A session that the detailed router stops on pins
 # without access point saves their nets, and the next session routes them with the changed nets from the start. The
 # ECO sources in build/eco go through the base synthesis in the variant eco-synth, for the equivalence check.
 gossamer_eco_inputs = eco/late_change.patch scripts/eco_copy.sh $(FLOW_SCRIPTS)/eco_late_change.tcl \

@@ -15,10 +15,22 @@ global_route -start_incremental
 # Edit the netlist and legalize the new cells
 source $::env(PROJECT_ROOT)/flow/scripts/eco_late_change_edit.tcl
 
-# Route every signal net again and keep the clock tree's wires. Routed among the kept signal wires, the change did
-# not converge (571 markers on the sixth pass; 14,946 with a 10 um window of nets on the seventh, runs gossamer-eco-1
-# and gossamer-eco-3), while the repair stage's full routes of the same top ended with 0 and 1 markers.
-route_changed_nets [dict values $eco_touched] $::env(REPORTS_DIR)/eco_route_drc.rpt signal
+# Route every signal net again in detail and keep the clock tree's wires. The changed nets get new global routes;
+# every other net keeps the base's own global route as the detailed router's guide. Routed among the kept signal
+# wires, the change did not converge (571 markers on the sixth pass; 14,946 with a 10 um window of nets on the
+# seventh, runs gossamer-eco-1 and gossamer-eco-3). A new global route of the whole top with the clock wires kept
+# overflowed on 45 edges, laid 12% more wire and lost 367 ps of setup at the slow corner (run gossamer-eco-4).
+set changed [dict values $eco_touched]
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[lsearch -exact $changed $net] >= 0} continue
+    if {[llength [$net getGuides]] == 0} { error "eco_late_change: [$net getName] has wires but no global route" }
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+}
+puts "eco_late_change: wires of $dropped unchanged signal nets dropped, their global routes kept"
+route_changed_nets $changed $::env(REPORTS_DIR)/eco_route_drc.rpt changed
 
 # Route the nets of any remaining markers again from new global routes, eight passes a round
 set ::env(DETAILED_ROUTE_END_ITERATION) 8

@@ -4,8 +4,7 @@
 # the global route with 'global_route -start_incremental' and changed the netlist in this session. The wires of
 # the changed nets are dropped and their global routes redone; the detailed router then keeps every wire that it
 # reads from the database and routes the rest. With scope "all", every signal wire is dropped, the whole block is
-# routed globally again, and the detailed router routes it from those routes. Scope "signal" does the same but
-# keeps the clock nets' wires, for a change that must leave the clock tree as routed.
+# routed globally again, and the detailed router routes it from those routes.
 # Return the signal nets of the pins that DRT-1231 lines in a router log name
 proc route_blocked_nets {log} {
     set block [ord::get_db_block]
@@ -87,11 +86,10 @@ proc route_changed_nets {nets drc_report {scope changed}} {
     # iterations. The incremental global route leaves the repair's new buffers on congested edges, and the sixth
     # pass's detailed route from those guides still had 7,636 markers after eight passes, where the first route from
     # a global route without overflow had 163.
-    if {$scope in {all signal}} {
+    if {$scope eq "all"} {
         set dropped 0
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            if {$scope eq "signal" && [$net getSigType] eq "CLOCK"} continue
             odb::dbWire_destroy [$net getWire]
             incr dropped
         }
@@ -137,9 +135,8 @@ proc route_changed_nets {nets drc_report {scope changed}} {
         if {$attempt == 6 || ![string match *DRT-1231* $message]} { error $message }
         if {[info exists ::env(ROUTE_BLOCKED_FILE)]} { route_blocked_stop $log }
         set dropped 0
-        foreach net [expr {$scope eq "changed" ? $nets : [$block getNets]}] {
+        foreach net [expr {$scope eq "all" ? [$block getNets] : $nets}] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            if {$scope eq "signal" && [$net getSigType] eq "CLOCK" && [lsearch -exact $nets $net] < 0} continue
             odb::dbWire_destroy [$net getWire]
             incr dropped
         }
