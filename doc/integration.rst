@@ -183,7 +183,8 @@ constraints. The ECO revision adds the ingress priority of the late change: whil
 more wavelets, the next write grant goes to the fabric write walk of the head wavelet's color, ahead of core
 writes (:doc:`interface`, section Scheduling). Its gates and one flag register are added by script on the routed
 base database, the flag on an existing ``clk`` leaf and in an existing scan chain. The script routes every signal
-net of the top again and keeps the clock nets' wires (:doc:`plan`, section Late change). The ECO revision has a
+net of the top again in detail, each unchanged net on the base's own global route, and keeps the clock nets' wires
+(:doc:`plan`, section Late change). The ECO revision has a
 routed database that is not signed off. Software sees no new register and no new status bit. While the
 level is at or above 48, a core write has no wait bound: the ingress walk takes every write pick at which it is
 eligible, and its bank at every pick at which that bank is free.

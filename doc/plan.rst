@@ -599,8 +599,9 @@ nearly full, as :doc:`interface` specifies under Scheduling. It adds about 60 ga
 and the top's clock tree stay as routed, at most 300 top cells are added or moved, and the new flops join existing
 clock leaves and scan chains. Closure keeps setup slack on the write picker for the extra stage, and spare cells are
 placed in the scheduler's region from the first full layout. The ECO is a script on the routed database, with its
-RTL change as a patch in ``eco/``. The script routes every signal net of the top again and keeps the clock nets'
-wires, because the change's nets did not converge when routed among the kept signal wires.
+RTL change as a patch in ``eco/``. The script routes every signal net of the top again in detail, each unchanged
+net on the base's own global route, and keeps the clock nets' wires, because the change's nets did not converge
+when routed among the kept signal wires.
 
 Changes from the architecture plan
 ----------------------------------
