@@ -658,14 +658,6 @@ set bank_anchor [centre_of [concat $hold_flops $open_flops]]
 set hold_pop [new_net u_stream_scheduler.hold_pop]
 fixed_gate BUFx4f_ASAP7_75t_SL eco_hold_pop $pop_anchor [dict create A $pop Y $hold_pop]
 
-# Decode the hold clear, a pop at the priority level, beside the bank registers
-set priority [new_net u_stream_scheduler.ingress_priority]
-gate INVx1_ASAP7_75t_SL eco_ingress_priority $bank_anchor [dict create A $priority_n Y $priority]
-set clear_n [new_net u_stream_scheduler.hold_clear_n]
-gate NAND2x2_ASAP7_75t_SL eco_hold_clear_n $bank_anchor [dict create A $hold_pop B $priority Y $clear_n]
-set clear [new_net u_stream_scheduler.hold_clear]
-gate AND2x2_ASAP7_75t_SL eco_hold_clear $bank_anchor [dict create A $hold_pop B $priority Y $clear]
-
 # Give the reset gate in front of a bank register, with its reset input and its late select input
 proc reset_gate {flop master} {
     set reset_gate [driver_of [pin_net $flop D]]
@@ -687,6 +679,70 @@ proc reset_gate {flop master} {
     return [list $reset_gate $reset $selected]
 }
 
+# Find each bank register's reset gate before any change, with its place
+set hold_gates {}
+set open_gates {}
+for {set b 0} {$b < $banks} {incr b} {
+    lappend hold_gates [reset_gate [lindex $hold_flops $b] AND2]
+    lappend open_gates [reset_gate [lindex $open_flops $b] OR2]
+}
+
+# Decode the hold clear, a pop at the priority level, once for each group of four banks, beside the gates that it
+# loads. Decoded once for all sixteen banks, each of the two clear nets carried about 70 fF of routed wire; the
+# clear reached the open flags' gates with a slew of 0.41 ns and the path into bank_open[2] missed setup by 382 ps
+# at SS (run gossamer-eco-5). The groups are the gates in order of their x place, four to a group.
+set priority [new_net u_stream_scheduler.ingress_priority]
+gate INVx3_ASAP7_75t_SL eco_ingress_priority $bank_anchor [dict create A $priority_n Y $priority]
+set group_size 4
+proc clear_groups {gates} {
+    global group_size
+    set placed {}
+    for {set b 0} {$b < [llength $gates]} {incr b} {
+        lassign [[lindex $gates $b 0] getLocation] x y
+        lappend placed [list $b $x $y]
+    }
+    set groups {}
+    set members {}
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $placed]] {
+        lappend members $entry
+        if {[llength $members] == $group_size} {
+            lappend groups $members
+            set members {}
+        }
+    }
+    if {[llength $members] > 0} { lappend groups $members }
+    return $groups
+}
+proc group_anchor {members} {
+    set x 0
+    set y 0
+    foreach entry $members {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+    }
+    return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+set clear_n_of {}
+set group 0
+foreach members [clear_groups $hold_gates] {
+    set clear_n [new_net u_stream_scheduler.hold_clear_n_$group]
+    fixed_gate NAND2x2_ASAP7_75t_SL eco_hold_clear_n_$group [group_anchor $members] \
+        [dict create A $hold_pop B $priority Y $clear_n]
+    foreach entry $members { dict set clear_n_of [lindex $entry 0] $clear_n }
+    puts "eco_late_change: hold clear group $group serves banks [lmap entry $members {lindex $entry 0}]"
+    incr group
+}
+set clear_of {}
+set group 0
+foreach members [clear_groups $open_gates] {
+    set clear [new_net u_stream_scheduler.hold_clear_$group]
+    fixed_gate AND2x2_ASAP7_75t_SL eco_hold_clear_$group [group_anchor $members] \
+        [dict create A $hold_pop B $priority Y $clear]
+    foreach entry $members { dict set clear_of [lindex $entry 0] $clear }
+    puts "eco_late_change: open clear group $group serves banks [lmap entry $members {lindex $entry 0}]"
+    incr group
+}
+
 # Clear every hold at such a pick, and open each bank that will be free. The open flags are registered from the
 # holds, so without the second term bank_open would differ from bank_free and not hold. Each register's reset
 # gate is replaced by one gate that takes the clear as well, because the late select already ends at these D
@@ -695,17 +751,18 @@ set eco_removed {}
 for {set b 0} {$b < $banks} {incr b} {
     set hold_flop [lindex $hold_flops $b]
     set hold_next [pin_net $hold_flop D]
-    lassign [reset_gate $hold_flop AND2] hold_gate hold_reset hold_selected
+    lassign [lindex $hold_gates $b] hold_gate hold_reset hold_selected
     set anchor [$hold_gate getLocation]
     lappend eco_removed [$hold_gate getName]
     odb::dbInst_destroy $hold_gate
     touch $hold_reset
     touch $hold_selected
-    fixed_gate AND3x1_ASAP7_75t_SL eco_hold_cleared_$b $anchor [dict create A $hold_reset B $hold_selected C $clear_n Y $hold_next]
+    fixed_gate AND3x1_ASAP7_75t_SL eco_hold_cleared_$b $anchor \
+        [dict create A $hold_reset B $hold_selected C [dict get $clear_n_of $b] Y $hold_next]
 
     set open_flop [lindex $open_flops $b]
     set open_next [pin_net $open_flop D]
-    lassign [reset_gate $open_flop OR2] open_gate open_reset open_selected
+    lassign [lindex $open_gates $b] open_gate open_reset open_selected
     lassign [reset_gate [lindex $free_flops $b] OR2] free_gate free_reset free_selected
     set anchor [$open_gate getLocation]
     lappend eco_removed [$open_gate getName]
@@ -713,7 +770,7 @@ for {set b 0} {$b < $banks} {incr b} {
     touch $open_reset
     touch $open_selected
     fixed_gate AO211x2_ASAP7_75t_SL eco_bank_opened_$b $anchor \
-        [dict create A1 $clear A2 $free_selected B $open_reset C $open_selected Y $open_next]
+        [dict create A1 [dict get $clear_of $b] A2 $free_selected B $open_reset C $open_selected Y $open_next]
 }
 puts "eco_late_change: $banks holds cleared and $banks open flags opened at a pop at the priority level, [llength $eco_removed] reset gates replaced"
 
