@@ -407,3 +407,12 @@ the stage, macros aside.
      - 45 (global route with the clock wires kept)
      - 0 router markers after 8 passes (45 min)
      - 7,544.4
+   * - :doc:`gossamer-eco-5`
+     - late change on the eighth pass's final database, every signal net routed again on the base's own global
+       routes; sign-off timing without a record; the grouped hold clear's run cut off by a machine shutdown
+     - -382.2 (SS, 877 endpoints, no record); -138.9 (TT)
+     - -37.02 (SS)
+     - -35.0 (FF); -36.1 (SS)
+     - incremental, touched nets only (GRT-0115 congestion warning; count not read)
+     - 0 router markers after 14 passes (54 min)
+     - not recorded

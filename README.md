@@ -105,19 +105,22 @@ Open:
 - Port skew (165.1 ps at SS on 134 of 3,884 `clk` port registers, limit 55.55 ps). The registers more than 20 um
   from their leaf buffer hang on local buffers added after the tree is balanced, which clock the contexts'
   registers late. The clock-pin slew that those buffers were added for has no miss on this pass.
-- The ECO revision. Its first routed database exists (`runs/gossamer-eco-4.rst`). The
-  edit adds 110 cells and moves none. The window route among the kept signal wires was stopped after its first pass
-  (33,805 markers), since the same route settled at 14,946 markers on the seventh pass. The late change now routes
-  every signal net again and keeps the clock nets' wires, which ended with 0 markers after 8 passes. That stage ran
-  as `make -f flow/flow.mk gossamer-eco-steps`, because its new routing scope changed `route_changed.tcl`, an input
-  of the base's repair and tune stages, and `make gossamer-eco` would have run those again first. Its recorded sign-off fails. `[frozen]` did not list the 32 base gates that the edit
-  replaces, which its placement item counts as changes; with them listed, `--only frozen` passes on the same
-  database, but the recorded run has not been repeated. The reroute, with no repair after it,
-  lost setup (-591.6 ps at SS, 976 endpoints, from the partitions' return data into the return slots), slew (693
-  pins at SS) and capacitance (28 pins). Not tried yet: dropping the signal wires but routing them on the base's
-  own global routes, which keeps each net on its old path. The late change's own paths missed by 39.0 ps at SS on
-  placement parasitics of the clock-tree database (`runs/gossamer-eco-trial-4.rst`). Its own checks pass but
-  flat timing (setup -0.977 ns at SS and -0.487 ns at FF); its views have not been written.
+- The ECO revision. The edit adds 110 cells and moves none; it replaces 32 base gates. Routed among the kept
+  signal wires it did not converge (`runs/gossamer-eco-1.rst`, `runs/gossamer-eco-3.rst`). With every signal net
+  routed again from a new global route around the kept clock wires (`runs/gossamer-eco-4.rst`) it routed with no
+  marker, but its recorded sign-off fails: setup -591.6 ps at SS (976 endpoints), slew 693 pins and capacitance
+  28 pins at SS, and `frozen`, whose placement item counts the 32 replaced gates that `[frozen]` did not list then
+  (listed now; `--only frozen` passes on that database, but the recorded run has not been repeated). With every
+  signal net routed again on the base's own global routes (`make gossamer-eco` at commit 806aaa2,
+  `runs/gossamer-eco-5.rst`) it routed with no marker after 14 passes and 0.1% more wire than the base; sign-off's
+  slack, clocks and electrical checks without a record read setup -382.2 ps at SS (877 endpoints), hold -36.1 ps at
+  SS, port skew 167.5 ps and slew 219 pins at SS. Its worst paths are the change's own: the single hold clear's two
+  nets carried about 70 fF of wire into bank_open[2]. The edit now decodes the clear by group of four banks
+  (commit 0665dd8); its layout run was cut off by a machine shutdown and has no result. The own checks on the
+  run `gossamer-eco-5` database pass but flat timing (setup -0.382 ns at SS), and the ECO revision's views have not
+  been written.
+- The build folder went with the machine that ran `gossamer-eco-5`. The figures above come from the run records;
+  the chain is rebuilt from an empty folder at 12 threads before the ECO stage runs again.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more. The views of the base revision are written from the eighth pass's final database (`make views
@@ -175,7 +178,7 @@ also needs the Debian package `rumur`.
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
-| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then the whole top routed again), a second repair that keeps the wires (`gossamer-tune`: SLVT swaps of the missing paths) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top and routes every signal net again around the kept clock wires, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
+| `make bank_group-place`, `make gossamer-place`, ... | flow stages per level (`flow/flow.mk`): synth, floorplan, place, cts, route and final; at the top a repair stage on the routed wires (`gossamer-repair`: slew, bounded setup and hold repair on the extracted wires, then the whole top routed again), a second repair that keeps the wires (`gossamer-tune`: SLVT swaps of the missing paths) and a finishing stage (`gossamer-finish`, the grid stacks' M6 pads trimmed) stand between route and final; `gossamer-eco` makes the ECO revision from the routed top and routes every signal net again in detail on the base's own global routes around the kept clock wires, and `gossamer-eco-trial` tries the late change's edit on the clock-tree database |
 | `make check-own` | the project's own checks: four-state simulation, scan shift, chains, SLVT share, floorplan, skew, flat timing |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff --record` on each configuration, the project's own checks on both revisions (`check-own`, `check-own-eco`), `signoff --release` on each configuration and `make views`; the time of each step goes to `build/signoff/steps.txt` |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, trace report) into `build/views/base` and `build/views/eco`, with their checks |
