@@ -161,6 +161,12 @@ gossamer-eco-trial-edit:
 $(addprefix gossamer-eco-trial-,$(eco_trial_steps)): gossamer-eco-trial-%: gossamer-eco-trial-edit
 	$(call eco_trial,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
+# The hold clear's nets and the worst path through each of its gates on the trial's edited database, slow corner
+.PHONY: gossamer-eco-trial-clear
+gossamer-eco-trial-clear:
+	$(call orfs,gossamer,,$(ECO_TRIAL_VARIANT)) CORNERS=slow run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_trial_clear.tcl \
+	  RUN_LOG_NAME_STEM=eco_trial_clear_slow
+
 # floorplan and scan check of each level, on its floorplan and placed databases
 level_results = build/flow/$(1)/results/asap7/$(1)/base
 check_floorplan = LEVEL=$(1) FLOOR_DB=$(call level_results,$(1))/2_floorplan.odb \

@@ -416,3 +416,20 @@ the stage, macros aside.
      - incremental, touched nets only (GRT-0115 congestion warning; count not read)
      - 0 router markers after 14 passes (54 min)
      - not recorded
+   * - :doc:`gossamer-rebuild-1`
+     - the base chain rebuilt from an empty build folder on a new machine; each stage read so far repeats the
+       eighth pass
+     - -209.9 (SS, global routes, after slew repair), as the eighth pass
+     - not recorded
+     - -92.8 (global routes), as the eighth pass
+     - 991,170 um, as the eighth pass
+     - see the record
+     - not recorded
+   * - :doc:`gossamer-eco-trial-5`
+     - late change's edit with the hold clear decoded by group, on the rebuilt clock tree (placement parasitics)
+     - -45.1 after the change (change's paths -38.6)
+     - 10.10
+     - -31.85 (FF)
+     - not run
+     - not run
+     - 116 cells added, 0 moved
