@@ -30,3 +30,16 @@ beside those runs.
      - 991,170 um; worst slack max -247.604 before and -209.906 after the repair, min -92.777; slew violators
        1,339 to 106 (15:50 to 16:25)
      - the same (24 minutes)
+   * - detailed route, 12 threads
+     - 39,754, 13,082, 11,913, 2,203, 726, 242, 80, 29, 26, 4, 3, 3, 1, 1, 1, 1, 0 markers after each pass;
+       866,491 um; 3 h 21 min (16:25 to 19:51), peak 27.5 GB
+     - the same markers in 17 passes, 97 minutes, peak 27.2 GB
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 33:35:23, elapsed time = 03:21:00, memory = 21417.26 (MB), peak = 27472.27 (MB)
+
+Every stage read so far repeated the eighth pass. Detailed routing took 3.5 times as long as on the earlier
+machine (this one reports ``Intel(R) Xeon(R) Processor @ 2.00GHz``, 15 cores), the first two passes most of it.
+The repair, tune, finish and final stages had not run when the session ended, so no final database, sign-off or
+picture of this run exists; the route stage's database and keys were left in the build folder.

@@ -119,8 +119,11 @@ Open:
   (commit 0665dd8); its layout run was cut off by a machine shutdown and has no result. The own checks on the
   run `gossamer-eco-5` database pass but flat timing (setup -0.382 ns at SS), and the ECO revision's views have not
   been written.
-- The build folder went with the machine that ran `gossamer-eco-5`. The figures above come from the run records;
-  the chain is rebuilt from an empty folder at 12 threads before the ECO stage runs again.
+- The build folder went with the machine that ran `gossamer-eco-5`, and the figures above come from the run
+  records. The chain rebuilt from an empty folder at 12 threads (`runs/gossamer-rebuild-1.rst`, commit 0665dd8)
+  repeated the eighth pass through detailed route (the same cells, slack and markers after each pass), where
+  detailed routing took 3 h 21 min on this machine against 97 minutes before; its repair, tune and final stages
+  have not run, so the late change has not been laid out again.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain takes about 5.5 hours to the base's final database and the late change about 1.5 hours
   more. The views of the base revision are written from the eighth pass's final database (`make views
