@@ -41,5 +41,12 @@ beside those runs.
 
 Every stage read so far repeated the eighth pass. Detailed routing took 3.5 times as long as on the earlier
 machine (this one reports ``Intel(R) Xeon(R) Processor @ 2.00GHz``, 15 cores), the first two passes most of it.
-The repair, tune, finish and final stages had not run when the session ended, so no final database, sign-off or
-picture of this run exists; the route stage's database and keys were left in the build folder.
+The repair stage had started and was stopped by hand at 19:55, to give CI the cores before the session's end;
+the tune, finish and final stages have not run, so no final database or sign-off of this run exists. The route
+stage's database and keys were left in the build folder.
+
+.. image:: images/gossamer-route-8.png
+   :width: 600
+
+The routed top of this run (``5_route.odb``), drawn by ``make -f flow/flow.mk gossamer-image IMAGE_STAGE=5_route``:
+the picture equals that of run ``gossamer-route-8`` byte for byte, so that file stands here.
