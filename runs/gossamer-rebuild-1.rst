@@ -39,8 +39,9 @@ beside those runs.
 
    [INFO DRT-0267] cpu time = 33:35:23, elapsed time = 03:21:00, memory = 21417.26 (MB), peak = 27472.27 (MB)
 
-Every stage read so far repeated the eighth pass. Detailed routing took 3.5 times as long as on the earlier
-machine (this one reports ``Intel(R) Xeon(R) Processor @ 2.00GHz``, 15 cores), the first two passes most of it.
+Every stage read so far repeated the eighth pass. Detailed routing took about twice as long as on the earlier
+machine (3 h 21 min against 1 h 35 min in the two runs' DRT-0267 lines; this one reports ``Intel(R) Xeon(R)
+Processor @ 2.00GHz``, 15 cores), the first two passes most of it.
 The repair stage had started and was stopped by hand at 19:55, to give CI the cores before the session's end;
 the tune, finish and final stages have not run, so no final database or sign-off of this run exists. The route
 stage's database and keys were left in the build folder.

@@ -127,7 +127,7 @@ Open:
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain took about 5.5 hours to the base's final database on the machine of runs
   `gossamer-route-8` and `gossamer-signoff-5`, and the late change about 1.5 hours more; on the machine of run
-  `gossamer-rebuild-1` detailed routing alone took 3.5 times as long. The views of the base revision are written from the eighth pass's final database (`make views
+  `gossamer-rebuild-1` detailed routing alone took about twice as long. The views of the base revision are written from the eighth pass's final database (`make views
   REVISIONS=base`: 25 files, every check passes); those of the ECO revision wait for its sign-off.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
