@@ -417,13 +417,14 @@ the stage, macros aside.
      - 0 router markers after 14 passes (54 min)
      - not recorded
    * - :doc:`gossamer-rebuild-1`
-     - the base chain rebuilt from an empty build folder on a new machine, through detailed route; every stage
-       repeats the eighth pass
-     - -209.9 (SS, global routes, after slew repair), as the eighth pass
-     - not recorded
-     - -92.8 (global routes), as the eighth pass
+     - the base chain rebuilt from an empty build folder on a new machine, to the final database; every stage
+       repeats the eighth pass, and the final picture equals run ``gossamer-signoff-5``'s
+     - -224.9 (SS, sign-off without a record), as the eighth pass
+     - -19.74 (SS)
+     - -34.1 (FF); -35.2 (SS)
      - 0 (991,170 um), as the eighth pass
-     - 0 markers after 17 passes, the eighth pass's sequence (3 h 21 min at 12 threads)
+     - 0 markers after 17 passes in the route stage (3 h 21 min at 12 threads) and 14 in the repair stage
+       (1 h 43 min)
      - not recorded
    * - :doc:`gossamer-eco-trial-5`
      - late change's edit with the hold clear decoded by group, on the rebuilt clock tree (placement parasitics)

@@ -119,16 +119,19 @@ Open:
   (commit 0665dd8); its layout run was cut off by a machine shutdown and has no result. The own checks on the
   run `gossamer-eco-5` database pass but flat timing (setup -0.382 ns at SS), and the ECO revision's views have not
   been written.
-- The build folder went with the machine that ran `gossamer-eco-5`, and the figures above come from the run
-  records. The chain rebuilt from an empty folder at 12 threads (`runs/gossamer-rebuild-1.rst`, commit 0665dd8)
-  repeated the eighth pass through detailed route (the same cells, slack and markers after each pass), where
-  detailed routing took 3 h 21 min on this machine against 97 minutes before; its repair, tune and final stages
-  have not run, so the late change has not been laid out again.
+- The build folder went with the machine that ran `gossamer-eco-5`. The chain rebuilt from an empty folder at
+  12 threads (`make gossamer-final FLOW_CORES=12`, stage inputs of commit 0665dd8, `runs/gossamer-rebuild-1.rst`)
+  repeated the eighth pass at every stage to the final database: the same cells, slack lines and markers after
+  each routing pass, and a final picture equal byte for byte to that of run `gossamer-signoff-5`. Sign-off's
+  slack, clocks and electrical checks on it, without a record, read the eighth pass's figures. The late change
+  has not been laid out again on it.
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain took about 5.5 hours to the base's final database on the machine of runs
   `gossamer-route-8` and `gossamer-signoff-5`, and the late change about 1.5 hours more; on the machine of run
-  `gossamer-rebuild-1` detailed routing alone took about twice as long. The views of the base revision are written from the eighth pass's final database (`make views
-  REVISIONS=base`: 25 files, every check passes); those of the ECO revision wait for its sign-off.
+  `gossamer-rebuild-1` it took about 10 hours in two sessions (5 h 27 min to the routed top, 4 h 30 min for
+  repair, tune and final), detailed routing about twice as long as before. The views of the base revision were
+  written from the eighth pass's final database (`make views REVISIONS=base`: 25 files, every check passes);
+  those of the ECO revision wait for its sign-off.
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
