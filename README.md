@@ -198,7 +198,7 @@ part of CI; each ran at the commit named:
 | script (target) | what it does | ran at |
 |---|---|---|
 | `flow/scripts/eco_trial_cts.tcl` (`make -f flow/flow.mk gossamer-eco-trial`) | the late change's netlist edit on the clock-tree database, with slack before and after on placement parasitics | commit 2908e05 on the eighth pass (`runs/gossamer-eco-trial-4.rst`); commit 0665dd8 on the rebuilt clock tree (`runs/gossamer-eco-trial-5.rst`) |
-| `flow/scripts/eco_trial_clear.tcl` (`make -f flow/flow.mk gossamer-eco-trial-clear`) | the hold clear's nets and the worst path through each of its gates on the trial's edited database, slow corner, read-only | commit 1973867 (`runs/gossamer-eco-trial-5.rst`) |
+| `flow/scripts/eco_trial_clear.tcl` (`make -f flow/flow.mk gossamer-eco-trial-clear`) | the hold clear's nets and the worst path through each of its gates on the trial's edited database, slow corner, read-only | commit 1973867 (`runs/gossamer-eco-trial-5.rst`); on a bad input, the base's unedited clock-tree database copied in as `4_cts_eco.odb` of a scratch variant (`ECO_TRIAL_VARIANT=eco-trial-bad`), it stops with `no clear net in the edited database` and exit 2 (commit baa68e1) |
 | `flow/scripts/clock_trial_grt.tcl` (`gossamer-clock-control` and the clock trials) | global route of a clock-tree database with a report of clock-pin slew and named paths | commits 1c89f83 and d4dc9f9 (`runs/gossamer-clock-trial-1.rst`, `runs/gossamer-clock-trial-2.rst`) |
 | `flow/scripts/arrival_probe.tcl` (`gossamer-arrivals`) | clock arrivals of the `clk` registers by how they are clocked, read-only | commit bbb3d4d (`runs/gossamer-clock-trial-2.rst`) |
 | `flow/scripts/path_probe.tcl` (`gossamer-probe`) | named paths and clock arrivals on a stage database, read-only | commit 1c89f83 (`runs/gossamer-clock-trial-1.rst`, `runs/gossamer-route-7.rst`) |
