@@ -194,8 +194,10 @@ Sign-off status
 
 Neither revision passes sign-off yet. The base revision's final database is the eighth layout pass, built from
 the corrected RTL (:doc:`plan`, RTL freeze) and routed with no marker; its recorded sign-off misses slack, clock and
-slew limits, and the hand-off views are written from it. The ECO revision's routed database has a recorded
-sign-off that misses limits as well. The project's README, section Status, gives each figure with its run.
+slew limits, and the hand-off views are written from it. The ECO revision's routed database, with the late change
+and its bank hold clear decoded by group of four banks, is routed with no marker as well; its recorded sign-off
+misses slack, clock and slew limits, its own paths among them, and its hand-off views are written from that run.
+Neither revision's views are signed off. The project's README, section Status, gives each figure with its run.
 
 What was not checked
 --------------------

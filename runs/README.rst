@@ -434,3 +434,12 @@ the stage, macros aside.
      - not run
      - not run
      - 116 cells added, 0 moved
+   * - :doc:`gossamer-eco-6`
+     - late change with the hold clear decoded by group, on the rebuilt final database, every signal net routed
+       again on the base's own global routes; ``signoff --record``: SIGNOFF OPEN, 27 pass, slack, clocks, slew open
+     - -277.1 (SS, 1,885 endpoints); -28.0 (TT)
+     - -195.1 (SS)
+     - -35.6 (FF); -37.1 (SS)
+     - incremental, touched nets only (GRT-0115 congestion warning; count not read)
+     - 0 router markers after 12 passes (1 h 53 min at 12 threads)
+     - 7,545.1

@@ -33,17 +33,17 @@ gossamer,wire_length_um,866207
 gossamer_eco,bench_accesses_per_kcycle,2841
 gossamer_eco,bench_peak_accesses_per_kcycle,3000
 gossamer_eco,bench_read_latency_cycles,6
-gossamer_eco,cell_area_um2,7544.41
+gossamer_eco,cell_area_um2,7545.14
 gossamer_eco,core_area_um2,89669.1
 gossamer_eco,die_area_um2,90348.4
-gossamer_eco,eco_cells,110
+gossamer_eco,eco_cells,116
 gossamer_eco,excepted_endpoints,1676
 gossamer_eco,exceptions,16
-gossamer_eco,hold_slack_ns,-0.035447
+gossamer_eco,hold_slack_ns,-0.037053
 gossamer_eco,max_delays_ns,1.111
 gossamer_eco,period_ns,1.111
-gossamer_eco,power_mw,161.57
-gossamer_eco,setup_slack_ns,-0.591557
+gossamer_eco,power_mw,161.271
+gossamer_eco,setup_slack_ns,-0.277082
 gossamer_eco,synth_cells,42622
 gossamer_eco,timed_endpoints,35174
-gossamer_eco,wire_length_um,969864
+gossamer_eco,wire_length_um,867833

@@ -29,7 +29,7 @@ SIGNOFF OPEN, 26 checks pass, among them routing (no marker), DRC, LVS, IR drop,
 (24 of 24), mutants and the bench. Slack (setup -224.9 ps at SS on 667 endpoints, TNS 19.74 ns; hold -35.2 ps at
 SS and -34.1 ps at FF), clocks (port skew 165.1 ps at SS) and data slew (203 pins at SS) are open and listed in
 `signoff/pending`. The project's own checks pass on that database except flat timing, which shows the same misses.
-The ECO revision's first routed database fails its recorded sign-off (see Status). Each figure names the run that made it, and the run
+The ECO revision, with the hold clear decoded by group, is routed with no marker and its recorded sign-off is SIGNOFF OPEN: 27 checks pass, slack, clocks and slew are open (`runs/gossamer-eco-6.rst`, see Status). Each figure names the run that made it, and the run
 records in `runs/` keep the earlier passes.
 
 | target | specification | measured | run |
@@ -62,8 +62,9 @@ records in `runs/` keep the earlier passes.
 | channels between partitions | at most 12 um | 12.00 um | same run |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs (3,293 `clk` and 360 `ring_clk` cycles) | same run |
 | late change on the clock-tree database | at most 300 cells added or moved, setup met | 110 added, 0 moved (32 base gates replaced), equivalent to the ECO RTL; the change's paths -39.0 ps at SS on placement parasitics | `make gossamer-eco-trial` at commit 2908e05, `runs/gossamer-eco-trial-4.rst` |
-| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | first routed database: 110 cells added, 0 moved; every signal net routed again around the kept clock wires, 0 router markers after 8 passes. `signoff --record`: SIGNOFF FAIL, 26 checks pass (routing, DRC, LVS, IR 1.45%, equivalence, gate-level simulation, mutants, bench, eco_cells 110). `frozen` fails, because its placement item counts the 32 base gates that the edit replaces and `[frozen]` did not list them (with them listed, `--only frozen` passes). Setup -591.6 ps at SS (976 endpoints, TNS 53.1 ns) from the partitions' return data into the return slots; hold -35.4 ps at FF; port skew 174.0 ps at SS; slew 693 pins and capacitance 28 pins at SS | `signoff run --record` at commit 89e9e64 on the ECO stage of commit be88f93, `runs/gossamer-eco-4.rst` |
+| late change on the routed top | at most 300 cells added or moved; SIGNOFF PASS | 116 cells added, 0 moved (32 base gates replaced); every signal net routed again on the base's own global routes around the kept clock wires, 0 router markers after 12 passes. `signoff --record`: SIGNOFF OPEN, 27 checks pass (routing, DRC, LVS, IR 1.45%, equivalence, gate-level simulation 24 of 24, mutants, bench, frozen, eco_cells 116). Setup -277.1 ps at SS (1,885 endpoints, TNS 195.1 ns), 1,883 of them from context 5's `endpoint[1]`, whose net the edit taps and whose new route carries 40.7 fF of wire against 5.3 fF in the base; -28.0 ps at TT; hold -37.1 / -34.4 / -35.6 ps at SS / TT / FF; port skew 166.8 ps at SS; slew 238 pins at SS, worst at group 3's hold clear (0.654 ns) | `make gossamer-eco FLOW_CORES=12` at commit baa68e1, `signoff run --record` at commit 63fe4bc, `runs/gossamer-eco-6.rst` |
 | hand-off views, base revision | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order, trace report, each check passing | 25 files and MANIFEST from the eighth pass's final database, every check passes (pin order as committed in `handoff/gossamer.pins`) | `make views REVISIONS=base` at commit 8a9b185 with the pin order of 89e9e64 |
+| hand-off views, ECO revision | as for the base revision | 25 files and MANIFEST from the database and recorded sign-off of run `gossamer-eco-6`, every check passes (`views: eco: PASS`) | `make eco-bench`, then `make views REVISIONS=eco` at commit 63fe4bc |
 
 ## Release 1.0
 
@@ -71,7 +72,7 @@ Release 1.0 has not been made. It is the commit at which one `make signoff` from
 build folder gives SIGNOFF PASS for `bank_group`, `gossamer` and the ECO revision `gossamer_eco`, with the own
 checks passing on both revisions, followed by `signoff run --release` on each configuration and the views of both
 revisions from that run. That run has not been started: the top's sign-off misses slack, clocks and slew, the
-ECO revision fails its sign-off (below), and the release run would reproduce the misses that
+ECO revision's sign-off is open (below), and the release run would reproduce the misses that
 `signoff/pending` lists. The partition alone meets its part of it (SIGNOFF PASS, `runs/bank_group-signoff-4.rst`).
 
 ## Status
@@ -86,7 +87,7 @@ the corrections (`doc/design_review.rst`), coverage and mutants in CI, the four-
 (eighth pass: 0 markers after the route stage and after the repair stage's full reroute; routing, DRC, LVS,
 equivalence, gate-level simulation and IR pass at sign-off), the own checks on the top's final database but flat
 timing (four-state, chains, scan shift, SLVT, channels, skew), the floorplan check (8 of 8 items on the fifth
-pass's placement, the supply pins on M9 alone), and the ECO revision's RTL and bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit b13ff1e).
+pass's placement, the supply pins on M9 alone), the ECO revision's RTL and bench as a patch (`make eco-bench`: 16 of 16 bench runs, 12 of 12 traces equal, at commit b13ff1e and at 63fe4bc), and the ECO revision's layout with no router marker, its recorded sign-off's 27 passing checks, its own checks but flat timing and its views (`runs/gossamer-eco-6.rst`).
 
 Open:
 
@@ -105,33 +106,33 @@ Open:
 - Port skew (165.1 ps at SS on 134 of 3,884 `clk` port registers, limit 55.55 ps). The registers more than 20 um
   from their leaf buffer hang on local buffers added after the tree is balanced, which clock the contexts'
   registers late. The clock-pin slew that those buffers were added for has no miss on this pass.
-- The ECO revision. The edit adds 110 cells and moves none; it replaces 32 base gates. Routed among the kept
-  signal wires it did not converge (`runs/gossamer-eco-1.rst`, `runs/gossamer-eco-3.rst`). With every signal net
-  routed again from a new global route around the kept clock wires (`runs/gossamer-eco-4.rst`) it routed with no
-  marker, but its recorded sign-off fails: setup -591.6 ps at SS (976 endpoints), slew 693 pins and capacitance
-  28 pins at SS, and `frozen`, whose placement item counts the 32 replaced gates that `[frozen]` did not list then
-  (listed now; `--only frozen` passes on that database, but the recorded run has not been repeated). With every
-  signal net routed again on the base's own global routes (`make gossamer-eco` at commit 806aaa2,
-  `runs/gossamer-eco-5.rst`) it routed with no marker after 14 passes and 0.1% more wire than the base; sign-off's
-  slack, clocks and electrical checks without a record read setup -382.2 ps at SS (877 endpoints), hold -36.1 ps at
-  SS, port skew 167.5 ps and slew 219 pins at SS. Its worst paths are the change's own: the single hold clear's two
-  nets carried about 70 fF of wire into bank_open[2]. The edit now decodes the clear by group of four banks
-  (commit 0665dd8); its layout run was cut off by a machine shutdown and has no result. The own checks on the
-  run `gossamer-eco-5` database pass but flat timing (setup -0.382 ns at SS), and the ECO revision's views have not
-  been written.
+- The ECO revision (`runs/gossamer-eco-6.rst`). The edit adds 116 cells and moves none; it replaces 32 base
+  gates and decodes the bank hold's clear once for each group of four banks. Every signal net is routed again in
+  detail on the base's own global routes around the kept clock wires (0 markers after 12 passes, 0.19% more wire
+  than the base). Its recorded sign-off is SIGNOFF OPEN: 27 checks pass, `frozen` among them; slack, clocks and
+  slew are open. Setup -277.1 ps at SS on 1,885 endpoints (TNS 195.1 ns): the grouped clear took the change's
+  worst path from -382.2 ps (single clear, `runs/gossamer-eco-5.rst`, no record) to -277.1 ps, but 1,883 of the
+  missing endpoints now start at context 5's `endpoint[1]`, whose net the edit reads (into `eco_context_fabric_5`). That net
+  was routed again and carries 40.7 fF of wire against 5.3 fF in the base, though its pins lie within about
+  3 x 17 um. Hold (-37.1 ps at SS, -35.6 ps at FF) and port skew (166.8 ps at SS) are the base's misses on the
+  same paths; slew has 238 pins over at SS, the worst at group 3's clear inputs (0.654 ns). Nothing repaired timing after the reroute. `make check-own-eco` passes
+  but flat timing (setup -0.277 ns at SS, the same paths). The earlier layouts of the change stay as run records:
+  routed among the kept signal wires it did not converge (`runs/gossamer-eco-1.rst`, `runs/gossamer-eco-3.rst`),
+  and routed from a new global route (`runs/gossamer-eco-4.rst`) it lost 591.6 ps at SS.
 - The build folder went with the machine that ran `gossamer-eco-5`. The chain rebuilt from an empty folder at
   12 threads (`make gossamer-final FLOW_CORES=12`, stage inputs of commit 0665dd8, `runs/gossamer-rebuild-1.rst`)
   repeated the eighth pass at every stage to the final database: the same cells, slack lines and markers after
   each routing pass, and a final picture equal byte for byte to that of run `gossamer-signoff-5`. Sign-off's
   slack, clocks and electrical checks on it, without a record, read the eighth pass's figures. The late change
-  has not been laid out again on it.
+  was then laid out on it (`runs/gossamer-eco-6.rst`).
 - The release run (`make signoff` from a clean checkout, then `signoff run --release`) has not run. From an empty
   build folder the chain took about 5.5 hours to the base's final database on the machine of runs
   `gossamer-route-8` and `gossamer-signoff-5`, and the late change about 1.5 hours more; on the machine of run
   `gossamer-rebuild-1` it took about 10 hours in two sessions (5 h 27 min to the routed top, 4 h 30 min for
-  repair, tune and final), detailed routing about twice as long as before. The views of the base revision were
-  written from the eighth pass's final database (`make views REVISIONS=base`: 25 files, every check passes);
-  those of the ECO revision wait for its sign-off.
+  repair, tune and final), detailed routing about twice as long as before, and the late change 2 h 10 min
+  (`runs/gossamer-eco-6.rst`). The views of the base revision were
+  written from the eighth pass's final database (`make views REVISIONS=base`: 25 files, every check passes),
+  and those of the ECO revision from run `gossamer-eco-6` (25 files, every check passes).
 
 Weaknesses found by reasoning, by the bench or by the models, and not fixed:
 
