@@ -74,8 +74,12 @@ the two final databases (``odb.dbWireDecoder`` in ``openroad -python``):
    eco  net13726  x 150.2-154.3, y 227.9-244.5 um; 31.2 um (the other bit of the same endpoint; base 24.4 um)
 
 So the new route of this one net went about 36 um west and 28 um north of its pins, up to M7, with 7.7 times the
-base's wire. Why the incremental global route sent it there was not traced; that global route ended with
-congestion (``GRT-0115``). Nothing repaired timing after the reroute.
+base's wire. The route guides stored in the same databases (``getGuides``, the same kind of session) show that
+the detour comes from the global route, not from the detailed router: the base's net has 32 guides within
+x 150.5-154.5, y 226.9-244.0 um on M1 to M3, the ECO's 241 guides within x 114.0-155.6, y 214.9-271.9 um on M1 to
+M7 (``net13726``: 120 guides within x 149.9-156.2, y 227.4-246.8 um). That incremental global route ended with
+congestion (``GRT-0115``), and which edges pushed this net out was not traced. Nothing repaired timing after the
+reroute.
 
 Sign-off
 --------
@@ -131,8 +135,8 @@ flat timing alone.
 Next
 ----
 
-- Route ``net13724`` again alone on the routed ECO database as a scripted stage, with its guide kept to its pins'
-  box, or give the edit's endpoint tap its own buffer at the context's register so that the base's net keeps its
+- Route ``net13724`` again alone on the routed ECO database as a scripted stage, from a global route kept to its
+  pins' box, or give the edit's endpoint tap its own buffer at the context's register so that the base's net keeps its
   wires; then check every touched net's routed length against the base's and judge the result at sign-off timing
   before a recorded run.
 - The base's own misses (setup -224.9 ps, hold, port skew, slew) stand under the ECO's too; the late change cannot
