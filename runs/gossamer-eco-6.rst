@@ -135,9 +135,10 @@ flat timing alone.
 Next
 ----
 
-- Route ``net13724`` again alone on the routed ECO database as a scripted stage, from a global route kept to its
-  pins' box, or give the edit's endpoint tap its own buffer at the context's register so that the base's net keeps its
-  wires; then check every touched net's routed length against the base's and judge the result at sign-off timing
-  before a recorded run.
+- Route ``net13724`` again alone on the routed ECO database as a scripted stage, on guides kept to its pins' box
+  (the base's 32 guides reach y 244.0 um and hold every pin but the new one, ``eco_context_fabric_5/B``, whose
+  cell lies just above them at 152.2, 244.4 um), or give the edit's endpoint tap its own buffer at the context's register so that the base's net
+  keeps its wires; then compare every touched net's routed length with the base's and judge the result at
+  sign-off timing before a recorded run.
 - The base's own misses (setup -224.9 ps, hold, port skew, slew) stand under the ECO's too; the late change cannot
   pass sign-off on a base that is open.
