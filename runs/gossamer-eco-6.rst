@@ -64,14 +64,16 @@ were dropped and routed again. Its total capacitance in sign-off's SS parasitics
 ``parasitics/SS.spef``) is 40.7 fF here against 5.3 fF in the base's (``build/signoff/base-sta``, run
 ``gossamer-rebuild-1``); two other tapped nets grew much less (``net13726`` 6.9 against 5.2 fF,
 ``net13761`` 8.4 against 6.5 fF). Its 12 pins lie within about 3 um in x and 17 um in y (a read-only session on the
-ECO's final database listed their locations). A second read-only session summed each net's routed segments from
-the two final databases (``odb.dbWireDecoder`` in ``openroad -python``):
+ECO's final database listed their locations). Read-only sessions in ``openroad -python`` summed each net's
+routed segments by layer from the two final databases (``odb.dbWireDecoder``) and read the wire's own length
+(``dbWire.getLength``):
 
 .. code-block:: text
 
-   base net13724  x 150.7-154.1, y 227.4-243.8 um; M2 5.9, M3 17.1, M4 1.0, M5 0.9; 24.9 um
-   eco  net13724  x 114.4-154.1, y 215.3-271.5 um; M2 21.8, M3 30.2, M4 32.6, M5 59.6, M6 28.2, M7 18.8; 191.2 um
-   eco  net13726  x 150.2-154.3, y 227.9-244.5 um; 31.2 um (the other bit of the same endpoint; base 24.4 um)
+   base net13724  x 150.7-154.1, y 227.4-243.8 um; M2 5.9, M3 17.1, M4 1.0, M5 0.9; length 25.0 um
+   eco  net13724  x 114.4-154.1, y 215.3-271.5 um; M2 21.8, M3 30.2, M4 32.6, M5 59.6, M6 28.2, M7 18.8;
+                  length 191.3 um
+   eco  net13726  x 150.2-154.3, y 227.9-244.5 um; length 31.3 um (the other bit of the same endpoint; base 24.5 um)
 
 So the new route of this one net went about 36 um west and 28 um north of its pins, up to M7, with 7.7 times the
 base's wire. The route guides stored in the same databases (``getGuides``, the same kind of session) show that

@@ -113,7 +113,7 @@ Open:
   slew are open. Setup -277.1 ps at SS on 1,885 endpoints (TNS 195.1 ns): the grouped clear took the change's
   worst path from -382.2 ps (single clear, `runs/gossamer-eco-5.rst`, no record) to -277.1 ps, but 1,883 of the
   missing endpoints now start at context 5's `endpoint[1]`, whose net the edit reads (into `eco_context_fabric_5`). That net
-  was routed again with 191.2 um of wire (base 24.9 um) up to M7, 40.7 fF against 5.3 fF, though its pins lie
+  was routed again with 191.3 um of wire (base 25.0 um) up to M7, 40.7 fF against 5.3 fF, though its pins lie
   within about 3 x 17 um. Hold (-37.1 ps at SS, -35.6 ps at FF) and port skew (166.8 ps at SS) are the base's misses on the
   same paths; slew has 238 pins over at SS, the worst at group 3's clear inputs (0.654 ns). Nothing repaired timing after the reroute. `make check-own-eco` passes
   but flat timing (setup -0.277 ns at SS, the same paths). The earlier layouts of the change stay as run records:
