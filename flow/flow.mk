@@ -167,6 +167,19 @@ gossamer-eco-trial-clear:
 	$(call orfs,gossamer,,$(ECO_TRIAL_VARIANT)) CORNERS=slow run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_trial_clear.tcl \
 	  RUN_LOG_NAME_STEM=eco_trial_clear_slow
 
+# Late change trial on the routed ECO database, outside the chain: route ECO_NET_NAMES again in detail on guides
+# taken from the base's route (flow/scripts/eco_net_guides.py writes them), every other wire kept, into the variant
+# eco-net (flow/scripts/eco_net_guides.tcl). Sign-off's timing checks read it with -D results=...
+ECO_NET_NAMES ?= net13724
+eco_net_results = build/flow/gossamer/results/asap7/gossamer/eco-net
+.PHONY: gossamer-eco-net-trial
+gossamer-eco-net-trial:
+	mkdir -p $(eco_net_results)
+	openroad -python -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/eco_net_guides.py $(call level_results,gossamer)/6_final.odb \
+	  build/flow/gossamer/results/asap7/gossamer/eco/6_final.odb $(eco_net_results)/guides.txt $(ECO_NET_NAMES)
+	ECO_NET_GUIDES=$(abspath $(eco_net_results)/guides.txt) $(call orfs,gossamer,,eco-net) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_net_guides.tcl RUN_LOG_NAME_STEM=eco_net_guides
+
 # floorplan and scan check of each level, on its floorplan and placed databases
 level_results = build/flow/$(1)/results/asap7/$(1)/base
 check_floorplan = LEVEL=$(1) FLOOR_DB=$(call level_results,$(1))/2_floorplan.odb \
