@@ -134,13 +134,48 @@ Own checks
 Flat timing reads the same worst setup as sign-off (-0.277 ns at SS, TNS 195.1 ns); the command exited 2, from
 flat timing alone.
 
+Endpoint net routed again on the base's guides (trial, no record)
+-----------------------------------------------------------------
+
+``make -f flow/flow.mk gossamer-eco-net-trial FLOW_CORES=12`` at commit 2e19a20 (new, outside the chain), 07:01 to
+07:50. ``flow/scripts/eco_net_guides.py`` wrote ``net13724``'s guides from the base's route (32 guides, and an M1
+and an M2 guide for each pin outside them: ``eco_context_fabric_5/B`` and ``place13740/A``, 36 in all), and
+``flow/scripts/eco_net_guides.tcl`` dropped the net's wire on the ECO's routed database, gave it those guides and
+routed it in detail with every other wire kept, into the variant ``eco-net`` (a ``6_final.odb`` only, no GDS):
+
+.. code-block:: text
+
+   eco_net_guides: net13724 wire dropped, 36 guides given
+   markers after each pass: 17 2 2 0
+   [INFO DRT-0267] cpu time = 07:12:01, elapsed time = 00:39:26, memory = 22310.14 (MB), peak = 26071.15 (MB)
+   Total wire length = 867669 um.
+
+The detailed router still swept the whole die in each pass (about 29 minutes for the first), though only one
+net had no wire. ``net13724`` is 27.6 um long now (``dbWire.getLength``; 25.0 um in the base, 191.3 um after
+the ECO stage). Sign-off's timing checks on it, without a record (``signoff run signoff/gossamer_eco.toml --only
+slack,clocks,electrical -j 11 -D results=build/flow/gossamer/results/asap7/gossamer/eco-net --out
+build/signoff/eco-net-sta``):
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS: -0.2249 ns, core_rd1_ready to u_request_path.g_partition[2].read1_valid[0];
+                     989 of 17176 endpoints miss, by 41.15 ns in all
+                     setup/func/TT: -0.028622 ns; hold/func/SS/TT/FF: -0.037277 / -0.035094 / -0.036167 ns
+   OPEN  clocks      port_skew/func/SS/clk: 0.16682 ns (at most 0.05555); 135 of 3885 port registers over
+   OPEN  electrical  slew/func/SS: 230 pins over; worst eco_hold_clear_n_3/B 0.6538 ns (at most 0.32)
+
+The worst setup path is the base's own again (-224.9 ps, as in run ``gossamer-signoff-5``), and TNS fell from
+195.1 to 41.15 ns. The change's own paths now start mostly at context 3's ``endpoint[0]`` (723 of the 989
+missing endpoints by the SS table's startpoints) and read -160.9 ps at ``bank_open[0]`` and -138.6 ps at
+``hold[10]``. The base misses 667 endpoints and 19.74 ns. This database has no GDS, no record and none of the other
+checks. It is not the ECO revision's sign-off database, which stays that of the recorded run above.
+
 Next
 ----
 
-- Route ``net13724`` again alone on the routed ECO database as a scripted stage, on guides kept to its pins' box
-  (the base's 32 guides reach y 244.0 um and hold every pin but the new one, ``eco_context_fabric_5/B``, whose
-  cell lies just above them at 152.2, 244.4 um), or give the edit's endpoint tap its own buffer at the context's register so that the base's net
-  keeps its wires; then compare every touched net's routed length with the base's and judge the result at
-  sign-off timing before a recorded run.
+- Make the trial above a stage of the chain after the ECO stage (it then needs the report and GDS steps), after
+  comparing every touched net's routed length with the base's and giving the guides of the base's route to each
+  net that grew, and sign off that database with a record. Then look at the change's own paths from the contexts'
+  endpoint bits into ``bank_open`` and ``hold`` (-160.9 ps in the trial).
 - The base's own misses (setup -224.9 ps, hold, port skew, slew) stand under the ECO's too; the late change cannot
   pass sign-off on a base that is open.

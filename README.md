@@ -41,7 +41,7 @@ records in `runs/` keep the earlier passes.
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95.0% (19 of 20), commit 3e98d14 and again in `runs/gossamer-signoff-5.rst`; partition 93.3% and 100% (commit 4b15d15) | `signoff --only lock,design,bench,mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal; ECO revision 12 of 12 | `make trace`, commit 93b3256; `make eco-bench`, commit b13ff1e and again at 683d621 (16 of 16 bench items, 12 of 12 traces equal) |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at f51b8e0 (20 min 9 s at 12 cores; the commits after it change only run records and the README), at 01c8c6b (22 min 10 s at 14 cores), at 683d621 (29 min 52 s at 3 cores, beside the chain's repair stage), at 083e0b1 (21 min 31 s at 12 cores), at dab3fae (30 min 45 s at 3 cores, beside the chain's rebuild), at 90a63ae (10 min 59 s at 14 cores) and at 0fdf72a (12 min 26 s at 14 cores) | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 2e19a20 (26 min 34 s at 3 cores, beside the endpoint net's trial route; the commits after it change only run records and the README), at f51b8e0 (20 min 9 s at 12 cores), at 01c8c6b (22 min 10 s at 14 cores), at 683d621 (29 min 52 s at 3 cores, beside the chain's repair stage), at 083e0b1 (21 min 31 s at 12 cores), at dab3fae (30 min 45 s at 3 cores, beside the chain's rebuild), at 90a63ae (10 min 59 s at 14 cores) and at 0fdf72a (12 min 26 s at 14 cores) | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` |
 | partition static IR drop | at most 1% | 0.30% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
@@ -116,7 +116,10 @@ Open:
   was routed again with 191.3 um of wire (base 25.0 um) up to M7, 40.7 fF against 5.3 fF, though its pins lie
   within about 3 x 17 um. Hold (-37.1 ps at SS, -35.6 ps at FF) and port skew (166.8 ps at SS) are the base's misses on the
   same paths; slew has 238 pins over at SS, the worst at group 3's clear inputs (0.654 ns). Nothing repaired timing after the reroute. `make check-own-eco` passes
-  but flat timing (setup -0.277 ns at SS, the same paths). The earlier layouts of the change stay as run records:
+  but flat timing (setup -0.277 ns at SS, the same paths). A trial outside the chain (`make -f flow/flow.mk
+  gossamer-eco-net-trial`, commit 2e19a20, no GDS, no record) routed that net again on the base's guides with every
+  other wire kept (27.6 um, 0 markers after 4 passes, 39 min). Sign-off's timing checks on it read the base's own
+  worst path again (-224.9 ps at SS, 989 endpoints, TNS 41.15 ns), and the change's own paths read -160.9 ps. The earlier layouts of the change stay as run records:
   routed among the kept signal wires it did not converge (`runs/gossamer-eco-1.rst`, `runs/gossamer-eco-3.rst`),
   and routed from a new global route (`runs/gossamer-eco-4.rst`) it lost 591.6 ps at SS.
 - The build folder went with the machine that ran `gossamer-eco-5`. The chain rebuilt from an empty folder at
@@ -204,6 +207,7 @@ part of CI; each ran at the commit named:
 | `flow/scripts/arrival_probe.tcl` (`gossamer-arrivals`) | clock arrivals of the `clk` registers by how they are clocked, read-only | commit bbb3d4d (`runs/gossamer-clock-trial-2.rst`) |
 | `flow/scripts/path_probe.tcl` (`gossamer-probe`) | named paths and clock arrivals on a stage database, read-only | commit 1c89f83 (`runs/gossamer-clock-trial-1.rst`, `runs/gossamer-route-7.rst`) |
 | `flow/scripts/startpoint_probe.tcl` (`gossamer-startpoints`) | missing setup paths counted by startpoint and endpoint group, read-only | commit 614b968, on the seventh pass's final database |
+| `flow/scripts/eco_net_guides.py`, `flow/scripts/eco_net_guides.tcl` (`make -f flow/flow.mk gossamer-eco-net-trial`) | named nets of the routed ECO database routed again on guides from the base's route, every other wire kept, into the variant `eco-net`; outside the chain and CI | commit 2e19a20 (`runs/gossamer-eco-6.rst`) |
 | `flow/scripts/route_window.tcl` | the late change's window: every signal net within 10 um of the new cells, routed again among the kept wires; the late change now routes every signal net again instead | commit 22093e6 on the seventh pass's final database (`runs/gossamer-eco-3.rst`) |
 | `gossamer-route-trial` in `flow/flow.mk` | finishes a route database unrepaired in a scratch variant for a sign-off trial | commit a6d677b on the eighth pass (`runs/gossamer-route-8.rst`) |
 
