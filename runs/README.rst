@@ -443,3 +443,12 @@ the stage, macros aside.
      - incremental, touched nets only (GRT-0115 congestion warning; count not read)
      - 0 router markers after 12 passes (1 h 53 min at 12 threads)
      - 7,545.1
+   * - :doc:`gossamer-eco-6` (trial)
+     - the ECO's endpoint net ``net13724`` routed again on the base's guides, every other wire kept (variant
+       ``eco-net``, outside the chain, no GDS); sign-off timing without a record
+     - -224.9 (SS, 989 endpoints, the base's own path); change's paths -160.9
+     - -41.15 (SS)
+     - -36.2 (FF); -37.3 (SS)
+     - not run (guides from the base's route)
+     - 0 router markers after 4 passes (39 min at 12 threads)
+     - not recorded

@@ -170,6 +170,10 @@ missing endpoints by the SS table's startpoints) and read -160.9 ps at ``bank_op
 ``hold[10]``. The base misses 667 endpoints and 19.74 ns. This database has no GDS, no record and none of the other
 checks. It is not the ECO revision's sign-off database, which stays that of the recorded run above.
 
+Its picture, drawn the same way with the 116 added cells marked (``layout_boxes.tcl`` and ``layout_image.py`` on
+``eco-net/6_final.odb``), equals ``images/gossamer-eco-6.png`` byte for byte: the picture draws cells, pins and
+macros, not wires, and the trial changed one net's wires only. It is not committed a second time.
+
 Next
 ----
 
