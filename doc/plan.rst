@@ -370,7 +370,12 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit d85ccd1. The testbench still grows where a mutant survives: the random run now draws an
-outer length above 8 now and then, which caught a stuck index bit. The partition was signed off and the top was built
+outer length above 8 now and then, which caught a stuck index bit. The ``reset_main`` run's ``rst_n_read_ahead``
+case drops ``rst_n`` one to five cycles after a wavelet is sent into the empty ingress queue, so that one of the
+falls lands while the queue reads the wavelet ahead into its head slots. On a copy of ``fabric_port`` whose reset
+leaves the read-ahead flag set, that wavelet reaches the head again after the release and is discarded, and the run
+fails with a credit that the sender never spent and UNROUTED set. CI plants that fault in a copy
+(``tests/faults/read_ahead_reset.patch``) and expects this failure (``tests/faults/check_bench_faults.sh``). The partition was signed off and the top was built
 through its clock tree and routing on that RTL. Four corrections followed, each for faults found on that RTL and
 described below, and the top and the partition were built again from the first three. The fourth changes only the
 top. Changes to the function itself come only

@@ -49,6 +49,9 @@ step signoff-bank_group verdict build/ci/signoff-bank_group.out \
 step trace-compare scripts/trace_compare.sh
 step trace-compare-fault tests/faults/check_trace_mismatch.sh
 
+# The bench on deliberate RTL faults, each of which one run must catch
+step bench-fault tests/faults/check_bench_faults.sh
+
 # Partition through placement, top through synthesis
 step flow-bank_group-place make bank_group-place FLOW_CORES="${NUM_CORES:-8}"
 step flow-gossamer-synth make gossamer-synth-early FLOW_CORES="${NUM_CORES:-8}"

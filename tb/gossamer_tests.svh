@@ -1764,6 +1764,7 @@
     test_credit_edges();
     test_writes_at_reset();
     test_release_wavelets();
+    test_read_ahead_at_reset();
   endtask
 
   // The rst_n_credit_edges case. rst_n falls while owed credits are being returned, and the sender sends in
@@ -1885,6 +1886,49 @@
         read_status(status);
         if (status[STATUS_UNROUTED]) error($sformatf("reset_main: UNROUTED set by the wavelet of release cycle %0d", k));
       end
+    end
+  endtask
+
+  // The rst_n_read_ahead case. rst_n falls 1 to 5 cycles after the cycle in which one wavelet is sent into the empty
+  // ingress queue, so that at one of these offsets the queue reads the wavelet ahead into the head slots in the last cycle before
+  // the logic is in reset (cycle a+1 of the specification, Resets). The wavelet is flushed whatever the offset: the
+  // sender gets exactly its one credit back, in release cycle 4, and UNROUTED stays clear, since no wavelet
+  // reaches the head after the release.
+  task automatic test_read_ahead_at_reset();
+    bit [31:0] status;
+    int release0;
+    sender_percent = 100;
+    for (int offset = 0; offset <= 4; offset++) begin
+      report($sformatf("reset_main: rst_n_read_ahead, rst_n to fall %0d cycles after a wavelet is sent into the empty queue", offset + 1));
+      wait_quiet("reset_main rst_n_read_ahead before the send");
+      program_route(5, 1, 5);
+
+      // one wavelet for a context with no walk, then the fall
+      ingress_sent_cycles.delete();
+      presend(5, 1);
+      while (ingress_sent_cycles.size() == 0) @(posedge ports.clk);
+      repeat (offset) @(posedge ports.clk);
+      #(clock_period * 0.3);
+      ports.rst_n = 0;
+      report($sformatf("rst_n asserted %0d cycles after the send", cycle - ingress_sent_cycles[0]));
+      cycles(10);
+
+      // release, then count the credits
+      ingress_credit_cycles.delete();
+      @(posedge ports.clk);
+      release0 = cycle;
+      #(clock_period * 0.6);
+      ports.rst_n = 1;
+      report("rst_n released");
+      cycles(24);
+      if (ingress_credit_cycles.size() != 1 || ingress_credit_cycles[0] != release0 + RELEASE_CYCLES) begin
+        error($sformatf("reset_main: %0d ingress credits after the release, the first in release cycle %0d, expected 1 in cycle %0d",
+                        ingress_credit_cycles.size(), ingress_credit_cycles.size() > 0 ? ingress_credit_cycles[0] - release0 : NO_CYCLE,
+                        RELEASE_CYCLES));
+      end
+      read_status(status);
+      if (status[STATUS_UNROUTED]) error($sformatf("reset_main: UNROUTED set after a reset %0d cycles after the send", offset + 1));
+      wait_quiet("reset_main rst_n_read_ahead");
     end
   endtask
 

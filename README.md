@@ -185,7 +185,7 @@ also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants and coverage at both levels, trace comparison, partition through placement, top synthesis, early sign-off of both levels, floorplan and scan targets, and the own checks' faults |
+| `.ci/run` | the test command: bench, mutants and coverage at both levels, trace comparison, the bench on a deliberate RTL fault that its `reset_main` run must catch (`tests/faults/check_bench_faults.sh`), partition through placement, top synthesis, early sign-off of both levels, floorplan and scan targets, and the own checks' faults |
 | `make bench` | the bench through `signoff` on the RTL |
 | `make trace` | every bench run on the restructured and the first verified loop, compared cycle for cycle |
 | `make model` | the Murphi models (outside CI) |
