@@ -41,7 +41,7 @@ records in `runs/` keep the earlier passes.
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95.0% (19 of 20), commit 3e98d14 and again in `runs/gossamer-signoff-5.rst`; partition 93.3% and 100% (commit 4b15d15) | `signoff --only lock,design,bench,mutants`; the partition's full sign-off |
 | line and branch coverage of the bench | at least 90% each | top 100% lines, 99.6% branches (commit d4a95a8); partition 100% and 100% (commit 4b15d15) | `signoff --only coverage`; the partition's full sign-off |
 | restructured loop against the first verified loop | equal port traces | 12 of 12 runs equal; ECO revision 12 of 12 | `make trace`, commit 93b3256; `make eco-bench`, commit b13ff1e and again at 683d621 (16 of 16 bench items, 12 of 12 traces equal) |
-| CI from a fresh clone, empty HOME | every step passes | 10 of 10 at 2e19a20 (26 min 34 s at 3 cores, beside the endpoint net's trial route; the commits after it change only run records and the README), at f51b8e0 (20 min 9 s at 12 cores), at 01c8c6b (22 min 10 s at 14 cores), at 683d621 (29 min 52 s at 3 cores, beside the chain's repair stage), at 083e0b1 (21 min 31 s at 12 cores), at dab3fae (30 min 45 s at 3 cores, beside the chain's rebuild), at 90a63ae (10 min 59 s at 14 cores) and at 0fdf72a (12 min 26 s at 14 cores) | `.ci/run` at those commits |
+| CI from a fresh clone, empty HOME | every step passes | 11 of 11 at 34de5c2 (16 min 23 s at 12 cores; the eleventh step is the bench on a deliberate RTL fault; mutants 29 of 30 and 19 of 20, coverage 100% lines and 99.6% branches, as before); 10 of 10 at 2e19a20 (26 min 34 s at 3 cores, beside the endpoint net's trial route), at f51b8e0 (20 min 9 s at 12 cores), at 01c8c6b (22 min 10 s at 14 cores), at 683d621 (29 min 52 s at 3 cores, beside the chain's repair stage), at 083e0b1 (21 min 31 s at 12 cores), at dab3fae (30 min 45 s at 3 cores, beside the chain's rebuild), at 90a63ae (10 min 59 s at 14 cores) and at 0fdf72a (12 min 26 s at 14 cores) | `.ci/run` at those commits |
 | partition sign-off, every check, mode and corner | SIGNOFF PASS | PASS: setup +51.1 ps, hold +20.5 ps | `runs/bank_group-signoff-4.rst`, commit e3f1257, `--record` |
 | partition static IR drop | at most 1% | 0.30% fed at the top's via stacks | same run |
 | partition cells | at most 66,000 synthesized (1.5 x 44,000) | 14,983 | same run |
